@@ -1,0 +1,355 @@
+Node prefetch engine interface
+=============================
+
+The node prefetch engine (``npe``) takes treelet descriptors from the SMs,
+walks each treelet breadth-first, reads the 64-byte nodes from L2 over AXI
+and writes them into a window of the cluster's shared memory. A node that is
+in flight for one walk is read once for every walk that needs it, and a
+treelet that is already resident in the window is not walked again. This
+document gives everything that can be seen at the ports, so that you can
+verify the block from it alone.
+
+Clocks and resets
+-----------------
+
+=============== ======== ================================================
+Port            Clock    Description
+=============== ======== ================================================
+``core_clk``    --       Core clock, 1.176 ns (850 MHz)
+``fab_clk``     --       Fabric clock, 1.000 ns, asynchronous to core
+``core_rst_n``  core     Core reset, active low, asynchronous pin
+``fab_rst_n``   fabric   Fabric and AXI reset, active low, asynchronous pin
+``test_mode``   --       0 in functional mode, 1 in scan shift
+``scan_en``     --       Scan enable, 0 in functional mode
+``scan_in``     --       8 scan chain inputs, unused in functional mode
+``scan_out``    --       8 scan chain outputs, 0 in the RTL
+=============== ======== ================================================
+
+Every register inside the block has a synchronous reset. Each reset pin is
+sampled by three flip-flops of its own clock, so a reset takes effect three
+cycles after the pin falls and ends three cycles after it rises. In
+``test_mode`` the pins act directly, so that scan controls them.
+
+Minimum length
+  Each reset pin must stay low for at least 8 cycles of ``core_clk``
+  (9.408 ns, which is more than 8 cycles of ``fab_clk``), with both clocks
+  running. In that time the reset crosses into the other domain through a
+  two-flop synchronizer and the acknowledgement crosses back, so both sides
+  of both clock-crossing FIFOs clear their pointers while the other side is
+  frozen.
+
+Core reset alone
+  Clears intake, the descriptor queue, every walk, the tracker, the frontier,
+  staging, the completion channel and the configuration. The fabric side
+  keeps running. It completes an AR handshake that was pending, keeps one
+  outstanding bit per AXI ID, accepts and drops every R beat of reads issued
+  before the core reset, and issues no new AR until every such read has
+  returned its last beat. No descriptor or completion of the time before the
+  reset is seen afterwards.
+
+Fabric reset alone
+  Resets the AXI master and, by the AXI rules, the L2 side with it, so no
+  beat of an earlier read returns afterwards. The core side keeps its walks.
+  Every node whose read had not been written into staging is lost: its
+  tracker entry and staging reservation are freed, and each walk that needed
+  it completes with status ``READ_ERROR`` once its other nodes have drained.
+
+Both resets
+  Together they clear everything. They may start and end in any order.
+
+After a core reset the engine clears all 256 sets of the residency table
+(about 260 core cycles) before ``dsc_ready`` rises. After a fabric reset,
+``axi_arvalid`` stays low until the clock-crossing FIFOs have left reset on
+both sides (about 8 core cycles after the later of the two internal resets
+ends).
+
+================= ======================== ======================================
+Port              During reset             First cycle after reset
+================= ======================== ======================================
+``dsc_ready``     0 (core reset)           0 until the residency sweep is done
+``cpl_valid``     0 (core reset)           0
+``smem_valid``    0 (core reset)           0; the engine holds 8 credits
+``axi_arvalid``   0 (fabric reset); after  0
+                  core reset alone only a
+                  pending AR completes
+``axi_rready``    0 (fabric reset); 1 while 0 after fabric reset
+                  dropping old beats after
+                  core reset alone
+================= ======================== ======================================
+
+A transfer offered in the first cycle after a reset ends (``dsc_valid``,
+``cpl_ready``, ``smem_credit``, ``axi_arready``, ``axi_rvalid``) is not
+accepted until the corresponding ready or credit rule below allows it. A
+credit pulse on ``smem_credit`` while the core domain is in reset is lost.
+The shared memory must be reset with ``core_rst_n``.
+
+Ports
+-----
+
+Every input is registered next to its pin and every output comes from a
+register.
+
+SM descriptor channel (west edge, ``core_clk``)
+
+===================== ===== ===== ===========================================
+Port                  Dir   Width Description
+===================== ===== ===== ===========================================
+``dsc_valid``         in    1     A packet is offered
+``dsc_ready``         out   1     The engine accepts the packet this cycle
+``dsc_data``          in    128   Descriptor or configuration packet
+``dsc_release_valid`` in    1     The SM has finished with a block
+``dsc_release_block`` in    6     The block being released
+===================== ===== ===== ===========================================
+
+A packet is transferred in a cycle where ``dsc_valid`` and ``dsc_ready`` are
+both high. ``dsc_valid`` and ``dsc_data`` must stay stable until then.
+Releases have no ready signal: a release is taken in every cycle where
+``dsc_release_valid`` is high, outside core reset, so that it can never wait
+behind descriptors.
+
+SM completion channel (west edge, ``core_clk``)
+
+============= ===== ===== =============================================
+Port          Dir   Width Description
+============= ===== ===== =============================================
+``cpl_valid`` out   1     A completion is offered
+``cpl_ready`` in    1     The SM takes the completion this cycle
+``cpl_data``  out   32    Completion word
+============= ===== ===== =============================================
+
+Shared-memory write port (west edge, ``core_clk``)
+
+=============== ===== ===== ==============================================
+Port            Dir   Width Description
+=============== ===== ===== ==============================================
+``smem_valid``  out   1     One 32-byte beat is written this cycle
+``smem_addr``   out   14    Beat address in 32-byte units
+``smem_data``   out   256   Beat data, byte 0 in bits 7:0
+``smem_credit`` in    1     One credit returned this cycle
+=============== ===== ===== ==============================================
+
+The engine holds 8 credits when the core reset ends. Each beat uses one
+credit, and the engine sends no beat with no credit left. The shared memory
+returns one credit for each beat it has consumed, at most one per cycle. A
+node is written as two beats, the lower 32 bytes at the even address first,
+though beats of different nodes may interleave only in the sense that the
+two beats of one node always go out in consecutive beats of the port.
+
+AXI4 read master (east edge, ``fab_clk``)
+
+================= ===== ===== =================================================
+Port              Dir   Width Description
+================= ===== ===== =================================================
+``axi_arvalid``   out   1     Read address valid
+``axi_arready``   in    1     Read address ready
+``axi_araddr``    out   40    Byte address of the node, 64-byte aligned
+``axi_arid``      out   6     Tracker entry index
+``axi_arlen``     out   8     Always 1 (two beats)
+``axi_arsize``    out   3     Always 5 (32 bytes)
+``axi_arburst``   out   2     Always INCR (01)
+``axi_arcache``   out   4     From the configuration
+``axi_arprot``    out   3     From the configuration
+``axi_rvalid``    in    1     Read data valid
+``axi_rready``    out   1     Read data ready
+``axi_rdata``     in    256   Read data
+``axi_rid``       in    6     Read ID
+``axi_rresp``     in    2     Read response, OKAY (00) or an error
+``axi_rlast``     in    1     Last beat of the read
+================= ===== ===== =================================================
+
+Each AR reads one node as two 32-byte beats. ``axi_arid`` is the index of
+the tracker entry that holds the read, so reads with different IDs may
+return in any order. An ID is not issued again until the last beat of its
+earlier read has been accepted. The engine requires a read data interleaving
+depth of one: the two beats of a read return in order and no beat of another
+ID comes between them. ``axi_rready`` may be low for back-pressure.
+
+Packets
+-------
+
+Bits 127:124 of ``dsc_data`` give the packet type, and bits 49:34 carry the
+SM's tag in every packet type.
+
+Descriptor (type 1)
+
+=========== ======= ==========================================================
+Bits        Field   Description
+=========== ======= ==========================================================
+127:124     type    1
+49:34       tag     Returned in the completion
+52:50       depth   Depth limit: nodes at depth 0 (the root) to this depth
+33:0        root    Node address of the root (byte address bits 39:6)
+others      --      Ignored
+=========== ======= ==========================================================
+
+The effective depth limit of a descriptor is the smaller of its own depth
+field and the configured depth limit. The treelet key is the root together
+with the effective depth limit.
+
+Configuration (type 2)
+
+=========== ================== ==============================================
+Bits        Field              Description
+=========== ================== ==============================================
+127:124     type               2
+49:34       tag                Returned in the completion
+8:0         window_base        Window start in 1 KB units
+14:9        window_blocks_m1   Number of blocks in the window, minus 1
+16:15       block_size         0: 16 nodes, 1: 32 nodes, 2: 64 nodes
+19:17       depth_limit        Configured depth limit
+20          enable             0: descriptors complete at once as DISABLED
+21          reuse_enable       0: no residency hits, every descriptor walks
+25:22       arcache            Drives ``axi_arcache``
+28:26       arprot             Drives ``axi_arprot``
+others      --                 Ignored
+=========== ================== ==============================================
+
+The configuration after a core reset is window_base 0, window_blocks_m1 7,
+block_size 2, depth_limit 7, enable 0, reuse_enable 1, arcache 0 and
+arprot 0.
+
+A configuration packet is held at intake, with ``dsc_ready`` low, until the
+descriptor queue is empty and no walk is active, so that it applies to the
+descriptors sent after it and to no others. If it changes window_base,
+window_blocks_m1 or block_size it is also held until every block has been
+released, and it then restarts the window ring at block 0 and clears the
+residency table (256 core cycles). When it has been applied the engine
+sends a completion with status ``CONFIG`` and the packet's tag.
+
+Any other type, and a configuration with block_size 3, is malformed. It is
+dropped and answered with status ``MALFORMED`` and the tag from bits 49:34.
+
+Completion word
+
+=========== ======= ==========================================================
+Bits        Field   Description
+=========== ======= ==========================================================
+31:29       status  See below
+28:22       count   Number of nodes written into the block (0 to 64)
+21:16       block   Block of the window that holds the treelet
+15:0        tag     The descriptor's tag
+=========== ======= ==========================================================
+
+====== ================ ========================================================
+Value  Status           Meaning
+====== ================ ========================================================
+0      ``OK``           The treelet is in the block; the SM must release it
+1      ``READ_ERROR``   An AXI error response, a wrong ``axi_rlast``, or a read
+                        lost to a fabric reset; the block is not usable
+2      ``RANGE_ERROR``  A child pointer lay outside the reach of the frontier;
+                        the block holds the nodes up to that point
+3      ``MALFORMED``    The packet was malformed and dropped
+4      ``CONFIG``       The configuration packet has been applied
+5      ``DISABLED``     The engine is disabled and did not walk the treelet
+====== ================ ========================================================
+
+Count and block are 0 for statuses 3, 4 and 5. Only an ``OK`` completion pins
+its block. The SM must release every ``OK`` completion exactly once, by
+``dsc_release_valid`` with that block, when it no longer reads the block.
+A release of a block that holds no pin is ignored. A block stays pinned for
+at most 63 completions at once; a descriptor that would pin it a 64th time
+waits at walk start.
+
+Node format
+-----------
+
+A node is 64 bytes at a 64-byte aligned address. The header is in the first
+beat (bytes 0 to 31):
+
+=========== =========== =====================================================
+Bits        Field       Description
+=========== =========== =====================================================
+33:0        child_base  Node address of the first child
+41:34       child_mask  Bit i set: child i exists
+=========== =========== =====================================================
+
+Child i has the node address ``child_base + popcount(child_mask[i-1:0])``,
+so the children are packed in index order. The rest of the node is carried
+to shared memory unchanged.
+
+Treelet walk
+------------
+
+The walk of a treelet with root R, effective depth limit D and block size B
+(in nodes) writes into one block the first B nodes of the breadth-first
+order of the subtree below R, cut at depth D. The root is at depth 0 and in
+place 0. The breadth-first order takes the nodes level by level, and within
+a level in the order of their parents' places and then of child index. This
+order does not depend on the order in which L2 returns the reads. A node that
+is reached twice in one treelet is written at both places.
+
+Place k of block b lies at shared-memory beats
+
+``window_base * 32 + (b * B + k) * 2`` and the next one.
+
+A node is read from L2 only if some walk needs it in its block. A child that
+would fall beyond place B-1 or below depth D is not read. A child whose
+address differs from the root's by 2^26 nodes or more is not read, and the
+walk completes with ``RANGE_ERROR``.
+
+Walk start
+~~~~~~~~~~
+
+Descriptors are started in the order in which they were accepted, one at a
+time. For each one the engine checks, in this order:
+
+1. A walk of the same treelet key is active: the descriptor attaches to it
+   and completes with it.
+2. With reuse_enable, the residency table holds the key: the descriptor
+   completes at once with status ``OK``, the block and the count.
+3. Otherwise a new walk starts. It needs a free walk slot (16 slots), the
+   next block of the window ring, and frontier room for B entries, with the
+   rooms of all active walks together within 512. The next ring block must
+   not belong to an active walk and must hold no pin. Walk start waits until
+   all of these hold, in order: it does not skip a busy block.
+
+A walk ends when all of its nodes have been written into shared memory. Its
+descriptor and every attached one then complete, in the order in which they
+were accepted. With status ``OK`` and reuse_enable, the treelet key is
+entered as resident with its block and count.
+
+Attaching is limited to 16 attached descriptors over all walks. A
+descriptor that would be the 17th waits at walk start.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+========================================= ==========================================
+Case                                      Outcome
+========================================= ==========================================
+Two descriptors with one root and one     The second attaches to the walk of the
+effective depth                           first, or hits its resident entry
+One root with two effective depths        Two walks into two blocks; nodes that
+                                          both need while in flight are read once
+A root that is in flight as another       Read once and written into both blocks
+walk's child, or two walks wanting one
+node at the same time
+A node wanted again after its read was    Read again from L2
+written into staging
+Three or more walks wanting one node in   The third waits until the read of the
+flight                                    node completes, then reads it again
+The next ring block belongs to an active  Walk start waits; later descriptors wait
+walk or is pinned                         behind it
+Frontier room, walk slots, attach slots   Walk start waits
+Staging slots (512)                       Node requests wait for a free slot
+Credits                                   The drain waits; nodes stay in staging
+AXI IDs                                   One read per ID at a time; the order of
+                                          returns between IDs is free
+A configuration packet and descriptors    Descriptors after it wait at intake
+Completions of different descriptors      The order is free
+A release and a completion of one block   Both counted in the same cycle
+========================================= ==========================================
+
+A residency entry names a block. When the ring gives that block to a new
+walk, the entry is removed first, so a later descriptor for the old treelet
+misses. A configuration that changes the window removes every entry.
+
+Rates
+-----
+
+The engine writes one node into shared memory every two core cycles
+(27.2 GB/s) in steady state, while the L2 round trip measured at the AXI
+ports (AR handshake to the last R beat) is at most ``2 x TRACKER_DEPTH``
+core cycles, credits return promptly, and reads return in any order. From a
+node's last beat reaching staging to the AR of its first child takes at most
+12 core cycles when nothing else contends.
