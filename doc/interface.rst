@@ -237,7 +237,7 @@ Value  Status           Meaning
 1      ``READ_ERROR``   An AXI error response, a wrong ``axi_rlast``, or a read
                         lost to a fabric reset; the block is not usable
 2      ``RANGE_ERROR``  A child pointer lay outside the reach of the frontier;
-                        the block holds the nodes up to that point
+                        that child and its subtree are missing from the block
 3      ``MALFORMED``    The packet was malformed and dropped
 4      ``CONFIG``       The configuration packet has been applied
 5      ``DISABLED``     The engine is disabled and did not walk the treelet
@@ -284,8 +284,9 @@ Place k of block b lies at shared-memory beats
 
 A node is read from L2 only if some walk needs it in its block. A child that
 would fall beyond place B-1 or below depth D is not read. A child whose
-address differs from the root's by 2^26 nodes or more is not read, and the
-walk completes with ``RANGE_ERROR``.
+address differs from the root's by 2^26 nodes or more is not read and takes
+no place, and the walk completes with ``RANGE_ERROR``. A node whose read
+failed is taken as having no children.
 
 Walk start
 ~~~~~~~~~~
@@ -304,8 +305,7 @@ time. For each one the engine checks, in this order:
    all of these hold, in order: it does not skip a busy block.
 
 A walk ends when all of its nodes have been written into shared memory. Its
-descriptor and every attached one then complete, in the order in which they
-were accepted. With status ``OK`` and reuse_enable, the treelet key is
+descriptor and every attached one then complete. With status ``OK`` and reuse_enable, the treelet key is
 entered as resident with its block and count.
 
 Attaching is limited to 16 attached descriptors over all walks. A
