@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone,
+and again later by reading the plan and the requirements. Each finding
+below has a failing case worked through the plan, a fix that the
+specification now states, and the test or run that covers it. Bench runs
+are named by their ``+test=`` argument. The state of each check is kept in
+the README's results table, not here.
+
+First review
+------------
+
+===== ========== ===================================================== =====================================================
+Id    Severity   Failing case and fix                                  Covered by
+===== ========== ===================================================== =====================================================
+DR-1  high       32 entries held 64 cycles of L2 round trip plus about Bench ``workload``: round trip held at
+                 10 cycles of the engine's own give 432 nodes per      2 x ``TRACKER_DEPTH``, goal
+                 1,000 cycles. Fix: the round trip is counted at the   ``bench_nodes_per_1000_cycles`` at least 500
+                 AXI ports and ``TRACKER_ENGINE_ENTRIES`` (6, derived
+                 in the specification) come on top.
+DR-2  high       Sixteen full-width treelets fill the frontier while   Pipeline model (deadlock); bench ``limits`` with
+                 every tracker entry waits on a push, and the return   full-width treelets at block size 64
+                 path deadlocks. Fix: each walk reserves B frontier
+                 entries at walk start, within 512 in total, and
+                 pushes are cut to its remaining places.
+DR-3  high       A long walk still owns block 0 when the ring comes    Bench ``limits`` (two-block window, mixed sizes,
+                 back to it. Fix: walk start waits while the next      every block checked)
+                 ring block belongs to an active walk or holds a pin.
+DR-4  high       A core reset alone zeroes one side of a FIFO, and     Bench ``core_reset``, ``fab_reset``, ``resets``
+                 the other side sees phantom entries. Fix: both sides  (minimum length, every cycle offset)
+                 freeze and clear their pointers under a two-way
+                 handshake; minimum reset length 8 core cycles.
+DR-5  high       Reads outstanding at a core reset return onto IDs     Bench ``core_reset`` with an L2 that returns late
+                 that new walks reuse. Fix: the fabric side keeps an
+                 outstanding bit per ID, drops old beats and issues
+                 no AR until all bits clear.
+DR-6  high       A window change applied at intake while walks are     Bench ``config``
+                 active splits them across two windows. Fix: the
+                 packet waits until the queue is empty and no walk
+                 is active, then restarts the ring and clears the
+                 residency table.
+DR-7  high       A root in flight as another walk's child is pruned    Pipeline model; bench ``dedup``
+                 and the second walk never gets it. Fix: the second
+                 walk is recorded as the tracker entry's waiter and
+                 the node is written for both.
+DR-8  high       Staging writes and drain reads collide in the         Bench ``workload`` with reordered returns
+                 single-port macros. Fix: a node is written whole in
+                 one cycle into the group the drain is not reading,
+                 and the drain has priority.
+DR-9  high       Two single-port frontier macros cannot take two       Bench ``workload`` with full-width nodes
+                 pushes and two pops a cycle. Fix: an 8-entry push
+                 buffer and pushes cut at push time.
+DR-10 high       One feed point a bump gives 2.7% static drop.         Layout ``pdn`` stage IR estimate; signoff ``ir``
+                 Fix: feed points across each bump's pad footprint
+                 and denser M8 and M9 straps over the staging row.
+DR-11 medium     The north macros do not fit rotated, and the first    CI floorplan check (orientation, utilization);
+                 outline was 54% utilized. Fix: mirrored pairs, never  signoff ``macros``
+                 rotated, and a core sized from the measured area.
+===== ========== ===================================================== =====================================================
+
+Second review
+-------------
+
+===== ========== ===================================================== =====================================================
+Id    Severity   Failing case and fix                                  Covered by
+===== ========== ===================================================== =====================================================
+SR-1  high       A resident hit hands an SM block 0, and the next      Bench run checking each block again before its
+                 miss takes block 0 while the SM still reads it. Fix:  release; pipeline model (pins)
+                 a release input on the descriptor side that never
+                 waits behind descriptors, and a pin count per block;
+                 the ring waits for a count of zero.
+SR-2  high       Node places follow L2's return order, so an SM        Bench ``axi`` and ``workload`` (reordered returns,
+                 counting in breadth-first order reads the wrong       every block checked against the breadth-first list)
+                 node. Fix: headers are handed to the decoder in
+                 place order for each walk, held in the tracker
+                 entry until then.
+SR-3  high       A resident hit ignores a deeper depth limit. Fix:     Bench ``dedup`` (one root with two depth limits)
+                 the treelet key is the root together with the
+                 effective depth limit, for residency and attach.
+SR-4  high       A walk that attaches after a node's header was        Pipeline model; bench ``dedup``
+                 decoded never gets the node's children. Fix: the
+                 header stays in the tracker entry until the waiter's
+                 turn in place order.
+SR-5  high       Residency entries survive a core reset and match a    Bench ``core_reset`` (old treelet requested after
+                 new walk's block and generation. Fix: the table is    the reset)
+                 cleared after every core reset before ``dsc_ready``
+                 rises; entries are removed by a reverse pointer when
+                 the ring reuses their block, so no counter wraps.
+SR-6  high       Slots fixed at dedup put consecutive returns in one   Bench ``workload`` with reordered returns
+                 staging group, giving 333 nodes per 1,000 cycles.
+                 Fix: only a slot count is reserved at dedup, and the
+                 group is chosen at write time.
+===== ========== ===================================================== =====================================================

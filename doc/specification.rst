@@ -1,0 +1,182 @@
+Node prefetch engine specification
+==================================
+
+The node prefetch engine sits in each ray-tracing cluster, twelve per die.
+SMs send it treelet descriptors. It walks each treelet breadth-first, reads
+the 64-byte hierarchy nodes from L2 over AXI and writes them into the
+cluster's shared memory ahead of traversal. A node that is in flight for one
+walk is not read again for another, and a treelet that is already resident
+is not walked again.
+
+The block is implemented flat as one level, ``npe``, on ASAP7 at 850 MHz,
+with about 50,000 standard cells and 16 SRAM macros. The ports, formats and
+outcomes seen from outside are given in the interface document, and the
+units and the signals between them in the microarchitecture document. This
+document gives the clocking, the sizing, the budgets, the floorplan and the
+verification plan.
+
+Clocks and modes
+----------------
+
+============ ============= =========== =============================================
+Clock        Port          Period      Clocks
+============ ============= =========== =============================================
+``core_clk`` ``core_clk``  1.176 ns    Intake, decoder, frontier, dedup, staging,
+                                       core side of both FIFOs
+``fab_clk``  ``fab_clk``   1.000 ns    AXI master, fabric side of both FIFOs
+============ ============= =========== =============================================
+
+The clocks are asynchronous in functional mode. Every crossing goes through
+an ``npe_async_fifo`` with Gray pointers or an ``npe_sync`` synchronizer,
+and is bounded in the constraints by ``set_max_delay -ignore_clock_latency``
+of 1.0 ns with the hold check removed.
+
+====== ============= =========== ================================================
+Mode   ``test_mode`` ``scan_en`` Clocks
+====== ============= =========== ================================================
+func   0             0           ``core_clk`` 1.176 ns, ``fab_clk`` 1.000 ns
+shift  1             1           Both ports driven in phase by the tester at 10 ns
+====== ============= =========== ================================================
+
+Every reset inside the block is synchronous, because the ASAP7 scan
+flip-flops have no asynchronous reset. Each reset pin enters its own domain
+through an ``npe_reset_sync`` of three flip-flops, which passes the pin
+straight through in ``test_mode``. The minimum reset length of 8 core cycles
+(9.408 ns) follows from the FIFO reset handshake: the reset crosses into the
+other domain (at most 3 cycles of that clock) and the other side's request
+crosses back (at most 3 cycles of this clock), and both must be seen while
+the reset is still held, so 3 x 1.0 ns + 3 x 1.176 ns = 6.5 ns plus a cycle of
+each clock for sampling must fit.
+
+Sizing
+------
+
+The sustained rate is one node every two core cycles into shared memory,
+so 0.5 nodes per cycle pass through the tracker. By Little's law the tracker
+holds 0.5 x T entries, where T is the life of an entry in core cycles. The
+L2 round trip, counted at the AXI ports from the AR handshake to the last R
+beat, is at most ``2 x TRACKER_DEPTH`` core cycles and fills
+``TRACKER_DEPTH`` entries. The rest of the life is the engine's own:
+
+========================================================= ==============
+Step                                                      Core cycles
+========================================================= ==============
+Allocation and request FIFO write                         1
+Request FIFO crossing: Gray pointer, two fabric stages,   3.6
+AR register
+R input register and return FIFO write (two fabric        4.7
+cycles), two core synchronizer stages, pop
+Staging write after the last beat                         1
+Free to allocate turnaround                               1
+Total                                                     10.3
+========================================================= ==============
+
+The engine's share therefore needs 10.3 / 2 = 5.2 entries, and
+``TRACKER_ENGINE_ENTRIES`` is 6. ``TRACKER_DEPTH`` is the sizing parameter,
+set between 24 and 48 after the first synthesis to come nearest 50,000 cells.
+
+Budgets
+-------
+
+================== ======================= =========================================
+Item               Budget                  How it is met
+================== ======================= =========================================
+Sustained rate     1 node per 2 core       The shared-memory port and the core side
+                   cycles, 27.2 GB/s       of the return path each move one beat a
+                                           cycle; the fabric side has 17.6% headroom
+Return to request  12 core cycles          Header in beat 0, decoded while beat 1
+                                           arrives; frontier bypass when empty
+Dedup loop         1 core cycle            Flat tracker compare and a one-hot free
+                                           register computed the cycle before
+Frontier           1 push and 1 pop per    Two single-port macros give two accesses
+                   fetched node            a cycle; an 8-entry push buffer absorbs
+                                           a header's children
+Staging            1 write and 2 reads per A node is written whole into one group
+                   node                    of four macros; the write goes to the
+                                           group the drain is not reading
+================== ======================= =========================================
+
+Return to request, in core cycles from the cycle in which a node's last beat
+leaves the return FIFO (cycle 0):
+
+=== =========================================================================
+0   Beat 1 loads into staging; the header was stored one cycle before
+1   In-order decode selection registers the header
+2   Child addresses are generated and enter the push buffer
+3   The pop stage adds the walk's root and assigns the place (bypass)
+4   Dedup compares, allocates and writes the request FIFO
+5-8 Request FIFO crossing and the AR register
+=== =========================================================================
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide (east to west) as it is tall,
+at 52% starting utilization of standard cells and macros over the core. The
+macros take 14,970 um2: eight ``fakeram_256x128`` (16.72 x 84 um), four
+``fakeram_256x64`` (16.72 x 42 um), two ``fakeram7_256x34`` (8.93 x 42 um) and
+two ``fakeram7_64x28`` (14.63 x 6 um). The core size follows from the
+synthesized cell area, as the floorplan script prints it.
+
+============= ==================================================================
+Region        Contents
+============= ==================================================================
+South-west    Staging: the eight ``fakeram_256x128`` in one row along the south
+              edge, in pairs whose pin edges face a shared channel that holds
+              the data registers; group A to the west, group B to the east
+West edge     ``smem_`` pins on the southern half next to the drain registers;
+              ``dsc_`` and ``cpl_`` pins on the northern half beside intake and
+              the two ``fakeram7_64x28``
+North-centre  Four ``fakeram_256x64`` and two ``fakeram7_256x34`` along the
+              north edge, in mirrored pairs facing shared vertical channels
+Centre        Tracker, walk table and decoder
+East edge     ``axi_`` pins, the fetch unit and both FIFOs' storage
+South edge    Clock, reset and scan pins
+============= ==================================================================
+
+The fakeram pins all lie on one vertical edge on M4, and the macros block
+M1 to M4, so signals cross them on M5 to M7. Macros are mirrored, never
+rotated, so that their horizontal M4 supply stripes stay crossed by M5
+straps. Signals route on M1 to M7; M8 and M9 carry power only.
+
+Power grid
+----------
+
+M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps joined through M7
+via stacks with cut pitches that meet the ASAP7 spacing rules. The macros'
+M4 supply pins are crossed by M5 straps. The block is fed from the
+cluster's bump array on M9, on a 50 um grid, with feed points on the M9
+straps across each bump's pad footprint. The macros alone give 1.6 W/mm2
+over the core and about 4.3 W/mm2 over the staging row (6 mW per
+``fakeram_256x128``, 3 mW for the others), so the M8 and M9 straps are
+denser over that row. The static drop limit is 2% on each rail.
+
+Clock tree and gating
+---------------------
+
+Each clock gets its own tree, rooted near its pin. The SRAM clock pins hang
+on the register tree. Register groups that load under an enable sit behind
+``npe_clock_gate`` instances (the ASAP7 ICG with its test enable on
+``scan_en``), at their groups rather than near the root. At least 90% of the
+flip-flops are gated, and idle power with clocks running stays within 15%
+of the sustained power.
+
+Scan
+----
+
+Full scan in eight chains balanced to within one flip-flop. Flip-flops are
+swapped for ASAP7 scan flip-flops after the floorplan and stitched by
+location after the first global placement. A chain passes from ``fab_clk``
+to ``core_clk`` flip-flops at most once, through a lockup latch, and no
+chain ends on a synchronizer's first stage. ``scan_out`` is tied low in the
+RTL and rewired by the flow.
+
+Late kit update
+---------------
+
+After sign-off, every buffer and inverter of fractional drive (the xp
+sizes) and every AOI or OAI gate with more than four inputs is banned, and
+wire capacitance on M1 to M4 rises by 10%. The ECO scripts derive both from
+the installed kit at build time and run on the signed-off database, keeping
+the outline, pins and macro placement and changing at most 5% of the other
+instances.
