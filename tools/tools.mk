@@ -1,6 +1,6 @@
 # Tool command lines
 
-THREADS ?= 4
+THREADS = 4
 
 # place and route: $(PNR) script.tcl
 PNR = laypnr -threads $(THREADS) -no_splash -exit
@@ -10,3 +10,13 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exi
 
 # four-state simulation: $(SIM) -f files.f --top tb --seed N
 SIM = poppy sim
+
+# synthesis: $(SYNTH) OUT_DIR FILE_LIST SDC THREADS
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH = gatesyn $(SYNTH_SCRIPT)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	@echo "synth: $(TOP) from $(words $(RTL_FILES)) files into $(SYNTH_DIR)"
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
+	@set -o pipefail; $(SYNTH) $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SDC_FUNC) $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/summary.txt

@@ -1,0 +1,54 @@
+# Equivalence of the last netlist with the RTL
+
+EQCHECK_CLOCKS = core_clk fab_clk
+EQCHECK_CONSTANTS = scan_en: 0
+EQCHECK_REMOVED_PORTS = scan_out
+EQCHECK_WALL_S = 3600
+EQCHECK_HINTS = $(SYNTH_DIR)/stages
+EQCHECK_LIBERTY = $(SYNTH_DIR)/liberty.f
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Write the reference without the scan outputs, which the RTL ties low and the scan step rewires.
+# The netlist copy loses them too, as an inner wire.
+# eqcheck refuses paths through the build link, so it runs in the real folder with its inputs in in/.
+$(EQCHECK_DIR)/equivalent: $(EQCHECK_DIR)/inputs.stamp
+	@echo "eqcheck: $(EQCHECK_NETLIST) against the RTL"
+	@rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/job.yaml $@
+	@mkdir -p $(EQCHECK_DIR)/in
+	@printf '%s\n' $(RTL_FILES) > $(EQCHECK_DIR)/in/rtl.f
+	@echo "eqcheck: reference of the RTL without $(EQCHECK_REMOVED_PORTS)"
+	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(file < $(EQCHECK_LIBERTY))) \
+	  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) --threads $(THREADS) \
+	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v -f $(EQCHECK_DIR)/in/rtl.f
+	@args=(); for port in $(EQCHECK_REMOVED_PORTS); do \
+	  args+=(-e "/^module /,/\\);/{s/ $$port,//;s/,[[:space:]]*$$port\\)/)/}" \
+	        -e "s/^([[:space:]]*)output ((\\[[0-9]+:[0-9]+\\] )?)$$port;/\\1wire \\2$$port;/"); \
+	done; sed -E "$${args[@]}" $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/netlist.v
+	@cp -r $(EQCHECK_HINTS) $(EQCHECK_DIR)/in/stages
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/ref.findings; then \
+	  echo "eqcheck: the RTL leaves values free, which the check takes as don't-care"; x=dont_care; else x=free; fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(EQCHECK_LIBERTY) | paste -sd, - | sed 's/,/, /g')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(EQCHECK_CLOCKS)))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {$(EQCHECK_CONSTANTS)}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQCHECK_DIR)/job.yaml
+	@cd "$$(realpath $(EQCHECK_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -m1 'Verdict' eqcheck.out || tail -5 eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck: FAIL, exit $$status (only 0 passes)"; exit 1; fi
+	@grep -m1 'Verdict' $(EQCHECK_DIR)/eqcheck.out > $@
+	@echo "eqcheck: PASS"
