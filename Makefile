@@ -1,0 +1,46 @@
+# npe block build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP = npe
+BUILD = build
+
+# RTL, package first
+RTL_FILES ?= rtl/npe_pkg.sv $(filter-out rtl/npe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# constraints by mode
+SDC_FUNC = constraints/npe_func.sdc
+SDC_SHIFT = constraints/npe_shift.sdc
+SDC_FILES = $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+
+# synthesis results
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# The equivalence check takes the last netlist of the flow, which flow/layout.mk names once it places.
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_DIR ?= $(BUILD)/eqcheck
+include tools/eqcheck.mk
+
+.PHONY: synth eqcheck FORCE
+synth: $(SYNTH_NETLIST)
+eqcheck: $(EQCHECK_DIR)/equivalent
+
+# Rewrite a stamp only when the hashes of its inputs or the command change, so that a stage is redone on content, not dates.
+# $(call content_stamp,FILES,COMMAND)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH) $(SDC_FUNC) $(THREADS))
+
+$(EQCHECK_DIR)/inputs.stamp: $(SYNTH_NETLIST) $(EQCHECK_NETLIST) FORCE
+	$(call content_stamp,$(RTL_FILES) $(SYNTH_NETLIST) $(EQCHECK_NETLIST) tools/eqcheck.mk,$(EQCHECK_CLOCKS) $(EQCHECK_CONSTANTS))
