@@ -20,7 +20,7 @@ $(EQCHECK_DIR)/equivalent: $(EQCHECK_DIR)/inputs.stamp
 	@mkdir -p $(EQCHECK_DIR)/in
 	@printf '%s\n' $(RTL_FILES) > $(EQCHECK_DIR)/in/rtl.f
 	@echo "eqcheck: reference of the RTL without $(EQCHECK_REMOVED_PORTS)"
-	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(file < $(EQCHECK_LIBERTY))) \
+	@gatesyn --no-guess ref --top $(TOP) $(addprefix --lib ,$(file < $(EQCHECK_LIBERTY))) \
 	  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) --threads $(THREADS) \
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v -f $(EQCHECK_DIR)/in/rtl.f
 	@args=(); for port in $(EQCHECK_REMOVED_PORTS); do \

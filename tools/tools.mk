@@ -12,8 +12,10 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exi
 SIM = poppy sim
 
 # synthesis: $(SYNTH) OUT_DIR FILE_LIST SDC THREADS
+# --no-guess stops at an SDC line that fails or a value that is guessed, which would else be a warning only.
+SYNTH_ALLOW =
 SYNTH_SCRIPT = tools/synth.tcl
-SYNTH = gatesyn $(SYNTH_SCRIPT)
+SYNTH = gatesyn --no-guess $(if $(SYNTH_ALLOW),--allow $(SYNTH_ALLOW)) $(SYNTH_SCRIPT)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@echo "synth: $(TOP) from $(words $(RTL_FILES)) files into $(SYNTH_DIR)"
