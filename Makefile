@@ -15,21 +15,21 @@ SDC_FUNC = constraints/npe_func.sdc
 SDC_SHIFT = constraints/npe_shift.sdc
 SDC_FILES = $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 
-# synthesis results
+# synthesis and equivalence results
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+EQCHECK_DIR ?= $(BUILD)/eqcheck
+
+.PHONY: synth eqcheck FORCE
+synth: $(SYNTH_NETLIST)
+eqcheck: $(EQCHECK_DIR)/equivalent
 
 include tools/tools.mk
 -include flow/layout.mk
 
 # The equivalence check takes the last netlist of the flow, which flow/layout.mk names once it places.
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_DIR ?= $(BUILD)/eqcheck
 include tools/eqcheck.mk
-
-.PHONY: synth eqcheck FORCE
-synth: $(SYNTH_NETLIST)
-eqcheck: $(EQCHECK_DIR)/equivalent
 
 # Rewrite a stamp only when the hashes of its inputs or the command change, so that a stage is redone on content, not dates.
 # $(call content_stamp,FILES,COMMAND)
