@@ -2,6 +2,9 @@
 
 package npe_pkg;
 
+  // not every unit uses every size
+  /* verilator lint_off UNUSEDPARAM */
+
   // sizing
   localparam int TRACKER_DEPTH = 32;
   localparam int TRACKER_ENGINE_ENTRIES = 6;
@@ -105,8 +108,10 @@ package npe_pkg;
   endfunction
 
   // residency set of a root node address
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [SET_W-1:0] residency_set(input logic [NODE_W-1:0] root);
     residency_set = root[7:0] ^ root[15:8];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage
