@@ -1,0 +1,1288 @@
+// Node prefetch engine testbench
+
+`timescale 1ns / 1ps
+
+module npe_tb;
+  import npe_pkg::*;
+  import npe_ref::*;
+
+  // clocks and resets
+  real core_period = 1.176;
+  real fab_period = 1.0;
+  logic core_clk = 0;
+  logic fab_clk = 0;
+  logic core_rst_n = 0;
+  logic fab_rst_n = 0;
+
+  // ports of the engine
+  logic         dsc_valid;
+  logic         dsc_ready;
+  logic [127:0] dsc_data;
+  logic         dsc_release_valid;
+  logic [5:0]   dsc_release_block;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [31:0]  cpl_data;
+  logic         smem_valid;
+  logic [13:0]  smem_addr;
+  logic [255:0] smem_data;
+  logic         smem_credit;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [39:0]  axi_araddr;
+  logic [5:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [255:0] axi_rdata;
+  logic [5:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic [7:0]   scan_out;
+
+  npe dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .fab_clk           (fab_clk),
+    .fab_rst_n         (fab_rst_n),
+    .test_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (8'd0),
+    .scan_out          (scan_out),
+    .dsc_valid         (dsc_valid),
+    .dsc_ready         (dsc_ready),
+    .dsc_data          (dsc_data),
+    .dsc_release_valid (dsc_release_valid),
+    .dsc_release_block (dsc_release_block),
+    .cpl_valid         (cpl_valid),
+    .cpl_ready         (cpl_ready),
+    .cpl_data          (cpl_data),
+    .smem_valid        (smem_valid),
+    .smem_addr         (smem_addr),
+    .smem_data         (smem_data),
+    .smem_credit       (smem_credit),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_araddr        (axi_araddr),
+    .axi_arid          (axi_arid),
+    .axi_arlen         (axi_arlen),
+    .axi_arsize        (axi_arsize),
+    .axi_arburst       (axi_arburst),
+    .axi_arcache       (axi_arcache),
+    .axi_arprot        (axi_arprot),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .axi_rdata         (axi_rdata),
+    .axi_rid           (axi_rid),
+    .axi_rresp         (axi_rresp),
+    .axi_rlast         (axi_rlast)
+  );
+
+  npe_tb_sm u_sm (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .dsc_valid         (dsc_valid),
+    .dsc_ready         (dsc_ready),
+    .dsc_data          (dsc_data),
+    .dsc_release_valid (dsc_release_valid),
+    .dsc_release_block (dsc_release_block),
+    .cpl_valid         (cpl_valid),
+    .cpl_ready         (cpl_ready),
+    .cpl_data          (cpl_data)
+  );
+
+  npe_tb_smem u_smem (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .smem_valid  (smem_valid),
+    .smem_addr   (smem_addr),
+    .smem_data   (smem_data),
+    .smem_credit (smem_credit)
+  );
+
+  npe_tb_l2 u_l2 (
+    .fab_clk     (fab_clk),
+    .fab_rst_n   (fab_rst_n),
+    .core_rst_n  (core_rst_n),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arid    (axi_arid),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arcache (axi_arcache),
+    .axi_arprot  (axi_arprot),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rid     (axi_rid),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast)
+  );
+
+  string test_name = "workload";
+  longint unsigned seed = 1;
+  random_source random;
+  longint core_cycle = 0;
+  real time_limit_ns = 400000.0;
+  int first_region = 64;
+  bit judging = 0;
+
+  // Run set-up
+
+  initial begin
+    real period;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+    end
+    random = new(seed * 1000003 + 17);
+    first_region = 64 + int'(random.below(3000));
+    bench_image = new(seed * 7919 + 5);
+    bench_board = new(bench_image);
+    bench_board.core_period = core_period;
+    u_l2.reseed(seed * 31 + 1);
+    u_smem.reseed(seed * 31 + 2);
+    u_sm.reseed(seed * 31 + 3);
+  end
+
+  initial begin
+    #0.1;
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      #(fab_period / 2.0) fab_clk = ~fab_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+  end
+
+  // Port values during and right after each reset
+
+  int core_low_edges = 0;
+  int core_high_edges = 1000;
+  int core_last_low = 0;
+  int fab_low_edges = 0;
+  int fab_high_edges = 1000;
+  int fab_last_low = 0;
+  int sweep_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end
+    else begin
+      if (core_high_edges == 0) begin
+        core_last_low = core_low_edges;
+      end
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+    if ((core_rst_n === 1'b0 && core_low_edges >= 6)
+        || (core_rst_n === 1'b1 && core_high_edges <= 5 && core_last_low >= 6)) begin
+      if (dsc_ready !== 1'b0 || cpl_valid !== 1'b0 || smem_valid !== 1'b0) begin
+        fail($sformatf("core reset: dsc_ready %b cpl_valid %b smem_valid %b, all must be 0", dsc_ready,
+                       cpl_valid, smem_valid));
+      end
+    end
+
+    // the residency sweep of 256 sets keeps dsc_ready low for about 260 cycles
+    if (core_rst_n === 1'b1 && core_last_low >= 6 && core_high_edges < 128 && dsc_ready === 1'b1) begin
+      fail($sformatf("dsc_ready rose %0d cycles after the core reset, before the residency sweep could end",
+                     core_high_edges));
+      core_last_low = 0;
+    end
+    if (core_rst_n === 1'b1 && core_last_low >= 6 && dsc_ready === 1'b1 && sweep_cycles == 0) begin
+      sweep_cycles = core_high_edges;
+    end
+
+    if (judging) begin
+      if ($isunknown({dsc_ready, cpl_valid, smem_valid})) begin
+        fail($sformatf("unknown control output: dsc_ready %b cpl_valid %b smem_valid %b", dsc_ready, cpl_valid,
+                       smem_valid));
+      end
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    if (fab_rst_n === 1'b0) begin
+      fab_low_edges++;
+      fab_high_edges = 0;
+    end
+    else begin
+      if (fab_high_edges == 0) begin
+        fab_last_low = fab_low_edges;
+      end
+      fab_high_edges++;
+      fab_low_edges = 0;
+    end
+    if ((fab_rst_n === 1'b0 && fab_low_edges >= 6)
+        || (fab_rst_n === 1'b1 && fab_high_edges <= 5 && fab_last_low >= 6)) begin
+      if (axi_arvalid !== 1'b0 || axi_rready !== 1'b0) begin
+        fail($sformatf("fabric reset: axi_arvalid %b axi_rready %b, both must be 0", axi_arvalid, axi_rready));
+      end
+    end
+    if (judging) begin
+      if ($isunknown({axi_arvalid, axi_rready})) begin
+        fail($sformatf("unknown control output: axi_arvalid %b axi_rready %b", axi_arvalid, axi_rready));
+      end
+      if (axi_arvalid === 1'b1
+          && $isunknown({axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst, axi_arcache, axi_arprot})) begin
+        fail("unknown AR payload with axi_arvalid");
+      end
+    end
+  end
+
+  // Run control
+
+  function automatic void summary();
+    note($sformatf("%0d descriptors accepted, %0d reads, %0d beats written, %0d releases",
+                   bench_board.descriptors_accepted, bench_board.reads_issued, bench_board.beats_written,
+                   u_sm.released));
+    note($sformatf("completions: OK %0d, READ_ERROR %0d, RANGE_ERROR %0d, MALFORMED %0d, CONFIG %0d, DISABLED %0d",
+                   bench_board.completions[0], bench_board.completions[1], bench_board.completions[2],
+                   bench_board.completions[3], bench_board.completions[4], bench_board.completions[5]));
+  endfunction
+
+  task automatic finish_run();
+    summary();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic dump_outstanding();
+    int shown;
+    shown = 0;
+    foreach (bench_board.outstanding[tag]) begin
+      if (shown < 8) begin
+        note($sformatf("outstanding: %s, accepted at %0.3f ns", bench_board.outstanding[tag].image(),
+                       bench_board.outstanding[tag].accepted));
+      end
+      shown++;
+    end
+    note($sformatf("%0d packets outstanding, %0d waiting to be sent, %0d blocks held, %0d reads at L2",
+                   shown, u_sm.send_queue.size(), u_sm.holds.size(), u_l2.outstanding()));
+  endtask
+
+  // Watchdog
+  initial begin
+    forever begin
+      #(1000.0 * core_period);
+      if (error_count >= MAX_ERRORS) begin
+        note("too many errors, run stopped");
+        finish_run();
+      end
+      if ($realtime > time_limit_ns) begin
+        fail($sformatf("test %s ran past its limit of %0.0f ns", test_name, time_limit_ns));
+        dump_outstanding();
+        finish_run();
+      end
+      if ((bench_board.outstanding.size() > 0 || u_sm.send_queue.size() > 0)
+          && core_cycle - u_sm.last_progress > 50000) begin
+        fail("no packet accepted, completed or released for 50,000 core cycles");
+        dump_outstanding();
+        finish_run();
+      end
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Wait until every packet has completed, every block is released and every credit is back
+  task automatic wait_idle(string step, int limit = 60000, bit with_pins = 1);
+    longint start;
+    start = core_cycle;
+    while (!(u_sm.send_queue.size() == 0 && bench_board.outstanding.size() == 0
+             && (!with_pins || u_sm.holds.size() == 0) && u_smem.settled() && dsc_valid !== 1'b1)) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        fail($sformatf("%s did not finish within %0d core cycles", step, limit));
+        dump_outstanding();
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+    note($sformatf("%s done, %0d errors so far", step, error_count));
+  endtask
+
+  task automatic wait_reads(int count, int limit = 3000);
+    longint start;
+    start = core_cycle;
+    while (u_l2.outstanding() < count && core_cycle - start < limit) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Resets at their minimum length of 8 core cycles
+
+  task automatic core_reset_begin();
+    u_sm.send_queue.delete();
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_end();
+    core_rst_n = 1'b1;
+    bench_board.core_reset($realtime);
+  endtask
+
+  task automatic pulse_core_reset();
+    core_reset_begin();
+    #(8.0 * core_period);
+    core_reset_end();
+  endtask
+
+  task automatic pulse_fab_reset();
+    fab_rst_n = 1'b0;
+    #(8.0 * core_period);
+    fab_rst_n = 1'b1;
+  endtask
+
+  // core_offset_ns and fab_offset_ns delay each pin from the call
+  task automatic pulse_resets(real core_offset_ns, real fab_offset_ns);
+    fork
+      begin
+        #(core_offset_ns);
+        pulse_core_reset();
+      end
+      begin
+        #(fab_offset_ns);
+        pulse_fab_reset();
+      end
+    join
+  endtask
+
+  task automatic power_on(int core_cycles);
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    #(real'(core_cycles) * core_period + 0.05);
+    fork
+      core_reset_end();
+      fab_rst_n = 1'b1;
+    join
+    wait_cycles(8);
+    judging = 1;
+  endtask
+
+  // Packets
+
+  function automatic engine_config settings(int base, int blocks, int size, int depth, bit enable = 1,
+                                            bit reuse = 1, int cache = 0, int prot = 0);
+    engine_config value;
+    value = new();
+    value.window_base = base;
+    value.window_blocks_m1 = blocks - 1;
+    value.block_size = size;
+    value.depth_limit = depth;
+    value.enable = enable;
+    value.reuse_enable = reuse;
+    value.arcache = cache;
+    value.arprot = prot;
+    return value;
+  endfunction
+
+  function automatic logic [15:0] configure(engine_config value);
+    logic [15:0] tag;
+    tag = bench_board.take_tag();
+    u_sm.send(value.encode(tag));
+    return tag;
+  endfunction
+
+  function automatic logic [15:0] send_descriptor(node_t root, int depth);
+    logic [127:0] packet;
+    packet = bench_board.descriptor(root, depth);
+    u_sm.send(packet);
+    return packet[49:34];
+  endfunction
+
+  function automatic logic [15:0] send_malformed(int kind);
+    logic [127:0] packet;
+    logic [15:0] tag;
+    tag = bench_board.take_tag();
+    packet = {random.next64(), random.next64()};
+    packet[127:124] = 4'(kind);
+    packet[49:34] = tag;
+    u_sm.send(packet);
+    return tag;
+  endfunction
+
+  function automatic node_t root_of(int index);
+    return bench_image.root(first_region + index);
+  endfunction
+
+  // a node of some depth below a tree's root, found by a short random descent
+  function automatic node_t node_below(node_t root, int depth);
+    node_t node;
+    node_t child_base;
+    logic [7:0] mask;
+    node = root;
+    for (int level = 0; level < depth; level++) begin
+      bench_image.header(node, child_base, mask);
+      if (mask == 0) begin
+        break;
+      end
+      node = child_base + node_t'(random.below($countones(mask)));
+    end
+    return node;
+  endfunction
+
+  function automatic int reads_of(node_t address);
+    return bench_board.reads_total.exists(address) ? bench_board.reads_total[address] : 0;
+  endfunction
+
+  function automatic void expect_status(logic [15:0] tag, int status, string what);
+    if (!bench_board.result_status.exists(tag)) begin
+      fail($sformatf("%s: tag %04h has no completion", what, tag));
+    end
+    else if (bench_board.result_status[tag] != status) begin
+      fail($sformatf("%s: tag %04h completed with status %0d, expected %0d", what, tag,
+                     bench_board.result_status[tag], status));
+    end
+  endfunction
+
+  function automatic int block_of(logic [15:0] tag);
+    return bench_board.result_block.exists(tag) ? bench_board.result_block[tag] : -1;
+  endfunction
+
+  // random traffic over a pool of roots
+  function automatic void random_descriptors(int count, int regions, int child_percent = 30,
+                                             int repeat_percent = 15);
+    node_t recent[$];
+    for (int index = 0; index < count; index++) begin
+      node_t root;
+      if (recent.size() > 0 && random.chance(repeat_percent)) begin
+        root = recent[random.below(recent.size())];
+      end
+      else if (random.chance(child_percent)) begin
+        root = node_below(root_of(int'(random.below(regions))), int'(random.range(1, 3)));
+      end
+      else begin
+        root = root_of(int'(random.below(regions)));
+      end
+      recent.push_back(root);
+      void'(send_descriptor(root, int'(random.below(8))));
+    end
+  endfunction
+
+  // trees whose roots point into one shared subtree
+  function automatic void share_subtrees(int first, int count, int shared_index);
+    node_t shared_base;
+    shared_base = bench_image.child(root_of(shared_index), 0);
+    for (int index = 0; index < count; index++) begin
+      bench_image.set_node(root_of(first + index), shared_base, 8'h0F);
+    end
+  endfunction
+
+  // Tests
+
+  task automatic test_workload();
+    logic [15:0] tag;
+    bit feeding;
+    int next_root;
+    real busy_start;
+    real busy_end;
+    real idle_start;
+    real idle_end;
+    longint beats_start;
+    longint beats_end;
+    int nodes;
+    real cycles;
+    real round_trip_target;
+
+    for (int index = 0; index < 256; index++) begin
+      bench_image.set_style(first_region + index, (index % 4 == 3) ? 1 : 0);
+    end
+    power_on(20);
+    tag = configure(settings(0, 64, 2, 7, 1, 1, 3, 2));
+
+    // AR handshake to last R beat held near 2 x TRACKER_DEPTH core cycles, in a shuffled order
+    round_trip_target = real'(2 * TRACKER_DEPTH) * core_period;
+    u_l2.latency_min_ns = round_trip_target - 6.0 * core_period - 3.0 * fab_period;
+    u_l2.latency_max_ns = round_trip_target - 3.0 * fab_period;
+    u_smem.delay_min = 1;
+    u_smem.delay_max = 1;
+    u_sm.hold_min = 8;
+    u_sm.hold_max = 40;
+
+    feeding = 1;
+    next_root = 0;
+    fork
+      begin
+        while (feeding) begin
+          if (u_sm.send_queue.size() < 4) begin
+            void'(send_descriptor(root_of(next_root), 7));
+            next_root++;
+          end
+          @(posedge core_clk);
+        end
+      end
+    join_none
+
+    // steady state after the first few walks
+    while (bench_board.beats_written < 1200) begin
+      @(posedge core_clk);
+    end
+    busy_start = $realtime;
+    beats_start = bench_board.beats_written;
+    u_l2.measure = 1;
+    wait_cycles(4000);
+    busy_end = $realtime;
+    beats_end = bench_board.beats_written;
+    u_l2.measure = 0;
+    feeding = 0;
+    wait_idle("workload traffic");
+
+    nodes = int'((beats_end - beats_start) / 2);
+    cycles = (busy_end - busy_start) / core_period;
+    $display("FIGURE nodes_per_1000_cycles %0d", int'(real'(nodes) * 1000.0 / cycles));
+    $display("FIGURE busy_start_ns %0d", int'(busy_start));
+    $display("FIGURE busy_end_ns %0d", int'(busy_end));
+    note($sformatf("%0d nodes in %0.0f core cycles, L2 round trip mean %0.1f and max %0.1f core cycles over %0d reads",
+                   nodes, cycles, u_l2.round_trip_sum / real'(u_l2.round_trip_count) / core_period,
+                   u_l2.round_trip_max / core_period, u_l2.round_trip_count));
+
+    // idle with clocks running
+    idle_start = $realtime;
+    wait_cycles(int'(2100.0 / core_period) + 1);
+    idle_end = $realtime;
+    $display("FIGURE idle_start_ns %0d", int'(idle_start));
+    $display("FIGURE idle_end_ns %0d", int'(idle_end));
+    $display("FIGURE cycles %0d", core_cycle);
+    if (bench_board.completions[0] != bench_board.descriptors_accepted) begin
+      fail("not every descriptor of the workload completed OK");
+    end
+  endtask
+
+  task automatic test_dedup();
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [15:0] tags[$];
+    node_t root;
+    node_t child;
+    node_t shared;
+    treelet expected;
+    int reads_before[node_t];
+    int issued_before;
+    longint start;
+
+    for (int index = 0; index < 64; index++) begin
+      bench_image.set_style(first_region + index, (index >= 30 && index % 3 == 2) ? 3 : 1);
+    end
+    power_on(20);
+    void'(configure(settings(16, 16, 1, 7)));
+    u_l2.latency_min_ns = 30.0;
+    u_l2.latency_max_ns = 80.0;
+    u_l2.random_order = 1;
+    wait_idle("configuration");
+
+    // two descriptors with one root and one depth
+    root = root_of(0);
+    expected = walk(bench_image, root, 7, 32, 0);
+    foreach (expected.uses[address]) begin
+      reads_before[address] = reads_of(address);
+    end
+    first = send_descriptor(root, 7);
+    second = send_descriptor(root, 7);
+    wait_idle("two descriptors with one root");
+    expect_status(first, 0, "first of two descriptors with one root");
+    expect_status(second, 0, "second of two descriptors with one root");
+    if (block_of(first) != block_of(second)) begin
+      fail($sformatf("two descriptors with one treelet key completed in blocks %0d and %0d", block_of(first),
+                     block_of(second)));
+    end
+    foreach (expected.uses[address]) begin
+      if (reads_of(address) - reads_before[address] != 1) begin
+        fail($sformatf("node %09h of a treelet wanted twice was read %0d times", address,
+                       reads_of(address) - reads_before[address]));
+      end
+    end
+
+    // one root with two depth limits
+    root = root_of(1);
+    first = send_descriptor(root, 7);
+    second = send_descriptor(root, 1);
+    wait_idle("one root with two depth limits");
+    if (block_of(first) == block_of(second)) begin
+      fail("two depth limits of one root completed in one block");
+    end
+
+    // a root in flight as another walk's child
+    root = root_of(2);
+    expected = walk(bench_image, root, 7, 32, 0);
+    child = expected.places[1];
+    u_l2.slow_node_ns[child] = 400.0;
+    issued_before = reads_of(child);
+    first = send_descriptor(root, 7);
+    start = core_cycle;
+    while (reads_of(child) == issued_before && core_cycle - start < 5000) begin
+      @(posedge core_clk);
+    end
+    second = send_descriptor(child, 7);
+    wait_idle("a root in flight as another walk's child");
+    if (reads_of(child) - issued_before != 1) begin
+      fail($sformatf("node %09h, in flight for one walk and the root of another, was read %0d times", child,
+                     reads_of(child) - issued_before));
+    end
+
+    // many walks wanting one node at once
+    share_subtrees(11, 6, 10);
+    shared = bench_image.child(root_of(10), 0);
+    u_l2.slow_node_ns[shared] = 300.0;
+    issued_before = reads_of(shared);
+    for (int index = 0; index < 6; index++) begin
+      tags.push_back(send_descriptor(root_of(11 + index), 7));
+    end
+    wait_idle("six walks wanting one node");
+    if (reads_of(shared) - issued_before < 3 || reads_of(shared) - issued_before > 6) begin
+      fail($sformatf("node %09h, wanted by six walks at once, was read %0d times, expected 3 to 6", shared,
+                     reads_of(shared) - issued_before));
+    end
+    note($sformatf("shared node read %0d times for six walks", reads_of(shared) - issued_before));
+
+    // a node wanted again after its read completed
+    bench_image.set_node(root_of(17), shared, 8'h01);
+    issued_before = reads_of(shared);
+    void'(send_descriptor(root_of(17), 7));
+    wait_idle("a node wanted again");
+    if (reads_of(shared) - issued_before != 1) begin
+      fail($sformatf("node %09h, wanted again after its read, was read %0d times", shared,
+                     reads_of(shared) - issued_before));
+    end
+
+    // a resident treelet
+    issued_before = bench_board.reads_issued;
+    first = send_descriptor(root_of(0), 7);
+    wait_idle("a resident treelet");
+    expect_status(first, 0, "resident treelet");
+    if (bench_board.reads_issued != issued_before) begin
+      fail($sformatf("a resident treelet was read again (%0d reads)", bench_board.reads_issued - issued_before));
+    end
+
+    // two depth fields with one effective depth
+    void'(configure(settings(16, 16, 1, 2)));
+    root = root_of(20);
+    issued_before = bench_board.reads_issued;
+    first = send_descriptor(root, 5);
+    second = send_descriptor(root, 6);
+    wait_idle("two depth fields with one effective depth");
+    expected = walk(bench_image, root, 2, 32, 0);
+    if (block_of(first) != block_of(second)) begin
+      fail("depth fields 5 and 6 under a depth limit of 2 completed in two blocks");
+    end
+    if (bench_board.reads_issued - issued_before != expected.places.size()) begin
+      fail($sformatf("one treelet key of %0d nodes took %0d reads", expected.places.size(),
+                     bench_board.reads_issued - issued_before));
+    end
+
+    // a crowd of walks over shared subtrees
+    void'(configure(settings(16, 16, 1, 7)));
+    share_subtrees(30, 8, 29);
+    share_subtrees(40, 8, 39);
+    u_l2.latency_min_ns = 5.0;
+    u_l2.latency_max_ns = 200.0;
+    random_descriptors(150, 50, 40, 20);
+    wait_idle("walks over shared subtrees");
+  endtask
+
+  task automatic test_limits();
+    logic [15:0] tags[$];
+    int accepted_before;
+    int completed_before;
+    int count_first;
+    int block_first;
+    node_t root;
+
+    for (int index = 0; index < 220; index++) begin
+      bench_image.set_style(first_region + index, (index >= 210) ? 0 : index % 4);
+    end
+    power_on(20);
+
+    // every block size and depth limit
+    for (int size = 0; size < 3; size++) begin
+      for (int pick = 0; pick < 4; pick++) begin
+        int depth;
+        depth = (pick == 0) ? 7 : 3 - pick;
+        void'(configure(settings(8 * size, 8, size, depth)));
+        for (int index = 0; index < 6; index++) begin
+          void'(send_descriptor(root_of(int'(random.below(60))), int'(random.below(8))));
+        end
+      end
+    end
+    wait_idle("block sizes and depth limits");
+
+    // a window of two blocks held by the SM, with a slow walk in the ring
+    void'(configure(settings(100, 2, 0, 7)));
+    u_sm.hold_min = 50;
+    u_sm.hold_max = 300;
+    u_l2.slow_node_ns[bench_image.child(root_of(61), 0)] = 600.0;
+    void'(send_descriptor(root_of(61), 7));
+    for (int index = 0; index < 20; index++) begin
+      void'(send_descriptor(root_of(62 + index), int'(random.range(1, 7))));
+    end
+    wait_idle("window of two blocks");
+    u_sm.hold_min = 4;
+    u_sm.hold_max = 40;
+
+    // every walk slot in use and the descriptor queue full
+    void'(configure(settings(0, 16, 0, 7, 1, 0)));
+    wait_idle("configuration");
+    u_l2.hold_requests = 1;
+    accepted_before = u_sm.accepted;
+    completed_before = u_sm.completed;
+    for (int index = 0; index < WALKS + 64 + 16; index++) begin
+      void'(send_descriptor(root_of(90 + index), 7));
+    end
+    wait_cycles(3000);
+    note($sformatf("%0d descriptors taken while no read can issue", u_sm.accepted - accepted_before));
+    if (u_sm.accepted - accepted_before < WALKS + 64) begin
+      fail($sformatf("only %0d descriptors were taken with %0d walk slots and a queue of 64",
+                     u_sm.accepted - accepted_before, WALKS));
+    end
+    if (u_sm.completed != completed_before) begin
+      fail("a descriptor completed while no read could issue");
+    end
+    if (dsc_ready !== 1'b0) begin
+      fail("dsc_ready is high with a full descriptor queue");
+    end
+    u_l2.hold_requests = 0;
+    wait_idle("full queue");
+
+    // attach limit: one walk takes 16 attached descriptors, without reuse
+    void'(configure(settings(0, 16, 2, 7, 1, 0)));
+    wait_idle("configuration");
+    u_l2.hold_requests = 1;
+    root = root_of(190);
+    tags.delete();
+    for (int index = 0; index < 20; index++) begin
+      tags.push_back(send_descriptor(root, 7));
+    end
+    wait_cycles(800);
+    u_l2.hold_requests = 0;
+    wait_idle("attach limit");
+    block_first = block_of(tags[0]);
+    count_first = 0;
+    foreach (tags[index]) begin
+      expect_status(tags[index], 0, "attach limit");
+      if (block_of(tags[index]) == block_first) begin
+        count_first++;
+      end
+    end
+    if (count_first != 1 + ATTACH_ENTRIES) begin
+      fail($sformatf("%0d descriptors completed with the first walk of one key, expected %0d", count_first,
+                     1 + ATTACH_ENTRIES));
+    end
+    for (int index = 1 + ATTACH_ENTRIES; index < 20; index++) begin
+      if (block_of(tags[index]) == block_first) begin
+        fail($sformatf("descriptor %0d beyond the attach limit completed with the first walk", index));
+      end
+    end
+
+    // pin limit: 63 pins on one block, the 64th waits at walk start
+    void'(configure(settings(0, 4, 0, 7, 1, 1)));
+    wait_idle("configuration");
+    u_sm.release_enable = 0;
+    root = root_of(191);
+    completed_before = u_sm.completed;
+    for (int index = 0; index < PIN_MAX + 8; index++) begin
+      void'(send_descriptor(root, 7));
+    end
+    void'(send_descriptor(root_of(192), 7));
+    wait_cycles(3000);
+    if (u_sm.completed - completed_before != PIN_MAX) begin
+      fail($sformatf("%0d completions with releases held, expected %0d pins", u_sm.completed - completed_before,
+                     PIN_MAX));
+    end
+    u_sm.release_enable = 1;
+    wait_idle("pin limit");
+
+    // releases of blocks that hold no pin are ignored
+    for (int block = 0; block < 4; block++) begin
+      u_sm.release_queue.push_back(block);
+    end
+    u_sm.release_queue.push_back(50);
+    wait_cycles(20);
+    for (int index = 0; index < 12; index++) begin
+      void'(send_descriptor(root_of(193 + index % 6), int'(random.range(2, 7))));
+    end
+    wait_idle("releases without pins");
+
+    // full frontier with the largest treelets
+    void'(configure(settings(0, 32, 2, 7, 1, 0)));
+    u_l2.hold_requests = 1;
+    for (int index = 0; index < 24; index++) begin
+      void'(send_descriptor(root_of(210 + index % 8), 7 - index / 8 % 2));
+    end
+    wait_cycles(1500);
+    u_l2.hold_requests = 0;
+    wait_idle("full frontier");
+  endtask
+
+  task automatic test_errors();
+    node_t root;
+    node_t node;
+    treelet expected;
+    int region;
+
+    bench_board.with_errors = 1;
+    for (int index = 0; index < 80; index++) begin
+      bench_image.set_style(first_region + index, (index % 2) ? 3 : 1);
+    end
+    power_on(20);
+    void'(configure(settings(0, 16, 1, 4)));
+
+    // failing reads, one kind a tree
+    for (int index = 0; index < 12; index++) begin
+      expected = walk(bench_image, root_of(index), 4, 32, 0);
+      node = expected.places[(1 + index % 5) % expected.places.size()];
+      bench_image.error_kind[node] = 1 + index % 6;
+    end
+    bench_image.error_kind[root_of(12)] = READ_SLVERR_BEAT0;
+    bench_image.error_kind[root_of(13)] = READ_LAST_MISSING;
+
+    // far children: beyond 2^26 nodes, and on either side of that limit
+    root = root_of(14);
+    bench_image.set_node(bench_image.child(root, 0), root + node_t'(64'd1 << 27), 8'h07);
+    root = root_of(15);
+    bench_image.set_node(root, root - node_t'(RANGE_LIMIT), 8'h03);
+    root = root_of(16);
+    bench_image.set_node(root, root + node_t'(RANGE_LIMIT) - 1, 8'h03);
+    root = root_of(17);
+    bench_image.set_node(root, root + node_t'(RANGE_LIMIT) - 5, 8'h1F);
+
+    // a far child below the depth limit
+    root = root_of(18);
+    expected = walk(bench_image, root, 1, 32, 0);
+    bench_image.set_node(expected.places[expected.places.size() - 1], root - node_t'(64'd1 << 28), 8'h01);
+
+    // nodes reached twice: a node that shares its parent's children, and a cycle to the root
+    root = root_of(19);
+    bench_image.set_node(root, bench_image.child(root, 0), 8'h0F);
+    bench_image.set_node(bench_image.child(root, 1), bench_image.child(root, 0), 8'h07);
+    bench_image.set_node(bench_image.child(root, 2), root, 8'h01);
+
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 20; index++) begin
+        void'(send_descriptor(root_of(index), (round == 2) ? 1 : 7));
+        if (index % 5 == 0) begin
+          void'(send_malformed((index / 5 % 2) ? 0 : 3 + 12 * round));
+        end
+      end
+      void'(configure(settings(0, 16, 3, 4)));
+      void'(send_descriptor(root_of(20 + round), 7));
+    end
+    wait_idle("errors");
+
+    // releases of blocks that hold no pin
+    for (int block = 0; block < 16; block++) begin
+      u_sm.release_queue.push_back(block);
+    end
+    wait_cycles(40);
+
+    // the engine keeps working
+    bench_image.error_kind.delete();
+    void'(configure(settings(0, 16, 2, 7)));
+    random_descriptors(40, 20, 30, 10);
+    for (int index = 0; index < 30; index++) begin
+      void'(send_descriptor(root_of(40 + index), int'(random.below(8))));
+    end
+    wait_idle("traffic after errors");
+  endtask
+
+  task automatic test_axi();
+    for (int index = 0; index < 80; index++) begin
+      bench_image.set_style(first_region + index, (index % 3 == 0) ? 1 : 3);
+    end
+    share_subtrees(60, 6, 59);
+    power_on(20);
+    void'(configure(settings(32, 32, 2, 7, 1, 1, 11, 5)));
+    u_l2.random_order = 1;
+    u_l2.latency_min_ns = 2.0;
+    u_l2.latency_max_ns = 500.0;
+    u_l2.arready_gap_percent = 20;
+    u_l2.arready_gap_max = 40;
+    u_l2.rvalid_gap_percent = 20;
+    u_l2.rvalid_gap_max = 40;
+    random_descriptors(120, 70, 35, 15);
+    wait_idle("reordered and stalled AXI traffic");
+    void'(configure(settings(32, 32, 1, 3, 1, 0, 2, 1)));
+    u_l2.arready_gap_percent = 60;
+    u_l2.arready_gap_max = 4;
+    u_l2.rvalid_gap_percent = 60;
+    u_l2.rvalid_gap_max = 3;
+    random_descriptors(80, 70, 35, 15);
+    wait_idle("short AXI gaps");
+  endtask
+
+  task automatic test_credits();
+    bit starving;
+    for (int index = 0; index < 80; index++) begin
+      bench_image.set_style(first_region + index, (index % 2) ? 0 : 3);
+    end
+    power_on(20);
+    void'(configure(settings(64, 16, 2, 7)));
+    u_l2.random_order = 1;
+    u_l2.latency_min_ns = 20.0;
+    u_l2.latency_max_ns = 90.0;
+    u_smem.delay_min = 1;
+    u_smem.delay_max = 120;
+    starving = 1;
+    fork
+      begin
+        while (starving) begin
+          wait_cycles(1200);
+          u_smem.hold_credits = 1;
+          wait_cycles(500);
+          u_smem.hold_credits = 0;
+        end
+      end
+    join_none
+    random_descriptors(70, 60, 20, 10);
+    wait_idle("slow and starved credits", 200000);
+    starving = 0;
+    u_smem.hold_credits = 0;
+    u_smem.delay_min = 30;
+    u_smem.delay_max = 30;
+    random_descriptors(20, 60, 20, 10);
+    wait_idle("late credits");
+    note($sformatf("at most %0d beats were waiting for a credit", u_smem.used_max));
+  endtask
+
+  task automatic test_config();
+    logic [15:0] first_after[$];
+    engine_config value;
+    engine_config previous;
+
+    for (int index = 0; index < 80; index++) begin
+      bench_image.set_style(first_region + index, index % 4);
+    end
+    power_on(20);
+
+    // descriptors before any configuration complete as DISABLED
+    for (int index = 0; index < 3; index++) begin
+      void'(send_descriptor(root_of(index), 7));
+    end
+    previous = new();
+    u_l2.random_order = 1;
+    u_l2.latency_min_ns = 10.0;
+    u_l2.latency_max_ns = 120.0;
+    for (int step = 0; step < 14; step++) begin
+      int size;
+      int blocks;
+      int base;
+      size = int'(random.below(3));
+      base = int'(random.below(256));
+      blocks = int'(random.range(1, 64));
+      while (base * 32 + blocks * (16 << size) * 2 > 16384) begin
+        blocks = blocks / 2 + 1;
+        base = base / 2;
+      end
+      if (step % 3 == 1) begin
+        value = previous.copy();
+        value.depth_limit = int'(random.below(8));
+        value.reuse_enable = random.chance(50);
+        value.arcache = int'(random.below(16));
+        value.arprot = int'(random.below(8));
+        value.enable = (step != 4);
+      end
+      else begin
+        value = settings(base, blocks, size, int'(random.below(8)), step != 6, random.chance(60),
+                         int'(random.below(16)), int'(random.below(8)));
+      end
+      void'(configure(value));
+      if (!value.same_window(previous) && value.enable) begin
+        logic [15:0] tag;
+        tag = send_descriptor(root_of(int'(random.below(60))), 7);
+        first_after.push_back(tag);
+      end
+      previous = value;
+      random_descriptors(int'(random.range(8, 20)), 60, 30, 25);
+    end
+    wait_idle("configuration changes in traffic");
+
+    // a changed window restarts the ring at block 0
+    foreach (first_after[index]) begin
+      if (bench_board.result_status.exists(first_after[index]) && bench_board.result_status[first_after[index]] <= 2
+          && block_of(first_after[index]) != 0) begin
+        fail($sformatf("first walk after a window change took block %0d, not block 0", block_of(first_after[index])));
+      end
+    end
+  endtask
+
+  task automatic test_core_reset();
+    node_t resident[$];
+    engine_config value;
+    int earlier_reads;
+    for (int index = 0; index < 80; index++) begin
+      bench_image.set_style(first_region + index, (index % 3 == 0) ? 0 : 3);
+    end
+    power_on(20);
+    value = settings(0, 8, 2, 7);
+    void'(configure(value));
+    for (int index = 0; index < 6; index++) begin
+      resident.push_back(root_of(index));
+      void'(send_descriptor(root_of(index), 7));
+    end
+    wait_idle("treelets made resident");
+
+    for (int round = 0; round < 3; round++) begin
+      // reads outstanding that the L2 returns late
+      u_l2.latency_min_ns = 100.0;
+      u_l2.latency_max_ns = 300.0;
+      u_l2.random_order = 1;
+      random_descriptors(12, 40, 30, 0);
+      wait_reads(6);
+      u_l2.hold_returns = 1;
+      wait_cycles(int'(random.range(5, 60)));
+      #(random.below(1000) / 1000.0);
+      note($sformatf("core reset with %0d reads outstanding", u_l2.outstanding()));
+      u_smem.spurious_credit_after_reset = 1;
+      pulse_core_reset();
+
+      // accesses in the first cycle after the reset
+      u_l2.hold_returns = 0;
+      void'(configure(value));
+      u_sm.cpl_ready_percent = 100;
+      wait_cycles(3);
+      u_smem.spurious_credit_after_reset = 0;
+
+      // a treelet resident before the reset is walked again
+      earlier_reads = reads_of(resident[round]);
+      void'(send_descriptor(resident[round], 7));
+      u_smem.delay_min = 20;
+      u_smem.delay_max = 60;
+      random_descriptors(16, 40, 30, 10);
+      wait_idle($sformatf("traffic after core reset %0d", round));
+      if (reads_of(resident[round]) == earlier_reads) begin
+        fail("a treelet resident before the core reset completed without being read again");
+      end
+      u_smem.delay_min = 1;
+      u_smem.delay_max = 4;
+      note($sformatf("dsc_ready rose %0d cycles after the core reset", sweep_cycles));
+      sweep_cycles = 0;
+    end
+  endtask
+
+  task automatic test_fab_reset();
+    for (int index = 0; index < 80; index++) begin
+      bench_image.set_style(first_region + index, (index % 2) ? 1 : 3);
+    end
+    power_on(20);
+    void'(configure(settings(0, 16, 1, 7)));
+    for (int round = 0; round < 4; round++) begin
+      u_l2.latency_min_ns = 60.0;
+      u_l2.latency_max_ns = 300.0;
+      u_l2.random_order = 1;
+      random_descriptors(14, 60, 30, 10);
+      wait_reads(8);
+      wait_cycles(int'(random.range(1, 40)));
+      #(random.below(1000) / 1000.0);
+      note($sformatf("fabric reset with %0d reads outstanding", u_l2.outstanding()));
+      u_l2.junk_beat_after_reset = 1;
+      fork
+        pulse_fab_reset();
+        random_descriptors(4, 60, 30, 10);
+      join
+      wait_cycles(2);
+      u_l2.junk_beat_after_reset = 0;
+      wait_idle($sformatf("walks across fabric reset %0d", round));
+      bench_board.check_losses();
+      u_l2.latency_min_ns = 10.0;
+      u_l2.latency_max_ns = 80.0;
+      random_descriptors(10, 60, 30, 20);
+      wait_idle($sformatf("traffic after fabric reset %0d", round));
+    end
+  endtask
+
+  task automatic test_resets();
+    engine_config value;
+    node_t resident;
+    for (int index = 0; index < 80; index++) begin
+      bench_image.set_style(first_region + index, index % 4);
+    end
+
+    // both resets at their minimum length from the start state
+    power_on(8);
+    value = settings(0, 16, 1, 7);
+    void'(configure(value));
+    resident = root_of(0);
+    void'(send_descriptor(resident, 7));
+    wait_idle("first traffic");
+
+    for (int round = 0; round < 28; round++) begin
+      int kind;
+      int offset;
+      int start;
+      real core_offset;
+      real fab_offset;
+      bit core_involved;
+      kind = round % 7;
+      offset = round % 8;
+      u_l2.latency_min_ns = 20.0;
+      u_l2.latency_max_ns = 150.0;
+      u_l2.random_order = 1;
+      random_descriptors(10, 60, 30, 10);
+
+      // start from a transfer between the clocks: a returned read or an issued one
+      if (round % 2 == 0) begin
+        start = u_l2.reads_done;
+        for (int wait_edges = 0; wait_edges < 3000 && u_l2.reads_done == start; wait_edges++) begin
+          @(posedge fab_clk);
+        end
+      end
+      else begin
+        start = bench_board.reads_issued;
+        for (int wait_edges = 0; wait_edges < 3000 && bench_board.reads_issued == start; wait_edges++) begin
+          @(posedge fab_clk);
+        end
+      end
+      #(real'(offset) * fab_period + real'((round * 137) % 1000) / 1000.0);
+
+      core_offset = 0.0;
+      fab_offset = 0.0;
+      core_involved = 1;
+      case (kind)
+        0, 1: ;
+        2: fab_offset = real'(1 + round % 7) * core_period;
+        3: core_offset = real'(1 + round % 7) * core_period;
+        4: fab_offset = 0.3 * core_period;
+        5: core_offset = 7.9 * core_period;
+        default: core_involved = 0;
+      endcase
+      note($sformatf("reset kind %0d at offset %0d: core %0.3f ns, fabric %0.3f ns", kind, offset,
+                     core_offset, fab_offset));
+      if (kind == 1) begin
+        pulse_core_reset();
+      end
+      else if (kind == 6) begin
+        pulse_fab_reset();
+      end
+      else begin
+        pulse_resets(core_offset, fab_offset);
+      end
+      if (core_involved) begin
+        void'(configure(value));
+      end
+      wait_idle($sformatf("walks across reset %0d", round));
+      if (kind == 6) begin
+        bench_board.check_losses();
+      end
+
+      // checked traffic, with a treelet that may have been resident
+      u_l2.latency_min_ns = 5.0;
+      u_l2.latency_max_ns = 60.0;
+      void'(send_descriptor(resident, 7));
+      random_descriptors(5, 60, 30, 10);
+      wait_idle($sformatf("traffic after reset %0d", round));
+    end
+  endtask
+
+  task automatic test_release();
+    node_t pool[$];
+    for (int index = 0; index < 40; index++) begin
+      bench_image.set_style(first_region + index, index % 4);
+    end
+    power_on(20);
+    void'(configure(settings(8, 4, 0, 3)));
+    u_sm.hold_min = 20;
+    u_sm.hold_max = 400;
+    u_sm.release_with_completion = 1;
+    u_sm.recheck_period = 64;
+    u_sm.cpl_ready_percent = 50;
+    u_l2.random_order = 1;
+    u_l2.latency_min_ns = 5.0;
+    u_l2.latency_max_ns = 150.0;
+    for (int index = 0; index < 10; index++) begin
+      pool.push_back((index < 7) ? root_of(index) : node_below(root_of(index - 7), 1));
+    end
+    for (int index = 0; index < 160; index++) begin
+      void'(send_descriptor(pool[random.below(pool.size())], int'(random.range(2, 3))));
+    end
+    wait_idle("held and released blocks", 200000);
+
+    // larger blocks, a wider window and breadth-first order under shuffled returns
+    void'(configure(settings(8, 6, 2, 7, 1, 1)));
+    u_sm.hold_min = 1;
+    u_sm.hold_max = 600;
+    u_l2.latency_max_ns = 400.0;
+    for (int index = 0; index < 60; index++) begin
+      void'(send_descriptor(pool[random.below(pool.size())], int'(random.below(8))));
+    end
+    wait_idle("wider window", 200000);
+  endtask
+
+  task automatic test_mixed();
+    for (int index = 0; index < 120; index++) begin
+      bench_image.set_style(first_region + index, int'(random.below(4)));
+    end
+    share_subtrees(100, 8, 99);
+    share_subtrees(110, 5, 109);
+    power_on(20);
+    u_l2.random_order = 1;
+    u_l2.latency_min_ns = 3.0;
+    u_l2.latency_max_ns = 300.0;
+    u_l2.arready_gap_percent = 10;
+    u_l2.arready_gap_max = 10;
+    u_l2.rvalid_gap_percent = 10;
+    u_l2.rvalid_gap_max = 10;
+    u_smem.delay_min = 1;
+    u_smem.delay_max = 20;
+    u_sm.send_gap_percent = 20;
+    u_sm.cpl_ready_percent = 70;
+    u_sm.hold_min = 5;
+    u_sm.hold_max = 200;
+    for (int round = 0; round < 4; round++) begin
+      int size;
+      size = int'(random.below(3));
+      void'(configure(settings(int'(random.below(64)), int'(random.range(2, 16)), size, int'(random.range(2, 7)),
+                               1, random.chance(70), int'(random.below(16)), int'(random.below(8)))));
+      random_descriptors(60, 120, 40, 20);
+    end
+    wait_idle("mixed traffic", 200000);
+  endtask
+
+  // Test selection
+
+  initial begin
+    #1.0;
+    note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
+    case (test_name)
+      "workload": test_workload();
+      "dedup": test_dedup();
+      "limits": test_limits();
+      "errors": test_errors();
+      "axi": test_axi();
+      "credits": test_credits();
+      "config": test_config();
+      "core_reset": test_core_reset();
+      "fab_reset": test_fab_reset();
+      "resets": test_resets();
+      "release": test_release();
+      "mixed": test_mixed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,113 @@
+#!/bin/bash
+# Top-level testbench runs
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/tb
+threads=4
+period_ns=1.176
+passed=0
+failed=0
+
+# Each entry is one run's plusargs
+runs=(
+  "+test=workload"
+  "+test=dedup"
+  "+test=limits"
+  "+test=errors"
+  "+test=axi +seed=3"
+  "+test=credits"
+  "+test=config"
+  "+test=core_reset"
+  "+test=fab_reset"
+  "+test=resets"
+  "+test=release"
+  "+test=mixed +seed=5"
+)
+
+# Pick simulators: all, verilator or four-state; a second word picks one run by name
+simulators=${1:-all}
+only=${2:-}
+
+: "${FLOW_HOME:?must point at the flow scripts that hold the ASAP7 platform}"
+mkdir -p "$build/logs"
+
+# Write the file list, with the PDK's clock-gate cell model in place
+files=$build/files.f
+{
+  echo "$root/rtl/npe_pkg.sv"
+  for file in $(ls "$root"/rtl/*.sv | sort); do
+    [ "$file" = "$root/rtl/npe_pkg.sv" ] || echo "$file"
+  done
+  echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  sed "s|^|$root/|" "$root/tb/bench.f"
+} > "$files"
+
+# Judge a log: its last line of its own is BENCH PASS, and nothing failed
+judge() {
+  local label=$1
+  local status=$2
+  local log=$3
+  local last
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] \
+      && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' -e '\$error' "$log"; then
+    echo "PASS  $label"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $label (exit $status, last line: $last)"
+    grep -m 5 'BENCH FAIL' "$log" | sed 's/^/      /'
+    failed=$((failed + 1))
+  fi
+}
+
+run_name() {
+  echo "$1" | sed -e 's/^+//' -e 's/ +/,/g'
+}
+
+if [ "$simulators" = all ] || [ "$simulators" = verilator ]; then
+  echo "Building the bench in Verilator"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      --x-assign unique --x-initial unique --top-module npe_tb -j "$threads" \
+      --Mdir "$build/verilator" -f "$files" > "$build/logs/verilator_build.log" 2>&1; then
+    echo "FAIL  Verilator build, see $build/logs/verilator_build.log"
+    failed=$((failed + ${#runs[@]}))
+  else
+    index=0
+    for run in "${runs[@]}"; do
+      index=$((index + 1))
+      name=$(run_name "$run")
+      [ -z "$only" ] || [ "$name" = "$only" ] || continue
+      log=$build/logs/verilator_$name.log
+      start=$(date +%s.%N)
+      # shellcheck disable=SC2086
+      (cd "$root" && timeout 300 "$build/verilator/Vnpe_tb" $run +verilator+rand+reset+2 \
+        +verilator+seed+$index +period_ns=$period_ns) > "$log" 2>&1
+      status=$?
+      seconds=$(echo "$(date +%s.%N) - $start" | bc)
+      judge "verilator $name (${seconds%???????} s)" "$status" "$log"
+    done
+  fi
+fi
+
+if [ "$simulators" = all ] || [ "$simulators" = four-state ]; then
+  echo "Running the bench in the four-state simulator"
+  index=0
+  for run in "${runs[@]}"; do
+    index=$((index + 1))
+    name=$(run_name "$run")
+    [ -z "$only" ] || [ "$name" = "$only" ] || continue
+    log=$build/logs/four_state_$name.log
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    (cd "$root" && timeout 900 bash -c 'source tools/bench_sim.sh && four_state_run "$@"' run \
+      "$files" "$index" "$index" "$threads" "$build/four-state-cache" $run +period_ns=$period_ns) > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    judge "four-state $name (${seconds%???????} s)" "$status" "$log"
+  done
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
