@@ -1,0 +1,22 @@
+// SRAM wrapper, 64 x 28
+
+module npe_sram_64x28 (
+  input logic clk,
+  input logic ce,
+  input logic we,
+  input logic [5:0] addr,
+  input logic [27:0] wdata,
+  output logic [27:0] rdata
+);
+
+  // Read data is valid only in the cycle after a read
+  fakeram7_64x28 u_macro (
+    .rd_out(rdata),
+    .addr_in(addr),
+    .we_in(we),
+    .wd_in(wdata),
+    .clk(clk),
+    .ce_in(ce)
+  );
+
+endmodule
