@@ -7,6 +7,10 @@ EQCHECK_WALL_S = 3600
 EQCHECK_HINTS = $(SYNTH_DIR)/stages
 EQCHECK_LIBERTY = $(SYNTH_DIR)/liberty.f
 
+# Under free the netlist must agree whatever value an x of the RTL takes.
+# dont_care lets the x take whichever value serves, which is a weaker claim.
+EQCHECK_GOLDEN_X = free
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -21,23 +25,23 @@ $(EQCHECK_DIR)/equivalent: $(EQCHECK_DIR)/inputs.stamp
 	@printf '%s\n' $(RTL_FILES) > $(EQCHECK_DIR)/in/rtl.f
 	@echo "eqcheck: reference of the RTL without $(EQCHECK_REMOVED_PORTS)"
 	@gatesyn --no-guess ref --top $(TOP) $(addprefix --lib ,$(file < $(EQCHECK_LIBERTY))) \
-	  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) --threads $(THREADS) \
+	  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) --ignore-assertions --threads $(THREADS) \
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v -f $(EQCHECK_DIR)/in/rtl.f
 	@args=(); for port in $(EQCHECK_REMOVED_PORTS); do \
 	  args+=(-e "/^module /,/\\);/{s/ $$port,//;s/,[[:space:]]*$$port\\)/)/}" \
 	        -e "s/^([[:space:]]*)output ((\\[[0-9]+:[0-9]+\\] )?)$$port;/\\1wire \\2$$port;/"); \
 	done; sed -E "$${args[@]}" $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/netlist.v
 	@cp -r $(EQCHECK_HINTS) $(EQCHECK_DIR)/in/stages
-	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/ref.findings; then \
-	  echo "eqcheck: the RTL leaves values free, which the check takes as don't-care"; x=dont_care; else x=free; fi; \
-	{ echo "input_paths:"; \
+	@grep -E '^(x|z|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/ref.findings \
+	  | sed 's/^/eqcheck: the RTL leaves a value open: /' || true
+	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(EQCHECK_LIBERTY) | paste -sd, - | sed 's/,/, /g')]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: $$x"; \
+	  echo "golden_x: $(EQCHECK_GOLDEN_X)"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(EQCHECK_CLOCKS)))]"; \
 	  echo "control_rule: off"; \

@@ -61,7 +61,7 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 puts "synth: [llength $sources] source files, top $top"
-read_rtl -top $top {*}$sources
+read_rtl -top $top -ignore_assertions {*}$sources
 
 # constrain and build
 read_sdc -read_dir /opt/signoff $sdc_file
