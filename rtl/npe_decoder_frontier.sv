@@ -1,0 +1,339 @@
+// Decoder frontier queue
+
+module npe_decoder_frontier
+  import npe_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          test_enable,
+
+  // child pushes
+  input  logic                          push_valid,
+  input  logic [7:0]                    push_candidates,
+  input  logic [7:0]                    push_mask,
+  input  logic [7:0][2:0]               push_prefix,
+  input  logic [3:0]                    push_count,
+  input  logic [WALK_W-1:0]             push_walk,
+  input  logic [DEPTH_W-1:0]            push_depth,
+  input  logic [7:0][OFFSET_W-1:0]      push_offset,
+  input  logic [NODE_W-1:0]             push_base,
+  input  logic                          push_base_first,
+
+  // root pushes from walk start
+  input  logic                          root_push,
+  input  logic [WALK_W-1:0]             root_walk,
+  output logic [3:0]                    buffer_free,
+
+  // walk table
+  input  logic [WALKS-1:0][NODE_W-1:0]  walk_root,
+  input  logic [WALKS-1:0][COUNT_W-1:0] walk_popped,
+  output logic                          pop_valid,
+  output logic [WALK_W-1:0]             pop_walk,
+
+  // requests to dedup
+  output logic                          req_valid,
+  input  logic                          req_ready,
+  output logic [WALK_W-1:0]             req_walk,
+  output logic [PLACE_W-1:0]            req_place,
+  output logic [DEPTH_W-1:0]            req_depth,
+  output logic [NODE_W-1:0]             req_addr
+);
+
+  localparam int BUFFER = 8;
+  localparam int HEAD = 2;
+
+  // push buffer
+  frontier_t [BUFFER-1:0] buffer_entry;
+  logic [2:0]             buffer_head;
+  logic [2:0]             buffer_tail;
+  logic [3:0]             buffer_count;
+
+  // macros, entry k in row k/2 of macro k%2
+  logic [8:0]             write_pointer;
+  logic [8:0]             read_pointer;
+  logic [9:0]             stored;
+  logic                   read_pending;
+  logic                   read_pending_odd;
+  frontier_t              even_rdata;
+  frontier_t              odd_rdata;
+
+  // head registers
+  frontier_t [HEAD-1:0]   head_entry;
+  logic                   head_first;
+  logic                   head_last;
+  logic [1:0]             head_count;
+
+  // request register and its spare
+  typedef struct packed {
+    logic [WALK_W-1:0]  walk;
+    logic [PLACE_W-1:0] place;
+    logic [DEPTH_W-1:0] depth;
+    logic [NODE_W-1:0]  addr;
+  } request_t;
+
+  logic                   req_valid_q;
+  request_t               req_q;
+  logic                   spare_valid_q;
+  request_t               spare_q;
+
+  // choose the moves of this cycle
+  logic macros_empty;
+  logic read_issue;
+  logic read_odd;
+  logic bypass;
+  logic write_first;
+  logic write_second;
+  logic direct_ready;
+  logic shift;
+  logic direct_take;
+  logic head_leave;
+  logic head_in;
+  logic req_load;
+
+  assign macros_empty = (stored == 10'd0) && !read_pending;
+  assign read_issue = (stored != 10'd0) && ((head_count == 2'd0) || ((head_count == 2'd1) && !read_pending));
+  assign read_odd = read_pointer[0];
+  assign bypass = macros_empty && (buffer_count != 4'd0) && (head_count != 2'd2);
+  assign write_first = !bypass && (buffer_count != 4'd0) && !(read_issue && (read_odd == write_pointer[0]));
+  assign write_second = write_first && (buffer_count >= 4'd2) && !read_issue;
+  assign head_leave = (head_count != 2'd0) && !spare_valid_q;
+  assign head_in = read_pending || bypass;
+
+  // When the whole queue is empty, the child at the header's own child base
+  // goes straight to the request register, because that child needs no root
+  // addition.
+  assign direct_ready = macros_empty && (buffer_count == 4'd0) && (head_count == 2'd0) && !req_valid_q && !spare_valid_q;
+  assign shift = direct_ready && push_base_first;
+  assign direct_take = shift && push_valid && (push_count != 4'd0);
+  assign req_load = head_leave || direct_take;
+
+  // place the pushed children behind the buffer tail
+  logic [7:0][2:0]            slot_index;
+  logic [7:0]                 to_buffer;
+  logic [BUFFER-1:0]          slot_write;
+  logic [BUFFER-1:0][OFFSET_W-1:0] slot_offset;
+  frontier_t [BUFFER-1:0]     slot_data;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      slot_index[i] = buffer_tail + push_prefix[i] - 3'(shift);
+      to_buffer[i] = push_valid && push_mask[i] && !(shift && (push_prefix[i] == 3'd0));
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < BUFFER; s++) begin
+      slot_write[s] = root_push && (buffer_tail == 3'(s));
+      slot_offset[s] = '0;
+      for (int i = 0; i < 8; i++) begin
+        slot_write[s] = slot_write[s] || (to_buffer[i] && (slot_index[i] == 3'(s)));
+        if (push_candidates[i] && (slot_index[i] == 3'(s))) begin
+          slot_offset[s] = slot_offset[s] | push_offset[i];
+        end
+      end
+      if (root_push) begin
+        slot_data[s] = '{walk: root_walk, depth: '0, offset: '0};
+      end
+      else begin
+        slot_data[s] = '{walk: push_walk, depth: push_depth, offset: slot_offset[s]};
+      end
+    end
+  end
+
+  for (genvar s = 0; s < BUFFER; s++) begin : g_buffer
+    logic      entry_clk;
+    frontier_t entry_q;
+
+    npe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (slot_write[s]),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= slot_data[s];
+    end
+
+    assign buffer_entry[s] = entry_q;
+  end
+
+  // move the buffer head into the macros, two entries a cycle at most
+  frontier_t  first_entry;
+  frontier_t  second_entry;
+  logic       even_write;
+  logic       odd_write;
+  logic       even_read;
+  logic       odd_read;
+  logic [7:0] even_address;
+  logic [7:0] odd_address;
+
+  assign first_entry = buffer_entry[buffer_head];
+  assign second_entry = buffer_entry[buffer_head + 3'd1];
+
+  assign even_write = (write_first && !write_pointer[0]) || (write_second && write_pointer[0]);
+  assign odd_write = (write_first && write_pointer[0]) || (write_second && !write_pointer[0]);
+  assign even_read = read_issue && !read_odd;
+  assign odd_read = read_issue && read_odd;
+  assign even_address = even_read ? read_pointer[8:1] : (write_pointer[8:1] + 8'(write_pointer[0]));
+  assign odd_address = odd_read ? read_pointer[8:1] : write_pointer[8:1];
+
+  npe_sram_256x34 u_frontier_even (
+    .clk   (clk),
+    .ce    (even_write || even_read),
+    .we    (even_write),
+    .addr  (even_address),
+    .wdata (write_pointer[0] ? second_entry : first_entry),
+    .rdata (even_rdata)
+  );
+
+  npe_sram_256x34 u_frontier_odd (
+    .clk   (clk),
+    .ce    (odd_write || odd_read),
+    .we    (odd_write),
+    .addr  (odd_address),
+    .wdata (write_pointer[0] ? first_entry : second_entry),
+    .rdata (odd_rdata)
+  );
+
+  // load the head registers from the macros or, when they are empty, the buffer
+  for (genvar e = 0; e < HEAD; e++) begin : g_head
+    logic      entry_clk;
+    frontier_t entry_q;
+
+    npe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (head_in && (head_last == 1'(e))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (read_pending) begin
+        entry_q <= read_pending_odd ? odd_rdata : even_rdata;
+      end
+      else begin
+        entry_q <= first_entry;
+      end
+    end
+
+    assign head_entry[e] = entry_q;
+  end
+
+  // queue pointers and counts
+  logic       control_load;
+  logic       control_clk;
+  logic [1:0] buffer_pop;
+  logic [3:0] buffer_push;
+  logic [1:0] macro_writes;
+
+  assign control_load = rst || push_valid || root_push || (buffer_count != 4'd0) || !macros_empty || (head_count != 2'd0) || req_valid_q || spare_valid_q;
+  assign buffer_pop = 2'(bypass) + 2'(write_first) + 2'(write_second);
+  assign buffer_push = (push_valid ? (push_count - 4'(direct_take)) : 4'd0) + 4'(root_push);
+  assign macro_writes = 2'(write_first) + 2'(write_second);
+
+  npe_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_load),
+    .test_enable (test_enable),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      buffer_head <= '0;
+      buffer_tail <= '0;
+      buffer_count <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+      read_pending <= 1'b0;
+      read_pending_odd <= 1'b0;
+      head_first <= 1'b0;
+      head_last <= 1'b0;
+      head_count <= '0;
+      req_valid_q <= 1'b0;
+      spare_valid_q <= 1'b0;
+    end
+    else begin
+      buffer_head <= buffer_head + 3'(buffer_pop);
+      buffer_tail <= buffer_tail + 3'(buffer_push);
+      buffer_count <= buffer_count + buffer_push - 4'(buffer_pop);
+      write_pointer <= write_pointer + 9'(macro_writes);
+      read_pointer <= read_pointer + 9'(read_issue);
+      stored <= stored + 10'(macro_writes) - 10'(read_issue);
+      read_pending <= read_issue;
+      read_pending_odd <= read_odd;
+      head_first <= head_first ^ head_leave;
+      head_last <= head_last ^ head_in;
+      head_count <= head_count + 2'(head_in) - 2'(head_leave);
+      req_valid_q <= req_load || spare_valid_q || (req_valid_q && !req_ready);
+      spare_valid_q <= spare_valid_q ? !req_ready : (req_load && req_valid_q && !req_ready);
+    end
+  end
+
+  // pop stage: add the walk's root and assign the next place
+  // The spare register takes a request that the output register cannot, so
+  // that req_ready steers only these two registers.
+  frontier_t          head_out;
+  logic [NODE_W-1:0]  head_address;
+  request_t           popped_request;
+  logic               output_load;
+  logic               spare_load;
+  logic               output_clk;
+  logic               spare_clk;
+
+  assign head_out = head_entry[head_first];
+  assign head_address = walk_root[head_out.walk] + {{(NODE_W - OFFSET_W){head_out.offset[OFFSET_W-1]}}, head_out.offset};
+  assign pop_valid = req_load;
+  assign pop_walk = direct_take ? push_walk : head_out.walk;
+
+  assign popped_request.walk = pop_walk;
+  assign popped_request.place = walk_popped[pop_walk][PLACE_W-1:0];
+  assign popped_request.depth = direct_take ? push_depth : head_out.depth;
+  assign popped_request.addr = direct_take ? push_base : head_address;
+
+  assign output_load = (req_load && (!req_valid_q || req_ready)) || (spare_valid_q && req_ready);
+  assign spare_load = req_load && req_valid_q && !req_ready;
+
+  npe_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_enable),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    req_q <= spare_valid_q ? spare_q : popped_request;
+  end
+
+  npe_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (test_enable),
+    .gclk        (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_q <= popped_request;
+  end
+
+  assign req_valid = req_valid_q;
+  assign req_walk = req_q.walk;
+  assign req_place = req_q.place;
+  assign req_depth = req_q.depth;
+  assign req_addr = req_q.addr;
+  assign buffer_free = 4'(BUFFER) - buffer_count;
+
+  // occupancy stays within the reservations
+  assert property (@(posedge clk) disable iff (rst) (11'(buffer_count) + 11'(stored) + 11'(read_pending) + 11'(head_count) + 11'(req_valid_q) + 11'(spare_valid_q)) <= 11'(FRONTIER_ENTRIES));
+  assert property (@(posedge clk) disable iff (rst) buffer_count <= 4'(BUFFER));
+  assert property (@(posedge clk) disable iff (rst) head_count <= 2'(HEAD));
+  assert property (@(posedge clk) disable iff (rst) (push_valid && (push_count != 4'd0)) |-> (buffer_push <= buffer_free));
+  assert property (@(posedge clk) disable iff (rst) root_push |-> (!push_valid && (buffer_free != 4'd0)));
+  assert property (@(posedge clk) disable iff (rst) !(head_in && (head_count == 2'(HEAD)) && !head_leave));
+  assert property (@(posedge clk) disable iff (rst) !(head_leave && direct_take));
+  assert property (@(posedge clk) disable iff (rst) spare_valid_q |-> (req_valid_q && !req_load));
+  assert property (@(posedge clk) disable iff (rst) !(even_read && even_write) && !(odd_read && odd_write));
+
+endmodule

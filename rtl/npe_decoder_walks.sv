@@ -1,0 +1,183 @@
+// Decoder walk table
+
+module npe_decoder_walks
+  import npe_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          test_enable,
+  input  logic [COUNT_W-1:0]            block_nodes_count,
+
+  // slot fill and free
+  input  logic                          start_valid,
+  input  logic [WALK_W-1:0]             start_walk,
+  input  logic [NODE_W-1:0]             start_root,
+  input  logic [TAG_W-1:0]              start_tag,
+  input  logic [DEPTH_W-1:0]            start_limit,
+  input  logic [BLOCK_W-1:0]            start_block,
+  input  logic                          end_valid,
+  input  logic [WALK_W-1:0]             end_walk,
+
+  // headers leaving child generation
+  input  logic                          header_valid,
+  input  logic [WALKS-1:0]              header_walk,
+  input  logic [COUNT_W-1:0]            header_pushed,
+  input  logic                          header_read_error,
+  input  logic                          header_range_error,
+
+  // frontier pops
+  input  logic                          pop_valid,
+  input  logic [WALK_W-1:0]             pop_walk,
+
+  // node copies
+  input  logic                          drain_done_valid,
+  input  logic [WALK_W-1:0]             drain_done_walk,
+  input  logic                          retire_valid,
+  input  logic [WALK_W-1:0]             retire_walk,
+  input  logic                          err_valid,
+  input  logic [WALK_W-1:0]             err_walk,
+
+  output logic [WALKS-1:0]              active,
+  output logic [WALKS-1:0]              done,
+  output logic [WALKS-1:0][NODE_W-1:0]  root,
+  output logic [WALKS-1:0][TAG_W-1:0]   tag,
+  output logic [WALKS-1:0][DEPTH_W-1:0] limit,
+  output logic [WALKS-1:0][BLOCK_W-1:0] block,
+  output logic [WALKS-1:0]              read_error,
+  output logic [WALKS-1:0]              range_error,
+  output logic [WALKS-1:0][COUNT_W-1:0] pushed,
+  output logic [WALKS-1:0][COUNT_W-1:0] popped
+);
+
+  for (genvar w = 0; w < WALKS; w++) begin : g_slot
+    logic start_here;
+    logic end_here;
+    logic header_here;
+    logic pop_here;
+    logic drain_here;
+    logic retire_here;
+    logic err_here;
+    logic count_load;
+    logic fields_clk;
+    logic count_clk;
+
+    logic [NODE_W-1:0]  root_q;
+    logic [TAG_W-1:0]   tag_q;
+    logic [DEPTH_W-1:0] limit_q;
+    logic [BLOCK_W-1:0] block_q;
+
+    logic               active_q;
+    logic               read_error_q;
+    logic               range_error_q;
+    logic [COUNT_W-1:0] pushed_q;
+    logic [COUNT_W-1:0] popped_q;
+    logic [COUNT_W-1:0] decoded_q;
+    logic [COUNT_W-1:0] retired_q;
+    logic               done_q;
+
+    // decode events for this slot
+    assign start_here = start_valid && (start_walk == WALK_W'(w));
+    assign end_here = end_valid && (end_walk == WALK_W'(w));
+    assign header_here = header_valid && header_walk[w];
+    assign pop_here = pop_valid && (pop_walk == WALK_W'(w));
+    assign drain_here = drain_done_valid && (drain_done_walk == WALK_W'(w));
+    assign retire_here = retire_valid && (retire_walk == WALK_W'(w));
+    assign err_here = err_valid && (err_walk == WALK_W'(w));
+
+    // descriptor fields, loaded at walk start
+    npe_clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (start_here),
+      .test_enable (test_enable),
+      .gclk        (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      root_q <= start_root;
+      tag_q <= start_tag;
+      limit_q <= start_limit;
+      block_q <= start_block;
+    end
+
+    // state and counters
+    assign count_load = rst || start_here || end_here || header_here || pop_here || drain_here || retire_here || err_here;
+
+    npe_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_load),
+      .test_enable (test_enable),
+      .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (rst) begin
+        active_q <= 1'b0;
+        read_error_q <= 1'b0;
+        range_error_q <= 1'b0;
+        pushed_q <= '0;
+        popped_q <= '0;
+        decoded_q <= '0;
+        retired_q <= '0;
+      end
+      else if (start_here) begin
+        active_q <= 1'b1;
+        read_error_q <= 1'b0;
+        range_error_q <= 1'b0;
+        pushed_q <= COUNT_W'(1);
+        popped_q <= '0;
+        decoded_q <= '0;
+        retired_q <= '0;
+      end
+      else begin
+        if (end_here) begin
+          active_q <= 1'b0;
+        end
+        if (header_here) begin
+          pushed_q <= header_pushed;
+          decoded_q <= decoded_q + COUNT_W'(1);
+        end
+        if (pop_here) begin
+          popped_q <= popped_q + COUNT_W'(1);
+        end
+        retired_q <= retired_q + COUNT_W'(drain_here) + COUNT_W'(retire_here);
+        read_error_q <= read_error_q || err_here || retire_here || (header_here && header_read_error);
+        range_error_q <= range_error_q || (header_here && header_range_error);
+      end
+    end
+
+    // Register the end test, and mask it with the live active bit so that a
+    // slot freed in the previous cycle is not seen as done again.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        done_q <= 1'b0;
+      end
+      else begin
+        done_q <= active_q && (decoded_q == pushed_q) && (retired_q == pushed_q);
+      end
+    end
+
+    assign active[w] = active_q;
+    assign done[w] = done_q && active_q;
+    assign root[w] = root_q;
+    assign tag[w] = tag_q;
+    assign limit[w] = limit_q;
+    assign block[w] = block_q;
+    assign read_error[w] = read_error_q;
+    assign range_error[w] = range_error_q;
+    assign pushed[w] = pushed_q;
+    assign popped[w] = popped_q;
+
+    // counter bounds
+    assert property (@(posedge clk) disable iff (rst) active_q |-> (pushed_q <= block_nodes_count));
+    assert property (@(posedge clk) disable iff (rst) active_q |-> (popped_q <= pushed_q));
+    assert property (@(posedge clk) disable iff (rst) active_q |-> (decoded_q <= pushed_q));
+    assert property (@(posedge clk) disable iff (rst) active_q |-> (retired_q <= pushed_q));
+
+    // events only for a live walk
+    assert property (@(posedge clk) disable iff (rst) start_here |-> !active_q);
+    assert property (@(posedge clk) disable iff (rst) end_here |-> (active_q && done_q));
+    assert property (@(posedge clk) disable iff (rst) (header_here || pop_here || drain_here || retire_here || err_here) |-> active_q);
+    assert property (@(posedge clk) disable iff (rst) (drain_here && retire_here) |-> (retired_q + COUNT_W'(2) <= pushed_q));
+  end
+
+endmodule
