@@ -1,0 +1,62 @@
+# Layout settings
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_64x28}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# libraries at the slow corner
+set liberty_files {}
+foreach vt {R L SL} {
+  set vt_name [dict get {R RVT L LVT SL SLVT} $vt]
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt_name}_SS_nldm_2*.lib.gz]
+  }
+  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt_name}_SS_nldm_220123.lib
+}
+foreach master $macro_masters {
+  lappend liberty_files $platform_dir/lib/NLDM/$master.lib
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR*}
+
+# floorplan
+set utilization 0.52
+set aspect_ratio 1.6
+set core_margin 2.16
+set macro_edge_clearance 14.0
+set staging_west_gap 20.0
+set channel_width 16.0
+set pin_keepout 2.0
+set macro_halo 2.0
+set tap_distance 25
+set place_density 0.6
+
+# pins and routing
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set signal_layers M2-M7
+set clock_layers M2-M7
+set top_signal_layer M7
+
+# power
+set supply_voltage 0.63
+set power_pitch 10.0
+set m8_offset 2.25
+set m9_offset 1.0
+set macro_power_mw {fakeram_256x128 6.0 fakeram_256x64 3.0 fakeram7_256x34 3.0 fakeram7_64x28 3.0}
+set bump_pitch 50.0
+set bump_pad 16.0
+set ir_limit_pct 2.0
+
+# timing
+set ocv_derate 0.05
+
+# scan
+set scan_chains 8
+set first_stage_pattern {\.stage\\?\[0\\?\]}
