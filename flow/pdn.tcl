@@ -1,0 +1,184 @@
+# Power grid
+
+source [file dirname [info script]]/settings.tcl
+set layout_dir $::env(LAYOUT_DIR)
+
+read_db $layout_dir/scan.odb
+foreach lib $liberty_files {
+  read_liberty $lib
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# extent of the staging row
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set staging_west $core_east
+set staging_east $core_west
+set staging_north $core_south
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set box [$inst getBBox]
+    set staging_west [expr {min($staging_west, [$box xMin] / double($dbu))}]
+    set staging_east [expr {max($staging_east, [$box xMax] / double($dbu))}]
+    set staging_north [expr {max($staging_north, [$box yMax] / double($dbu))}]
+  }
+}
+
+# core grid
+# M6 and M8 both run east to west. The M8 straps lie between the M6 straps,
+# and each crossing of an M5 and an M8 strap gets a via stack through M6 and
+# M7, so M7 carries no straps and keeps its tracks for signals.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 0.6
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.212 -pitch 5.0 -offset 1.0
+
+# M8 and M9 straps, at half the pitch over the staging row
+# The staging macros draw 4.3 W/mm2 against 1.6 W/mm2 for the block. The
+# denser straps use every place of the half pitch, the others every second
+# one, and each set ends where the next begins.
+set dense_pitch [expr {$power_pitch / 2}]
+set m8_dense [expr {int(ceil(($staging_north - $core_south) / $dense_pitch))}]
+add_pdn_stripe -grid core -layer M8 -width 1.4 -spacing 1.1 -pitch $dense_pitch \
+  -offset $m8_offset -number_of_straps $m8_dense
+add_pdn_stripe -grid core -layer M8 -width 1.4 -spacing 1.1 -pitch $power_pitch \
+  -offset [expr {$m8_offset + $dense_pitch * ($m8_dense + 1)}]
+
+set m9_west [expr {int(floor(($staging_west - $core_west) / $power_pitch))}]
+set m9_dense [expr {int(ceil(($staging_east - $core_west) / $dense_pitch)) - 2 * $m9_west}]
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch $power_pitch \
+  -offset $m9_offset -number_of_straps $m9_west
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch $dense_pitch \
+  -offset [expr {$m9_offset + $power_pitch * $m9_west}] -number_of_straps $m9_dense
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch $power_pitch \
+  -offset [expr {$m9_offset + $power_pitch * $m9_west + $dense_pitch * ($m9_dense + 1)}]
+
+# vias, with cut pitches that keep the V6, V7 and V8 spacing rules
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro grids
+# M5 straps cross each macro's horizontal M4 supply pins. The grids' halo is
+# narrower than the rows' so that the rails beside a macro keep their vias.
+# The descriptor queue macros meet the M8 straps at only one strap of each
+# net, so their M5 straps are wider to spread the current.
+set grid_halo [list [expr {$macro_halo / 2}] [expr {$macro_halo / 2}]]
+define_pdn_grid -name macros -macro -halo $grid_halo -voltage_domains CORE \
+  -cells {fakeram_256x128|fakeram_256x64|fakeram7_256x34}
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+
+define_pdn_grid -name queue -macro -halo $grid_halo -voltage_domains CORE \
+  -cells fakeram7_64x28
+add_pdn_stripe -grid queue -layer M5 -width 0.504 -spacing 0.576 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $layout_dir/pdn.odb
+write_def $layout_dir/pdn.def
+
+# static drop on this floorplan, from the macros alone
+# The kit gives M8 and M9 no resistance, so they take 0.4 ohm a square
+# (0.01 kohm/um at the 0.04 um minimum width) as sign-off does.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 0.01
+set_layer_rc -layer M9 -resistance 0.01
+set_layer_rc -via V8 -resistance 0.0063
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power_mw $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_power_mw $master] / 1000.0}]
+  } elseif {![[$inst getMaster] isBlock]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+  }
+}
+
+# feed points along each M9 strap under the bump pads
+# Each rail has its bumps on a 50 um grid, VSS at the block's origin and VDD
+# offset by half a pitch in both directions. Bumps whose pads overlap the
+# block's edge count too. A strap under a pad gets a point every 2 um.
+set ir_dir $layout_dir/ir
+file mkdir $ir_dir
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set report [open $layout_dir/ir_floorplan.rpt w]
+puts $report "Static drop on the floorplan, macros only"
+puts $report "bump pitch $bump_pitch um, pad $bump_pad um, supply $supply_voltage V"
+foreach {net_name origin} [list VDD [expr {$bump_pitch / 2}] VSS 0.0] {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      lappend straps [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    }
+  }
+  set points {}
+  for {set bump_x $origin} {$bump_x < $die_width + $bump_pad / 2} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+    for {set bump_y $origin} {$bump_y < $die_height + $bump_pad / 2} {set bump_y [expr {$bump_y + $bump_pitch}]} {
+      foreach {strap_west strap_east} $straps {
+        set strap_x [expr {($strap_west + $strap_east) / 2}]
+        if {abs($strap_x - $bump_x) > $bump_pad / 2} {
+          continue
+        }
+        for {set y [expr {$bump_y - $bump_pad / 2}]} {$y <= $bump_y + $bump_pad / 2} {set y [expr {$y + 2.0}]} {
+          if {$y > 0 && $y < $die_height} {
+            lappend points [format {%.3f %.3f} $strap_x $y]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $points] == 0} {
+    error "pdn: no feed point for $net_name"
+  }
+  set volts [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
+  set source_file $ir_dir/$net_name.vsrc
+  set stream [open $source_file w]
+  foreach point $points {
+    lassign $point x y
+    puts $stream "$x, $y, 1.6, $volts"
+  }
+  close $stream
+  set_pdnsim_net_voltage -net $net_name -voltage $volts
+
+  analyze_power_grid -net $net_name -vsrc $source_file -voltage_file $ir_dir/$net_name.voltage.csv
+  set worst 0.0
+  set stream [open $ir_dir/$net_name.voltage.csv]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    set volts_at [lindex [split $line ,] end]
+    set drop [expr {abs($volts_at - $volts)}]
+    set worst [expr {max($worst, $drop)}]
+  }
+  close $stream
+  set drop_pct [expr {100.0 * $worst / $supply_voltage}]
+  set line [format "%s: %d feed points, worst drop %.2f mV, %.2f %% of %.2f V, limit %.1f %%" \
+    $net_name [llength $points] [expr {1000 * $worst}] $drop_pct $supply_voltage $ir_limit_pct]
+  puts "pdn: $line"
+  puts $report $line
+}
+close $report
