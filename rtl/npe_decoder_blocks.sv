@@ -34,31 +34,18 @@ module npe_decoder_blocks
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic pin_load;
-    logic pointer_load;
     logic pin_clk;
-    logic pointer_clk;
 
-    // open a group's gates only for its own blocks
+    // open a group's gate only for its own blocks
     assign pin_load = rst
                    || (pin_valid && (pin_block[5:3] == 3'(g)))
                    || (release_valid && (release_block[5:3] == 3'(g)));
-    assign pointer_load = rst
-                       || pointer_clear_all
-                       || (pointer_set_valid && (pointer_set_block[5:3] == 3'(g)))
-                       || (pointer_drop_valid && (pointer_drop_block[5:3] == 3'(g)));
 
     npe_clock_gate u_pin_gate (
       .clk         (clk),
       .enable      (pin_load),
       .test_enable (test_enable),
       .gclk        (pin_clk)
-    );
-
-    npe_clock_gate u_pointer_gate (
-      .clk         (clk),
-      .enable      (pointer_load),
-      .test_enable (test_enable),
-      .gclk        (pointer_clk)
     );
 
     for (genvar b = g * GROUP; b < (g + 1) * GROUP; b++) begin : g_block
@@ -68,6 +55,8 @@ module npe_decoder_blocks
       logic [5:0]       count_q;
       logic             set_here;
       logic             drop_here;
+      logic             pointer_load;
+      logic             pointer_clk;
       logic             valid_q;
       logic [SET_W-1:0] set_q;
       logic [WAY_W-1:0] way_q;
@@ -88,26 +77,30 @@ module npe_decoder_blocks
       end
 
       // reverse pointer to the residency entry that names this block
+      // Set and way load whenever the gate opens; they matter only while valid.
       assign set_here = pointer_set_valid && (pointer_set_block == BLOCK_W'(b));
       assign drop_here = pointer_drop_valid && (pointer_drop_block == BLOCK_W'(b));
+      assign pointer_load = rst || pointer_clear_all || set_here || drop_here;
+
+      npe_clock_gate u_pointer_gate (
+        .clk         (clk),
+        .enable      (pointer_load),
+        .test_enable (test_enable),
+        .gclk        (pointer_clk)
+      );
 
       always_ff @(posedge pointer_clk) begin
         if (rst || pointer_clear_all) begin
           valid_q <= 1'b0;
         end
-        else if (set_here) begin
-          valid_q <= 1'b1;
-        end
-        else if (drop_here) begin
-          valid_q <= 1'b0;
+        else begin
+          valid_q <= set_here;
         end
       end
 
       always_ff @(posedge pointer_clk) begin
-        if (set_here) begin
-          set_q <= pointer_set_set;
-          way_q <= pointer_set_way;
-        end
+        set_q <= pointer_set_set;
+        way_q <= pointer_set_way;
       end
 
       assign pin_zero[b] = (count_q == 6'd0);

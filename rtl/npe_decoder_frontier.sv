@@ -57,8 +57,9 @@ module npe_decoder_frontier
   frontier_t              even_rdata;
   frontier_t              odd_rdata;
 
-  // head registers
+  // head registers, each with its walk's root
   frontier_t [HEAD-1:0]   head_entry;
+  logic [HEAD-1:0][NODE_W-1:0] head_root;
   logic                   head_first;
   logic                   head_last;
   logic [1:0]             head_count;
@@ -197,9 +198,17 @@ module npe_decoder_frontier
   );
 
   // load the head registers from the macros or, when they are empty, the buffer
+  // The root is looked up on the way in, so that the pop stage holds only the add.
+  frontier_t         head_input;
+  logic [NODE_W-1:0] head_input_root;
+
+  assign head_input = read_pending ? (read_pending_odd ? odd_rdata : even_rdata) : first_entry;
+  assign head_input_root = walk_root[head_input.walk];
+
   for (genvar e = 0; e < HEAD; e++) begin : g_head
-    logic      entry_clk;
-    frontier_t entry_q;
+    logic              entry_clk;
+    frontier_t         entry_q;
+    logic [NODE_W-1:0] root_q;
 
     npe_clock_gate u_entry_gate (
       .clk         (clk),
@@ -209,15 +218,12 @@ module npe_decoder_frontier
     );
 
     always_ff @(posedge entry_clk) begin
-      if (read_pending) begin
-        entry_q <= read_pending_odd ? odd_rdata : even_rdata;
-      end
-      else begin
-        entry_q <= first_entry;
-      end
+      entry_q <= head_input;
+      root_q <= head_input_root;
     end
 
     assign head_entry[e] = entry_q;
+    assign head_root[e] = root_q;
   end
 
   // queue pointers and counts
@@ -284,7 +290,7 @@ module npe_decoder_frontier
   logic               spare_clk;
 
   assign head_out = head_entry[head_first];
-  assign head_address = walk_root[head_out.walk] + {{(NODE_W - OFFSET_W){head_out.offset[OFFSET_W-1]}}, head_out.offset};
+  assign head_address = head_root[head_first] + {{(NODE_W - OFFSET_W){head_out.offset[OFFSET_W-1]}}, head_out.offset};
   assign pop_valid = req_load;
   assign pop_walk = direct_take ? push_walk : head_out.walk;
 

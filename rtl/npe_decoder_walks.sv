@@ -57,9 +57,7 @@ module npe_decoder_walks
     logic drain_here;
     logic retire_here;
     logic err_here;
-    logic count_load;
     logic fields_clk;
-    logic count_clk;
 
     logic [NODE_W-1:0]  root_q;
     logic [TAG_W-1:0]   tag_q;
@@ -99,49 +97,82 @@ module npe_decoder_walks
       block_q <= start_block;
     end
 
-    // state and counters
-    assign count_load = rst || start_here || end_here || header_here || pop_here || drain_here || retire_here || err_here;
+    // state, one gate for each counter
+    logic header_clk;
+    logic pop_clk;
+    logic copy_clk;
+    logic state_clk;
+    logic state_load;
 
-    npe_clock_gate u_count_gate (
+    npe_clock_gate u_header_gate (
       .clk         (clk),
-      .enable      (count_load),
+      .enable      (rst || start_here || header_here),
       .test_enable (test_enable),
-      .gclk        (count_clk)
+      .gclk        (header_clk)
     );
 
-    always_ff @(posedge count_clk) begin
-      if (rst) begin
-        active_q <= 1'b0;
-        read_error_q <= 1'b0;
-        range_error_q <= 1'b0;
-        pushed_q <= '0;
-        popped_q <= '0;
+    always_ff @(posedge header_clk) begin
+      if (rst || start_here) begin
+        pushed_q <= start_here ? COUNT_W'(1) : '0;
         decoded_q <= '0;
-        retired_q <= '0;
+        range_error_q <= 1'b0;
       end
-      else if (start_here) begin
-        active_q <= 1'b1;
-        read_error_q <= 1'b0;
-        range_error_q <= 1'b0;
-        pushed_q <= COUNT_W'(1);
+      else begin
+        pushed_q <= header_pushed;
+        decoded_q <= decoded_q + COUNT_W'(1);
+        range_error_q <= range_error_q || header_range_error;
+      end
+    end
+
+    npe_clock_gate u_pop_gate (
+      .clk         (clk),
+      .enable      (rst || start_here || pop_here),
+      .test_enable (test_enable),
+      .gclk        (pop_clk)
+    );
+
+    always_ff @(posedge pop_clk) begin
+      if (rst || start_here) begin
         popped_q <= '0;
-        decoded_q <= '0;
+      end
+      else begin
+        popped_q <= popped_q + COUNT_W'(1);
+      end
+    end
+
+    npe_clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (rst || start_here || drain_here || retire_here),
+      .test_enable (test_enable),
+      .gclk        (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      if (rst || start_here) begin
         retired_q <= '0;
       end
       else begin
-        if (end_here) begin
-          active_q <= 1'b0;
-        end
-        if (header_here) begin
-          pushed_q <= header_pushed;
-          decoded_q <= decoded_q + COUNT_W'(1);
-        end
-        if (pop_here) begin
-          popped_q <= popped_q + COUNT_W'(1);
-        end
         retired_q <= retired_q + COUNT_W'(drain_here) + COUNT_W'(retire_here);
+      end
+    end
+
+    assign state_load = rst || start_here || end_here || err_here || retire_here || (header_here && header_read_error);
+
+    npe_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (state_load),
+      .test_enable (test_enable),
+      .gclk        (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      if (rst || start_here) begin
+        active_q <= start_here;
+        read_error_q <= 1'b0;
+      end
+      else begin
+        active_q <= active_q && !end_here;
         read_error_q <= read_error_q || err_here || retire_here || (header_here && header_read_error);
-        range_error_q <= range_error_q || (header_here && header_range_error);
       end
     end
 

@@ -136,6 +136,7 @@ module npe_decoder_walkstart
   logic                   hit;
   logic [BLOCK_W-1:0]     hit_block;
   logic [COUNT_W-1:0]     hit_count;
+  logic                   hit_pin_full;
   logic [WALK_W-1:0]      slot;
   logic [WALK_W-1:0]      end_slot;
 
@@ -212,6 +213,15 @@ module npe_decoder_walkstart
 
   assign way_hit = first_of_4(way_match);
 
+  // A hit waits while its block holds 63 pins or gains one now.
+  logic [3:0] way_pin_full;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      way_pin_full[j] = pin_full[ways[j].block] || (pin_valid_q && (pin_block_q == ways[j].block));
+    end
+  end
+
   // decide for the head
   logic             attach_case;
   logic             attach_free_any;
@@ -224,7 +234,7 @@ module npe_decoder_walkstart
   assign attach_case = (walk_match != '0);
   assign attach_free_any = (attach_valid != '1);
   assign attach_free_index = first_of_16(~attach_valid);
-  assign hit_pin_ok = !pin_full[hit_block] && !(pin_valid_q && (pin_block_q == hit_block));
+  assign hit_pin_ok = !hit_pin_full && !(pin_valid_q && (pin_block_q == hit_block));
 
   always_comb begin
     ring_owned = 1'b0;
@@ -521,8 +531,9 @@ module npe_decoder_walkstart
 
   // lookup results
   residency_t [3:0] read_ways;
-  logic             lookup_load;
-  logic             lookup_clk;
+  logic             match_clk;
+  logic             ways_clk;
+  logic             hit_clk;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -530,34 +541,47 @@ module npe_decoder_walkstart
     end
   end
 
-  assign lookup_load = (state == HEAD_READ) || (state == HEAD_LATCH) || (state == END_LATCH) || (state == HEAD_COMPARE);
-
-  npe_clock_gate u_lookup_gate (
+  npe_clock_gate u_match_gate (
     .clk         (clk),
-    .enable      (lookup_load),
+    .enable      (state == HEAD_READ),
     .test_enable (test_enable),
-    .gclk        (lookup_clk)
+    .gclk        (match_clk)
   );
 
-  always_ff @(posedge lookup_clk) begin
-    if (state == HEAD_READ) begin
-      walk_match <= key_match;
+  always_ff @(posedge match_clk) begin
+    walk_match <= key_match;
+  end
+
+  npe_clock_gate u_ways_gate (
+    .clk         (clk),
+    .enable      ((state == HEAD_LATCH) || (state == END_LATCH)),
+    .test_enable (test_enable),
+    .gclk        (ways_clk)
+  );
+
+  always_ff @(posedge ways_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      ways[j].resident <= read_ways[j].resident;
+      ways[j].depth <= read_ways[j].depth;
+      ways[j].root_high <= read_ways[j].root_high;
+      ways[j].block <= read_ways[j].block;
+      ways[j].count <= read_ways[j].count;
     end
-    if ((state == HEAD_LATCH) || (state == END_LATCH)) begin
-      for (int j = 0; j < 4; j++) begin
-        ways[j].resident <= read_ways[j].resident;
-        ways[j].depth <= read_ways[j].depth;
-        ways[j].root_high <= read_ways[j].root_high;
-        ways[j].block <= read_ways[j].block;
-        ways[j].count <= read_ways[j].count;
-      end
-    end
-    // A reuse-disabled lookup read nothing, so its ways are not looked at.
-    if (state == HEAD_COMPARE) begin
-      hit <= reuse_enable && (way_match != 4'd0);
-      hit_block <= ways[way_hit].block;
-      hit_count <= ways[way_hit].count;
-    end
+  end
+
+  npe_clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (state == HEAD_COMPARE),
+    .test_enable (test_enable),
+    .gclk        (hit_clk)
+  );
+
+  // A lookup with reuse disabled read nothing, so its ways are not looked at.
+  always_ff @(posedge hit_clk) begin
+    hit <= reuse_enable && (way_match != 4'd0);
+    hit_block <= ways[way_hit].block;
+    hit_count <= ways[way_hit].count;
+    hit_pin_full <= way_pin_full[way_hit];
   end
 
   // walk slot and ending walk
@@ -658,45 +682,45 @@ module npe_decoder_walkstart
     end
   end
 
-  // attach table, in groups of four entries
-  for (genvar g = 0; g < ATTACH_ENTRIES / 4; g++) begin : g_attach
-    logic group_load;
-    logic group_clk;
+  // attach table
+  // Walk and tag load whenever an entry's gate opens; they matter only while valid.
+  for (genvar e = 0; e < ATTACH_ENTRIES; e++) begin : g_attach
+    logic              write_here;
+    logic              clear_here;
+    logic              entry_clk;
+    logic              valid_q;
+    logic [WALK_W-1:0] walk_q;
+    logic [TAG_W-1:0]  tag_q;
 
-    assign group_load = rst
-                     || (attach_write && (attach_free_index[3:2] == 2'(g)))
-                     || (attach_clear && (attach_hit_index[3:2] == 2'(g)));
+    assign write_here = attach_write && (attach_free_index == 4'(e));
+    assign clear_here = attach_clear && (attach_hit_index == 4'(e));
 
-    npe_clock_gate u_attach_gate (
+    npe_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (group_load),
+      .enable      (rst || write_here || clear_here),
       .test_enable (test_enable),
-      .gclk        (group_clk)
+      .gclk        (entry_clk)
     );
 
-    for (genvar e = g * 4; e < (g + 1) * 4; e++) begin : g_entry
-      logic              valid_q;
-      logic [WALK_W-1:0] walk_q;
-      logic [TAG_W-1:0]  tag_q;
-
-      always_ff @(posedge group_clk) begin
-        if (rst) begin
-          valid_q <= 1'b0;
-        end
-        else if (attach_write && (attach_free_index == 4'(e))) begin
-          valid_q <= 1'b1;
-          walk_q <= first_of_16(walk_match);
-          tag_q <= head_tag;
-        end
-        else if (attach_clear && (attach_hit_index == 4'(e))) begin
-          valid_q <= 1'b0;
-        end
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        valid_q <= 1'b0;
       end
-
-      assign attach_valid[e] = valid_q;
-      assign attach_walk[e] = walk_q;
-      assign attach_tag[e] = tag_q;
+      else begin
+        valid_q <= write_here;
+      end
     end
+
+    always_ff @(posedge entry_clk) begin
+      walk_q <= first_of_16(walk_match);
+      tag_q <= head_tag;
+    end
+
+    assign attach_valid[e] = valid_q;
+    assign attach_walk[e] = walk_q;
+    assign attach_tag[e] = tag_q;
+
+    assert property (@(posedge clk) disable iff (rst) write_here |-> !valid_q);
   end
 
   // outputs
