@@ -61,13 +61,13 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # find the macros by master, in the order of their names
 proc macros_of {block master} {
-  set found {}
+  set names {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master} {
-      lappend found $inst
+      lappend names [$inst getName]
     }
   }
-  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+  return [lmap name [lsort -dictionary $names] {$block findInst $name}]
 }
 
 set staging [macros_of $block fakeram_256x128]
@@ -118,6 +118,7 @@ set channels {}
 
 # staging row along the south edge, group A (macros 0 to 3) to the west
 set x [snap [expr {$core_west + $staging_west_gap}] $track_step]
+set staging_west $x
 foreach {west east} $staging {
   lassign [place_pair $west $east $x $core_south] channel pair_east
   lappend channels $channel
@@ -211,7 +212,7 @@ set free_area [expr {$core_width * $core_height - $macro_area}]
 puts "floorplan: free area [format %.1f $free_area] um2, cells fill [format %.1f [expr {100.0 * $cell_area / $free_area}]] %"
 puts "floorplan: with 5 % more cells for the late ECO they fill\
   [format %.1f [expr {105.0 * $cell_area / $free_area}]] %, under the placement density of [expr {int(100 * $place_density)}] %"
-puts "floorplan: staging row [format %.2f $core_west]-[format %.2f $staging_east] um,\
+puts "floorplan: staging row [format %.2f $staging_west]-[format %.2f $staging_east] um,\
   north row [format %.2f $north_west]-[format %.2f $north_east] um"
 
 write_db $layout_dir/floorplan.odb

@@ -102,7 +102,6 @@ write_def $layout_dir/pdn.def
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
-set_layer_rc -via V8 -resistance 0.0063
 
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -156,6 +155,9 @@ foreach {net_name origin} [list VDD [expr {$bump_pitch / 2}] VSS 0.0] {
     error "pdn: no feed point for $net_name"
   }
   set volts [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
+  set sources_toml [open $ir_dir/$net_name.sources.toml w]
+  puts $sources_toml "sources.$net_name = \[[join [lmap point $points {format {["M9", %s]} [join $point ", "]}] ", "]\]"
+  close $sources_toml
   set source_file $ir_dir/$net_name.vsrc
   set stream [open $source_file w]
   foreach point $points {
@@ -167,17 +169,22 @@ foreach {net_name origin} [list VDD [expr {$bump_pitch / 2}] VSS 0.0] {
 
   analyze_power_grid -net $net_name -vsrc $source_file -voltage_file $ir_dir/$net_name.voltage.csv
   set worst 0.0
+  set pins 0
   set stream [open $ir_dir/$net_name.voltage.csv]
   gets $stream
   while {[gets $stream line] >= 0} {
     set volts_at [lindex [split $line ,] end]
-    set drop [expr {abs($volts_at - $volts)}]
-    set worst [expr {max($worst, $drop)}]
+    set worst [expr {max($worst, abs($volts_at - $volts))}]
+    incr pins
   }
   close $stream
+  if {$pins == 0} {
+    error "pdn: no pin voltage of $net_name was written"
+  }
   set drop_pct [expr {100.0 * $worst / $supply_voltage}]
-  set line [format "%s: %d feed points, worst drop %.2f mV, %.2f %% of %.2f V, limit %.1f %%" \
-    $net_name [llength $points] [expr {1000 * $worst}] $drop_pct $supply_voltage $ir_limit_pct]
+  set line [format "%s: %d feed points, %d pins, worst drop %.2f mV, %.2f %% of %.2f V, %s the limit of %.1f %%" \
+    $net_name [llength $points] $pins [expr {1000 * $worst}] $drop_pct $supply_voltage \
+    [expr {$drop_pct <= $ir_limit_pct ? "within" : "OVER"}] $ir_limit_pct]
   puts "pdn: $line"
   puts $report $line
 }

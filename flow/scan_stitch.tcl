@@ -1,0 +1,266 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# find what drives a net, an input port or a cell's output
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list cell $iterm]
+    }
+  }
+  return {}
+}
+
+# find the port that clocks a pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [driver_of [$iterm getNet]] kind source
+    if {$kind eq "port"} {
+      return $source
+    }
+    if {$kind ne "cell"} {
+      return {}
+    }
+    set inst [$source getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# find the flops within a few gates before a pin
+proc source_flops {iterm levels} {
+  set found {}
+  set pins [list $iterm]
+  for {set level 0} {$level <= $levels && [llength $pins] > 0} {incr level} {
+    set next {}
+    foreach pin $pins {
+      lassign [driver_of [$pin getNet]] kind source
+      if {$kind ne "cell"} {
+        continue
+      }
+      set inst [$source getInst]
+      if {[$inst findITerm SI] ne "NULL"} {
+        lappend found $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend next $input
+        }
+      }
+    }
+    set pins $next
+  }
+  return $found
+}
+
+# get the net on a pin, made if there is none
+proc net_of {iterm name} {
+  global block
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# collect the scan flops with their clocks
+set flops {}
+set clock_of [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root ni {core_clk fab_clk}} {
+    error "scan_stitch: no clock port found for [$inst getName]"
+  }
+  dict set clock_of $inst $root
+  lappend flops $inst
+}
+set flop_count [llength $flops]
+puts "scan_stitch: $flop_count scan flops"
+
+# mark the first stages of synchronizers
+# The synchronizer wrappers name their first stage stage[0]. Any flop with a
+# flop of the other clock within three gates before it counts too, which
+# also covers the read registers of the FIFOs.
+set first_stage [dict create]
+foreach inst $flops {
+  if {[regexp $first_stage_pattern [$inst getName]]} {
+    dict set first_stage $inst 1
+    continue
+  }
+  foreach source [source_flops [$inst findITerm D] 3] {
+    if {[dict exists $clock_of $source] && [dict get $clock_of $source] ne [dict get $clock_of $inst]} {
+      dict set first_stage $inst 1
+      break
+    }
+  }
+}
+puts "scan_stitch: [dict size $first_stage] flops that no chain may end on"
+
+# order by clock, fabric first, then up and down columns of the core
+# Each chain is a run of this order, so a chain changes clock at most once.
+set core [$block getCoreArea]
+set column_width [expr {double([$core dx]) / (2 * $scan_chains)}]
+set keyed {}
+foreach inst $flops {
+  lassign [$inst getLocation] x y
+  set column [expr {int(($x - [$core xMin]) / $column_width)}]
+  set row [expr {$column % 2 ? -$y : $y}]
+  set rank [expr {[dict get $clock_of $inst] eq "fab_clk" ? 0 : 1}]
+  lappend keyed [list $rank $column $row $inst]
+}
+set ordered {}
+foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+  lappend ordered [lindex $item 3]
+}
+
+# cut into chains balanced within one flop
+set chains {}
+set base [expr {$flop_count / $scan_chains}]
+set extra [expr {$flop_count % $scan_chains}]
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set members [lrange $ordered $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  # end no chain on a synchronizer's first stage
+  set last [expr {$length - 1}]
+  if {[dict exists $first_stage [lindex $members $last]]} {
+    set clock [dict get $clock_of [lindex $members $last]]
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $members $index]
+      if {![dict exists $first_stage $candidate] && [dict get $clock_of $candidate] eq $clock} {
+        set members [concat [lreplace $members $index $index] [list $candidate]]
+        break
+      }
+    }
+    if {$index < 0} {
+      error "scan_stitch: chain $chain can only end on a synchronizer's first stage"
+    }
+  }
+  lappend chains $members
+}
+
+# tie every scan enable to the port
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach inst $flops {
+  set pin [$inst findITerm SE]
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+  $pin connect $scan_enable
+}
+
+# drive a scan output from a chain's last net
+# The port's buffer is kept where there is one. The constant that drove it
+# is removed once nothing reads it.
+proc drive_port {name net} {
+  global block
+  set bterm [$block findBTerm $name]
+  set old_net [$bterm getNet]
+  lassign [driver_of $old_net] kind source
+  if {$kind eq "cell" && [string match BUF* [[[$source getInst] getMaster] getName]] \
+      && [llength [$old_net getITerms]] == 1} {
+    set input [[$source getInst] findITerm A]
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    $bterm disconnect
+    $bterm connect $net
+  }
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    set ties [lmap iterm [$old_net getITerms] {
+      expr {[string match TIE* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+    }]
+    if {$loads == 0 && [llength $ties] == [llength [$old_net getITerms]]} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+
+# stitch each chain, with a lockup latch where the clock changes
+set report [open $::env(LAYOUT_DIR)/scan_chains.rpt w]
+set order_file [open $::env(LAYOUT_DIR)/scan_chains.txt w]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set lockups 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lindex $chains $chain]
+  set port_net [[$block findBTerm scan_in\[$chain\]] getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block scan_in_$chain]
+    [$block findBTerm scan_in\[$chain\]] connect $port_net
+  }
+  set previous_net $port_net
+  set previous_clock {}
+  set previous {}
+  foreach inst $members {
+    set clock [dict get $clock_of $inst]
+    if {$previous_clock ne {} && $clock ne $previous_clock} {
+      if {$previous_clock ne "fab_clk"} {
+        error "scan_stitch: chain $chain passes from $previous_clock to $clock"
+      }
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
+      lassign [$previous getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous_net
+      set previous_net [odb::dbNet_create $block scan_lockup_${chain}_q]
+      [$latch findITerm Q] connect $previous_net
+      incr lockups
+      puts $report "chain $chain: lockup latch [$latch getName] after [$previous getName]"
+    }
+    set pin [$inst findITerm SI]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $previous_net
+    set previous_net [net_of [$inst findITerm QN] [$inst getName]_scan]
+    set previous_clock $clock
+    set previous $inst
+  }
+  drive_port scan_out\[$chain\] $previous_net
+
+  set clocks [lsort -unique [lmap inst $members {dict get $clock_of $inst}]]
+  set line [format "chain %d: %d flops, clocks %s, first %s, last %s" $chain [llength $members] \
+    [join $clocks ", "] [[lindex $members 0] getName] [[lindex $members end] getName]]
+  puts "scan_stitch: $line"
+  puts $report $line
+  puts $order_file "$chain [lmap inst $members {$inst getName}]"
+}
+close $order_file
+puts $report "lockup latches: $lockups"
+close $report
+puts "scan_stitch: $scan_chains chains, $lockups lockup latches"
