@@ -21,6 +21,11 @@ global_placement -density $place_density
 # stitch the chains by location
 source [file dirname [info script]]/scan_stitch.tcl
 
+# stop on an unconstrained endpoint, an unclocked register or a loop
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
+  error "place: the constraints leave parts of the design untimed"
+}
+
 # timing-driven placement
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement

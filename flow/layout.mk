@@ -1,0 +1,50 @@
+# Layout stages
+
+LAYOUT_DIR ?= $(BUILD)/layout
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= $(SDC_FUNC)
+LAYOUT_RUN = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC)
+LAYOUT_PROGRESS = grep --line-buffered -E '^(floorplan|scan_swap|pdn|scan_stitch|place|picture):|^Error'
+
+# last netlist of the flow, with the scan chains
+LAYOUT_LAST_NETLIST = $(LAYOUT_DIR)/place.v
+
+.PHONY: floorplan scan pdn place layout-check
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+scan: $(LAYOUT_DIR)/scan.odb
+pdn: $(LAYOUT_DIR)/pdn.odb
+place: $(LAYOUT_DIR)/place.odb
+
+# stamps of each stage's inputs, the previous stage's stamp among them
+$(LAYOUT_DIR)/floorplan.stamp: FORCE
+	$(call content_stamp,flow/settings.tcl flow/floorplan.tcl $(LAYOUT_NETLIST),$(PNR))
+
+$(LAYOUT_DIR)/scan.stamp: $(LAYOUT_DIR)/floorplan.stamp FORCE
+	$(call content_stamp,flow/settings.tcl flow/scan_swap.tcl $<,$(PNR))
+
+$(LAYOUT_DIR)/pdn.stamp: $(LAYOUT_DIR)/scan.stamp FORCE
+	$(call content_stamp,flow/settings.tcl flow/pdn.tcl $<,$(PNR))
+
+$(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/pdn.stamp FORCE
+	$(call content_stamp,flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl $(SDC_FILES) $<,$(PNR) $(PICTURE) $(LAYOUT_SDC))
+
+# stages
+$(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def &: $(LAYOUT_DIR)/floorplan.stamp $(LAYOUT_NETLIST)
+	@echo "floorplan: $(LAYOUT_NETLIST) into $(LAYOUT_DIR)"
+	@set -o pipefail; $(LAYOUT_RUN) $(PNR) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/floorplan.log | $(LAYOUT_PROGRESS)
+
+$(LAYOUT_DIR)/scan.odb $(LAYOUT_DIR)/scan.def &: $(LAYOUT_DIR)/scan.stamp $(LAYOUT_DIR)/floorplan.odb
+	@set -o pipefail; $(LAYOUT_RUN) $(PNR) flow/scan_swap.tcl 2>&1 | tee $(LAYOUT_DIR)/scan_swap.log | $(LAYOUT_PROGRESS)
+
+$(LAYOUT_DIR)/pdn.odb $(LAYOUT_DIR)/pdn.def &: $(LAYOUT_DIR)/pdn.stamp $(LAYOUT_DIR)/scan.odb
+	@set -o pipefail; $(LAYOUT_RUN) $(PNR) flow/pdn.tcl 2>&1 | tee $(LAYOUT_DIR)/pdn.log | $(LAYOUT_PROGRESS)
+	@cat $(LAYOUT_DIR)/ir_floorplan.rpt
+
+$(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v &: $(LAYOUT_DIR)/place.stamp $(LAYOUT_DIR)/pdn.odb
+	@set -o pipefail; $(LAYOUT_RUN) $(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log | $(LAYOUT_PROGRESS)
+	@set -o pipefail; DEF=$(LAYOUT_DIR)/place.def IMAGE=$(LAYOUT_DIR)/place.png $(PICTURE) flow/picture.tcl 2>&1 \
+	  | tee $(LAYOUT_DIR)/picture.log | $(LAYOUT_PROGRESS)
+
+# floorplan and scan targets of the placed block
+layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/floorplan.def
+	@python3 flow/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/place.def
