@@ -16,6 +16,7 @@ PIN_SIDES = [
     (re.compile(r"(core_clk|fab_clk|core_rst_n|fab_rst_n|test_mode|scan_)"), "south", None),
 ]
 TOLERANCE_DBU = 1
+MACRO_SPACING = 0.072
 
 
 def read_settings(path):
@@ -208,6 +209,13 @@ def check_macros(design, boxes, core):
         for other, other_box in placed[index + 1:]:
             if box[0] < other_box[2] and other_box[0] < box[2] and box[1] < other_box[3] and other_box[1] < box[3]:
                 problems.append(f"{name} overlaps {other}")
+                continue
+            gap_x = max(box[0] - other_box[2], other_box[0] - box[2])
+            gap_y = max(box[1] - other_box[3], other_box[1] - box[3])
+            gap = max(gap_x, gap_y)
+            if 0 < gap < MACRO_SPACING * design.units:
+                problems.append(f"{name} and {other} stand {gap / design.units:.3f} um apart, under the"
+                                f" {MACRO_SPACING} um that their M4 obstructions need")
     return problems
 
 

@@ -81,7 +81,10 @@ foreach {name list count} [list staging $staging 8 residency $residency 4 fronti
 }
 
 # place one macro, lower left at x y in microns, on the M4 track grid
+# Macros placed back to back keep the wide-metal spacing of M4 (0.072 um)
+# between their obstructions.
 set track_step 0.048
+set macro_spacing 0.072
 proc snap {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
@@ -122,7 +125,7 @@ set staging_west $x
 foreach {west east} $staging {
   lassign [place_pair $west $east $x $core_south] channel pair_east
   lappend channels $channel
-  set x [snap $pair_east $track_step]
+  set x [snap [expr {$pair_east + $macro_spacing}] $track_step]
 }
 set staging_east $pair_east
 set east_gap [expr {$core_east - $staging_east}]
@@ -145,7 +148,7 @@ set north_west $x
 foreach {west east} $north_row {
   lassign [place_pair $west $east $x $north_y] channel pair_east
   lappend channels $channel
-  set x [snap $pair_east $track_step]
+  set x [snap [expr {$pair_east + $macro_spacing}] $track_step]
 }
 set north_east $pair_east
 if {$north_east > $core_east - $macro_edge_clearance} {
