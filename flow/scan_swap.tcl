@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 
 # rebuild one instance on a new master, keeping its name and nets
 # The kit's flops and scan flops differ in pin count, so the master cannot
-# be swapped in place.
-proc rebuild {inst master} {
+# be swapped in place. Only the pins named in dropped may go unmatched.
+proc rebuild {inst master dropped} {
   global block
   set name [$inst getName]
   set nets {}
@@ -23,7 +23,12 @@ proc rebuild {inst master} {
   odb::dbInst_destroy $inst
   set new [odb::dbInst_create $block $master $name]
   foreach {pin net} $nets {
-    [$new findITerm $pin] connect $net
+    set iterm [$new findITerm $pin]
+    if {$iterm ne "NULL"} {
+      $iterm connect $net
+    } elseif {$pin ni $dropped} {
+      error "scan_swap: [$master getName] has no pin $pin for $name"
+    }
   }
   return $new
 }
@@ -37,12 +42,12 @@ set unswapped {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> size vt]} {
-    rebuild $inst [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    rebuild $inst [$db findMaster SDFHx${size}_ASAP7_75t_$vt] {}
     incr swapped
   } elseif {[regexp {^DFFHQx(\d)_ASAP7_75t_(\w+)$} $master_name -> size vt]} {
     set name [$inst getName]
     set q_net [[$inst findITerm Q] getNet]
-    set new [rebuild $inst [$db findMaster SDFHx${size}_ASAP7_75t_$vt]]
+    set new [rebuild $inst [$db findMaster SDFHx${size}_ASAP7_75t_$vt] Q]
     set qn_net [odb::dbNet_create $block ${name}_qn]
     [$new findITerm QN] connect $qn_net
     set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_$vt] ${name}_q]
