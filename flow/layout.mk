@@ -23,10 +23,10 @@ $(LAYOUT_DIR)/scan.stamp: $(LAYOUT_DIR)/floorplan.stamp FORCE
 	$(call content_stamp,flow/settings.tcl flow/scan_swap.tcl $<,$(PNR))
 
 $(LAYOUT_DIR)/pdn.stamp: $(LAYOUT_DIR)/scan.stamp FORCE
-	$(call content_stamp,flow/settings.tcl flow/pdn.tcl $<,$(PNR))
+	$(call content_stamp,flow/settings.tcl flow/pdn.tcl flow/ir.tcl $<,$(PNR))
 
 $(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/pdn.stamp FORCE
-	$(call content_stamp,flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl $(SDC_FILES) $<,$(PNR) $(PICTURE) $(LAYOUT_SDC))
+	$(call content_stamp,flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/ir.tcl flow/picture.tcl $(SDC_FILES) $<,$(PNR) $(PICTURE) $(LAYOUT_SDC))
 
 # stages
 $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def &: $(LAYOUT_DIR)/floorplan.stamp $(LAYOUT_NETLIST)

@@ -97,17 +97,9 @@ write_db $layout_dir/pdn.odb
 write_def $layout_dir/pdn.def
 
 # static drop on this floorplan, from the macros alone
-# The kit gives M8 and M9 no resistance, so they take 0.4 ohm a square
-# (0.01 kohm/um at the 0.04 um minimum width) as sign-off does.
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
-
+source [file dirname [info script]]/ir.tcl
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $macro_power_mw $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_power_mw $master] / 1000.0}]
-  } elseif {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock]} {
     set_pdnsim_inst_power -inst [$inst getName] -power 0.0
   }
 }
@@ -132,20 +124,21 @@ foreach {net_name origin} [list VDD [expr {$bump_pitch / 2}] VSS 0.0] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
-      lappend straps [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+      lappend straps [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
     }
   }
   set points {}
   for {set bump_x $origin} {$bump_x < $die_width + $bump_pad / 2} {set bump_x [expr {$bump_x + $bump_pitch}]} {
     for {set bump_y $origin} {$bump_y < $die_height + $bump_pad / 2} {set bump_y [expr {$bump_y + $bump_pitch}]} {
-      foreach {strap_west strap_east} $straps {
+      foreach strap $straps {
+        lassign $strap strap_west strap_south strap_east strap_north
         set strap_x [expr {($strap_west + $strap_east) / 2}]
         if {abs($strap_x - $bump_x) > $bump_pad / 2} {
           continue
         }
         for {set y [expr {$bump_y - $bump_pad / 2}]} {$y <= $bump_y + $bump_pad / 2} {set y [expr {$y + 2.0}]} {
-          if {$y > 0 && $y < $die_height} {
-            lappend points [format {%.3f %.3f} $strap_x $y]
+          if {$y >= $strap_south && $y <= $strap_north} {
+            lappend points [format {%.3f %.3f %.3f} $strap_x $y [expr {$strap_east - $strap_west}]]
           }
         }
       }
@@ -156,31 +149,16 @@ foreach {net_name origin} [list VDD [expr {$bump_pitch / 2}] VSS 0.0] {
   }
   set volts [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
   set sources_toml [open $ir_dir/$net_name.sources.toml w]
-  puts $sources_toml "sources.$net_name = \[[join [lmap point $points {format {["M9", %s]} [join $point ", "]}] ", "]\]"
+  puts $sources_toml "sources.$net_name = \[[join [lmap point $points {format {["M9", %s, %s]} {*}[lrange $point 0 1]}] ", "]\]"
   close $sources_toml
   set source_file $ir_dir/$net_name.vsrc
   set stream [open $source_file w]
   foreach point $points {
-    lassign $point x y
-    puts $stream "$x, $y, 1.6, $volts"
+    lassign $point x y width
+    puts $stream "$x, $y, $width, $volts"
   }
   close $stream
-  set_pdnsim_net_voltage -net $net_name -voltage $volts
-
-  analyze_power_grid -net $net_name -vsrc $source_file -voltage_file $ir_dir/$net_name.voltage.csv
-  set worst 0.0
-  set pins 0
-  set stream [open $ir_dir/$net_name.voltage.csv]
-  gets $stream
-  while {[gets $stream line] >= 0} {
-    set volts_at [lindex [split $line ,] end]
-    set worst [expr {max($worst, abs($volts_at - $volts))}]
-    incr pins
-  }
-  close $stream
-  if {$pins == 0} {
-    error "pdn: no pin voltage of $net_name was written"
-  }
+  lassign [static_drop $net_name $volts $source_file $ir_dir/$net_name.voltage.csv] worst pins
   set drop_pct [expr {100.0 * $worst / $supply_voltage}]
   set line [format "%s: %d feed points, %d pins, worst drop %.2f mV, %.2f %% of %.2f V, %s the limit of %.1f %%" \
     $net_name [llength $points] $pins [expr {1000 * $worst}] $drop_pct $supply_voltage \

@@ -35,6 +35,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # save the placed design
 write_db $layout_dir/place.odb
@@ -101,4 +103,17 @@ if {[catch {global_route} message]} {
 }
 puts "place: $line"
 puts $report $line
+
+# static drop with the placed cells
+# Cell power comes from the timer's default switching activity, so this is
+# an estimate. The feed points are those of the power grid stage.
+source [file dirname [info script]]/ir.tcl
+foreach {net_name volts} [list VDD $supply_voltage VSS 0.0] {
+  lassign [static_drop $net_name $volts $layout_dir/ir/$net_name.vsrc $layout_dir/ir/$net_name.placed.csv] worst pins
+  set drop_pct [expr {100.0 * $worst / $supply_voltage}]
+  set line [format "static drop %s: %d pins, worst %.2f mV, %.2f %%, %s the limit of %.1f %% (estimate)" \
+    $net_name $pins [expr {1000 * $worst}] $drop_pct [expr {$drop_pct <= $ir_limit_pct ? "within" : "OVER"}] $ir_limit_pct]
+  puts "place: $line"
+  puts $report $line
+}
 close $report
