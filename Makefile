@@ -13,6 +13,7 @@ RTL_FILES ?= rtl/npe_pkg.sv $(filter-out rtl/npe_pkg.sv,$(sort $(wildcard rtl/*.
 # constraints by mode
 SDC_FUNC = constraints/npe_func.sdc
 SDC_SHIFT = constraints/npe_shift.sdc
+SDC_FLOW = constraints/npe_flow.sdc
 SDC_FILES = $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 
 # synthesis and equivalence results
