@@ -169,6 +169,7 @@ module npe_decoder
 
   // walk start
   logic [3:0] buffer_free;
+  logic [3:0] buffer_room;
 
   npe_decoder_walkstart u_walkstart (
     .clk                (clk),
@@ -263,7 +264,7 @@ module npe_decoder
     .header_read_error  (header_read_error),
     .header_range_error (header_range_error),
     .root_push          (start_valid),
-    .buffer_free        (buffer_free),
+    .buffer_room        (buffer_room),
     .push_valid         (push_valid),
     .push_candidates    (push_candidates),
     .push_mask          (push_mask),
@@ -294,6 +295,7 @@ module npe_decoder
     .root_push          (start_valid),
     .root_walk          (start_walk),
     .buffer_free        (buffer_free),
+    .buffer_room        (buffer_room),
     .walk_root          (walk_root),
     .walk_popped        (walk_popped),
     .pop_valid          (pop_valid),

@@ -29,7 +29,7 @@ module npe_decoder_children
 
   // frontier
   input  logic                          root_push,
-  input  logic [3:0]                    buffer_free,
+  input  logic [3:0]                    buffer_room,
   output logic                          push_valid,
   output logic [7:0]                    push_candidates,
   output logic [7:0]                    push_mask,
@@ -41,6 +41,14 @@ module npe_decoder_children
   output logic [NODE_W-1:0]             push_base,
   output logic                          push_base_first
 );
+
+  // skid register, so that dec_ready comes from a register
+  logic                 skid_valid;
+  logic [WALK_W-1:0]    skid_walk;
+  logic [DEPTH_W-1:0]   skid_depth;
+  logic [NODE_W-1:0]    skid_base;
+  logic [7:0]           skid_mask;
+  logic                 skid_error;
 
   // take stage: the header with its walk's root and depth limit
   logic                 take_valid;
@@ -78,46 +86,74 @@ module npe_decoder_children
   logic [7:0][OFFSET_W-1:0] place_offset;
   logic [COUNT_W-1:0]   place_pushed;
   logic [COUNT_W-1:0]   place_remaining;
+  logic [3:0]           place_forward;
 
   logic stall;
-  logic hazard;
+  logic accept;
+  logic skid_load;
   logic take_load;
   logic diff_load;
   logic place_load;
   logic place_fire;
+  logic skid_clk;
   logic take_clk;
   logic diff_clk;
   logic place_clk;
+  logic [3:0] count;
 
   // pipeline control
-  // The place stage holds when the push buffer lacks room for every child in
-  // range, or while walk start pushes a root. The difference stage waits one
-  // cycle behind a header of the same walk, so that it reads the updated count.
-  assign stall = root_push || (place_valid && (buffer_free < place_total));
-  assign hazard = diff_valid && place_valid && (diff_walk == place_walk);
-  assign dec_ready = !stall && !hazard;
+  // The place stage holds while walk start pushes a root, or while the push
+  // buffer, counting the entries that leave it in this cycle, lacks room for
+  // the children. A header that arrives during a hold waits in the skid register.
+  assign stall = root_push || (place_valid && (buffer_room < count));
+  assign dec_ready = !skid_valid;
+  assign accept = dec_valid && !skid_valid;
 
-  assign take_load = dec_valid && dec_ready;
-  assign diff_load = take_valid && !stall && !hazard;
-  assign place_load = diff_valid && !stall && !hazard;
+  assign skid_load = accept && stall;
+  assign take_load = (skid_valid || accept) && !stall;
+  assign diff_load = take_valid && !stall;
+  assign place_load = diff_valid && !stall;
   assign place_fire = place_valid && !stall;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      skid_valid <= 1'b0;
       take_valid <= 1'b0;
       diff_valid <= 1'b0;
       place_valid <= 1'b0;
     end
     else if (!stall) begin
-      place_valid <= diff_valid && !hazard;
-      if (!hazard) begin
-        diff_valid <= take_valid;
-        take_valid <= dec_valid;
-      end
+      skid_valid <= 1'b0;
+      take_valid <= skid_valid || accept;
+      diff_valid <= take_valid;
+      place_valid <= diff_valid;
+    end
+    else begin
+      skid_valid <= skid_valid || accept;
     end
   end
 
+  // skid register
+  npe_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_walk <= dec_walk;
+    skid_depth <= dec_depth;
+    skid_base <= dec_base;
+    skid_mask <= dec_mask;
+    skid_error <= dec_error;
+  end
+
   // take stage
+  logic [WALK_W-1:0] source_walk;
+
+  assign source_walk = skid_valid ? skid_walk : dec_walk;
+
   npe_clock_gate u_take_gate (
     .clk         (clk),
     .enable      (take_load),
@@ -126,13 +162,13 @@ module npe_decoder_children
   );
 
   always_ff @(posedge take_clk) begin
-    take_walk <= dec_walk;
-    take_depth <= dec_depth;
-    take_base <= dec_base;
-    take_mask <= dec_mask;
-    take_error <= dec_error;
-    take_root <= walk_root[dec_walk];
-    take_limit <= walk_limit[dec_walk];
+    take_walk <= source_walk;
+    take_depth <= skid_valid ? skid_depth : dec_depth;
+    take_base <= skid_valid ? skid_base : dec_base;
+    take_mask <= skid_valid ? skid_mask : dec_mask;
+    take_error <= skid_valid ? skid_error : dec_error;
+    take_root <= walk_root[source_walk];
+    take_limit <= walk_limit[source_walk];
   end
 
   // form the difference, the packing index of each child and the candidates
@@ -216,12 +252,20 @@ module npe_decoder_children
   end
 
   // read the walk's count of pushed places
+  // A header of the same walk in the place stage has not been counted yet, so
+  // its count is forwarded and taken off in the next stage.
+  logic [COUNT_W-1:0] diff_remaining;
+  logic               forward;
+
   always_comb begin
     diff_pushed = '0;
     for (int w = 0; w < WALKS; w++) begin
       diff_pushed = diff_pushed | (walk_pushed[w] & {COUNT_W{diff_walk_onehot[w]}});
     end
   end
+
+  assign diff_remaining = block_nodes_count - diff_pushed;
+  assign forward = place_fire && (place_walk == diff_walk);
 
   npe_clock_gate u_place_gate (
     .clk         (clk),
@@ -243,26 +287,29 @@ module npe_decoder_children
     place_total <= diff_total;
     place_offset <= child_offset;
     place_pushed <= diff_pushed;
-    place_remaining <= block_nodes_count - diff_pushed;
+    place_remaining <= diff_remaining;
+    place_forward <= forward ? count : 4'd0;
   end
 
   // cut to the remaining places
   // A child out of reach takes no place, and it marks the walk only if it
   // would have had a place.
-  logic [7:0] room;
-  logic [3:0] count;
+  logic [COUNT_W-1:0] remaining;
+  logic [7:0]         room;
+
+  assign remaining = place_remaining - COUNT_W'(place_forward);
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      room[i] = place_remaining > COUNT_W'(place_prefix[i]);
+      room[i] = remaining > COUNT_W'(place_prefix[i]);
     end
   end
 
-  assign count = (place_remaining < COUNT_W'(place_total)) ? place_remaining[3:0] : place_total;
+  assign count = (remaining < COUNT_W'(place_total)) ? remaining[3:0] : place_total;
 
   assign header_valid = place_fire;
   assign header_walk = place_walk_onehot;
-  assign header_pushed = place_pushed + COUNT_W'(count);
+  assign header_pushed = place_pushed + COUNT_W'(place_forward) + COUNT_W'(count);
   assign header_read_error = place_error;
   assign header_range_error = |(place_bad & room);
 
@@ -281,5 +328,7 @@ module npe_decoder_children
   assert property (@(posedge clk) disable iff (rst) place_fire |-> (header_pushed <= block_nodes_count));
   assert property (@(posedge clk) disable iff (rst) place_fire |-> ($countones(push_mask) == int'(count)));
   assert property (@(posedge clk) disable iff (rst) place_valid |-> (place_remaining <= block_nodes_count));
+  assert property (@(posedge clk) disable iff (rst) place_valid |-> (COUNT_W'(place_forward) <= place_remaining));
+  assert property (@(posedge clk) disable iff (rst) place_fire |-> (header_pushed == walk_pushed[place_walk] + COUNT_W'(count)));
 
 endmodule

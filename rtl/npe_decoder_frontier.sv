@@ -23,6 +23,7 @@ module npe_decoder_frontier
   input  logic                          root_push,
   input  logic [WALK_W-1:0]             root_walk,
   output logic [3:0]                    buffer_free,
+  output logic [3:0]                    buffer_room,
 
   // walk table
   input  logic [WALKS-1:0][NODE_W-1:0]  walk_root,
@@ -331,11 +332,14 @@ module npe_decoder_frontier
   assign req_addr = req_q.addr;
   assign buffer_free = 4'(BUFFER) - buffer_count;
 
+  // Slots that empty in this cycle can be written in the same cycle.
+  assign buffer_room = buffer_free + 4'(buffer_pop);
+
   // occupancy stays within the reservations
   assert property (@(posedge clk) disable iff (rst) (11'(buffer_count) + 11'(stored) + 11'(read_pending) + 11'(head_count) + 11'(req_valid_q) + 11'(spare_valid_q)) <= 11'(FRONTIER_ENTRIES));
   assert property (@(posedge clk) disable iff (rst) buffer_count <= 4'(BUFFER));
   assert property (@(posedge clk) disable iff (rst) head_count <= 2'(HEAD));
-  assert property (@(posedge clk) disable iff (rst) (push_valid && (push_count != 4'd0)) |-> (buffer_push <= buffer_free));
+  assert property (@(posedge clk) disable iff (rst) (push_valid && (push_count != 4'd0)) |-> (buffer_push <= buffer_room));
   assert property (@(posedge clk) disable iff (rst) root_push |-> (!push_valid && (buffer_free != 4'd0)));
   assert property (@(posedge clk) disable iff (rst) !(head_in && (head_count == 2'(HEAD)) && !head_leave));
   assert property (@(posedge clk) disable iff (rst) !(head_leave && direct_take));
