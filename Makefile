@@ -29,7 +29,7 @@ include tools/tools.mk
 -include flow/layout.mk
 
 # The equivalence check takes the last netlist of the flow, which flow/layout.mk names once it places.
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_NETLIST ?= $(if $(LAYOUT_LAST_NETLIST),$(LAYOUT_LAST_NETLIST),$(SYNTH_NETLIST))
 include tools/eqcheck.mk
 
 # Rewrite a stamp only when the hashes of its inputs or the command change, so that a stage is redone on content, not dates.
@@ -45,3 +45,28 @@ $(SYNTH_DIR)/inputs.stamp: FORCE
 
 $(EQCHECK_DIR)/inputs.stamp: $(SYNTH_NETLIST) $(EQCHECK_NETLIST) FORCE
 	$(call content_stamp,$(RTL_FILES) $(SYNTH_NETLIST) $(EQCHECK_NETLIST) tools/eqcheck.mk,$(EQCHECK_CLOCKS) $(EQCHECK_CONSTANTS) $(EQCHECK_REMOVED_PORTS) $(EQCHECK_GOLDEN_X))
+
+# Continuous integration: sign-off's function checks, the flow through placement, equivalence of the
+# placed netlist, the early sign-off on the placed layout and the floorplan check.
+SIGNOFF = signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+SIGNOFF_CORES ?= 8
+CI_DIR = $(BUILD)/ci
+
+.PHONY: ci ci-function ci-layout ci-early sdc-matched
+ci: ci-function ci-layout
+
+ci-function:
+	@echo "ci: sign-off lock, design, bench and mutants"
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+ci-layout: place layout-check sdc-matched eqcheck ci-early
+
+# Every constraint must match something: the timer warns and the stage log keeps it.
+sdc-matched: $(LAYOUT_DIR)/place.odb
+	@if grep -hE '\[WARNING STA-' $(LAYOUT_DIR)/floorplan.log $(LAYOUT_DIR)/place.log; then \
+	  echo "sdc-matched: FAIL, the constraints name objects that do not exist"; exit 1; \
+	else echo "sdc-matched: pass"; fi
+
+ci-early: $(LAYOUT_DIR)/place.def
+	@echo "ci: early sign-off on the placed layout"
+	$(SIGNOFF) --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/early
