@@ -22,6 +22,10 @@ package npe_ref;
   localparam int READ_LAST_MISSING = 6;
 
   int unsigned error_count = 0;
+  bit trace = 0;
+
+  // Port activity counts only once the first reset has acted on the engine
+  bit ports_live = 0;
 
   function automatic void fail(string message);
     error_count++;
@@ -368,6 +372,7 @@ package npe_ref;
     bit exposed = 0;
     int depth_field;
     treelet expected;
+    treelet widened;
 
     function string image();
       if (kind == PKT_DESCRIPTOR && !malformed) begin
@@ -492,7 +497,7 @@ package npe_ref;
         // No walk of the key can be active, so without reuse the block is written afresh
         record.fresh = !current.reuse_enable;
         if (now <= exposed_until) begin
-          record.exposed = 1;
+          expose(record);
         end
         foreach (outstanding[tag]) begin
           packet_record other;
@@ -500,7 +505,7 @@ package npe_ref;
           if (other.kind == PKT_DESCRIPTOR && !other.malformed && other.expected.same_key(record.expected)) begin
             record.fresh = 0;
             if (other.exposed) begin
-              record.exposed = 1;
+              expose(record);
             end
           end
         end
@@ -509,6 +514,40 @@ package npe_ref;
         record.malformed = 1;
       end
       outstanding[record.tag] = record;
+      if (trace) begin
+        note($sformatf("accepted %s%s", record.image(),
+                       (record.kind == PKT_DESCRIPTOR && !record.malformed)
+                       ? $sformatf(", %0d places", record.expected.places.size()) : ""));
+        if (record.kind == PKT_DESCRIPTOR && !record.malformed) begin
+          string text;
+          text = "";
+          foreach (record.expected.places[place]) begin
+            text = {text, $sformatf(" %0h%s", record.expected.places[place],
+                                    image.fails(record.expected.places[place]) ? "!" : "")};
+          end
+          note($sformatf("places:%s", text));
+        end
+      end
+    endfunction
+
+    // A walk that lost reads to a fabric reset takes the lost nodes as leaves, so later
+    // nodes of its breadth-first order move up into the block.
+    function void expose(packet_record record);
+      record.exposed = 1;
+      if (record.kind == PKT_DESCRIPTOR && !record.malformed && record.widened == null) begin
+        record.widened = walk(image, record.expected.root, record.expected.depth, record.expected.size * 9,
+                              with_errors);
+      end
+    endfunction
+
+    function bit widened_need(node_t address);
+      foreach (outstanding[tag]) begin
+        if (outstanding[tag].widened != null && outstanding[tag].settings.enable
+            && outstanding[tag].widened.uses.exists(address)) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     function void release_needs(packet_record record);
@@ -575,6 +614,9 @@ package npe_ref;
       status = int'(word[31:29]);
       count = int'(word[28:22]);
       block = int'(word[21:16]);
+      if (trace) begin
+        note($sformatf("completion tag %04h status %0d count %0d block %0d", tag, status, count, block));
+      end
       completions[status]++;
       if (!outstanding.exists(tag)) begin
         fail($sformatf("completion %08h carries tag %04h, which no outstanding packet has", word, tag));
@@ -700,13 +742,17 @@ package npe_ref;
     // read address handshake at the AXI port
     function void read_issued(node_t address, int cache, int prot, bit before_reset);
       bit attributes_fit;
+      if (trace) begin
+        note($sformatf("read of node %09h", address));
+      end
       reads_issued++;
       reads_total[address] = reads_total.exists(address) ? reads_total[address] + 1 : 1;
       if (reads_in_flight.exists(address) && reads_in_flight[address] > 0) begin
         fail($sformatf("second read of node %09h while an earlier read of it is outstanding", address));
       end
       reads_in_flight[address] = reads_in_flight.exists(address) ? reads_in_flight[address] + 1 : 1;
-      if (!needed.exists(address) && !(before_reset && needed_before_reset.exists(address))) begin
+      if (!needed.exists(address) && !(before_reset && needed_before_reset.exists(address))
+          && !widened_need(address)) begin
         fail($sformatf("read of node %09h, which no outstanding treelet needs", address));
       end
       attributes_fit = 0;
@@ -733,9 +779,7 @@ package npe_ref;
     // core reset pin rises: the engine forgets every packet, pin and setting
     function void core_reset(realtime now);
       needed_before_reset = needed;
-      foreach (outstanding[tag]) begin
-        outstanding.delete(tag);
-      end
+      outstanding.delete();
       needed.delete();
       pins.delete();
       memory.delete();
@@ -747,9 +791,14 @@ package npe_ref;
 
     // fabric reset pin falls: walks in flight may lose reads
     function void fabric_reset(node_t lost[$], bit core_in_reset, realtime rise_estimate);
+      if (trace) begin
+        foreach (lost[index]) begin
+          note($sformatf("read of node %09h lost to the fabric reset", lost[index]));
+        end
+      end
       exposed_until = rise_estimate;
       foreach (outstanding[tag]) begin
-        outstanding[tag].exposed = 1;
+        expose(outstanding[tag]);
       end
       reads_in_flight.delete();
       if (core_in_reset) begin

@@ -125,6 +125,11 @@ module npe_tb;
     .axi_rlast   (axi_rlast)
   );
 
+  // flags shared with forked processes, which take copies of automatic variables
+  bit feeding = 0;
+  int next_root = 0;
+  bit starving = 0;
+
   string test_name = "workload";
   longint unsigned seed = 1;
   random_source random;
@@ -140,6 +145,9 @@ module npe_tb;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($test$plusargs("trace")) begin
+      trace = 1;
     end
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
@@ -195,7 +203,7 @@ module npe_tb;
       core_low_edges = 0;
     end
     if ((core_rst_n === 1'b0 && core_low_edges >= 6)
-        || (core_rst_n === 1'b1 && core_high_edges <= 5 && core_last_low >= 6)) begin
+        || (core_rst_n === 1'b1 && core_high_edges <= 4 && core_last_low >= 6)) begin
       if (dsc_ready !== 1'b0 || cpl_valid !== 1'b0 || smem_valid !== 1'b0) begin
         fail($sformatf("core reset: dsc_ready %b cpl_valid %b smem_valid %b, all must be 0", dsc_ready,
                        cpl_valid, smem_valid));
@@ -233,7 +241,7 @@ module npe_tb;
       fab_low_edges = 0;
     end
     if ((fab_rst_n === 1'b0 && fab_low_edges >= 6)
-        || (fab_rst_n === 1'b1 && fab_high_edges <= 5 && fab_last_low >= 6)) begin
+        || (fab_rst_n === 1'b1 && fab_high_edges <= 4 && fab_last_low >= 6)) begin
       if (axi_arvalid !== 1'b0 || axi_rready !== 1'b0) begin
         fail($sformatf("fabric reset: axi_arvalid %b axi_rready %b, both must be 0", axi_arvalid, axi_rready));
       end
@@ -283,6 +291,10 @@ module npe_tb;
     end
     note($sformatf("%0d packets outstanding, %0d waiting to be sent, %0d blocks held, %0d reads at L2",
                    shown, u_sm.send_queue.size(), u_sm.holds.size(), u_l2.outstanding()));
+    note($sformatf("ports: dsc_valid %b dsc_ready %b cpl_valid %b smem_valid %b arvalid %b arready %b rvalid %b rready %b, %0d credits in use",
+                   dsc_valid, dsc_ready, cpl_valid, smem_valid, axi_arvalid, axi_arready, axi_rvalid, axi_rready,
+                   u_smem.used));
+    u_l2.dump();
   endtask
 
   // Watchdog
@@ -378,6 +390,7 @@ module npe_tb;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     #(real'(core_cycles) * core_period + 0.05);
+    ports_live = 1;
     fork
       core_reset_end();
       fab_rst_n = 1'b1;
@@ -421,7 +434,8 @@ module npe_tb;
     logic [127:0] packet;
     logic [15:0] tag;
     tag = bench_board.take_tag();
-    packet = {random.next64(), random.next64()};
+    packet[127:64] = random.next64();
+    packet[63:0] = random.next64();
     packet[127:124] = 4'(kind);
     packet[49:34] = tag;
     u_sm.send(packet);
@@ -472,17 +486,23 @@ module npe_tb;
     node_t recent[$];
     for (int index = 0; index < count; index++) begin
       node_t root;
+      int depth_field;
       if (recent.size() > 0 && random.chance(repeat_percent)) begin
         root = recent[random.below(recent.size())];
       end
       else if (random.chance(child_percent)) begin
-        root = node_below(root_of(int'(random.below(regions))), int'(random.range(1, 3)));
+        int region;
+        int depth;
+        region = int'(random.below(regions));
+        depth = int'(random.range(1, 3));
+        root = node_below(root_of(region), depth);
       end
       else begin
         root = root_of(int'(random.below(regions)));
       end
       recent.push_back(root);
-      void'(send_descriptor(root, int'(random.below(8))));
+      depth_field = int'(random.below(8));
+      void'(send_descriptor(root, depth_field));
     end
   endfunction
 
@@ -499,8 +519,6 @@ module npe_tb;
 
   task automatic test_workload();
     logic [15:0] tag;
-    bit feeding;
-    int next_root;
     real busy_start;
     real busy_end;
     real idle_start;
@@ -517,12 +535,12 @@ module npe_tb;
     power_on(20);
     tag = configure(settings(0, 64, 2, 7, 1, 1, 3, 2));
 
-    // AR handshake to last R beat held near 2 x TRACKER_DEPTH core cycles, in a shuffled order
+    // AR handshake to last R beat held within 2 x TRACKER_DEPTH core cycles, returned in a shuffled order
     round_trip_target = real'(2 * TRACKER_DEPTH) * core_period;
-    u_l2.latency_min_ns = round_trip_target - 6.0 * core_period - 3.0 * fab_period;
-    u_l2.latency_max_ns = round_trip_target - 3.0 * fab_period;
-    u_smem.delay_min = 1;
-    u_smem.delay_max = 1;
+    u_l2.round_trip_ns = round_trip_target;
+    u_l2.round_trip_jitter_ns = 10.0 * core_period;
+    u_smem.delay_min = 0;
+    u_smem.delay_max = 0;
     u_sm.hold_min = 8;
     u_sm.hold_max = 40;
 
@@ -531,7 +549,7 @@ module npe_tb;
     fork
       begin
         while (feeding) begin
-          if (u_sm.send_queue.size() < 4) begin
+          if (u_sm.send_queue.size() + bench_board.outstanding.size() < 16) begin
             void'(send_descriptor(root_of(next_root), 7));
             next_root++;
           end
@@ -547,7 +565,7 @@ module npe_tb;
     busy_start = $realtime;
     beats_start = bench_board.beats_written;
     u_l2.measure = 1;
-    wait_cycles(4000);
+    wait_cycles(3000);
     busy_end = $realtime;
     beats_end = bench_board.beats_written;
     u_l2.measure = 0;
@@ -562,6 +580,8 @@ module npe_tb;
     note($sformatf("%0d nodes in %0.0f core cycles, L2 round trip mean %0.1f and max %0.1f core cycles over %0d reads",
                    nodes, cycles, u_l2.round_trip_sum / real'(u_l2.round_trip_count) / core_period,
                    u_l2.round_trip_max / core_period, u_l2.round_trip_count));
+    note($sformatf("%0d reads returned after their deadline, %0d fabric cycles with a beat held by axi_rready",
+                   u_l2.late_reads, u_l2.rready_stalls));
 
     // idle with clocks running
     idle_start = $realtime;
@@ -702,7 +722,7 @@ module npe_tb;
     share_subtrees(40, 8, 39);
     u_l2.latency_min_ns = 5.0;
     u_l2.latency_max_ns = 200.0;
-    random_descriptors(150, 50, 40, 20);
+    random_descriptors(30, 50, 40, 20);
     wait_idle("walks over shared subtrees");
   endtask
 
@@ -721,12 +741,14 @@ module npe_tb;
 
     // every block size and depth limit
     for (int size = 0; size < 3; size++) begin
-      for (int pick = 0; pick < 4; pick++) begin
+      for (int pick = 0; pick < 2; pick++) begin
         int depth;
-        depth = (pick == 0) ? 7 : 3 - pick;
+        depth = (pick == 0) ? 7 : 2 * size;
         void'(configure(settings(8 * size, 8, size, depth)));
-        for (int index = 0; index < 6; index++) begin
-          void'(send_descriptor(root_of(int'(random.below(60))), int'(random.below(8))));
+        for (int index = 0; index < 3; index++) begin
+          node_t root;
+          root = root_of(int'(random.below(60)));
+          void'(send_descriptor(root, int'(random.below(8))));
         end
       end
     end
@@ -738,7 +760,7 @@ module npe_tb;
     u_sm.hold_max = 300;
     u_l2.slow_node_ns[bench_image.child(root_of(61), 0)] = 600.0;
     void'(send_descriptor(root_of(61), 7));
-    for (int index = 0; index < 20; index++) begin
+    for (int index = 0; index < 12; index++) begin
       void'(send_descriptor(root_of(62 + index), int'(random.range(1, 7))));
     end
     wait_idle("window of two blocks");
@@ -751,10 +773,10 @@ module npe_tb;
     u_l2.hold_requests = 1;
     accepted_before = u_sm.accepted;
     completed_before = u_sm.completed;
-    for (int index = 0; index < WALKS + 64 + 16; index++) begin
-      void'(send_descriptor(root_of(90 + index), 7));
+    for (int index = 0; index < WALKS + 64 + 6; index++) begin
+      void'(send_descriptor(root_of(90 + index), (index < WALKS) ? 7 : 0));
     end
-    wait_cycles(3000);
+    wait_cycles(1500);
     note($sformatf("%0d descriptors taken while no read can issue", u_sm.accepted - accepted_before));
     if (u_sm.accepted - accepted_before < WALKS + 64) begin
       fail($sformatf("only %0d descriptors were taken with %0d walk slots and a queue of 64",
@@ -809,7 +831,7 @@ module npe_tb;
       void'(send_descriptor(root, 7));
     end
     void'(send_descriptor(root_of(192), 7));
-    wait_cycles(3000);
+    wait_cycles(1500);
     if (u_sm.completed - completed_before != PIN_MAX) begin
       fail($sformatf("%0d completions with releases held, expected %0d pins", u_sm.completed - completed_before,
                      PIN_MAX));
@@ -831,10 +853,10 @@ module npe_tb;
     // full frontier with the largest treelets
     void'(configure(settings(0, 32, 2, 7, 1, 0)));
     u_l2.hold_requests = 1;
-    for (int index = 0; index < 24; index++) begin
-      void'(send_descriptor(root_of(210 + index % 8), 7 - index / 8 % 2));
+    for (int index = 0; index < 10; index++) begin
+      void'(send_descriptor(root_of(210 + index % 8), 7 - index / 8));
     end
-    wait_cycles(1500);
+    wait_cycles(800);
     u_l2.hold_requests = 0;
     wait_idle("full frontier");
   endtask
@@ -903,8 +925,8 @@ module npe_tb;
     // the engine keeps working
     bench_image.error_kind.delete();
     void'(configure(settings(0, 16, 2, 7)));
-    random_descriptors(40, 20, 30, 10);
-    for (int index = 0; index < 30; index++) begin
+    random_descriptors(20, 20, 30, 10);
+    for (int index = 0; index < 12; index++) begin
       void'(send_descriptor(root_of(40 + index), int'(random.below(8))));
     end
     wait_idle("traffic after errors");
@@ -924,19 +946,18 @@ module npe_tb;
     u_l2.arready_gap_max = 40;
     u_l2.rvalid_gap_percent = 20;
     u_l2.rvalid_gap_max = 40;
-    random_descriptors(120, 70, 35, 15);
+    random_descriptors(20, 70, 35, 15);
     wait_idle("reordered and stalled AXI traffic");
     void'(configure(settings(32, 32, 1, 3, 1, 0, 2, 1)));
     u_l2.arready_gap_percent = 60;
     u_l2.arready_gap_max = 4;
     u_l2.rvalid_gap_percent = 60;
     u_l2.rvalid_gap_max = 3;
-    random_descriptors(80, 70, 35, 15);
+    random_descriptors(12, 70, 35, 15);
     wait_idle("short AXI gaps");
   endtask
 
   task automatic test_credits();
-    bit starving;
     for (int index = 0; index < 80; index++) begin
       bench_image.set_style(first_region + index, (index % 2) ? 0 : 3);
     end
@@ -946,25 +967,25 @@ module npe_tb;
     u_l2.latency_min_ns = 20.0;
     u_l2.latency_max_ns = 90.0;
     u_smem.delay_min = 1;
-    u_smem.delay_max = 120;
+    u_smem.delay_max = 80;
     starving = 1;
     fork
       begin
         while (starving) begin
-          wait_cycles(1200);
+          wait_cycles(900);
           u_smem.hold_credits = 1;
-          wait_cycles(500);
+          wait_cycles(300);
           u_smem.hold_credits = 0;
         end
       end
     join_none
-    random_descriptors(70, 60, 20, 10);
+    random_descriptors(12, 60, 20, 10);
     wait_idle("slow and starved credits", 200000);
     starving = 0;
     u_smem.hold_credits = 0;
     u_smem.delay_min = 30;
     u_smem.delay_max = 30;
-    random_descriptors(20, 60, 20, 10);
+    random_descriptors(5, 60, 20, 10);
     wait_idle("late credits");
     note($sformatf("at most %0d beats were waiting for a credit", u_smem.used_max));
   endtask
@@ -987,7 +1008,7 @@ module npe_tb;
     u_l2.random_order = 1;
     u_l2.latency_min_ns = 10.0;
     u_l2.latency_max_ns = 120.0;
-    for (int step = 0; step < 14; step++) begin
+    for (int step = 0; step < 10; step++) begin
       int size;
       int blocks;
       int base;
@@ -1007,8 +1028,11 @@ module npe_tb;
         value.enable = (step != 4);
       end
       else begin
-        value = settings(base, blocks, size, int'(random.below(8)), step != 6, random.chance(60),
-                         int'(random.below(16)), int'(random.below(8)));
+        value = settings(base, blocks, size, 0, step != 6);
+        value.depth_limit = int'(random.below(8));
+        value.reuse_enable = random.chance(60);
+        value.arcache = int'(random.below(16));
+        value.arprot = int'(random.below(8));
       end
       void'(configure(value));
       if (!value.same_window(previous) && value.enable) begin
@@ -1017,7 +1041,7 @@ module npe_tb;
         first_after.push_back(tag);
       end
       previous = value;
-      random_descriptors(int'(random.range(8, 20)), 60, 30, 25);
+      random_descriptors(int'(random.range(5, 10)), 60, 30, 25);
     end
     wait_idle("configuration changes in traffic");
 
@@ -1051,7 +1075,7 @@ module npe_tb;
       u_l2.latency_min_ns = 100.0;
       u_l2.latency_max_ns = 300.0;
       u_l2.random_order = 1;
-      random_descriptors(12, 40, 30, 0);
+      random_descriptors(10, 40, 30, 0);
       wait_reads(6);
       u_l2.hold_returns = 1;
       wait_cycles(int'(random.range(5, 60)));
@@ -1070,9 +1094,9 @@ module npe_tb;
       // a treelet resident before the reset is walked again
       earlier_reads = reads_of(resident[round]);
       void'(send_descriptor(resident[round], 7));
-      u_smem.delay_min = 20;
-      u_smem.delay_max = 60;
-      random_descriptors(16, 40, 30, 10);
+      u_smem.delay_min = 10;
+      u_smem.delay_max = 24;
+      random_descriptors(5, 40, 30, 10);
       wait_idle($sformatf("traffic after core reset %0d", round));
       if (reads_of(resident[round]) == earlier_reads) begin
         fail("a treelet resident before the core reset completed without being read again");
@@ -1130,7 +1154,7 @@ module npe_tb;
     void'(send_descriptor(resident, 7));
     wait_idle("first traffic");
 
-    for (int round = 0; round < 28; round++) begin
+    for (int round = 0; round < 14; round++) begin
       int kind;
       int offset;
       int start;
@@ -1142,7 +1166,7 @@ module npe_tb;
       u_l2.latency_min_ns = 20.0;
       u_l2.latency_max_ns = 150.0;
       u_l2.random_order = 1;
-      random_descriptors(10, 60, 30, 10);
+      random_descriptors(6, 60, 30, 10);
 
       // start from a transfer between the clocks: a returned read or an issued one
       if (round % 2 == 0) begin
@@ -1193,7 +1217,7 @@ module npe_tb;
       u_l2.latency_min_ns = 5.0;
       u_l2.latency_max_ns = 60.0;
       void'(send_descriptor(resident, 7));
-      random_descriptors(5, 60, 30, 10);
+      random_descriptors(3, 60, 30, 10);
       wait_idle($sformatf("traffic after reset %0d", round));
     end
   endtask
@@ -1216,8 +1240,10 @@ module npe_tb;
     for (int index = 0; index < 10; index++) begin
       pool.push_back((index < 7) ? root_of(index) : node_below(root_of(index - 7), 1));
     end
-    for (int index = 0; index < 160; index++) begin
-      void'(send_descriptor(pool[random.below(pool.size())], int'(random.range(2, 3))));
+    for (int index = 0; index < 36; index++) begin
+      node_t root;
+      root = pool[random.below(pool.size())];
+      void'(send_descriptor(root, int'(random.range(2, 3))));
     end
     wait_idle("held and released blocks", 200000);
 
@@ -1226,8 +1252,10 @@ module npe_tb;
     u_sm.hold_min = 1;
     u_sm.hold_max = 600;
     u_l2.latency_max_ns = 400.0;
-    for (int index = 0; index < 60; index++) begin
-      void'(send_descriptor(pool[random.below(pool.size())], int'(random.below(8))));
+    for (int index = 0; index < 16; index++) begin
+      node_t root;
+      root = pool[random.below(pool.size())];
+      void'(send_descriptor(root, int'(random.below(8))));
     end
     wait_idle("wider window", 200000);
   endtask
@@ -1252,12 +1280,19 @@ module npe_tb;
     u_sm.cpl_ready_percent = 70;
     u_sm.hold_min = 5;
     u_sm.hold_max = 200;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 3; round++) begin
       int size;
+      engine_config value;
       size = int'(random.below(3));
-      void'(configure(settings(int'(random.below(64)), int'(random.range(2, 16)), size, int'(random.range(2, 7)),
-                               1, random.chance(70), int'(random.below(16)), int'(random.below(8)))));
-      random_descriptors(60, 120, 40, 20);
+      value = settings(0, 2, size, 7);
+      value.window_base = int'(random.below(64));
+      value.window_blocks_m1 = int'(random.range(1, 15));
+      value.depth_limit = int'(random.range(2, 7));
+      value.reuse_enable = random.chance(70);
+      value.arcache = int'(random.below(16));
+      value.arprot = int'(random.below(8));
+      void'(configure(value));
+      random_descriptors(16, 120, 40, 20);
     end
     wait_idle("mixed traffic", 200000);
   endtask

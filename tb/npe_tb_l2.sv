@@ -31,6 +31,7 @@ module npe_tb_l2
     int id;
     realtime issued;
     realtime ready_at;
+    realtime deadline;
     int error;
     bit old;
     int beat;
@@ -44,10 +45,14 @@ module npe_tb_l2
   real latency_min_ns = 20.0;
   real latency_max_ns = 20.0;
   bit random_order = 0;
+  real round_trip_ns = 0.0;
+  real round_trip_jitter_ns = 0.0;
+  real deadline_margin_ns = 6.0;
   bit hold_returns = 0;
   bit hold_requests = 0;
   bit junk_beat_after_reset = 0;
   real slow_node_ns[node_t];
+  real fab_period = 1.0;
   longint unsigned seed = 1;
 
   // statistics
@@ -56,7 +61,8 @@ module npe_tb_l2
   real round_trip_max = 0.0;
   int round_trip_count = 0;
   int reads_done = 0;
-  int errors_returned = 0;
+  int late_reads = 0;
+  int rready_stalls = 0;
 
   random_source random;
   l2_read reads[$];
@@ -71,7 +77,7 @@ module npe_tb_l2
   logic [2:0] waiting_prot;
   int arready_gap = 0;
   int rvalid_gap = 0;
-  int edges_since_reset = 100;
+  int edges_since_reset = 0;
   bit junk_offered = 0;
 
   initial begin
@@ -93,6 +99,17 @@ module npe_tb_l2
     random = new(value);
   endfunction
 
+  function automatic void dump();
+    note($sformatf("L2: %0d reads queued, active %s, %0d from before the core reset", reads.size(),
+                   (active == null) ? "none" : $sformatf("id %0d beat %0d", active.id, active.beat), old_reads));
+    foreach (reads[index]) begin
+      if (index < 4) begin
+        note($sformatf("L2: read of %09h id %0d issued %0.3f ready %0.3f", reads[index].address, reads[index].id,
+                       reads[index].issued, reads[index].ready_at));
+      end
+    end
+  endfunction
+
   function automatic int outstanding();
     return reads.size() + ((active != null) ? 1 : 0);
   endfunction
@@ -110,23 +127,6 @@ module npe_tb_l2
       old_reads++;
     end
     pending_is_old = (axi_arvalid === 1'b1);
-  end
-
-  // The L2 side is reset with the AXI interface
-  always @(negedge fab_rst_n) begin
-    node_t lost[$];
-    foreach (reads[index]) begin
-      lost.push_back(reads[index].address);
-    end
-    if (active != null) begin
-      lost.push_back(active.address);
-    end
-    if (axi_arvalid === 1'b1) begin
-      lost.push_back(axi_araddr[39:6]);
-    end
-    if (bench_board != null) begin
-      bench_board.fabric_reset(lost, core_rst_n !== 1'b1, $realtime + 60.0 * bench_board.core_period);
-    end
   end
 
   function automatic void finish_read(l2_read read);
@@ -147,9 +147,83 @@ module npe_tb_l2
     bench_board.read_done(read.address);
   endfunction
 
+  // whether sending one read now still lets every other read meet its deadline
+  function automatic bit deadline_feasible(int first);
+    realtime deadlines[$];
+    realtime finish;
+    finish = $realtime + 2.0 * fab_period + deadline_margin_ns;
+    if (finish > reads[first].deadline) begin
+      return 0;
+    end
+    foreach (reads[index]) begin
+      if (index != first) begin
+        deadlines.push_back(reads[index].deadline);
+      end
+    end
+    deadlines.sort();
+    foreach (deadlines[index]) begin
+      finish += 2.0 * fab_period;
+      if (finish > deadlines[index]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Hold each read close to its deadline: a random ready read goes early where that is safe,
+  // and the earliest deadline goes once waiting longer would make some read late.
+  function automatic l2_read pick_by_deadline();
+    int candidates[$];
+    int choice;
+    if (reads.size() == 0) begin
+      return null;
+    end
+    foreach (reads[index]) begin
+      if (reads[index].ready_at <= $realtime) begin
+        candidates.push_back(index);
+      end
+    end
+    candidates.shuffle();
+    choice = -1;
+    foreach (candidates[index]) begin
+      if (choice < 0 && deadline_feasible(candidates[index])) begin
+        choice = candidates[index];
+      end
+    end
+    if (choice < 0) begin
+      realtime deadlines[$];
+      realtime finish;
+      bit urgent;
+      choice = 0;
+      foreach (reads[index]) begin
+        deadlines.push_back(reads[index].deadline);
+        if (reads[index].deadline < reads[choice].deadline) begin
+          choice = index;
+        end
+      end
+      deadlines.sort();
+      finish = $realtime + fab_period + deadline_margin_ns;
+      urgent = 0;
+      foreach (deadlines[index]) begin
+        finish += 2.0 * fab_period;
+        if (finish > deadlines[index]) begin
+          urgent = 1;
+        end
+      end
+      if (!urgent) begin
+        return null;
+      end
+    end
+    pick_by_deadline = reads[choice];
+    reads.delete(choice);
+  endfunction
+
   function automatic l2_read pick_read();
     int candidates[$];
     int choice;
+    if (round_trip_ns > 0.0) begin
+      return pick_by_deadline();
+    end
     foreach (reads[index]) begin
       if (reads[index].ready_at <= $realtime) begin
         candidates.push_back(index);
@@ -190,10 +264,40 @@ module npe_tb_l2
       READ_LAST_MISSING: axi_rlast <= 1'b0;
       default: ;
     endcase
+    if (trace && read.error != READ_FINE) begin
+      note($sformatf("beat %0d of node %09h id %0d returned with error kind %0d", read.beat, read.address, read.id,
+                     read.error));
+    end
   endfunction
 
+  // The L2 side is reset with the AXI interface. A beat taken on the edge that first sees the
+  // pin low still counts, because the engine's own reset acts three cycles later.
   always @(posedge fab_clk) begin
-    if (fab_rst_n !== 1'b1) begin
+    if (fab_rst_n !== 1'b1 && edges_since_reset > 0 && ports_live) begin
+      automatic node_t lost[$];
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1 && !junk_offered) begin
+        if (active.beat == 0) begin
+          active.beat = 1;
+        end
+        else begin
+          finish_read(active);
+          active = null;
+        end
+      end
+      foreach (reads[index]) begin
+        lost.push_back(reads[index].address);
+      end
+      if (active != null) begin
+        lost.push_back(active.address);
+      end
+      if (axi_arvalid === 1'b1 && axi_arready !== 1'b1) begin
+        lost.push_back(axi_araddr[39:6]);
+      end
+      if (bench_board != null) begin
+        bench_board.fabric_reset(lost, core_rst_n !== 1'b1, $realtime + 60.0 * bench_board.core_period);
+      end
+    end
+    if (fab_rst_n !== 1'b1 || !ports_live) begin
       reads.delete();
       active = null;
       old_reads = 0;
@@ -240,6 +344,11 @@ module npe_tb_l2
         if (slow_node_ns.exists(read.address)) begin
           read.ready_at += slow_node_ns[read.address];
         end
+        read.deadline = $realtime + round_trip_ns;
+        if (round_trip_ns > 0.0) begin
+          read.ready_at = read.deadline - 2.0 * fab_period
+                        - real'(random.below(int'(round_trip_jitter_ns * 1000.0) + 1)) / 1000.0;
+        end
         read.error = bench_image.error_kind.exists(read.address) ? bench_image.error_kind[read.address] : 0;
         read.old = old;
         if (old) begin
@@ -248,6 +357,9 @@ module npe_tb_l2
         read.beat = 0;
         id_busy[axi_arid] = 1;
         reads.push_back(read);
+        if (trace) begin
+          note($sformatf("AR id %0d", read.id));
+        end
         bench_board.read_issued(read.address, int'(axi_arcache), int'(axi_arprot), old);
         ar_waiting = 0;
         pending_is_old = 0;
@@ -299,6 +411,9 @@ module npe_tb_l2
         axi_rvalid <= 1'b0;
       end
       else if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        if (active.beat == 1 && round_trip_ns > 0.0 && $realtime > active.deadline + 0.01) begin
+          late_reads++;
+        end
         if (active.beat == 0) begin
           active.beat = 1;
         end
@@ -314,12 +429,14 @@ module npe_tb_l2
         junk_offered = 1;
         axi_rvalid <= 1'b1;
         axi_rid <= 6'(random.below(64));
-        axi_rdata <= {4{random.next64()}};
+        axi_rdata <= {4{64'hDEAD_0000_BAD0_0000}};
         axi_rresp <= 2'b00;
         axi_rlast <= 1'b1;
       end
       else if (axi_rvalid === 1'b1 && axi_rready !== 1'b1) begin
-        // hold the beat until it is taken
+        if (measure) begin
+          rready_stalls++;
+        end
       end
       else if (rvalid_gap > 0) begin
         rvalid_gap--;

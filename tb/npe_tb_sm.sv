@@ -102,13 +102,13 @@ module npe_tb_sm
     cycle++;
 
     // handshakes of the last cycle
-    if (dsc_valid === 1'b1 && dsc_ready === 1'b1) begin
+    if (dsc_valid === 1'b1 && dsc_ready === 1'b1 && ports_live) begin
       bench_board.accept(dsc_data, $realtime);
       void'(send_queue.pop_front());
       accepted++;
       last_progress = cycle;
     end
-    if (cpl_valid === 1'b1 && cpl_ready === 1'b1) begin
+    if (cpl_valid === 1'b1 && cpl_ready === 1'b1 && ports_live) begin
       packet_record record;
       if ($isunknown(cpl_data)) begin
         fail("cpl_data is unknown with cpl_valid");

@@ -52,7 +52,7 @@ module npe_tb_smem
     cycle++;
 
     // beats of the last cycle use credits before any credit of that cycle counts
-    if (smem_valid === 1'b1) begin
+    if (smem_valid === 1'b1 && ports_live) begin
       int beat;
       beat = int'(smem_addr);
       if ($isunknown(smem_addr)) begin
@@ -81,16 +81,19 @@ module npe_tb_smem
       used--;
     end
 
-    // The shared memory is reset with the core, so every credit in flight is forgotten
+    // The shared memory is reset with the core, so every credit in flight is forgotten. Beats of the
+    // engine's last cycles before its own reset acts are still checked.
     if (core_rst_n !== 1'b1) begin
       due.delete();
-      used = 0;
-      expect_odd = 0;
       rise_edges = 0;
       smem_credit <= 1'b0;
       credit_sent = 0;
     end
     else begin
+      if (rise_edges == 0) begin
+        used = 0;
+        expect_odd = 0;
+      end
       rise_edges++;
 
       // a credit pulse while the core domain is still in reset must be lost

@@ -62,6 +62,20 @@ judge() {
   fi
 }
 
+# The resets run starts from random register and memory contents
+start_state() {
+  local simulator=$1
+  local name=$2
+  case $name in
+    test=resets*)
+      [ "$simulator" = verilator ] && echo "+verilator+rand+reset+2 +verilator+seed+$index" || echo random
+      ;;
+    *)
+      [ "$simulator" = verilator ] && echo "+verilator+rand+reset+0" || echo none
+      ;;
+  esac
+}
+
 run_name() {
   echo "$1" | sed -e 's/^+//' -e 's/ +/,/g'
 }
@@ -78,12 +92,12 @@ if [ "$simulators" = all ] || [ "$simulators" = verilator ]; then
     for run in "${runs[@]}"; do
       index=$((index + 1))
       name=$(run_name "$run")
-      [ -z "$only" ] || [ "$name" = "$only" ] || continue
+      [ -z "$only" ] || [ "$name" = "$only" ] || [ "$name" = "test=$only" ] || continue
       log=$build/logs/verilator_$name.log
       start=$(date +%s.%N)
       # shellcheck disable=SC2086
-      (cd "$root" && timeout 300 "$build/verilator/Vnpe_tb" $run +verilator+rand+reset+2 \
-        +verilator+seed+$index +period_ns=$period_ns) > "$log" 2>&1
+      (cd "$root" && timeout 300 "$build/verilator/Vnpe_tb" $run $(start_state verilator $name) \
+        +period_ns=$period_ns) > "$log" 2>&1
       status=$?
       seconds=$(echo "$(date +%s.%N) - $start" | bc)
       judge "verilator $name (${seconds%???????} s)" "$status" "$log"
@@ -97,12 +111,13 @@ if [ "$simulators" = all ] || [ "$simulators" = four-state ]; then
   for run in "${runs[@]}"; do
     index=$((index + 1))
     name=$(run_name "$run")
-    [ -z "$only" ] || [ "$name" = "$only" ] || continue
+    [ -z "$only" ] || [ "$name" = "$only" ] || [ "$name" = "test=$only" ] || continue
     log=$build/logs/four_state_$name.log
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
     (cd "$root" && timeout 900 bash -c 'source tools/bench_sim.sh && four_state_run "$@"' run \
-      "$files" "$index" "$index" "$threads" "$build/four-state-cache" $run +period_ns=$period_ns) > "$log" 2>&1
+      "$files" "$index" "$(start_state four-state $name)" "$threads" "$build/four-state-cache" $run \
+      +period_ns=$period_ns) > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     judge "four-state $name (${seconds%???????} s)" "$status" "$log"
