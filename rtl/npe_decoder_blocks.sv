@@ -110,8 +110,9 @@ module npe_decoder_blocks
       assign pointer_way[b] = way_q;
 
       // pins stay within 0 to 63
-      assert property (@(posedge clk) disable iff (rst) (add && !subtract) |-> (count_q != 6'd63));
-      assert property (@(posedge clk) disable iff (rst) !(set_here && drop_here));
+      // Checks wait for a known reset, because registers hold no known value before the first synchronized reset.
+      assert property (@(posedge clk) disable iff (rst !== 1'b0) (add && !subtract) |-> (count_q != 6'd63));
+      assert property (@(posedge clk) disable iff (rst !== 1'b0) !(set_here && drop_here));
     end
   end
 

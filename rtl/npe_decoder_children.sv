@@ -325,10 +325,11 @@ module npe_decoder_children
   assign push_base_first = place_base_first;
 
   // pushes stay within the block and match the count
-  assert property (@(posedge clk) disable iff (rst) place_fire |-> (header_pushed <= block_nodes_count));
-  assert property (@(posedge clk) disable iff (rst) place_fire |-> ($countones(push_mask) == int'(count)));
-  assert property (@(posedge clk) disable iff (rst) place_valid |-> (place_remaining <= block_nodes_count));
-  assert property (@(posedge clk) disable iff (rst) place_valid |-> (COUNT_W'(place_forward) <= place_remaining));
-  assert property (@(posedge clk) disable iff (rst) place_fire |-> (header_pushed == walk_pushed[place_walk] + COUNT_W'(count)));
+  // Checks wait for a known reset, because registers hold no known value before the first synchronized reset.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) place_fire |-> (header_pushed <= block_nodes_count));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) place_fire |-> ($countones(push_mask) == int'(count)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) place_valid |-> (place_remaining <= block_nodes_count));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) place_valid |-> (COUNT_W'(place_forward) <= place_remaining));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) place_fire |-> (header_pushed == walk_pushed[place_walk] + COUNT_W'(count)));
 
 endmodule

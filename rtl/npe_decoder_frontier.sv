@@ -336,14 +336,15 @@ module npe_decoder_frontier
   assign buffer_room = buffer_free + 4'(buffer_pop);
 
   // occupancy stays within the reservations
-  assert property (@(posedge clk) disable iff (rst) (11'(buffer_count) + 11'(stored) + 11'(read_pending) + 11'(head_count) + 11'(req_valid_q) + 11'(spare_valid_q)) <= 11'(FRONTIER_ENTRIES));
-  assert property (@(posedge clk) disable iff (rst) buffer_count <= 4'(BUFFER));
-  assert property (@(posedge clk) disable iff (rst) head_count <= 2'(HEAD));
-  assert property (@(posedge clk) disable iff (rst) (push_valid && (push_count != 4'd0)) |-> (buffer_push <= buffer_room));
-  assert property (@(posedge clk) disable iff (rst) root_push |-> (!push_valid && (buffer_free != 4'd0)));
-  assert property (@(posedge clk) disable iff (rst) !(head_in && (head_count == 2'(HEAD)) && !head_leave));
-  assert property (@(posedge clk) disable iff (rst) !(head_leave && direct_take));
-  assert property (@(posedge clk) disable iff (rst) spare_valid_q |-> (req_valid_q && !req_load));
-  assert property (@(posedge clk) disable iff (rst) !(even_read && even_write) && !(odd_read && odd_write));
+  // Checks wait for a known reset, because registers hold no known value before the first synchronized reset.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (11'(buffer_count) + 11'(stored) + 11'(read_pending) + 11'(head_count) + 11'(req_valid_q) + 11'(spare_valid_q)) <= 11'(FRONTIER_ENTRIES));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) buffer_count <= 4'(BUFFER));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) head_count <= 2'(HEAD));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (push_valid && (push_count != 4'd0)) |-> (buffer_push <= buffer_room));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) root_push |-> (!push_valid && (buffer_free != 4'd0)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(head_in && (head_count == 2'(HEAD)) && !head_leave));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(head_leave && direct_take));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) spare_valid_q |-> (req_valid_q && !req_load));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(even_read && even_write) && !(odd_read && odd_write));
 
 endmodule

@@ -199,16 +199,17 @@ module npe_decoder_walks
     assign popped[w] = popped_q;
 
     // counter bounds
-    assert property (@(posedge clk) disable iff (rst) active_q |-> (pushed_q <= block_nodes_count));
-    assert property (@(posedge clk) disable iff (rst) active_q |-> (popped_q <= pushed_q));
-    assert property (@(posedge clk) disable iff (rst) active_q |-> (decoded_q <= pushed_q));
-    assert property (@(posedge clk) disable iff (rst) active_q |-> (retired_q <= pushed_q));
+    // Checks wait for a known reset, because registers hold no known value before the first synchronized reset.
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) active_q |-> (pushed_q <= block_nodes_count));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) active_q |-> (popped_q <= pushed_q));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) active_q |-> (decoded_q <= pushed_q));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) active_q |-> (retired_q <= pushed_q));
 
     // events only for a live walk
-    assert property (@(posedge clk) disable iff (rst) start_here |-> !active_q);
-    assert property (@(posedge clk) disable iff (rst) end_here |-> (active_q && done_q));
-    assert property (@(posedge clk) disable iff (rst) (header_here || pop_here || drain_here || retire_here || err_here) |-> active_q);
-    assert property (@(posedge clk) disable iff (rst) (drain_here && retire_here) |-> (retired_q + COUNT_W'(2) <= pushed_q));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) start_here |-> !active_q);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) end_here |-> (active_q && done_q));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (header_here || pop_here || drain_here || retire_here || err_here) |-> active_q);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (drain_here && retire_here) |-> (retired_q + COUNT_W'(2) <= pushed_q));
   end
 
 endmodule

@@ -720,7 +720,8 @@ module npe_decoder_walkstart
     assign attach_walk[e] = walk_q;
     assign attach_tag[e] = tag_q;
 
-    assert property (@(posedge clk) disable iff (rst) write_here |-> !valid_q);
+    // Checks wait for a known reset, because registers hold no known value before the first synchronized reset.
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) write_here |-> !valid_q);
   end
 
   // outputs
@@ -751,13 +752,13 @@ module npe_decoder_walkstart
   assign pointer_set_way = store_way;
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) reserved <= 10'(FRONTIER_ENTRIES));
-  assert property (@(posedge clk) disable iff (rst) $onehot0(walk_match) || (state != HEAD_DECIDE));
-  assert property (@(posedge clk) disable iff (rst) completion_load |-> !dcpl_valid_q);
-  assert property (@(posedge clk) disable iff (rst) start_valid |-> !walk_active[slot]);
-  assert property (@(posedge clk) disable iff (rst) end_valid |-> walk_done[end_slot]);
-  assert property (@(posedge clk) disable iff (rst) (state == END_WRITE) |-> (empty_any || pointer_valid[ways[store_way].block]));
-  assert property (@(posedge clk) disable iff (rst) (state == END_WRITE) |-> !pointer_valid[walk_block[end_slot]]);
-  assert property (@(posedge clk) disable iff (rst) cfg_restart |-> (walk_active == '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved <= 10'(FRONTIER_ENTRIES));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(walk_match) || (state != HEAD_DECIDE));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) completion_load |-> !dcpl_valid_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start_valid |-> !walk_active[slot]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) end_valid |-> walk_done[end_slot]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (state == END_WRITE) |-> (empty_any || pointer_valid[ways[store_way].block]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (state == END_WRITE) |-> !pointer_valid[walk_block[end_slot]]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) cfg_restart |-> (walk_active == '0));
 
 endmodule
