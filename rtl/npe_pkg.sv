@@ -82,7 +82,7 @@ package npe_pkg;
 
   // residency way, 64 bits
   typedef struct packed {
-    logic [16:0] spare;
+    logic [20:0] spare;
     logic [COUNT_W-1:0] count;
     logic [BLOCK_W-1:0] block;
     logic [25:0] root_high;
