@@ -12,7 +12,7 @@ package npe_ref;
   localparam longint RANGE_LIMIT = 64'd1 << 26;
   localparam int MAX_ERRORS = 12;
 
-  // error kinds of the L2 model
+  // L2 error kinds
   localparam int READ_FINE = 0;
   localparam int READ_SLVERR_BEAT0 = 1;
   localparam int READ_SLVERR_BEAT1 = 2;
@@ -24,7 +24,7 @@ package npe_ref;
   int unsigned error_count = 0;
   bit trace = 0;
 
-  // Port activity counts only once the first reset has acted on the engine
+  // Judge no port before the first reset has acted on the engine
   bit ports_live = 0;
 
   function automatic void fail(string message);
@@ -62,7 +62,7 @@ package npe_ref;
     return difference >= RANGE_LIMIT;
   endfunction
 
-  // Pseudo-random source
+  // Draw pseudo-random values
   class random_source;
     longint unsigned state;
 
@@ -95,7 +95,7 @@ package npe_ref;
     endfunction
   endclass
 
-  // Engine configuration as a configuration packet sets it
+  // Hold one configuration packet's settings
   class engine_config;
     int window_base = 0;
     int window_blocks_m1 = 7;
@@ -289,7 +289,7 @@ package npe_ref;
     endfunction
   endclass
 
-  // Expected contents of one treelet's block
+  // Hold one treelet's expected block
   class treelet;
     node_t root;
     int depth;
@@ -310,7 +310,7 @@ package npe_ref;
     endfunction
   endclass
 
-  // Breadth-first walk by the interface's rules
+  // Walk a treelet breadth-first
   function automatic treelet walk(node_image image, node_t root, int depth, int size, bit with_errors);
     treelet result;
     node_t child_base;
@@ -336,7 +336,7 @@ package npe_ref;
         end
         child = child_base + node_t'(popcount_below(mask, index));
 
-        // A far child that would not take a place anyway may or may not be flagged
+        // Accept either status where a far child would have been cut by place or depth anyway
         if (out_of_range(child, root)) begin
           if ((result.place_depth[place] < depth) && (result.places.size() < size)) begin
             result.range_hit = 1;
@@ -358,7 +358,7 @@ package npe_ref;
     return result;
   endfunction
 
-  // One packet sent to the engine and waiting for its completion
+  // Track one packet until its completion
   class packet_record;
     logic [15:0] tag;
     logic [3:0] kind;
@@ -386,14 +386,14 @@ package npe_ref;
     endfunction
   endclass
 
-  // Read outstanding at the fabric reset that some walk must report
+  // Remember a read lost to a fabric reset
   class loss_requirement;
     treelet expected;
     node_t address;
     bit met = 0;
   endclass
 
-  // Scoreboard
+  // Check completions, blocks and reads
   class scoreboard;
     node_image image;
     bit with_errors = 0;
@@ -407,25 +407,25 @@ package npe_ref;
     int pins[int];
     logic [15:0] next_tag = 16'h0001;
 
-    // shared memory image
+    // mirror shared memory
     logic [255:0] memory[int];
     realtime written_at[int];
 
-    // reads in flight at the AXI ports
+    // count reads at the AXI ports
     int reads_in_flight[node_t];
     int reads_total[node_t];
     int reads_issued = 0;
 
-    // fabric reset bookkeeping
+    // track fabric resets
     realtime exposed_until = -1.0;
     loss_requirement losses[$];
 
-    // results by tag
+    // keep results by tag
     int result_status[logic [15:0]];
     int result_block[logic [15:0]];
     int result_count[logic [15:0]];
 
-    // statistics
+    // count for the summary
     longint beats_written = 0;
     int completions[8];
     int descriptors_accepted = 0;
@@ -458,7 +458,7 @@ package npe_ref;
       return packet;
     endfunction
 
-    // packet accepted on the descriptor channel
+    // take a packet from the descriptor channel
     function void accept(logic [127:0] packet, realtime now);
       packet_record record;
       record = new();
@@ -494,7 +494,7 @@ package npe_ref;
           end
         end
 
-        // No walk of the key can be active, so without reuse the block is written afresh
+        // Expect fresh writes without reuse, because no walk of the key can be active
         record.fresh = !current.reuse_enable;
         if (now <= exposed_until) begin
           expose(record);
@@ -564,7 +564,7 @@ package npe_ref;
       end
     endfunction
 
-    // compare a block with a treelet's breadth-first list
+    // compare a block with its treelet
     function bit check_block(packet_record record, int block, int count, string moment);
       engine_config settings;
       int mismatches;
@@ -603,7 +603,7 @@ package npe_ref;
       return mismatches == 0;
     endfunction
 
-    // completion taken from the engine; returns the record of an OK completion
+    // check a completion, returning the record of an OK one
     function packet_record complete(logic [31:0] word, realtime now);
       packet_record record;
       logic [15:0] tag;
@@ -640,12 +640,13 @@ package npe_ref;
           fail($sformatf("%s completed as %08h, expected CONFIG with count and block 0", record.image(), word));
         end
 
-        // Older settings can no longer be in force once this one is applied
+        // drop settings older than this one
         while (live.size() > 1 && live[0] != record.applied) begin
           void'(live.pop_front());
         end
 
-        // No walk writes between applying a window change and this completion
+        // Forget the old window's data here, because no walk writes between applying
+        // a window change and its completion while the SM takes completions at once.
         if (record.changes_window) begin
           memory.delete();
           written_at.delete();
@@ -711,7 +712,7 @@ package npe_ref;
       return null;
     endfunction
 
-    // SM release of a block it holds
+    // check a block before its release
     function void release_block(packet_record record, int block);
       void'(check_block(record, block, record.expected.places.size(), "before release"));
       if (pins.exists(block)) begin
@@ -722,7 +723,7 @@ package npe_ref;
       end
     endfunction
 
-    // beat written by the engine into shared memory
+    // store a beat
     function void write_beat(int beat, logic [255:0] data, realtime now);
       bit in_window;
       in_window = 0;
@@ -739,7 +740,7 @@ package npe_ref;
       beats_written++;
     endfunction
 
-    // read address handshake at the AXI port
+    // check a read request
     function void read_issued(node_t address, int cache, int prot, bit before_reset);
       bit attributes_fit;
       if (trace) begin
@@ -776,7 +777,7 @@ package npe_ref;
       end
     endfunction
 
-    // core reset pin rises: the engine forgets every packet, pin and setting
+    // forget packets, pins and settings at a core reset
     function void core_reset(realtime now);
       needed_before_reset = needed;
       outstanding.delete();
@@ -789,7 +790,7 @@ package npe_ref;
       live.push_back(current);
     endfunction
 
-    // fabric reset pin falls: walks in flight may lose reads
+    // mark walks that may lose reads to a fabric reset
     function void fabric_reset(node_t lost[$], bit core_in_reset, realtime rise_estimate);
       if (trace) begin
         foreach (lost[index]) begin
@@ -805,7 +806,7 @@ package npe_ref;
         return;
       end
 
-      // A lost node that exactly one outstanding treelet needs must fail that treelet
+      // Require READ_ERROR where exactly one outstanding treelet needs a lost node
       foreach (lost[index]) begin
         treelet owner;
         int owners[string];
@@ -843,7 +844,7 @@ package npe_ref;
     endfunction
   endclass
 
-  // shared handles of the bench
+  // share the image and scoreboard
   node_image bench_image;
   scoreboard bench_board;
 

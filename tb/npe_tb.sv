@@ -6,7 +6,7 @@ module npe_tb;
   import npe_pkg::*;
   import npe_ref::*;
 
-  // clocks and resets
+  // drive clocks and resets
   real core_period = 1.176;
   real fab_period = 1.0;
   logic core_clk = 0;
@@ -14,7 +14,7 @@ module npe_tb;
   logic core_rst_n = 0;
   logic fab_rst_n = 0;
 
-  // ports of the engine
+  // connect the engine
   logic         dsc_valid;
   logic         dsc_ready;
   logic [127:0] dsc_data;
@@ -125,7 +125,7 @@ module npe_tb;
     .axi_rlast   (axi_rlast)
   );
 
-  // flags shared with forked processes, which take copies of automatic variables
+  // Keep flags of forked processes here, because a fork takes copies of automatic variables.
   bit feeding = 0;
   int next_root = 0;
   bit starving = 0;
@@ -138,7 +138,7 @@ module npe_tb;
   int first_region = 64;
   bit judging = 0;
 
-  // Run set-up
+  // read the plusargs
 
   initial begin
     real period;
@@ -180,7 +180,9 @@ module npe_tb;
     core_cycle++;
   end
 
-  // Port values during and right after each reset
+  // Check the outputs during each reset and in the first cycle after it. The pin passes three
+  // flops, so outputs hold their reset values from the fifth edge after the pin falls, and the
+  // fourth edge after it rises samples the first cycle after the reset.
 
   int core_low_edges = 0;
   int core_high_edges = 1000;
@@ -210,7 +212,7 @@ module npe_tb;
       end
     end
 
-    // the residency sweep of 256 sets keeps dsc_ready low for about 260 cycles
+    // check the residency sweep
     if (core_rst_n === 1'b1 && core_last_low >= 6 && core_high_edges < 128 && dsc_ready === 1'b1) begin
       fail($sformatf("dsc_ready rose %0d cycles after the core reset, before the residency sweep could end",
                      core_high_edges));
@@ -257,7 +259,7 @@ module npe_tb;
     end
   end
 
-  // Run control
+  // end the run
 
   function automatic void summary();
     note($sformatf("%0d descriptors accepted, %0d reads, %0d beats written, %0d releases",
@@ -297,7 +299,7 @@ module npe_tb;
     u_l2.dump();
   endtask
 
-  // Watchdog
+  // stop a stuck run
   initial begin
     forever begin
       #(1000.0 * core_period);
@@ -323,7 +325,7 @@ module npe_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
-  // Wait until every packet has completed, every block is released and every credit is back
+  // wait for completions, releases and credits
   task automatic wait_idle(string step, int limit = 60000, bit with_pins = 1);
     longint start;
     start = core_cycle;
@@ -348,7 +350,7 @@ module npe_tb;
     end
   endtask
 
-  // Resets at their minimum length of 8 core cycles
+  // pulse resets for 8 core cycles
 
   task automatic core_reset_begin();
     u_sm.send_queue.delete();
@@ -372,7 +374,7 @@ module npe_tb;
     fab_rst_n = 1'b1;
   endtask
 
-  // core_offset_ns and fab_offset_ns delay each pin from the call
+  // pulse both resets from two offsets
   task automatic pulse_resets(real core_offset_ns, real fab_offset_ns);
     fork
       begin
@@ -399,7 +401,7 @@ module npe_tb;
     judging = 1;
   endtask
 
-  // Packets
+  // build packets
 
   function automatic engine_config settings(int base, int blocks, int size, int depth, bit enable = 1,
                                             bit reuse = 1, int cache = 0, int prot = 0);
@@ -446,7 +448,7 @@ module npe_tb;
     return bench_image.root(first_region + index);
   endfunction
 
-  // a node of some depth below a tree's root, found by a short random descent
+  // descend randomly from a root
   function automatic node_t node_below(node_t root, int depth);
     node_t node;
     node_t child_base;
@@ -480,7 +482,7 @@ module npe_tb;
     return bench_board.result_block.exists(tag) ? bench_board.result_block[tag] : -1;
   endfunction
 
-  // random traffic over a pool of roots
+  // send random descriptors
   function automatic void random_descriptors(int count, int regions, int child_percent = 30,
                                              int repeat_percent = 15);
     node_t recent[$];
@@ -506,7 +508,7 @@ module npe_tb;
     end
   endfunction
 
-  // trees whose roots point into one shared subtree
+  // point roots into one subtree
   function automatic void share_subtrees(int first, int count, int shared_index);
     node_t shared_base;
     shared_base = bench_image.child(root_of(shared_index), 0);
@@ -515,7 +517,7 @@ module npe_tb;
     end
   endfunction
 
-  // Tests
+  // run the tests
 
   task automatic test_workload();
     logic [15:0] tag;
@@ -535,7 +537,7 @@ module npe_tb;
     power_on(20);
     tag = configure(settings(0, 64, 2, 7, 1, 1, 3, 2));
 
-    // AR handshake to last R beat held within 2 x TRACKER_DEPTH core cycles, returned in a shuffled order
+    // hold the L2 round trip at 2 x TRACKER_DEPTH
     round_trip_target = real'(2 * TRACKER_DEPTH) * core_period;
     u_l2.round_trip_ns = round_trip_target;
     u_l2.round_trip_jitter_ns = 10.0 * core_period;
@@ -558,7 +560,7 @@ module npe_tb;
       end
     join_none
 
-    // steady state after the first few walks
+    // measure the steady state
     while (bench_board.beats_written < 1200) begin
       @(posedge core_clk);
     end
@@ -617,7 +619,7 @@ module npe_tb;
     u_l2.random_order = 1;
     wait_idle("configuration");
 
-    // two descriptors with one root and one depth
+    // send one key twice
     root = root_of(0);
     expected = walk(bench_image, root, 7, 32, 0);
     foreach (expected.uses[address]) begin
@@ -639,7 +641,7 @@ module npe_tb;
       end
     end
 
-    // one root with two depth limits
+    // send one root with two depths
     root = root_of(1);
     first = send_descriptor(root, 7);
     second = send_descriptor(root, 1);
@@ -648,7 +650,7 @@ module npe_tb;
       fail("two depth limits of one root completed in one block");
     end
 
-    // a root in flight as another walk's child
+    // start at a child in flight
     root = root_of(2);
     expected = walk(bench_image, root, 7, 32, 0);
     child = expected.places[1];
@@ -666,7 +668,7 @@ module npe_tb;
                      reads_of(child) - issued_before));
     end
 
-    // many walks wanting one node at once
+    // want one node six times
     share_subtrees(11, 6, 10);
     shared = bench_image.child(root_of(10), 0);
     u_l2.slow_node_ns[shared] = 300.0;
@@ -681,7 +683,7 @@ module npe_tb;
     end
     note($sformatf("shared node read %0d times for six walks", reads_of(shared) - issued_before));
 
-    // a node wanted again after its read completed
+    // want a node again later
     bench_image.set_node(root_of(17), shared, 8'h01);
     issued_before = reads_of(shared);
     void'(send_descriptor(root_of(17), 7));
@@ -691,7 +693,7 @@ module npe_tb;
                      reads_of(shared) - issued_before));
     end
 
-    // a resident treelet
+    // hit a resident treelet
     issued_before = bench_board.reads_issued;
     first = send_descriptor(root_of(0), 7);
     wait_idle("a resident treelet");
@@ -700,7 +702,7 @@ module npe_tb;
       fail($sformatf("a resident treelet was read again (%0d reads)", bench_board.reads_issued - issued_before));
     end
 
-    // two depth fields with one effective depth
+    // send two depths with one key
     void'(configure(settings(16, 16, 1, 2)));
     root = root_of(20);
     issued_before = bench_board.reads_issued;
@@ -716,7 +718,7 @@ module npe_tb;
                      bench_board.reads_issued - issued_before));
     end
 
-    // a crowd of walks over shared subtrees
+    // walk shared subtrees
     void'(configure(settings(16, 16, 1, 7)));
     share_subtrees(30, 8, 29);
     share_subtrees(40, 8, 39);
@@ -739,7 +741,7 @@ module npe_tb;
     end
     power_on(20);
 
-    // every block size and depth limit
+    // sweep block sizes and depths
     for (int size = 0; size < 3; size++) begin
       for (int pick = 0; pick < 2; pick++) begin
         int depth;
@@ -754,7 +756,7 @@ module npe_tb;
     end
     wait_idle("block sizes and depth limits");
 
-    // a window of two blocks held by the SM, with a slow walk in the ring
+    // wait on a ring of two blocks
     void'(configure(settings(100, 2, 0, 7)));
     u_sm.hold_min = 50;
     u_sm.hold_max = 300;
@@ -767,7 +769,7 @@ module npe_tb;
     u_sm.hold_min = 4;
     u_sm.hold_max = 40;
 
-    // every walk slot in use and the descriptor queue full
+    // fill the walk slots and queue
     void'(configure(settings(0, 16, 0, 7, 1, 0)));
     wait_idle("configuration");
     u_l2.hold_requests = 1;
@@ -791,7 +793,7 @@ module npe_tb;
     u_l2.hold_requests = 0;
     wait_idle("full queue");
 
-    // attach limit: one walk takes 16 attached descriptors, without reuse
+    // reach the attach limit
     void'(configure(settings(0, 16, 2, 7, 1, 0)));
     wait_idle("configuration");
     u_l2.hold_requests = 1;
@@ -821,7 +823,7 @@ module npe_tb;
       end
     end
 
-    // pin limit: 63 pins on one block, the 64th waits at walk start
+    // reach the pin limit
     void'(configure(settings(0, 4, 0, 7, 1, 1)));
     wait_idle("configuration");
     u_sm.release_enable = 0;
@@ -839,7 +841,7 @@ module npe_tb;
     u_sm.release_enable = 1;
     wait_idle("pin limit");
 
-    // releases of blocks that hold no pin are ignored
+    // release blocks without pins
     for (int block = 0; block < 4; block++) begin
       u_sm.release_queue.push_back(block);
     end
@@ -850,7 +852,7 @@ module npe_tb;
     end
     wait_idle("releases without pins");
 
-    // full frontier with the largest treelets
+    // fill the frontier
     void'(configure(settings(0, 32, 2, 7, 1, 0)));
     u_l2.hold_requests = 1;
     for (int index = 0; index < 10; index++) begin
@@ -874,7 +876,7 @@ module npe_tb;
     power_on(20);
     void'(configure(settings(0, 16, 1, 4)));
 
-    // failing reads, one kind a tree
+    // fail one read a tree
     for (int index = 0; index < 12; index++) begin
       expected = walk(bench_image, root_of(index), 4, 32, 0);
       node = expected.places[(1 + index % 5) % expected.places.size()];
@@ -883,7 +885,7 @@ module npe_tb;
     bench_image.error_kind[root_of(12)] = READ_SLVERR_BEAT0;
     bench_image.error_kind[root_of(13)] = READ_LAST_MISSING;
 
-    // far children: beyond 2^26 nodes, and on either side of that limit
+    // place far children around 2^26
     root = root_of(14);
     bench_image.set_node(bench_image.child(root, 0), root + node_t'(64'd1 << 27), 8'h07);
     root = root_of(15);
@@ -893,12 +895,12 @@ module npe_tb;
     root = root_of(17);
     bench_image.set_node(root, root + node_t'(RANGE_LIMIT) - 5, 8'h1F);
 
-    // a far child below the depth limit
+    // place a far child below the depth
     root = root_of(18);
     expected = walk(bench_image, root, 1, 32, 0);
     bench_image.set_node(expected.places[expected.places.size() - 1], root - node_t'(64'd1 << 28), 8'h01);
 
-    // nodes reached twice: a node that shares its parent's children, and a cycle to the root
+    // reach nodes twice
     root = root_of(19);
     bench_image.set_node(root, bench_image.child(root, 0), 8'h0F);
     bench_image.set_node(bench_image.child(root, 1), bench_image.child(root, 0), 8'h07);
@@ -916,13 +918,13 @@ module npe_tb;
     end
     wait_idle("errors");
 
-    // releases of blocks that hold no pin
+    // release blocks without pins
     for (int block = 0; block < 16; block++) begin
       u_sm.release_queue.push_back(block);
     end
     wait_cycles(40);
 
-    // the engine keeps working
+    // check traffic afterwards
     bench_image.error_kind.delete();
     void'(configure(settings(0, 16, 2, 7)));
     random_descriptors(20, 20, 30, 10);
@@ -946,7 +948,7 @@ module npe_tb;
     u_l2.arready_gap_max = 40;
     u_l2.rvalid_gap_percent = 20;
     u_l2.rvalid_gap_max = 40;
-    random_descriptors(20, 70, 35, 15);
+    random_descriptors(28, 70, 35, 15);
     wait_idle("reordered and stalled AXI traffic");
     void'(configure(settings(32, 32, 1, 3, 1, 0, 2, 1)));
     u_l2.arready_gap_percent = 60;
@@ -1000,7 +1002,7 @@ module npe_tb;
     end
     power_on(20);
 
-    // descriptors before any configuration complete as DISABLED
+    // send descriptors while disabled
     for (int index = 0; index < 3; index++) begin
       void'(send_descriptor(root_of(index), 7));
     end
@@ -1045,7 +1047,7 @@ module npe_tb;
     end
     wait_idle("configuration changes in traffic");
 
-    // a changed window restarts the ring at block 0
+    // check the ring restarts
     foreach (first_after[index]) begin
       if (bench_board.result_status.exists(first_after[index]) && bench_board.result_status[first_after[index]] <= 2
           && block_of(first_after[index]) != 0) begin
@@ -1071,7 +1073,7 @@ module npe_tb;
     wait_idle("treelets made resident");
 
     for (int round = 0; round < 3; round++) begin
-      // reads outstanding that the L2 returns late
+      // hold reads at the L2
       u_l2.latency_min_ns = 100.0;
       u_l2.latency_max_ns = 300.0;
       u_l2.random_order = 1;
@@ -1084,14 +1086,14 @@ module npe_tb;
       u_smem.spurious_credit_after_reset = 1;
       pulse_core_reset();
 
-      // accesses in the first cycle after the reset
+      // access every port after the reset
       u_l2.hold_returns = 0;
       void'(configure(value));
       u_sm.cpl_ready_percent = 100;
       wait_cycles(3);
       u_smem.spurious_credit_after_reset = 0;
 
-      // a treelet resident before the reset is walked again
+      // walk a formerly resident treelet
       earlier_reads = reads_of(resident[round]);
       void'(send_descriptor(resident[round], 7));
       u_smem.delay_min = 10;
@@ -1146,7 +1148,7 @@ module npe_tb;
       bench_image.set_style(first_region + index, index % 4);
     end
 
-    // both resets at their minimum length from the start state
+    // reset from the start state
     power_on(8);
     value = settings(0, 16, 1, 7);
     void'(configure(value));
@@ -1154,7 +1156,7 @@ module npe_tb;
     void'(send_descriptor(resident, 7));
     wait_idle("first traffic");
 
-    for (int round = 0; round < 14; round++) begin
+    for (int round = 0; round < 21; round++) begin
       int kind;
       int offset;
       int start;
@@ -1168,7 +1170,7 @@ module npe_tb;
       u_l2.random_order = 1;
       random_descriptors(6, 60, 30, 10);
 
-      // start from a transfer between the clocks: a returned read or an issued one
+      // wait for a clock crossing
       if (round % 2 == 0) begin
         start = u_l2.reads_done;
         for (int wait_edges = 0; wait_edges < 3000 && u_l2.reads_done == start; wait_edges++) begin
@@ -1213,7 +1215,7 @@ module npe_tb;
         bench_board.check_losses();
       end
 
-      // checked traffic, with a treelet that may have been resident
+      // check traffic afterwards
       u_l2.latency_min_ns = 5.0;
       u_l2.latency_max_ns = 60.0;
       void'(send_descriptor(resident, 7));
@@ -1247,7 +1249,7 @@ module npe_tb;
     end
     wait_idle("held and released blocks", 200000);
 
-    // larger blocks, a wider window and breadth-first order under shuffled returns
+    // widen the window and blocks
     void'(configure(settings(8, 6, 2, 7, 1, 1)));
     u_sm.hold_min = 1;
     u_sm.hold_max = 600;
@@ -1297,7 +1299,7 @@ module npe_tb;
     wait_idle("mixed traffic", 200000);
   endtask
 
-  // Test selection
+  // pick the test
 
   initial begin
     #1.0;

@@ -37,7 +37,7 @@ module npe_tb_l2
     int beat;
   endclass
 
-  // settings that the tests change
+  // set by the tests
   int arready_gap_percent = 0;
   int arready_gap_max = 1;
   int rvalid_gap_percent = 0;
@@ -55,7 +55,7 @@ module npe_tb_l2
   real fab_period = 1.0;
   longint unsigned seed = 1;
 
-  // statistics
+  // count for the report
   bit measure = 0;
   real round_trip_sum = 0.0;
   real round_trip_max = 0.0;
@@ -114,7 +114,7 @@ module npe_tb_l2
     return reads.size() + ((active != null) ? 1 : 0);
   endfunction
 
-  // Reads issued before the core reset ends may not be followed by new ones until they return
+  // mark reads issued before the core reset
   always @(posedge core_rst_n) begin
     foreach (reads[index]) begin
       if (!reads[index].old) begin
@@ -147,7 +147,7 @@ module npe_tb_l2
     bench_board.read_done(read.address);
   endfunction
 
-  // whether sending one read now still lets every other read meet its deadline
+  // test one read against every deadline
   function automatic bit deadline_feasible(int first);
     realtime deadlines[$];
     realtime finish;
@@ -170,7 +170,7 @@ module npe_tb_l2
     return 1;
   endfunction
 
-  // Hold each read close to its deadline: a random ready read goes early where that is safe,
+  // Hold each read close to its deadline. A random ready read goes early where that is safe,
   // and the earliest deadline goes once waiting longer would make some read late.
   function automatic l2_read pick_by_deadline();
     int candidates[$];
@@ -314,7 +314,7 @@ module npe_tb_l2
     else begin
       edges_since_reset++;
 
-      // address channel
+      // take a read request
       if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
         l2_read read;
         bit old;
@@ -402,7 +402,7 @@ module npe_tb_l2
         axi_arready <= 1'b1;
       end
 
-      // a beat offered in the first cycle after the fabric reset must not be taken
+      // withdraw the beat offered after the reset
       if (junk_offered) begin
         junk_offered = 0;
         if (axi_rready === 1'b1) begin
@@ -424,7 +424,7 @@ module npe_tb_l2
         axi_rvalid <= 1'b0;
       end
 
-      // data channel
+      // offer the next beat
       if (edges_since_reset == 1 && junk_beat_after_reset) begin
         junk_offered = 1;
         axi_rvalid <= 1'b1;

@@ -24,7 +24,7 @@ module npe_tb_sm
     longint due;
   endclass
 
-  // settings that the tests change
+  // set by the tests
   int send_gap_percent = 0;
   int cpl_ready_percent = 100;
   int hold_min = 4;
@@ -34,7 +34,7 @@ module npe_tb_sm
   int recheck_period = 0;
   longint unsigned seed = 3;
 
-  // statistics
+  // count for the report
   longint cycle = 0;
   longint last_progress = 0;
   int accepted = 0;
@@ -101,7 +101,7 @@ module npe_tb_sm
   always @(posedge core_clk) begin
     cycle++;
 
-    // handshakes of the last cycle
+    // take the last cycle's handshakes
     if (dsc_valid === 1'b1 && dsc_ready === 1'b1 && ports_live) begin
       bench_board.accept(dsc_data, $realtime);
       void'(send_queue.pop_front());
@@ -138,7 +138,7 @@ module npe_tb_sm
       pair_release = 0;
     end
     else begin
-      // descriptor channel, held stable until taken
+      // offer the next packet
       if (dsc_valid === 1'b1 && dsc_ready !== 1'b1) begin
       end
       else if (send_queue.size() > 0 && !random.chance(send_gap_percent)) begin
@@ -149,14 +149,14 @@ module npe_tb_sm
         dsc_valid <= 1'b0;
       end
 
-      // completion channel; a window change is taken at once so that its completion marks the change
+      // Take completions at once while a window change is pending, so that its completion marks the change.
       pair_release = 0;
       if (window_change_pending()) begin
         cpl_ready <= 1'b1;
       end
       else if (release_with_completion && cpl_valid === 1'b1 && cpl_ready !== 1'b1
                && cpl_data[31:29] == STATUS_OK && hold_due(int'(cpl_data[21:16])) >= 0) begin
-        // take the completion in the cycle that releases an earlier pin of its block
+        // pair a completion with a release
         cpl_ready <= 1'b1;
         pair_release = 1;
       end
@@ -164,7 +164,7 @@ module npe_tb_sm
         cpl_ready <= random.chance(cpl_ready_percent);
       end
 
-      // releases, at most one a cycle
+      // release one block
       dsc_release_valid <= 1'b0;
       if (pair_release) begin
         int index;
@@ -198,7 +198,7 @@ module npe_tb_sm
         end
       end
 
-      // the SM keeps reading what it holds
+      // recheck held blocks
       if (recheck_period > 0 && cycle % recheck_period == 0) begin
         foreach (holds[index]) begin
           void'(bench_board.check_block(holds[index].record, holds[index].block,

@@ -14,14 +14,14 @@ module npe_tb_smem
   output logic         smem_credit
 );
 
-  // settings that the tests change
+  // set by the tests
   int delay_min = 1;
   int delay_max = 1;
   bit hold_credits = 0;
   bit spurious_credit_after_reset = 0;
   longint unsigned seed = 2;
 
-  // statistics
+  // count for the report
   longint cycle = 0;
   longint beats = 0;
   int used = 0;
@@ -51,7 +51,7 @@ module npe_tb_smem
   always @(posedge core_clk) begin
     cycle++;
 
-    // beats of the last cycle use credits before any credit of that cycle counts
+    // Charge the last cycle's beat before the credit that the engine sampled in that cycle.
     if (smem_valid === 1'b1 && ports_live) begin
       int beat;
       beat = int'(smem_addr);
@@ -96,7 +96,7 @@ module npe_tb_smem
       end
       rise_edges++;
 
-      // a credit pulse while the core domain is still in reset must be lost
+      // send a credit that the reset must drop
       if (rise_edges == 1 && spurious_credit_after_reset) begin
         smem_credit <= 1'b1;
         credit_sent = 0;
