@@ -418,6 +418,7 @@ package npe_ref;
 
     // track fabric resets
     realtime exposed_until = -1.0;
+    int losses_checked = 0;
     loss_requirement losses[$];
 
     // keep results by tag
@@ -830,6 +831,7 @@ package npe_ref;
     endfunction
 
     function void check_losses();
+      losses_checked += losses.size();
       foreach (losses[index]) begin
         if (!losses[index].met) begin
           fail($sformatf("read of node %09h was lost to the fabric reset, but treelet %s never completed with READ_ERROR",

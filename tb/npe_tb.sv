@@ -1139,6 +1139,7 @@ module npe_tb;
       random_descriptors(10, 60, 30, 20);
       wait_idle($sformatf("traffic after fabric reset %0d", round));
     end
+    note($sformatf("%0d lost reads were each traced to one treelet that had to fail", bench_board.losses_checked));
   endtask
 
   task automatic test_resets();
@@ -1260,6 +1261,7 @@ module npe_tb;
       void'(send_descriptor(root, int'(random.below(8))));
     end
     wait_idle("wider window", 200000);
+    note($sformatf("%0d releases were paired with a completion of their block", u_sm.paired));
   endtask
 
   task automatic test_mixed();

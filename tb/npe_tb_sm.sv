@@ -40,6 +40,7 @@ module npe_tb_sm
   int accepted = 0;
   int completed = 0;
   int released = 0;
+  int paired = 0;
   int completed_by_block[64];
 
   random_source random;
@@ -174,6 +175,7 @@ module npe_tb_sm
         dsc_release_block <= 6'(holds[index].block);
         holds.delete(index);
         released++;
+        paired++;
         last_progress = cycle;
       end
       else if (release_queue.size() > 0) begin
