@@ -68,8 +68,7 @@ module npe_dedup
 
   typedef enum logic [1:0] {
     BEAT_FIRST,
-    BEAT_SECOND,
-    BEAT_TAIL
+    BEAT_SECOND
   } beat_state_t;
 
   typedef enum logic [1:0] {
@@ -467,7 +466,7 @@ module npe_dedup
           pending_keep <= beat0_keep;
         end
         default: begin
-          beat_state <= ret_last ? BEAT_FIRST : BEAT_TAIL;
+          beat_state <= BEAT_FIRST;
           pending_keep <= 1'b0;
         end
       endcase
@@ -687,29 +686,29 @@ module npe_dedup
   end
 
   // Invariants
-  assert property (@(posedge clk) disable iff (rst) allocate |-> !(|(free_entry & ~available)))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) allocate |-> !(|(free_entry & ~available)))
     else $error("dedup: allocated an entry in use");
-  assert property (@(posedge clk) disable iff (rst) !(|(free_entry & ~available)))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(|(free_entry & ~available)))
     else $error("dedup: free register names an entry in use");
-  assert property (@(posedge clk) disable iff (rst) $onehot0(free_entry) && (free_any == (|free_entry)))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(free_entry) && (free_any == (|free_entry)))
     else $error("dedup: free register is not one-hot");
-  assert property (@(posedge clk) disable iff (rst) $onehot0(match))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(match))
     else $error("dedup: request matches two open entries");
-  assert property (@(posedge clk) disable iff (rst) (32'(slot_count) + 32'(reserved)) <= STAGING_SLOTS)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (32'(slot_count) + 32'(reserved)) <= STAGING_SLOTS)
     else $error("dedup: staging slot count above %0d", STAGING_SLOTS);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (32'(slot_count) + 32'(reserved)) >= (32'(drain_done_valid) + 32'(retire_valid)))
     else $error("dedup: staging slot count below zero");
-  assert property (@(posedge clk) disable iff (rst) (beat0_pop && beat0_keep) |-> (copy_state != COPY_BEAT1))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (beat0_pop && beat0_keep) |-> (copy_state != COPY_BEAT1))
     else $error("dedup: second beat 0 pending");
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (copy_state == COPY_BEAT1) == ((beat_state == BEAT_SECOND) && pending_keep))
     else $error("dedup: beat tracking and copy state disagree");
-  assert property (@(posedge clk) disable iff (rst) beat1_take |-> (return_select == copy_select))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) beat1_take |-> (return_select == copy_select))
     else $error("dedup: beat 1 of another ID between the beats of a read");
-  assert property (@(posedge clk) disable iff (rst) stg_wr_valid |-> |(copy_select & entry_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) stg_wr_valid |-> |(copy_select & entry_valid))
     else $error("dedup: copy of a free entry");
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(walk_start_valid && advance && (walk_start_walk == dec_walk)))
     else $error("dedup: walk start while its header is selected");
 

@@ -67,6 +67,7 @@ module npe_dedup_entry
   logic [NODE_W-1:0] address;
   logic closed;
   logic header_valid;
+  logic read_done;
   logic owner_decoded;
   logic waiter_decoded;
   logic owner_next;
@@ -117,8 +118,9 @@ module npe_dedup_entry
   // Decode candidates
   assign owner_advance = advance && (owner_walk == advance_walk) && (owner_place == advance_place);
   assign waiter_advance = advance && (waiter_walk == advance_walk) && (waiter_place == advance_place);
-  assign owner_ready = valid && header_valid && owner_next && !owner_decoded;
-  assign waiter_ready = valid && header_valid && waiter_valid && waiter_next && !waiter_decoded;
+  // A header is handed over only once the read has ended, so that an error on beat 1 leaves no children
+  assign owner_ready = valid && header_valid && read_done && owner_next && !owner_decoded;
+  assign waiter_ready = valid && header_valid && read_done && waiter_valid && waiter_next && !waiter_decoded;
 
   assign owner_retiring = valid && owner_retire;
   assign waiter_retiring = valid && waiter_retire;
@@ -188,6 +190,7 @@ module npe_dedup_entry
       closed <= 1'b0;
       waiter_valid <= 1'b0;
       header_valid <= 1'b0;
+      read_done <= 1'b0;
       error <= 1'b0;
       owner_decoded <= 1'b0;
       waiter_decoded <= 1'b0;
@@ -201,6 +204,7 @@ module npe_dedup_entry
       closed <= 1'b0;
       waiter_valid <= 1'b0;
       header_valid <= 1'b0;
+      read_done <= 1'b0;
       error <= 1'b0;
       owner_decoded <= 1'b0;
       waiter_decoded <= 1'b0;
@@ -214,6 +218,7 @@ module npe_dedup_entry
       closed <= closed || close || lost;
       waiter_valid <= waiter_valid || attach;
       header_valid <= header_valid || header_take || lost;
+      read_done <= read_done || (beat1_take && copy_select) || close || lost;
       error <= error || (header_take && beat0_error) || (beat1_take && copy_select && beat1_error) || lost;
       owner_decoded <= owner_decoded || decode_owner;
       waiter_decoded <= waiter_decoded || decode_waiter;

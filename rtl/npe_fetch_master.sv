@@ -45,6 +45,7 @@ module npe_fetch_master
   logic                 flush;
   logic                 flush_next;
   logic [IDS-1:0]       outstanding;
+  logic                 read_open;
   logic [IDS-1:0]       outstanding_next;
   logic                 outstanding_enable;
   logic                 outstanding_clk;
@@ -162,8 +163,18 @@ module npe_fetch_master
   // Track one outstanding bit per ID
   // Clear from the beat accepted in the cycle before, which sits in the slot
   // behind write_slot, to keep the wide head mux off this path.
-  assign read_done = r_accepted && entry_beat[!write_slot][0];
+  // A read ends at its second beat, or earlier at a beat with rlast, so a wrong rlast cannot hold an ID.
+  assign read_done = r_accepted && (entry_beat[!write_slot][0] || read_open);
   assign read_done_id = entry_beat[!write_slot][8:3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_open <= 1'b0;
+    end
+    else if (r_accepted) begin
+      read_open <= !read_done;
+    end
+  end
 
   always_comb begin
     outstanding_next = outstanding;
@@ -211,10 +222,10 @@ module npe_fetch_master
   end
 
   // Check the master
-  assert property (@(posedge clk) disable iff (rst) ar_handshake |-> !outstanding[axi_arid]);
-  assert property (@(posedge clk) disable iff (rst) r_accept |-> !(&entry_valid));
-  assert property (@(posedge clk) disable iff (rst) (axi_arvalid && !axi_arready) |=> (axi_arvalid && $stable(ar_payload)));
-  assert property (@(posedge clk) disable iff (rst) ar_load |-> !flush && !freeze);
-  assert property (@(posedge clk) disable iff (rst) (flush && r_accept) |=> axi_rready);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ar_handshake |-> !outstanding[axi_arid]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) r_accept |-> !(&entry_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (axi_arvalid && !axi_arready) |=> (axi_arvalid && $stable(ar_payload)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ar_load |-> !flush && !freeze);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (flush && r_accept) |=> axi_rready);
 
 endmodule

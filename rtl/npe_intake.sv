@@ -444,15 +444,15 @@ module npe_intake
   );
 
   // check the queue and channel invariants
-  assert property (@(posedge clk) disable iff (rst) queue_count <= 7'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !(sram_write && (queue_count == 7'(QUEUE_DEPTH))));
-  assert property (@(posedge clk) disable iff (rst) !(queue_read && sram_write));
-  assert property (@(posedge clk) disable iff (rst) !(queue_read && (queue_count == 7'd0)));
-  assert property (@(posedge clk) disable iff (rst) head_load |-> head_free);
-  assert property (@(posedge clk) disable iff (rst) push |-> !channel_valid[channel_write]);
-  assert property (@(posedge clk) disable iff (rst) !(enqueue && answer_valid));
-  assert property (@(posedge clk) disable iff (rst) cfg.block_size != 2'd3);
-  assert property (@(posedge clk) disable iff (rst) desc_valid |-> (desc.depth <= cfg.depth_limit));
-  assert property (@(posedge clk) disable iff (rst) desc_valid && !desc_ready |=> desc_valid && $stable(desc));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count <= 7'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(sram_write && (queue_count == 7'(QUEUE_DEPTH))));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(queue_read && sram_write));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(queue_read && (queue_count == 7'd0)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) head_load |-> head_free);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> !channel_valid[channel_write]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(enqueue && answer_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) cfg.block_size != 2'd3);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) desc_valid |-> (desc.depth <= cfg.depth_limit));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) desc_valid && !desc_ready |=> desc_valid && $stable(desc));
 
 endmodule

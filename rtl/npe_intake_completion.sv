@@ -117,9 +117,9 @@ module npe_intake_completion (
   end
 
   // check the buffer and the channel rule
-  assert property (@(posedge clk) disable iff (rst) buffer_count <= 2'd2);
-  assert property (@(posedge clk) disable iff (rst) !(buffer_push && !buffer_pop && (buffer_count == 2'd2)));
-  assert property (@(posedge clk) disable iff (rst) !(dcpl_valid && answer_valid && answer_ready));
-  assert property (@(posedge clk) disable iff (rst) cpl_valid && !cpl_ready |=> cpl_valid && $stable(cpl_data));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) buffer_count <= 2'd2);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_push && !buffer_pop && (buffer_count == 2'd2)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(dcpl_valid && answer_valid && answer_ready));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) cpl_valid && !cpl_ready |=> cpl_valid && $stable(cpl_data));
 
 endmodule

@@ -415,13 +415,13 @@ module npe_staging
   end
 
   // check credits, port use and the address formula
-  assert property (@(posedge clk) disable iff (rst) 5'(credits) + 5'(credit_in) <= 5'd15);
-  assert property (@(posedge clk) disable iff (rst) start |-> credits >= 4'd2);
-  assert property (@(posedge clk) disable iff (rst) !(read0_valid && read1_valid));
-  assert property (@(posedge clk) disable iff (rst) !(write_a && busy_a) && !(write_b && busy_b));
-  assert property (@(posedge clk) disable iff (rst) !(write_a && write_b));
-  assert property (@(posedge clk) disable iff (rst) read0_valid |-> 7'(read0_place) < block_nodes(cfg.block_size));
-  assert property (@(posedge clk) disable iff (rst) read0_valid |-> beat0_addr
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) 5'(credits) + 5'(credit_in) <= 5'd15);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> credits >= 4'd2);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read0_valid && read1_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_a && busy_a) && !(write_b && busy_b));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_a && write_b));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) read0_valid |-> 7'(read0_place) < block_nodes(cfg.block_size));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) read0_valid |-> beat0_addr
     == 14'(32 * int'(cfg.window_base) + 2 * (int'(block) * int'(block_nodes(cfg.block_size)) + int'(read0_place))));
 
 endmodule

@@ -85,9 +85,9 @@ module npe_staging_ring
   end
 
   // check the ring bounds
-  assert property (@(posedge clk) disable iff (rst) !(write && full));
-  assert property (@(posedge clk) disable iff (rst) !(read && !occupied));
-  assert property (@(posedge clk) disable iff (rst) count <= 9'(SLOTS));
-  assert property (@(posedge clk) disable iff (rst) occupied == (count != 9'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write && full));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read && !occupied));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 9'(SLOTS));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) occupied == (count != 9'd0));
 
 endmodule

@@ -142,6 +142,9 @@ module npe_tb;
 
   initial begin
     real period;
+    // The design's assertions hold only once a reset has acted, and the
+    // synchronized reset takes three cycles to arrive from a random start.
+    $assertoff;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
@@ -392,6 +395,7 @@ module npe_tb;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     #(real'(core_cycles) * core_period + 0.05);
+    $asserton;
     ports_live = 1;
     fork
       core_reset_end();
