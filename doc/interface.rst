@@ -102,12 +102,18 @@ Port                  Dir   Width Description
 ===================== ===== ===== ===========================================
 
 A packet is transferred in a cycle where ``dsc_valid`` and ``dsc_ready`` are
-both high. ``dsc_valid`` and ``dsc_data`` must stay stable until then.
+both high. ``dsc_valid`` and ``dsc_data`` must stay stable until then. The
+engine accepts up to 67 descriptors ahead of walk start (64 in the queue and
+3 in registers), and ``dsc_ready`` falls as soon as a configuration packet
+has been accepted, until that packet has been applied.
 Releases have no ready signal: a release is taken in every cycle where
 ``dsc_release_valid`` is high, outside core reset, so that it can never wait
 behind descriptors.
 
 SM completion channel (west edge, ``core_clk``)
+
+``cpl_data`` stays stable while ``cpl_valid`` is high and ``cpl_ready`` is
+low.
 
 ============= ===== ===== =============================================
 Port          Dir   Width Description
@@ -131,9 +137,8 @@ Port            Dir   Width Description
 The engine holds 8 credits when the core reset ends. Each beat uses one
 credit, and the engine sends no beat with no credit left. The shared memory
 returns one credit for each beat it has consumed, at most one per cycle. A
-node is written as two beats, the lower 32 bytes at the even address first,
-though beats of different nodes may interleave only in the sense that the
-two beats of one node always go out in consecutive beats of the port.
+node is written as two beats in consecutive cycles, the lower 32 bytes at
+the even address first, so the engine starts a node only with two credits.
 
 AXI4 read master (east edge, ``fab_clk``)
 
@@ -159,8 +164,10 @@ Port              Dir   Width Description
 
 Each AR reads one node as two 32-byte beats. ``axi_arid`` is the index of
 the tracker entry that holds the read, so reads with different IDs may
-return in any order. An ID is not issued again until the last beat of its
-earlier read has been accepted. The engine requires a read data interleaving
+return in any order. A read ends at its second beat, or at an earlier beat
+with ``axi_rlast``; ``axi_rlast`` on the first beat or missing on the second
+fails the read. An ID is not issued again until its earlier read has
+ended. The engine requires a read data interleaving
 depth of one: the two beats of a read return in order and no beat of another
 ID comes between them. ``axi_rready`` may be low for back-pressure.
 
@@ -243,7 +250,8 @@ Value  Status           Meaning
 5      ``DISABLED``     The engine is disabled and did not walk the treelet
 ====== ================ ========================================================
 
-Count and block are 0 for statuses 3, 4 and 5. Only an ``OK`` completion pins
+Count and block are 0 for statuses 3, 4 and 5. For statuses 1 and 2 the
+count is the number of places that the walk used. Only an ``OK`` completion pins
 its block. The SM must release every ``OK`` completion exactly once, by
 ``dsc_release_valid`` with that block, when it no longer reads the block.
 A release of a block that holds no pin is ignored. A block stays pinned for
@@ -284,8 +292,9 @@ Place k of block b lies at shared-memory beats
 
 A node is read from L2 only if some walk needs it in its block. A child that
 would fall beyond place B-1 or below depth D is not read. A child whose
-address differs from the root's by 2^26 nodes or more is not read and takes
-no place, and the walk completes with ``RANGE_ERROR``. A node whose read
+address differs from the root's by 2^26 nodes or more (modulo 2^34) is not
+read and takes no place, and the walk completes with ``RANGE_ERROR`` if that
+child was within the depth limit and would have had a place. A node whose read
 failed is taken as having no children.
 
 Walk start
@@ -301,7 +310,8 @@ time. For each one the engine checks, in this order:
 3. Otherwise a new walk starts. It needs a free walk slot (16 slots), the
    next block of the window ring, and frontier room for B entries, with the
    rooms of all active walks together within 512. The next ring block must
-   not belong to an active walk and must hold no pin. Walk start waits until
+   not belong to an active walk and must hold no pin. The first walk after
+   a reset or a window change takes block 0. Walk start waits until
    all of these hold, in order: it does not skip a busy block.
 
 A walk ends when all of its nodes have been written into shared memory. Its
