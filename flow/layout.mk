@@ -48,3 +48,7 @@ $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v &: $(LAYOU
 # floorplan and scan targets of the placed block
 layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/floorplan.def
 	@python3 flow/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/place.def
+
+# small copy of the placed picture for a run record
+$(LAYOUT_DIR)/place_small.png: $(LAYOUT_DIR)/place.png
+	magick $< -resize 60% -colors 64 $@

@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the constraints' uncertainty; before the
+clock tree it uses ideal clocks. Area is the standard-cell area without taps
+and macros. A dash means that the stage was not reached.
+
+====== ========= ========== ============ ============ ============ ====== ======== ===== ==========
+Run    Commit    Stage      WNS core     WNS fabric   TNS          Hold   Overflow DRC   Cell area
+====== ========= ========== ============ ============ ============ ====== ======== ===== ==========
+r01    905eeef   placement  +124.6 ps    +197.3 ps    0            --     none     --    10,454 um2
+====== ========= ========== ============ ============ ============ ====== ======== ===== ==========
+
+Records
+-------
+
+* ``r01_first_placement/record.rst``: first synthesis of the full RTL and
+  the first placement of the whole block.
