@@ -1,0 +1,65 @@
+# Node prefetch engine (npe)
+
+The node prefetch engine sits in each ray-tracing cluster of the GPU. SMs send it treelet descriptors; it walks each treelet breadth-first, reads the 64-byte hierarchy nodes from L2 over an AXI4 read port on the fabric clock, and writes them into a window of the cluster's shared memory through a credit-based port, so that traversal finds them there. A node in flight for one walk is read once for every walk that needs it, and a treelet that is already resident answers at once. The block is one flat level, `npe`, on ASAP7 at 850 MHz (core) and 1 GHz (fabric), with about 52,000 standard cells and 16 SRAM macros.
+
+![Placed layout, run r01](runs/r01_first_placement/place.png)
+
+The placed block of run r01: staging macros along the south edge, residency, frontier and descriptor-queue macros along the north edge, SM and shared-memory pins on the west edge, AXI on the east edge.
+
+## Targets and results
+
+Figures come from the run and commit named in each row. The block has not been through the clock tree, routing or a whole sign-off yet, so nothing below is signed off.
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Sustained rate (`bench_nodes_per_1000_cycles`) | at least 500 | 470 | bench `workload`, 905eeef |
+| Cells | about 50,000 (ceiling 100,000) | 52,267 after synthesis | r01, 905eeef |
+| Placed worst slack, `core_clk` (SS, OCV, ideal clocks) | within 5% of 1.176 ns | +124.6 ps | r01, 905eeef |
+| Placed worst slack, `fab_clk` | within 5% of 1.000 ns | +197.3 ps | r01, 905eeef |
+| Starting utilization | 52% | 52.00% (56.8% after placement) | r01, 905eeef |
+| Outline | 1.6:1 | core 269.24 x 166.32 um (1.619) | r01, 905eeef |
+| Static IR drop | at most 2% per rail | VDD 0.77%, VSS 1.09% (estimate at placement) | r01, 905eeef |
+| Scan | 8 chains within one flop | 8 chains of 2,326 to 2,327 flops | r01, 905eeef |
+| Bench runs on the RTL | all pass | 12 of 12 in sign-off's `bench` check | 905eeef |
+| Equivalence, placed netlist to RTL | proved | proved | r01, 905eeef |
+| Setup and hold after routing, SLVT share, clock gating, idle power, return-to-request latency | see the specification | not measured yet | -- |
+
+## Closed and open
+
+Closed: the specification (`doc/`), the RTL of all five units with their wrappers, the self-checking testbench and its reference model, the constraints for both modes, synthesis, and the layout through timing-driven placement with scan stitching, inside the period on both clocks.
+
+Open:
+- The sustained rate is below its goal (470 against 500 nodes per 1,000 cycles).
+- The clock trees, routing, GDS and a whole sign-off run have not been made.
+- Coverage is not yet part of CI.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make synth` | Synthesizes the RTL into `build/synth/npe.v` |
+| `make place` | Floorplan, power grid, scan swap, placement and scan stitching into `build/layout/` |
+| `make layout-check` | Holds the placed design to the floorplan and scan targets |
+| `make eqcheck` | Proves the placed netlist equal to the RTL |
+| `make model` | Runs the two Murphi models of the walk protocol and pipeline (outside CI) |
+| `make ci` | The test command: everything that CI runs |
+| `bash tests/run_bench.sh` | The testbench's twelve runs in both simulators |
+
+The test command is `make ci`. It runs sign-off's `lock`, `design`, `bench` and `mutants` checks, the flow through placement, the floorplan check, a check that every constraint names an existing object, the equivalence check of the placed netlist and the early sign-off on the placed layout.
+
+The project needs the machine's `signoff` command, which is its sign-off: only its verdict SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of the flow scripts (`$FLOW_HOME/platforms/asap7`), Verilator, OpenROAD, and the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` lists with their versions and the step that each runs. Results go to `build/`, which you can make a link to a cache folder.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | Top-level testbench, reference model and SRAM models |
+| `tests/` | Test runners and unit tests |
+| `model/` | Murphi models |
+| `constraints/` | SDC by mode |
+| `flow/` | Layout scripts and their make include |
+| `tools/` | Tool command lines, the synthesis script and the equivalence job |
+| `signoff/` | Sign-off configuration, locked limits and open items |
+| `doc/` | Specification, interface, microarchitecture and design review |
+| `runs/` | Table of runs and a record of each run that decided something |
