@@ -27,6 +27,7 @@ eqcheck: $(EQCHECK_DIR)/equivalent
 
 include tools/tools.mk
 -include flow/layout.mk
+include model/model.mk
 
 # The equivalence check takes the last netlist of the flow, which flow/layout.mk names once it places.
 EQCHECK_NETLIST ?= $(if $(LAYOUT_LAST_NETLIST),$(LAYOUT_LAST_NETLIST),$(SYNTH_NETLIST))

@@ -138,7 +138,9 @@ The engine holds 8 credits when the core reset ends. Each beat uses one
 credit, and the engine sends no beat with no credit left. The shared memory
 returns one credit for each beat it has consumed, at most one per cycle. A
 node is written as two beats in consecutive cycles, the lower 32 bytes at
-the even address first, so the engine starts a node only with two credits.
+the even address first, so the engine starts a node only with two credits. A
+beat sent on the port must be visible to SM reads from the next cycle,
+because the completion that names its block can follow at once.
 
 AXI4 read master (east edge, ``fab_clk``)
 
