@@ -1,0 +1,107 @@
+#!/bin/bash
+# Idle power against sustained power
+
+set -u
+set -o pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${OWNCHECKS_BUILD:-$root/build/ownchecks}/power
+threads=2
+layout=$root/build/layout
+here=$root/tests/metrics
+
+fail() {
+  echo "idle_power: $1"
+  echo "RESULT idle_power FAIL $2"
+  exit 1
+}
+
+# pick the final layout, else the placed one
+netlist=${NETLIST:-}
+def=${DEF:-}
+if [ -z "$netlist" ]; then
+  if [ -f "$layout/final.v" ]; then
+    netlist=$layout/final.v
+    def=$layout/final.def
+  else
+    netlist=$layout/place.v
+    def=$layout/place.def
+  fi
+fi
+spef=${SPEF:-}
+[ -z "$spef" ] && [ -f "${def%.def}.spef" ] && spef=${def%.def}.spef
+for file in "$netlist" "$def"; do
+  [ -f "$file" ] || fail "missing $file" "no layout to measure"
+done
+: "${FLOW_HOME:?must point at the flow scripts that hold the ASAP7 platform}"
+source "$root/tools/check_sim.sh"
+mkdir -p "$build"
+echo "idle_power: netlist $netlist"
+
+# list the bench on the netlist with the kit's models
+python3 "$root/tests/scan/kit_models.py" --out "$build/cells.v" || fail "no cell models" "the kit's cell models are missing"
+period=$(python3 -c "import json; print(json.load(open('$root/design.json'))['clocks'][0]['period_ns'])") \
+  || fail "no clock period in design.json" "design.json could not be read"
+{
+  echo "$root/rtl/npe_pkg.sv"
+  echo "$build/cells.v"
+  ls "$root"/tb/macros/*.sv
+  echo "$netlist"
+  python3 -c "import json; print('\n'.join(json.load(open('$root/design.json'))['bench']['files']))" | sed "s|^|$root/|"
+} > "$build/files.f" || fail "no file list" "the bench's files could not be listed"
+workload=(+test=workload "+period_ns=$period")
+
+# run the workload once for its windows
+echo "idle_power: workload on the netlist"
+(cd "$root" && gate_sim "$build/files.f" npe_tb "$threads" "$build/cache" "${workload[@]}") > "$build/workload.log" 2>&1
+status=$?
+[ "$status" -eq 0 ] && [ "$(grep -v '^\s*$' "$build/workload.log" | grep -c '^BENCH PASS$')" -eq 1 ] \
+  || fail "the workload failed on the netlist (exit $status), see $build/workload.log" "the workload fails on the netlist"
+figure() {
+  local value
+  value=$(sed -n "s/^FIGURE $1 \([0-9][0-9]*\)$/\1/p" "$2")
+  [ -n "$value" ] || fail "no FIGURE $1 in $2" "the workload printed no $1"
+  echo "$value"
+}
+busy_start=$(figure busy_start_ns "$build/workload.log") || exit 1
+busy_end=$(figure busy_end_ns "$build/workload.log") || exit 1
+idle_start=$(figure idle_start_ns "$build/workload.log") || exit 1
+idle_end=$(figure idle_end_ns "$build/workload.log") || exit 1
+echo "idle_power: busy $busy_start to $busy_end ns, idle $idle_start to $idle_end ns"
+[ "$busy_end" -gt "$busy_start" ] && [ "$idle_end" -gt "$idle_start" ] || fail "empty window" "a window is empty"
+
+# record each window's activity, then give it to the pins
+for window in busy idle; do
+  eval "start=\$${window}_start"
+  eval "end=\$${window}_end"
+  echo "idle_power: activity of the $window window"
+  (cd "$root" && gate_activity "$build/files.f" npe_tb "$threads" "$build/cache" npe_tb.dut \
+    "$((start * 1000))" "$((end * 1000))" "$build/$window.saif" "${workload[@]}") > "$build/$window.log" 2>&1 \
+    || fail "the $window run failed, see $build/$window.log" "the $window window could not be simulated"
+  duration=$(sed -n 's/^(DURATION \([0-9]*\))$/\1/p' "$build/$window.saif")
+  expected=$(((end - start) * 1000))
+  [ -n "$duration" ] && [ "$((duration - expected))" -le 2000 ] && [ "$((expected - duration))" -le 2000 ] \
+    || fail "the $window activity covers ${duration:-no} ps, not $expected" "the $window window was not recorded"
+  python3 "$here/pin_activity.py" --netlist "$netlist" --saif "$build/$window.saif" --scope npe_tb/dut \
+    --out "$build/${window}_pins.saif" || fail "pin activity failed" "the activity could not be put on the pins"
+done
+
+# The idle run goes on to the end of the workload, so its figures must repeat the first run's.
+for name in busy_start_ns busy_end_ns idle_start_ns idle_end_ns; do
+  [ "$(figure "$name" "$build/idle.log")" = "$(figure "$name" "$build/workload.log")" ] \
+    || fail "the runs differ in $name" "the simulation did not repeat"
+done
+
+# compute both windows' power at the typical corner, with the layout tool's command from the tool settings
+pnr=$(make -s -f "$root/tools/tools.mk" THREADS=$threads --eval 'print-pnr: ; @echo $(PNR)' print-pnr)
+[ -n "$pnr" ] || fail "no layout tool command in tools/tools.mk" "the power could not be computed"
+echo "idle_power: power of both windows, $([ -n "$spef" ] && echo "parasitics from $spef" || echo "placement parasitics")"
+# shellcheck disable=SC2086
+(cd "$root" && DEF=$def SDC=constraints/npe_func.sdc SPEF=$spef SCOPE=npe BUSY_SAIF=$build/busy_pins.saif \
+  IDLE_SAIF=$build/idle_pins.saif OUT_DIR=$build $pnr "$here/power.tcl") > "$build/power.log" 2>&1 \
+  || fail "the power run failed, see $build/power.log" "the power could not be computed"
+grep -E '^power:|^unannotated' "$build/power.log"
+[ "$(grep -cE '^unannotated\s+0$' "$build/power.log")" -eq 2 ] \
+  || fail "pins without activity, see $build/power.log" "the activity did not reach every pin"
+
+python3 "$here/power_ratio.py" --busy "$build/power_busy.json" --idle "$build/power_idle.json"
