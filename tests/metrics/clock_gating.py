@@ -48,7 +48,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        path = args.netlist or netlist.default_netlist(ROOT)
+        path = args.netlist or os.environ.get("NETLIST") or netlist.default_netlist(ROOT)
         print(f"clock_gating: reading {path}")
         design = netlist.read(path)
         drivers = design.drivers()

@@ -18,7 +18,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        path = args.netlist or netlist.default_netlist(ROOT)
+        path = args.netlist or os.environ.get("NETLIST") or netlist.default_netlist(ROOT)
         print(f"slvt_share: reading {path}")
         design = netlist.read(path)
     except (netlist.NetlistError, OSError) as error:

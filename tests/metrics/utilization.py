@@ -103,7 +103,7 @@ def main():
     parser.add_argument("--floorplan", help="default: build/layout/floorplan.def")
     args = parser.parse_args()
     layout_dir = os.path.join(ROOT, "build", "layout")
-    layout = args.layout
+    layout = args.layout or os.environ.get("DEF")
     if layout is None:
         layout = next((os.path.join(layout_dir, name) for name in ("final.def", "place.def")
                        if os.path.isfile(os.path.join(layout_dir, name))), os.path.join(layout_dir, "final.def"))
