@@ -12,6 +12,10 @@ package npe_ref;
   localparam longint RANGE_LIMIT = 64'd1 << 26;
   localparam int MAX_ERRORS = 12;
 
+  // Bound on the time from a read's last beat at the AXI ports to staging, in core cycles. A walk
+  // that asks for the node within it may still meet the read's tracker entry.
+  localparam real STAGING_MARGIN = 60.0;
+
   // L2 error kinds
   localparam int READ_FINE = 0;
   localparam int READ_SLVERR_BEAT0 = 1;
@@ -296,10 +300,12 @@ package npe_ref;
     int size;
     node_t places[$];
     int place_depth[$];
+    int parent_place[$];
     bit range_hit = 0;
     bit range_cut = 0;
     bit read_error = 0;
     int uses[node_t];
+    node_t parents[node_t][$];
 
     function string key();
       return $sformatf("%09h/%0d/%0d", root, depth, size);
@@ -310,8 +316,9 @@ package npe_ref;
     endfunction
   endclass
 
-  // Walk a treelet breadth-first
-  function automatic treelet walk(node_image image, node_t root, int depth, int size, bit with_errors);
+  // Walk a treelet breadth-first, taking lost nodes as leaves
+  function automatic treelet walk_with_losses(node_image image, node_t root, int depth, int size,
+                                              bit with_errors, bit lost[node_t]);
     treelet result;
     node_t child_base;
     logic [7:0] mask;
@@ -322,9 +329,13 @@ package npe_ref;
     result.size = size;
     result.places.push_back(root);
     result.place_depth.push_back(0);
+    result.parent_place.push_back(-1);
     for (int place = 0; place < result.places.size(); place++) begin
       node_t node;
       node = result.places[place];
+      if (lost.exists(node)) begin
+        continue;
+      end
       if (with_errors && image.fails(node)) begin
         result.read_error = 1;
         continue;
@@ -349,6 +360,8 @@ package npe_ref;
         if ((result.place_depth[place] < depth) && (result.places.size() < size)) begin
           result.places.push_back(child);
           result.place_depth.push_back(result.place_depth[place] + 1);
+          result.parent_place.push_back(place);
+          result.parents[child].push_back(node);
         end
       end
     end
@@ -356,6 +369,11 @@ package npe_ref;
       result.uses[result.places[place]] = 1;
     end
     return result;
+  endfunction
+
+  function automatic treelet walk(node_image image, node_t root, int depth, int size, bit with_errors);
+    bit none[node_t];
+    return walk_with_losses(image, root, depth, size, with_errors, none);
   endfunction
 
   // Track one packet until its completion
@@ -373,6 +391,12 @@ package npe_ref;
     int depth_field;
     treelet expected;
     treelet widened;
+
+    // Known losses of a settled fabric reset
+    bit settled_loss = 0;
+    bit lost[node_t];
+    treelet exact;
+    bit allowed_after[node_t];
 
     function string image();
       if (kind == PKT_DESCRIPTOR && !malformed) begin
@@ -415,6 +439,15 @@ package npe_ref;
     int reads_in_flight[node_t];
     int reads_total[node_t];
     int reads_issued = 0;
+    realtime read_ok_at[node_t];
+    realtime read_ok_times[node_t][$];
+    realtime read_times[node_t][$];
+
+    // A test sets this while the engine is settled: every request it can make has been made, no read
+    // is between the ports and staging, and the tracker is not full. The reads in flight at the L2
+    // are then exactly the reads that a fabric reset loses.
+    bit settled = 0;
+    int settled_losses = 0;
 
     // track fabric resets
     realtime exposed_until = -1.0;
@@ -425,6 +458,7 @@ package npe_ref;
     int result_status[logic [15:0]];
     int result_block[logic [15:0]];
     int result_count[logic [15:0]];
+    realtime accepted_at[logic [15:0]];
 
     // count for the summary
     longint beats_written = 0;
@@ -468,6 +502,7 @@ package npe_ref;
       record.kind = packet[127:124];
       record.accepted = now;
       record.settings = current;
+      accepted_at[record.tag] = now;
       if (outstanding.exists(record.tag)) begin
         fail($sformatf("bench sent tag %04h twice", record.tag));
       end
@@ -498,14 +533,22 @@ package npe_ref;
         // Expect fresh writes without reuse, because no walk of the key can be active
         record.fresh = !current.reuse_enable;
         if (now <= exposed_until) begin
-          expose(record);
+          if (settled) begin
+            expose_root(record);
+          end
+          else begin
+            expose(record);
+          end
         end
         foreach (outstanding[tag]) begin
           packet_record other;
           other = outstanding[tag];
           if (other.kind == PKT_DESCRIPTOR && !other.malformed && other.expected.same_key(record.expected)) begin
             record.fresh = 0;
-            if (other.exposed) begin
+            if (other.exposed && other.settled_loss) begin
+              expose_root(record);
+            end
+            else if (other.exposed) begin
               expose(record);
             end
           end
@@ -541,14 +584,11 @@ package npe_ref;
       end
     endfunction
 
-    function bit widened_need(node_t address);
-      foreach (outstanding[tag]) begin
-        if (outstanding[tag].widened != null && outstanding[tag].settings.enable
-            && outstanding[tag].widened.uses.exists(address)) begin
-          return 1;
-        end
-      end
-      return 0;
+    // A walk accepted while the fabric is in reset can lose only its root, because no read ends
+    // before the reset does.
+    function void expose_root(packet_record record);
+      record.exposed = 1;
+      record.widened = record.expected;
     endfunction
 
     function void release_needs(packet_record record);
@@ -602,6 +642,48 @@ package npe_ref;
         end
       end
       return mismatches == 0;
+    endfunction
+
+    // first OK end of a node's read at or after a time, or -1
+    function realtime read_ok_after(node_t address, realtime time_value);
+      realtime ends[$];
+      if (!read_ok_times.exists(address)) begin
+        return -1.0;
+      end
+      ends = read_ok_times[address];
+      foreach (ends[index]) begin
+        if (ends[index] >= time_value) begin
+          return ends[index];
+        end
+      end
+      return -1.0;
+    endfunction
+
+    // A walk that shares its key with no other descriptor gets every node from a read that was
+    // still open when it asked for the node. It can ask for the root once accepted, and for a child
+    // once a read of its parent has ended.
+    function void check_reads_in_time(packet_record record);
+      realtime margin;
+      realtime asked[$];
+      margin = STAGING_MARGIN * core_period;
+      foreach (record.expected.places[place]) begin
+        node_t node;
+        realtime ended;
+        node = record.expected.places[place];
+        if (place == 0) begin
+          asked.push_back(record.accepted);
+        end
+        else begin
+          asked.push_back(read_ok_after(record.expected.places[record.expected.parent_place[place]],
+                                        asked[record.expected.parent_place[place]] - margin));
+        end
+        ended = read_ok_after(node, asked[place] - margin);
+        if (asked[place] < 0.0 || ended < 0.0) begin
+          fail($sformatf("%s place %0d: node %09h came from no read that ended after the walk could ask for it",
+                         record.image(), place, node));
+          return;
+        end
+      end
     endfunction
 
     // check a completion, returning the record of an OK one
@@ -666,6 +748,11 @@ package npe_ref;
                        record.settings.blocks()));
         return null;
       end
+      if (record.settled_loss && status != int'(STATUS_READ_ERROR)) begin
+        fail($sformatf("%s completed with status %0d after losing %0d reads to a fabric reset", record.image(),
+                       status, record.lost.size()));
+        return null;
+      end
       case (status)
         int'(STATUS_OK): begin
           if (record.expected.read_error || record.expected.range_hit) begin
@@ -677,6 +764,9 @@ package npe_ref;
                            record.expected.places.size()));
           end
           void'(check_block(record, block, count, "at completion"));
+          if (record.fresh && !record.exposed) begin
+            check_reads_in_time(record);
+          end
           pins[block] = pins.exists(block) ? pins[block] + 1 : 1;
           return record;
         end
@@ -699,6 +789,10 @@ package npe_ref;
           end
           if (count > record.settings.nodes()) begin
             fail($sformatf("%s completed READ_ERROR with count %0d above the block size", record.image(), count));
+          end
+          if (record.settled_loss && count != record.exact.places.size()) begin
+            fail($sformatf("%s completed READ_ERROR with count %0d after losing %0d reads, expected %0d places",
+                           record.image(), count, record.lost.size(), record.exact.places.size()));
           end
           foreach (losses[index]) begin
             if (losses[index].expected.same_key(record.expected)) begin
@@ -741,6 +835,58 @@ package npe_ref;
       beats_written++;
     endfunction
 
+    // A child is read on a walk's account only once its parent's read has ended OK for that walk.
+    function bit parent_read(packet_record record, treelet tree, node_t address);
+      node_t parent_list[$];
+      if (address == record.expected.root) begin
+        return 1;
+      end
+      if (!tree.parents.exists(address)) begin
+        return 0;
+      end
+      parent_list = tree.parents[address];
+      foreach (parent_list[index]) begin
+        node_t parent;
+        parent = parent_list[index];
+        if (read_ok_at.exists(parent)
+            && read_ok_at[parent] >= record.accepted - STAGING_MARGIN * core_period) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // find a walk that may read a node now
+    function int read_reason(node_t address);
+      int reason;
+      reason = 0;
+      foreach (outstanding[tag]) begin
+        packet_record record;
+        treelet tree;
+        record = outstanding[tag];
+        if (record.kind != PKT_DESCRIPTOR || record.malformed || !record.settings.enable) begin
+          continue;
+        end
+        if (record.settled_loss) begin
+          if (!record.allowed_after.exists(address)) begin
+            continue;
+          end
+          tree = record.exact;
+        end
+        else begin
+          tree = record.exposed ? record.widened : record.expected;
+          if (!tree.uses.exists(address)) begin
+            continue;
+          end
+        end
+        reason = 1;
+        if (parent_read(record, tree, address)) begin
+          return 2;
+        end
+      end
+      return reason;
+    endfunction
+
     // check a read request
     function void read_issued(node_t address, int cache, int prot, bit before_reset);
       bit attributes_fit;
@@ -749,13 +895,23 @@ package npe_ref;
       end
       reads_issued++;
       reads_total[address] = reads_total.exists(address) ? reads_total[address] + 1 : 1;
+      read_times[address].push_back($realtime);
       if (reads_in_flight.exists(address) && reads_in_flight[address] > 0) begin
         fail($sformatf("second read of node %09h while an earlier read of it is outstanding", address));
       end
       reads_in_flight[address] = reads_in_flight.exists(address) ? reads_in_flight[address] + 1 : 1;
-      if (!needed.exists(address) && !(before_reset && needed_before_reset.exists(address))
-          && !widened_need(address)) begin
-        fail($sformatf("read of node %09h, which no outstanding treelet needs", address));
+      if (before_reset) begin
+        if (!needed_before_reset.exists(address)) begin
+          fail($sformatf("read of node %09h, which no treelet needed before the core reset", address));
+        end
+      end
+      else begin
+        case (read_reason(address))
+          0: fail($sformatf("read of node %09h, which no outstanding treelet needs", address));
+          1: fail($sformatf("read of node %09h before a read of its parent ended OK for a walk that needs it",
+                            address));
+          default: ;
+        endcase
       end
       attributes_fit = 0;
       foreach (live[index]) begin
@@ -769,12 +925,16 @@ package npe_ref;
       end
     endfunction
 
-    function void read_done(node_t address);
+    function void read_done(node_t address, bit ok, realtime now);
       if (reads_in_flight.exists(address)) begin
         reads_in_flight[address] = reads_in_flight[address] - 1;
         if (reads_in_flight[address] <= 0) begin
           reads_in_flight.delete(address);
         end
+      end
+      if (ok) begin
+        read_ok_at[address] = now;
+        read_ok_times[address].push_back(now);
       end
     endfunction
 
@@ -799,8 +959,13 @@ package npe_ref;
         end
       end
       exposed_until = rise_estimate;
-      foreach (outstanding[tag]) begin
-        expose(outstanding[tag]);
+      if (settled && !core_in_reset) begin
+        settle_losses(lost);
+      end
+      else begin
+        foreach (outstanding[tag]) begin
+          expose(outstanding[tag]);
+        end
       end
       reads_in_flight.delete();
       if (core_in_reset) begin
@@ -826,6 +991,70 @@ package npe_ref;
           requirement.expected = owner;
           requirement.address = lost[index];
           losses.push_back(requirement);
+        end
+      end
+    endfunction
+
+    // In a settled engine each walk loses exactly the nodes of its block whose reads are in flight. It
+    // then holds the walk with those nodes as leaves, and reads only the nodes that this moves up into
+    // its block. A node in flight that the walk may already hold from an earlier read leaves it unsure,
+    // which the test must avoid.
+    function void settle_losses(node_t lost[$]);
+      bit in_flight[node_t];
+      foreach (lost[index]) begin
+        in_flight[lost[index]] = 1;
+      end
+      foreach (outstanding[tag]) begin
+        packet_record record;
+        treelet previous;
+        treelet after;
+        bit losses_here[node_t];
+        bit unsure;
+        record = outstanding[tag];
+        if (record.kind != PKT_DESCRIPTOR || record.malformed || !record.settings.enable) begin
+          continue;
+        end
+        if (record.exposed && !record.settled_loss && record.widened != record.expected) begin
+          fail($sformatf("settled fabric reset: %s lost reads before, at an unsettled reset", record.image()));
+          continue;
+        end
+        previous = record.settled_loss ? record.exact : record.expected;
+        losses_here = record.lost;
+        foreach (previous.uses[address]) begin
+          if (in_flight.exists(address)) begin
+            losses_here[address] = 1;
+          end
+        end
+        if (losses_here.size() == record.lost.size()) begin
+          continue;
+        end
+        unsure = 0;
+        foreach (losses_here[address]) begin
+          if (!record.lost.exists(address) && read_ok_at.exists(address)
+              && read_ok_at[address] >= record.accepted - STAGING_MARGIN * core_period) begin
+            unsure = 1;
+          end
+        end
+        if (unsure) begin
+          fail($sformatf("settled fabric reset: %s may hold a node in flight from an earlier read", record.image()));
+          continue;
+        end
+        after = walk_with_losses(image, record.expected.root, record.expected.depth, record.expected.size,
+                                 with_errors, losses_here);
+        record.allowed_after.delete();
+        foreach (after.uses[address]) begin
+          if (!previous.uses.exists(address)) begin
+            record.allowed_after[address] = 1;
+          end
+        end
+        record.lost = losses_here;
+        record.exact = after;
+        record.exposed = 1;
+        record.settled_loss = 1;
+        settled_losses++;
+        if (trace) begin
+          note($sformatf("%s lost %0d reads and now takes %0d places, %0d of them new", record.image(),
+                         losses_here.size(), after.places.size(), record.allowed_after.size()));
         end
       end
     endfunction

@@ -52,6 +52,7 @@ module npe_tb_l2
   bit hold_requests = 0;
   bit junk_beat_after_reset = 0;
   real slow_node_ns[node_t];
+  bit hold_second_beat[node_t];
   real fab_period = 1.0;
   longint unsigned seed = 1;
 
@@ -62,6 +63,7 @@ module npe_tb_l2
   int round_trip_count = 0;
   int reads_done = 0;
   int late_reads = 0;
+  int ids_lost_settled[int];
   int rready_stalls = 0;
 
   random_source random;
@@ -79,6 +81,7 @@ module npe_tb_l2
   int rvalid_gap = 0;
   int edges_since_reset = 0;
   bit junk_offered = 0;
+  int quiet_edges = 0;
 
   initial begin
     random = new(seed);
@@ -108,6 +111,16 @@ module npe_tb_l2
                        reads[index].issued, reads[index].ready_at));
       end
     end
+  endfunction
+
+  // ID of the outstanding read of a node, or -1
+  function automatic int id_of(node_t address);
+    foreach (reads[index]) begin
+      if (reads[index].address == address) begin
+        return reads[index].id;
+      end
+    end
+    return (active != null && active.address == address) ? active.id : -1;
   endfunction
 
   function automatic int outstanding();
@@ -144,7 +157,7 @@ module npe_tb_l2
         round_trip_max = round_trip;
       end
     end
-    bench_board.read_done(read.address);
+    bench_board.read_done(read.address, read.error == READ_FINE && !read.old, $realtime);
   endfunction
 
   // test one read against every deadline
@@ -294,6 +307,16 @@ module npe_tb_l2
         lost.push_back(axi_araddr[39:6]);
       end
       if (bench_board != null) begin
+        // check that a settled reset finds the ports quiet and the tracker not full
+        if (bench_board.settled && (quiet_edges < 100 || lost.size() >= TRACKER_ENTRIES)) begin
+          fail($sformatf("settled fabric reset with %0d quiet fabric cycles and %0d reads in flight", quiet_edges,
+                         lost.size()));
+        end
+        if (bench_board.settled) begin
+          foreach (reads[index]) begin
+            ids_lost_settled[reads[index].id] = 1;
+          end
+        end
         bench_board.fabric_reset(lost, core_rst_n !== 1'b1, $realtime + 60.0 * bench_board.core_period);
       end
     end
@@ -310,9 +333,18 @@ module npe_tb_l2
       axi_rvalid <= 1'b0;
       edges_since_reset = 0;
       junk_offered = 0;
+      quiet_edges = 0;
     end
     else begin
       edges_since_reset++;
+
+      // count cycles without AXI traffic
+      if (axi_arvalid === 1'b1 || axi_rvalid === 1'b1) begin
+        quiet_edges = 0;
+      end
+      else begin
+        quiet_edges++;
+      end
 
       // take a read request
       if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
@@ -444,6 +476,9 @@ module npe_tb_l2
       end
       else if (random.chance(rvalid_gap_percent)) begin
         rvalid_gap = random.range(1, rvalid_gap_max) - 1;
+        axi_rvalid <= 1'b0;
+      end
+      else if (active != null && active.beat == 1 && hold_second_beat.exists(active.address)) begin
         axi_rvalid <= 1'b0;
       end
       else if (active != null) begin
