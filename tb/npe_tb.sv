@@ -730,6 +730,86 @@ module npe_tb;
     u_l2.latency_max_ns = 200.0;
     random_descriptors(30, 50, 40, 20);
     wait_idle("walks over shared subtrees");
+
+    // walk them again without reuse, so that every descriptor walks
+    void'(configure(settings(16, 16, 1, 7, 1, 0)));
+    random_descriptors(30, 50, 40, 20);
+    wait_idle("walks over shared subtrees without reuse");
+    again_after_read();
+  endtask
+
+  // Ask for a node as a new root from 6 cycles before the end of its read to 30 after, so that
+  // some requests meet the node between its last beat and staging and some come after it. Once the
+  // first child of the node has been requested, the node is surely in staging and must be read again.
+  task automatic again_after_read();
+    int offsets[$];
+    int waited;
+    int reread;
+    int late;
+    for (int index = 0; index < 8; index++) begin
+      bench_image.set_style(first_region + 64 + index, 0);
+    end
+    for (int offset = -6; offset <= 14; offset++) begin
+      offsets.push_back(offset);
+    end
+    offsets.push_back(18);
+    offsets.push_back(22);
+    offsets.push_back(26);
+    offsets.push_back(30);
+    void'(configure(settings(16, 16, 1, 7, 1, 0)));
+    u_l2.latency_min_ns = 20.0;
+    u_l2.latency_max_ns = 20.0;
+    u_l2.random_order = 0;
+    waited = 0;
+    reread = 0;
+    late = 0;
+    foreach (offsets[step]) begin
+      logic [15:0] first;
+      logic [15:0] second;
+      node_t root;
+      node_t child;
+      node_t grandchild;
+      int issued_before;
+      int grandchild_before;
+      longint start;
+      realtime ended;
+      root = root_of(64 + step % 8);
+      child = bench_image.child(root, 0);
+      grandchild = bench_image.child(child, 0);
+      u_l2.slow_node_ns[child] = 150.0;
+      issued_before = reads_of(child);
+      grandchild_before = reads_of(grandchild);
+      first = send_descriptor(root, 2);
+      start = core_cycle;
+      while (reads_of(child) == issued_before && core_cycle - start < 5000) begin
+        @(posedge core_clk);
+      end
+      ended = $realtime + 170.0;
+      while ($realtime < ended + real'(offsets[step]) * core_period) begin
+        @(posedge core_clk);
+      end
+      second = send_descriptor(child, 1);
+      wait_idle($sformatf("node asked again %0d cycles after its read", offsets[step]));
+      expect_status(first, 0, "walk of a node asked again");
+      expect_status(second, 0, "node asked again around the end of its read");
+      if (reads_of(grandchild) > grandchild_before && bench_board.accepted_at.exists(second)
+          && bench_board.accepted_at[second] > bench_board.read_times[grandchild][grandchild_before]) begin
+        late++;
+        if (reads_of(child) - issued_before != 2) begin
+          fail($sformatf("node %09h, asked again after a read of its first child, was read %0d times, expected 2",
+                         child, reads_of(child) - issued_before));
+        end
+      end
+      if (reads_of(child) - issued_before == 1) begin
+        waited++;
+      end
+      else begin
+        reread++;
+      end
+    end
+    u_l2.slow_node_ns.delete();
+    note($sformatf("%0d nodes asked again met their read, %0d were read again, %0d were asked after a child's read",
+                   waited, reread, late));
   endtask
 
   task automatic test_limits();
@@ -936,6 +1016,102 @@ module npe_tb;
       void'(send_descriptor(root_of(40 + index), int'(random.below(8))));
     end
     wait_idle("traffic after errors");
+    waiting_on_errors();
+    range_errors_in_every_slot();
+  endtask
+
+  // fail reads that a second walk waits on
+  task automatic waiting_on_errors();
+    void'(configure(settings(0, 16, 1, 7)));
+    u_l2.latency_min_ns = 10.0;
+    u_l2.latency_max_ns = 30.0;
+    for (int kind = READ_SLVERR_BEAT0; kind <= READ_LAST_MISSING; kind++) begin
+      logic [15:0] tags[$];
+      node_t root;
+      node_t child;
+      int issued_before;
+      longint start;
+
+      // fail a child in flight that is the root of a second walk
+      root = root_of(60 + 2 * kind);
+      child = bench_image.child(root, 0);
+      bench_image.error_kind[child] = kind;
+      u_l2.slow_node_ns[child] = 300.0;
+      issued_before = reads_of(child);
+      tags.push_back(send_descriptor(root, 7));
+      start = core_cycle;
+      while (reads_of(child) == issued_before && core_cycle - start < 5000) begin
+        @(posedge core_clk);
+      end
+      tags.push_back(send_descriptor(child, 7));
+
+      // fail a root that two depth limits want at once
+      root = root_of(61 + 2 * kind);
+      bench_image.error_kind[root] = kind;
+      u_l2.slow_node_ns[root] = 200.0;
+      tags.push_back(send_descriptor(root, 7));
+      tags.push_back(send_descriptor(root, 1));
+
+      // fail a child that the owner or the waiting walk reaches at its depth limit
+      bench_image.set_style(first_region + 180 + kind, 1);
+      root = root_of(180 + kind);
+      child = bench_image.child(root, 0);
+      bench_image.error_kind[child] = kind;
+      u_l2.slow_node_ns[child] = 200.0;
+      tags.push_back(send_descriptor(root, (kind % 2) ? 7 : 1));
+      tags.push_back(send_descriptor(root, (kind % 2) ? 1 : 7));
+      wait_idle($sformatf("second walks waiting on reads with error kind %0d", kind));
+      foreach (tags[index]) begin
+        expect_status(tags[index], int'(STATUS_READ_ERROR), $sformatf("walk waiting on error kind %0d", kind));
+      end
+      if (reads_of(child) - issued_before != 1) begin
+        fail($sformatf("failing node %09h, in flight for one walk and the root of another, was read %0d times",
+                       child, reads_of(child) - issued_before));
+      end
+    end
+    u_l2.slow_node_ns.delete();
+    bench_image.error_kind.delete();
+  endtask
+
+  // end walks with and without range errors in every walk slot
+  task automatic range_errors_in_every_slot();
+    int far_total;
+    far_total = 0;
+    for (int index = 0; index < 4 * WALKS; index++) begin
+      bench_image.set_style(first_region + 100 + index, 1);
+    end
+    void'(configure(settings(0, 32, 0, 7, 1, 0)));
+    u_l2.latency_min_ns = 5.0;
+    u_l2.latency_max_ns = 80.0;
+    for (int round = 0; round < 4; round++) begin
+      logic [15:0] tags[$];
+      bit far[$];
+
+      // hold reads until every walk slot has started
+      u_l2.hold_requests = 1;
+      for (int index = 0; index < WALKS; index++) begin
+        node_t root;
+        root = root_of(100 + round * WALKS + index);
+        far.push_back((round < 2) ? ((index + round) % 2 == 0) : random.chance(50));
+        if (far[index]) begin
+          bench_image.set_node(root, root + node_t'(RANGE_LIMIT) - 3, 8'h0F);
+          far_total++;
+        end
+        tags.push_back(send_descriptor(root, int'(random.range(1, 7))));
+      end
+      wait_cycles(400);
+      u_l2.hold_requests = 0;
+      wait_idle($sformatf("16 walks at once, round %0d", round));
+      foreach (tags[index]) begin
+        if (far[index]) begin
+          expect_status(tags[index], int'(STATUS_RANGE_ERROR), "walk with a far child");
+        end
+        else begin
+          expect_status(tags[index], int'(STATUS_OK), "walk without a far child");
+        end
+      end
+    end
+    note($sformatf("%0d of %0d walks in full walk tables had a far child", far_total, 4 * WALKS));
   endtask
 
   task automatic test_axi();
@@ -1143,7 +1319,126 @@ module npe_tb;
       random_descriptors(10, 60, 30, 20);
       wait_idle($sformatf("traffic after fabric reset %0d", round));
     end
+    settled_fab_resets();
     note($sformatf("%0d lost reads were each traced to one treelet that had to fail", bench_board.losses_checked));
+  endtask
+
+  // Lose the reads of a settled engine, with a second walk waiting on reads. In the first rounds
+  // each pair holds some children and lets the rest of its block return. A node that returns ahead
+  // of its place order keeps its tracker entry, so the pairs are few enough that the tracker never
+  // fills and every request has been made at the reset.
+  task automatic settled_fab_resets();
+    int held_sets[2][$] = '{'{0, 1, 2, 3}, '{4, 5, 6, 7}};
+    int pairs[2] = '{4, 3};
+    int region;
+    bit waiter_entries[int];
+    region = 100;
+    for (int index = 0; index < 80; index++) begin
+      bench_image.set_style(first_region + 100 + index, 0);
+    end
+    void'(configure(settings(0, 32, 0, 7)));
+    wait_idle("configuration for settled fabric resets");
+    u_l2.latency_min_ns = 10.0;
+    u_l2.latency_max_ns = 40.0;
+    u_l2.random_order = 1;
+    for (int round = 0; round < 2; round++) begin
+      for (int pair = 0; pair < pairs[round]; pair++) begin
+        node_t root;
+        root = root_of(region);
+        region++;
+        foreach (held_sets[round][index]) begin
+          u_l2.slow_node_ns[bench_image.child(root, held_sets[round][index])] = 1.0e6;
+        end
+        void'(send_descriptor(root, 7));
+        void'(send_descriptor(root, 1 + pair % 3));
+      end
+      wait_held(pairs[round] * held_sets[round].size());
+      foreach (u_l2.slow_node_ns[address]) begin
+        waiter_entries[u_l2.id_of(address)] = 1;
+      end
+      settled_fab_reset($sformatf("children held, round %0d", round));
+    end
+
+    // Hold the children of walks without waiters first, so that the pairs' held roots take the
+    // tracker entries above them. The last round takes the top entry while a child returns late.
+    for (int round = 0; round < 7; round++) begin
+      int filler_nodes[7] = '{0, 8, 15, 22, 28, 32, 33};
+      int root_pairs[7] = '{8, 7, 7, 6, 6, 5, 5};
+      node_t roots[$];
+      int remaining;
+      remaining = filler_nodes[round];
+      while (remaining > 0) begin
+        node_t root;
+        int children;
+        root = root_of(region);
+        region++;
+        children = (remaining > 8) ? 8 : remaining;
+        remaining -= children;
+        bench_image.set_node(root, bench_image.child(root, 0), 8'((9'd1 << children) - 1));
+        for (int index = 0; index < children; index++) begin
+          u_l2.slow_node_ns[bench_image.child(root, index)] = (round == 6 && remaining == 0) ? 400.0 : 1.0e6;
+        end
+        void'(send_descriptor(root, 1));
+      end
+      wait_held(filler_nodes[round]);
+      for (int pair = 0; pair < root_pairs[round]; pair++) begin
+        roots.push_back(root_of(region));
+        region++;
+        u_l2.slow_node_ns[roots[pair]] = 1.0e6;
+        void'(send_descriptor(roots[pair], 7));
+        void'(send_descriptor(roots[pair], 1 + pair % 2));
+      end
+      wait_held(filler_nodes[round] + root_pairs[round] - ((round == 6) ? 1 : 0));
+      foreach (roots[index]) begin
+        waiter_entries[u_l2.id_of(roots[index])] = 1;
+      end
+      settled_fab_reset($sformatf("roots held above %0d entries", filler_nodes[round]));
+    end
+
+    // lose a root between its two beats while three other roots wait at the L2
+    for (int pair = 0; pair < 4; pair++) begin
+      node_t root;
+      root = root_of(region);
+      region++;
+      if (pair == 0) begin
+        u_l2.hold_second_beat[root] = 1;
+      end
+      else begin
+        u_l2.slow_node_ns[root] = 1.0e6;
+      end
+      void'(send_descriptor(root, 7));
+      void'(send_descriptor(root, 2));
+    end
+    wait_held(4);
+    settled_fab_reset("a root lost between its beats");
+    u_l2.hold_second_beat.delete();
+    note($sformatf("%0d walks lost known reads; %0d of %0d tracker entries lost a read with a second walk waiting",
+                   bench_board.settled_losses, waiter_entries.size() - (waiter_entries.exists(-1) ? 1 : 0),
+                   TRACKER_ENTRIES));
+  endtask
+
+  // wait until exactly so many reads are held and the AXI ports are quiet
+  task automatic wait_held(int count);
+    longint start;
+    start = core_cycle;
+    while ((u_l2.outstanding() != count || u_l2.quiet_edges < 150) && core_cycle - start < 5000) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic settled_fab_reset(string step);
+    int issued_before;
+    note($sformatf("settled fabric reset, %s, with %0d reads held", step, u_l2.outstanding()));
+    issued_before = bench_board.reads_issued;
+    bench_board.settled = 1;
+    pulse_fab_reset();
+    bench_board.settled = 0;
+    u_l2.slow_node_ns.delete();
+    wait_idle($sformatf("walks across settled fabric reset, %s", step), 5000);
+    bench_board.check_losses();
+    note($sformatf("%0d reads after the settled fabric reset", bench_board.reads_issued - issued_before));
+    random_descriptors(6, 60, 30, 20);
+    wait_idle($sformatf("traffic after settled fabric reset, %s", step));
   endtask
 
   task automatic test_resets();
@@ -1266,6 +1561,116 @@ module npe_tb;
     end
     wait_idle("wider window", 200000);
     note($sformatf("%0d releases were paired with a completion of their block", u_sm.paired));
+    ring_walks();
+  endtask
+
+  // pick roots whose residency sets differ
+  function automatic void distinct_roots(int first, int count, ref node_t roots[$]);
+    bit taken[int];
+    int index;
+    index = first;
+    while (roots.size() < count) begin
+      node_t root;
+      root = root_of(index);
+      if (!taken.exists(int'(residency_set(root)))) begin
+        taken[int'(residency_set(root))] = 1;
+        bench_image.set_style(first_region + index, 1);
+        roots.push_back(root);
+      end
+      index++;
+    end
+  endfunction
+
+  // send treelets and check each one's block and whether it was read again
+  task automatic send_ring(node_t roots[$], int first, int count, int first_block, bit hit, string step);
+    logic [15:0] tags[$];
+    int reads_before[$];
+    for (int index = first; index < first + count; index++) begin
+      reads_before.push_back(reads_of(roots[index]));
+      tags.push_back(send_descriptor(roots[index], 7));
+    end
+    wait_idle(step, 12000 + 300 * count);
+    foreach (tags[index]) begin
+      int block;
+      block = (first_block + index) % 64;
+      expect_status(tags[index], 0, step);
+      if (block_of(tags[index]) != block) begin
+        fail($sformatf("%s: treelet %0d completed in block %0d, expected block %0d of the ring", step,
+                       first + index, block_of(tags[index]), block));
+      end
+      if (hit && reads_of(roots[first + index]) != reads_before[index]) begin
+        fail($sformatf("%s: resident treelet %0d was read again", step, first + index));
+      end
+      if (!hit && reads_of(roots[first + index]) == reads_before[index]) begin
+        fail($sformatf("%s: treelet %0d, whose block was reused, completed without a read", step, first + index));
+      end
+    end
+  endtask
+
+  task automatic ring_walks();
+    node_t roots[$];
+    logic [15:0] tags[$];
+    int issued_before;
+    int pins_seen[int];
+    longint start;
+
+    // use 64 blocks of 16 nodes, one residency set per treelet
+    distinct_roots(200, 128, roots);
+    void'(configure(settings(64, 64, 0, 7)));
+    u_sm.release_with_completion = 0;
+    u_sm.recheck_period = 0;
+    u_sm.cpl_ready_percent = 100;
+    u_sm.hold_min = 4;
+    u_sm.hold_max = 40;
+    u_l2.latency_min_ns = 5.0;
+    u_l2.latency_max_ns = 30.0;
+    wait_idle("ring configuration");
+
+    // fill the ring
+    send_ring(roots, 0, 64, 0, 0, "first pass of the ring");
+
+    // pin every block 9 times by hits
+    u_sm.release_enable = 0;
+    issued_before = bench_board.reads_issued;
+    for (int round = 0; round < 9; round++) begin
+      for (int block = 0; block < 64; block++) begin
+        tags.push_back(send_descriptor(roots[block], 7));
+      end
+    end
+    wait_idle("nine hits on every block", 20000, 0);
+    foreach (tags[index]) begin
+      expect_status(tags[index], 0, "hit on a pinned block");
+      if (block_of(tags[index]) != index % 64) begin
+        fail($sformatf("hit on treelet %0d completed in block %0d", index % 64, block_of(tags[index])));
+      end
+    end
+    if (bench_board.reads_issued != issued_before) begin
+      fail($sformatf("%0d reads for hits on resident treelets", bench_board.reads_issued - issued_before));
+    end
+    if (u_sm.holds.size() != 9 * 64) begin
+      fail($sformatf("%0d pins held after nine hits on 64 blocks", u_sm.holds.size()));
+    end
+
+    // Release block by block as the ring reaches it. Each block drops to 8 pins while the next walk
+    // waits for it, and holds them long enough for a walk that took it early to write there.
+    start = u_sm.cycle + 40;
+    foreach (u_sm.holds[index]) begin
+      int block;
+      int order;
+      block = u_sm.holds[index].block;
+      order = pins_seen.exists(block) ? pins_seen[block] : 0;
+      pins_seen[block] = order + 1;
+      u_sm.holds[index].due = start + longint'(block) * 120 + ((order == 0) ? 0 : 80 + 2 * order);
+    end
+    u_sm.release_enable = 1;
+    send_ring(roots, 64, 64, 0, 0, "second pass behind pinned blocks");
+
+    // ask again for treelets of reused blocks, and for resident ones
+    send_ring(roots, 0, 32, 0, 0, "old treelets of reused blocks");
+    send_ring(roots, 96, 32, 32, 1, "treelets still resident");
+    send_ring(roots, 32, 32, 32, 0, "more old treelets of reused blocks");
+    send_ring(roots, 64, 32, 0, 0, "treelets of blocks reused on the third pass");
+    wait_idle("window ring");
   endtask
 
   task automatic test_mixed();
