@@ -8,6 +8,9 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 # layout pictures: $(PICTURE) script.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
+# GDS merge in batch mode: $(STREAM) script.py -rd name=value ...
+STREAM = klayout -zz -r
+
 # four-state simulation: $(SIM) -f files.f --top tb --seed N
 SIM = poppy sim
 
