@@ -4,16 +4,20 @@ LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(SDC_FUNC)
 LAYOUT_RUN = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC)
-LAYOUT_PROGRESS = grep --line-buffered -E '^(floorplan|scan_swap|pdn|scan_stitch|place|picture):|^Error'
+LAYOUT_PROGRESS = grep --line-buffered -E '^(floorplan|scan_swap|pdn|scan_stitch|place|picture|cts|clock):|^Error'
+
+# From the clock tree on, both modes are timed: the functional mode with scan_en free, and scan shift.
+CLOCKED_RUN = LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SDC_FLOW) SHIFT_SDC=$(SDC_SHIFT)
 
 # last netlist of the flow, with the scan chains
 LAYOUT_LAST_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: floorplan scan pdn place layout-check
+.PHONY: floorplan scan pdn place cts layout-check
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 scan: $(LAYOUT_DIR)/scan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/place.odb
+cts: $(LAYOUT_DIR)/cts.odb
 
 # stamps of each stage's inputs, the previous stage's stamp among them
 $(LAYOUT_DIR)/floorplan.stamp: FORCE
@@ -27,6 +31,9 @@ $(LAYOUT_DIR)/pdn.stamp: $(LAYOUT_DIR)/scan.stamp FORCE
 
 $(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/pdn.stamp FORCE
 	$(call content_stamp,flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/ir.tcl flow/picture.tcl $(SDC_FILES) $<,$(PNR) $(PICTURE) $(LAYOUT_SDC))
+
+$(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.stamp FORCE
+	$(call content_stamp,flow/settings.tcl flow/timing.tcl flow/cts.tcl $(SDC_FILES) $<,$(PNR) $(CLOCKED_RUN))
 
 # stages
 $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def &: $(LAYOUT_DIR)/floorplan.stamp $(LAYOUT_NETLIST)
@@ -44,6 +51,9 @@ $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v &: $(LAYOU
 	@set -o pipefail; $(LAYOUT_RUN) $(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log | $(LAYOUT_PROGRESS)
 	@set -o pipefail; DEF=$(LAYOUT_DIR)/place.def IMAGE=$(LAYOUT_DIR)/place.png $(PICTURE) flow/picture.tcl 2>&1 \
 	  | tee $(LAYOUT_DIR)/picture.log | $(LAYOUT_PROGRESS)
+
+$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(LAYOUT_DIR)/cts.stamp $(LAYOUT_DIR)/place.odb
+	@set -o pipefail; $(CLOCKED_RUN) $(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log | $(LAYOUT_PROGRESS)
 
 # floorplan and scan targets of the placed block
 layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/floorplan.def

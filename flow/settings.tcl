@@ -23,6 +23,23 @@ foreach vt {R L SL} {
 foreach master $macro_masters {
   lappend liberty_files $platform_dir/lib/NLDM/$master.lib
 }
+
+# libraries at the fast corner, for hold
+# The macros have a typical view only, which both corners read. The kit
+# holds a second, later issue of the RVT simple gates at this corner, which
+# is not the one that sign-off times with.
+set liberty_files_fast {}
+foreach vt {R L SL} {
+  set vt_name [dict get {R RVT L LVT SL SLVT} $vt]
+  foreach group {AO INVBUF OA SIMPLE} {
+    set date [expr {$group eq "INVBUF" ? 220122 : 211120}]
+    lappend liberty_files_fast $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt_name}_FF_nldm_$date.lib.gz
+  }
+  lappend liberty_files_fast $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt_name}_FF_nldm_220123.lib
+}
+foreach master $macro_masters {
+  lappend liberty_files_fast $platform_dir/lib/NLDM/$master.lib
+}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR*}
 
 # floorplan
@@ -41,7 +58,7 @@ set place_density 0.6
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set signal_layers M2-M7
-set clock_layers M2-M7
+set clock_layers M4-M7
 set top_signal_layer M7
 
 # power
@@ -60,3 +77,15 @@ set ocv_derate 0.05
 # scan
 set scan_chains 8
 set first_stage_pattern {\.stage\\?\[0\\?\]}
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_max_slew 55
+set macro_clock_window 30
+
+# timing repair
+set setup_margin 10
+set hold_margin 5

@@ -1,0 +1,110 @@
+# Clock trees
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/timing.tcl
+set layout_dir $::env(LAYOUT_DIR)
+
+# read the placed design in both modes at both corners
+read_corners
+read_db $layout_dir/place.odb
+read_modes
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# estimate clock wires on the layer that they are routed on
+# The platform's clock value (51 ohm/um) is far above M5 (19 ohm/um), and
+# the tree builder then adds levels that the routed tree does not need.
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $layout_dir/cts.rpt w]
+
+# move each clock gate to the middle of its registers
+# The enables come straight from flops and have nearly a full cycle, so
+# the gate can sit with its group, where its own subtree is shortest.
+set gate_distances {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [sink_centre [[$inst findITerm GCLK] getNet]] count sink_x sink_y
+  if {$count == 0} {
+    continue
+  }
+  lassign [[$inst findITerm CLK] getAvgXY] found clock_x clock_y
+  lappend gate_distances [expr {(abs($sink_x - $clock_x) + abs($sink_y - $clock_y)) / $dbu}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($sink_x - [$master getWidth] / 2)}] [expr {round($sink_y - [$master getHeight] / 2)}]
+}
+detailed_placement
+set line [format "clock gates: %d moved to their registers, median distance %.1f um before, 90th percentile %.1f um" \
+  [llength $gate_distances] [percentile $gate_distances 0.5] [percentile $gate_distances 0.9]]
+puts "cts: $line"
+puts $report $line
+
+# build the trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -no_inverters
+set_propagated_clock [all_clocks]
+
+# time against the built tree
+# The port budgets count from the mean clock arrival at the registers, so
+# the constraints are read again now that the tree is there.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# check that each SRAM hangs on the register tree
+# The tree builder takes the macros' clock pins as sinks of the register
+# tree, so they need not be taken off before it and hung on again after.
+# Each must be driven from a net that also leads to flops, and reach its
+# pin within the window around the flops' mean arrival at both corners.
+puts $report "Macro clock pins against the mean arrival at the flops"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set net [[$inst findITerm clk] getNet]
+  set parent [[[[driver_iterm $net] getInst] findITerm A] getNet]
+  set flops 0
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne $net && [reaches_flops $iterm]} {
+      incr flops
+    }
+  }
+  set clock [get_name [lindex [get_property [get_pins $name/clk] clocks] 0]]
+  set offsets {}
+  foreach scene {slow fast} {
+    lappend offsets [expr {[pin_latency [get_pins $name/clk] $clock $scene] - [mean_clock_arrival $clock $scene]}]
+  }
+  set line [format "%s: %s, hung from %s beside %d branches to flops, %+.1f ps slow, %+.1f ps fast" \
+    $name $clock [$parent getName] $flops {*}$offsets]
+  puts "cts: $line"
+  puts $report $line
+  if {$flops == 0 || [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] > $macro_clock_window} {
+    error "cts: $name is not clocked with the flops: $line"
+  }
+}
+puts $report ""
+report_clock_trees $report "Clock trees before repair"
+
+# repair setup and hold in every scene
+# Hold is worst at the fast corner, and in the shift mode between the two
+# trees, which the tester clocks in phase.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# save the clocked design
+write_db $layout_dir/cts.odb
+write_def $layout_dir/cts.def
+
+estimate_parasitics -placement
+report_clock_trees $report "Clock trees after repair"
+close $report
