@@ -4,7 +4,7 @@ LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(SDC_FUNC)
 LAYOUT_RUN = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC)
-LAYOUT_PROGRESS = grep --line-buffered -E '^(floorplan|scan_swap|pdn|scan_stitch|place|picture|cts|clock):|^Error'
+LAYOUT_PROGRESS = grep --line-buffered -E '^(floorplan|scan_swap|pdn|scan_stitch|place|picture|cts|clock|route):|^Error'
 
 # From the clock tree on, both modes are timed: the functional mode with scan_en free, and scan shift.
 CLOCKED_RUN = LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SDC_FLOW) SHIFT_SDC=$(SDC_SHIFT)
@@ -12,12 +12,13 @@ CLOCKED_RUN = LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SDC_FLOW) SHIFT_SDC=$(SDC_SHIFT)
 # last netlist of the flow, with the scan chains
 LAYOUT_LAST_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: floorplan scan pdn place cts layout-check
+.PHONY: floorplan scan pdn place cts route layout-check
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 scan: $(LAYOUT_DIR)/scan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/final.odb
 
 # stamps of each stage's inputs, the previous stage's stamp among them
 $(LAYOUT_DIR)/floorplan.stamp: FORCE
@@ -34,6 +35,9 @@ $(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/pdn.stamp FORCE
 
 $(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.stamp FORCE
 	$(call content_stamp,flow/settings.tcl flow/timing.tcl flow/cts.tcl $(SDC_FILES) $<,$(PNR) $(CLOCKED_RUN))
+
+$(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.stamp FORCE
+	$(call content_stamp,flow/settings.tcl flow/timing.tcl flow/route.tcl flow/picture.tcl $(SDC_FILES) $<,$(PNR) $(PICTURE) $(CLOCKED_RUN))
 
 # stages
 $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def &: $(LAYOUT_DIR)/floorplan.stamp $(LAYOUT_NETLIST)
@@ -55,10 +59,15 @@ $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v &: $(LAYOU
 $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(LAYOUT_DIR)/cts.stamp $(LAYOUT_DIR)/place.odb
 	@set -o pipefail; $(CLOCKED_RUN) $(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log | $(LAYOUT_PROGRESS)
 
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/route.stamp $(LAYOUT_DIR)/cts.odb
+	@set -o pipefail; $(CLOCKED_RUN) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log | $(LAYOUT_PROGRESS)
+	@set -o pipefail; DEF=$(LAYOUT_DIR)/final.def IMAGE=$(LAYOUT_DIR)/final.png $(PICTURE) flow/picture.tcl 2>&1 \
+	  | tee $(LAYOUT_DIR)/picture_final.log | $(LAYOUT_PROGRESS)
+
 # floorplan and scan targets of the placed block
 layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/floorplan.def
 	@python3 flow/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/place.def
 
-# small copy of the placed picture for a run record
-$(LAYOUT_DIR)/place_small.png: $(LAYOUT_DIR)/place.png
+# small copies of the pictures for a run record
+$(LAYOUT_DIR)/%_small.png: $(LAYOUT_DIR)/%.png
 	magick $< -resize 60% -colors 64 $@

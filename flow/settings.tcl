@@ -89,3 +89,11 @@ set macro_clock_window 30
 # timing repair
 set setup_margin 10
 set hold_margin 5
+
+# routing and fill
+# Each threshold flavour has its own fillers, so that a gap takes the
+# implant of the cells beside it.
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
