@@ -4,21 +4,31 @@ LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(SDC_FUNC)
 LAYOUT_RUN = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC)
-LAYOUT_PROGRESS = grep --line-buffered -E '^(floorplan|scan_swap|pdn|scan_stitch|place|picture|cts|clock|route):|^Error'
+LAYOUT_PROGRESS = grep --line-buffered -E '^(floorplan|scan_swap|pdn|scan_stitch|place|picture|cts|clock|route|gds):|^Error|^ERROR'
 
 # From the clock tree on, both modes are timed: the functional mode with scan_en free, and scan shift.
 CLOCKED_RUN = LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SDC_FLOW) SHIFT_SDC=$(SDC_SHIFT)
 
+# kit views for the GDS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+MACRO_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_64x28
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 # last netlist of the flow, with the scan chains
 LAYOUT_LAST_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: floorplan scan pdn place cts route layout-check
+.PHONY: floorplan scan pdn place cts route gds layout-check
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 scan: $(LAYOUT_DIR)/scan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
 
 # stamps of each stage's inputs, the previous stage's stamp among them
 $(LAYOUT_DIR)/floorplan.stamp: FORCE
@@ -38,6 +48,9 @@ $(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.stamp FORCE
 
 $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.stamp FORCE
 	$(call content_stamp,flow/settings.tcl flow/timing.tcl flow/route.tcl flow/picture.tcl $(SDC_FILES) $<,$(PNR) $(PICTURE) $(CLOCKED_RUN))
+
+$(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/route.stamp FORCE
+	$(call content_stamp,flow/gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_TECH) $<,$(STREAM))
 
 # stages
 $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def &: $(LAYOUT_DIR)/floorplan.stamp $(LAYOUT_NETLIST)
@@ -63,6 +76,11 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOU
 	@set -o pipefail; $(CLOCKED_RUN) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log | $(LAYOUT_PROGRESS)
 	@set -o pipefail; DEF=$(LAYOUT_DIR)/final.def IMAGE=$(LAYOUT_DIR)/final.png $(PICTURE) flow/picture.tcl 2>&1 \
 	  | tee $(LAYOUT_DIR)/picture_final.log | $(LAYOUT_PROGRESS)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.stamp $(LAYOUT_DIR)/final.def
+	@set -o pipefail; $(STREAM) flow/gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd tech_file=$(GDS_TECH) \
+	  -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" -rd top_cell=$(TOP) -rd out_file=$@ 2>&1 \
+	  | tee $(LAYOUT_DIR)/gds.log | $(LAYOUT_PROGRESS)
 
 # floorplan and scan targets of the placed block
 layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/floorplan.def
