@@ -39,26 +39,23 @@ proc driver_iterm {net} {
   return ""
 }
 
-# tell whether a pin is a flop's clock pin or a buffer that leads to one
+# tell whether a clock pin leads to flops, through buffers and clock gates
 proc reaches_flops {iterm} {
   set inst [$iterm getInst]
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     return 0
   }
   if {[$iterm isClocked]} {
     return 1
   }
-  if {![string match BUF* [$master getName]]} {
-    return 0
-  }
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL"} {
-    return 0
-  }
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal] && [reaches_flops $load]} {
-      return 1
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [reaches_flops $load]} {
+        return 1
+      }
     }
   }
   return 0
