@@ -71,3 +71,13 @@ sdc-matched: $(LAYOUT_DIR)/place.odb
 ci-early: $(LAYOUT_DIR)/place.def
 	@echo "ci: early sign-off on the placed layout"
 	$(SIGNOFF) --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/early
+
+# Sign-off: every stage from the RTL to the GDS, then the whole run in both modes at every corner.
+.PHONY: signoff power-sources
+signoff: $(LAYOUT_DIR)/final.gds power-sources
+	@echo "signoff: $(TOP) from $(LAYOUT_DIR)/final.def and final.gds"
+	$(SIGNOFF)
+
+# The feed points in the sign-off configuration must be those that the power grid stage wrote.
+power-sources: $(LAYOUT_DIR)/pdn.odb
+	@python3 flow/check_power_sources.py --config signoff/$(TOP).toml $(LAYOUT_DIR)/ir/VDD.sources.toml $(LAYOUT_DIR)/ir/VSS.sources.toml
