@@ -31,7 +31,8 @@ route: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 
 # stamps of each stage's inputs, the previous stage's stamp among them
-$(LAYOUT_DIR)/floorplan.stamp: FORCE
+# The netlist is built before its hash is taken, or a fresh build would take the old one and lay out twice.
+$(LAYOUT_DIR)/floorplan.stamp: $(LAYOUT_NETLIST) FORCE
 	$(call content_stamp,flow/settings.tcl flow/floorplan.tcl $(LAYOUT_NETLIST),$(PNR))
 
 $(LAYOUT_DIR)/scan.stamp: $(LAYOUT_DIR)/floorplan.stamp FORCE
