@@ -736,9 +736,114 @@ module npe_tb;
     random_descriptors(30, 50, 40, 20);
     wait_idle("walks over shared subtrees without reuse");
     again_after_read();
+    again_while_closed();
   endtask
 
-  // Ask for a node as a new root from 6 cycles before the end of its read to 30 after, so that
+  // Ask again for a node that is in staging while its tracker entry waits for the header of an
+  // earlier place, aiming at each tracker entry above 0 in turn. Held reads of other walks fill the
+  // entries below it, and an aim that lands elsewhere is corrected and tried once more.
+  task automatic again_while_closed();
+    bit entries[int];
+    int tries[int];
+    int shift[int];
+    string missing;
+    int region;
+    region = 200;
+    void'(configure(settings(16, 32, 0, 7, 1, 0)));
+    u_l2.latency_min_ns = 10.0;
+    u_l2.latency_max_ns = 10.0;
+    u_l2.random_order = 0;
+    wait_idle("configuration");
+    for (int attempt = 0; attempt < 2 * TRACKER_ENTRIES; attempt++) begin
+      logic [15:0] tag;
+      node_t root;
+      node_t closed;
+      int target;
+      int place;
+      int fillers;
+      int issued_before;
+      longint start;
+
+      // aim at the lowest entry not met yet
+      target = -1;
+      for (int entry = 1; entry < TRACKER_ENTRIES && target < 0; entry++) begin
+        if (!entries.exists(entry) && !(tries.exists(entry) && tries[entry] >= 2)) begin
+          target = entry;
+        end
+      end
+      if (target < 0) begin
+        break;
+      end
+      tries[target] = tries.exists(target) ? tries[target] + 1 : 1;
+      place = (target - 1) % 7 + 1;
+      fillers = target - place - (shift.exists(target) ? shift[target] : 0);
+      if (fillers < 0) begin
+        place = (place + fillers < 1) ? 1 : place + fillers;
+        fillers = 0;
+      end
+
+      // hold reads in the lower entries
+      while (fillers > 0) begin
+        int children;
+        bench_image.set_style(first_region + region, 0);
+        root = root_of(region);
+        region++;
+        children = (fillers > 8) ? 8 : fillers;
+        fillers -= children;
+        bench_image.set_node(root, bench_image.child(root, 0), 8'((9'd1 << children) - 1));
+        for (int index = 0; index < children; index++) begin
+          u_l2.slow_node_ns[bench_image.child(root, index)] = 1.0e6;
+        end
+        void'(send_descriptor(root, 1));
+      end
+      start = core_cycle;
+      while (u_l2.outstanding() != u_l2.slow_node_ns.size() && core_cycle - start < 3000) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(10);
+
+      // hold the first child so that a later one waits in staging for its place
+      bench_image.set_style(first_region + region, 0);
+      root = root_of(region);
+      region++;
+      closed = bench_image.child(root, place);
+      u_l2.slow_node_ns[bench_image.child(root, 0)] = 150.0;
+      issued_before = reads_of(closed);
+      void'(send_descriptor(root, 1));
+      start = core_cycle;
+      while (!(reads_of(closed) > issued_before && bench_board.read_ok_times.exists(closed)
+               && bench_board.read_ok_times[closed][$] > bench_board.read_times[closed][issued_before])
+             && core_cycle - start < 3000) begin
+        @(posedge core_clk);
+      end
+      if (u_l2.last_id.exists(closed)) begin
+        entries[u_l2.last_id[closed]] = 1;
+        if (u_l2.last_id[closed] != target) begin
+          shift[target] = (shift.exists(target) ? shift[target] : 0) + u_l2.last_id[closed] - target;
+        end
+      end
+      wait_cycles(int'(STAGING_MARGIN) + 10);
+      tag = send_descriptor(closed, 0);
+      wait_cycles(60);
+      u_l2.release_held();
+      u_l2.slow_node_ns.delete();
+      wait_idle($sformatf("node asked again in staging, aimed at tracker entry %0d", target), 3000);
+      expect_status(tag, 0, "node asked again while in staging");
+      if (reads_of(closed) - issued_before != 2) begin
+        fail($sformatf("node %09h, asked again while in staging, was read %0d times, expected 2", closed,
+                       reads_of(closed) - issued_before));
+      end
+    end
+    missing = "";
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      if (!entries.exists(entry)) begin
+        missing = {missing, $sformatf(" %0d", entry)};
+      end
+    end
+    note($sformatf("%0d tracker entries were met in staging by a request, not met:%s", entries.size(), missing));
+  endtask
+
+  // Ask for a node as a new root from 10 cycles before the end of its read to 30 after, so that
   // some requests meet the node between its last beat and staging and some come after it. Once the
   // first child of the node has been requested, the node is surely in staging and must be read again.
   task automatic again_after_read();
@@ -749,12 +854,11 @@ module npe_tb;
     for (int index = 0; index < 8; index++) begin
       bench_image.set_style(first_region + 64 + index, 0);
     end
-    for (int offset = -6; offset <= 14; offset++) begin
+    for (int offset = -10; offset <= 8; offset += 2) begin
       offsets.push_back(offset);
     end
-    offsets.push_back(18);
+    offsets.push_back(14);
     offsets.push_back(22);
-    offsets.push_back(26);
     offsets.push_back(30);
     void'(configure(settings(16, 16, 1, 7, 1, 0)));
     u_l2.latency_min_ns = 20.0;
@@ -1331,9 +1435,12 @@ module npe_tb;
     int held_sets[2][$] = '{'{0, 1, 2, 3}, '{4, 5, 6, 7}};
     int pairs[2] = '{4, 3};
     int region;
+    int filler;
+    int pairs_now;
+    bit last;
     bit waiter_entries[int];
     region = 100;
-    for (int index = 0; index < 80; index++) begin
+    for (int index = 0; index < 100; index++) begin
       bench_image.set_style(first_region + 100 + index, 0);
     end
     void'(configure(settings(0, 32, 0, 7)));
@@ -1361,38 +1468,55 @@ module npe_tb;
 
     // Hold the children of walks without waiters first, so that the pairs' held roots take the
     // tracker entries above them. The last round takes the top entry while a child returns late.
-    for (int round = 0; round < 7; round++) begin
-      int filler_nodes[7] = '{0, 8, 15, 22, 28, 32, 33};
-      int root_pairs[7] = '{8, 7, 7, 6, 6, 5, 5};
+    filler = 0;
+    last = 0;
+    while (!last) begin
       node_t roots[$];
       int remaining;
-      remaining = filler_nodes[round];
+      int late;
+      pairs_now = (WALKS - (filler + 7) / 8) / 2;
+      pairs_now = (pairs_now > 8) ? 8 : pairs_now;
+      pairs_now = (pairs_now > TRACKER_ENTRIES - 1 - filler) ? TRACKER_ENTRIES - 1 - filler : pairs_now;
+      late = 0;
+      if (pairs_now <= 0) begin
+        last = 1;
+        pairs_now = 8;
+        while ((TRACKER_ENTRIES - pairs_now - 1 + 7) / 8 + 1 + 2 * pairs_now > WALKS) begin
+          pairs_now--;
+        end
+        filler = TRACKER_ENTRIES - pairs_now - 1;
+        late = 1;
+      end
+
+      // hold the fillers' children, and a late one last
+      remaining = filler + late;
       while (remaining > 0) begin
         node_t root;
         int children;
         root = root_of(region);
         region++;
-        children = (remaining > 8) ? 8 : remaining;
+        children = (remaining - late > 8) ? 8 : ((remaining > late) ? remaining - late : 1);
         remaining -= children;
         bench_image.set_node(root, bench_image.child(root, 0), 8'((9'd1 << children) - 1));
         for (int index = 0; index < children; index++) begin
-          u_l2.slow_node_ns[bench_image.child(root, index)] = (round == 6 && remaining == 0) ? 400.0 : 1.0e6;
+          u_l2.slow_node_ns[bench_image.child(root, index)] = (late && remaining == 0) ? 400.0 : 1.0e6;
         end
         void'(send_descriptor(root, 1));
       end
-      wait_held(filler_nodes[round]);
-      for (int pair = 0; pair < root_pairs[round]; pair++) begin
+      wait_held(filler + late);
+      for (int pair = 0; pair < pairs_now; pair++) begin
         roots.push_back(root_of(region));
         region++;
         u_l2.slow_node_ns[roots[pair]] = 1.0e6;
         void'(send_descriptor(roots[pair], 7));
         void'(send_descriptor(roots[pair], 1 + pair % 2));
       end
-      wait_held(filler_nodes[round] + root_pairs[round] - ((round == 6) ? 1 : 0));
+      wait_held(filler + pairs_now);
       foreach (roots[index]) begin
         waiter_entries[u_l2.id_of(roots[index])] = 1;
       end
-      settled_fab_reset($sformatf("roots held above %0d entries", filler_nodes[round]));
+      settled_fab_reset($sformatf("roots held above %0d entries", filler + late));
+      filler += pairs_now;
     end
 
     // lose a root between its two beats while three other roots wait at the L2

@@ -53,6 +53,7 @@ module npe_tb_l2
   bit junk_beat_after_reset = 0;
   real slow_node_ns[node_t];
   bit hold_second_beat[node_t];
+  int last_id[node_t];
   real fab_period = 1.0;
   longint unsigned seed = 1;
 
@@ -109,6 +110,15 @@ module npe_tb_l2
       if (index < 4) begin
         note($sformatf("L2: read of %09h id %0d issued %0.3f ready %0.3f", reads[index].address, reads[index].id,
                        reads[index].issued, reads[index].ready_at));
+      end
+    end
+  endfunction
+
+  // let every held read return now
+  function automatic void release_held();
+    foreach (reads[index]) begin
+      if (reads[index].ready_at > $realtime) begin
+        reads[index].ready_at = $realtime;
       end
     end
   endfunction
@@ -387,6 +397,7 @@ module npe_tb_l2
           old_reads++;
         end
         read.beat = 0;
+        last_id[read.address] = read.id;
         id_busy[axi_arid] = 1;
         reads.push_back(read);
         if (trace) begin
