@@ -203,6 +203,8 @@ module npe_decoder
     .walk_read_error    (walk_read_error),
     .walk_range_error   (walk_range_error),
     .walk_pushed        (walk_pushed),
+    .walk_popped        (walk_popped),
+    .pop_valid          (pop_valid),
     .start_valid        (start_valid),
     .start_walk         (start_walk),
     .start_root         (start_root),

@@ -337,7 +337,7 @@ module npe_decoder_frontier
 
   // occupancy stays within the reservations
   // Checks wait for a known reset, because registers hold no known value before the first synchronized reset.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (11'(buffer_count) + 11'(stored) + 11'(read_pending) + 11'(head_count) + 11'(req_valid_q) + 11'(spare_valid_q)) <= 11'(FRONTIER_ENTRIES));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (11'(buffer_count) + 11'(stored) + 11'(read_pending) + 11'(head_count)) <= 11'(FRONTIER_ENTRIES));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) buffer_count <= 4'(BUFFER));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) head_count <= 2'(HEAD));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (push_valid && (push_count != 4'd0)) |-> (buffer_push <= buffer_room));

@@ -45,6 +45,8 @@ module npe_decoder_walkstart
   input  logic [WALKS-1:0]                 walk_read_error,
   input  logic [WALKS-1:0]                 walk_range_error,
   input  logic [WALKS-1:0][COUNT_W-1:0]    walk_pushed,
+  input  logic [WALKS-1:0][COUNT_W-1:0]    walk_popped,
+  input  logic                             pop_valid,
   output logic                             start_valid,
   output logic [WALK_W-1:0]                start_walk,
   output logic [NODE_W-1:0]                start_root,
@@ -468,11 +470,11 @@ module npe_decoder_walkstart
     end
   end
 
-  // ring, frontier reservations, victim and sweep position
+  // ring, victim and sweep position
   logic ring_load;
   logic ring_clk;
 
-  assign ring_load = rst || cfg_restart || sweep_begin || (state == SWEEP) || start_valid || end_valid || (pointer_set_valid && !empty_any);
+  assign ring_load = rst || cfg_restart || sweep_begin || (state == SWEEP) || start_valid || (pointer_set_valid && !empty_any);
 
   npe_clock_gate u_ring_gate (
     .clk         (clk),
@@ -484,7 +486,6 @@ module npe_decoder_walkstart
   always_ff @(posedge ring_clk) begin
     if (rst) begin
       ring <= '0;
-      reserved <= '0;
       victim <= '0;
       sweep_index <= '0;
     end
@@ -495,12 +496,6 @@ module npe_decoder_walkstart
       else if (start_valid) begin
         ring <= (ring == window_blocks_m1) ? '0 : ring + BLOCK_W'(1);
       end
-      if (start_valid) begin
-        reserved <= reserved + 10'(block_nodes_count);
-      end
-      else if (end_valid) begin
-        reserved <= reserved - 10'(block_nodes_count);
-      end
       if (pointer_set_valid && !empty_any) begin
         victim <= victim + WAY_W'(1);
       end
@@ -510,6 +505,62 @@ module npe_decoder_walkstart
       else if (state == SWEEP) begin
         sweep_index <= sweep_index + 8'd1;
       end
+    end
+  end
+
+  // frontier reservations
+  // A walk reserves B entries at its start and gives one back with each pop,
+  // because it can never again hold more than B minus its pops. The pop is
+  // counted a cycle late, which only overstates the sum for that cycle. An
+  // ending walk returns the places that it never pushed, taken while its
+  // completion is being formed.
+  logic               pop_seen;
+  logic [COUNT_W-1:0] end_unused;
+  logic               end_unused_clk;
+  logic               reserved_load;
+  logic               reserved_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_seen <= 1'b0;
+    end
+    else begin
+      pop_seen <= pop_valid;
+    end
+  end
+
+  npe_clock_gate u_end_unused_gate (
+    .clk         (clk),
+    .enable      (state == END_CHECK),
+    .test_enable (test_enable),
+    .gclk        (end_unused_clk)
+  );
+
+  always_ff @(posedge end_unused_clk) begin
+    end_unused <= block_nodes_count - walk_pushed[end_slot];
+  end
+
+  assign reserved_load = rst || start_valid || end_valid || pop_seen;
+
+  npe_clock_gate u_reserved_gate (
+    .clk         (clk),
+    .enable      (reserved_load),
+    .test_enable (test_enable),
+    .gclk        (reserved_clk)
+  );
+
+  always_ff @(posedge reserved_clk) begin
+    if (rst) begin
+      reserved <= '0;
+    end
+    else if (start_valid) begin
+      reserved <= reserved + 10'(block_nodes_count) - 10'(pop_seen);
+    end
+    else if (end_valid) begin
+      reserved <= reserved - 10'(end_unused) - 10'(pop_seen);
+    end
+    else begin
+      reserved <= reserved - 10'(pop_seen);
     end
   end
 
@@ -752,7 +803,19 @@ module npe_decoder_walkstart
   assign pointer_set_way = store_way;
 
   // invariants
+  int reserved_sum;
+
+  always_comb begin
+    reserved_sum = 0;
+    for (int w = 0; w < WALKS; w++) begin
+      if (walk_active[w]) begin
+        reserved_sum = reserved_sum + int'(block_nodes_count) - int'(walk_popped[w]);
+      end
+    end
+  end
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved <= 10'(FRONTIER_ENTRIES));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved_sum == (32'(reserved) - 32'(pop_seen)));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(walk_match) || (state != HEAD_DECIDE));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) completion_load |-> !dcpl_valid_q);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) start_valid |-> !walk_active[slot]);
