@@ -168,8 +168,9 @@ module npe_decoder
   assign blocks_pinned = (pin_zero != '1) || pin_valid;
 
   // walk start
-  logic [3:0] buffer_free;
+  logic       root_ready;
   logic [3:0] buffer_room;
+  logic       priority_ready;
 
   npe_decoder_walkstart u_walkstart (
     .clk                (clk),
@@ -213,7 +214,7 @@ module npe_decoder
     .start_block        (start_block),
     .end_valid          (end_valid),
     .end_walk           (end_walk),
-    .buffer_free        (buffer_free),
+    .root_ready         (root_ready),
     .pin_zero           (pin_zero),
     .pin_full           (pin_full),
     .pointer_valid      (pointer_valid),
@@ -244,6 +245,7 @@ module npe_decoder
   logic [7:0][OFFSET_W-1:0] push_offset;
   logic [NODE_W-1:0]        push_base;
   logic                     push_base_first;
+  logic                     push_priority;
 
   npe_decoder_children u_children (
     .clk                (clk),
@@ -267,6 +269,7 @@ module npe_decoder
     .header_range_error (header_range_error),
     .root_push          (start_valid),
     .buffer_room        (buffer_room),
+    .priority_ready     (priority_ready),
     .push_valid         (push_valid),
     .push_candidates    (push_candidates),
     .push_mask          (push_mask),
@@ -276,7 +279,8 @@ module npe_decoder
     .push_depth         (push_depth),
     .push_offset        (push_offset),
     .push_base          (push_base),
-    .push_base_first    (push_base_first)
+    .push_base_first    (push_base_first),
+    .push_priority      (push_priority)
   );
 
   // frontier
@@ -294,10 +298,12 @@ module npe_decoder
     .push_offset        (push_offset),
     .push_base          (push_base),
     .push_base_first    (push_base_first),
+    .push_priority      (push_priority),
     .root_push          (start_valid),
     .root_walk          (start_walk),
-    .buffer_free        (buffer_free),
+    .root_ready         (root_ready),
     .buffer_room        (buffer_room),
+    .priority_ready     (priority_ready),
     .walk_root          (walk_root),
     .walk_popped        (walk_popped),
     .pop_valid          (pop_valid),

@@ -30,6 +30,7 @@ module npe_decoder_children
   // frontier
   input  logic                          root_push,
   input  logic [3:0]                    buffer_room,
+  input  logic                          priority_ready,
   output logic                          push_valid,
   output logic [7:0]                    push_candidates,
   output logic [7:0]                    push_mask,
@@ -39,7 +40,8 @@ module npe_decoder_children
   output logic [DEPTH_W-1:0]            push_depth,
   output logic [7:0][OFFSET_W-1:0]      push_offset,
   output logic [NODE_W-1:0]             push_base,
-  output logic                          push_base_first
+  output logic                          push_base_first,
+  output logic                          push_priority
 );
 
   // skid register, so that dec_ready comes from a register
@@ -89,6 +91,7 @@ module npe_decoder_children
   logic [3:0]           place_forward;
 
   logic stall;
+  logic to_priority;
   logic accept;
   logic skid_load;
   logic take_load;
@@ -102,10 +105,13 @@ module npe_decoder_children
   logic [3:0] count;
 
   // pipeline control
-  // The place stage holds while walk start pushes a root, or while the push
-  // buffer, counting the entries that leave it in this cycle, lacks room for
-  // the children. A header that arrives during a hold waits in the skid register.
-  assign stall = root_push || (place_valid && (buffer_room < count));
+  // The place stage holds while walk start pushes a root, or while its queue
+  // lacks room for the children. The children of a root go to the priority
+  // queue when it has a free run, else to the push buffer, which counts the
+  // entries that leave it in this cycle. A header that arrives during a hold
+  // waits in the skid register.
+  assign to_priority = (place_depth == 3'd1) && priority_ready;
+  assign stall = root_push || (place_valid && !to_priority && (buffer_room < count));
   assign dec_ready = !skid_valid;
   assign accept = dec_valid && !skid_valid;
 
@@ -323,6 +329,7 @@ module npe_decoder_children
   assign push_offset = place_offset;
   assign push_base = place_base;
   assign push_base_first = place_base_first;
+  assign push_priority = to_priority;
 
   // pushes stay within the block and match the count
   // Checks wait for a known reset, because registers hold no known value before the first synchronized reset.
@@ -331,5 +338,8 @@ module npe_decoder_children
   assert property (@(posedge clk) disable iff (rst !== 1'b0) place_valid |-> (place_remaining <= block_nodes_count));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) place_valid |-> (COUNT_W'(place_forward) <= place_remaining));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) place_fire |-> (header_pushed == walk_pushed[place_walk] + COUNT_W'(count)));
+
+  // a root's children are the only frontier entries of their walk
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (place_fire && (place_depth == 3'd1)) |-> (place_pushed == COUNT_W'(1)) && (place_forward == 4'd0));
 
 endmodule

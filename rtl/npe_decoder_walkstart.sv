@@ -56,8 +56,8 @@ module npe_decoder_walkstart
   output logic                             end_valid,
   output logic [WALK_W-1:0]                end_walk,
 
-  // push buffer room for the root
-  input  logic [3:0]                       buffer_free,
+  // frontier room for the root
+  input  logic                             root_ready,
 
   // pins and reverse pointers
   input  logic [MAX_BLOCKS-1:0]            pin_zero,
@@ -429,7 +429,7 @@ module npe_decoder_walkstart
       end
 
       START_PUSH: begin
-        if (buffer_free != 4'd0) begin
+        if (root_ready) begin
           state_next = IDLE;
           start_valid = 1'b1;
           head_accept = 1'b1;
