@@ -52,8 +52,13 @@ module npe_fetch_master
 
   logic                 ar_load;
   logic                 ar_handshake;
+  logic                 ar_free;
   logic                 ar_clk;
   logic [46:0]          ar_payload;
+  logic                 skid_valid;
+  logic                 skid_load;
+  logic                 skid_clk;
+  logic [46:0]          skid_payload;
 
   logic                 r_accept;
   logic [1:0]           entry_valid;
@@ -69,13 +74,17 @@ module npe_fetch_master
   logic                 read_done;
   logic [ID_W-1:0]      read_done_id;
 
-  // Hold the AR next to the pins
-  // Load only into an empty register, so that axi_arready reaches no clock
-  // gate or FIFO pointer. One AR every two fabric cycles still leaves 17.6%
-  // headroom over one node every two core cycles.
-  assign ar_load = req_valid && !freeze && !flush && !axi_arvalid;
-  assign req_ready = ar_load;
+  // Hold the AR next to the pins, with a skid register behind it
+  // The FIFO is read only while the skid register is empty, so that
+  // axi_arready reaches no FIFO pointer. The AR register reloads in its
+  // handshake cycle, from the skid register first, so that an AR can issue
+  // in every fabric cycle. A core or fabric reset drops the skid entry,
+  // because it was never offered.
+  assign req_ready = req_valid && !freeze && !flush && !skid_valid;
   assign ar_handshake = axi_arvalid && axi_arready;
+  assign ar_free = !axi_arvalid || axi_arready;
+  assign ar_load = (skid_valid && !freeze && !flush && ar_free) || (req_ready && ar_free);
+  assign skid_load = req_ready && !ar_free;
 
   npe_clock_gate u_ar_gate (
     .clk         (clk),
@@ -85,16 +94,29 @@ module npe_fetch_master
   );
 
   always_ff @(posedge ar_clk) begin
-    ar_payload <= req_data;
+    ar_payload <= skid_valid ? skid_payload : req_data;
+  end
+
+  npe_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_payload <= req_data;
   end
 
   // An AR that was offered is held through a core reset until its handshake.
   always_ff @(posedge clk) begin
     if (rst) begin
       axi_arvalid <= 1'b0;
+      skid_valid <= 1'b0;
     end
     else begin
       axi_arvalid <= ar_load || (axi_arvalid && !axi_arready);
+      skid_valid <= !freeze && !flush && (skid_load || (skid_valid && !ar_free));
     end
   end
 
@@ -226,6 +248,7 @@ module npe_fetch_master
   assert property (@(posedge clk) disable iff (rst !== 1'b0) r_accept |-> !(&entry_valid));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (axi_arvalid && !axi_arready) |=> (axi_arvalid && $stable(ar_payload)));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) ar_load |-> !flush && !freeze);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) skid_valid |-> axi_arvalid);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (flush && r_accept) |=> axi_rready);
 
 endmodule
