@@ -51,10 +51,11 @@ Node path
 2. The decoder's walk start pops the queue head, compares the key with the
    active walks, reads the residency set, and either attaches, completes
    with a hit, or starts a walk. A new walk takes a walk slot, the next ring
-   block and B frontier entries, removes the residency entry that names the
-   block, and pushes its root.
-3. The frontier pops in push order. The pop stage adds the walk's root to the
-   entry's offset and assigns the next place of the walk, and hands
+   block and a frontier reservation of B entries, removes the residency entry
+   that names the block, and pushes its root.
+3. The frontier pops the entries of each walk in push order, with roots and
+   their children ahead of deeper nodes. The pop stage adds the walk's root
+   to the entry's offset and assigns the next place of the walk, and hands
    ``(walk, place, depth, address)`` to dedup.
 4. Dedup compares the address with every open tracker entry. On a match it
    records the walk as the entry's waiter (it waits if the entry already has
@@ -205,6 +206,15 @@ flags and four counters of up to 64: places pushed, places popped (the next
 place), headers decoded, and copies drained or retired. A walk ends when
 decoded and retired both equal pushed.
 
+A walk reserves B frontier entries when it starts and gives one back with
+each pop, because it can never again hold more than B minus its pops. Walk
+start keeps the sum of the reservations in one counter and starts a walk
+only while the sum plus B stays within 512. The counter takes a pop one cycle
+late, which can only overstate the sum, and an ending walk returns the
+places that it never pushed. No walk holds more frontier entries than its
+reservation, so the frontier always has room for every child that a header
+in flight may push, which is the deadlock fix of the design review's DR-2.
+
 Each of the 64 blocks has a pin count (0 to 63) and a reverse pointer (valid,
 set, way) to its residency entry.
 
@@ -213,12 +223,31 @@ Frontier
 
 The frontier is one FIFO of 512 entries in two single-port macros, even
 entries in one and odd in the other, with an 8-entry push buffer in flops
-ahead of it and a head register behind it. Entries leave in the order in
-which they were pushed. When the macros are empty the push buffer's head goes
-straight to the pop stage. Each macro makes one access per cycle. A header's
-children enter the push buffer together, in child index order, only when
-there is room for all of them. Pushes are cut at push time to the walk's
-depth limit and remaining places, so no walk holds more than B entries.
+ahead of it and two head registers behind it. When the macros are empty the
+push buffer's head goes straight to the head registers. Each macro makes one
+access per cycle. A header's children enter the push buffer together, in
+child index order, only when there is room for all of them. Pushes are cut
+at push time to the walk's depth limit and remaining places, so no walk
+holds more than B entries.
+
+Beside the FIFO, a priority queue of four runs in flops holds roots and the
+children of roots. A run is a walk, a depth, the offset of its first entry
+and a count of up to 8, because the children that one header pushes lie at
+consecutive offsets. A root, or the children of a root, go to the priority
+queue when it has a free run, and to the push buffer otherwise. The head
+registers take from the priority queue whenever it holds an entry, so a new
+walk reaches its second level without waiting behind the deeper nodes of
+older walks. Without it, the roots of new walks wait behind several hundred
+deeper entries, all walks reach their first levels together, and the
+frontier runs dry while they wait on L2.
+
+Entries of one walk still leave in push order. When a root or the root's
+children are pushed, the walk has no other entry in the frontier, and its
+deeper nodes are pushed only after a child of the root has been decoded.
+The macros are read and the push buffer bypassed only while the priority
+queue is empty, so no deeper entry of a walk can pass an entry of that walk
+in the priority queue. A read already in flight when a run arrives still
+enters the head registers first, and belongs to another walk.
 
 Tracker
 -------
@@ -269,6 +298,13 @@ each side's pointers are cleared while the other side is frozen. A side
 leaves the freeze when its own request falls. With resets of at least 8 core
 cycles, both sides always clear before either leaves, because two
 synchronizer delays (about 3 fabric and 3 core cycles) fit in 8 core cycles.
+
+The AR register sits at the pins with a skid register behind it. The
+request FIFO is read only while the skid register is empty, so
+``axi_arready`` reaches no FIFO pointer. The AR register reloads in its
+handshake cycle, from the skid register first, so an AR can issue in every
+fabric cycle. A request that waits in the skid register has not been
+offered, and a core or fabric reset drops it.
 
 The fabric side keeps a pending AR through a core reset, one outstanding bit
 per ID (set at the AR handshake, cleared by the last beat), and a flush flag

@@ -56,24 +56,31 @@ so 0.5 nodes per cycle pass through the tracker. By Little's law the tracker
 holds 0.5 x T entries, where T is the life of an entry in core cycles. The
 L2 round trip, counted at the AXI ports from the AR handshake to the last R
 beat, is at most ``2 x TRACKER_DEPTH`` core cycles and fills
-``TRACKER_DEPTH`` entries. The rest of the life is the engine's own:
+``TRACKER_DEPTH`` entries. The rest of the life is the engine's own. The
+figures below are the means over the entries freed in the workload run's
+measured window, at depths of 24, 32 and 40:
 
 ========================================================= ==============
 Step                                                      Core cycles
 ========================================================= ==============
-Allocation and request FIFO write                         1
-Request FIFO crossing: Gray pointer, two fabric stages,   3.6
-AR register
-R input register and return FIFO write (two fabric        4.7
-cycles), two core synchronizer stages, pop
-Staging write after the last beat                         1
-Free to allocate turnaround                               1
-Total                                                     10.3
+Allocation to the AR handshake: request register,         5.8
+request FIFO crossing, AR register
+Last R beat at the ports to the pop of beat 1: R          5.2
+register, return FIFO, two core synchronizer stages
+Pop of beat 1 to the free entry: staging write, header    9.4
+selection in place order, hand-over to the decoder
+Total                                                     20.4
 ========================================================= ==============
 
-The engine's share therefore needs 10.3 / 2 = 5.2 entries, and
-``TRACKER_ENGINE_ENTRIES`` is 6. ``TRACKER_DEPTH`` is the sizing parameter,
-set between 24 and 48 after the first synthesis to come nearest 50,000 cells.
+The engine's share therefore needs 20.4 / 2 = 10.2 entries. The port is
+busy in every cycle only while L2 always holds a read that is ready to
+return, so the R channel must stay back-pressured. The reads then end about
+3 cycles after their round trip (1.5 to 5.2 in the same runs), which takes
+1.6 more entries. ``TRACKER_ENGINE_ENTRIES`` is 12, the least value with
+which the workload run reaches 500 nodes per 1,000 cycles for seeds 1 to 5
+at depths of 24, 32, 40 and 48. With 11, two of the five seeds give 499 at
+a depth of 32. ``TRACKER_DEPTH`` is the sizing parameter, set between 24
+and 48 after the first synthesis to come nearest 50,000 cells.
 
 Budgets
 -------
@@ -83,30 +90,48 @@ Item               Budget                  How it is met
 ================== ======================= =========================================
 Sustained rate     1 node per 2 core       The shared-memory port and the core side
                    cycles, 27.2 GB/s       of the return path each move one beat a
-                                           cycle; the fabric side has 17.6% headroom
-Return to request  12 core cycles          Header in beat 0, decoded while beat 1
-                                           arrives; frontier bypass when empty
+                                           cycle; the fabric side has 17.6% headroom;
+                                           the tracker keeps a ready read in L2
+AR issue           1 per fabric cycle      The AR register reloads in its handshake
+                                           cycle from a skid register
+Return to request  12 core cycles          Header stored with beat 0 and selected
+                                           after beat 1; the first child bypasses
+                                           an empty frontier
 Dedup loop         1 core cycle            Flat tracker compare and a one-hot free
                                            register computed the cycle before
 Frontier           1 push and 1 pop per    Two single-port macros give two accesses
                    fetched node            a cycle; an 8-entry push buffer absorbs
-                                           a header's children
+                                           a header's children; roots and their
+                                           children go ahead in a priority queue;
+                                           reservations of B minus pops per walk
 Staging            1 write and 2 reads per A node is written whole into one group
                    node                    of four macros; the write goes to the
                                            group the drain is not reading
 ================== ======================= =========================================
 
 Return to request, in core cycles from the cycle in which a node's last beat
-leaves the return FIFO (cycle 0):
+leaves the return FIFO (cycle 0), for a node whose walk is alone in the
+engine:
 
-=== =========================================================================
-0   Beat 1 loads into staging; the header was stored one cycle before
-1   In-order decode selection registers the header
-2   Child addresses are generated and enter the push buffer
-3   The pop stage adds the walk's root and assigns the place (bypass)
-4   Dedup compares, allocates and writes the request FIFO
-5-8 Request FIFO crossing and the AR register
-=== =========================================================================
+===== =======================================================================
+0     Beat 1 loads into staging; the header was stored with beat 0
+1     The node is written into staging; in-order selection takes the header
+2     The header waits in the decoder's input register
+3     The walk's root and depth limit are looked up
+4     The child base minus the root, and the children within the depth limit
+5     The children are cut to the walk's remaining places; with the frontier
+      empty, the first child goes straight to the request register
+6     Dedup compares and allocates
+7     The request register writes the request FIFO
+8-10  Request FIFO crossing: Gray pointer and two fabric synchronizer stages
+11    The AR register drives the pins, 11.1 core cycles after cycle 0 began
+===== =======================================================================
+
+This was measured on the first walk of the workload run. When the frontier
+holds entries, the children of a root go through the priority queue, which
+adds two cycles when nothing waits ahead of them. Over the roots of the
+workload run the mean is 22 cycles, against 142 before the priority queue.
+Deeper children wait behind the entries ahead of them in the frontier.
 
 Floorplan
 ---------
