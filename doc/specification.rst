@@ -80,7 +80,11 @@ return, so the R channel must stay back-pressured. The reads then end about
 which the workload run reaches 500 nodes per 1,000 cycles for seeds 1 to 5
 at depths of 24, 32, 40 and 48. With 11, two of the five seeds give 499 at
 a depth of 32. ``TRACKER_DEPTH`` is the sizing parameter, set between 24
-and 48 after the first synthesis to come nearest 50,000 cells.
+and 48 after the first synthesis to come nearest 50,000 cells. Each tracker
+entry costs about 290 cells. Synthesis gives 54,748 cells at a depth of 32
+and 52,428 at 24, so even the smallest depth in the range lies above
+50,000, and ``TRACKER_DEPTH`` is 24 (36 entries). The rate then holds for
+L2 round trips of up to 48 core cycles.
 
 Budgets
 -------

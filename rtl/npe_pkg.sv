@@ -6,7 +6,7 @@ package npe_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // sizing
-  localparam int TRACKER_DEPTH = 32;
+  localparam int TRACKER_DEPTH = 24;
   localparam int TRACKER_ENGINE_ENTRIES = 12;
   localparam int TRACKER_ENTRIES = TRACKER_DEPTH + TRACKER_ENGINE_ENTRIES;
   localparam int WALKS = 16;
