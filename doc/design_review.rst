@@ -17,13 +17,14 @@ Id    Severity   Failing case and fix                                  Covered b
 DR-1  high       32 entries held 64 cycles of L2 round trip plus about Bench ``workload``: round trip held at
                  10 cycles of the engine's own give 432 nodes per      2 x ``TRACKER_DEPTH``, goal
                  1,000 cycles. Fix: the round trip is counted at the   ``bench_nodes_per_1000_cycles`` at least 500
-                 AXI ports and ``TRACKER_ENGINE_ENTRIES`` (6, derived
+                 AXI ports and ``TRACKER_ENGINE_ENTRIES`` (12, derived
                  in the specification) come on top.
 DR-2  high       Sixteen full-width treelets fill the frontier while   Pipeline model (deadlock); bench ``limits`` with
                  every tracker entry waits on a push, and the return   full-width treelets at block size 64
                  path deadlocks. Fix: each walk reserves B frontier
-                 entries at walk start, within 512 in total, and
-                 pushes are cut to its remaining places.
+                 entries at walk start, less one for each of its
+                 pops, within 512 in total, and pushes are cut to its
+                 remaining places.
 DR-3  high       A long walk still owns block 0 when the ring comes    Bench ``limits`` (two-block window, mixed sizes,
                  back to it. Fix: walk start waits while the next      every block checked)
                  ring block belongs to an active walk or holds a pin.
@@ -91,4 +92,30 @@ SR-6  high       Slots fixed at dedup put consecutive returns in one   Bench ``w
                  staging group, giving 333 nodes per 1,000 cycles.
                  Fix: only a slot count is reserved at dedup, and the
                  group is chosen at write time.
+===== ========== ===================================================== =====================================================
+
+Changes after the reviews
+-------------------------
+
+The workload run first gave 467 nodes per 1,000 cycles. The architecture
+was changed for the rate as below, and the change was worked through the
+same way: the failing case, the fix, and the run that covers it.
+
+===== ========== ===================================================== =====================================================
+Id    Severity   Failing case and fix                                  Covered by
+===== ========== ===================================================== =====================================================
+CR-1  high       A new walk's root and its children wait behind        Bench ``workload`` (500 at depths 24 to 48, seeds
+                 hundreds of deeper entries of older walks in the      1 to 5); pipeline model (order per walk, no frontier
+                 single frontier FIFO, so walks reach their first      overflow, deadlock)
+                 levels together and the frontier runs dry while all
+                 wait on L2. Fix: roots and their children go into a
+                 small priority queue of runs taken ahead of the
+                 FIFO; each walk still leaves in push order.
+CR-2  medium     Fixed reservations of B entries allow only 8 walks    Pipeline model (no frontier overflow); bench
+                 at block size 64 although a walk's future pushes      ``limits``
+                 shrink as it pops. Fix: a walk's room is B minus its
+                 pops, and the sum stays within 512.
+CR-3  medium     One AR every two fabric cycles leaves no margin for   Fetch unit test at full rate; bench ``workload``
+                 bursts. Fix: a skid register behind the AR register
+                 gives one AR per fabric cycle.
 ===== ========== ===================================================== =====================================================
