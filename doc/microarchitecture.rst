@@ -203,8 +203,16 @@ residency table has no read-write hazard. In priority order it serves:
 
 A walk slot holds the root, tag, effective depth limit, block, state, error
 flags and four counters of up to 64: places pushed, places popped (the next
-place), headers decoded, and copies drained or retired. A walk ends when
-decoded and retired both equal pushed.
+place), headers decoded, and copies drained or retired. A header counts as
+decoded when its children have been pushed, not when dedup offers it, so a
+walk cannot end while the children of its last header are on their way. A
+walk ends when decoded and retired both equal pushed.
+
+A start that has to wait (for a walk slot, the ring block, frontier room or
+an attach slot) returns walk start to idle, so that walk ends, which free
+those resources, are served in between; the head is looked up again on the
+next try. A hit also waits while its block's pin count is 63 or a pin for
+that block is still being added.
 
 A walk reserves B frontier entries when it starts and gives one back with
 each pop, because it can never again hold more than B minus its pops. Walk
@@ -257,11 +265,27 @@ holds the node address, the owner's walk, place and depth, a waiter (valid,
 walk, place, depth), the header (valid, base, mask), error, and the flags
 closed, owner decoded, waiter decoded, owner copy done and waiter copy done.
 A one-hot register holds the free entry that dedup allocates next, computed
-from the valid bits of the cycle before.
+from the valid bits of the cycle before, and never names the entry that it
+hands out in the same cycle. The request to the fetch unit is registered, so
+the request FIFO is written the cycle after the compare.
+
+A header goes to the decoder only after beat 1 of its read has been taken
+or the read has been lost, so that a node whose read failed on either beat
+pushes no children. Headers go out in place order for each walk: the entry
+whose owner or waiter place equals the walk's next decode place.
+
+Dedup takes no beat 0 from the return FIFO while the beat registers in
+staging hold a node that still has a copy to write after this cycle. An
+entry whose owner copy is written in a cycle in which beat 0 is taken
+records no waiter in that cycle: the request waits, finds the entry closed
+in the next cycle and allocates a new one. Without this the waiter's copy
+would mix beat 0 of the next node with beat 1 of this one.
 
 Return beats arrive unmixed between IDs. Beat 0 of an ID stores the header,
-beat 1 triggers the copies. A wrong ``rlast`` or a non-OKAY response sets the
-entry's error flag. A beat whose ID names no open entry is dropped.
+beat 1 triggers the copies. A read ends at its second beat or at an earlier
+beat with ``rlast``. A wrong ``rlast`` or a non-OKAY response sets the
+entry's error flag, and the node is still written as it came. A beat whose
+ID names no open entry is dropped.
 
 ``fab_lost`` closes every open entry whose beat 1 has not been taken: its
 header becomes valid with mask 0 and error set if it was not yet, and its
@@ -277,7 +301,8 @@ is a ring of 256 slots written and drained in order, with the copy's walk
 and place kept beside each slot. A copy is written into the group that the
 drain is not reading in that cycle. The drain alternates between the groups
 when both hold nodes, reads beat 0 from macros 0 and 1 and then beat 1 from
-macros 2 and 3, and has priority over writes. A beat needs a credit.
+macros 2 and 3, and has priority over writes. A node starts only with two
+credits, so its beats leave in consecutive cycles.
 
 Dedup reserves a slot for each copy (at allocation, and again when a waiter
 attaches) and waits when all 512 are reserved. A drained or retired copy
