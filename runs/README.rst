@@ -10,6 +10,7 @@ and macros. A dash means that the stage was not reached.
 Run    Commit    Stage      WNS core     WNS fabric   TNS          Hold   Overflow DRC   Cell area
 ====== ========= ========== ============ ============ ============ ====== ======== ===== ==========
 r01    905eeef   placement  +124.6 ps    +197.3 ps    0            --     none     --    10,454 um2
+r03    d210233   placement  +91.8 ps     +211.0 ps    0            --     none     --    10,381 um2
 ====== ========= ========== ============ ============ ============ ====== ======== ===== ==========
 
 Records
@@ -17,3 +18,5 @@ Records
 
 * ``r01_first_placement/record.rst``: first synthesis of the full RTL and
   the first placement of the whole block.
+* ``r03_final_rtl_placement/record.rst``: placement after the rate changes,
+  at ``TRACKER_DEPTH`` 24.
