@@ -1,36 +1,41 @@
 # Node prefetch engine (npe)
 
-The node prefetch engine sits in each ray-tracing cluster of the GPU. SMs send it treelet descriptors; it walks each treelet breadth-first, reads the 64-byte hierarchy nodes from L2 over an AXI4 read port on the fabric clock, and writes them into a window of the cluster's shared memory through a credit-based port, so that traversal finds them there. A node in flight for one walk is read once for every walk that needs it, and a treelet that is already resident answers at once. The block is one flat level, `npe`, on ASAP7 at 850 MHz (core) and 1 GHz (fabric), with about 52,000 standard cells and 16 SRAM macros.
+The node prefetch engine sits in each ray-tracing cluster of the GPU. SMs send it treelet descriptors; it walks each treelet breadth-first, reads the 64-byte hierarchy nodes from L2 over an AXI4 read port on the fabric clock, and writes them into a window of the cluster's shared memory through a credit-based port, so that traversal finds them there. A node in flight for one walk is read once for every walk that needs it, and a treelet that is already resident answers at once. The block is one flat level, `npe`, on ASAP7 at 850 MHz (core) and 1 GHz (fabric), with about 52,400 standard cells and 16 SRAM macros.
 
-![Placed layout, run r01](runs/r01_first_placement/place.png)
+![Placed layout, run r03](runs/r03_final_rtl_placement/place.png)
 
-The placed block of run r01: staging macros along the south edge, residency, frontier and descriptor-queue macros along the north edge, SM and shared-memory pins on the west edge, AXI on the east edge.
+The placed block of run r03: staging macros along the south edge, residency, frontier and descriptor-queue macros along the north edge, SM and shared-memory pins on the west edge, AXI on the east edge.
 
 ## Targets and results
 
-Figures come from the run and commit named in each row. The block has not been through the clock tree, routing or a whole sign-off yet, so nothing below is signed off.
+Figures come from the run and commit named in each row. The block has not been through a passing whole sign-off, so nothing below is signed off.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate (`bench_nodes_per_1000_cycles`) | at least 500 | 470 | bench `workload`, 905eeef |
-| Cells | about 50,000 (ceiling 100,000) | 52,267 after synthesis | r01, 905eeef |
-| Placed worst slack, `core_clk` (SS, OCV, ideal clocks) | within 5% of 1.176 ns | +124.6 ps | r01, 905eeef |
-| Placed worst slack, `fab_clk` | within 5% of 1.000 ns | +197.3 ps | r01, 905eeef |
-| Starting utilization | 52% | 52.00% (56.8% after placement) | r01, 905eeef |
-| Outline | 1.6:1 | core 269.24 x 166.32 um (1.619) | r01, 905eeef |
-| Static IR drop | at most 2% per rail | VDD 0.77%, VSS 1.09% (estimate at placement) | r01, 905eeef |
-| Scan | 8 chains within one flop | 8 chains of 2,326 to 2,327 flops | r01, 905eeef |
-| Bench runs on the RTL | all pass | 12 of 12 in sign-off's `bench` check | 905eeef |
-| Equivalence, placed netlist to RTL | proved | proved | r01, 905eeef |
-| Setup and hold after routing, SLVT share, clock gating, idle power, return-to-request latency | see the specification | not measured yet | -- |
+| Sustained rate (`bench_nodes_per_1000_cycles`) | at least 500 | 500 | sign-off `bench`, d210233 |
+| Cells | about 50,000 (ceiling 100,000) | 52,428 after synthesis, `TRACKER_DEPTH` 24 | r03, d210233 |
+| Placed worst slack, `core_clk` (SS, OCV, ideal clocks) | within 5% of 1.176 ns | +91.8 ps | r03, d210233 |
+| Placed worst slack, `fab_clk` | within 5% of 1.000 ns | +211.0 ps | r03, d210233 |
+| Starting utilization | 52% | 52.00% (56.6% after placement) | r03, d210233 |
+| Outline | 1.6:1 | core 269.14 x 166.32 um (1.618) | r03, d210233 |
+| Static IR drop | at most 2% per rail | VDD 0.78%, VSS 1.08% (estimate at placement) | r03, d210233 |
+| Scan | 8 chains within one flop | 8 chains of 2,325 flops, 1 lockup latch | r03, d210233 |
+| Bench runs on the RTL | all pass | 12 of 12 in sign-off's `bench` check | d210233 |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | sign-off `mutants`, d210233 |
+| Equivalence, placed netlist to RTL | proved | proved | r03, d210233 |
+| Return-to-request latency | at most 12 core cycles | 10.6 to 11.4 (RTL, no contention) | `make own-checks`, e859de1 |
+| SLVT share | at most 32% | 1.8% (placed netlist) | `make own-checks`, e859de1 |
+| Flops behind clock gates | at least 90% | 99.1% (placed netlist) | `make own-checks`, e859de1 |
+| Idle against sustained power | at most 15% | 5.6% (placed netlist, estimate) | `make own-checks`, e859de1 |
+| Setup and hold after routing, drop and DRC at sign-off | see the limits | not measured on this RTL yet | -- |
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the RTL of all five units with their wrappers, the self-checking testbench and its reference model, the constraints for both modes, synthesis, and the layout through timing-driven placement with scan stitching, inside the period on both clocks.
+Closed: the specification (`doc/`), the Murphi models, the RTL of all five units with their wrappers, the self-checking testbench and its reference model (the workload meets 500 nodes per 1,000 cycles), the constraints for both modes, synthesis at the chosen tracker depth, and the layout through timing-driven placement with scan stitching, inside the period on both clocks. The project's own checks (scan shift, unknown outputs, SLVT share, clock gating, utilization, idle power, return-to-request latency) run with `make -f tests/checks.mk own-checks`.
 
 Open:
-- The sustained rate is below its goal (470 against 500 nodes per 1,000 cycles).
-- The clock trees, routing, GDS and a whole sign-off run have not been made.
+- The clock trees, routing, GDS and a whole sign-off run are being brought up (`make signoff`); their results are not yet recorded on this RTL.
+- Four mutants survive in dedup (an error flag on a node copy, a reset constant and the header of a lost read); every bench run behaves the same with and without them, and they appear to be redundant logic.
 - Coverage is not yet part of CI.
 
 ## Using the repository
