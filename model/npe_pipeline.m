@@ -6,7 +6,8 @@ const
   WALKS: 3;
   BLOCKS: 3;
   PLACES: 4;
-  FRONTIER: 6;
+  FRONTIER: 5;
+  RUNS: 1;
   ENTRIES: 2;
   SLOTS: 3;
   WAYS: 2;
@@ -29,6 +30,9 @@ type
   way_t: 0..WAYS-1;
   frontier_index_t: 0..FRONTIER-1;
   frontier_count_t: 0..FRONTIER;
+  run_index_t: 0..RUNS-1;
+  run_count_t: 0..RUNS;
+  run_length_t: 1..MAX_CHILDREN;
   slot_index_t: 0..SLOTS-1;
   slot_count_t: 0..SLOTS;
   queue_index_t: 0..QUEUE-1;
@@ -46,6 +50,14 @@ type
     walk: walk_t;
     depth: depth_t;
     node: node_t;
+  end;
+
+  -- a root, or the children of one header, which leave in push order
+  run_r: record
+    walk: walk_t;
+    depth: depth_t;
+    count: run_length_t;
+    nodes: array [0..MAX_CHILDREN-1] of node_t;
   end;
 
   request_t: record
@@ -126,6 +138,10 @@ type
 
     frontier: array [frontier_index_t] of frontier_entry_t;
     frontier_count: frontier_count_t;
+    runs: array [run_index_t] of run_r;
+    run_count: run_count_t;
+    head: header_t;
+    pop_seen: boolean;
     request: request_t;
     header: header_t;
 
@@ -153,6 +169,7 @@ var
   size: count_t;
   window: block_t;
   reference: array [key_t] of array [place_t] of node_t;
+  reference_depth: array [key_t] of array [place_t] of depth_t;
   reference_length: array [key_t] of count_t;
   e: engine_r;
   sm: sm_r;
@@ -183,9 +200,9 @@ begin
   return 2;
 end;
 
--- Walk a treelet breadth-first for its length, or for the node at one place
+-- Walk a treelet breadth-first for its length, or for the node or depth at one place
 
-function bfs(k: key_t; place: count_t; want_length: boolean): count_t;
+function bfs(k: key_t; place: count_t; what: 0..2): count_t;
 var
   list: array [place_t] of node_t;
   depth: array [place_t] of depth_t;
@@ -208,10 +225,12 @@ begin
     endif;
     head := head + 1;
   endwhile;
-  if want_length then
+  if what = 0 then
     return length;
+  elsif what = 1 then
+    return list[place];
   endif;
-  return list[place];
+  return depth[place];
 end;
 
 function block_holds(b: block_t; k: key_t): boolean;
@@ -248,6 +267,70 @@ begin
   return !x.owner_decoded & x.owner_place = next_owner;
 end;
 
+-- A walk reserves its block's places at start and gives one back with each pop
+
+function reservation(w: walk_r): count_t;
+begin
+  return size - w.popped;
+end;
+
+function reserved_sum(x: engine_r): 0..PLACES * WALKS;
+var
+  sum: 0..PLACES * WALKS;
+begin
+  sum := 0;
+  for w: walk_t do
+    if x.walks[w].active then
+      sum := sum + reservation(x.walks[w]);
+    endif;
+  endfor;
+  return sum;
+end;
+
+function active_walks(x: engine_r): 0..WALKS;
+var
+  count: 0..WALKS;
+begin
+  count := 0;
+  for w: walk_t do
+    if x.walks[w].active then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+function unpopped(x: engine_r): 0..PLACES * WALKS;
+var
+  count: 0..PLACES * WALKS;
+begin
+  count := 0;
+  for w: walk_t do
+    if x.walks[w].active then
+      count := count + x.walks[w].pushed - x.walks[w].popped;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- Entries in the FIFO, the priority queue and the head register
+
+function occupancy(x: engine_r): 0..FRONTIER + RUNS * MAX_CHILDREN + 1;
+var
+  count: 0..FRONTIER + RUNS * MAX_CHILDREN + 1;
+begin
+  count := x.frontier_count;
+  for r: run_index_t do
+    if r < x.run_count then
+      count := count + x.runs[r].count;
+    endif;
+  endfor;
+  if x.head.valid then
+    count := count + 1;
+  endif;
+  return count;
+end;
+
 procedure clear_entry(var x: entry_r);
 begin
   undefine x;
@@ -279,12 +362,14 @@ begin
   size := block_size;
   window := window_blocks - 1;
   for k: key_t do
-    reference_length[k] := bfs(k, 0, true);
+    reference_length[k] := bfs(k, 0, 0);
     for p: place_t do
       if p < reference_length[k] then
-        reference[k][p] := bfs(k, p, false);
+        reference[k][p] := bfs(k, p, 1);
+        reference_depth[k][p] := bfs(k, p, 2);
       else
         undefine reference[k][p];
+        undefine reference_depth[k][p];
       endif;
     endfor;
   endfor;
@@ -305,6 +390,9 @@ begin
   endfor;
   e.victim := 0;
   e.frontier_count := 0;
+  e.run_count := 0;
+  e.head.valid := false;
+  e.pop_seen := false;
   e.request.valid := false;
   e.header.valid := false;
   for x: entry_t do
@@ -361,10 +449,11 @@ var
   select_entry: entry_t;
   select_waiter: boolean;
   children: 0..MAX_CHILDREN;
-  reserved: 0..PLACES * WALKS;
-  head: frontier_entry_t;
+  reserved: 0..PLACES * WALKS + 1;
   pushes: array [0..MAX_CHILDREN-1] of frontier_entry_t;
   push_count: 0..MAX_CHILDREN;
+  to_priority: boolean;
+  r: run_count_t;
   staged: copy_r;
   stage_write: boolean;
   drained: copy_r;
@@ -377,6 +466,7 @@ begin
     pin[bb] := 0;
   endfor;
   push_count := 0;
+  to_priority := false;
   slot_taken := 0;
   stage_write := false;
   drain := false;
@@ -522,12 +612,14 @@ begin
       else
 
         -- start a walk with a free slot, frontier room, and a ring block that is neither active nor pinned
+        -- The reservation counter takes a pop one cycle late.
         found := false;
-        reserved := 0;
+        reserved := reserved_sum(now);
+        if now.pop_seen then
+          reserved := reserved + 1;
+        endif;
         for ww: walk_t do
-          if now.walks[ww].active then
-            reserved := reserved + size;
-          elsif !found then
+          if !now.walks[ww].active & !found then
             found := true;
             w := ww;
           endif;
@@ -535,6 +627,10 @@ begin
         b := now.ring;
         cover "start waits for frontier room with a walk slot free"
           found & reserved + size > FRONTIER;
+        cover "start waits only for the pop that the counter has not yet taken"
+          found & reserved + size = FRONTIER + 1 & now.pop_seen;
+        cover "start fits only because running walks have given back places"
+          found & reserved + size <= FRONTIER & (active_walks(now) + 1) * size > FRONTIER;
         cover "start waits for a ring block that an active walk owns"
           exists ww: walk_t do now.walks[ww].active & now.walks[ww].block = b endexists;
         cover "start waits for a pinned ring block"
@@ -588,6 +684,8 @@ begin
     pushes[0].depth := 0;
     pushes[0].node := key_root(now.walks[w].key);
     push_count := 1;
+    to_priority := now.run_count < RUNS;
+    cover "root goes to the FIFO while the priority queue is full" now.run_count = RUNS;
     e.walks[w].pushed := 1;
     for p: place_t do
       undefine sm.data[now.walks[w].block][p];
@@ -676,7 +774,7 @@ begin
     endif;
   endif;
 
-  -- Give the frontier head its walk's next place at the pop stage
+  -- Give the head entry its walk's next place at the pop stage
   popped := false;
   if accept then
     e.request.valid := false;
@@ -685,15 +783,64 @@ begin
     undefine e.request.depth;
     undefine e.request.node;
   endif;
-  if (!now.request.valid | accept) & now.frontier_count > 0 then
+  if (!now.request.valid | accept) & now.head.valid then
     popped := true;
-    head := now.frontier[0];
+    w := now.head.walk;
+    assert now.head.node = reference[now.walks[w].key][now.walks[w].popped] &
+           now.head.depth = reference_depth[now.walks[w].key][now.walks[w].popped]
+           "walk leaves the frontier out of breadth-first order";
     e.request.valid := true;
-    e.request.walk := head.walk;
-    e.request.place := now.walks[head.walk].popped;
-    e.request.depth := head.depth;
-    e.request.node := head.node;
-    e.walks[head.walk].popped := now.walks[head.walk].popped + 1;
+    e.request.walk := w;
+    e.request.place := now.walks[w].popped;
+    e.request.depth := now.head.depth;
+    e.request.node := now.head.node;
+    e.walks[w].popped := now.walks[w].popped + 1;
+    e.head.valid := false;
+    undefine e.head.walk;
+    undefine e.head.depth;
+    undefine e.head.node;
+  endif;
+  e.pop_seen := popped;
+
+  -- Load the head register, from the priority queue whenever it holds an entry
+  if !now.head.valid | popped then
+    if now.run_count > 0 then
+      e.head.valid := true;
+      e.head.walk := now.runs[0].walk;
+      e.head.depth := now.runs[0].depth;
+      e.head.node := now.runs[0].nodes[0];
+      cover "a run is taken ahead of older entries of other walks in the FIFO"
+        exists i: frontier_index_t do i < now.frontier_count & now.frontier[i].walk != now.runs[0].walk endexists;
+      if now.runs[0].count > 1 then
+        for i := 0 to MAX_CHILDREN - 2 do
+          if i + 1 < now.runs[0].count then
+            e.runs[0].nodes[i] := now.runs[0].nodes[i + 1];
+          endif;
+        endfor;
+        undefine e.runs[0].nodes[now.runs[0].count - 1];
+        e.runs[0].count := now.runs[0].count - 1;
+      else
+        for r: run_index_t do
+          if r + 1 < now.run_count then
+            e.runs[r] := now.runs[r + 1];
+          endif;
+        endfor;
+        e.run_count := now.run_count - 1;
+        undefine e.runs[e.run_count];
+      endif;
+    elsif now.frontier_count > 0 then
+      e.head.valid := true;
+      e.head.walk := now.frontier[0].walk;
+      e.head.depth := now.frontier[0].depth;
+      e.head.node := now.frontier[0].node;
+      for i: frontier_index_t do
+        if i + 1 < now.frontier_count then
+          e.frontier[i] := now.frontier[i + 1];
+        endif;
+      endfor;
+      e.frontier_count := now.frontier_count - 1;
+      undefine e.frontier[e.frontier_count];
+    endif;
   endif;
 
   -- Push the registered header's children, cut to the depth limit and the remaining places
@@ -709,7 +856,18 @@ begin
     endif;
     -- The reservations leave room for every child, so the decoder never waits on
     -- a full frontier while it holds a tracker entry's header.
-    assert children <= FRONTIER - now.frontier_count "decoder waits for frontier room";
+    assert occupancy(now) + children <= FRONTIER "decoder waits for frontier room";
+    cover "children of several walks fill every reserved entry while every tracker entry is busy"
+      children > 0 & occupancy(now) + children = reserved_sum(now) & active_walks(now) > 1 &
+      forall xx: entry_t do now.entries[xx].valid endforall;
+    cover "children leave one frontier entry free, the fewest that the reservations allow"
+      children > 0 & occupancy(now) + children + 1 = FRONTIER;
+    cover "children leave two frontier entries free while every tracker entry is busy"
+      children > 0 & occupancy(now) + children + 2 = FRONTIER &
+      forall xx: entry_t do now.entries[xx].valid endforall;
+    cover "children take the last places of their walk's reservation while every tracker entry is busy"
+      children > 0 & now.walks[w].pushed + children = size & now.walks[w].popped + 1 < size &
+      forall xx: entry_t do now.entries[xx].valid endforall;
 
     -- a root push from walk start takes the cycle
     if !root_push then
@@ -721,6 +879,9 @@ begin
         endif;
       endfor;
       push_count := children;
+      to_priority := now.header.depth = 0 & now.run_count < RUNS;
+      cover "children of a root go to the FIFO while the priority queue is full"
+        children > 0 & now.header.depth = 0 & now.run_count = RUNS;
       e.walks[w].pushed := now.walks[w].pushed + children;
       e.walks[w].decoded := now.walks[w].decoded + 1;
       e.header.valid := false;
@@ -731,23 +892,30 @@ begin
     endif;
   endif;
 
-  -- Pop the frontier head, then append this cycle's pushes
-  if popped then
-    for i: frontier_index_t do
-      if i + 1 < now.frontier_count then
-        e.frontier[i] := now.frontier[i + 1];
+  -- Append this cycle's pushes, as one run or to the FIFO
+  if push_count > 0 & to_priority then
+    cover "a run arrives while the head register holds another walk's entry that stays"
+      now.head.valid & !popped & now.head.walk != pushes[0].walk;
+    r := e.run_count;
+    e.runs[r].walk := pushes[0].walk;
+    e.runs[r].depth := pushes[0].depth;
+    e.runs[r].count := push_count;
+    for i := 0 to MAX_CHILDREN - 1 do
+      if i < push_count then
+        e.runs[r].nodes[i] := pushes[i].node;
       endif;
     endfor;
-    e.frontier_count := now.frontier_count - 1;
-    undefine e.frontier[e.frontier_count];
+    e.run_count := e.run_count + 1;
+  else
+    for i := 0 to MAX_CHILDREN - 1 do
+      if i < push_count then
+        assert e.frontier_count < FRONTIER "frontier overflow";
+        e.frontier[e.frontier_count] := pushes[i];
+        e.frontier_count := e.frontier_count + 1;
+      endif;
+    endfor;
   endif;
-  for i := 0 to MAX_CHILDREN - 1 do
-    if i < push_count then
-      assert e.frontier_count < FRONTIER "frontier overflow";
-      e.frontier[e.frontier_count] := pushes[i];
-      e.frontier_count := e.frontier_count + 1;
-    endif;
-  endfor;
+  assert occupancy(e) <= FRONTIER "frontier overflow";
 
   -- Register the header chosen above, in place order
   if take_header & select_found then
@@ -888,19 +1056,6 @@ begin
   return count;
 end;
 
-function active_walks(): 0..WALKS;
-var
-  count: 0..WALKS;
-begin
-  count := 0;
-  for w: walk_t do
-    if e.walks[w].active then
-      count := count + 1;
-    endif;
-  endfor;
-  return count;
-end;
-
 -- Ownership
 
 invariant "one active walk per block"
@@ -916,11 +1071,15 @@ invariant "a walk's block holds no pin until its completions"
 invariant "pins count the completions that SMs hold"
   forall b: block_t do e.pins[b] = sm.held[b] endforall;
 
-invariant "tracker entries belong to active walks"
+-- A waiter's walk can end while the owner still waits for its own place.
+invariant "tracker entries with a copy or header to come belong to active walks"
   forall x: entry_t do
     e.entries[x].valid ->
-      (e.walks[e.entries[x].owner_walk].active &
-       (e.entries[x].waiter -> e.walks[e.entries[x].waiter_walk].active))
+      ((!(e.entries[x].owner_decoded & e.entries[x].owner_copied) ->
+          e.walks[e.entries[x].owner_walk].active) &
+       (e.entries[x].waiter ->
+          (!(e.entries[x].waiter_decoded & e.entries[x].waiter_copied) ->
+             e.walks[e.entries[x].waiter_walk].active)))
   endforall;
 
 invariant "staging slots match the copies pending and staged"
@@ -929,7 +1088,10 @@ invariant "staging slots match the copies pending and staged"
 -- Frontier reservation
 
 invariant "walks reserve no more than the frontier holds"
-  active_walks() * size <= FRONTIER;
+  reserved_sum(e) <= FRONTIER;
+
+invariant "the frontier holds exactly the pushed entries not yet popped"
+  occupancy(e) = unpopped(e);
 
 invariant "a walk pushes no more than its block's places"
   forall w: walk_t do e.walks[w].active -> e.walks[w].pushed <= size endforall;
