@@ -37,9 +37,10 @@ Data        Each ``OK`` completion finds its block holding exactly the
             walk, and no node is written into a block that an SM holds. Each
             staged node is one whole read of the right node (pipeline).
 Order       Places follow the breadth-first order whatever the order of L2
-            returns, and a walk completes only after all its copies have been
-            drained or retired. The children of a failed or lost read are
-            never pushed (protocol).
+            returns and of the two frontier queues (pipeline: each entry's
+            node and depth are checked at its pop), and a walk completes
+            only after all its copies have been drained or retired. The
+            children of a failed or lost read are never pushed (protocol).
 Deadlock    From every reachable state, every descriptor can still complete
             while L2 returns, credits come back and SMs release their blocks
             (a liveness property). Frontier reservations leave room for every
@@ -128,7 +129,9 @@ The model holds these tables:
   next decode place per walk),
 * attach count, ring, pins, and the residency ways with their reverse
   pointers,
-* the frontier queue and the pop stage register,
+* the frontier FIFO, the priority queue of runs, one head register and the
+  pop stage register,
+* the reservation counter's one-cycle lag on pops,
 * the tracker entries with owner, waiter, read state and flags,
 * the beat registers, the staging copy stage and the staged copies with the
   slot count,
@@ -140,6 +143,8 @@ start must wait. The stalls are those that the specification states, and no
 others:
 
 * a walk slot, frontier room and a free, unpinned ring block for a start,
+  where each active walk reserves its block size minus its pops and the
+  counter takes a pop one cycle late,
 * an attach entry for an attach, and the pin limit for a hit,
 * a free tracker entry and a staging slot for an allocation,
 * an entry that already has a waiter,
@@ -157,19 +162,38 @@ Treelet keys                 root 0 to depth 2, root 1 to depth 2, root 1
 Walk slots                   3
 Window                       2 or 3 blocks, chosen at reset
 Block size                   2, 3 or 4 places, chosen at reset
-Frontier                     6 entries
+Frontier                     5 entries, priority queue of 1 run of up to
+                             2 entries
 Tracker, staging slots       2 entries, 3 slots
 Residency, attach, pins      2 ways in one set, 1 attach entry, 2 pins a block
 Descriptor queue             2 entries, 3 descriptors in a run
 ============================ ==================================================
 
-A frontier of 6 lets three walks of block size 2 or two of size 3 run
-together, and holds a walk of size 4 alone, so that a start waits for
-frontier room while a walk slot is free. With the same node graph, root 1
-is wanted by three walks at once, and a node can take two places in one
-treelet, so that a walk can wait on its own read. With these sizes,
-``make model`` explores 362,337 states in 31 s. A run with 4 descriptors
-explores 2,139,200 states in 236 s, with no error.
+The head register is loaded from the priority queue whenever it holds an
+entry, and from the FIFO otherwise. A root, or the children of a root, form a
+run when the priority queue has a free run, and go to the FIFO otherwise.
+At the pop stage the model checks that each entry's node and depth are those
+of its walk's next place in the breadth-first list, so the order of every
+walk is checked directly, whatever the order of L2 returns and of the two
+queues.
+
+A frontier of 5 is the smallest at which every case of the new rules is
+reached. With 4, block size 4 runs one walk at a time, so no FIFO entry is
+ever passed by a run. With 6, no header's children come within two entries
+of the end of the frontier while the tracker is full. A walk that reaches
+the frontier only because running walks have given places back, and a
+start that waits only for the pop that the counter has not yet taken, are
+both covers. With one run, roots and the children of roots also reach the
+FIFO when the run is busy. Root 1 is wanted by three walks at once, and a
+node can take two places in one treelet, so that a walk can wait on its own
+read. With these sizes, ``make model`` explores 672,861 states in 74 s.
+A frontier of 4 to 6 chosen at reset explores 1,706,751 states in 208 s,
+with no error.
+
+The frontier never holds all of its entries. Every walk holds at most its
+reservation, and the last walk to start holds only its root until it pops,
+which gives one place back. So the model covers children that leave one
+entry free, and, with every tracker entry busy, two.
 
 The pipeline model leaves out:
 
@@ -178,7 +202,10 @@ The pipeline model leaves out:
 * the request FIFO's back-pressure and the AXI side,
 * staging groups, macro conflicts and drain beats: one node drains in a
   cycle with a credit,
-* the push buffer as a stage of its own, which is folded into the frontier,
+* the push buffer, the macro read and the second head register, which are
+  folded into the FIFO and one head register, and the direct path from the
+  decoder to the pop stage when the whole frontier is empty,
+* more than one run in the priority queue, and runs longer than two entries,
 * the completion channel's back-pressure,
 * L2 latency: a read may return from the cycle after its allocation.
 
@@ -314,10 +341,36 @@ Walk ends before its copies drain            protocol   completed block does not
                                                         copy drains for a walk that has ended
 ============================================ ========== ===================================================
 
-DR-2's deadlock itself is not reached at this size. With no reservations,
-and the root push waiting for room, the pipeline model still completes every
-descriptor with a frontier of 2 or of 3 (864,175 and 858,492 states). The
-pipeline model checks instead that the decoder never has to wait on a full
-frontier, which is what the reservations guarantee, and that check fails as
-soon as the reservations are removed. The deadlock itself is left to the testbench run
-with full-width treelets.
+The faults below, in the frontier reservation and the priority queue, were
+seeded in the same way into the pipeline model at its current size. None
+is caught by an end-to-end check.
+
+============================================ ===================================================
+Fault                                        Result
+============================================ ===================================================
+Reservation shrinks with each push instead   no error (676,366 states)
+of each pop
+Reservation shrinks by two with each pop     no error (703,823 states)
+Start admits a walk one entry beyond the     caught only by the invariant that the reservations
+frontier                                     stay within the frontier
+Children of depth 1 also go to the priority  no error (673,330 states)
+queue
+Every header's children go to the priority   no error, with a frontier of 4, 5 or 6
+queue
+============================================ ===================================================
+
+Each header pushes at most two children, so a walk never holds more than
+two frontier entries, and a reservation that is short by a few entries
+never lets the frontier overflow. Depth-1 entries reach the FIFO only while
+the single run is busy, and by the time a child of one of them is pushed,
+its earlier entries have left the FIFO. A run of three children, with a
+node that is its own third child, reaches no more of these cases and loses
+the cover of a walk that waits on its own read. The reservation and the
+order of the priority queue therefore rest on the decoder's assertions
+(occupancy within the reservations, and no macro read or bypass for a walk
+that has a run), which the testbench runs with full-width treelets.
+
+DR-2's deadlock is not reached at this size either. The model checks
+instead that the decoder never waits on a full frontier and that every
+descriptor completes, including runs in which the children of a header
+leave two frontier entries free while every tracker entry is busy.
