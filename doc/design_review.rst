@@ -105,14 +105,14 @@ same way: the failing case, the fix, and the run that covers it.
 Id    Severity   Failing case and fix                                  Covered by
 ===== ========== ===================================================== =====================================================
 CR-1  high       A new walk's root and its children wait behind        Bench ``workload`` (500 at depths 24 to 48, seeds
-                 hundreds of deeper entries of older walks in the      1 to 5); pipeline model (order per walk, no frontier
-                 single frontier FIFO, so walks reach their first      overflow, deadlock)
-                 levels together and the frontier runs dry while all
+                 hundreds of deeper entries of older walks in the      1 to 5); the decoder's order assertions; pipeline
+                 single frontier FIFO, so walks reach their first      model (order per walk), which at its size does not
+                 levels together and the frontier runs dry while all   catch a seeded fault in these rules
                  wait on L2. Fix: roots and their children go into a
                  small priority queue of runs taken ahead of the
                  FIFO; each walk still leaves in push order.
-CR-2  medium     Fixed reservations of B entries allow only 8 walks    Pipeline model (no frontier overflow); bench
-                 at block size 64 although a walk's future pushes      ``limits``
+CR-2  medium     Fixed reservations of B entries allow only 8 walks    Bench ``limits``; the decoder's reservation
+                 at block size 64 although a walk's future pushes      assertion; pipeline model (no overflow at its size)
                  shrink as it pops. Fix: a walk's room is B minus its
                  pops, and the sum stays within 512.
 CR-3  medium     One AR every two fabric cycles leaves no margin for   Fetch unit test at full rate; bench ``workload``

@@ -311,8 +311,9 @@ time. For each one the engine checks, in this order:
    completes at once with status ``OK``, the block and the count.
 3. Otherwise a new walk starts. It needs a free walk slot (16 slots), the
    next block of the window ring, and frontier room for B entries. An
-   active walk's room shrinks by one with each node that it sends to be
-   read, and the rooms of all active walks together stay within 512. The next ring block must
+   active walk's room shrinks by one with each of its nodes that leaves the
+   frontier for dedup, and the rooms of all active walks together stay
+   within 512. The next ring block must
    not belong to an active walk and must hold no pin. The first walk after
    a reset or a window change takes block 0. Walk start waits until
    all of these hold, in order: it does not skip a busy block.

@@ -281,6 +281,11 @@ records no waiter in that cycle: the request waits, finds the entry closed
 in the next cycle and allocates a new one. Without this the waiter's copy
 would mix beat 0 of the next node with beat 1 of this one.
 
+A waiter whose header has been decoded and whose copy has been written no
+longer ties the entry to its walk, so that walk may end and its slot be
+reused while the owner still waits for its place. The entry still refuses a
+second waiter until it is freed.
+
 Return beats arrive unmixed between IDs. Beat 0 of an ID stores the header,
 beat 1 triggers the copies. A read ends at its second beat or at an earlier
 beat with ``rlast``. A wrong ``rlast`` or a non-OKAY response sets the
