@@ -3,20 +3,24 @@ Runs
 
 One row for each run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and the constraints' uncertainty; before the
-clock tree it uses ideal clocks. Area is the standard-cell area without taps
-and macros. A dash means that the stage was not reached.
+clock tree it uses ideal clocks. Hold slack is at the fast corner (FF).
+Area is the standard-cell area without taps and macros. A dash means that
+the stage was not reached.
 
-====== ========= ========== ============ ============ ============ ====== ======== ===== ==========
-Run    Commit    Stage      WNS core     WNS fabric   TNS          Hold   Overflow DRC   Cell area
-====== ========= ========== ============ ============ ============ ====== ======== ===== ==========
-r01    905eeef   placement  +124.6 ps    +197.3 ps    0            --     none     --    10,454 um2
-r03    d210233   placement  +91.8 ps     +211.0 ps    0            --     none     --    10,381 um2
-====== ========= ========== ============ ============ ============ ====== ======== ===== ==========
+====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
+Run    Commit    Stage      WNS core     WNS fabric   TNS          Hold     Overflow DRC   Cell area
+====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
+r01    905eeef   placement  +124.6 ps    +197.3 ps    0            --       none     --    10,454 um2
+r02    d5e9392   sign-off   +112.8 ps    +115.9 ps    0            +1.5 ps  none     704   11,945 um2
+r03    d210233   placement  +91.8 ps     +211.0 ps    0            --       none     --    10,381 um2
+====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
 -------
 
 * ``r01_first_placement/record.rst``: first synthesis of the full RTL and
   the first placement of the whole block.
+* ``r02_first_route/record.rst``: the first clock trees, routing, GDS and
+  whole sign-off, on the RTL on its way to r03.
 * ``r03_final_rtl_placement/record.rst``: placement after the rate changes,
   at ``TRACKER_DEPTH`` 24.
