@@ -924,7 +924,7 @@ module npe_tb;
     int block_first;
     node_t root;
 
-    for (int index = 0; index < 220; index++) begin
+    for (int index = 0; index < 232; index++) begin
       bench_image.set_style(first_region + index, (index >= 210) ? 0 : index % 4);
     end
     power_on(20);
@@ -1049,6 +1049,114 @@ module npe_tb;
     wait_cycles(800);
     u_l2.hold_requests = 0;
     wait_idle("full frontier");
+
+    full_width_walks_held();
+  endtask
+
+  // wait until no AR has been taken for a while
+  task automatic wait_reads_quiet(int quiet_cycles);
+    int last_reads;
+    int still;
+    last_reads = bench_board.reads_issued;
+    still = 0;
+    while (still < quiet_cycles) begin
+      @(posedge core_clk);
+      if (bench_board.reads_issued != last_reads) begin
+        last_reads = bench_board.reads_issued;
+        still = 0;
+      end
+      else begin
+        still++;
+      end
+    end
+  endtask
+
+  // Hold every read of full-width walks at L2 until the engine stops issuing, then let the held
+  // reads return in a shuffled order, round after round. Block size 64 gives the frontier room
+  // for 512 / 64 walks, and each round ends with the tracker full or walk start waiting.
+  task automatic full_width_walks_held();
+    localparam int DESCRIPTORS = 12;
+    localparam real HELD_NS = 1.0e7;
+    logic [15:0] tags[$];
+    node_t roots[$];
+    int rounds;
+    int walks_started;
+    int first_walks;
+    int full_rounds;
+    int waiting_full_rounds;
+    int most_reads;
+
+    void'(configure(settings(0, 32, 2, 7, 1, 0)));
+    wait_idle("configuration");
+    u_l2.random_order = 1;
+    u_l2.latency_min_ns = HELD_NS;
+    u_l2.latency_max_ns = HELD_NS;
+    for (int index = 0; index < DESCRIPTORS; index++) begin
+      roots.push_back(root_of(220 + index));
+      tags.push_back(send_descriptor(roots[index], 7));
+    end
+
+    // release the held reads round by round
+    wait_reads(1);
+    rounds = 0;
+    first_walks = 0;
+    full_rounds = 0;
+    waiting_full_rounds = 0;
+    most_reads = 0;
+    forever begin
+      wait_reads_quiet(200);
+      if (u_l2.outstanding() == 0) begin
+        break;
+      end
+      walks_started = 0;
+      foreach (roots[index]) begin
+        if (reads_of(roots[index]) > 0) begin
+          walks_started++;
+        end
+      end
+      note($sformatf("held round %0d: issuing stopped with %0d reads at L2, %0d of %0d walks started", rounds,
+                     u_l2.outstanding(), walks_started, DESCRIPTORS));
+      if (rounds == 0) begin
+        first_walks = walks_started;
+        if (walks_started != FRONTIER_ENTRIES / 64 || u_l2.outstanding() != walks_started) begin
+          fail($sformatf("first held round: %0d walks started and %0d reads, expected %0d of each for a frontier of %0d",
+                         walks_started, u_l2.outstanding(), FRONTIER_ENTRIES / 64, FRONTIER_ENTRIES));
+        end
+      end
+      if (u_l2.outstanding() > most_reads) begin
+        most_reads = u_l2.outstanding();
+      end
+      if (u_l2.outstanding() == TRACKER_ENTRIES) begin
+        full_rounds++;
+        if (walks_started < DESCRIPTORS) begin
+          waiting_full_rounds++;
+        end
+      end
+      if (rounds > 400) begin
+        fail("held reads still outstanding after 400 rounds");
+        break;
+      end
+      rounds++;
+      u_l2.release_held();
+    end
+    u_l2.latency_min_ns = 20.0;
+    u_l2.latency_max_ns = 20.0;
+    u_l2.random_order = 0;
+    wait_idle("full-width walks held at L2");
+
+    // check the counts that show the pattern
+    note($sformatf("%0d held rounds, at most %0d reads at L2, %0d rounds ended with the tracker full, %0d of them with walks waiting",
+                   rounds, most_reads, full_rounds, waiting_full_rounds));
+    if (waiting_full_rounds == 0) begin
+      fail($sformatf("no held round ended with all %0d tracker entries at L2 and walks still waiting to start",
+                     TRACKER_ENTRIES));
+    end
+    if (first_walks >= DESCRIPTORS) begin
+      fail("every walk started in the first held round");
+    end
+    foreach (tags[index]) begin
+      expect_status(tags[index], 0, "full-width walks held at L2");
+    end
   endtask
 
   task automatic test_errors();
@@ -1219,8 +1327,8 @@ module npe_tb;
   endtask
 
   task automatic test_axi();
-    for (int index = 0; index < 80; index++) begin
-      bench_image.set_style(first_region + index, (index % 3 == 0) ? 1 : 3);
+    for (int index = 0; index < 90; index++) begin
+      bench_image.set_style(first_region + index, (index >= 80) ? 0 : (index % 3 == 0) ? 1 : 3);
     end
     share_subtrees(60, 6, 59);
     power_on(20);
@@ -1234,6 +1342,7 @@ module npe_tb;
     u_l2.rvalid_gap_max = 40;
     random_descriptors(28, 70, 35, 15);
     wait_idle("reordered and stalled AXI traffic");
+    new_walks_behind_deep_ones();
     void'(configure(settings(32, 32, 1, 3, 1, 0, 2, 1)));
     u_l2.arready_gap_percent = 60;
     u_l2.arready_gap_max = 4;
@@ -1241,6 +1350,134 @@ module npe_tb;
     u_l2.rvalid_gap_max = 3;
     random_descriptors(12, 70, 35, 15);
     wait_idle("short AXI gaps");
+  endtask
+
+  // Start new full-width walks back to back while two older ones still hold most of their
+  // nodes in the frontier, and count what is in flight at L2 in each core cycle.
+  task automatic new_walks_behind_deep_ones();
+    localparam int OLD_WALKS = 2;
+    localparam int NEW_WALKS = 8;
+    localparam int OLD_READS = 20;
+    logic [15:0] tags[$];
+    int walk_of[node_t];
+    int level_of[node_t];
+    bit sent_new;
+    longint start;
+    int most_walks;
+    int most_roots;
+    int most_children;
+    int overlap_cycles;
+
+    // map each node to its walk and level
+    for (int index = 0; index < OLD_WALKS + NEW_WALKS; index++) begin
+      treelet expected;
+      expected = walk(bench_image, root_of(80 + index), 7, 64, 0);
+      foreach (expected.places[place]) begin
+        walk_of[expected.places[place]] = index;
+        level_of[expected.places[place]] = expected.place_depth[place];
+      end
+    end
+
+    for (int index = 0; index < OLD_WALKS; index++) begin
+      tags.push_back(send_descriptor(root_of(80 + index), 7));
+    end
+    sent_new = 0;
+    most_walks = 0;
+    most_roots = 0;
+    most_children = 0;
+    overlap_cycles = 0;
+    start = core_cycle;
+    while (!sent_new || bench_board.outstanding.size() > 0 || u_sm.send_queue.size() > 0) begin
+      bit walks_in_flight[int];
+      bit new_shallow[int];
+      int roots;
+      int children;
+      bit old_deep;
+      int old_reads[OLD_WALKS];
+
+      @(posedge core_clk);
+      if (core_cycle - start > 100000) begin
+        fail("walks behind deep frontiers did not finish within 100,000 core cycles");
+        dump_outstanding();
+        finish_run();
+      end
+
+      // count reads at L2 by walk and level
+      roots = 0;
+      children = 0;
+      old_deep = 0;
+      for (int index = 0; index <= u_l2.reads.size(); index++) begin
+        node_t address;
+        if (index < u_l2.reads.size()) begin
+          address = u_l2.reads[index].address;
+        end
+        else if (u_l2.active != null) begin
+          address = u_l2.active.address;
+        end
+        else begin
+          continue;
+        end
+        if (!walk_of.exists(address)) begin
+          continue;
+        end
+        walks_in_flight[walk_of[address]] = 1;
+        if (level_of[address] == 0) begin
+          roots++;
+        end
+        else if (level_of[address] == 1) begin
+          children++;
+        end
+        if (walk_of[address] >= OLD_WALKS && level_of[address] <= 1) begin
+          new_shallow[walk_of[address]] = 1;
+        end
+        if (walk_of[address] < OLD_WALKS && level_of[address] >= 2) begin
+          old_deep = 1;
+        end
+      end
+      if (walks_in_flight.size() > most_walks) begin
+        most_walks = walks_in_flight.size();
+      end
+      if (roots > most_roots) begin
+        most_roots = roots;
+      end
+      if (children > most_children) begin
+        most_children = children;
+      end
+      if (old_deep && new_shallow.size() >= 3) begin
+        overlap_cycles++;
+      end
+
+      // send the new walks once the old ones run deep
+      if (!sent_new) begin
+        foreach (old_reads[index]) begin
+          old_reads[index] = 0;
+        end
+        foreach (walk_of[address]) begin
+          if (walk_of[address] < OLD_WALKS) begin
+            old_reads[walk_of[address]] += reads_of(address);
+          end
+        end
+        if (old_reads[0] >= OLD_READS && old_reads[1] >= OLD_READS) begin
+          note($sformatf("older walks have %0d and %0d reads issued, sending %0d new walks back to back",
+                         old_reads[0], old_reads[1], NEW_WALKS));
+          for (int index = OLD_WALKS; index < OLD_WALKS + NEW_WALKS; index++) begin
+            tags.push_back(send_descriptor(root_of(80 + index), 7));
+          end
+          sent_new = 1;
+        end
+      end
+    end
+    wait_idle("new walks behind deep frontiers");
+
+    // check the counts that show the pattern
+    note($sformatf("at L2 at once: up to %0d walks, %0d roots and %0d children of roots; %0d cycles with reads of 3 or more new walks' first two levels beside deep reads of older walks",
+                   most_walks, most_roots, most_children, overlap_cycles));
+    if (most_walks < 6 || most_roots < 3 || most_children < 8 || overlap_cycles == 0) begin
+      fail("walks behind deep frontiers: the new walks did not overlap in flight as intended");
+    end
+    foreach (tags[index]) begin
+      expect_status(tags[index], 0, "new walks behind deep frontiers");
+    end
   endtask
 
   task automatic test_credits();
