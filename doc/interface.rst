@@ -169,7 +169,8 @@ the tracker entry that holds the read, so reads with different IDs may
 return in any order. A read ends at its second beat, or at an earlier beat
 with ``axi_rlast``; ``axi_rlast`` on the first beat or missing on the second
 fails the read. An ID is not issued again until its earlier read has
-ended. The engine requires a read data interleaving
+ended. The engine has ``TRACKER_DEPTH + TRACKER_ENGINE_ENTRIES``
+IDs (36, numbered from 0), and all of them can be outstanding at once. The engine requires a read data interleaving
 depth of one: the two beats of a read return in order and no beat of another
 ID comes between them. ``axi_rready`` may be low for back-pressure.
 
