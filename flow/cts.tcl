@@ -56,6 +56,39 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -no_inverters
 set_propagated_clock [all_clocks]
 
+# root each tree at its pin
+# The tree builder puts the first buffer near the middle of the sinks, so
+# that the outside driver of the clock pin would drive a long wire to it.
+# The first buffer moves to the row beside the pin, where it drives the
+# trunk itself. Every sink lies behind it, so only the branches that it
+# drives straight change length.
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set root [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$root getMaster] getName]]} {
+      error "cts: [get_full_name $source] does not drive a single root buffer"
+    }
+    set pin_box [$bterm getBBox]
+    lassign [[lindex $loads 0] getAvgXY] found old_x old_y
+    set x [expr {max([$core xMin], min([$core xMax] - [[$root getMaster] getWidth], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$root getMaster] getHeight], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+    $root setLocation $x $y
+    set line [format "%s: root buffer %s moved %.1f um to its pin" [get_name $clock] [$root getName] \
+      [expr {(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]]
+    puts "cts: $line"
+    puts $report $line
+  }
+}
+detailed_placement
+
 # time against the built tree
 # The port budgets count from the mean clock arrival at the registers, so
 # the constraints are read again now that the tree is there.

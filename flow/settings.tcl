@@ -87,8 +87,10 @@ set clock_max_slew 55
 set macro_clock_window 30
 
 # timing repair
+# Sign-off reads hold 3 to 4 ps below the flow's extracted figure, and a
+# margin of 5 ps left one input path 0.4 ps short at the fast corner.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 12
 
 # routing and fill
 # Each threshold flavour has its own fillers, so that a gap takes the
