@@ -53,7 +53,8 @@ puts $report $line
 
 # build the trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -no_inverters
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_cluster_diameter \
+  -no_inverters
 set_propagated_clock [all_clocks]
 
 # root each tree at its pin

@@ -84,6 +84,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 40
 set clock_max_slew 55
+set clock_cluster_diameter 30
 set macro_clock_window 30
 
 # timing repair
