@@ -13,6 +13,7 @@ Run    Commit    Stage      WNS core     WNS fabric   TNS          Hold     Over
 r01    905eeef   placement  +124.6 ps    +197.3 ps    0            --       none     --    10,454 um2
 r02    d5e9392   sign-off   +112.8 ps    +115.9 ps    0            +1.5 ps  none     704   11,945 um2
 r03    d210233   placement  +91.8 ps     +211.0 ps    0            --       none     --    10,381 um2
+r04    31d15a3   sign-off   +129.1 ps    +101.3 ps    0            +4.0 ps  none     700   11,993 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -24,3 +25,5 @@ Records
   whole sign-off, on the RTL on its way to r03.
 * ``r03_final_rtl_placement/record.rst``: placement after the rate changes,
   at ``TRACKER_DEPTH`` 24.
+* ``r04_route_depth24/record.rst``: route and sign-off of that netlist, with
+  the hold margin and leaf clusters that closed hold and clock slew.
