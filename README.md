@@ -27,16 +27,17 @@ Figures come from the run and commit named in each row. The block has not been t
 | SLVT share | at most 32% | 1.8% (placed netlist) | `make own-checks`, e859de1 |
 | Flops behind clock gates | at least 90% | 99.1% (placed netlist) | `make own-checks`, e859de1 |
 | Idle against sustained power | at most 15% | 5.6% (placed netlist, estimate) | `make own-checks`, e859de1 |
-| Setup and hold after routing (sign-off, both modes, every corner) | not negative | setup +112.8 ps, hold +1.5 ps | r02, d5e9392 with the depth-32 RTL of the working tree |
-| Static IR drop at sign-off | at most 2% per rail | VDD 1.03%, VSS 1.92% | r02, as above |
-| DRC at sign-off | no marker | 704 markers of M6.W.2 on the power grid's via stacks | r02, as above |
+| Setup and hold after routing (sign-off, both modes, every corner) | not negative | setup +101.3 ps, hold +4.0 ps | r04, flow 31d15a3, RTL d210233 |
+| Clock slew at registers (TT) | at most 60 ps | 35.0 ps | r04 |
+| Static IR drop at sign-off | at most 2% per rail | VDD 1.03%, VSS 1.91% | r04 |
+| DRC at sign-off | no marker | 700 markers of M6.W.2 on the power grid's via stacks | r04 |
 
 ## Closed and open
 
 Closed: the specification (`doc/`), the Murphi models, the RTL of all five units with their wrappers, the self-checking testbench and its reference model (the workload meets 500 nodes per 1,000 cycles), the constraints for both modes, synthesis at the chosen tracker depth, and the layout through timing-driven placement with scan stitching, inside the period on both clocks. The project's own checks (scan shift, unknown outputs, SLVT share, clock gating, utilization, idle power, return-to-request latency) run with `make -f tests/checks.mk own-checks`.
 
 Open:
-- `make signoff` builds the clock trees, routing and GDS and runs the whole sign-off. Its first run (r02, on the RTL just before the tracker depth was set to 24) passed timing, routing, LVS, IR, power, gate simulation and coverage, and failed on 704 DRC markers of M6.W.2 from the power grid's via stacks, ten unbuffered ports (mended since), and structure and crossing entries not yet listed in the configuration. It has not been run on the committed RTL yet.
+- `make signoff` builds the clock trees, routing and GDS and runs the whole sign-off. Its run on the committed RTL (r04, 43 minutes) gives SIGNOFF FAIL with 25 checks passed: timing, clocks, electrical, routing, LVS, IR, power, gate simulation and coverage pass; it fails on 700 DRC markers of M6.W.2 from the power grid's M5-to-M8 via stacks, on structure and crossing entries not yet listed in the configuration, and on the missing `runs/signoff.csv` record. These are not yet listed in `signoff/pending`.
 - Four mutants survive in dedup (an error flag on a node copy, a reset constant and the header of a lost read); every bench run behaves the same with and without them, and they appear to be redundant logic.
 - Coverage is not yet part of CI.
 
