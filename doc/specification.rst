@@ -41,7 +41,11 @@ shift  1             1           Both ports driven in phase by the tester at 10 
 Every reset inside the block is synchronous, because the ASAP7 scan
 flip-flops have no asynchronous reset. Each reset pin enters its own domain
 through an ``npe_reset_sync`` of three flip-flops, which passes the pin
-straight through in ``test_mode``. The minimum reset length of 8 core cycles
+straight through in ``test_mode``. That select is two library cells (an
+inverter and an AND-OR), so that with ``test_mode`` held low the raw pin
+reaches no register but the synchronizer's first stage; written as an
+expression, it was mapped to a gate with a redundant term that joined the
+pin and the last stage. The minimum reset length of 8 core cycles
 (9.408 ns) follows from the FIFO reset handshake: the reset crosses into the
 other domain (at most 3 cycles of that clock) and the other side's request
 crosses back (at most 3 cycles of this clock), and both must be seen while

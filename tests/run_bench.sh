@@ -33,7 +33,7 @@ only=${2:-}
 : "${FLOW_HOME:?must point at the flow scripts that hold the ASAP7 platform}"
 mkdir -p "$build/logs"
 
-# Write the file list, with the PDK's clock-gate cell model in place
+# Write the file list, with the kit's models of the clock gate and the reset select cells in place
 files=$build/files.f
 {
   echo "$root/rtl/npe_pkg.sv"
@@ -41,6 +41,8 @@ files=$build/files.f
     [ "$file" = "$root/rtl/npe_pkg.sv" ] || echo "$file"
   done
   echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
+  echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
   sed "s|^|$root/|" "$root/tb/bench.f"
 } > "$files"
 

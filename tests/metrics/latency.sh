@@ -18,11 +18,13 @@ fail() {
 source "$root/tools/check_sim.sh"
 mkdir -p "$build"
 
-# list the RTL, the clock gate cell, the macro models and the bench
+# list the RTL, the kit's cell models, the macro models and the bench
 {
   python3 -c "import json; print('\n'.join(json.load(open('$root/design.json'))['files']))" \
     | sed "s|^rtl/|$rtl_dir/|"
   echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
+  echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
   ls "$root"/tb/macros/*.sv
   echo "$root/tests/common/npe_port_env.sv"
   echo "$root/tests/metrics/npe_latency_tb.sv"
