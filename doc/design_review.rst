@@ -54,7 +54,7 @@ DR-9  high       Two single-port frontier macros cannot take two       Bench ``w
                  buffer and pushes cut at push time.
 DR-10 high       One feed point a bump gives 2.7% static drop.         Layout ``pdn`` stage IR estimate; signoff ``ir``
                  Fix: feed points across each bump's pad footprint
-                 and denser M8 and M9 straps over the staging row.
+                 and M8 and M9 straps at a 5 um pitch a net.
 DR-11 medium     The north macros do not fit rotated, and the first    CI floorplan check (orientation, utilization);
                  outline was 54% utilized. Fix: mirrored pairs, never  signoff ``macros``
                  rotated, and a core sized from the measured area.

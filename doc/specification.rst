@@ -176,13 +176,16 @@ Power grid
 ----------
 
 M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps joined through M7
-via stacks with cut pitches that meet the ASAP7 spacing rules. The macros'
+via stacks with cut pitches that meet the ASAP7 spacing rules. A stack from
+M5 to M8 has at most eight rows of cuts, so that its M6 pad stays within
+M6's largest width of 0.64 um. The macros'
 M4 supply pins are crossed by M5 straps. The block is fed from the
 cluster's bump array on M9, on a 50 um grid, with feed points on the M9
 straps across each bump's pad footprint. The macros alone give 1.6 W/mm2
 over the core and about 4.3 W/mm2 over the staging row (6 mW per
-``fakeram_256x128``, 3 mW for the others), so the M8 and M9 straps are
-denser over that row. The static drop limit is 2% on each rail.
+``fakeram_256x128``, 3 mW for the others). M8 and M9 carry no signals, so
+their straps lie at half the bump-grid strap pitch (5 um for each net) over
+the whole core. The static drop limit is 2% on each rail.
 
 Clock tree and gating
 ---------------------

@@ -16,78 +16,50 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# extent of the staging row
-set core [$block getCoreArea]
-set core_west [expr {[$core xMin] / double($dbu)}]
-set core_south [expr {[$core yMin] / double($dbu)}]
-set core_east [expr {[$core xMax] / double($dbu)}]
-set staging_west $core_east
-set staging_east $core_west
-set staging_north $core_south
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set box [$inst getBBox]
-    set staging_west [expr {min($staging_west, [$box xMin] / double($dbu))}]
-    set staging_east [expr {max($staging_east, [$box xMax] / double($dbu))}]
-    set staging_north [expr {max($staging_north, [$box yMax] / double($dbu))}]
-  }
-}
-
 # core grid
 # M6 and M8 both run east to west. The M8 straps lie between the M6 straps,
 # and each crossing of an M5 and an M8 strap gets a via stack through M6 and
-# M7, so M7 carries no straps and keeps its tracks for signals.
+# M7, so M7 carries no straps and keeps its tracks for signals. M8 and M9
+# carry no signals, so both take their straps at the half pitch over the
+# whole core: the staging macros draw 4.3 W/mm2 against 1.6 W/mm2 for the
+# block, and the descriptor queue macros lie midway between VSS bumps.
+set dense_pitch [expr {$power_pitch / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 0.6
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.212 -pitch 5.0 -offset 1.0
-
-# M8 and M9 straps, at half the pitch over the staging row
-# The staging macros draw 4.3 W/mm2 against 1.6 W/mm2 for the block. The
-# denser straps use every place of the half pitch, the others every second
-# one, and each set ends where the next begins.
-set dense_pitch [expr {$power_pitch / 2}]
-set m8_dense [expr {int(ceil(($staging_north - $core_south) / $dense_pitch))}]
-add_pdn_stripe -grid core -layer M8 -width 1.4 -spacing 1.1 -pitch $dense_pitch \
-  -offset $m8_offset -number_of_straps $m8_dense
-add_pdn_stripe -grid core -layer M8 -width 1.4 -spacing 1.1 -pitch $power_pitch \
-  -offset [expr {$m8_offset + $dense_pitch * ($m8_dense + 1)}]
-
-set m9_west [expr {int(floor(($staging_west - $core_west) / $power_pitch))}]
-set m9_dense [expr {int(ceil(($staging_east - $core_west) / $dense_pitch)) - 2 * $m9_west}]
-add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch $power_pitch \
-  -offset $m9_offset -number_of_straps $m9_west
-add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch $dense_pitch \
-  -offset [expr {$m9_offset + $power_pitch * $m9_west}] -number_of_straps $m9_dense
-add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch $power_pitch \
-  -offset [expr {$m9_offset + $power_pitch * $m9_west + $dense_pitch * ($m9_dense + 1)}]
+add_pdn_stripe -grid core -layer M8 -width 1.4 -spacing 1.1 -pitch $dense_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch $dense_pitch -offset $m9_offset
 
 # vias, with cut pitches that keep the V6, V7 and V8 spacing rules
+# A stack from M5 to M8 has at most eight rows of cuts, so that its M6 pad
+# stays 0.6 um tall: a pad as tall as the 1.4 um M8 strap breaks M6's
+# largest width of 0.64 um (rule M6.W.2).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grids
 # M5 straps cross each macro's horizontal M4 supply pins. The grids' halo is
 # narrower than the rows' so that the rails beside a macro keep their vias.
-# The descriptor queue macros meet the M8 straps at only one strap of each
-# net, so their M5 straps are wider to spread the current.
+# The descriptor queue macros are short and meet few M8 straps, so their M5
+# straps are wider to spread the current.
 set grid_halo [list [expr {$macro_halo / 2}] [expr {$macro_halo / 2}]]
 define_pdn_grid -name macros -macro -halo $grid_halo -voltage_domains CORE \
   -cells {fakeram_256x128|fakeram_256x64|fakeram7_256x34}
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 define_pdn_grid -name queue -macro -halo $grid_halo -voltage_domains CORE \
   -cells fakeram7_64x28
 add_pdn_stripe -grid queue -layer M5 -width 0.504 -spacing 0.576 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid queue -layers {M4 M5}
-add_pdn_connect -grid queue -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid queue -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
 check_power_grid -net VDD
