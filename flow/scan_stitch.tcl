@@ -163,6 +163,59 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains $members
 }
 
+# end every chain on a core_clk flop
+# A chain's scan output is timed on core_clk, so a chain that ends on a
+# fabric flop would carry a fab_clk signal to a core_clk port in the
+# functional mode. Such a chain takes the nearest core flop of another chain
+# as its last, and gives that chain its last fabric flop at the place where
+# the chain passes from fab_clk to core_clk. Lengths stay as they were, and
+# each chain still changes clock at most once, from fabric to core.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lindex $chains $chain]
+  set fabric_last [lindex $members end]
+  if {[dict get $clock_of $fabric_last] ne "fab_clk"} {
+    continue
+  }
+  lassign [$fabric_last getLocation] x0 y0
+  set best {}
+  set best_distance {}
+  for {set other 0} {$other < $scan_chains} {incr other} {
+    if {$other == $chain} {
+      continue
+    }
+    set others [lindex $chains $other]
+    set last_index [expr {[llength $others] - 1}]
+    for {set index 0} {$index < $last_index} {incr index} {
+      set inst [lindex $others $index]
+      if {[dict get $clock_of $inst] ne "core_clk" || [dict exists $first_stage $inst]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best [list $other $index]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "scan_stitch: no core_clk flop to end chain $chain on"
+  }
+  lassign $best other index
+  set others [lindex $chains $other]
+  set core_flop [lindex $others $index]
+  set others [lreplace $others $index $index]
+  set boundary 0
+  while {$boundary < [llength $others] && [dict get $clock_of [lindex $others $boundary]] eq "fab_clk"} {
+    incr boundary
+  }
+  set others [linsert $others $boundary $fabric_last]
+  set members [lreplace $members end end $core_flop]
+  lset chains $chain $members
+  lset chains $other $others
+  puts "scan_stitch: chain $chain ends on [$core_flop getName] from chain $other, which takes [$fabric_last getName]"
+}
+
 # tie every scan enable to the port
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst $flops {
