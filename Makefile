@@ -57,8 +57,8 @@ CI_DIR = $(BUILD)/ci
 ci: ci-function ci-layout
 
 ci-function:
-	@echo "ci: sign-off lock, design, bench and mutants"
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	@echo "ci: sign-off lock, design, bench, coverage and mutants"
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-layout: place layout-check sdc-matched eqcheck ci-early
 
@@ -72,11 +72,17 @@ ci-early: $(LAYOUT_DIR)/place.def
 	@echo "ci: early sign-off on the placed layout"
 	$(SIGNOFF) --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/early
 
-# Sign-off: every stage from the RTL to the GDS, then the whole run in both modes at every corner.
+# Sign-off: every stage from the RTL to the GDS, then the whole run in both modes at every corner,
+# then the project's own checks on the same layout. Both always run; the target fails if either fails.
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
 .PHONY: signoff power-sources
+SIGNOFF_RECORD ?=
 signoff: $(LAYOUT_DIR)/final.gds power-sources
 	@echo "signoff: $(TOP) from $(LAYOUT_DIR)/final.def and final.gds"
-	$(SIGNOFF)
+	@status=0; \
+	$(SIGNOFF) $(if $(SIGNOFF_RECORD),--record) || status=1; \
+	$(MAKE) --no-print-directory -f tests/checks.mk own-checks || status=1; \
+	exit $$status
 
 # The feed points in the sign-off configuration must be those that the power grid stage wrote.
 power-sources: $(LAYOUT_DIR)/pdn.odb
