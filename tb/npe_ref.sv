@@ -794,6 +794,12 @@ package npe_ref;
             fail($sformatf("%s completed READ_ERROR with count %0d after losing %0d reads, expected %0d places",
                            record.image(), count, record.lost.size(), record.exact.places.size()));
           end
+
+          // check the places of a walk whose failing reads are known
+          if (!record.exposed && record.expected.read_error && count != record.expected.places.size()) begin
+            fail($sformatf("%s completed READ_ERROR with count %0d, expected %0d places with failed nodes as leaves",
+                           record.image(), count, record.expected.places.size()));
+          end
           foreach (losses[index]) begin
             if (losses[index].expected.same_key(record.expected)) begin
               losses[index].met = 1;
