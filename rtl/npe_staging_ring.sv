@@ -28,13 +28,23 @@ module npe_staging_ring
 
   // keep walk and place beside each slot
   logic [INFO_W-1:0] slot_info [SLOTS];
+  logic              write_clk;
+
+  // Clock the slot gates from a gate of their own that opens only on a write, so that the
+  // tree to the 256 slot gates stands still while the ring is idle.
+  npe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic              gclk;
     logic [INFO_W-1:0] info;
 
     npe_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (write_clk),
       .enable      (write && (write_slot == 8'(slot))),
       .test_enable (test_enable),
       .gclk        (gclk)
