@@ -21,13 +21,14 @@ GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # last netlist of the flow, with the scan chains
 LAYOUT_LAST_NETLIST = $(LAYOUT_DIR)/place.v
 
-.PHONY: floorplan scan pdn place cts route gds layout-check
+.PHONY: floorplan scan pdn place cts route route-repair gds layout-check
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 scan: $(LAYOUT_DIR)/scan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
-route: $(LAYOUT_DIR)/final.odb
+route: $(LAYOUT_DIR)/route.odb
+route-repair: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 
 # stamps of each stage's inputs, the previous stage's stamp among them
@@ -48,9 +49,12 @@ $(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.stamp FORCE
 	$(call content_stamp,flow/settings.tcl flow/timing.tcl flow/cts.tcl $(SDC_FILES) $<,$(PNR) $(CLOCKED_RUN))
 
 $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.stamp FORCE
-	$(call content_stamp,flow/settings.tcl flow/timing.tcl flow/route.tcl flow/picture.tcl $(SDC_FILES) $<,$(PNR) $(PICTURE) $(CLOCKED_RUN))
+	$(call content_stamp,flow/settings.tcl flow/timing.tcl flow/route.tcl $(SDC_FILES) $<,$(PNR) $(CLOCKED_RUN))
 
-$(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/route.stamp FORCE
+$(LAYOUT_DIR)/route_repair.stamp: $(LAYOUT_DIR)/route.stamp FORCE
+	$(call content_stamp,flow/settings.tcl flow/timing.tcl flow/route_repair.tcl flow/picture.tcl $(SDC_FILES) $<,$(PNR) $(PICTURE) $(CLOCKED_RUN))
+
+$(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/route_repair.stamp FORCE
 	$(call content_stamp,flow/gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_TECH) $<,$(STREAM))
 
 # stages
@@ -73,8 +77,11 @@ $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v &: $(LAYOU
 $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(LAYOUT_DIR)/cts.stamp $(LAYOUT_DIR)/place.odb
 	@set -o pipefail; $(CLOCKED_RUN) $(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log | $(LAYOUT_PROGRESS)
 
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/route.stamp $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.spef &: $(LAYOUT_DIR)/route.stamp $(LAYOUT_DIR)/cts.odb
 	@set -o pipefail; $(CLOCKED_RUN) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log | $(LAYOUT_PROGRESS)
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: $(LAYOUT_DIR)/route_repair.stamp $(LAYOUT_DIR)/route.odb
+	@set -o pipefail; $(CLOCKED_RUN) $(PNR) flow/route_repair.tcl 2>&1 | tee $(LAYOUT_DIR)/route_repair.log | $(LAYOUT_PROGRESS)
 	@set -o pipefail; DEF=$(LAYOUT_DIR)/final.def IMAGE=$(LAYOUT_DIR)/final.png $(PICTURE) flow/picture.tcl 2>&1 \
 	  | tee $(LAYOUT_DIR)/picture_final.log | $(LAYOUT_PROGRESS)
 

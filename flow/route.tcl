@@ -64,13 +64,11 @@ global_connect
 check_placement -verbose
 
 # save the routed design
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog -remove_cells [concat $tap_master $filler_cells] $layout_dir/final.v
+write_db $layout_dir/route.odb
 
 # time the extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/final.spef
-read_spef $layout_dir/final.spef
+write_spef $layout_dir/route.spef
+read_spef $layout_dir/route.spef
 report_clock_trees $report "Extracted after detailed routing"
 close $report

@@ -93,6 +93,9 @@ set macro_clock_window 30
 set setup_margin 10
 set hold_margin 12
 
+# timing repair on the routed layout
+set routed_hold_margin 6
+
 # routing and fill
 # Each threshold flavour has its own fillers, so that a gap takes the
 # implant of the cells beside it.
