@@ -195,7 +195,12 @@ on the register tree. Register groups that load under an enable sit behind
 ``npe_clock_gate`` instances (the ASAP7 ICG with its test enable on
 ``scan_en``), at their groups rather than near the root. At least 90% of the
 flip-flops are gated, and idle power with clocks running stays within 15%
-of the sustained power.
+of the sustained power. Large arrays of small gates hang below a gate of
+their own, which opens only while the array can change: the 256 slot gates
+of each staging ring below a gate on the ring's write, and the tracker
+entries' 144 gates below a gate that opens on reset, on a request from the
+frontier or while any entry is valid. Without them, the tree to those gates
+alone kept idle power at 19.9% of sustained power in run r05.
 
 Scan
 ----

@@ -218,10 +218,22 @@ module npe_dedup
     end
   end
 
+  // Clock the entries' own gates from a gate that opens only while an entry is live or a
+  // request is offered. Every entry gate's enable needs one of the two, so the tree to the
+  // entry gates stands still while the tracker is empty.
+  logic entry_clk;
+
+  npe_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (rst || req_valid || (|entry_valid)),
+    .test_enable (test_enable),
+    .gclk        (entry_clk)
+  );
+
   // Tracker entries
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     npe_dedup_entry u_entry (
-      .clk             (clk),
+      .clk             (entry_clk),
       .rst             (rst),
       .test_enable     (test_enable),
       .req_valid       (req_valid),
