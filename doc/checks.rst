@@ -13,8 +13,9 @@ on a missing file, a line that it cannot read or a simulation that crashed.
 Running the checks
 ------------------
 
-You run all of them with ``tests/own_checks.sh`` and one of them with
-``tests/own_checks.sh NAME``. ``tests/checks.mk`` gives the same as
+``make signoff`` runs all of them after the sign-off command, on the same
+layout, and fails when either fails. You run all of them with
+``tests/own_checks.sh`` and one of them with ``tests/own_checks.sh NAME``. ``tests/checks.mk`` gives the same as
 ``own-checks`` and ``own-check-NAME`` for the Makefile. ``FLOW_HOME`` must
 point at the flow scripts that hold the ASAP7 platform. Each check uses two
 threads, and all of them together take about two minutes on the placed

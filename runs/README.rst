@@ -14,6 +14,7 @@ r01    905eeef   placement  +124.6 ps    +197.3 ps    0            --       none
 r02    d5e9392   sign-off   +112.8 ps    +115.9 ps    0            +1.5 ps  none     704   11,945 um2
 r03    d210233   placement  +91.8 ps     +211.0 ps    0            --       none     --    10,381 um2
 r04    31d15a3   sign-off   +129.1 ps    +101.3 ps    0            +4.0 ps  none     700   11,993 um2
+r05    15c3a4c   sign-off   >= +53.0 ps  +53.0 ps     0            +9.0 ps  none     0     11,847 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -27,3 +28,8 @@ Records
   at ``TRACKER_DEPTH`` 24.
 * ``r04_route_depth24/record.rst``: route and sign-off of that netlist, with
   the hold margin and leaf clusters that closed hold and clock slew.
+* ``r05_whole_signoff/record.rst``: the grid's via stacks, the reset
+  select, the chain ends and the configuration's entries, which left one
+  failing check (the slew of the ``test_mode`` net) and one own check
+  (idle power). Sign-off gives only the worst setup path, which was on
+  ``fab_clk``, so the core figure is a bound.
