@@ -15,6 +15,8 @@ r02    d5e9392   sign-off   +112.8 ps    +115.9 ps    0            +1.5 ps  none
 r03    d210233   placement  +91.8 ps     +211.0 ps    0            --       none     --    10,381 um2
 r04    31d15a3   sign-off   +129.1 ps    +101.3 ps    0            +4.0 ps  none     700   11,993 um2
 r05    15c3a4c   sign-off   >= +53.0 ps  +53.0 ps     0            +9.0 ps  none     0     11,847 um2
+r06    53aeb01   stopped    --           --           --           --       --       --    --
+r07    dd3bf37   sign-off   +85.3 ps     >= +85.3 ps  0            +8.4 ps  none     0     12,029 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -33,3 +35,10 @@ Records
   failing check (the slew of the ``test_mode`` net) and one own check
   (idle power). Sign-off gives only the worst setup path, which was on
   ``fab_clk``, so the core figure is a bound.
+* r06 (no record): a whole sign-off of the staging ring's nested gates,
+  stopped after four checks once the routed layout's hold and the tracker
+  gates called for the changes that r07 carries.
+* ``r07_freeze_signoff/record.rst``: the frozen RTL from a clean checkout,
+  with the timing repair stage on the routed layout and the nested clock
+  gates; SIGNOFF PASS and every own check passed. Its worst setup path is
+  on ``core_clk``, so the fabric figure is a bound.

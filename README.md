@@ -1,45 +1,55 @@
 # Node prefetch engine (npe)
 
-The node prefetch engine sits in each ray-tracing cluster of the GPU. SMs send it treelet descriptors; it walks each treelet breadth-first, reads the 64-byte hierarchy nodes from L2 over an AXI4 read port on the fabric clock, and writes them into a window of the cluster's shared memory through a credit-based port, so that traversal finds them there. A node in flight for one walk is read once for every walk that needs it, and a treelet that is already resident answers at once. The block is one flat level, `npe`, on ASAP7 at 850 MHz (core) and 1 GHz (fabric), with about 52,400 standard cells and 16 SRAM macros.
+The node prefetch engine sits in each ray-tracing cluster of the GPU. SMs send it treelet descriptors; it walks each treelet breadth-first, reads the 64-byte hierarchy nodes from L2 over an AXI4 read port on the fabric clock, and writes them into a window of the cluster's shared memory through a credit-based port, so that traversal finds them there. A node in flight for one walk is read once for every walk that needs it, and a treelet that is already resident answers at once. The block is one flat level, `npe`, on ASAP7 at 850 MHz (core) and 1 GHz (fabric), with 53,742 standard cells after synthesis and 16 SRAM macros.
 
-![Placed layout, run r03](runs/r03_final_rtl_placement/place.png)
+![Routed layout, run r07](runs/r07_freeze_signoff/final.png)
 
-The placed block of run r03: staging macros along the south edge, residency, frontier and descriptor-queue macros along the north edge, SM and shared-memory pins on the west edge, AXI on the east edge.
+The routed block of run r07: staging macros along the south edge, residency, frontier and descriptor-queue macros along the north edge, SM and shared-memory pins on the west edge, AXI on the east edge.
 
 ## Targets and results
 
-Figures come from the run and commit named in each row. The block has not been through a passing whole sign-off, so nothing below is signed off.
+The figures come from run r07, a `make signoff` from a clean checkout of commit dd3bf37, unless a row names another source. Every later commit up to this README's leaves the RTL, constraints and layout scripts as they were. That run gave **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge), and every own check passed.
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Measured (r07) | Source |
 |---|---|---|---|
-| Sustained rate (`bench_nodes_per_1000_cycles`) | at least 500 | 500 | sign-off `bench`, d210233 |
-| Cells | about 50,000 (ceiling 100,000) | 52,428 after synthesis, `TRACKER_DEPTH` 24 | r03, d210233 |
-| Placed worst slack, `core_clk` (SS, OCV, ideal clocks) | within 5% of 1.176 ns | +91.8 ps | r03, d210233 |
-| Placed worst slack, `fab_clk` | within 5% of 1.000 ns | +211.0 ps | r03, d210233 |
-| Starting utilization | 52% | 52.00% (56.6% after placement) | r03, d210233 |
-| Outline | 1.6:1 | core 269.14 x 166.32 um (1.618) | r03, d210233 |
-| Static IR drop | at most 2% per rail | VDD 0.78%, VSS 1.08% (estimate at placement) | r03, d210233 |
-| Scan | 8 chains within one flop | 8 chains of 2,325 flops, 1 lockup latch | r03, d210233 |
-| Bench runs on the RTL | all pass | 12 of 12 in sign-off's `bench` check | d210233 |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | sign-off `mutants`, d210233 |
-| Equivalence, placed netlist to RTL | proved | proved | r03, d210233 |
-| Return-to-request latency | at most 12 core cycles | 10.6 to 11.4 (RTL, no contention) | `make own-checks`, e859de1 |
-| SLVT share | at most 32% | 1.8% (placed netlist) | `make own-checks`, e859de1 |
-| Flops behind clock gates | at least 90% | 99.1% (placed netlist) | `make own-checks`, e859de1 |
-| Idle against sustained power | at most 15% | 5.6% (placed netlist, estimate) | `make own-checks`, e859de1 |
-| Setup and hold after routing (sign-off, both modes, every corner) | not negative | setup +101.3 ps, hold +4.0 ps | r04, flow 31d15a3, RTL d210233 |
-| Clock slew at registers (TT) | at most 60 ps | 35.0 ps | r04 |
-| Static IR drop at sign-off | at most 2% per rail | VDD 1.03%, VSS 1.91% | r04 |
-| DRC at sign-off | no marker | 700 markers of M6.W.2 on the power grid's via stacks | r04 |
+| Sustained rate (`bench_nodes_per_1000_cycles`) | at least 500 | 500 | sign-off `bench`, `goals` |
+| Cells | about 50,000 (ceiling 100,000) | 53,742 after synthesis, `TRACKER_DEPTH` 24 | sign-off `size` |
+| Setup, both modes, SS/TT/FF | not negative | func +85.3 / +209.8 / +256.3 ps; shift +4,748 / +4,816 / +4,857 ps | sign-off `slack` |
+| Hold, both modes, SS/TT/FF | not negative | func +37.2 / +21.1 / +8.4 ps; shift +25.0 / +19.8 / +8.4 ps | sign-off `slack` |
+| Clock slew at registers (TT) | at most 60 ps | 35.1 ps | sign-off `clocks` |
+| Skew at port registers (SS) | at most 5% of the period | core 15.0 ps, fabric 7.4 ps | sign-off `clocks` |
+| Static IR drop | at most 2% per rail | VDD 0.80%, VSS 1.53% (estimate: SRAM power from the specification's figures) | sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's; clean | 0 markers judged (101 of 504 windows sampled); LVS pass | sign-off `drc`, `lvs` |
+| Routing layers | signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing` |
+| Crossings | every one listed and of its scheme | 24,958 crossings, all under `[[crossing]]` | sign-off `crossings` |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 (90%) and 19 of 20 (95%) | sign-off `mutants` |
+| Equivalence, routed netlist to RTL | proved | proved | sign-off `equiv`, `rtl` |
+| Scan | 8 chains within one flop | 8 chains of 2,325 flops, 3 lockup latches, every bit shifts | own `scan_chains` |
+| Control outputs after reset | never unknown | 0 unknown of 4,834 samples | own `xcheck_outputs` |
+| SLVT share | at most 32% | 1.9% | own `slvt_share` |
+| Flops behind clock gates | at least 90% | 99.1% | own `clock_gating` |
+| Idle against sustained power | at most 15% | 11.3% (1.67 of 14.86 mW) | own `idle_power` |
+| Starting utilization and outline | 52%, about 1.6:1 | 52.0%; core 266.49 x 168.48 um (1.58) | own `utilization` |
+| Return-to-request latency | at most 12 core cycles | 10.6 to 11.4 | own `return_latency` |
+
+## RTL freeze
+
+The RTL is frozen at commit dd3bf37. From there on, an RTL change needs a reason from a report, a review or a failing test, and the commit message names it. The outline that 52% starting utilization gives at the freeze is:
+
+| | Width | Height | Area |
+|---|---|---|---|
+| Core | 266.49 um | 168.48 um | 44,898 um2 |
+| Die | 270.81 um | 172.80 um | 46,796 um2 |
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the Murphi models, the RTL of all five units with their wrappers, the self-checking testbench and its reference model (the workload meets 500 nodes per 1,000 cycles), the constraints for both modes, synthesis at the chosen tracker depth, and the layout through timing-driven placement with scan stitching, inside the period on both clocks. The project's own checks (scan shift, unknown outputs, SLVT share, clock gating, utilization, idle power, return-to-request latency) run with `make -f tests/checks.mk own-checks`.
+Closed: the specification (`doc/`), the Murphi models, the RTL of all five units with their wrappers, the self-checking testbench and its reference model, the constraints for both modes, synthesis, and the whole layout flow to GDS (floorplan, power grid, scan, placement, clock trees, routing and a timing repair stage on the routed layout). `make signoff` rebuilds every stage from a clean checkout, runs the sign-off command in both modes at every corner and then the project's own checks (`doc/checks.rst`); in run r07 both passed, and its figures stand in `runs/signoff.csv`. `signoff/pending` is empty. CI runs coverage with the function checks.
 
 Open:
-- `make signoff` builds the clock trees, routing and GDS and runs the whole sign-off. Its run on the committed RTL (r04, 43 minutes) gives SIGNOFF FAIL with 25 checks passed: timing, clocks, electrical, routing, LVS, IR, power, gate simulation and coverage pass; it fails on 700 DRC markers of M6.W.2 from the power grid's M5-to-M8 via stacks, on structure and crossing entries not yet listed in the configuration, and on the missing `runs/signoff.csv` record. These are not yet listed in `signoff/pending`.
-- Four mutants survive in dedup (an error flag on a node copy, a reset constant and the header of a lost read); every bench run behaves the same with and without them, and they appear to be redundant logic.
-- Coverage is not yet part of CI.
+- Three mutants survive in the tracker (the error flag handed on with a node copy, the header load and the child mask of a read lost to a fabric reset) and one in the frontier's clock gate enable. Each was applied by hand and left every output identical in all twelve bench runs: the tracker's error and lost-read paths are read only where the header decode already carries the same error, and the gate enable only adds clock edges. No bench case can reach them, so they stay listed here.
+- The DRC deck runs on a sample of the die's windows, and the SRAMs are black boxes with typical timing views, so paths through them, power and the static drop are estimates.
+- The late kit update by ECO, the hand-off views (LEF, Liberty, timing abstract, pin map) and the release are not started.
 
 ## Using the repository
 
@@ -47,13 +57,15 @@ Open:
 |---|---|
 | `make synth` | Synthesizes the RTL into `build/synth/npe.v` |
 | `make place` | Floorplan, power grid, scan swap, placement and scan stitching into `build/layout/` |
+| `make gds` | Every stage to `build/layout/final.gds`: clock trees, routing, the timing repair on the routed layout, fill and the GDS merge |
+| `make signoff` | The whole sign-off of the GDS, then the project's own checks; `SIGNOFF_RECORD=1` writes `runs/signoff.csv` |
 | `make layout-check` | Holds the placed design to the floorplan and scan targets |
 | `make eqcheck` | Proves the placed netlist equal to the RTL |
 | `make model` | Runs the two Murphi models of the walk protocol and pipeline (outside CI) |
 | `make ci` | The test command: everything that CI runs |
 | `bash tests/run_bench.sh` | The testbench's twelve runs in both simulators |
 
-The test command is `make ci`. It runs sign-off's `lock`, `design`, `bench` and `mutants` checks, the flow through placement, the floorplan check, a check that every constraint names an existing object, the equivalence check of the placed netlist and the early sign-off on the placed layout.
+The test command is `make ci`. It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the flow through placement, the floorplan check, a check that every constraint names an existing object, the equivalence check of the placed netlist and the early sign-off on the placed layout.
 
 The project needs the machine's `signoff` command, which is its sign-off: only its verdict SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of the flow scripts (`$FLOW_HOME/platforms/asap7`), Verilator, OpenROAD, and the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` lists with their versions and the step that each runs. Results go to `build/`, which you can make a link to a cache folder.
 
