@@ -199,8 +199,8 @@ of the sustained power. Large arrays of small gates hang below a gate of
 their own, which opens only while the array can change: the 256 slot gates
 of each staging ring below a gate on the ring's write, and the tracker
 entries' 144 gates below a gate that opens on reset, on a request from the
-frontier or while any entry is valid. Without them, the tree to those gates
-alone kept idle power at 19.9% of sustained power in run r05.
+frontier or while any entry is valid. Idle power was 19.9% of sustained
+power without them (run r05) and 11.3% with them (run r07).
 
 Scan
 ----
@@ -208,8 +208,9 @@ Scan
 Full scan in eight chains balanced to within one flip-flop. Flip-flops are
 swapped for ASAP7 scan flip-flops after the floorplan and stitched by
 location after the first global placement. A chain passes from ``fab_clk``
-to ``core_clk`` flip-flops at most once, through a lockup latch, and no
-chain ends on a synchronizer's first stage. ``scan_out`` is tied low in the
+to ``core_clk`` flip-flops at most once, through a lockup latch. Every
+chain ends on a ``core_clk`` flip-flop, because ``scan_out`` is timed on
+``core_clk``, and no chain ends on a synchronizer's first stage. ``scan_out`` is tied low in the
 RTL and rewired by the flow.
 
 Late kit update
