@@ -99,3 +99,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_nodes_per_1000_cycles"
 min = 500
+
+# Outline fixed at RTL freeze: die 270.81 x 172.80 um (core 266.49 x 168.48 um) at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 46800
