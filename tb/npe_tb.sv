@@ -531,8 +531,8 @@ module npe_tb;
     real idle_end;
     longint beats_start;
     longint beats_end;
-    int nodes;
-    real cycles;
+    longint nodes;
+    longint cycles;
     real round_trip_target;
 
     for (int index = 0; index < 256; index++) begin
@@ -578,12 +578,16 @@ module npe_tb;
     feeding = 0;
     wait_idle("workload traffic");
 
-    nodes = int'((beats_end - beats_start) / 2);
-    cycles = (busy_end - busy_start) / core_period;
-    $display("FIGURE nodes_per_1000_cycles %0d", int'(real'(nodes) * 1000.0 / cycles));
+    // Count whole core periods: both ends of the window are core clock edges, so the rounded ratio is exact.
+    // The rate is then floored in integers, so that a rate under 500 never prints 500.
+    nodes = (beats_end - beats_start) / 2;
+    cycles = longint'((busy_end - busy_start) / core_period);
+    $display("FIGURE nodes_per_1000_cycles %0d", nodes * 1000 / cycles);
+    $display("FIGURE busy_nodes %0d", nodes);
+    $display("FIGURE busy_cycles %0d", cycles);
     $display("FIGURE busy_start_ns %0d", int'(busy_start));
     $display("FIGURE busy_end_ns %0d", int'(busy_end));
-    note($sformatf("%0d nodes in %0.0f core cycles, L2 round trip mean %0.1f and max %0.1f core cycles over %0d reads",
+    note($sformatf("%0d nodes in %0d core cycles, L2 round trip mean %0.1f and max %0.1f core cycles over %0d reads",
                    nodes, cycles, u_l2.round_trip_sum / real'(u_l2.round_trip_count) / core_period,
                    u_l2.round_trip_max / core_period, u_l2.round_trip_count));
     note($sformatf("%0d reads returned after their deadline, %0d fabric cycles with a beat held by axi_rready",
