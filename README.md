@@ -81,5 +81,5 @@ The project needs the machine's `signoff` command, which is its sign-off: only i
 | `flow/` | Layout scripts and their make include |
 | `tools/` | Tool command lines, the synthesis script and the equivalence job |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `doc/` | Specification, interface, microarchitecture and design review |
+| `doc/` | Specification, interface, microarchitecture, design review and integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
