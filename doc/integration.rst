@@ -1,0 +1,351 @@
+Node prefetch engine integration notes
+======================================
+
+The node prefetch engine (``npe``) copies bounding-volume hierarchy nodes
+from L2 into the cluster's shared memory ahead of traversal, and every
+ray-tracing cluster holds one. It takes treelet descriptors from the SM
+crossbar, reads the nodes over an AXI4 read port on the fabric clock and
+writes them through a credit-based port into shared memory. You place it as
+one hard block on ASAP7. Its die is 270.81 x 172.80 um (46,796 um2) around a
+core of 266.49 x 168.48 um, and it holds 75,672 placed standard cells and 16
+SRAM macros (run r07). The west edge faces the SM crossbar on its northern
+half and the shared memory on its southern half. The east edge faces the
+cluster's fabric towards L2, and the south edge takes the clocks, resets
+and test pins. The north edge has no pins. Coordinates in these notes are
+in microns from the origin of the block, its lower-left corner, with the
+block in its own orientation (R0).
+
+Unless a figure names another run, it comes from run r07, the sign-off of
+the frozen RTL at commit dd3bf37, which gave SIGNOFF PASS. Its layout is the
+one that these notes describe.
+
+Clocks and modes
+----------------
+
+============ ======== ========= ================== ===========================
+Clock        Period   Frequency Uncertainty,       Pin (r07)
+                                setup and hold
+============ ======== ========= ================== ===========================
+``core_clk`` 1.176 ns 850 MHz   35 ps, 8 ps        south, x 221.33, M7
+``fab_clk``  1.000 ns 1.0 GHz   30 ps, 8 ps        south, x 253.55, M5
+============ ======== ========= ================== ===========================
+
+The two clocks are asynchronous. ``core_clk`` runs intake, the decoder,
+dedup, staging and the core side of both clock-crossing FIFOs. ``fab_clk``
+runs the AXI master and the fabric side of the FIFOs. Every crossing between
+them lies inside the block, so you need no phase relation between the two
+clocks. Each clock pin drives one ``BUFx24_ASAP7_75t_L`` beside it, which is
+the root of that clock's tree.
+
+The block has two modes, and the sign-off times both at every corner.
+
+====== ============= =========== ==============================================
+Mode   ``test_mode`` ``scan_en`` Clocks
+====== ============= =========== ==============================================
+func   0             0           ``core_clk`` at 1.176 ns, ``fab_clk`` at
+                                 1.000 ns
+shift  1             1           both pins driven in phase by the tester at
+                                 10 ns (100 MHz)
+====== ============= =========== ==============================================
+
+``test_mode`` passes each reset pin straight through its synchronizer, so
+that the tester controls the resets. ``scan_en`` selects the scan input of
+every scan flop and holds every clock gate open. In functional operation you
+tie both low. The constraints hold both pins constant in each mode, so no
+path from either of them is timed. Change them only while the clocks are
+stopped.
+
+The port budgets below count from the mean arrival of the clock at the port
+registers of the block, not from the clock pin. That arrival is the
+insertion delay of the block, which your clock tree must account for when it
+balances the registers of the cluster against those of the block:
+
+============ ========= ========= =========
+Clock (r07)  SS        TT        FF
+============ ========= ========= =========
+``core_clk`` 335 ps    254 ps    208 ps
+``fab_clk``  202 ps    157 ps    131 ps
+============ ========= ========= =========
+
+At the slow corner the port registers of ``core_clk`` lie within 15.0 ps of
+that mean and those of ``fab_clk`` within 7.4 ps, against a limit of 5% of
+the period (r07).
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous at the
+pins. Every register inside has a synchronous reset, and each pin enters its
+own domain through three flip-flops, so a reset takes effect three cycles of
+its clock after the pin falls and ends three cycles after it rises. Both
+clocks must run while either reset is asserted.
+
+Each pin must stay low for at least 8 cycles of ``core_clk`` (9.408 ns).
+That length comes from the reset handshake of the two clock-crossing FIFOs.
+Each domain's reset crosses into the other domain through a two-flop
+synchronizer, which takes at most 3 cycles of that clock, and the other
+side's reset request crosses back in at most 3 cycles of this clock. Both
+sides must see each other's request while the pin is still low, so that
+every pointer is cleared while the opposite side is frozen. That takes
+3 x 1.0 ns + 3 x 1.176 ns = 6.5 ns, plus one cycle of each clock for
+sampling, 8.7 ns in all, which fits in 9.408 ns. Because 9.408 ns is more
+than 8 fabric cycles, the same length serves ``fab_rst_n``.
+
+A core reset alone clears intake, the descriptor queue, every walk, the
+tracker, the frontier, staging, the completion channel and the
+configuration. The fabric side keeps running. It completes an AR handshake
+that was pending, drops the R beats of every read issued before the reset,
+and issues no new AR until each of those reads has returned its last beat.
+Your L2 must therefore complete those reads. After the reset ends the engine
+clears its residency table, which takes about 260 core cycles, before
+``dsc_ready`` rises.
+
+A fabric reset alone resets the AXI master, and by the AXI rules the L2 side
+must be reset with it, so ``fab_rst_n`` must also reset the L2 port that
+serves the block. The core side keeps its walks. Every node whose read had
+not reached staging is lost, and each walk that needed one completes with
+status ``READ_ERROR`` once its other nodes have drained. ``axi_arvalid``
+stays low until both sides of the FIFOs have left reset, about 8 core cycles
+after the later of the two internal resets ends.
+
+In either reset alone, both sides of the two FIFOs freeze and clear their
+pointers through the handshake above, so no entry written before the reset
+crosses afterwards.
+
+Both resets together clear everything, and they may start and end in any
+order. Apply both at power-on.
+
+No port accepts a transfer while the logic behind it is in reset.
+``dsc_ready``, ``cpl_valid`` and ``smem_valid`` stay low during a core reset,
+and ``axi_arvalid`` and ``axi_rready`` during a fabric reset. A release on
+``dsc_release_valid`` and a credit on ``smem_credit`` are dropped during a
+core reset. The engine holds 8 shared-memory credits when a core reset ends,
+so the shared memory must be reset with ``core_rst_n``. The full table of
+port values during and after each reset is in *Node prefetch engine
+interface*, section Clocks and resets.
+
+Ports
+-----
+
+Every input is registered next to its pin and every output comes from a
+register. Each port has a buffer at the pin, mostly ``BUFx2_ASAP7_75t_R``
+(r07).
+
+============== ==== ====== ========================= ====== =========== ====
+Group          Pins Clock  Place (r07)               Layers Budget in,  Load
+                                                            out
+============== ==== ====== ========================= ====== =========== ====
+``dsc_``       137  core   west, y 86.41 to 170.70   M4, M6 590, 590 ps 6 fF
+``cpl_``       34   core   west, y 128.78 to 136.72  M4, M6 590, 590 ps 6 fF
+``smem_``      272  core   west, y 3.28 to 86.32     M4, M6 470, 470 ps 4 fF
+``axi_``       335  fabric east, y 37.07 to 102.67   M4, M6 550, 550 ps 6 fF
+``core_rst_n`` 1    core   south, x 227.72           M5     1.0 ns      --
+``fab_rst_n``  1    fabric south, x 250.28           M5     1.0 ns      --
+``test_mode``  1    --     south, x 239.15           M5     constant    --
+``scan_en``    1    --     south, x 221.29           M5     constant    --
+``scan_in``    8    core   south, x 221.39 to 221.68 M5, M7 2.5 ns      --
+                           (chains 0 to 5) and
+                           268.56 to 268.62
+                           (chains 6 and 7)
+``scan_out``   8    core   south, x 226.28 to 226.96 M5, M7 2.5 ns      4 fF
+============== ==== ====== ========================= ====== =========== ====
+
+Core and fabric stand for ``core_clk`` and ``fab_clk``. The ``cpl_`` pins
+lie among the ``dsc_`` pins. The budgets are the external delays of the
+constraints, so the path in the cluster to or from each pin must fit in
+them. The minimum external delay is 0 in both directions, so an input must
+not change before the mean arrival of the clock at the port registers. The
+constraints drive every input, clocks included, with a
+``BUFx4_ASAP7_75t_L`` in both modes. The resets are bounded at 1.0 ns from
+the pin to their synchronizers and have no hold check. The scan budgets hold
+in shift mode, where every port on either clock gets 2.5 ns each way at the
+10 ns period. In functional mode ``scan_in`` is only bounded and
+``scan_out`` is not timed.
+
+Pins lie on the die edge, on M4 and M6 on the west and east edges and on M5
+and M7 on the south edge, at least two tracks apart (0.096 um on M4 and
+0.128 um on M6). Each pin is 24 nm (M4, M5) or 32 nm (M6, M7) wide.
+
+Some pins carry nothing. Bits 123:53 of ``dsc_data`` are ignored in every
+packet type and are not read. ``axi_araddr[5:0]``, ``axi_arlen``,
+``axi_arsize`` and ``axi_arburst`` are constant, because every read is one
+aligned 64-byte node of two 32-byte beats. ``scan_out`` follows the last
+flop of each chain in functional mode, so leave it unconnected or ignore it
+there. The protocols of every group are in *Node prefetch engine interface*,
+section Ports.
+
+The pin map gives every port on its own line. ``make views`` writes one for
+each block into ``views/pre_eco/`` and ``views/post_eco/``, with these
+columns:
+
+============= =================================================================
+Column        Contents
+============= =================================================================
+port          Port name, one bit per line
+direction     Input or output
+edge          Die edge that the pin lies on
+layer         Metal layer of the pin
+location      Location of the pin, in um from the origin of the block
+clock         Clock that the port is timed against, if any
+budget        External delay that the constraints give the port
+============= =================================================================
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no other domain and
+no power switch. It is signed off at the kit's three corners:
+
+====== ======= ===========
+Corner Supply  Temperature
+====== ======= ===========
+SS     0.63 V  100 C
+TT     0.70 V  25 C
+FF     0.77 V  0 C
+====== ======= ===========
+
+Every corner is timed in both modes, with the slew and capacitance limits.
+The typical corner also gives the power, the static drop and the clock slew
+at the registers.
+
+The grid has rails on M1 and M2, straps on M5 and M6, and straps on M8
+(east to west) and M9 (north to south) over the whole core, 5 um apart for
+each net. The supply pins of the block are its M9 straps, 1.5 um wide and
+168.5 um long, 54 of ``VDD`` and 53 of ``VSS`` (r07).
+
+The grid assumes that the bump array of the cluster feeds the block from
+above, on a 50 um grid with 16 um pads. The ``VSS`` bumps lie at the origin
+of the block and every 50 um from it, and the ``VDD`` bumps are offset by
+half a pitch, at (25, 25) um and every 50 um from there. Pads that the die
+edge cuts count as well. The static analysis feeds each rail at points 2 um
+apart along every M9 strap of that net under a pad. In r07 that gave 24
+bumps and 464 feed points for ``VDD`` and 24 bumps and 480 feed points for
+``VSS``. You must therefore place the block with its origin on a ``VSS``
+bump and in its own orientation. Elsewhere the drop below does not hold and
+must be computed again.
+
+The specification gives 6 mW for each ``fakeram_256x128`` and 3 mW for each
+other macro. The static analysis adds these to each macro's own Liberty
+power on the workload run at the typical corner, where the block draws
+127.7 mW, 111.6 mW of it in the macros (r07, an estimate). The standard
+cells draw 14.86 mW under sustained load and 1.67 mW idle with the clocks
+running (r07, project check ``idle_power``).
+
+The sign-off computes the drop at the typical supply of 0.7 V. The
+specification allows 2% on each rail (14 mV) from the bumps to the cells.
+Drops add across the hierarchy, so the drop inside the block leaves the
+rest of that 2% to the levels above it, between the bumps and the M9 straps.
+
+====== ================ ======================================== =============
+Rail   Drop (r07)       Worst place                              Left above
+====== ================ ======================================== =============
+VDD    5.58 mV, 0.80%   ``u_intake.u_queue_low``, (25.5, 136.3)  8.4 mV, 1.20%
+VSS    10.7 mV, 1.53%   ``u_intake.u_queue_high``, (25.5, 125.9) 3.3 mV, 0.47%
+====== ================ ======================================== =============
+
+Both worst places are the descriptor queue macros, which lie midway between
+``VSS`` bumps and reach the grid through the M8 straps alone. Both drops are
+estimates, because the SRAM power is. ``VSS`` leaves the smaller share.
+Against the 0.63 V of the slow corner the same drops are 0.89% and 1.70%.
+
+Layers
+------
+
+Signals use M1 to M7, and the router used M2 to M7 (r07). M8 and M9 carry
+only the supply straps, which cover the whole core with 1.1 um (M8) and
+1.0 um (M9) between neighbouring straps. No layer is therefore free over
+the block. Route the signals of the cluster around the outline, and over the
+block connect only the bumps to the M9 straps.
+
+Scan
+----
+
+The block holds eight scan chains of 2,325 flops each, which take every one
+of its 18,600 flops (r07). Chain *n* runs from ``scan_in[n]`` to
+``scan_out[n]``. Chains 0, 1 and 7 pass once from ``fab_clk`` flops to
+``core_clk`` flops, through the lockup latches ``scan_lockup_0``,
+``scan_lockup_1`` and ``scan_lockup_7``. Chains 2 to 6 hold ``core_clk``
+flops only. Every chain ends on a ``core_clk`` flop, because ``scan_out`` is
+timed on ``core_clk``.
+
+To shift, you hold ``test_mode`` and ``scan_en`` high and drive both clock
+pins in phase from one 10 ns tester clock. The scan flops have an inverting
+output only, and each chain has an odd length, so every chain inverts its
+data. The project check ``scan_chains`` shifted every chain with both reset
+pins held high, with the clocks in phase and with either clock 2 ns ahead,
+and every bit arrived (r07). The layout stage writes the order of the flops
+in each chain beside the layout.
+
+Views
+-----
+
+``make views`` builds the hand-off views of the pre-ECO and the post-ECO
+block:
+
+================== ============================================================
+View               Contents
+================== ============================================================
+GDS                The layout, with the SRAM macros as empty cells
+Netlist            The routed netlist, with the scan chains
+LEF abstract       Outline, pins and blockages
+Liberty abstract   Timing of the ports at SS, TT and FF, one file for each
+SPEF               Extracted parasitics at SS, TT and FF, one file for each
+SDC                One file for each mode, func and shift
+Pin map            The table of ports above
+================== ============================================================
+
+Each Liberty abstract is written in a session of its own, with only that
+corner's libraries loaded and without a driving cell on the inputs, so that
+no outside driver is counted into its arcs. Each SDC reads without any
+outside file. The small views are committed in ``views/pre_eco/`` and
+``views/post_eco/``, and the rebuilt check of the sign-off holds each of
+them equal to a fresh build. A boundary check compares each Liberty abstract
+with the flat extracted timing of the block and fails where they differ by
+more than its tolerance.
+
+Late kit update
+---------------
+
+After sign-off the kit bans every buffer and inverter of fractional drive
+(the xp sizes) and every AOI or OAI gate with more than four inputs, and it
+raises wire capacitance on M1 to M4 by 10%. The block takes the update as
+an ECO on its signed-off database. The ECO keeps the outline, the pins and
+the macro placement, so your floorplan and the pin map stay as they are,
+but you must take the post-ECO netlist, GDS and timing views.
+
+The ECO has not run yet, so this section gives what is measured and the
+limits only.
+
+================================================ ==============================
+Measured on the post-ECO block                   Limit
+================================================ ==============================
+Instances of banned cells                        none
+Instances changed beyond the replaced cells      at most 5% of all instances
+Die outline                                      equal to the pre-ECO block
+Pin names, layers and locations                  equal to the pre-ECO block
+Macro placement                                  equal to the pre-ECO block
+Setup and hold in both modes at SS, TT and FF    not negative, with the
+                                                 raised capacitance
+Static drop on each rail                         at most 2%
+Sign-off verdict                                 SIGNOFF PASS
+================================================ ==============================
+
+Known limits
+------------
+
+* The SRAM macros are black boxes with a typical timing view only, which
+  every corner reads with a derate of 10% each way. Paths through them, the
+  power and the static drop are therefore estimates.
+* The GDS holds the macros as empty cells, because the kit has no layout for
+  them. DRC and LVS take them as their LEF pins.
+* The DRC deck runs on 101 of the 504 windows of the die. It does not judge
+  66,405 markers in 16 rules that stock blocks break as well (r07).
+* The kit has no LVS deck. The sign-off traced the metal and vias of the
+  GDS to the pins of the cells and extracted no device.
+* The kit has no antenna rules, so no antenna check ran.
+* One set of RC rules serves every corner, so the slow and fast corners
+  differ only in their cells.
+* The power comes from a simulation without cell delays, so glitch power is
+  left out.
+* Only the shift mode of scan is timed. A capture cycle, with ``test_mode``
+  high and ``scan_en`` low, is not a mode of the sign-off.
