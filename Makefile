@@ -19,19 +19,19 @@ SDC_FILES = $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 # synthesis and equivalence results
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
-EQCHECK_DIR ?= $(BUILD)/eqcheck
+EQUIV_DIR ?= $(BUILD)/equiv
 
-.PHONY: synth eqcheck FORCE
+.PHONY: synth equiv FORCE
 synth: $(SYNTH_NETLIST)
-eqcheck: $(EQCHECK_DIR)/equivalent
+equiv: $(EQUIV_DIR)/equivalent
 
 include tools/tools.mk
 -include flow/layout.mk
 include model/model.mk
 
 # The equivalence check takes the last netlist of the flow, which flow/layout.mk names once it places.
-EQCHECK_NETLIST ?= $(if $(LAYOUT_LAST_NETLIST),$(LAYOUT_LAST_NETLIST),$(SYNTH_NETLIST))
-include tools/eqcheck.mk
+EQUIV_NETLIST ?= $(if $(LAYOUT_LAST_NETLIST),$(LAYOUT_LAST_NETLIST),$(SYNTH_NETLIST))
+include tools/equiv.mk
 
 # Rewrite a stamp only when the hashes of its inputs or the command change, so that a stage is redone on content, not dates.
 # $(call content_stamp,FILES,COMMAND)
@@ -43,9 +43,6 @@ endef
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH) $(SDC_FUNC) $(THREADS))
-
-$(EQCHECK_DIR)/inputs.stamp: $(SYNTH_NETLIST) $(EQCHECK_NETLIST) FORCE
-	$(call content_stamp,$(RTL_FILES) $(SYNTH_NETLIST) $(EQCHECK_NETLIST) tools/eqcheck.mk,$(EQCHECK_CLOCKS) $(EQCHECK_CONSTANTS) $(EQCHECK_REMOVED_PORTS) $(EQCHECK_GOLDEN_X))
 
 # Continuous integration: sign-off's function checks, the flow through placement, equivalence of the
 # placed netlist, the early sign-off on the placed layout and the floorplan check.
@@ -60,7 +57,7 @@ ci-function:
 	@echo "ci: sign-off lock, design, bench, coverage and mutants"
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-ci-layout: place layout-check sdc-matched eqcheck ci-early
+ci-layout: place layout-check sdc-matched equiv ci-early
 
 # Every constraint must match something: the timer warns and the stage log keeps it.
 sdc-matched: $(LAYOUT_DIR)/place.odb

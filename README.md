@@ -60,7 +60,7 @@ Open:
 | `make gds` | Every stage to `build/layout/final.gds`: clock trees, routing, the timing repair on the routed layout, fill and the GDS merge |
 | `make signoff` | The whole sign-off of the GDS, then the project's own checks; `SIGNOFF_RECORD=1` writes `runs/signoff.csv` |
 | `make layout-check` | Holds the placed design to the floorplan and scan targets |
-| `make eqcheck` | Proves the placed netlist equal to the RTL |
+| `make equiv` | Proves the placed netlist equal to the RTL |
 | `make model` | Runs the two Murphi models of the walk protocol and pipeline (outside CI) |
 | `make ci` | The test command: everything that CI runs |
 | `bash tests/run_bench.sh` | The testbench's twelve runs in both simulators |
