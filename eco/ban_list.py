@@ -302,7 +302,7 @@ def main():
         names = sorted({CELL_NAME.match(row[0]).group("base") for row in rows if row[2] == rule})
         print(f"ban_list: {rule}: {len(names)} cells in each of {len(FLAVOURS)} flavours: {' '.join(names)}")
     for (kind, inputs), names in sorted(left_out.items()):
-        print(f"ban_list: kept, {kind} with {inputs} inputs: {' '.join(sorted(names))}")
+        print(f"ban_list: kept, {kind} with {inputs} input{'' if inputs == 1 else 's'}: {' '.join(sorted(names))}")
     print(f"ban_list: wrote {len(rows)} cells to {list_path} and {reasons_path}")
     return 0
 

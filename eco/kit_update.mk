@@ -12,7 +12,7 @@ ECO_KIT_RC = $(ECO_KIT_PLATFORM)/rcx_patterns.rules $(ECO_KIT_PLATFORM)/setRC.tc
 ECO_KIT_FILES = $(ECO_KIT_DIR)/ban_list.txt $(ECO_KIT_DIR)/ban_reasons.csv \
   $(ECO_KIT_DIR)/rcx_late.rules $(ECO_KIT_DIR)/setRC_late.tcl
 
-.PHONY: kit-update
+.PHONY: kit-update kit-update-cases eco-checks
 
 # derive the banned cells and the late RC files, then check them against the kit
 kit-update: $(ECO_KIT_DIR)/checked
@@ -28,3 +28,22 @@ $(ECO_KIT_DIR)/checked: eco/check_update.py $(ECO_KIT_FILES)
 	@rm -f $@
 	$(PYTHON3) eco/check_update.py --platform $(ECO_KIT_PLATFORM) --kit $(ECO_KIT_DIR)
 	@touch $@
+
+# every derivation and check must fail on its bad inputs
+kit-update-cases: kit-update
+	$(PYTHON3) tests/cases/kit_update/run_cases.py --platform $(ECO_KIT_PLATFORM) --kit $(ECO_KIT_DIR) \
+	  --out $(ECO_KIT_DIR)/cases
+
+# checks of the ECO's layout: no banned instance, and few changes beyond the replacements
+PRE_DEF ?= $(BUILD)/layout/final.def
+POST_DEF ?= $(BUILD)/eco/layout/final.def
+POST_NETLIST ?= $(wildcard $(dir $(POST_DEF))final.v)
+ECO_REPLACED ?= $(dir $(POST_DEF))replaced.csv
+ECO_CHANGE_LIMIT ?= 5
+
+eco-checks: kit-update
+	@status=0; \
+	$(PYTHON3) eco/check_banned.py --ban-list $(ECO_KIT_DIR)/ban_list.txt $(POST_DEF) $(POST_NETLIST) || status=1; \
+	$(PYTHON3) eco/check_changes.py --platform $(ECO_KIT_PLATFORM) --ban-list $(ECO_KIT_DIR)/ban_list.txt \
+	  --pre $(PRE_DEF) --post $(POST_DEF) --replaced $(ECO_REPLACED) --limit $(ECO_CHANGE_LIMIT) || status=1; \
+	exit $$status
