@@ -147,20 +147,41 @@ samples.
 Failing inputs
 --------------
 
-Each check was seen to fail on a bad input.
+Every check has a case in ``tests/cases/`` that builds a bad input from the
+layout or the RTL and runs the check on it. A case passes only when the
+check ends with its own ``FAIL`` result for the expected reason, so a check
+that cannot run does not count as a catch. You run all cases with
+``make -f tests/checks.mk check-cases`` and one of them with
+``make -f tests/checks.mk case-NAME``. They read ``build/layout/`` (or the
+folder in ``CASES_LAYOUT``) and write to ``build/cases/`` (or
+``CASES_BUILD``). Each prints ``case NAME: pass, the check failed on the bad
+input`` or ``case NAME: FAIL`` with the reason.
 
-=================== ========================================================= ============================
-Check               Bad input                                                 Result
-=================== ========================================================= ============================
-``scan_chains``     one scan input of chain 3 tied low                        no shifted copy at the output
-                    (``make own-check-scan-cut``)
-``scan_chains``     the flop after the lockup latch wired around it           chain 1 one cycle short with
-                    (``tests/scan/cut_chain.py --bypass-lockup``)             ``fab_clk`` ahead
-``xcheck_outputs``  ``axi_arvalid`` without its reset                         21 unknown samples
-``slvt_share``      every RVT cell renamed to SLVT                            96.5%
-``clock_gating``    every clock gate enable tied high                         0.0%
-``utilization``     the placed DEF given as the floorplan                     56.3% at the floorplan
-``idle_power``      the netlist with every clock gate enable tied high        the workload fails
-``idle_power``      the two power reports swapped                             1773.5%
-``return_latency``  every synchronizer with six stages                        14.8 core cycles
-=================== ========================================================= ============================
+The results below come from a run of every case on the layout of run r07,
+which took between 89 and 123 s.
+
+====================== =================== ===================================== ==============================
+Case                   Check               Bad input                             Result
+====================== =================== ===================================== ==============================
+``scan-cut``           ``scan_chains``     one scan input of chain 3 tied low    chain 3 gives no shifted copy
+                                           (``cut_chain.py``)                    of its input
+``scan-lockup``        ``scan_chains``     the flop after the lockup latch of    chain 1 one flop short (2,324
+                                           chain 1 wired around it               cycles) with ``fab_clk`` ahead
+                                           (``cut_chain.py --bypass-lockup``)
+``xcheck-reset``       ``xcheck_outputs``  ``axi_arvalid`` without its reset     19 unknown samples
+                                           (``axi_arvalid_no_reset.patch``)
+``slvt-rename``        ``slvt_share``      every RVT cell renamed to SLVT        94.0%
+                                           (``bad_netlist.py slvt``)
+``gating-open``        ``clock_gating``    every clock gate enable tied high     0.0%
+                                           (``bad_netlist.py open-gates``)
+``utilization-placed`` ``utilization``     the placed DEF given as the floorplan 56.3% at the floorplan
+``idle-open-gates``    ``idle_power``      every clock gate enable tied high     the workload fails
+``idle-swapped``       ``idle_power``      the two power reports of the layout   888.5%
+                                           swapped
+``latency-sync``       ``return_latency``  every synchronizer with six stages    14.8 core cycles
+                                           (``six_stage_synchronizers.patch``)
+====================== =================== ===================================== ==============================
+
+The ``idle-swapped`` case runs the whole idle power check on the layout
+first, which takes about a minute of the total, and needs both of its power
+reports.
