@@ -1,0 +1,309 @@
+Late kit update
+===============
+
+The late kit update arrives after ``npe`` is signed off. It bans every
+buffer and inverter of fractional drive and every inverting AND-OR or OR-AND
+gate with more than four inputs, and it raises the capacitance of wires on
+M1 to M4 by 10%. The ECO runs on the signed-off database and must leave no
+banned instance, meet every target under the new capacitance, keep the
+outline, pins and macro placement, and change at most 5% of the other
+instances.
+
+Nothing of the update is committed. ``make kit-update`` derives it from the
+installed kit into ``build/eco/kit/`` and then checks it against the kit.
+The ECO's stages and its sign-off configuration read these files there.
+
+==================== =======================================================
+File                 Contents
+==================== =======================================================
+``ban_list.txt``     banned cell names, one a line, all three flavours,
+                     sorted, after a comment that states the rules
+``ban_reasons.csv``  one row a banned cell: cell, flavour, rule, inputs
+                     used, and the function in factored form
+``rcx_late.rules``   the extraction rules with the M1 to M4 capacitance
+                     raised, for every corner
+``setRC_late.tcl``   the layer RC estimates with the M1 to M4 capacitance
+                     raised
+``checked``          written when the check against the kit passes
+==================== =======================================================
+
+The scripts are in ``eco/`` and ``eco/kit_update.mk`` holds the targets. You
+can run them without the top Makefile as
+``make -f eco/kit_update.mk kit-update``.
+
+Banned cells
+------------
+
+``eco/ban_list.py`` reads the Liberty files that the platform lists for its
+slow, typical and fast corners (the NLDM lists in the platform's
+``config.mk``), in the R, L and SL flavours that the project uses: 45 files.
+Every corner of a flavour must hold the same cells with the same pins and
+functions, or the derivation stops. The SRAM flavour is not read, because
+the project uses none of its cells. Sequential cells (those with a flop,
+latch or state table) are never banned.
+
+A cell is a buffer or an inverter when it has exactly one input and one
+output and the truth table of its output function is that of ``A`` or
+``!A``. Its drive is read from the end of its name: ``x``, a whole number,
+an optional ``p`` with decimals, and optional letters. The ``p`` is a
+decimal point, so ``xp33`` is a drive of 0.33 and ``x5p33`` one of 5.33. A
+buffer or inverter is banned under ``fractional_drive`` when its drive is not
+a whole number. A buffer or inverter whose name carries no drive stops the
+derivation, because the rule cannot be decided for it.
+
+A gate is an inverting AND-OR or OR-AND compound when its output falls
+whenever any input rises, and the complement of its function can be written
+with each input exactly once, using both AND and OR. The inputs are counted
+as those that the function uses. A compound with more than four inputs is
+banned under ``compound_inputs``. The decision rests on the function and
+the pins, never on the name. Mixed forms are treated like the plain ones:
+``A2O1A1O1Ixp25`` computes ``!((A1*A2 + B)*C + D)``, a read-once form of
+both operators with five inputs, so it is banned. Plain NAND and NOR gates
+need one operator only, and majority and XOR gates have no read-once form,
+so they are kept at any width.
+
+The kit gives 31 banned cells in each flavour, 93 in all.
+
+==================== ==================================================================
+Rule                 Cells (each in R, L and SL)
+==================== ==================================================================
+fractional_drive     CKINVDCx5p33, CKINVDCx6p67, CKINVDCx9p33, HB1xp67, HB2xp67,
+                     HB3xp67, HB4xp67, INVxp33, INVxp67
+compound_inputs      A2O1A1O1Ixp25, AOI221x1, AOI221xp5, AOI222xp33, AOI311xp33,
+                     AOI321xp33, AOI322xp5, AOI32xp33, AOI331xp33, AOI332xp33,
+                     AOI333xp33, AOI33xp33, OAI221xp5, OAI222xp33, OAI311xp33,
+                     OAI321xp33, OAI322xp33, OAI32xp33, OAI331xp33, OAI332xp33,
+                     OAI333xp33, OAI33xp33
+==================== ==================================================================
+
+Borderline cells
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cells
+     - Decision
+     - Reason
+   * - CKINVDCx5p33, CKINVDCx6p67, CKINVDCx9p33
+     - banned
+     - inverters of drive 5.33, 6.67 and 9.33, which are fractional although above one
+   * - HB1xp67 to HB4xp67
+     - banned
+     - one input, function ``A`` and drive 0.67 (the digit after ``HB`` belongs to the family name)
+   * - AOI221x1
+     - banned
+     - five inputs, and the compound rule ignores drive
+   * - A2O1A1O1Ixp25
+     - banned
+     - inverting mixed form with five inputs
+   * - BUFx4f, BUFx6f, BUFx12f, BUFx16f
+     - kept
+     - whole drive followed by a variant letter
+   * - NAND2x1p5, NOR2x1p5, ICGx2p67DC
+     - kept
+     - fractional drive, but neither buffer nor inverter
+   * - FILLERxp5
+     - kept
+     - a filler, which has no Liberty view and no function
+   * - NAND5xp2, NOR5xp2
+     - kept
+     - five inputs, but one operator only
+   * - AO221 to AO333, OA221 to OA333, AND5, OR5
+     - kept
+     - not inverting
+   * - A2O1A1Ixp33, O2A1O1Ixp33, O2A1O1Ixp5, AOI211, AOI22, AOI31, OAI211, OAI22, OAI31
+     - kept
+     - inverting compounds of four inputs
+   * - MAJIxp5
+     - kept
+     - inverting, but majority has no read-once form
+   * - FAx1, HAxp5
+     - kept
+     - two outputs
+   * - XOR2, XNOR2
+     - kept
+     - neither rising nor falling in every input
+   * - TIEHIx1, TIELOx1
+     - kept
+     - no input
+
+The derivation prints the kept cells of more than four inputs and the kept
+buffers, inverters and compounds, so that a change in the kit shows in its
+log.
+
+Starting point
+~~~~~~~~~~~~~~
+
+``eco/check_banned.py`` on the signed-off layout of run r07
+(``final.v`` and ``final.def``) finds 5,913 banned instances among 75,672
+standard cells: 2,953 under ``fractional_drive`` and 2,960 under
+``compound_inputs``. No clock inverter of the CKINVDC family is placed.
+
+============= ===== ===== ===== =====
+Cell          R     L     SL    All
+============= ===== ===== ===== =====
+INVxp33       2,908 2     7     2,917
+OAI221xp5     931   247   226   1,404
+AOI221xp5     853   8     9     870
+OAI33xp33     89    23    10    122
+AOI322xp5     114   1     1     116
+OAI322xp33    104   6     1     111
+AOI221x1      101   0     0     101
+OAI321xp33    79    1     1     81
+AOI33xp33     68    7     0     75
+OAI32xp33     22    18    0     40
+HB1xp67       0     19    0     19
+INVxp67       16    1     0     17
+AOI32xp33     9     4     1     14
+AOI311xp33    4     1     1     6
+AOI332xp33    5     0     0     5
+OAI311xp33    5     0     0     5
+OAI332xp33    3     1     1     5
+OAI331xp33    2     1     0     3
+AOI222xp33    1     0     0     1
+AOI321xp33    1     0     0     1
+All           5,315 340   258   5,913
+============= ===== ===== ===== =====
+
+Late capacitance
+----------------
+
+The sign-off command extracts every corner with the platform's single set
+of rules, ``rcx_patterns.rules`` (its parasitics log of r07 reads that file,
+and its report notes that one set serves the slow and the fast corner). The
+flow's routing stages extract with the same file. ``eco/late_rc.py``
+therefore writes one late file, ``rcx_late.rules``, which the ECO's stages
+and every corner of its sign-off configuration name.
+
+The rules number their layers by routing level. The script reads the
+routing layers of the technology LEF in order (M1 to M9 and Pad as 1 to 10)
+and stops if their count differs from the rules' ``LayerCount``. Each table
+is headed by the layer of the wire that it describes (``Metal 3 OVER 1 UNDER
+5`` is an M3 wire between M1 and M5), and each of its rows holds a spacing,
+a coupling capacitance, a fringe capacitance and a resistance. The
+``RESOVER`` tables hold spacings and resistance only.
+
+The rule is that the wire on M1 to M4 is the one whose capacitance rises:
+
+- In every ``OVER``, ``UNDER``, ``OVERUNDER`` and ``DIAGUNDER`` table of
+  Metal 1 to 4, the coupling and fringe columns are multiplied by 1.1 and
+  written with seven significant digits. This includes the tables that
+  couple such a wire to another layer, such as ``Metal 4 UNDER 5`` or
+  ``Metal 2 DIAGUNDER 3``.
+- The tables of Metal 5 to 10 stay as they are, also where the other layer
+  is M1 to M4 (``Metal 5 OVER 4``), because that capacitance belongs to the
+  upper wire.
+- Spacings, resistances, ``RESOVER`` tables, headers and blank lines are
+  copied unchanged. A line of any other form stops the script.
+
+In ``setRC_late.tcl`` the ``set_layer_rc`` capacitance of M1 to M4 is
+multiplied by 1.1 (the kit's placeholder of 1e-10 on M1 included). M5 to
+M7, every resistance and the vias stay as they are. The ``set_wire_rc``
+values for signal and clock wires name no layer, so they stay too: the
+clock tree stage replaces the clock value with M5's, and the signal value
+serves only estimates before global routing, whereas the ECO times from
+extracted wires.
+
+An extraction of the r07 database with the flow's extractor, once with the
+kit's rules and once with ``rcx_late.rules``, gave these totals over its
+77,559 nets.
+
+======================== ============ ============
+Figure                   Kit rules    Late rules
+======================== ============ ============
+Total net capacitance    126.15 pF    133.06 pF
+Ratio per net            1            1.000 to 1.100, median 1.100
+======================== ============ ============
+
+No net rose by more than 10%, and none fell.
+
+Check of the derived files
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/check_update.py`` compares the derived files with the kit's, line by
+line, and runs as the last step of ``make kit-update``. It fails when:
+
+- a file has another number of lines than the kit's, or a line that is not
+  a row of numbers differs in any character,
+- a capacitance of an M1 to M4 table is not 1.1 times the kit's within a
+  relative 1e-6, or a zero is not kept as zero,
+- any other number (a spacing, a resistance, a capacitance of Metal 5 to 10)
+  differs from the kit's text,
+- the layer RC file raises other values than the four capacitances,
+- the ban list is unsorted, names a cell that the flavour's LEF lacks, bans
+  a cell in some flavours only, or differs from the rows of
+  ``ban_reasons.csv``.
+
+On the kit it reports 185, 331, 416 and 514 raised values on M1, M2, M3 and
+M4, and 9,656 other numbers identical.
+
+ECO checks
+----------
+
+``make eco-checks PRE_DEF=... POST_DEF=...`` runs both checks on the ECO's
+layout. ``PRE_DEF`` defaults to ``build/layout/final.def`` and ``POST_DEF``
+to ``build/eco/layout/final.def``. The record of replacements is taken from
+``replaced.csv`` beside ``POST_DEF`` (``ECO_REPLACED`` names another).
+
+``eco/check_banned.py`` reads netlists (``.v``) and DEF files (``.def``),
+prints the banned instances by cell and fails on any, and also on a file
+without instances. ``eco-checks`` runs it on ``POST_DEF`` and on the
+``final.v`` beside it.
+
+``eco/check_changes.py`` compares the pre-ECO and post-ECO DEF. Its base is
+the standard cells of the pre-ECO layout. Fill, tap and decap cells (the
+LEF classes ``CORE SPACER`` and ``CORE WELLTAP``) are left out, because they
+carry no logic and the ECO's refill redraws them wherever a cell moves, so
+they would swamp the share. Macros are left out, and both layouts must
+hold the same macro names and masters. Tie cells count as standard cells.
+
+The ECO names every new cell with the prefix ``eco_`` and writes
+``replaced.csv`` with the columns ``old_instance``, ``old_master``,
+``new_instances`` and ``new_masters``, where the two lists are separated
+by spaces. A row is accepted as a replacement when the old instance is of
+the banned master it names in the pre-ECO layout and is gone from the
+post-ECO one, and each new instance has its listed master, which is not
+banned, keeps the old name (a swap in place) or begins with ``eco_``, and
+lies within 10 um of the old instance. A row that fails any of these fails
+the check. The accepted old and new instances are not counted.
+
+Every other standard cell that is added, removed, resized (its master
+changed) or moved (its location or orientation changed) counts once. The
+check fails when these exceed 5% of the base. A change of connections alone
+is not counted. On r07 against itself the base is 75,672 cells and the
+share 0.00%.
+
+Bad inputs
+----------
+
+``make kit-update-cases`` builds each bad input from the kit or the derived
+files under ``build/eco/kit/cases/``, runs the script on it and passes only
+when the script fails with the expected message. Three good inputs must
+pass. The generators are in ``tests/cases/kit_update/run_cases.py``.
+
+=================================================== ===================
+Input                                               Script that fails
+=================================================== ===================
+an xp buffer renamed so that its name has no drive  ``ban_list.py``
+an inverter whose function is ``A`` at FF only      ``ban_list.py``
+an extraction table one row short                   ``late_rc.py``
+a layer RC line of an unknown form                  ``late_rc.py``
+late rules with the M5 tables raised too            ``check_update.py``
+late rules with one M3 value left as the kit's      ``check_update.py``
+late rules with a line dropped                      ``check_update.py``
+layer RC with the M2 resistance raised              ``check_update.py``
+a ban list without the SL flavour of one cell       ``check_update.py``
+a netlist with two banned instances                 ``check_banned.py``
+a DEF with a banned clock inverter                  ``check_banned.py``
+a netlist without instances                         ``check_banned.py``
+a layout with 2 of 31 cells moved                   ``check_changes.py``
+a replacement that the record lacks                 ``check_changes.py``
+a replacement placed 20 um away                     ``check_changes.py``
+a recorded replacement of a cell that is not banned ``check_changes.py``
+a layout without its record of replacements         ``check_changes.py``
+=================================================== ===================
+
+Not yet run: both ECO checks on a post-ECO layout, and the sign-off with
+the late rules.
