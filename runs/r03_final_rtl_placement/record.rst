@@ -2,7 +2,7 @@ r03: placement at the chosen tracker depth
 ==========================================
 
 Commit d210233, ``TRACKER_DEPTH`` 24 and ``TRACKER_ENGINE_ENTRIES`` 12
-(36 tracker entries), ``make synth place layout-check sdc-matched eqcheck``
+(36 tracker entries), ``make synth place layout-check sdc-matched`` and the equivalence target (then named after its tool, now ``make equiv``)
 with 4 threads.
 
 Between r01 and this run the frontier gained a priority queue for roots and
