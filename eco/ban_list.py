@@ -156,7 +156,7 @@ def classify(cell):
         return "constant", 0, function.text
     table = function.truth_table(used)
 
-    # buffer or inverter
+    # find buffers and inverters
     if len(input_names) == 1 and len(used) == 1:
         if table == (False, True):
             return "buffer", 1, used[0]
@@ -247,7 +247,7 @@ def main():
             print(f"ban_list: {corner} {tag:2} {len(records)} cells")
             by_flavour.setdefault(tag, {})[corner] = records
 
-        # corners must agree on cells, pins and functions
+        # check that the corners agree on cells, pins and functions
         for tag, corners in sorted(by_flavour.items()):
             reference = corners["SS"]
             for corner, records in corners.items():
@@ -271,7 +271,7 @@ def main():
         if not rows:
             raise BanError("no cell is banned, which cannot be right for this kit")
 
-        # bases must be banned alike in every flavour
+        # check that every flavour bans the same cells
         bases = {}
         for name, tag, *_ in rows:
             bases.setdefault(CELL_NAME.match(name).group("base"), set()).add(tag)
@@ -297,7 +297,7 @@ def main():
         for row in sorted(rows):
             writer.writerow(row)
 
-    # summary by rule
+    # summarize by rule
     for rule in ("fractional_drive", "compound_inputs"):
         names = sorted({CELL_NAME.match(row[0]).group("base") for row in rows if row[2] == rule})
         print(f"ban_list: {rule}: {len(names)} cells in each of {len(FLAVOURS)} flavours: {' '.join(names)}")

@@ -146,7 +146,7 @@ def check_ban_list(list_path, reasons_path, platform, report):
     if names != sorted(set(names)):
         report.fault(f"{list_path} is not sorted or repeats a name")
 
-    # every name a cell of the kit, in its own flavour's LEF
+    # look up every name in its flavour's LEF
     macros = {}
     for flavour in FLAVOURS:
         lef = os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef")
@@ -166,7 +166,7 @@ def check_ban_list(list_path, reasons_path, platform, report):
             missing = sorted(set(FLAVOURS) - flavours)
             report.fault(f"{base} is banned in {sorted(flavours)} but not in {missing}")
 
-    # reasons for exactly the listed cells
+    # match the reasons to the list
     with open(reasons_path, newline="") as stream:
         rows = list(csv.reader(stream))
     if not rows or rows[0] != ["cell", "flavour", "rule", "inputs", "function"]:

@@ -29,12 +29,12 @@ $(ECO_KIT_DIR)/checked: eco/check_update.py $(ECO_KIT_FILES)
 	$(PYTHON3) eco/check_update.py --platform $(ECO_KIT_PLATFORM) --kit $(ECO_KIT_DIR)
 	@touch $@
 
-# every derivation and check must fail on its bad inputs
+# run the bad inputs, each of which a derivation or check must fail on
 kit-update-cases: kit-update
 	$(PYTHON3) tests/cases/kit_update/run_cases.py --platform $(ECO_KIT_PLATFORM) --kit $(ECO_KIT_DIR) \
 	  --out $(ECO_KIT_DIR)/cases
 
-# checks of the ECO's layout: no banned instance, and few changes beyond the replacements
+# check the ECO's layout for banned cells and for changes beyond the replacements
 PRE_DEF ?= $(BUILD)/layout/final.def
 POST_DEF ?= $(BUILD)/eco/layout/final.def
 POST_NETLIST ?= $(wildcard $(dir $(POST_DEF))final.v)

@@ -72,7 +72,7 @@ def late_rules(source, layers):
         text = line.strip()
         where = f"{source}:{number}"
 
-        # rows of a distance table
+        # scale the rows of a distance table
         if rows_left:
             match = ROW.match(text)
             if not match:

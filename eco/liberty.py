@@ -85,7 +85,7 @@ def _lines(path):
 def _events(path):
     """Yield (line number, event, text): a group opened with its header, an attribute, or a group closed."""
     for number, text in _lines(path):
-        # one statement a line is the common case
+        # take the common case of one statement a line
         last = text[-1]
         if last in "{};" and '"' not in text and sum(text.count(mark) for mark in "{};") == 1:
             body = text[:-1].strip()
