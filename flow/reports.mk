@@ -1,0 +1,40 @@
+# Layout reports for the run record
+
+REPORTS_DIR ?= $(LAYOUT_DIR)/reports
+ACTIVITY_DIR ?= $(BUILD)/ownchecks/power
+
+# The timing repair names every buffer that it adds for hold this way.
+HOLD_BUFFER_PATTERN = ^hold[0-9]+$$
+# stages ahead of the repair on the routed layout whose databases are kept
+HOLD_STAGES = cts route
+
+REPORTS_RUN = LAYOUT_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(REPORTS_DIR) HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)'
+REPORTS_PROGRESS = grep --line-buffered -E '^reports:|^Error|^ERROR'
+REPORTS_LAYOUT = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
+REPORTS_ACTIVITY = $(ACTIVITY_DIR)/busy_pins.saif $(ACTIVITY_DIR)/idle_pins.saif
+
+# stop on a missing input
+# $(call reports_need,FILES,HINT)
+define reports_need
+	@for file in $(1); do \
+	  [ -s $$file ] || { echo "layout-reports: FAIL, $$file is missing; $(2)"; exit 1; }; \
+	done
+endef
+
+.PHONY: layout-reports hold-buffer-reports
+layout-reports: hold-buffer-reports
+
+# hold buffers by stage and endpoint class, then their power in the workload's busy and idle windows
+hold-buffer-reports:
+	$(call reports_need,$(REPORTS_LAYOUT) $(foreach stage,$(HOLD_STAGES),$(LAYOUT_DIR)/$(stage).odb),make gds builds the layout)
+	$(call reports_need,$(REPORTS_ACTIVITY),the own check idle-power writes them on this layout)
+	@mkdir -p $(REPORTS_DIR)
+	@set -o pipefail; for stage in $(HOLD_STAGES); do \
+	  STAGE_DB=$(LAYOUT_DIR)/$$stage.odb OUT=$(REPORTS_DIR)/hold_buffers_$$stage.txt $(REPORTS_RUN) \
+	    $(PNR) flow/list_hold_buffers.tcl 2>&1 | tee $(REPORTS_DIR)/list_$$stage.log | $(REPORTS_PROGRESS) || exit 1; \
+	done
+	@set -o pipefail; $(REPORTS_RUN) SDC=$(SDC_FLOW) SHIFT_SDC=$(SDC_SHIFT) HOLD_STAGES='$(HOLD_STAGES)' \
+	  $(PNR) flow/report_hold_buffers.tcl 2>&1 | tee $(REPORTS_DIR)/hold_buffers.log | $(REPORTS_PROGRESS)
+	@set -o pipefail; $(REPORTS_RUN) SDC=$(SDC_FUNC) SAIF_SCOPE=$(TOP) \
+	  BUSY_SAIF=$(ACTIVITY_DIR)/busy_pins.saif IDLE_SAIF=$(ACTIVITY_DIR)/idle_pins.saif \
+	  $(PNR) flow/report_hold_power.tcl 2>&1 | tee $(REPORTS_DIR)/hold_power.log | $(REPORTS_PROGRESS)
