@@ -1,7 +1,9 @@
 # Layout reports for the run record
 
 REPORTS_DIR ?= $(LAYOUT_DIR)/reports
+SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/$(TOP)
 ACTIVITY_DIR ?= $(BUILD)/ownchecks/power
+PATH_COUNT = 10
 
 # The timing repair names every buffer that it adds for hold this way.
 HOLD_BUFFER_PATTERN = ^hold[0-9]+$$
@@ -13,6 +15,9 @@ REPORTS_PROGRESS = grep --line-buffered -E '^reports:|^Error|^ERROR'
 REPORTS_LAYOUT = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 REPORTS_ACTIVITY = $(ACTIVITY_DIR)/busy_pins.saif $(ACTIVITY_DIR)/idle_pins.saif
 
+# Sign-off's extraction of a corner (SS, FF) is read where sign-off ran on this very layout, else the flow's own.
+signoff_spef = $(if $(and $(wildcard $(SIGNOFF_RUN_DIR)/parasitics/$(1).spef),$(shell cmp -s $(SIGNOFF_RUN_DIR)/layout/final.def $(LAYOUT_DIR)/final.def && echo same)),$(SIGNOFF_RUN_DIR)/parasitics/$(1).spef,$(LAYOUT_DIR)/final.spef)
+
 # stop on a missing input
 # $(call reports_need,FILES,HINT)
 define reports_need
@@ -21,8 +26,8 @@ define reports_need
 	done
 endef
 
-.PHONY: layout-reports hold-buffer-reports
-layout-reports: hold-buffer-reports
+.PHONY: layout-reports hold-buffer-reports path-reports
+layout-reports: hold-buffer-reports path-reports
 
 # hold buffers by stage and endpoint class, then their power in the workload's busy and idle windows
 hold-buffer-reports:
@@ -38,3 +43,15 @@ hold-buffer-reports:
 	@set -o pipefail; $(REPORTS_RUN) SDC=$(SDC_FUNC) SAIF_SCOPE=$(TOP) \
 	  BUSY_SAIF=$(ACTIVITY_DIR)/busy_pins.saif IDLE_SAIF=$(ACTIVITY_DIR)/idle_pins.saif \
 	  $(PNR) flow/report_hold_power.tcl 2>&1 | tee $(REPORTS_DIR)/hold_power.log | $(REPORTS_PROGRESS)
+
+# worst setup paths by clock at the slow corner and worst hold paths at the fast corner, in each mode
+path-reports:
+	$(call reports_need,$(REPORTS_LAYOUT),make gds builds the layout)
+	@mkdir -p $(REPORTS_DIR)
+	@set -o pipefail; for run in func:slow:$(SDC_FUNC):$(call signoff_spef,SS) func:fast:$(SDC_FUNC):$(call signoff_spef,FF) \
+	  shift:slow:$(SDC_SHIFT):$(call signoff_spef,SS) shift:fast:$(SDC_SHIFT):$(call signoff_spef,FF); do \
+	  IFS=: read -r mode corner sdc spef <<< "$$run"; \
+	  MODE=$$mode CORNER=$$corner SDC=$$sdc SPEF=$$spef PATH_COUNT=$(PATH_COUNT) OUT=$(REPORTS_DIR)/paths_$${mode}_$$corner.rpt \
+	    $(REPORTS_RUN) $(PNR) flow/report_paths.tcl 2>&1 | tee $(REPORTS_DIR)/paths_$${mode}_$$corner.log \
+	    | $(REPORTS_PROGRESS) || exit 1; \
+	done
