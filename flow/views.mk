@@ -1,0 +1,133 @@
+# Hand-off views
+
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+VIEW_SIDES = pre_eco post_eco
+VIEW_PROGRESS = grep --line-buffered -E '^(views|pin_map|boundary|lef_check):|^Error|^ERROR'
+
+# layouts and extraction settings of each side
+# The post-ECO block is timed with the late rules that the ECO derives from the kit.
+VIEW_LAYOUT_pre_eco ?= $(LAYOUT_DIR)
+VIEW_LAYOUT_post_eco ?= $(BUILD)/eco/layout
+VIEW_RULES_pre_eco ?= $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_RULES_post_eco ?= $(BUILD)/eco/kit/rcx_late.rules
+VIEW_RC_pre_eco ?= $(PLATFORM_DIR)/setRC.tcl
+VIEW_RC_post_eco ?= $(BUILD)/eco/kit/setRC_late.tcl
+VIEW_TITLE_pre_eco = pre-ECO block
+VIEW_TITLE_post_eco = post-ECO block
+
+# the small views, which views/ keeps
+VIEW_SMALL = npe.lef $(foreach corner,$(VIEW_CORNERS),npe_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),npe_$(mode).sdc) npe_clocks.csv npe_pins.csv npe_pins.rst
+
+VIEW_SCRIPTS = flow/view_libraries.tcl flow/view_extract.tcl flow/view_lef.tcl flow/view_constraints.tcl \
+  flow/view_liberty.tcl flow/pin_map.py
+
+.PHONY: views views-commit views-check views-cases
+views: $(addprefix views-,$(VIEW_SIDES))
+views-check: $(addprefix views-check-,$(VIEW_SIDES))
+
+# $(call view_side,SIDE)
+define view_side
+VIEW_$(1) = $(VIEWS_DIR)/$(1)
+VIEW_RUN_$(1) = LAYOUT_DIR=$$(VIEW_LAYOUT_$(1)) VIEW_DIR=$$(VIEW_$(1))
+
+.PHONY: views-$(1) views-check-$(1)
+views-$(1): $$(addprefix $$(VIEW_$(1))/,$(VIEW_SMALL) npe.v npe.gds $(foreach corner,$(VIEW_CORNERS),npe_$(corner).spef))
+
+# Stop with a plain message where the layout or its rules are missing, rather than at a tool.
+$$(VIEW_$(1))/inputs.stamp: FORCE
+	@for file in $$(addprefix $$(VIEW_LAYOUT_$(1))/,final.odb final.def final.v final.gds) $$(VIEW_RULES_$(1)) $$(VIEW_RC_$(1)); do \
+	  test -f $$$$file || { echo "views: FAIL, the $$(VIEW_TITLE_$(1)) has no $$$$file"; exit 1; }; done
+	@mkdir -p $$(@D)/work
+	$$(call content_stamp,$(VIEW_SCRIPTS) $(SDC_FILES) $$(VIEW_RULES_$(1)) $$(VIEW_RC_$(1)) \
+	  $$(addprefix $$(VIEW_LAYOUT_$(1))/,final.odb final.def final.v final.gds),$(PNR) $$(VIEW_RUN_$(1)))
+
+$$(VIEW_$(1))/npe.spef: $$(VIEW_$(1))/inputs.stamp
+	@set -o pipefail; $$(VIEW_RUN_$(1)) VIEW_RULES=$$(VIEW_RULES_$(1)) VIEW_RC=$$(VIEW_RC_$(1)) $(PNR) flow/view_extract.tcl 2>&1 \
+	  | tee $$(VIEW_$(1))/work/extract.log | $(VIEW_PROGRESS)
+
+# One extraction serves every corner, because the kit has one set of rules.
+# The corners' files are hard links to it.
+$$(VIEW_$(1))/npe_%.spef: $$(VIEW_$(1))/npe.spef
+	ln -f $$< $$@
+
+$$(VIEW_$(1))/npe.lef: $$(VIEW_$(1))/inputs.stamp
+	@set -o pipefail; $$(VIEW_RUN_$(1)) $(PNR) flow/view_lef.tcl 2>&1 | tee $$(VIEW_$(1))/work/lef.log | $(VIEW_PROGRESS)
+
+$$(VIEW_$(1))/npe_%.lib: $$(VIEW_$(1))/npe.spef
+	@set -o pipefail; $$(VIEW_RUN_$(1)) VIEW_CORNER=$$* VIEW_SDC=$(SDC_FUNC) $(PNR) flow/view_liberty.tcl 2>&1 \
+	  | tee $$(VIEW_$(1))/work/liberty_$$*.log | $(VIEW_PROGRESS)
+
+# constraints and clock reference of each mode and corner
+$$(VIEW_$(1))/work/clocks_%.csv: $$(VIEW_$(1))/npe.spef
+	@set -o pipefail; $$(VIEW_RUN_$(1)) VIEW_MODE=$$(word 1,$$(subst _, ,$$*)) VIEW_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  VIEW_SDC=constraints/npe_$$(word 1,$$(subst _, ,$$*)).sdc $(PNR) flow/view_constraints.tcl 2>&1 \
+	  | tee $$(VIEW_$(1))/work/constraints_$$*.log | $(VIEW_PROGRESS)
+
+# The SDC of each mode is the one written at the slow corner.
+$$(VIEW_$(1))/npe_%.sdc: $$(VIEW_$(1))/work/clocks_%_SS.csv
+	cp $$(VIEW_$(1))/work/npe_$$*_SS.sdc $$@
+
+$$(VIEW_$(1))/npe_clocks.csv: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$$(VIEW_$(1))/work/clocks_$(mode)_$(corner).csv))
+	{ echo mode,corner,clock,mean_ps,reference_pin,early_ps,late_ps; cat $$^; } > $$@
+
+$$(VIEW_$(1))/npe_pins.csv $$(VIEW_$(1))/npe_pins.rst &: $$(addprefix $$(VIEW_$(1))/,npe.lef npe_func.sdc npe_shift.sdc npe_clocks.csv)
+	python3 flow/pin_map.py --lef $$(VIEW_$(1))/npe.lef --sdc $$(VIEW_$(1))/npe_func.sdc \
+	  --shift-sdc $$(VIEW_$(1))/npe_shift.sdc --clocks $$(VIEW_$(1))/npe_clocks.csv \
+	  --def $$(VIEW_LAYOUT_$(1))/final.def --title "$$(VIEW_TITLE_$(1))" \
+	  --csv $$(VIEW_$(1))/npe_pins.csv --rst $$(VIEW_$(1))/npe_pins.rst
+
+# netlist and GDS as the layout wrote them
+$$(VIEW_$(1))/npe.v: $$(VIEW_$(1))/inputs.stamp
+	cp $$(VIEW_LAYOUT_$(1))/final.v $$@
+
+$$(VIEW_$(1))/npe.gds: $$(VIEW_$(1))/inputs.stamp
+	cp $$(VIEW_LAYOUT_$(1))/final.gds $$@
+endef
+
+$(foreach side,$(VIEW_SIDES),$(eval $(call view_side,$(side))))
+
+# Copy the small views of every side that is built into views/, for a commit.
+views-commit:
+	@for side in $(VIEW_SIDES); do \
+	  if [ -f $(VIEWS_DIR)/$$side/npe_pins.rst ]; then \
+	    mkdir -p views/$$side; \
+	    for file in $(VIEW_SMALL); do cp $(VIEWS_DIR)/$$side/$$file views/$$side/; done; \
+	    echo "views: copied the small views of $$side into views/$$side"; \
+	  else echo "views: $$side is not built"; fi; \
+	done
+
+# Boundary check: each Liberty view against the flat block at its corner, and each SDC view
+# against the constraints at the slow corner.
+BOUNDARY_RUN = $(PNR) tests/views/check_boundary.tcl
+
+# $(call boundary_session,SIDE,KIND,MODE,CORNER)
+define boundary_session
+	@set -o pipefail; VIEW_DIR=$(VIEW_$(1)) BOUNDARY_OUT=$(VIEW_$(1))/check BOUNDARY_SIDE=$(2) BOUNDARY_MODE=$(3) \
+	  BOUNDARY_CORNER=$(4) $(BOUNDARY_RUN) 2>&1 | tee $(VIEW_$(1))/check/$(2)_$(3)_$(4).log | $(VIEW_PROGRESS)
+endef
+
+# $(call boundary_side,SIDE)
+define boundary_side
+views-check-$(1): views-$(1)
+	@mkdir -p $$(VIEW_$(1))/check
+	@python3 tests/views/check_lef.py --lef $$(VIEW_$(1))/npe.lef --def $$(VIEW_LAYOUT_$(1))/final.def
+	$(foreach corner,$(VIEW_CORNERS),$(call boundary_session,$(1),flat,func,$(corner))
+	$(call boundary_session,$(1),view,func,$(corner))
+	)$(call boundary_session,$(1),flat,shift,SS)
+	$(foreach mode,$(VIEW_MODES),$(call boundary_session,$(1),sdc,$(mode),SS)
+	)@echo "views: the boundary and SDC checks of the $$(VIEW_TITLE_$(1)) pass"
+endef
+
+$(foreach side,$(VIEW_SIDES),$(eval $(call boundary_side,$(side))))
+
+# Each check must fail on its bad input from tests/cases/views.
+VIEW_CASES = other-corner sdc-budget lef-open-layer
+.PHONY: $(addprefix views-case-,$(VIEW_CASES))
+views-cases: $(addprefix views-case-,$(VIEW_CASES))
+
+$(addprefix views-case-,$(VIEW_CASES)): views-case-%: views-pre_eco
+	@VIEW_DIR=$(VIEW_pre_eco) VIEW_LAYOUT=$(VIEW_LAYOUT_pre_eco) CASES_BUILD=$(VIEWS_DIR)/cases \
+	  BOUNDARY_RUN="$(BOUNDARY_RUN)" tests/cases/views/run.sh $*
