@@ -27,6 +27,7 @@ equiv: $(EQUIV_DIR)/equivalent
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/eco.mk
 include model/model.mk
 
 # The equivalence check takes the last netlist of the flow, which flow/layout.mk names once it places.
