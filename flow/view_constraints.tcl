@@ -12,13 +12,13 @@ foreach lib [corner_liberty_files $corner] {
   read_liberty $lib
 }
 read_db $layout_dir/final.odb
-read_spef $view_dir/npe.spef
+read_spef $view_dir/npe_$corner.spef
 
 # read the constraints as sign-off does, after the wires
 # The ports' loads and drivers are timed only once the wires are read again.
 set ::clock_tree_built 1
 read_sdc $sdc_file
-read_spef $view_dir/npe.spef
+read_spef $view_dir/npe_$corner.spef
 
 # write the constraints as the timer holds them
 # The written file sources nothing, so it reads without the sign-off's helper.

@@ -12,7 +12,7 @@ foreach lib [corner_liberty_files $corner] {
   read_liberty $lib
 }
 read_db $layout_dir/final.odb
-read_spef $view_dir/npe.spef
+read_spef $view_dir/npe_$corner.spef
 
 # read the functional constraints without the input drivers
 # A driving cell would be counted into every arc of the model, and the
@@ -20,7 +20,7 @@ read_spef $view_dir/npe.spef
 set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(VIEW_SDC)
-read_spef $view_dir/npe.spef
+read_spef $view_dir/npe_$corner.spef
 
 # write the model
 set model $view_dir/npe_$corner.lib

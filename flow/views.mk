@@ -14,6 +14,10 @@ VIEW_RULES_pre_eco ?= $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_RULES_post_eco ?= $(BUILD)/eco/kit/rcx_late.rules
 VIEW_RC_pre_eco ?= $(PLATFORM_DIR)/setRC.tcl
 VIEW_RC_post_eco ?= $(BUILD)/eco/kit/setRC_late.tcl
+# The views take the parasitics of the sign-off run of the same layout, so that they time the block
+# as the sign-off did. With no run named, they are extracted here as the flow extracts them.
+VIEW_SIGNOFF_pre_eco ?= $(BUILD)/signoff/$(TOP)
+VIEW_SIGNOFF_post_eco ?= $(BUILD)/signoff/$(TOP)_eco
 VIEW_TITLE_pre_eco = pre-ECO block
 VIEW_TITLE_post_eco = post-ECO block
 
@@ -21,8 +25,8 @@ VIEW_TITLE_post_eco = post-ECO block
 VIEW_SMALL = npe.lef $(foreach corner,$(VIEW_CORNERS),npe_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),npe_$(mode).sdc) npe_clocks.csv npe_pins.csv npe_pins.rst
 
-VIEW_SCRIPTS = flow/view_libraries.tcl flow/view_extract.tcl flow/view_lef.tcl flow/view_constraints.tcl \
-  flow/view_liberty.tcl flow/pin_map.py
+VIEW_SCRIPTS = flow/view_libraries.tcl flow/view_extract.tcl flow/view_parasitics.py flow/view_lef.tcl \
+  flow/view_constraints.tcl flow/view_liberty.tcl flow/pin_map.py
 
 .PHONY: views views-commit views-check views-cases
 views: $(addprefix views-,$(VIEW_SIDES))
@@ -42,8 +46,9 @@ $$(VIEW_$(1))/inputs.stamp: FORCE
 	  test -f $$$$file || { echo "views: FAIL, the $$(VIEW_TITLE_$(1)) has no $$$$file"; exit 1; }; done
 	@mkdir -p $$(@D)/work
 	$$(call content_stamp,$(VIEW_SCRIPTS) $(SDC_FILES) $$(VIEW_RULES_$(1)) $$(VIEW_RC_$(1)) \
-	  $$(addprefix $$(VIEW_LAYOUT_$(1))/,final.odb final.def final.v final.gds),$(PNR) $$(VIEW_RUN_$(1)))
+	  $$(addprefix $$(VIEW_LAYOUT_$(1))/,final.odb final.def final.v final.gds),$(PNR) $$(VIEW_RUN_$(1)) $$(VIEW_SIGNOFF_$(1)))
 
+ifeq ($$(VIEW_SIGNOFF_$(1)),)
 $$(VIEW_$(1))/npe.spef: $$(VIEW_$(1))/inputs.stamp
 	@set -o pipefail; $$(VIEW_RUN_$(1)) VIEW_RULES=$$(VIEW_RULES_$(1)) VIEW_RC=$$(VIEW_RC_$(1)) $(PNR) flow/view_extract.tcl 2>&1 \
 	  | tee $$(VIEW_$(1))/work/extract.log | $(VIEW_PROGRESS)
@@ -52,19 +57,17 @@ $$(VIEW_$(1))/npe.spef: $$(VIEW_$(1))/inputs.stamp
 # The corners' files are hard links to it.
 $$(VIEW_$(1))/npe_%.spef: $$(VIEW_$(1))/npe.spef
 	ln -f $$< $$@
+else
+$$(VIEW_$(1))/npe_%.spef: $$(VIEW_$(1))/inputs.stamp
+	@python3 flow/view_parasitics.py --run $$(VIEW_SIGNOFF_$(1)) --def $$(VIEW_LAYOUT_$(1))/final.def --corner $$* --out $$@
+endif
 
 $$(VIEW_$(1))/npe.lef: $$(VIEW_$(1))/inputs.stamp
 	@set -o pipefail; $$(VIEW_RUN_$(1)) $(PNR) flow/view_lef.tcl 2>&1 | tee $$(VIEW_$(1))/work/lef.log | $(VIEW_PROGRESS)
 
-$$(VIEW_$(1))/npe_%.lib: $$(VIEW_$(1))/npe.spef
+$$(VIEW_$(1))/npe_%.lib: $$(VIEW_$(1))/npe_%.spef
 	@set -o pipefail; $$(VIEW_RUN_$(1)) VIEW_CORNER=$$* VIEW_SDC=$(SDC_FUNC) $(PNR) flow/view_liberty.tcl 2>&1 \
 	  | tee $$(VIEW_$(1))/work/liberty_$$*.log | $(VIEW_PROGRESS)
-
-# constraints and clock reference of each mode and corner
-$$(VIEW_$(1))/work/clocks_%.csv: $$(VIEW_$(1))/npe.spef
-	@set -o pipefail; $$(VIEW_RUN_$(1)) VIEW_MODE=$$(word 1,$$(subst _, ,$$*)) VIEW_CORNER=$$(word 2,$$(subst _, ,$$*)) \
-	  VIEW_SDC=constraints/npe_$$(word 1,$$(subst _, ,$$*)).sdc $(PNR) flow/view_constraints.tcl 2>&1 \
-	  | tee $$(VIEW_$(1))/work/constraints_$$*.log | $(VIEW_PROGRESS)
 
 # The SDC of each mode is the one written at the slow corner.
 $$(VIEW_$(1))/npe_%.sdc: $$(VIEW_$(1))/work/clocks_%_SS.csv
@@ -87,7 +90,17 @@ $$(VIEW_$(1))/npe.gds: $$(VIEW_$(1))/inputs.stamp
 	cp $$(VIEW_LAYOUT_$(1))/final.gds $$@
 endef
 
+# constraints and clock reference of each mode and corner
+# $(call view_constraints,SIDE,MODE,CORNER)
+define view_constraints
+$$(VIEW_$(1))/work/clocks_$(2)_$(3).csv: $$(VIEW_$(1))/npe_$(3).spef
+	@set -o pipefail; $$(VIEW_RUN_$(1)) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=constraints/npe_$(2).sdc \
+	  $(PNR) flow/view_constraints.tcl 2>&1 | tee $$(VIEW_$(1))/work/constraints_$(2)_$(3).log | $(VIEW_PROGRESS)
+endef
+
 $(foreach side,$(VIEW_SIDES),$(eval $(call view_side,$(side))))
+$(foreach side,$(VIEW_SIDES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call view_constraints,$(side),$(mode),$(corner))))))
 
 # Copy the small views of every side that is built into views/, for a commit.
 views-commit:
