@@ -15,9 +15,9 @@ file mkdir $out_dir
 # The view is held to the flat block timed without the credit of the clock
 # path that a register shares with the reference register, because the view
 # has no clock path inside to share. The tolerance covers the interpolation
-# of the view's tables between their slew and load points, about 1 ps, and
-# lies well below the error of a view of another corner or of one with the
-# input driver counted into its arcs, 10 ps and more.
+# of the view's tables between their slew and load points, up to 1.7 ps on
+# the routed block, and lies well below the error of a view of another
+# corner or of one with the input driver counted into its arcs, 10 ps and more.
 set tolerance 3.0
 
 # The reset pins are bounded by a largest delay that leaves out the clock
