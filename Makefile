@@ -27,6 +27,7 @@ equiv: $(EQUIV_DIR)/equivalent
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/views.mk
 -include flow/eco.mk
 include model/model.mk
 
