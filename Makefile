@@ -29,6 +29,8 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/views.mk
 -include flow/eco.mk
+-include flow/reports.mk
+-include eco/kit_update.mk
 include model/model.mk
 
 # The equivalence check takes the last netlist of the flow, which flow/layout.mk names once it places.
@@ -72,15 +74,19 @@ ci-early: $(LAYOUT_DIR)/place.def
 	$(SIGNOFF) --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/early
 
 # Sign-off: every stage from the RTL to the GDS, then the whole run in both modes at every corner,
-# then the project's own checks on the same layout. Both always run; the target fails if either fails.
+# then the project's own checks on the same layout, then each own check on its bad inputs, which must fail.
+# All three always run; the target fails if any fails.
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--release holds the run to the release bars.
 .PHONY: signoff power-sources
 SIGNOFF_RECORD ?=
-signoff: $(LAYOUT_DIR)/final.gds power-sources
+SIGNOFF_FLAGS ?=
+signoff: $(LAYOUT_DIR)/final.gds power-sources views-pre_eco
 	@echo "signoff: $(TOP) from $(LAYOUT_DIR)/final.def and final.gds"
 	@status=0; \
-	$(SIGNOFF) $(if $(SIGNOFF_RECORD),--record) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory -f tests/checks.mk own-checks || status=1; \
+	$(MAKE) --no-print-directory -f tests/checks.mk check-cases || status=1; \
 	exit $$status
 
 # The feed points in the sign-off configuration must be those that the power grid stage wrote.

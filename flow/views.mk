@@ -14,10 +14,11 @@ VIEW_RULES_pre_eco ?= $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_RULES_post_eco ?= $(BUILD)/eco/kit/rcx_late.rules
 VIEW_RC_pre_eco ?= $(PLATFORM_DIR)/setRC.tcl
 VIEW_RC_post_eco ?= $(BUILD)/eco/kit/setRC_late.tcl
-# The views take the parasitics of the sign-off run of the same layout, so that they time the block
-# as the sign-off did. With no run named, they are extracted here as the flow extracts them.
-VIEW_SIGNOFF_pre_eco ?= $(BUILD)/signoff/$(TOP)
-VIEW_SIGNOFF_post_eco ?= $(BUILD)/signoff/$(TOP)_eco
+# The views are extracted here as the flow extracts them, so that they are built ahead of the sign-off
+# run whose rebuilt check compares them with views/. VIEW_SIGNOFF_SIDE=RUN_FOLDER takes the parasitics
+# of a finished sign-off run of the same layout instead.
+VIEW_SIGNOFF_pre_eco ?=
+VIEW_SIGNOFF_post_eco ?=
 VIEW_TITLE_pre_eco = pre-ECO block
 VIEW_TITLE_post_eco = post-ECO block
 
