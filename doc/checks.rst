@@ -185,3 +185,131 @@ Case                   Check               Bad input                            
 The ``idle-swapped`` case runs the whole idle power check on the layout
 first, which takes about a minute of the total, and needs both of its power
 reports.
+
+Mutant survivors
+----------------
+
+Sign-off's mutants check left four survivors in run r07, with its fixed
+draw. None of them changes a port in any of the twelve bench runs, and none
+can be caught by a bench assertion either: sign-off's design check fails a
+testbench that refers into ``dut`` or binds to a module, and the mutant runs
+simulate a flattened netlist in which the RTL modules no longer exist. Each
+survivor is therefore answered by an equivalence proof of its unit, or left
+open.
+
+====== ========================================= =================================== =============================
+Mutant Place                                     Change                              Outcome
+====== ========================================= =================================== =============================
+25     ``npe_dedup.sv`` line 435, entry 31       ``copy_select[31] &                 open
+                                                 entry_error[31]`` stuck at 0 in
+                                                 ``copy_error``
+29     ``npe_dedup_entry.sv`` line 162, entry 5  ``!header_valid`` inverted in       proved, no rule
+                                                 ``header_enable``                   (``entry_header``)
+30     ``npe_dedup_entry.sv`` line 174, entry 0  the lost read's mask ``8'd0``       proved under rules 1 and 2
+                                                 becomes ``8'h40``                   (``entry_mask``)
+99     ``npe_decoder_frontier.sv`` line 336      ``control_load`` stuck at 1         proved, no rule
+                                                                                     (``frontier_gate``)
+====== ========================================= =================================== =============================
+
+Running the proofs
+~~~~~~~~~~~~~~~~~~
+
+``make formal`` runs every proof and ``make formal-cases`` every failing
+case, from ``tests/formal/formal.mk``. ``tests/formal/prove.sh NAME`` runs
+one of them. Results go to ``build/formal/NAME`` (or ``FORMAL_DIR``), and
+each run ends with ``RESULT formal_NAME PASS`` or ``FAIL``. A proof passes
+only when the prover proves it within ten minutes. A case passes only when
+the prover finds a counterexample, so a time-out or a tool error never
+passes. You need Yosys with its SystemVerilog reader, SymbiYosys, ABC and
+z3.
+
+The script copies the unit's RTL twice and applies the mutant, a patch in
+``tests/formal/``, to the second copy. Both copies are read without their
+assertions. Clock gates use a model of the kit's ICG cell (a latch that is
+open while the clock is low, and an AND), and the clock is a free input.
+The frontier's macros are cut out. Their pins become outputs of the unit,
+and their read data an input that both copies share, which is sound because
+equal pins give equal read data. The two copies form a miter with shared
+inputs and a start of zeros, which asserts that every output is equal. The
+registers that must agree are compared as outputs too, because the prover
+needs them to close the proof. The prover runs property-directed
+reachability, and z3 replays every counterexample.
+
+Cuts and rules
+~~~~~~~~~~~~~~
+
+Mutant 99 only adds clock edges to the frontier's control registers. While
+``control_load`` is low, every one of them loads its own value except
+``read_pending_odd``, which is read only while ``read_pending`` is high. The
+proof compares every register but that one and the control gate's latch.
+
+Mutants 29 and 30 change an entry's ``base`` and ``mask`` registers. The
+entry proofs compare these only where the tracker can read them: when the
+entry is ready to decode (``owner_ready`` or ``waiter_ready``) and has no
+error. The rest of the path is covered as follows.
+
+* The tracker reads ``base`` and ``mask`` only in its decode tree, which
+  loads ``dec_base``, ``dec_mask`` and ``dec_error`` together from the
+  lowest ready entry. With the entry proof, the two designs' ``dec_base``
+  and ``dec_mask`` can then differ only while ``dec_error`` is high. This
+  step is read from the RTL, not proved.
+* ``children_error`` proves that child generation gives the same outputs
+  when another base and mask come with a header whose ``dec_error`` is
+  high, where the frontier reads them: ``push_base`` while ``push_count`` is
+  not zero, and each offset of a candidate or a pushed child.
+* ``frontier_reads`` proves that the frontier's outputs do not depend on
+  those fields otherwise. The decoder connects the header fields only to
+  child generation, and the push fields only to the frontier.
+
+The rules are assumptions on the inputs of one entry, which the tracker
+guarantees.
+
+==== ============================================== ==================================================
+Rule Assumption                                     Reason
+==== ============================================== ==================================================
+1    ``test_enable`` is low                         It is ``scan_en``, which is 0 in functional mode
+                                                    (Node prefetch engine interface, Clocks and
+                                                    resets). In scan shift every gate is open.
+2    no ``beat0_take`` while ``fab_lost`` is high   ``beat0_take`` is ``beat0_pop``, which needs
+                                                    ``ret_ready``, and ``ret_ready`` is low while
+                                                    ``fab_lost`` is high
+==== ============================================== ==================================================
+
+Mutant 25 removes entry 31's error from ``err_valid``, which sets the walk's
+read error flag. Every copy written with an error belongs to a walk that
+also decodes the same header, with ``dec_error`` high, and a walk ends only
+after all its headers have passed child generation, which sets the same
+flag through ``header_read_error``. The flag is read only when the walk
+ends, so no output changes. No smaller unit than the tracker and the
+decoder together shows this, because the flag is set at different times
+until the walk ends. Their miter would hold about 18,000 flip-flops (4,398
+in the tracker and 4,612 in the decoder, without the macros, for each
+copy), which was not attempted, so the mutant stays open.
+
+Results
+~~~~~~~
+
+The times come from one run of ``make -j4 formal formal-cases`` on the RTL
+frozen at dd3bf37, which took 3 min 19 s in all.
+
+======================= ============================================= ============ =========
+Target                  Gate copy                                     Result       Time
+======================= ============================================= ============ =========
+``frontier_gate``       mutant 99                                     proved       198 s
+``entry_header``        mutant 29                                     proved       1 s
+``entry_mask``          mutant 30                                     proved       1 s
+``children_error``      another base and mask with an error           proved       67 s
+``frontier_reads``      other unread push fields                      proved       195 s
+``frontier_gate_bad``   ``control_load`` without ``req_valid_q``      refuted      49 s
+``entry_header_bad``    ``header_enable`` without ``header_take``     refuted      1 s
+``entry_mask_bad``      mask bit 6 inverted on every header           refuted      1 s
+``entry_mask_free``     mutant 30 without rule 2                      refuted      2 s
+``entry_mask_scan``     mutant 30 without rule 1                      refuted      1 s
+``children_error_bad``  another base and mask on every header         refuted      5 s
+``frontier_reads_bad``  other push fields on every push               refuted      7 s
+======================= ============================================= ============ =========
+
+The bad patches stand in ``tests/cases/formal/``. Sign-off does not read
+these proofs, so its mutants check still lists the four survivors. Its run
+with ``--only bench,mutants`` on commit 70b4f59 gave the same four, with 27
+of 30 (90%) and 19 of 20 (95%) caught.
