@@ -31,6 +31,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/reports.mk
 -include eco/kit_update.mk
+include tests/formal/formal.mk
 include model/model.mk
 
 # The equivalence check takes the last netlist of the flow, which flow/layout.mk names once it places.
