@@ -58,7 +58,7 @@ proc report_eco_slack {report title} {
   } {
     set setup [scene_slack $scene max]
     set hold [scene_slack $scene min]
-    set failing [llength [find_timing_paths -path_delay min -scenes $scene -slack_max -0.001 \
+    set failing [llength [find_timing_paths -path_delay min -corner $scene -slack_max -0.001 \
       -group_path_count 100000 -endpoint_path_count 1]]
     set line [format "%-6s %-8s %10s %10s %10d" $mode $corner $setup $hold $failing]
     puts $report $line
@@ -70,7 +70,7 @@ proc report_eco_slack {report title} {
 
 # worst slack of a scene, or of every scene, setup (max) or hold (min)
 proc scene_slack {scene side} {
-  set scenes [expr {$scene eq "all" ? {} : [list -scenes $scene]}]
+  set scenes [expr {$scene eq "all" ? {} : [list -corner $scene]}]
   set paths [find_timing_paths -path_delay $side {*}$scenes -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     return none

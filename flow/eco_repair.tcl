@@ -24,25 +24,26 @@ set nets_before [note_nets]
 remove_fillers
 global_route -start_incremental
 
-# repair setup by sizing alone, then hold
-# Cells keep their places and pins here, so that the repair changes as few
-# signed-off cells as it can. Only the cells it adds or resizes are
-# legalized after it. Hold repair pads only the ends under the margin,
-# since the router would else pad every narrow end against coupling, which
-# took 1,670 buffers on a layout that met the margin.
-set repair_options {-skip_cell_moves -skip_placing_again}
-repair_timing -setup -setup_margin 0 -sequence size {*}$repair_options
-repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only {*}$repair_options
+# repair setup by sizing alone
+repair_timing -setup -setup_margin 0 -sequence sizeup
+
+# repair hold only where an end misses the margin
+# The repair also pads ends that meet the margin narrowly, against
+# coupling: in a trial on the r07 layout it added 1,670 buffers where no end
+# missed the margin.
+if {[scene_slack all min] < $routed_hold_margin} {
+  repair_timing -hold -hold_margin $routed_hold_margin
+}
 report_eco_slack $report "After sizing and hold repair, estimated"
 
-# repair what sizing left with buffers too
+# repair what sizing left with pin swaps and buffers
 if {[scene_slack all max] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_remap {*}$repair_options
+  repair_timing -setup -setup_margin 0 -sequence sizeup,swap,buffer
 }
 
-# legalize the new and resized cells alone
+# legalize the new and changed cells alone
 set changes [changed_cells $before]
-legalize_only [concat [dict get $changes added] [dict get $changes resized]]
+legalize_only [concat {*}[dict values $changes]]
 set changes [changed_cells $before]
 set nets [unroute_changed $nets_before [concat {*}[dict values $changes]]]
 foreach kind {added removed resized moved} {
