@@ -51,7 +51,7 @@ proc read_late_wires {spef} {
 # write worst setup and hold slack of each mode and corner
 proc report_eco_slack {report title} {
   puts $report $title
-  puts $report [format "%-6s %-8s %10s %10s %10s" mode corner setup hold "hold ends"]
+  puts $report [format "%-6s %-8s %10s %10s %10s" mode corner setup hold "hold misses"]
   foreach {mode corner scene} {
     func slow slow func typical typical func fast fast
     shift slow shift_slow shift typical shift_typical shift fast shift_fast
