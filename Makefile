@@ -28,9 +28,9 @@ equiv: $(EQUIV_DIR)/equivalent
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/views.mk
+-include eco/kit_update.mk
 -include flow/eco.mk
 -include flow/reports.mk
--include eco/kit_update.mk
 include tests/formal/formal.mk
 include model/model.mk
 
@@ -93,3 +93,14 @@ signoff: $(LAYOUT_DIR)/final.gds power-sources views-pre_eco
 # The feed points in the sign-off configuration must be those that the power grid stage wrote.
 power-sources: $(LAYOUT_DIR)/pdn.odb
 	@python3 flow/check_power_sources.py --config signoff/$(TOP).toml $(LAYOUT_DIR)/ir/VDD.sources.toml $(LAYOUT_DIR)/ir/VSS.sources.toml
+
+# Release: the signed-off block and the post-ECO block, each held to the release bars and followed by
+# its own checks, then the mutant proofs. All always run; the target fails if any fails.
+.PHONY: release
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory formal formal-cases || status=1; \
+	echo "release: $$([ $$status = 0 ] && echo pass || echo FAIL)"; \
+	exit $$status

@@ -45,20 +45,21 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/eco_gds.stamp $(ECO_LAYOUT_DIR)/f
 	  | tee $(ECO_LAYOUT_DIR)/gds.log | $(ECO_PROGRESS)
 
 # Sign-off of the ECO's layout, then the project's own checks and the two
-# ECO checks on the same layout. All three always run; the target fails if
-# any fails.
+# ECO checks on the same layout, then the kit update's and the ECO's bad
+# inputs, which must fail. All always run; the target fails if any fails.
 ECO_SIGNOFF = signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) \
   -D layout=$(ECO_LAYOUT_DIR) -D signed_off=$(ECO_START_DIR) -D kit_update=$(ECO_KIT_DIR)
 ECO_OWN_CHECKS = NETLIST=$(ECO_LAYOUT_DIR)/final.v DEF=$(ECO_LAYOUT_DIR)/final.def OWNCHECKS_BUILD=$(BUILD)/eco/ownchecks
 
-signoff-eco: $(ECO_LAYOUT_DIR)/final.gds $(ECO_START_DIR)/final.def
+signoff-eco: $(ECO_LAYOUT_DIR)/final.gds $(ECO_START_DIR)/final.def views-post_eco
 	@python3 flow/check_power_sources.py --config signoff/$(TOP)_eco.toml \
 	  $(ECO_START_DIR)/ir/VDD.sources.toml $(ECO_START_DIR)/ir/VSS.sources.toml
 	@echo "signoff-eco: $(TOP) after the ECO, from $(ECO_LAYOUT_DIR)/final.def and final.gds"
 	@status=0; \
-	$(ECO_SIGNOFF) $(if $(SIGNOFF_RECORD),--record) || status=1; \
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	$(ECO_OWN_CHECKS) $(MAKE) --no-print-directory -f tests/checks.mk own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks PRE_DEF=$(ECO_START_DIR)/final.def POST_DEF=$(ECO_LAYOUT_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory kit-update-cases eco-cases || status=1; \
 	exit $$status
 
 # The replacement stage must stop on a banned cell that it cannot replace,

@@ -117,3 +117,24 @@ start = "$signed_off/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["_*_"]
 reason = "banned gates that synthesis named _N_ are replaced by wider cells or gate pairs, which the legalizer places beside their old sites"
+
+# Hand-off views of the post-ECO block that views/ keeps, held equal to the ones that make views builds from this layout
+[[rebuilt]]
+committed = "views/post_eco/npe.lef"
+built = "build/views/post_eco/npe.lef"
+
+[[rebuilt]]
+committed = "views/post_eco/*.lib"
+built = "build/views/post_eco/*.lib"
+
+[[rebuilt]]
+committed = "views/post_eco/*.sdc"
+built = "build/views/post_eco/*.sdc"
+
+[[rebuilt]]
+committed = "views/post_eco/*.csv"
+built = "build/views/post_eco/*.csv"
+
+[[rebuilt]]
+committed = "views/post_eco/*.rst"
+built = "build/views/post_eco/*.rst"
