@@ -1,5 +1,5 @@
 Node prefetch engine interface
-=============================
+==============================
 
 The node prefetch engine (``npe``) takes treelet descriptors from the SMs,
 walks each treelet breadth-first, reads the 64-byte nodes from L2 over AXI
@@ -63,19 +63,19 @@ After a core reset the engine clears all 256 sets of the residency table
 both sides (about 8 core cycles after the later of the two internal resets
 ends).
 
-================= ======================== ======================================
-Port              During reset             First cycle after reset
-================= ======================== ======================================
-``dsc_ready``     0 (core reset)           0 until the residency sweep is done
-``cpl_valid``     0 (core reset)           0
-``smem_valid``    0 (core reset)           0; the engine holds 8 credits
-``axi_arvalid``   0 (fabric reset); after  0
+================= ========================== ======================================
+Port              During reset               First cycle after reset
+================= ========================== ======================================
+``dsc_ready``     0 (core reset)             0 until the residency sweep is done
+``cpl_valid``     0 (core reset)             0
+``smem_valid``    0 (core reset)             0; the engine holds 8 credits
+``axi_arvalid``   0 (fabric reset); after    0
                   core reset alone only a
                   pending AR completes
-``axi_rready``    0 (fabric reset); 1 while 0 after fabric reset
+``axi_rready``    0 (fabric reset); 1 while  0 after fabric reset
                   dropping old beats after
                   core reset alone
-================= ======================== ======================================
+================= ========================== ======================================
 
 A transfer offered in the first cycle after a reset ends (``dsc_valid``,
 ``cpl_ready``, ``smem_credit``, ``axi_arready``, ``axi_rvalid``) is not
