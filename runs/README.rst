@@ -17,6 +17,7 @@ r04    31d15a3   sign-off   +129.1 ps    +101.3 ps    0            +4.0 ps  none
 r05    15c3a4c   sign-off   >= +53.0 ps  +53.0 ps     0            +9.0 ps  none     0     11,847 um2
 r06    53aeb01   stopped    --           --           --           --       --       --    --
 r07    dd3bf37   sign-off   +85.3 ps     >= +85.3 ps  0            +8.4 ps  none     0     12,029 um2
+r08    70b4f59   sign-off   +85.3 ps     >= +85.3 ps  0            +8.4 ps  none     0     12,029 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -42,3 +43,8 @@ Records
   with the timing repair stage on the routed layout and the nested clock
   gates; SIGNOFF PASS and every own check passed. Its worst setup path is
   on ``core_clk``, so the fabric figure is a bound.
+* ``r08_closure_signoff/record.rst``: the frozen block again from a clean
+  checkout, with the outline goal, the exact rate figure, the rebuilt
+  views and the own checks' bad inputs; SIGNOFF PASS on a layout
+  bit-identical to r07's. It holds the supply drop's maps and cause, the
+  hold buffers by endpoint class and the worst paths of each mode.

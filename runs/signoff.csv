@@ -1,5 +1,7 @@
 name,figure,value
+npe,bench_busy_cycles,3000
 npe,bench_busy_end_ns,5783
+npe,bench_busy_nodes,1500
 npe,bench_busy_start_ns,2255
 npe,bench_cycles,8422
 npe,bench_idle_end_ns,9905
