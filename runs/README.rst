@@ -18,6 +18,7 @@ r05    15c3a4c   sign-off   >= +53.0 ps  +53.0 ps     0            +9.0 ps  none
 r06    53aeb01   stopped    --           --           --           --       --       --    --
 r07    dd3bf37   sign-off   +85.3 ps     >= +85.3 ps  0            +8.4 ps  none     0     12,029 um2
 r08    70b4f59   sign-off   +85.3 ps     >= +85.3 ps  0            +8.4 ps  none     0     12,029 um2
+r09    b46b559   late RC    +77.8 ps     >= +77.8 ps  0            +8.5 ps  --       --    12,029 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -48,3 +49,6 @@ Records
   views and the own checks' bad inputs; SIGNOFF PASS on a layout
   bit-identical to r07's. It holds the supply drop's maps and cause, the
   hold buffers by endpoint class and the worst paths of each mode.
+* ``r09_eco_start/record.rst``: the layout of r08 under the late kit
+  update before the ECO: 5,913 banned instances by cell, and the sign-off's
+  slack in both modes at every corner with the late extraction rules.
