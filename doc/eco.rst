@@ -239,6 +239,54 @@ line, and runs as the last step of ``make kit-update``. It fails when:
 On the kit it reports 185, 331, 416 and 514 raised values on M1, M2, M3 and
 M4, and 9,656 other numbers identical.
 
+ECO stages
+----------
+
+``make eco`` runs two stages on the signed-off database
+(``build/layout/final.odb``) and writes the post-ECO layout into
+``build/eco/layout/``. Both stages read the ban list and the late RC files
+of ``make kit-update``, and bar every banned cell (with the flow's own
+don't-use list) from every repair.
+
+``flow/eco_replace.tcl`` times the signed-off layout with the late RC in
+both modes at SS, TT and FF, then replaces each banned instance at its
+place:
+
+* an xp inverter becomes ``INVx1`` and ``HB1xp67`` becomes ``BUFx2``, of
+  the same flavour, in place and under the same name;
+* an inverting compound gate with a non-inverting twin of the same pins
+  (``AO221`` for ``AOI221``, ``OA33`` for ``OAI33`` and so on) takes the
+  twin's smallest legal size under the same name and drives a new inverter
+  ``eco_*_inv``;
+* a gate without such a twin (``OAI322``, ``OAI321``, ``OAI32``,
+  ``OAI311``, ``AOI311``, ``AOI321``) becomes a legal pair of gates,
+  ``eco_*_a`` and ``eco_*_b``.
+
+Each twin and pair was checked by truth table against the kit's Liberty
+functions. A banned cell that has no replacement stops the stage
+(``make eco-cases`` shows that on a ban list that also bars
+``NAND2xp33``). Every other cell is locked while the new and changed cells
+are legalized, only the nets whose pins changed are routed again, and the
+stage stops on any router violation. It writes ``replaced.csv``.
+
+``flow/eco_repair.tcl`` times the result with the late RC and repairs with
+the fewest changes. Setup is repaired by sizing alone. Hold is repaired
+only when an end misses the flow's 6 ps margin, because the repair
+otherwise pads every narrow end (1,670 buffers in a trial, where no end
+missed). Buffers and pin swaps come in only if sizing leaves setup
+negative. Changed cells are legalized, their nets routed again, and the
+layout is filled and written with its netlist and a SPEF extracted with
+the late rules. The GDS is merged as for the pre-ECO block.
+
+The sign-off configuration ``signoff/npe_eco.toml`` includes the same
+locked limits, extracts every corner with ``rcx_late.rules``, and freezes
+the ports, pins, pin order, outline, clock tree and placement of the
+signed-off layout (``[frozen]``). Its ``except`` list frees only the
+synthesized gates (``_N_``), which are the only cells that the replacement
+moves or removes. ``make signoff-eco`` runs that sign-off, then the own
+checks and both ECO checks on the post-ECO layout, then the bad inputs of
+the kit update and the ECO.
+
 ECO checks
 ----------
 

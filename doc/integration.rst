@@ -175,20 +175,22 @@ there. The protocols of every group are in *Node prefetch engine interface*,
 section Ports.
 
 The pin map gives every port on its own line. ``make views`` writes one for
-each block into ``views/pre_eco/`` and ``views/post_eco/``, with these
-columns:
+each block (``npe_pins.csv``, and ``npe_pins.rst`` grouped by port), which
+``views/pre_eco/`` and ``views/post_eco/`` keep, with these columns:
 
-============= =================================================================
-Column        Contents
-============= =================================================================
-port          Port name, one bit per line
-direction     Input or output
-edge          Die edge that the pin lies on
-layer         Metal layer of the pin
-location      Location of the pin, in um from the origin of the block
-clock         Clock that the port is timed against, if any
-budget        External delay that the constraints give the port
-============= =================================================================
+=============== ===============================================================
+Column          Contents
+=============== ===============================================================
+port            Port name, one bit per line
+direction       Input or output
+edge            Die edge that the pin lies on
+layer           Metal layer of the pin
+x_um, y_um      Location of the pin's centre, in um from the origin of the block
+clock           Clock that the port is timed against, if any
+budget_ps       External delay that the constraints give the port in func
+note            How the budget counts, where that is not plain
+shift_budget_ps External delay in the shift mode
+=============== ===============================================================
 
 Power
 -----
@@ -296,12 +298,37 @@ Pin map            The table of ports above
 
 Each Liberty abstract is written in a session of its own, with only that
 corner's libraries loaded and without a driving cell on the inputs, so that
-no outside driver is counted into its arcs. Each SDC reads without any
-outside file. The small views are committed in ``views/pre_eco/`` and
-``views/post_eco/``, and the rebuilt check of the sign-off holds each of
-them equal to a fresh build. A boundary check compares each Liberty abstract
-with the flat extracted timing of the block and fails where they differ by
-more than its tolerance.
+no outside driver is counted into its arcs. The abstracts hold the
+functional mode. Their setup and hold arcs carry the block's derates and
+their clock-to-output arcs do not, so apply your own 5% derate of cell
+delays. The budgets count from the clock arrival at one reference register
+inside the block, and ``npe_clocks.csv`` gives that arrival for every mode
+and corner. The views are timed with the flow's extraction, with the kit's
+rules for the pre-ECO block and the late rules for the post-ECO block.
+Each SDC reads without any outside file.
+
+The small views (LEF, Liberty, SDC, clock reference and pin map) are
+committed in ``views/pre_eco/`` and ``views/post_eco/``, and the rebuilt
+check of the sign-off holds each of them equal to a fresh build (runs r08
+and r10). The GDS, netlist and SPEF are built by ``make views``.
+``make views-check`` places each Liberty abstract alone in a top, applies
+the same budgets and compares the worst setup and hold of each port group
+with the flat block (full netlist and SPEF) at the same corner. The
+tolerance is 3 ps, which covers the interpolation of the views' tables. It
+fails on the fast corner's view checked at SS, which is off by 11 ps or
+more (``make views-cases``). ``views/README.rst`` gives the details.
+
+============= ============= ============= ==================== ==================
+Block, corner Worst setup,  Worst hold,   Largest difference   Layout
+              view (ps)     view (ps)     to flat timing (ps)
+============= ============= ============= ==================== ==================
+pre-ECO SS    +110.0        +45.3         1.3                  r08
+pre-ECO TT    +212.9        +22.9         1.4                  r08
+pre-ECO FF    +260.2        +10.6         1.0                  r08
+post-ECO SS   +95.1         +46.1         1.3                  r10
+post-ECO TT   +211.6        +23.2         1.4                  r10
+post-ECO FF   +259.2        +10.7         1.0                  r10
+============= ============= ============= ==================== ==================
 
 Late kit update
 ---------------
