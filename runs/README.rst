@@ -5,7 +5,9 @@ One row for each run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and the constraints' uncertainty; before the
 clock tree it uses ideal clocks. Hold slack is at the fast corner (FF).
 Area is the standard-cell area without taps and macros. A dash means that
-the stage was not reached.
+the stage was not reached. Stage "late RC" times a signed-off layout with the
+late kit update's extraction rules, and "ECO" is the sign-off of the layout
+after the ECO, with those rules.
 
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 Run    Commit    Stage      WNS core     WNS fabric   TNS          Hold     Overflow DRC   Cell area
@@ -19,6 +21,7 @@ r06    53aeb01   stopped    --           --           --           --       --  
 r07    dd3bf37   sign-off   +85.3 ps     >= +85.3 ps  0            +8.4 ps  none     0     12,029 um2
 r08    70b4f59   sign-off   +85.3 ps     >= +85.3 ps  0            +8.4 ps  none     0     12,029 um2
 r09    b46b559   late RC    +77.8 ps     >= +77.8 ps  0            +8.5 ps  --       --    12,029 um2
+r10    badc874   ECO        +22.3 ps     >= +22.3 ps  0            +9.0 ps  none     0     12,401 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -52,3 +55,7 @@ Records
 * ``r09_eco_start/record.rst``: the layout of r08 under the late kit
   update before the ECO: 5,913 banned instances by cell, and the sign-off's
   slack in both modes at every corner with the late extraction rules.
+* ``r10_eco_signoff/record.rst``: the ECO of the late kit update on the
+  signed-off layout and its sign-off with the late rules; SIGNOFF PASS, no
+  banned instance, one cell changed beyond the replacements, and every own
+  check passed.
