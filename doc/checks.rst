@@ -10,6 +10,16 @@ line, ``RESULT key PASS figure`` or ``RESULT key FAIL reason``. It exits
 non-zero when its target is missed and also when it cannot run, for example
 on a missing file, a line that it cannot read or a simulation that crashed.
 
+Beside these, three groups of own checks cover the hand-off and the late
+kit update. The views' boundary check (``make views-check``) compares each
+Liberty abstract with the flat block, as ``views/README.rst`` describes.
+The two ECO checks (``make eco-checks``) find no banned instance in the
+post-ECO layout and bound the cells that the ECO changes beyond its
+replacements, and ``make kit-update`` checks the derived kit files against
+the kit, as *Late kit update* (the ECO document) describes. ``make
+signoff-eco`` runs the checks of this document and the ECO checks on the
+post-ECO layout.
+
 Running the checks
 ------------------
 

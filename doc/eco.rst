@@ -353,5 +353,38 @@ a recorded replacement of a cell that is not banned ``check_changes.py``
 a layout without its record of replacements         ``check_changes.py``
 =================================================== ===================
 
-Not yet run: both ECO checks on a post-ECO layout, and the sign-off with
-the late rules.
+``make eco-cases`` runs the replacement stage with ``NAND2xp33`` banned too
+and passes only when the stage stops on it.
+
+Results
+-------
+
+Run r09 timed the signed-off layout with the late rules before any change,
+and run r10 signed off the post-ECO layout with them (SIGNOFF PASS, every
+own check and both ECO checks passed). Slack is the sign-off's, in ps.
+
+===================================== =============== ===============
+Figure                                Before the ECO  After the ECO
+                                      (r09)           (r10)
+===================================== =============== ===============
+Banned instances                      5,913           0
+Standard cells                        75,672          78,632
+Changed beyond the replacements       --              1 (0.00%)
+Setup func SS / TT / FF               +77.8 / +208.1  +22.3 / +208.1
+                                      / +255.3        / +255.8
+Hold func SS / TT / FF                +37.1 / +20.8   +37.1 / +20.9
+                                      / +8.5          / +9.0
+Setup shift SS / TT / FF              +4,741.7 /      +4,742.0 /
+                                      +4,812.5 /      +4,812.7 /
+                                      +4,853.8        +4,854.0
+Hold shift SS / TT / FF               +25.9 / +20.3   +25.9 / +20.4
+                                      / +8.5          / +9.0
+Static drop VDD / VSS                 not run         0.80% / 1.53%
+===================================== =============== ===============
+
+The replacements add a stage to each replaced path: the worst setup path at
+SS, through replaced gates into the walk-start block counters, keeps
+22.3 ps. Their record (``replaced.csv``) and the sign-off's ``frozen``
+check show that the ports, pins, pin order, outline, clock tree and the
+placement of every cell but the synthesized gates are unchanged.
+

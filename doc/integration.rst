@@ -340,22 +340,28 @@ an ECO on its signed-off database. The ECO keeps the outline, the pins and
 the macro placement, so your floorplan and the pin map stay as they are,
 but you must take the post-ECO netlist, GDS and timing views.
 
-The ECO has not run yet, so this section gives what is measured and the
-limits only.
+The ECO replaced the 5,913 banned instances of the signed-off layout (run
+r09) at their places and changed one other cell. Its sign-off with the late
+extraction rules passed (run r10). The table gives both blocks; slack is
+the sign-off's.
 
-================================================ ==============================
-Measured on the post-ECO block                   Limit
-================================================ ==============================
-Instances of banned cells                        none
-Instances changed beyond the replaced cells      at most 5% of all instances
-Die outline                                      equal to the pre-ECO block
-Pin names, layers and locations                  equal to the pre-ECO block
-Macro placement                                  equal to the pre-ECO block
-Setup and hold in both modes at SS, TT and FF    not negative, with the
-                                                 raised capacitance
-Static drop on each rail                         at most 2%
-Sign-off verdict                                 SIGNOFF PASS
-================================================ ==============================
+================================================ ============== ==============
+Measured                                         Pre-ECO (r08)  Post-ECO (r10)
+================================================ ============== ==============
+Instances of banned cells                        5,913          0
+Instances changed beyond the replaced cells      --             1 (0.00%,
+                                                                limit 5%)
+Die outline, pins, pin order, macro placement    --             unchanged
+Setup, func SS                                   +85.3 ps       +22.3 ps
+Hold, func FF                                    +8.4 ps        +9.0 ps
+Static drop VDD / VSS                            0.80% / 1.53%  0.80% / 1.53%
+Sign-off verdict                                 SIGNOFF PASS   SIGNOFF PASS
+================================================ ============== ==============
+
+The pre-ECO figures use the kit's extraction rules and the post-ECO figures
+the late rules. Under the late rules the pre-ECO layout read +77.8 ps of
+setup at SS and +8.5 ps of hold at FF (r09). The views of both blocks are in
+``views/``; take the post-ECO ones.
 
 Known limits
 ------------

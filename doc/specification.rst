@@ -221,4 +221,5 @@ sizes) and every AOI or OAI gate with more than four inputs is banned, and
 wire capacitance on M1 to M4 rises by 10%. The ECO scripts derive both from
 the installed kit at build time and run on the signed-off database, keeping
 the outline, pins and macro placement and changing at most 5% of the other
-instances.
+instances. *Late kit update*, the ECO document, gives the rules, the banned
+cells, the ECO's stages and its results.
