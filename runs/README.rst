@@ -22,6 +22,8 @@ r07    dd3bf37   sign-off   +85.3 ps     >= +85.3 ps  0            +8.4 ps  none
 r08    70b4f59   sign-off   +85.3 ps     >= +85.3 ps  0            +8.4 ps  none     0     12,029 um2
 r09    b46b559   late RC    +77.8 ps     >= +77.8 ps  0            +8.5 ps  --       --    12,029 um2
 r10    badc874   ECO        +22.3 ps     >= +22.3 ps  0            +9.0 ps  none     0     12,401 um2
+r11    ab33d2e   release    +85.3 ps     >= +85.3 ps  0            +8.4 ps  none     0     12,029 um2
+r11    ab33d2e   release    +22.3 ps     >= +22.3 ps  0            +9.0 ps  none     0     12,401 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -59,3 +61,7 @@ Records
   signed-off layout and its sign-off with the late rules; SIGNOFF PASS, no
   banned instance, one cell changed beyond the replacements, and every own
   check passed.
+* ``r11_release/record.rst``: release 1.0, ``make release`` from a clean
+  checkout; both blocks SIGNOFF PASS under the release bars, on layouts
+  bit-identical to r08's and r10's (the first row is the signed-off block,
+  the second the post-ECO block).
