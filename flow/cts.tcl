@@ -146,7 +146,7 @@ report_clock_trees $report "Clock trees before repair"
 # trees, which the tester clocks in phase.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -24,10 +24,8 @@ foreach inst [$block getInsts] {
 }
 
 # repair hold, then setup, on the extracted wires
-# Extraction after detailed routing reads hold up to 11 ps below the
-# global routes' estimate, which the repair before routing held at 12 ps.
-# Sign-off reads within 1 ps of this extraction, so the routed layout keeps
-# a margin of its own.
+# The earlier stages leave the endpoints that their estimates read too
+# high, and this repair is the last that sees them.
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin

@@ -88,12 +88,15 @@ set clock_cluster_diameter 30
 set macro_clock_window 30
 
 # timing repair
-# Sign-off reads hold 3 to 4 ps below the flow's extracted figure, and a
-# margin of 5 ps left one input path 0.4 ps short at the fast corner.
 set setup_margin 10
-set hold_margin 12
 
-# timing repair on the routed layout
+# hold margins of the repair stages
+# Each covers the error of its own estimate against sign-off's extraction
+# at FF (the layout flow document gives the derivation). A stage ahead of
+# the routed repair covers nine endpoints in ten and leaves the rest to the
+# next stage, because no later stage removes a hold buffer that is not needed.
+set cts_hold_margin 2
+set route_hold_margin 3
 set routed_hold_margin 6
 
 # routing and fill
