@@ -206,8 +206,9 @@ Scan
 ----
 
 Full scan in eight chains balanced to within one flip-flop. Flip-flops are
-swapped for ASAP7 scan flip-flops after the floorplan and stitched by
-location after the first global placement. A chain passes from ``fab_clk``
+swapped for ASAP7 scan flip-flops after the floorplan and stitched after
+the first global placement, flip-flops behind one clock gate next to each
+other and in order of place. A chain passes from ``fab_clk``
 to ``core_clk`` flip-flops at most once, through a lockup latch. Every
 chain ends on a ``core_clk`` flip-flop, because ``scan_out`` is timed on
 ``core_clk``, and no chain ends on a synchronizer's first stage. ``scan_out`` is tied low in the

@@ -26,8 +26,8 @@ define reports_need
 	done
 endef
 
-.PHONY: layout-reports hold-buffer-reports path-reports
-layout-reports: hold-buffer-reports path-reports
+.PHONY: layout-reports hold-buffer-reports path-reports scan-link-reports hold-margins
+layout-reports: hold-buffer-reports path-reports scan-link-reports
 
 # hold buffers by stage and endpoint class, then their power in the workload's busy and idle windows
 hold-buffer-reports:
@@ -55,3 +55,25 @@ path-reports:
 	    $(REPORTS_RUN) $(PNR) flow/report_paths.tcl 2>&1 | tee $(REPORTS_DIR)/paths_$${mode}_$$corner.log \
 	    | $(REPORTS_PROGRESS) || exit 1; \
 	done
+
+# scan links between different clock gates and leaf nets, and the chains' length, after the tree and at the end
+scan-link-reports:
+	$(call reports_need,$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/final.odb,make gds builds the layout)
+	@mkdir -p $(REPORTS_DIR)
+	@set -o pipefail; for stage in cts final; do \
+	  STAGE=$$stage OUT=$(REPORTS_DIR)/scan_links_$$stage.txt $(REPORTS_RUN) $(PNR) flow/report_scan_links.tcl 2>&1 \
+	    | tee $(REPORTS_DIR)/scan_links_$$stage.log | $(REPORTS_PROGRESS) || exit 1; \
+	done
+
+# hold margin of each repair stage, from its estimate's error against sign-off's extraction at FF
+# Sign-off must have run on this very layout, because its extraction is the reference.
+HOLD_MARGIN_WINDOW = 30
+hold-margins:
+	$(call reports_need,$(REPORTS_LAYOUT),make gds builds the layout)
+	@[ "$(call signoff_spef,FF)" = "$(SIGNOFF_RUN_DIR)/parasitics/FF.spef" ] || \
+	  { echo "hold-margins: FAIL, no sign-off extraction of $(LAYOUT_DIR)/final.def in $(SIGNOFF_RUN_DIR)"; exit 1; }
+	@mkdir -p $(REPORTS_DIR)
+	@set -o pipefail; $(REPORTS_RUN) SDC=$(SDC_FLOW) SHIFT_SDC=$(SDC_SHIFT) SIGNOFF_SPEF=$(call signoff_spef,FF) THREADS=$(THREADS) \
+	  $(PNR) flow/hold_margins.tcl 2>&1 | tee $(REPORTS_DIR)/hold_margins.log | $(REPORTS_PROGRESS)
+	@set -o pipefail; python3 flow/hold_margins.py $(REPORTS_DIR)/hold_estimates.tsv --window $(HOLD_MARGIN_WINDOW) \
+	  | tee $(REPORTS_DIR)/hold_margins.txt

@@ -118,21 +118,96 @@ foreach inst $flops {
 }
 puts "scan_stitch: [dict size $first_stage] flops that no chain may end on"
 
-# order by clock, fabric first, then up and down columns of the core
+# find the clock gate nearest a flop's clock pin, or the clock port
+# Before the tree is built a flop's clock net is its gate's output, or the
+# port's net for a flop without a gate.
+proc clock_gate {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [driver_of [$iterm getNet]] kind source
+    if {$kind eq "port"} {
+      return $source
+    }
+    if {$kind ne "cell"} {
+      return {}
+    }
+    set inst [$source getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# group the flops by clock and clock gate
+# Two flops behind one gate share their clock path down to the gate and
+# most often down to the leaf, so a link between them sees little of the
+# early and late spread of the tree, and needs less hold padding.
+set groups [dict create]
+foreach inst $flops {
+  set gate [clock_gate [$inst findITerm CLK]]
+  if {$gate eq {}} {
+    error "scan_stitch: no clock gate or port found for [$inst getName]"
+  }
+  dict lappend groups [list [dict get $clock_of $inst] $gate] $inst
+}
+puts "scan_stitch: [dict size $groups] groups of flops by clock gate"
+
+# order the groups by clock, fabric first, then up and down columns of the core
 # Each chain is a run of this order, so a chain changes clock at most once.
 set core [$block getCoreArea]
 set column_width [expr {double([$core dx]) / (2 * $scan_chains)}]
 set keyed {}
-foreach inst $flops {
-  lassign [$inst getLocation] x y
-  set column [expr {int(($x - [$core xMin]) / $column_width)}]
-  set row [expr {$column % 2 ? -$y : $y}]
-  set rank [expr {[dict get $clock_of $inst] eq "fab_clk" ? 0 : 1}]
-  lappend keyed [list $rank $column $row $inst]
+dict for {key members} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $members]}]
+  set centre_y [expr {$sum_y / [llength $members]}]
+  set column [expr {int(($centre_x - [$core xMin]) / $column_width)}]
+  set row [expr {$column % 2 ? -$centre_y : $centre_y}]
+  set rank [expr {[lindex $key 0] eq "fab_clk" ? 0 : 1}]
+  lappend keyed [list $rank $column $row $key]
 }
+set group_order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]] {
+  lindex $item 3
+}]
+
+# walk each group from the flop nearest the last one, always to the nearest left
+# This keeps the links of a group short, and flops that sit together
+# usually hang on one leaf of the tree.
 set ordered {}
-foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-  lappend ordered [lindex $item 3]
+set last_x [$core xMin]
+set last_y [$core yMin]
+foreach key $group_order {
+  set left {}
+  foreach inst [dict get $groups $key] {
+    lassign [$inst getLocation] x y
+    lappend left [list $x $y $inst]
+  }
+  while {[llength $left]} {
+    set best 0
+    set best_distance {}
+    set index 0
+    foreach item $left {
+      set distance [expr {abs([lindex $item 0] - $last_x) + abs([lindex $item 1] - $last_y)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] last_x last_y inst
+    lappend ordered $inst
+    set left [lreplace $left $best $best]
+  }
 }
 
 # cut into chains balanced within one flop
