@@ -35,3 +35,16 @@ set_input_delay {*}$fabric -max 2500 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 2500 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# D pins fed from the other clock
+# scan_en selects SI in this mode, so no D pin is read while the chains shift, and a capture never
+# pulses core_clk and fab_clk together (integration notes, section Scan). A D pin fed from the other
+# clock's flops therefore has no hold relation here, although the flop's hold arc at D holds no
+# condition on SE. SI pins, lockup latches, ports and paths within one clock stay timed, and the scan
+# check shifts with each clock 2 ns ahead of the other.
+set core_d_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == D"]
+set fabric_d_pins [get_pins -of_objects [all_registers -clock fab_clk -edge_triggered] -filter "lib_pin_name == D"]
+# D pins of core_clk flops fed by fab_clk flops: no hold relation in shift, as above.
+set_false_path -hold -from [all_registers -clock fab_clk -edge_triggered] -to $core_d_pins
+# D pins of fab_clk flops fed by core_clk flops: no hold relation in shift, as above.
+set_false_path -hold -from [all_registers -clock core_clk -edge_triggered] -to $fabric_d_pins

@@ -278,6 +278,18 @@ pins held high, with the clocks in phase and with either clock 2 ns ahead,
 and every bit arrived (r07). The layout stage writes the order of the flops
 in each chain beside the layout.
 
+To capture, you bring ``scan_en`` low with ``test_mode`` still high and pulse
+one clock at a time, ``core_clk`` alone or ``fab_clk`` alone, never both on
+one edge, and then bring ``scan_en`` high again to shift. With ``scan_en``
+high every scan flop reads ``SI``, so no ``D`` pin is used while the chains
+shift. Under this protocol a path from a flop of one clock into the ``D``
+pin of a flop of the other clock is never launched and captured on one
+edge, and the shift mode times no hold on those paths (constraints of the
+shift mode). Hold on ``SI`` pins, lockup latches, ports and paths within one
+clock stays timed. A pattern that pulses both clocks together with
+``scan_en`` low can capture a wrong value in those flops, because their
+``D`` inputs are not padded for it.
+
 Views
 -----
 
