@@ -8,7 +8,9 @@ PATH_COUNT = 10
 # The timing repair names every buffer that it adds for hold this way.
 HOLD_BUFFER_PATTERN = ^hold[0-9]+$$
 # stages ahead of the repair on the routed layout whose databases are kept
+# For the post-ECO block they are those of the signed-off layout that the ECO started from.
 HOLD_STAGES = cts route
+HOLD_STAGE_DIR ?= $(LAYOUT_DIR)
 
 REPORTS_RUN = LAYOUT_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(REPORTS_DIR) HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)'
 REPORTS_PROGRESS = grep --line-buffered -E '^reports:|^Error|^ERROR'
@@ -31,11 +33,11 @@ layout-reports: hold-buffer-reports path-reports scan-link-reports
 
 # hold buffers by stage and endpoint class, then their power in the workload's busy and idle windows
 hold-buffer-reports:
-	$(call reports_need,$(REPORTS_LAYOUT) $(foreach stage,$(HOLD_STAGES),$(LAYOUT_DIR)/$(stage).odb),make gds builds the layout)
+	$(call reports_need,$(REPORTS_LAYOUT) $(foreach stage,$(HOLD_STAGES),$(HOLD_STAGE_DIR)/$(stage).odb),make gds builds the layout)
 	$(call reports_need,$(REPORTS_ACTIVITY),the own check idle-power writes them on this layout)
 	@mkdir -p $(REPORTS_DIR)
 	@set -o pipefail; for stage in $(HOLD_STAGES); do \
-	  STAGE_DB=$(LAYOUT_DIR)/$$stage.odb OUT=$(REPORTS_DIR)/hold_buffers_$$stage.txt $(REPORTS_RUN) \
+	  STAGE_DB=$(HOLD_STAGE_DIR)/$$stage.odb OUT=$(REPORTS_DIR)/hold_buffers_$$stage.txt $(REPORTS_RUN) \
 	    $(PNR) flow/list_hold_buffers.tcl 2>&1 | tee $(REPORTS_DIR)/list_$$stage.log | $(REPORTS_PROGRESS) || exit 1; \
 	done
 	@set -o pipefail; $(REPORTS_RUN) SDC=$(SDC_FLOW) SHIFT_SDC=$(SDC_SHIFT) HOLD_STAGES='$(HOLD_STAGES)' \
