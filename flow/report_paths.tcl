@@ -170,6 +170,17 @@ if {$side eq "max"} {
       error "reports: no setup path ends on $clock"
     }
   }
+
+  # follow the paths into the staging beat registers, which the shift mode's D-pin padding lay on in release 1.0
+  set focus [get_pins -quiet $::env(PATH_FOCUS)]
+  if {$mode eq "func" && [llength $focus]} {
+    puts $report ""
+    puts $report "Setup, the 3 worst endpoints among $::env(PATH_FOCUS)"
+    set rank 0
+    foreach end [find_timing_paths -path_delay max -to $focus -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
+      puts $report [describe $end [incr rank] $side]
+    }
+  }
 } else {
   puts $report ""
   puts $report "Hold, the $path_count worst endpoints"

@@ -4,6 +4,7 @@ REPORTS_DIR ?= $(LAYOUT_DIR)/reports
 SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/$(TOP)
 ACTIVITY_DIR ?= $(BUILD)/ownchecks/power
 PATH_COUNT = 10
+PATH_FOCUS = u_staging.beat*/D
 
 # The timing repair names every buffer that it adds for hold this way.
 HOLD_BUFFER_PATTERN = ^hold[0-9]+$$
@@ -53,7 +54,7 @@ path-reports:
 	@set -o pipefail; for run in func:slow:$(SDC_FUNC):$(call signoff_spef,SS) func:fast:$(SDC_FUNC):$(call signoff_spef,FF) \
 	  shift:slow:$(SDC_SHIFT):$(call signoff_spef,SS) shift:fast:$(SDC_SHIFT):$(call signoff_spef,FF); do \
 	  IFS=: read -r mode corner sdc spef <<< "$$run"; \
-	  MODE=$$mode CORNER=$$corner SDC=$$sdc SPEF=$$spef PATH_COUNT=$(PATH_COUNT) OUT=$(REPORTS_DIR)/paths_$${mode}_$$corner.rpt \
+	  MODE=$$mode CORNER=$$corner SDC=$$sdc SPEF=$$spef PATH_COUNT=$(PATH_COUNT) PATH_FOCUS='$(PATH_FOCUS)' OUT=$(REPORTS_DIR)/paths_$${mode}_$$corner.rpt \
 	    $(REPORTS_RUN) $(PNR) flow/report_paths.tcl 2>&1 | tee $(REPORTS_DIR)/paths_$${mode}_$$corner.log \
 	    | $(REPORTS_PROGRESS) || exit 1; \
 	done
