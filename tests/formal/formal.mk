@@ -1,9 +1,9 @@
 # Mutant proofs
 
 FORMAL_DIR ?= $(or $(BUILD),build)/formal
-FORMAL_PROOFS = frontier_gate entry_header entry_mask children_error frontier_reads
+FORMAL_PROOFS = frontier_gate entry_header entry_mask children_error frontier_reads copy_errors
 FORMAL_CASES = frontier_gate_bad entry_header_bad entry_mask_bad entry_mask_free entry_mask_scan \
-  children_error_bad frontier_reads_bad
+  children_error_bad frontier_reads_bad copy_errors_bad copy_errors_reach
 
 .PHONY: formal formal-cases
 

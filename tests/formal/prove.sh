@@ -10,6 +10,8 @@ seconds=${FORMAL_SECONDS:-600}
 
 # describe the proof
 wrapper=
+method=miter
+sizes=
 gold_parameters=
 gate_parameters=
 gate_patch=
@@ -78,13 +80,28 @@ case $name in
       gate_parameters="-G OTHER_PUSH=2"
     fi
     ;;
+  # mutant 25, the error reports of tracker copies
+  copy_errors|copy_errors_bad|copy_errors_reach|copy_errors_full)
+    method=induction
+    wrapper=npe_copy_errors
+    sizes="TRACKER_DEPTH=2 TRACKER_ENGINE_ENTRIES=2 WALKS=2"
+    if [[ $name == *_bad ]]; then
+      gate_patch=tests/cases/formal/copy_errors_header.patch
+    fi
+    if [[ $name == *_reach ]]; then
+      gold_parameters="-G REACH=1"
+    fi
+    if [[ $name == *_full ]]; then
+      sizes=
+    fi
+    ;;
   *)
     echo "prove: unknown proof $name" >&2
     exit 2
     ;;
 esac
 
-if [[ $name == *_bad || $name == *_free || $name == *_scan ]]; then
+if [[ $name == *_bad || $name == *_free || $name == *_scan || $name == *_reach ]]; then
   expect=refuted
 fi
 
@@ -92,6 +109,10 @@ top=${wrapper:-$unit}
 rm -rf "$out"
 mkdir -p "$out/gold" "$out/gate"
 echo "prove: $name, $top, expecting it $expect, in $out"
+
+if [[ $method == induction ]]; then
+  exec "$root/tests/formal/induct.sh" "$name" "$top" "$expect" "$out" "$seconds" "$gate_patch" "$sizes" "$gold_parameters"
+fi
 
 # copy the unit, and apply the mutant to the gate copy
 cp "$root/rtl/$unit.sv" "$out/gold/$unit.sv"
