@@ -210,9 +210,9 @@ open.
 ====== ========================================= =================================== =============================
 Mutant Place                                     Change                              Outcome
 ====== ========================================= =================================== =============================
-25     ``npe_dedup.sv`` line 435, entry 31       ``copy_select[31] &                 open
-                                                 entry_error[31]`` stuck at 0 in
-                                                 ``copy_error``
+25     ``npe_dedup.sv`` line 435, entry 31       ``copy_select[31] &                 open, proved only for 4 tracker
+                                                 entry_error[31]`` stuck at 0 in     entries under rules 1 and 3 to 7
+                                                 ``copy_error``                      (``copy_errors``)
 29     ``npe_dedup_entry.sv`` line 162, entry 5  ``!header_valid`` inverted in       proved, no rule
                                                  ``header_enable``                   (``entry_header``)
 30     ``npe_dedup_entry.sv`` line 174, entry 0  the lost read's mask ``8'd0``       proved under rules 1 and 2
@@ -285,38 +285,126 @@ Rule Assumption                                     Reason
                                                     ``fab_lost`` is high
 ==== ============================================== ==================================================
 
-Mutant 25 removes entry 31's error from ``err_valid``, which sets the walk's
-read error flag. Every copy written with an error belongs to a walk that
-also decodes the same header, with ``dec_error`` high, and a walk ends only
-after all its headers have passed child generation, which sets the same
-flag through ``header_read_error``. The flag is read only when the walk
-ends, so no output changes. No smaller unit than the tracker and the
-decoder together shows this, because the flag is set at different times
-until the walk ends. Their miter would hold about 18,000 flip-flops (4,398
-in the tracker and 4,612 in the decoder, without the macros, for each
-copy), which was not attempted, so the mutant stays open.
+Mutant 25
+~~~~~~~~~
+
+Mutant 25 drops entry 31's copies from ``err_valid``, the report that sets a
+walk's read error flag (``read_error_q`` in the walk table). Walk start reads
+the flag only while it ends a walk that is done. Every copy written with an
+error belongs to a slot (the owner or the waiter of an entry) whose header the
+tracker also decodes with ``dec_error`` high, and a walk is done only when
+child generation has passed all of its headers, so the header has set the flag
+by then. The mutant changes ``copy_error`` and nothing else, so its reports
+are the design's less some. It is therefore equal to the design if the walk
+table reads the same flags whichever reports reach it.
+
+``copy_errors`` proves that statement by induction on a model that holds the
+tracker, child generation and the walk table as written
+(``tests/formal/npe_copy_errors.sv``). A free input chooses each cycle whether
+a report reaches the walk table. One walk, chosen freely at reset, is
+watched, so the proof covers every walk. The property is that from the cycle
+in which the watched walk is first done until it starts again, its flag equals
+the flag that every report would give. Four groups of invariants make it
+inductive:
+
+* the tracker's state: the free register, the copy state and its entry, the
+  flags of each entry, and distinct addresses in the open entries;
+* the decode order: each slot of the watched walk that waits for its decode
+  has a place from the count of decoded headers up to the count of requests,
+  and no two such slots share a place;
+* the counts: decoded headers equal the walk table's count plus those in
+  child generation, requests equal copies written plus copies retired plus
+  slots still pending, and drains never exceed copies;
+* the errors: while the flag lacks a report, a waiting slot or a header in
+  child generation still carries the error.
+
+The copies of the units lose their concurrent assertions, which the reader
+does not take. The model registers its inputs and is reset at its first
+clock edge. The clock gates become clock enables
+(``tests/formal/gate_enables.py``), which is exact because the model's inputs
+are registered, so every enable comes from registers of the core clock, and
+scan enable is low. Child generation takes the header's base and mask from
+free inputs, which only adds behaviour. ABC runs the first four cycles from
+reset and then the induction step over one cycle, both by SAT on the
+bit-level model, in ``tests/formal/induct.sh``. On the reduced model,
+the k-induction of SymbiYosys with z3 proved the same step in 12 minutes.
+Property-directed reachability, on an earlier form of the model that followed
+every walk, had not converged after 10 minutes, because the invariants are
+arithmetic.
+
+The rules below join rule 1 (scan enable is tied low).
+
+==== ============================================== ==================================================
+Rule Assumption                                     Reason
+==== ============================================== ==================================================
+3    a request comes only for an active walk and    The frontier gives each pop its walk's count of
+     carries the next place of its walk             pops as the place, and sends requests in pop
+                                                    order. A walk ends only after every node pushed
+                                                    for it was decoded, so none of its requests is
+                                                    left.
+4    the watched walk's accepted requests never     The frontier requests only nodes that it popped and
+     exceed the nodes that child generation pushed  pops only nodes that were pushed. The walk table
+     for it                                         asserts ``popped_q <= pushed_q`` in simulation.
+                                                    This is not proved.
+5    a walk starts only while inactive and ends     Walk start takes an inactive slot and ends a done
+     only while done                                one. The walk table asserts both in simulation.
+6    the watched walk's drains never exceed its     Staging reports a drain only for a copy that was
+     copies written                                 written. This is not proved.
+7    the block size changes only while no walk is   A configuration packet waits until no walk is
+     active                                         active (Node prefetch engine interface, Packets)
+==== ============================================== ==================================================
+
+The proof runs with 4 tracker entries and 2 walks, which a copy of the
+package sets (``TRACKER_DEPTH`` 2, ``TRACKER_ENGINE_ENTRIES`` 2, ``WALKS`` 2).
+The invariants name no entry and no walk, and the entries differ only in the
+priority of the lowest-first choices, but no argument is made that the step
+at this size implies the step at 36 entries, and the reduced tracker has no
+entry 31. Mutant 25 therefore stays open. What is proved is that with 4
+entries no error report of any copy changes a completion or a residency
+write. ``tests/formal/prove.sh copy_errors_full`` runs the same proof at
+36 entries and 16 walks. It is not part of ``make formal``, because its
+induction step did not finish. Its model has 4,264 flip-flops and 218,113
+AND gates, against 930 and 13,568 at the reduced size. The whole step ran
+14 minutes without a result. Checked one group at a time, given every group
+in the cycle before, the steps for the counts, the distinct addresses, the
+places of waiting slots and their distinct places each ran 15 minutes
+without a result. At 8 entries and 2 walks the whole step ran 8 minutes
+without a result.
+
+Two failing cases go with the proof. ``copy_errors_bad`` removes entry 0's
+error from the decoded header, so that the report alone carries it.
+``copy_errors_reach`` claims that no watched walk ends with a read error,
+which the prover must refute, to show that the rules leave such walks
+possible.
 
 Results
 ~~~~~~~
 
-The times come from one run of ``make -j4 formal formal-cases`` on the RTL
-frozen at dd3bf37, which took 3 min 19 s in all.
+The times come from one run of ``make -j4 formal formal-cases`` on commit
+aa3e4aa, which took 5 min 9 s in all, on a machine that ran other jobs
+beside it.
 
 ======================= ============================================= ============ =========
 Target                  Gate copy                                     Result       Time
 ======================= ============================================= ============ =========
-``frontier_gate``       mutant 99                                     proved       198 s
-``entry_header``        mutant 29                                     proved       1 s
-``entry_mask``          mutant 30                                     proved       1 s
-``children_error``      another base and mask with an error           proved       67 s
-``frontier_reads``      other unread push fields                      proved       195 s
-``frontier_gate_bad``   ``control_load`` without ``req_valid_q``      refuted      49 s
-``entry_header_bad``    ``header_enable`` without ``header_take``     refuted      1 s
-``entry_mask_bad``      mask bit 6 inverted on every header           refuted      1 s
-``entry_mask_free``     mutant 30 without rule 2                      refuted      2 s
+``frontier_gate``       mutant 99                                     proved       303 s
+``entry_header``        mutant 29                                     proved       2 s
+``entry_mask``          mutant 30                                     proved       2 s
+``children_error``      another base and mask with an error           proved       113 s
+``frontier_reads``      other unread push fields                      proved       307 s
+``copy_errors``         any part of the copies' error reports, 4      proved       75 s
+                        entries and 2 walks
+``frontier_gate_bad``   ``control_load`` without ``req_valid_q``      refuted      77 s
+``entry_header_bad``    ``header_enable`` without ``header_take``     refuted      2 s
+``entry_mask_bad``      mask bit 6 inverted on every header           refuted      2 s
+``entry_mask_free``     mutant 30 without rule 2                      refuted      1 s
 ``entry_mask_scan``     mutant 30 without rule 1                      refuted      1 s
-``children_error_bad``  another base and mask on every header         refuted      5 s
-``frontier_reads_bad``  other push fields on every push               refuted      7 s
+``children_error_bad``  another base and mask on every header         refuted      9 s
+``frontier_reads_bad``  other push fields on every push               refuted      13 s
+``copy_errors_bad``     entry 0's error left out of the decoded       refuted in   0 s
+                        header                                        cycle 6
+``copy_errors_reach``   none, with the claim that no walk ends with   refuted in   1 s
+                        a read error                                  cycle 11
 ======================= ============================================= ============ =========
 
 The bad patches stand in ``tests/cases/formal/``. Sign-off does not read
