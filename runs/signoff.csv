@@ -7,19 +7,19 @@ npe,bench_cycles,8422
 npe,bench_idle_end_ns,9905
 npe,bench_idle_start_ns,7803
 npe,bench_nodes_per_1000_cycles,500
-npe,cell_area_um2,12029
+npe,cell_area_um2,10908.2
 npe,core_area_um2,44898.2
 npe,die_area_um2,46796
-npe,excepted_endpoints,4610
-npe,exceptions,13
-npe,hold_slack_ns,0.008422
+npe,excepted_endpoints,6858
+npe,exceptions,15
+npe,hold_slack_ns,0.0124
 npe,max_delays_ns,1
 npe,period_ns,1.176
-npe,power_mw,127.697
-npe,setup_slack_ns,0.085299
+npe,power_mw,126.294
+npe,setup_slack_ns,0.093043
 npe,synth_cells,53742
 npe,timed_endpoints,80002
-npe,wire_length_um,701567
+npe,wire_length_um,656410
 npe_eco,bench_busy_cycles,3000
 npe_eco,bench_busy_end_ns,5783
 npe_eco,bench_busy_nodes,1500
@@ -28,16 +28,16 @@ npe_eco,bench_cycles,8422
 npe_eco,bench_idle_end_ns,9905
 npe_eco,bench_idle_start_ns,7803
 npe_eco,bench_nodes_per_1000_cycles,500
-npe_eco,cell_area_um2,12400.5
+npe_eco,cell_area_um2,11283.6
 npe_eco,core_area_um2,44898.2
 npe_eco,die_area_um2,46796
-npe_eco,excepted_endpoints,4610
-npe_eco,exceptions,13
-npe_eco,hold_slack_ns,0.008992
+npe_eco,excepted_endpoints,6858
+npe_eco,exceptions,15
+npe_eco,hold_slack_ns,0.012473
 npe_eco,max_delays_ns,1
 npe_eco,period_ns,1.176
-npe_eco,power_mw,127.953
-npe_eco,setup_slack_ns,0.022346
+npe_eco,power_mw,126.532
+npe_eco,setup_slack_ns,0.075796
 npe_eco,synth_cells,53742
 npe_eco,timed_endpoints,80002
-npe_eco,wire_length_um,709581
+npe_eco,wire_length_um,663641
