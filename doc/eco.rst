@@ -359,9 +359,35 @@ and passes only when the stage stops on it.
 Results
 -------
 
-Run r09 timed the signed-off layout with the late rules before any change,
-and run r10 signed off the post-ECO layout with them (SIGNOFF PASS, every
-own check and both ECO checks passed). Slack is the sign-off's, in ps.
+Release 1.1 took the update again with the same scripts, on its own
+signed-off layout (run r12), and run r13 signed off the post-ECO layout with
+the late rules (SIGNOFF PASS, every own check and both ECO checks passed).
+Slack is the sign-off's, in ps, before the ECO with the kit's rules and
+after it with the late rules.
+
+===================================== =============== ===============
+Figure                                Before the ECO  After the ECO
+                                      (r12)           (r13)
+===================================== =============== ===============
+Banned instances                      5,926           0
+Standard cells                        63,331          66,301
+Changed beyond the replacements       --              0 (0.00%)
+Hold buffers                          2,672           2,672
+Setup func SS / TT / FF               +93.0 / +196.0  +75.8 / +195.0
+                                      / +251.5        / +251.3
+Hold func SS / TT / FF                +38.6 / +23.0   +37.4 / +22.5
+                                      / +12.4         / +12.5
+Setup shift SS / TT / FF              +4,659.6 /      +4,646.0 /
+                                      +4,760.9 /      +4,751.4 /
+                                      +4,813.9        +4,806.2
+Hold shift SS / TT / FF               +38.6 / +23.0   +37.4 / +22.5
+                                      / +12.4         / +12.5
+Static drop VDD / VSS                 0.80% / 1.53%   0.80% / 1.53%
+===================================== =============== ===============
+
+For release 1.0, run r09 timed the signed-off layout with the late rules
+before any change, and run r10 signed off the post-ECO layout with them
+(SIGNOFF PASS, every own check and both ECO checks passed).
 
 ===================================== =============== ===============
 Figure                                Before the ECO  After the ECO
@@ -382,9 +408,11 @@ Hold shift SS / TT / FF               +25.9 / +20.3   +25.9 / +20.4
 Static drop VDD / VSS                 not run         0.80% / 1.53%
 ===================================== =============== ===============
 
-The replacements add a stage to each replaced path: the worst setup path at
-SS, through replaced gates into the walk-start block counters, keeps
-22.3 ps. Their record (``replaced.csv``) and the sign-off's ``frozen``
+The replacements add a stage to each replaced path. After release 1.0's
+ECO the worst setup path at SS, through replaced gates into the walk-start
+block counters, kept 22.3 ps. After release 1.1's it runs from the
+frontier's request register to the tracker's free-entry register and keeps
+75.8 ps. Their record (``replaced.csv``) and the sign-off's ``frozen``
 check show that the ports, pins, pin order, outline, clock tree and the
 placement of every cell but the synthesized gates are unchanged.
 

@@ -7,17 +7,19 @@ ray-tracing cluster holds one. It takes treelet descriptors from the SM
 crossbar, reads the nodes over an AXI4 read port on the fabric clock and
 writes them through a credit-based port into shared memory. You place it as
 one hard block on ASAP7. Its die is 270.81 x 172.80 um (46,796 um2) around a
-core of 266.49 x 168.48 um, and it holds 75,672 placed standard cells and 16
-SRAM macros (run r07). The west edge faces the SM crossbar on its northern
+core of 266.49 x 168.48 um, and it holds 63,331 placed standard cells and 16
+SRAM macros (run r12). The west edge faces the SM crossbar on its northern
 half and the shared memory on its southern half. The east edge faces the
 cluster's fabric towards L2, and the south edge takes the clocks, resets
 and test pins. The north edge has no pins. Coordinates in these notes are
 in microns from the origin of the block, its lower-left corner, with the
 block in its own orientation (R0).
 
-Unless a figure names another run, it comes from run r07, the sign-off of
-the frozen RTL at commit dd3bf37, which gave SIGNOFF PASS. Its layout is the
-one that these notes describe.
+Unless a figure names another run, it comes from run r12, the sign-off of
+the block of release 1.1, which gave SIGNOFF PASS. Its layout is the one
+that these notes describe. Release 1.1 keeps the RTL frozen at commit
+dd3bf37 and the outline, pins, macro placement and power grid of release
+1.0 (run r07), so a figure of those that names r07 holds for both.
 
 Clocks and modes
 ----------------
@@ -61,15 +63,15 @@ insertion delay of the block, which your clock tree must account for when it
 balances the registers of the cluster against those of the block:
 
 ============ ========= ========= =========
-Clock (r07)  SS        TT        FF
+Clock (r12)  SS        TT        FF
 ============ ========= ========= =========
-``core_clk`` 335 ps    254 ps    208 ps
-``fab_clk``  202 ps    157 ps    131 ps
+``core_clk`` 333 ps    253 ps    206 ps
+``fab_clk``  201 ps    151 ps    123 ps
 ============ ========= ========= =========
 
-At the slow corner the port registers of ``core_clk`` lie within 15.0 ps of
-that mean and those of ``fab_clk`` within 7.4 ps, against a limit of 5% of
-the period (r07).
+At the slow corner the port registers of ``core_clk`` lie within 19.6 ps of
+that mean and those of ``fab_clk`` within 6.2 ps, against a limit of 5% of
+the period (r12).
 
 Resets
 ------
@@ -229,9 +231,9 @@ must be computed again.
 The specification gives 6 mW for each ``fakeram_256x128`` and 3 mW for each
 other macro. The static analysis adds these to each macro's own Liberty
 power on the workload run at the typical corner, where the block draws
-127.7 mW, 111.6 mW of it in the macros (r07, an estimate). The standard
-cells draw 14.86 mW under sustained load and 1.67 mW idle with the clocks
-running (r07, project check ``idle_power``).
+126.3 mW, 111.6 mW of it in the macros (r12, an estimate). The standard
+cells draw 13.41 mW under sustained load and 1.72 mW idle with the clocks
+running (r12, project check ``idle_power``).
 
 The sign-off computes the drop at the typical supply of 0.7 V. The
 specification allows 2% on each rail (14 mV) from the bumps to the cells.
@@ -239,9 +241,9 @@ Drops add across the hierarchy, so the drop inside the block leaves the
 rest of that 2% to the levels above it, between the bumps and the M9 straps.
 
 ====== ================ ======================================== =============
-Rail   Drop (r07)       Worst place                              Left above
+Rail   Drop (r12)       Worst place                              Left above
 ====== ================ ======================================== =============
-VDD    5.58 mV, 0.80%   ``u_intake.u_queue_low``, (25.5, 136.3)  8.4 mV, 1.20%
+VDD    5.57 mV, 0.80%   ``u_intake.u_queue_low``, (25.5, 136.3)  8.4 mV, 1.20%
 VSS    10.7 mV, 1.53%   ``u_intake.u_queue_high``, (25.5, 125.9) 3.3 mV, 0.47%
 ====== ================ ======================================== =============
 
@@ -253,7 +255,7 @@ Against the 0.63 V of the slow corner the same drops are 0.89% and 1.70%.
 Layers
 ------
 
-Signals use M1 to M7, and the router used M2 to M7 (r07). M8 and M9 carry
+Signals use M1 to M7, and the router used M2 to M7 (r12). M8 and M9 carry
 only the supply straps, which cover the whole core with 1.1 um (M8) and
 1.0 um (M9) between neighbouring straps. No layer is therefore free over
 the block. Route the signals of the cluster around the outline, and over the
@@ -263,7 +265,7 @@ Scan
 ----
 
 The block holds eight scan chains of 2,325 flops each, which take every one
-of its 18,600 flops (r07). Chain *n* runs from ``scan_in[n]`` to
+of its 18,600 flops (r12). Chain *n* runs from ``scan_in[n]`` to
 ``scan_out[n]``. Chains 0, 1 and 7 pass once from ``fab_clk`` flops to
 ``core_clk`` flops, through the lockup latches ``scan_lockup_0``,
 ``scan_lockup_1`` and ``scan_lockup_7``. Chains 2 to 6 hold ``core_clk``
@@ -275,7 +277,7 @@ pins in phase from one 10 ns tester clock. The scan flops have an inverting
 output only, and each chain has an odd length, so every chain inverts its
 data. The project check ``scan_chains`` shifted every chain with both reset
 pins held high, with the clocks in phase and with either clock 2 ns ahead,
-and every bit arrived (r07). The layout stage writes the order of the flops
+and every bit arrived (r12). The layout stage writes the order of the flops
 in each chain beside the layout.
 
 To capture, you bring ``scan_en`` low with ``test_mode`` still high and pulse
@@ -321,8 +323,8 @@ Each SDC reads without any outside file.
 
 The small views (LEF, Liberty, SDC, clock reference and pin map) are
 committed in ``views/pre_eco/`` and ``views/post_eco/``, and the rebuilt
-check of the sign-off holds each of them equal to a fresh build (runs r08
-and r10). The GDS, netlist and SPEF are built by ``make views``.
+check of the sign-off holds each of them equal to a fresh build (runs r12
+and r13). The GDS, netlist and SPEF are built by ``make views``.
 ``make views-check`` places each Liberty abstract alone in a top, applies
 the same budgets and compares the worst setup and hold of each port group
 with the flat block (full netlist and SPEF) at the same corner. The
@@ -334,12 +336,12 @@ more (``make views-cases``). ``views/README.rst`` gives the details.
 Block, corner Worst setup,  Worst hold,   Largest difference   Layout
               view (ps)     view (ps)     to flat timing (ps)
 ============= ============= ============= ==================== ==================
-pre-ECO SS    +110.0        +45.3         1.3                  r08
-pre-ECO TT    +212.9        +22.9         1.4                  r08
-pre-ECO FF    +260.2        +10.6         1.0                  r08
-post-ECO SS   +95.1         +46.1         1.3                  r10
-post-ECO TT   +211.6        +23.2         1.4                  r10
-post-ECO FF   +259.2        +10.7         1.0                  r10
+pre-ECO SS    +94.6         +72.7         0.6                  r12
+pre-ECO TT    +198.8        +44.6         0.5                  r12
+pre-ECO FF    +255.7        +24.6         0.3                  r12
+post-ECO SS   +92.2         +72.1         0.6                  r13
+post-ECO TT   +197.9        +44.6         0.5                  r13
+post-ECO FF   +255.1        +24.3         0.3                  r13
 ============= ============= ============= ==================== ==================
 
 Late kit update
@@ -352,28 +354,29 @@ an ECO on its signed-off database. The ECO keeps the outline, the pins and
 the macro placement, so your floorplan and the pin map stay as they are,
 but you must take the post-ECO netlist, GDS and timing views.
 
-The ECO replaced the 5,913 banned instances of the signed-off layout (run
-r09) at their places and changed one other cell. Its sign-off with the late
-extraction rules passed (run r10). The table gives both blocks; slack is
+The ECO replaced the 5,926 banned instances of the signed-off layout (run
+r12) at their places and changed no other cell. Its sign-off with the late
+extraction rules passed (run r13). The table gives both blocks; slack is
 the sign-off's.
 
 ================================================ ============== ==============
-Measured                                         Pre-ECO (r08)  Post-ECO (r10)
+Measured                                         Pre-ECO (r12)  Post-ECO (r13)
 ================================================ ============== ==============
-Instances of banned cells                        5,913          0
-Instances changed beyond the replaced cells      --             1 (0.00%,
+Instances of banned cells                        5,926          0
+Instances changed beyond the replaced cells      --             0 (0.00%,
                                                                 limit 5%)
 Die outline, pins, pin order, macro placement    --             unchanged
-Setup, func SS                                   +85.3 ps       +22.3 ps
-Hold, func FF                                    +8.4 ps        +9.0 ps
+Setup, func SS                                   +93.0 ps       +75.8 ps
+Hold, func FF                                    +12.4 ps       +12.5 ps
 Static drop VDD / VSS                            0.80% / 1.53%  0.80% / 1.53%
 Sign-off verdict                                 SIGNOFF PASS   SIGNOFF PASS
 ================================================ ============== ==============
 
 The pre-ECO figures use the kit's extraction rules and the post-ECO figures
-the late rules. Under the late rules the pre-ECO layout read +77.8 ps of
-setup at SS and +8.5 ps of hold at FF (r09). The views of both blocks are in
-``views/``; take the post-ECO ones.
+the late rules. The views of both blocks are in ``views/``; take the
+post-ECO ones. Release 1.1's block drops in where release 1.0's was: its
+LEF abstracts and pin maps are those of release 1.0, and its Liberty views
+differ only in their timing.
 
 Known limits
 ------------
@@ -384,7 +387,7 @@ Known limits
 * The GDS holds the macros as empty cells, because the kit has no layout for
   them. DRC and LVS take them as their LEF pins.
 * The DRC deck runs on 101 of the 504 windows of the die. It does not judge
-  66,405 markers in 16 rules that stock blocks break as well (r07).
+  66,322 markers in 15 rules that stock blocks break as well (r12).
 * The kit has no LVS deck. The sign-off traced the metal and vias of the
   GDS to the pins of the cells and extracted no device.
 * The kit has no antenna rules, so no antenna check ran.
@@ -393,4 +396,6 @@ Known limits
 * The power comes from a simulation without cell delays, so glitch power is
   left out.
 * Only the shift mode of scan is timed. A capture cycle, with ``test_mode``
-  high and ``scan_en`` low, is not a mode of the sign-off.
+  high and ``scan_en`` low, is not a mode of the sign-off, and the shift
+  mode times no hold into ``D`` pins from the other clock. Follow the
+  capture protocol in section Scan.

@@ -24,6 +24,8 @@ r09    b46b559   late RC    +77.8 ps     >= +77.8 ps  0            +8.5 ps  --  
 r10    badc874   ECO        +22.3 ps     >= +22.3 ps  0            +9.0 ps  none     0     12,401 um2
 r11    ab33d2e   release    +85.3 ps     >= +85.3 ps  0            +8.4 ps  none     0     12,029 um2
 r11    ab33d2e   release    +22.3 ps     >= +22.3 ps  0            +9.0 ps  none     0     12,401 um2
+r12    3d986ea   sign-off   +110.1 ps    +93.0 ps     0            +12.4 ps none     0     10,908 um2
+r13    d962054   ECO        +75.8 ps     >= +75.8 ps  0            +12.5 ps none     0     11,284 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -65,3 +67,14 @@ Records
   checkout; both blocks SIGNOFF PASS under the release bars, on layouts
   bit-identical to r08's and r10's (the first row is the signed-off block,
   the second the post-ECO block).
+* ``r12_hold_recovery/record.rst``: release 1.1's block, with hold margins
+  derived from each stage's estimate error, scan chains stitched by clock
+  gate and the shift mode's exception on ``D`` pins between the clocks;
+  SIGNOFF PASS with 2,672 hold buffers in place of 13,989, and the hold
+  buffers by class against r08. Its worst setup path is on ``fab_clk``
+  (an ``axi_arready`` input), and the core figure is from the path report
+  on the sign-off's extraction.
+* ``r13_eco_signoff/record.rst``: the late kit update's ECO on r12's layout
+  with the scripts of release 1.0; SIGNOFF PASS with the late rules, no
+  banned instance, no cell changed beyond the replacements, and the same
+  2,672 hold buffers.
