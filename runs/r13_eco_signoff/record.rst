@@ -53,7 +53,11 @@ block are counted as in r12, by ``make hold-buffer-reports
 LAYOUT_DIR=build/eco/layout HOLD_STAGE_DIR=build/layout``, on the ECO's
 extraction with the late rules. They are the same 2,672 instances (450 on
 scan paths, 1,453 on input ports, 647 on SRAM inputs, 122 flop to flop),
-223.2 um2 and 526.3 uW of the sustained 13.62 mW.
+223.2 um2 and 526.3 uW of the sustained 13.62 mW. Counted the same way with
+release 1.0's constraints on release 1.0's post-ECO layout (r10, rebuilt
+bit-identical by r11), the ECO of release 1.0 kept all 13,989 of its hold
+buffers too (1,133.8 um2, 9.1% of 12,400.5 um2 of standard cells, and
+1,337.6 uW or 8.9% of the sustained power).
 
 Sign-off's slack in picoseconds, r12 with the kit's rules and r13 with the
 late rules:
