@@ -210,7 +210,27 @@ Views
 ``make views`` and ``make views-check`` rebuilt and checked the views of
 both blocks, the post-ECO block from run r13's ECO. Against release 1.0
 (``git diff ab33d2e -- views/``), the LEF abstracts ``npe.lef`` and the pin
-maps ``npe_pins.csv`` of both blocks are unchanged. These files changed:
+maps ``npe_pins.csv`` of both blocks are unchanged. ``git diff ab33d2e
+--stat -- views/`` at commit a3007ab lists every other file::
+
+    views/README.rst              |    44 +-
+    views/post_eco/npe_FF.lib     | 65019 ++++++++++++++++++++-------------------
+    views/post_eco/npe_SS.lib     | 62921 +++++++++++++++++++-------------------
+    views/post_eco/npe_TT.lib     | 65338 ++++++++++++++++++++--------------------
+    views/post_eco/npe_clocks.csv |    24 +-
+    views/post_eco/npe_func.sdc   |  3144 +-
+    views/post_eco/npe_pins.rst   |    34 +-
+    views/post_eco/npe_shift.sdc  | 40402 ++++++++++++++++++++++++-
+    views/pre_eco/npe_FF.lib      | 65329 ++++++++++++++++++++-------------------
+    views/pre_eco/npe_SS.lib      | 63567 +++++++++++++++++++-------------------
+    views/pre_eco/npe_TT.lib      | 65268 +++++++++++++++++++--------------------
+    views/pre_eco/npe_clocks.csv  |    24 +-
+    views/pre_eco/npe_func.sdc    |  3144 +-
+    views/pre_eco/npe_pins.rst    |    34 +-
+    views/pre_eco/npe_shift.sdc   | 40402 ++++++++++++++++++++++++-
+
+The guide ``views/README.rst`` gives the new boundary figures. The views
+changed as follows, in both blocks:
 
 ==================================== ==============================================================
 File                                 Why it changed
