@@ -26,6 +26,8 @@ r11    ab33d2e   release    +85.3 ps     >= +85.3 ps  0            +8.4 ps  none
 r11    ab33d2e   release    +22.3 ps     >= +22.3 ps  0            +9.0 ps  none     0     12,401 um2
 r12    3d986ea   sign-off   +110.1 ps    +93.0 ps     0            +12.4 ps none     0     10,908 um2
 r13    d962054   ECO        +75.8 ps     >= +75.8 ps  0            +12.5 ps none     0     11,284 um2
+r14    956e08c   release    +110.1 ps    +93.0 ps     0            +12.4 ps none     0     10,908 um2
+r14    956e08c   release    +75.8 ps     >= +75.8 ps  0            +12.5 ps none     0     11,284 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -78,3 +80,7 @@ Records
   with the scripts of release 1.0; SIGNOFF PASS with the late rules, no
   banned instance, no cell changed beyond the replacements, and the same
   2,672 hold buffers.
+* ``r14_release/record.rst``: ``make release`` of release 1.1 from a clean
+  checkout; SIGNOFF PASS under the release bars for both blocks, the
+  pre-ECO layout bit-identical to r12's, every figure equal to r12's and
+  r13's, and 2,672 hold buffers in both blocks.
