@@ -2,52 +2,58 @@
 
 The node prefetch engine sits in each ray-tracing cluster of the GPU. SMs send it treelet descriptors; it walks each treelet breadth-first, reads the 64-byte hierarchy nodes from L2 over an AXI4 read port on the fabric clock, and writes them into a window of the cluster's shared memory through a credit-based port, so that traversal finds them there. A node in flight for one walk is read once for every walk that needs it, and a treelet that is already resident answers at once. The block is one flat level, `npe`, on ASAP7 at 850 MHz (core) and 1 GHz (fabric), with 53,742 standard cells after synthesis and 16 SRAM macros. It is signed off as designed and again after the late kit update, which it takes by ECO.
 
-![Routed layout after the ECO, run r10](runs/r10_eco_signoff/final.png)
+![Routed layout after the ECO, run r13](runs/r13_eco_signoff/final.png)
 
-The routed block after the ECO (run r10): staging macros along the south edge, residency, frontier and descriptor-queue macros along the north edge, SM and shared-memory pins on the west edge, AXI on the east edge.
+The routed block of release 1.1 after the ECO (run r13): staging macros along the south edge, residency, frontier and descriptor-queue macros along the north edge, SM and shared-memory pins on the west edge, AXI on the east edge.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit ab33d2e. `make release` from a clean checkout of that commit (run r11) built every stage from the RTL through the pre-ECO layout, the ECO and both blocks' views, and gave **SIGNOFF PASS** under the release bars for the signed-off block (`signoff run signoff/npe.toml --release`) and for the post-ECO block (`signoff run signoff/npe_eco.toml --release`), with every own check, both ECO checks, the mutant proofs and every bad input passing. Both layouts were bit-identical to those of runs r08 and r10. Commits after ab33d2e add only the records, this README and documents. The cluster takes the post-ECO block: its views are in `views/post_eco/` and `doc/integration.rst` says how to integrate it.
+Release 1.1 is commit 956e08c; later commits add only records, the README and documents. `make release` from a clean checkout of that commit (run r14) gave **SIGNOFF PASS** under the release bars for the signed-off block (`signoff run signoff/npe.toml --release`) and for the post-ECO block (`signoff run signoff/npe_eco.toml --release`), with every own check, both ECO checks, the mutant proofs and every bad input passing. It takes the hold buffers of the block from 13,989 to 2,672 and is a drop-in for release 1.0: the outline, every pin's layer and place, the pin order, the macro placement and the power grid are unchanged, and so are the LEF abstracts and pin maps in `views/`. The cluster takes the post-ECO block: its views are in `views/post_eco/` and `doc/integration.rst` says how to integrate it. Before you use scan, read the capture protocol in the integration notes (section Scan), which the shift mode's constraints rest on.
+
+Release 1.0 is commit ab33d2e (run r11). Its RTL is the same, frozen at dd3bf37.
 
 ## Targets and results
 
-Pre-ECO figures come from run r08, a `make signoff` from a clean checkout of commit 70b4f59, whose layout is bit-identical to that of the RTL freeze (r07, dd3bf37). Post-ECO figures come from run r10, `make signoff-eco` at commit badc874 on that layout, timed with the late kit update's extraction rules. Both gave **SIGNOFF PASS** with every own check passing. Later commits up to this README's leave the RTL, constraints and layout scripts as they were.
+The pre-ECO figures of release 1.1 come from run r12, `make signoff` at commit 3d986ea, and its post-ECO figures from run r13, `make signoff-eco` at commit d962054 on that layout, timed with the late kit update's extraction rules. Release 1.0's come from runs r08 and r10. All four gave **SIGNOFF PASS** with every own check passing. The release run r14 rebuilt both layouts from a clean checkout: the pre-ECO layout is bit-identical to r12's, and every sign-off figure of the post-ECO layout equals r13's.
 
-| Target | Required | Pre-ECO (r08) | Post-ECO (r10) | Source |
-|---|---|---|---|---|
-| Sustained rate (`bench_nodes_per_1000_cycles`) | at least 500 | 500 (1,500 nodes in 3,000 core cycles, floored) | 500 | sign-off `bench`, `goals` |
-| Cells | about 50,000 (ceiling 100,000) | 53,742 after synthesis, 75,672 placed | 78,632 placed | sign-off `size`, `placement` |
-| Die area, fixed at RTL freeze | at most 46,800 um2 | 46,796 um2 (270.81 x 172.80 um) | 46,796 um2 | sign-off `goals`, `frozen` |
-| Setup, func SS / TT / FF | not negative | +85.3 / +209.8 / +256.3 ps | +22.3 / +208.1 / +255.8 ps | sign-off `slack` |
-| Hold, func SS / TT / FF | not negative | +37.2 / +21.1 / +8.4 ps | +37.1 / +20.9 / +9.0 ps | sign-off `slack` |
-| Setup, shift SS / TT / FF | not negative | +4,748 / +4,816 / +4,857 ps | +4,742 / +4,813 / +4,854 ps | sign-off `slack` |
-| Hold, shift SS / TT / FF | not negative | +25.0 / +19.8 / +8.4 ps | +25.9 / +20.4 / +9.0 ps | sign-off `slack` |
-| Clock slew at registers (TT) | at most 60 ps | 35.1 ps | 36.1 ps | sign-off `clocks` |
-| Skew at port registers (func, SS) | at most 5% of the period | core 15.0 ps, fabric 7.4 ps | core 14.6 ps, fabric 7.5 ps | sign-off `clocks` |
-| Static IR drop | at most 2% per rail | VDD 0.80%, VSS 1.53% (estimate) | VDD 0.80%, VSS 1.53% (estimate) | sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's; clean | 0 markers judged (sampled windows); LVS pass | same | sign-off `drc`, `lvs` |
-| Routing layers | signals on M1 to M7 | M2 to M7, no router violation | same | sign-off `routing` |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | same | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | same | sign-off `mutants` |
-| Equivalence with the RTL | proved | proved | proved | sign-off `equiv`, `rtl` |
-| Banned cells of the late kit update | none after the ECO | 5,913 (r09) | 0 | own `check_banned` |
-| Cells changed beyond the replaced ones | at most 5% | -- | 1 of 75,672 (0.00%) | own `check_changes` |
-| Outline, pins, pin order, clock tree, macros | kept by the ECO | -- | unchanged | sign-off `frozen` |
-| Scan | 8 chains within one flop | 8 chains of 2,325 flops, 3 lockup latches | same | own `scan_chains` |
-| Control outputs after reset | never unknown | 0 unknown of 4,834 samples | same (RTL) | own `xcheck_outputs` |
-| SLVT share | at most 32% | 1.9% | 2.1% | own `slvt_share` |
-| Flops behind clock gates | at least 90% | 99.1% | 99.1% | own `clock_gating` |
-| Idle against sustained power | at most 15% | 11.3% (1.67 of 14.86 mW) | 11.2% (1.69 of 15.08 mW) | own `idle_power` |
-| Starting utilization and outline | 52%, about 1.6:1 | 52.0%; core 266.49 x 168.48 um (1.58) | same | own `utilization` |
-| Return-to-request latency | at most 12 core cycles | 10.6 to 11.4 | same | own `return_latency` |
-| Liberty views against flat timing | within 3 ps | 1.4 ps at most | 1.4 ps at most | own `views-check` |
+| Target | Required | 1.1 pre-ECO (r12) | 1.1 post-ECO (r13) | 1.0 pre-ECO (r08) | 1.0 post-ECO (r10) | Source |
+|---|---|---|---|---|---|---|
+| Sustained rate (`bench_nodes_per_1000_cycles`) | at least 500 | 500 | 500 | 500 | 500 | sign-off `bench`, `goals` |
+| Hold buffers | at most 7,000 in 1.1 | 2,672 | 2,672 | 13,989 | 13,989 | `make layout-reports` |
+| Standard cells placed | about 50,000 (ceiling 100,000) | 63,331 | 66,301 | 75,672 | 78,632 | sign-off `placement` |
+| Standard-cell area | -- | 10,908 um2 | 11,284 um2 | 12,029 um2 | 12,401 um2 | sign-off `placement` |
+| Die area, fixed at RTL freeze | at most 46,800 um2 | 46,796 um2 | 46,796 um2 | 46,796 um2 | 46,796 um2 | sign-off `goals`, `frozen` |
+| Setup, func SS / TT / FF | not negative | +93.0 / +196.0 / +251.5 ps | +75.8 / +195.0 / +251.3 ps | +85.3 / +209.8 / +256.3 ps | +22.3 / +208.1 / +255.8 ps | sign-off `slack` |
+| Hold, func SS / TT / FF | not negative | +38.6 / +23.0 / +12.4 ps | +37.4 / +22.5 / +12.5 ps | +37.2 / +21.1 / +8.4 ps | +37.1 / +20.9 / +9.0 ps | sign-off `slack` |
+| Setup, shift SS / TT / FF | not negative | +4,660 / +4,761 / +4,814 ps | +4,646 / +4,751 / +4,806 ps | +4,748 / +4,816 / +4,857 ps | +4,742 / +4,813 / +4,854 ps | sign-off `slack` |
+| Hold, shift SS / TT / FF | not negative | +38.6 / +23.0 / +12.4 ps | +37.4 / +22.5 / +12.5 ps | +25.0 / +19.8 / +8.4 ps | +25.9 / +20.4 / +9.0 ps | sign-off `slack` |
+| Clock slew at registers (TT) | at most 60 ps | 37.5 ps | 38.2 ps | 35.1 ps | 36.1 ps | sign-off `clocks` |
+| Skew at port registers (func, SS) | at most 5% of the period | core 19.6 ps, fabric 6.2 ps | core 19.3 ps, fabric 6.1 ps | core 15.0 ps, fabric 7.4 ps | core 14.6 ps, fabric 7.5 ps | sign-off `clocks` |
+| Static IR drop (estimate) | at most 2% per rail | VDD 0.80%, VSS 1.53% | VDD 0.80%, VSS 1.53% | VDD 0.80%, VSS 1.53% | VDD 0.80%, VSS 1.53% | sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's; clean | 0 markers judged (sampled windows); LVS pass | same | same | same | sign-off `drc`, `lvs` |
+| Routing layers | signals on M1 to M7 | M2 to M7, no router violation | same | same | same | sign-off `routing` |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | same | same | same | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | same | same | same | sign-off `mutants` |
+| Equivalence with the RTL | proved | proved | proved | proved | proved | sign-off `equiv`, `rtl` |
+| Banned cells of the late kit update | none after the ECO | 5,926 | 0 | 5,913 (r09) | 0 | own `check_banned` |
+| Cells changed beyond the replaced ones | at most 5% | -- | 0 of 63,331 (0.00%) | -- | 1 of 75,672 (0.00%) | own `check_changes` |
+| Outline, pins, pin order, clock tree, macros | kept by the ECO | -- | unchanged | -- | unchanged | sign-off `frozen` |
+| LEF abstract and pin map | as in release 1.0 | unchanged | unchanged | -- | -- | `git diff ab33d2e -- views/` |
+| Scan | 8 chains within one flop | 8 chains of 2,325 flops, 3 lockup latches | same | same | same | own `scan_chains` |
+| Scan links between clock gates | -- | 918 of 18,592 | same | 14,847 | same | `make scan-link-reports` |
+| Control outputs after reset | never unknown | 0 unknown of 4,834 samples | same (RTL) | same | same | own `xcheck_outputs` |
+| SLVT share | at most 32% | 2.2% | 2.5% | 1.9% | 2.1% | own `slvt_share` |
+| Flops behind clock gates | at least 90% | 99.1% | 99.1% | 99.1% | 99.1% | own `clock_gating` |
+| Standard-cell power, sustained and idle (TT) | idle at most 15% of sustained | 13.41 and 1.72 mW (12.8%) | 13.62 and 1.73 mW (12.7%) | 14.86 and 1.67 mW (11.3%) | 15.08 and 1.69 mW (11.2%) | own `idle_power` |
+| Starting utilization and outline | 52%, about 1.6:1 | 52.0%; core 266.49 x 168.48 um (1.58) | same | same | same | own `utilization` |
+| Return-to-request latency | at most 12 core cycles | 10.6 to 11.4 | same | same | same | own `return_latency` |
+| Liberty views against flat timing | within 3 ps | 0.6 ps at most | 0.6 ps at most | 1.4 ps at most | 1.4 ps at most | own `views-check` |
 
 The static drop, power and the paths through the SRAMs rest on the SRAMs' abstract, typical-only models and are estimates. The sign-off gives the drop as a share of the typical 0.7 V.
 
 ## RTL freeze
 
-The RTL is frozen at commit dd3bf37. From there on, an RTL change needs a reason from a report, a review or a failing test, and the commit message names it. None was made. The outline that 52% starting utilization gives at the freeze, which the limits now hold as a goal, is:
+The RTL is frozen at commit dd3bf37. From there on, an RTL change needs a reason from a report, a review or a failing test, and the commit message names it. None was made. The outline that 52% starting utilization gives at the freeze, which the limits hold as a goal, is:
 
 | | Width | Height | Area |
 |---|---|---|---|
@@ -56,12 +62,14 @@ The RTL is frozen at commit dd3bf37. From there on, an RTL change needs a reason
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the Murphi models, the RTL of all five units with their wrappers, the self-checking testbench and its reference model, the constraints for both modes, synthesis, the layout flow to GDS, the sign-off of the block (r08), the late kit update derived from the kit, its ECO and sign-off (r09, r10), the hand-off views of both blocks with their boundary check (`views/`), and the integration notes (`doc/integration.rst`). `signoff/pending` is empty. Each own check is seen to fail on its bad inputs (`tests/cases/`): `make signoff` runs those of the block's checks, `make signoff-eco` those of the kit update and the ECO, and `make views-cases` those of the views. Three of the four surviving mutants are proved equal to the design (`make formal`, the checks document).
+Closed: the specification (`doc/`), the Murphi models, the RTL of all five units with their wrappers, the self-checking testbench and its reference model, the constraints for both modes, synthesis, the layout flow to GDS (`doc/flow.rst`), the sign-off of the block (r12), the late kit update derived from the kit, its ECO and sign-off (r13), the hand-off views of both blocks with their boundary check (`views/`), and the integration notes (`doc/integration.rst`). `signoff/pending` holds one row of the project's own, the proof of mutant 25 at full size. Each own check is seen to fail on its bad inputs (`tests/cases/`): `make signoff` runs those of the block's checks, `make signoff-eco` those of the kit update and the ECO, and `make views-cases` those of the views. Three of the four surviving mutants are proved equal to the design (`make formal`, the checks document).
+
+Release 1.1 recovered the hold buffers at their causes (run r12): hold margins of the clock tree and routing stages derived from their estimates' error against the sign-off's extraction (2 and 3 ps in place of 12), scan chains stitched by clock gate (918 links between gates in place of 14,847), and, in the shift mode, no hold check on `D` pins of paths between the two clocks, under the capture protocol that the integration notes state. Port budgets, minimum delays, uncertainty, OCV and the SRAM views are those of release 1.0.
 
 Open:
-- Mutant 25 survives: the tracker's entry 31 loses its error flag when it hands a node on to a second walk. The same error reaches the walk through the header decode, so it looks redundant, but the proof needs the tracker and the decoder together (about 18,000 flops a copy) and was not attempted.
-- The hold buffers (13,989 for 18,600 flops, r08 record) have two causes that a later layout could act on: the 12 ps margin of the clock tree and routing stages on scan links, and the shift-mode crossings into the staging beat registers. Neither change was made, because each would move the signed-off database under the ECO.
-- Setup after the ECO keeps 22.3 ps at SS, against 85.3 ps before.
+- Mutant 25 survives: the tracker's entry 31 loses its error flag when it hands a node on to a second walk. An induction proof that the walk table ends every walk with the same read error whichever copy error reports reach it passes with 4 tracker entries and 2 walks (`make formal`), which have no entry 31, under two assumptions on the frontier and staging that are not proved. At 36 entries and 16 walks its induction step did not finish in 14 minutes (checks document, section Mutant 25).
+- The input ports hold 1,453 hold buffers, 375 more than in release 1.0, because the new clock trees bring the AXI and descriptor registers' clock 4.3 ps after the mean arrival that the port budgets count from (r12 record).
+- The capture cycle of scan is not a sign-off mode. The shift mode's exception on `D` pins between the clocks rests on the capture protocol in the integration notes and is tested by the scan check's shifts with either clock 2 ns ahead.
 - The DRC deck runs on a sample of the die's windows, and the SRAMs are black boxes with typical timing views, so paths through them, power and the static drop are estimates.
 
 ## Using the repository
@@ -77,7 +85,8 @@ Open:
 | `make signoff-eco` | The post-ECO views, the sign-off of the post-ECO layout, the own checks, the two ECO checks and their bad inputs |
 | `make release` | Both sign-offs with `--release`, each with its own checks, then the mutant proofs |
 | `make views` | The hand-off views of both blocks into `build/views/`; `make views-check` runs the boundary check |
-| `make layout-reports` | Hold buffers by endpoint class and the worst paths of the final layout |
+| `make layout-reports` | Hold buffers by endpoint class, the worst paths and the scan links of the final layout |
+| `make hold-margins` | Each repair stage's hold estimate against the sign-off's extraction on a signed-off layout |
 | `make formal` | The proofs of the surviving mutants; `make formal-cases` their bad inputs |
 | `make layout-check` | Holds the placed design to the floorplan and scan targets |
 | `make equiv` | Proves the placed netlist equal to the RTL |
@@ -94,7 +103,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only i
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | Top-level testbench, reference model and SRAM models |
+| `tb/` | Top-level testbench, reference model and SRAM models, locked at release 1.0 |
 | `tests/` | Test runners, own checks, their bad inputs (`tests/cases/`) and the mutant proofs |
 | `model/` | Murphi models |
 | `constraints/` | SDC by mode |
@@ -103,5 +112,5 @@ The project needs the machine's `signoff` command, which is its sign-off: only i
 | `views/` | Small hand-off views of the pre-ECO and post-ECO block |
 | `tools/` | Tool command lines, the synthesis script and the equivalence job |
 | `signoff/` | Sign-off configurations of both blocks, locked limits and open items |
-| `doc/` | Specification, interface, microarchitecture, design review, ECO and integration notes |
+| `doc/` | Specification, interface, microarchitecture, layout flow, design review, ECO and integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
