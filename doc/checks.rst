@@ -369,7 +369,11 @@ AND gates, against 930 and 13,568 at the reduced size. The whole step ran
 in the cycle before, the steps for the counts, the distinct addresses, the
 places of waiting slots and their distinct places each ran 15 minutes
 without a result. At 8 entries and 2 walks the whole step ran 8 minutes
-without a result.
+without a result. Two later runs at full size, outside the make target,
+each ran 4 hours on one thread without a result: the prover's commands of
+``tests/formal/induct.sh`` as they stand, and the induction step alone
+after two rounds of ABC's ``dc2`` rewriting, which took the model from
+218,113 to 208,193 AND gates and from 2,944 to 171 logic levels.
 
 Two failing cases go with the proof. ``copy_errors_bad`` removes entry 0's
 error from the decoded header, so that the report alone carries it.

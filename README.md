@@ -67,7 +67,7 @@ Closed: the specification (`doc/`), the Murphi models, the RTL of all five units
 Release 1.1 recovered the hold buffers at their causes (run r12): hold margins of the clock tree and routing stages derived from their estimates' error against the sign-off's extraction (2 and 3 ps in place of 12), scan chains stitched by clock gate (918 links between gates in place of 14,847), and, in the shift mode, no hold check on `D` pins of paths between the two clocks, under the capture protocol that the integration notes state. Port budgets, minimum delays, uncertainty, OCV and the SRAM views are those of release 1.0.
 
 Open:
-- Mutant 25 survives: the tracker's entry 31 loses its error flag when it hands a node on to a second walk. An induction proof that the walk table ends every walk with the same read error whichever copy error reports reach it passes with 4 tracker entries and 2 walks (`make formal`), which have no entry 31, under two assumptions on the frontier and staging that are not proved. At 36 entries and 16 walks its induction step did not finish in 14 minutes (checks document, section Mutant 25).
+- Mutant 25 survives: the tracker's entry 31 loses its error flag when it hands a node on to a second walk. An induction proof that the walk table ends every walk with the same read error whichever copy error reports reach it passes with 4 tracker entries and 2 walks (`make formal`), which have no entry 31, under two assumptions on the frontier and staging that are not proved. At 36 entries and 16 walks its induction step did not finish, neither in 14 minutes under `make formal`'s limit nor in two later runs of 4 hours (checks document, section Mutant 25).
 - The input ports hold 1,453 hold buffers, 375 more than in release 1.0, because the new clock trees bring the AXI and descriptor registers' clock 4.3 ps after the mean arrival that the port budgets count from (r12 record).
 - The capture cycle of scan is not a sign-off mode. The shift mode's exception on `D` pins between the clocks rests on the capture protocol in the integration notes and is tested by the scan check's shifts with either clock 2 ns ahead.
 - The DRC deck runs on a sample of the die's windows, and the SRAMs are black boxes with typical timing views, so paths through them, power and the static drop are estimates.
