@@ -25,3 +25,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
 	@set -o pipefail; $(SYNTH) $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SDC_FUNC) $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/summary.txt
+
+# a change mapped onto spare cell types: $(SPARE_MAP) OUT_DIR SOURCE TOP TYPES_FILE
+SPARE_MAP_SCRIPT = tools/spare_map.tcl
+SPARE_MAP = gatesyn $(SPARE_MAP_SCRIPT)
