@@ -16,9 +16,17 @@ def main():
     parser.add_argument("written", nargs="+", help="feed point files of the power grid stage, one a net")
     args = parser.parse_args()
 
-    # read both sides
-    with open(args.config, "rb") as stream:
-        configured = points(tomllib.load(stream).get("power", {}).get("sources", {}))
+    # read both sides, the configuration with the files it includes
+    def sources(path):
+        with open(path, "rb") as stream:
+            config = tomllib.load(stream)
+        found = dict(config.get("power", {}).get("sources", {}))
+        included = config.get("include", [])
+        for name in [included] if isinstance(included, str) else included:
+            found.update(sources(name))
+        return found
+
+    configured = points(sources(args.config))
     written = {}
     for path in args.written:
         with open(path, "rb") as stream:
