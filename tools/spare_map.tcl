@@ -1,8 +1,8 @@
 # Synthesis of a change onto spare cell types
 
-lassign $argv out_dir source top types_file
-if {$types_file eq ""} {
-  error "usage: gatesyn tools/spare_map.tcl OUT_DIR SOURCE TOP TYPES_FILE"
+lassign $argv out_dir source top types_file period
+if {$period eq ""} {
+  error "usage: gatesyn tools/spare_map.tcl OUT_DIR SOURCE TOP TYPES_FILE PERIOD_NS"
 }
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -26,9 +26,9 @@ foreach cell [get_lib_cells *] {
 }
 set_dont_use $barred
 
-# build for the shortest path, since the change joins a path that is already timed
+# build for a period between its ports, since the change joins paths that are already timed
 read_rtl -top $top $source
-synthesize -goal area
+synthesize -goal balanced -period $period
 file mkdir $out_dir
 write_netlist -flat -noattr $out_dir/$top.v
 report_cell_usage > $out_dir/cell_usage.txt
