@@ -287,6 +287,165 @@ moves or removes. ``make signoff-eco`` runs that sign-off, then the own
 checks and both ECO checks on the post-ECO layout, then the bad inputs of
 the kit update and the ECO.
 
+Spare cells
+-----------
+
+The kit update's ECO is the last change that may touch the base layers, so
+it also places the spare cells that a later change in metal alone can use.
+``flow/eco_spares.tcl`` runs after the repair, on its routed layout
+(``eco_repair.odb``), and writes the post-ECO layout, netlist and
+parasitics (``final.odb``, ``final.def``, ``final.v`` and ``final.spef``).
+It then times the result with the late rules, as the repair does.
+
+A late change in control logic decodes a field, compares it with a limit,
+adds an offset, selects between values and may hold the result for a
+cycle. Each group of 20 cells serves such a change:
+
+===== ===================== ===== ========================================
+Type  Cell                  Count Use
+===== ===================== ===== ========================================
+inv   INVx2_ASAP7_75t_L     3     polarity and decode
+buf   BUFx2_ASAP7_75t_L     2     repeater, or delay for hold
+nand2 NAND2x1_ASAP7_75t_L   2     decode
+nor2  NOR2x1_ASAP7_75t_L    2     decode
+and2  AND2x2_ASAP7_75t_L    1     enable
+or2   OR2x2_ASAP7_75t_L     1     merge
+xor2  XOR2x1_ASAP7_75t_L    1     compare
+xnor2 XNOR2x1_ASAP7_75t_L   1     compare
+aoi22 AOI22x1_ASAP7_75t_L   1     select
+oai22 OAI22x1_ASAP7_75t_L   1     select
+fa    FAx1_ASAP7_75t_L      1     add, or the carry of a compare
+flop  SDFHx1_ASAP7_75t_R    2     register
+tielo TIELOx1_ASAP7_75t_L   1     ties the group's inputs low
+tiehi TIEHIx1_ASAP7_75t_L   1     a 1 for the later change
+===== ===================== ===== ========================================
+
+The gates are LVT, and the flop is the design's own RVT scan flop. No spare
+is of a type that the update bans, and the stage stops if a cell is missing
+from the kit's LEF or Liberty. A spare is named
+``spare_g<group>_<type>_<k>``, such as ``spare_g07_nand2_1``.
+
+Grid
+~~~~
+
+The groups lie on a square grid over the standard-cell area. The stage
+takes the free standard-cell area from the rows, which already leave out
+the macros and their halos, less the pin keep-outs along the macro
+channels. The routing stage lifted those keep-outs to fill them, so the
+stage rebuilds them from the macros' pin edges and holds them while the
+spares are legalized. The pitch is the square root of the free area
+divided by the number of whole 20 um squares that it holds.
+
+Grid points inside a macro or a keep-out are skipped. That leaves cells in
+the channels between macros out of reach, so extra groups go where each
+covers the most of those cells, until every standard cell is within the
+pitch less 1 um of a group's site. The 1 um allows for legalization. Each
+group is put down around its site in rows of about 3 um and legalized with
+every other cell locked. Only the new nets and the clock leaf nets that
+gained a sink are routed again, and the layout is filled again.
+
+Tie-off, dont_touch and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a group is tied low by the group's own TIELOx1, the D, SE
+and SI pins of the flops included. Outputs stay open, and the output of the
+TIEHIx1 as well. Every spare carries the database's dont_touch flag and
+set_dont_touch in the session, so that no repair sizes or removes it. Note
+that the database refuses a new connection to a cell with the flag, so the
+change that uses a spare must clear it first.
+
+Each spare flop is clocked from the nearest leaf net of core_clk that no
+clock gate controls, so that a later change can use it as an ordinary
+register. Such a net is driven by a clock tree buffer, loads flop clock
+pins and has no ICG between the root and itself. Because 99% of the flops
+are behind clock gates, only 25 such nets exist, all in the middle of the
+core, and a spare flop can lie 90 um from the nearest. Hung on the leaf
+itself, those wires slowed the leaf's own flops by up to 19 ps and left
+hold at FF 5.8 ps short. Each leaf that serves spare flops therefore gets
+a BUFx8 of its own (``spare_clk_<n>``) beside its driver, which drives the
+spare flops alone. The leaf gains one pin and a short wire, and its own
+flops are clocked at most 2.1 ps later at SS and 1.2 ps at FF. The buffers
+count as spares.
+
+The spare flops stay out of the scan chains, with SE and SI tied low.
+Stitching them in would rewire and reroute the signed-off chains and
+unbalance the eight chains, and an unused spare holds a constant.
+
+Spare check
+~~~~~~~~~~~
+
+``eco/check_spares.py`` reads the post-ECO DEF, the ban list and the
+platform's cell LEFs. It prints the count of each type and the figures
+below, ends with a ``RESULT spare_cells`` line, and fails when:
+
+* a group holds another count of a type than the table, or a cell of
+  another master,
+* a spare is of a banned cell,
+* an input of a spare, the flops' clock aside, is on a net that the
+  TIELOx1 of its own group does not drive,
+* a spare flop's clock does not reach the core_clk port through buffers
+  alone,
+* a standard cell lies further than 20 um from the centre of the nearest
+  group,
+* the spares and their clock buffers exceed 2.5% of the post-ECO standard
+  cells.
+
+``make eco-checks`` runs it on ``POST_DEF``. ``eco/check_changes.py``
+counts the spares among the changed cells, on a line of their own, so that
+the 5% limit covers the repairs and the spares together.
+``make spares-cases`` builds three bad layouts from the post-ECO DEF and
+passes only when the check fails on each with the expected fault:
+
+=============================================== ============================
+Bad layout                                      Expected fault
+=============================================== ============================
+one spare INVx2 swapped for the banned INVxp33  a spare of a banned cell
+the TIELOx1 of one group taken out              inputs not tied in the group
+the group nearest the die's centre and those    a cell too far from a group
+within 30 um of it taken out
+=============================================== ============================
+
+Figures
+~~~~~~~
+
+These come from the stage's report and the check on the post-ECO layout of
+``make eco``. Slack is the sign-off's with the late rules, of which only
+the checks ``frozen``, ``placement``, ``routing`` and ``slack`` were run.
+
+==================================== =====================================
+Figure                               Value
+==================================== =====================================
+Core area                            44,898.2 um2
+Free standard-cell area              24,935.0 um2 (rows 26,783.0 um2, less
+                                     14 pin keep-outs of 1,848.0 um2)
+Pitch                                20.05 um
+Groups                               67 (55 grid sites, 49 grid points
+                                     skipped, 12 extra sites for 3,476
+                                     cells out of reach)
+Spares                               1,340 in groups and 22 clock buffers
+Share of post-ECO standard cells     2.01% of 67,663
+Share of pre-ECO standard cells      2.15% of 63,331 (``check_changes``)
+Largest legalization move            4.82 um
+Largest distance from a cell to a    18.76 um
+group
+Spare flops                          134, fed from 22 of the 25 leaf nets,
+                                     at most 16 from one, the farthest
+                                     89.9 um from its leaf
+Spare flop clock at SS               latency 341.2 to 389.9 ps, against
+                                     306.3 to 352.6 ps at the other
+                                     core_clk flops, slew at most 100.0 ps
+Nets routed again                    111, no router violation
+Setup func SS / TT / FF              +75.9 / +195.5 / +251.4 ps
+Hold func SS / TT / FF               +37.4 / +22.5 / +12.5 ps
+Setup shift SS / TT / FF             +4,645.0 / +4,750.5 / +4,805.5 ps
+Run time of the stage                36 s on 4 threads
+==================================== =====================================
+
+A spare flop arrives up to 37 ps after the latest other flop at SS,
+through its buffer and its long wire. Note that in a change that uses one
+as a register, its hold at the D pin and the setup of paths that it
+launches must be checked against that.
+
 ECO checks
 ----------
 

@@ -14,6 +14,7 @@ import instances  # noqa: E402
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP")
 REPLACED_COLUMNS = ["old_instance", "old_master", "new_instances", "new_masters"]
 ECO_PREFIX = "eco_"
+SPARE_PREFIX = "spare_"
 
 
 def split_list(text):
@@ -163,14 +164,17 @@ def main():
             moved.append(name)
     added = [name for name, component in post.items()
              if kind(component.master) == "logic" and name not in pre and name not in replacing_new]
-    changed = len(added) + len(removed) + len(resized) + len(moved)
+    spares = [name for name in added if name.startswith(SPARE_PREFIX)]
+    added = [name for name in added if not name.startswith(SPARE_PREFIX)]
+    changed = len(added) + len(removed) + len(resized) + len(moved) + len(spares)
     share = 100.0 * changed / len(base)
     print(f"check_changes: added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}")
+    print(f"check_changes: spares added {len(spares)} ({100.0 * len(spares) / len(base):.2f} % of the base)")
     for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
         if names:
             print(f"check_changes:   {label}, such as {' '.join(sorted(names)[:5])}")
     print(f"check_changes: {changed} of {len(base)} pre-ECO standard cells changed beyond the replacements, "
-          f"{share:.2f} % against a limit of {args.limit:g} %")
+          f"spares included, {share:.2f} % against a limit of {args.limit:g} %")
     if share > args.limit:
         fault(f"{share:.2f} % of the standard cells changed, over {args.limit:g} %")
 

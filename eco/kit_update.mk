@@ -34,7 +34,7 @@ kit-update-cases: kit-update
 	$(PYTHON3) tests/cases/kit_update/run_cases.py --platform $(ECO_KIT_PLATFORM) --kit $(ECO_KIT_DIR) \
 	  --out $(ECO_KIT_DIR)/cases
 
-# check the ECO's layout for banned cells and for changes beyond the replacements
+# check the ECO's layout for banned cells, for changes beyond the replacements and for its spare groups
 PRE_DEF ?= $(BUILD)/layout/final.def
 POST_DEF ?= $(BUILD)/eco/layout/final.def
 POST_NETLIST ?= $(wildcard $(dir $(POST_DEF))final.v)
@@ -46,4 +46,6 @@ eco-checks: kit-update
 	$(PYTHON3) eco/check_banned.py --ban-list $(ECO_KIT_DIR)/ban_list.txt $(POST_DEF) $(POST_NETLIST) || status=1; \
 	$(PYTHON3) eco/check_changes.py --platform $(ECO_KIT_PLATFORM) --ban-list $(ECO_KIT_DIR)/ban_list.txt \
 	  --pre $(PRE_DEF) --post $(POST_DEF) --replaced $(ECO_REPLACED) --limit $(ECO_CHANGE_LIMIT) || status=1; \
+	$(PYTHON3) eco/check_spares.py --platform $(ECO_KIT_PLATFORM) --ban-list $(ECO_KIT_DIR)/ban_list.txt \
+	  --def $(POST_DEF) || status=1; \
 	exit $$status

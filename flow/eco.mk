@@ -22,7 +22,10 @@ $(ECO_LAYOUT_DIR)/eco_replace.stamp: $(ECO_START_DIR)/route_repair.stamp $(ECO_K
 $(ECO_LAYOUT_DIR)/eco_repair.stamp: $(ECO_LAYOUT_DIR)/eco_replace.stamp FORCE
 	$(call content_stamp,$(ECO_SCRIPTS) flow/eco_repair.tcl $(SDC_FILES) $(ECO_KIT_INPUTS) $<,$(PNR) $(ECO_RUN))
 
-$(ECO_LAYOUT_DIR)/eco_gds.stamp: $(ECO_LAYOUT_DIR)/eco_repair.stamp FORCE
+$(ECO_LAYOUT_DIR)/eco_spares.stamp: $(ECO_LAYOUT_DIR)/eco_repair.stamp FORCE
+	$(call content_stamp,$(ECO_SCRIPTS) flow/eco_spares.tcl $(SDC_FILES) $(ECO_KIT_INPUTS) $<,$(PNR) $(ECO_RUN))
+
+$(ECO_LAYOUT_DIR)/eco_gds.stamp: $(ECO_LAYOUT_DIR)/eco_spares.stamp FORCE
 	$(call content_stamp,flow/gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_TECH) $<,$(STREAM))
 
 # stages
@@ -31,9 +34,14 @@ $(ECO_LAYOUT_DIR)/eco_replace.odb $(ECO_LAYOUT_DIR)/eco_replace.spef $(ECO_LAYOU
 	@echo "eco: replace the banned cells of $(ECO_START_DIR)/final.odb into $(ECO_LAYOUT_DIR)"
 	@set -o pipefail; $(ECO_RUN) $(PNR) flow/eco_replace.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/eco_replace.log | $(ECO_PROGRESS)
 
-$(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final.spef &: \
+$(ECO_LAYOUT_DIR)/eco_repair.odb $(ECO_LAYOUT_DIR)/eco_repair.def $(ECO_LAYOUT_DIR)/eco_repair.spef &: \
     $(ECO_LAYOUT_DIR)/eco_repair.stamp $(ECO_LAYOUT_DIR)/eco_replace.odb
 	@set -o pipefail; $(ECO_RUN) $(PNR) flow/eco_repair.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/eco_repair.log | $(ECO_PROGRESS)
+
+$(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final.spef &: \
+    $(ECO_LAYOUT_DIR)/eco_spares.stamp $(ECO_LAYOUT_DIR)/eco_repair.odb
+	@echo "eco: add the spare groups into $(ECO_LAYOUT_DIR)"
+	@set -o pipefail; $(ECO_RUN) $(PNR) flow/eco_spares.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/eco_spares.log | $(ECO_PROGRESS)
 
 $(ECO_LAYOUT_DIR)/final.png: $(ECO_LAYOUT_DIR)/final.def
 	@set -o pipefail; DEF=$< IMAGE=$@ $(PICTURE) flow/picture.tcl 2>&1 \
@@ -44,7 +52,7 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/eco_gds.stamp $(ECO_LAYOUT_DIR)/f
 	  -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" -rd top_cell=$(TOP) -rd out_file=$@ 2>&1 \
 	  | tee $(ECO_LAYOUT_DIR)/gds.log | $(ECO_PROGRESS)
 
-# Sign-off of the ECO's layout, then the project's own checks and the two
+# Sign-off of the ECO's layout, then the project's own checks and the three
 # ECO checks on the same layout, then the kit update's and the ECO's bad
 # inputs, which must fail. All always run; the target fails if any fails.
 ECO_SIGNOFF = signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) \
@@ -59,7 +67,7 @@ signoff-eco: $(ECO_LAYOUT_DIR)/final.gds $(ECO_START_DIR)/final.def views-post_e
 	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	$(ECO_OWN_CHECKS) $(MAKE) --no-print-directory -f tests/checks.mk own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks PRE_DEF=$(ECO_START_DIR)/final.def POST_DEF=$(ECO_LAYOUT_DIR)/final.def || status=1; \
-	$(MAKE) --no-print-directory kit-update-cases eco-cases || status=1; \
+	$(MAKE) --no-print-directory kit-update-cases eco-cases spares-cases || status=1; \
 	exit $$status
 
 # The replacement stage must stop on a banned cell that it cannot replace,
@@ -79,3 +87,10 @@ eco-cases: $(ECO_START_DIR)/final.odb $(ECO_KIT_DIR)/checked
 	else \
 	  echo "eco-cases: FAIL, the replacement stopped for another reason, see $(ECO_CASE_DIR)/eco_replace.log"; exit 1; \
 	fi
+
+# The spare check must fail on a layout with a banned spare, on one with a
+# group that lacks its tie cell and on one with a hole in the grid of groups.
+.PHONY: spares-cases
+spares-cases: $(ECO_LAYOUT_DIR)/final.def $(ECO_KIT_DIR)/checked
+	@python3 tests/cases/spares/run_cases.py --def $(ECO_LAYOUT_DIR)/final.def \
+	  --ban-list $(ECO_KIT_DIR)/ban_list.txt --out $(ECO_CASE_DIR)/spares

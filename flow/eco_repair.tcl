@@ -55,11 +55,10 @@ puts $report "repair: $nets nets routed again"
 
 # route the changed nets, fill and save
 route_changed_nets $report eco_repair
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog -remove_cells [concat $tap_master $filler_cells] $layout_dir/final.v
+write_db $layout_dir/eco_repair.odb
+write_def $layout_dir/eco_repair.def
 
-# time the final layout under the late capacitance
-read_late_wires $layout_dir/final.spef
+# time the repaired layout under the late capacitance
+read_late_wires $layout_dir/eco_repair.spef
 report_eco_slack $report "After the repair, late capacitance"
 close $report

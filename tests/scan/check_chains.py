@@ -15,13 +15,17 @@ MARGIN_CYCLES = 256
 WINDOW = 128
 STREAM = re.compile(r"SCAN (in|out) (\d+) ([01xzXZ]+)$")
 PROGRESS = re.compile(r"SCAN (shifting .*|cycle \d+|done)$")
+SPARE_PREFIX = "spare_"
 
 
 def count_cells(design):
     """Count scan flops, other flops and latches of the netlist."""
-    counts = {"scan": 0, "plain": 0, "lockup": 0, "latch": 0}
+    counts = {"scan": 0, "spare": 0, "plain": 0, "lockup": 0, "latch": 0}
     for inst in design.instances:
-        if inst.cell.startswith("SDF"):
+        # spare flops stay out of the chains, used or not
+        if inst.cell.startswith("SDF") and inst.name.startswith(SPARE_PREFIX):
+            counts["spare"] += 1
+        elif inst.cell.startswith("SDF"):
             counts["scan"] += 1
         elif inst.cell.startswith("DFF"):
             counts["plain"] += 1
@@ -71,8 +75,8 @@ def main():
     if args.log is None:
         print(longest + MARGIN_CYCLES)
         return 0
-    print(f"scan: {flops} scan flops, {counts['plain']} other flops, {counts['lockup']} lockup latches, "
-          f"{counts['latch']} other latches")
+    print(f"scan: {flops} scan flops, {counts['spare']} spare flops out of the chains, {counts['plain']} other flops, "
+          f"{counts['lockup']} lockup latches, {counts['latch']} other latches")
     if flops == 0 or counts["plain"]:
         print("RESULT scan_chains FAIL the netlist is not fully scanned")
         return 1
