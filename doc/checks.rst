@@ -196,6 +196,65 @@ The ``idle-swapped`` case runs the whole idle power check on the layout
 first, which takes about a minute of the total, and needs both of its power
 reports.
 
+Window limit of the metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the metal-only change of release 1.2, a configuration whose window
+runs past 512 KB is malformed (Node prefetch engine interface, Packets).
+The testbench change that goes with it, ``eco/window_limit_bench.patch``,
+gives the reference model that rule and adds a window limit part to the end
+of the ``config`` run. The part is not a run of its own, because the bench
+already has twelve runs, the most that sign-off's design check accepts.
+
+Each step applies a window, sends walks into it, and sends packets past the
+end between the walks and behind them. Each such packet must complete
+``MALFORMED``, and the walks must land in the window in force, which the
+reference model checks block by block. Where the ring reaches the window's
+last block, beat 16,383 must have been written. One more packet past the end
+then precedes a treelet that must hit its resident block without a read, to
+catch a packet that restarted the ring or cleared the residency table.
+Every packet past the end also changes the depth limit, reuse and the AXI
+attributes, and some of them clear enable, so that a packet applied in part
+is caught as well. The table gives each window as its base and its blocks
+times the block size.
+
+============================ ================== =====================================
+Step                         Applied window     Packets past the end
+============================ ================== =====================================
+block size 0 at the top      510 KB, 2 x 1 KB   511 KB, 2 x 1 KB
+block size 1 at the top      508 KB, 2 x 2 KB   509 KB, 2 x 2 KB
+block size 2 at the top      504 KB, 2 x 4 KB   505 KB, 2 x 4 KB
+last kilobyte                511 KB, 1 x 1 KB   511 KB, 2 x 1 KB and 511 KB, 1 x 2 KB,
+                                                both right behind the applied packet
+64 blocks of 1 KB at the top 448 KB, 64 x 1 KB  449 KB, 64 x 1 KB
+largest window at base 0     0 KB, 64 x 4 KB    257 KB, 64 x 4 KB and 511 KB,
+                                                64 x 4 KB (767 KB, which a nine-bit
+                                                sum would wrap to 255 KB)
+largest window at the top    256 KB, 64 x 4 KB  257 KB, 64 x 4 KB
+============================ ================== =====================================
+
+You run every run of the patched bench on the patched RTL, in both
+simulators, with ``make metal-bench``, and the bad input with ``make
+metal-bench-cases``. Both work on copies of the sources in
+``build/metal/src`` (both patches) and ``build/metal/src_base_rtl`` (the
+bench patch alone), made with ``patch -p1 --fuzz=0`` by ``make metal-src``
+and redone when a patch or a source changes. The case runs the patched
+``config`` run on the unpatched RTL in both simulators. It passes only when
+the run ends with ``BENCH FAIL``, the configuration changes before the
+window limit part have passed without an error, and the first failure is a
+packet past the end that completed ``CONFIG`` where ``MALFORMED`` was
+expected.
+
+On commit 5da70ec, with both patches as they stood in the working tree,
+``make metal-src metal-bench-cases metal-bench`` took 7 min 38 s. Every run
+passed on the patched RTL in both simulators (24 of 24), the ``config`` run
+in 5.4 s in Verilator and 2.2 s in the four-state simulator. On the
+unpatched RTL the ``config`` run failed in both simulators at 9,862.624 ns,
+with the first packet past the end (511 KB, 2 x 1 KB) completed as
+``80000061``, status ``CONFIG``. Given the patched RTL in place of the
+unpatched one, the case itself failed, because the run ended with
+``BENCH PASS``.
+
 Mutant survivors
 ----------------
 
@@ -380,6 +439,46 @@ error from the decoded header, so that the report alone carries it.
 ``copy_errors_reach`` claims that no watched walk ends with a read error,
 which the prover must refute, to show that the rules leave such walks
 possible.
+
+The testbench aims at the mutant in the last part of the ``errors`` run. It
+fails reads that a second walk waits on, on every tracker entry (AXI IDs 0
+to 35). In each round, held reads of other walks fill the entries below the
+lowest one not yet met, and each failing root is then sent at two depth
+limits, so that the root is read once and the tracker records the second
+walk on its entry. The read returns SLVERR or DECERR on beat 0 or on beat
+1, both walks must complete with ``READ_ERROR``, and the reference model
+checks every completion as in the other runs. Six rounds meet all 36
+entries, entry 31 in the fifth. Like the window limit part of the
+``config`` run, this is part of an existing run and not a run of its own.
+
+Note that a request takes the entry that the tracker picked in the last
+cycle that had a request, and the pick then moves to the lowest other free
+entry. The run therefore starts each round with one or two short reads that
+leave the pick at entry 0. It never holds an entry by a walk with a single
+child, because that child takes the entry above its parent's and leaves a
+hole, and holds such an entry by a root alone.
+
+Mutant 25 was applied by hand to a copy of the RTL (entry 31's term of
+``copy_error`` held at 0), and every run was repeated on it. As a bound, the
+same was done with ``err_valid`` held at 0, which removes every copy's
+report.
+
+======================= ============================ ============================
+RTL                     Verilator                    Four-state
+======================= ============================ ============================
+as committed            12 pass, ``errors`` in 4.6 s 12 pass, ``errors`` in 2.1 s
+mutant 25               12 pass, ``errors`` in 4.7 s 12 pass, ``errors`` in 2.5 s
+``err_valid`` held at 0 12 pass                      12 pass
+======================= ============================ ============================
+
+The run does not kill mutant 25. Traced with ``+trace``, the ``errors`` run
+prints the same 6,735 lines with and without the mutant, so every read,
+error beat and completion (308 of them) comes at the same time with the
+same word. Sign-off's mutants check, ``signoff run signoff/npe.toml --only
+mutants -j 4`` on commit 5da70ec with this run, took 432 s and caught 27 of
+30 (90%) and 19 of 20 in control logic (95%). It set aside mutants 11 and
+21, and the same four survived: 25, 29, 30 and 99. Mutant 25 therefore
+stays open.
 
 Results
 ~~~~~~~

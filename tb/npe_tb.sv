@@ -1234,6 +1234,133 @@ module npe_tb;
     wait_idle("traffic after errors");
     waiting_on_errors();
     range_errors_in_every_slot();
+    errors_on_every_entry();
+  endtask
+
+  // Leave the tracker's next pick at entry 0. A request takes the entry picked in the last cycle that
+  // had a request, and the pick then moves to the lowest other free entry, so a short read on any
+  // entry but 0 leaves the pick at 0 once it has ended.
+  task automatic pick_entry_zero(ref int region);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      node_t root;
+      root = root_of(region);
+      region++;
+      void'(send_descriptor(root, 0));
+      wait_idle("a short read to move the tracker's pick");
+      if (u_l2.last_id.exists(root) && u_l2.last_id[root] != 0) begin
+        break;
+      end
+    end
+  endtask
+
+  // Fail reads that a second walk waits on, on every tracker entry. Fillers hold the entries below
+  // the lowest one not met yet, and the failing roots, each wanted at two depth limits, take the
+  // entries above them one by one.
+  task automatic errors_on_every_entry();
+    bit met[int];
+    int region;
+    int rounds;
+    int held;
+    int target;
+    string missing;
+    region = 240;
+    void'(configure(settings(0, 32, 0, 7)));
+    u_l2.latency_min_ns = 10.0;
+    u_l2.latency_max_ns = 40.0;
+    u_l2.random_order = 1;
+    wait_idle("configuration for errors on every tracker entry");
+    for (rounds = 0; rounds < 8 && met.size() < TRACKER_ENTRIES; rounds++) begin
+      node_t roots[$];
+      logic [15:0] tags[$];
+      int walks;
+      int pairs;
+
+      // aim at the lowest entry not met yet
+      target = 0;
+      while (met.exists(target)) begin
+        target++;
+      end
+      pick_entry_zero(region);
+
+      // Hold the children of fillers, one filler at a time. A filler's root frees its entry before
+      // the children ask, so the first child takes the entry above it and the second the root's
+      // own. A lone child would leave a hole, so a single entry is held by a root alone.
+      held = 0;
+      walks = 0;
+      while (held < target) begin
+        node_t root;
+        int children;
+        root = root_of(region);
+        region++;
+        children = (target - held > 8) ? 8 : target - held;
+        if (target - held - children == 1) begin
+          children--;
+        end
+        if (children == 1) begin
+          u_l2.slow_node_ns[root] = 1.0e6;
+          void'(send_descriptor(root, 0));
+        end
+        else begin
+          bench_image.set_node(root, bench_image.child(root, 0), 8'((9'd1 << children) - 1));
+          for (int index = 0; index < children; index++) begin
+            u_l2.slow_node_ns[bench_image.child(root, index)] = 1.0e6;
+          end
+          void'(send_descriptor(root, 1));
+        end
+        held += children;
+        walks++;
+        wait_held(held);
+      end
+
+      // send each failing root at two depth limits
+      pairs = (WALKS - walks) / 2;
+      pairs = (pairs > TRACKER_ENTRIES - target) ? TRACKER_ENTRIES - target : pairs;
+      for (int pair = 0; pair < pairs; pair++) begin
+        node_t root;
+        root = root_of(region);
+        region++;
+        roots.push_back(root);
+        bench_image.error_kind[root] = READ_SLVERR_BEAT0 + (rounds + pair) % 4;
+        u_l2.slow_node_ns[root] = 1.0e6;
+        tags.push_back(send_descriptor(root, 7));
+        tags.push_back(send_descriptor(root, 1 + pair % 3));
+      end
+      wait_held(held + pairs);
+      foreach (roots[index]) begin
+        if (u_l2.id_of(roots[index]) >= 0) begin
+          met[u_l2.id_of(roots[index])] = 1;
+        end
+      end
+      note($sformatf("round %0d: %0d failing roots with a waiting walk aimed at tracker entries from %0d, %0d of %0d entries met",
+                     rounds, pairs, target, met.size(), TRACKER_ENTRIES));
+
+      // return the errors and the held reads
+      u_l2.release_held();
+      u_l2.slow_node_ns.delete();
+      wait_idle($sformatf("errors with a waiting walk, round %0d", rounds));
+      foreach (tags[index]) begin
+        expect_status(tags[index], int'(STATUS_READ_ERROR), "walk on a failing root wanted at two depth limits");
+      end
+      foreach (roots[index]) begin
+        if (reads_of(roots[index]) != 1) begin
+          fail($sformatf("failing root %09h, wanted at two depth limits, was read %0d times", roots[index],
+                         reads_of(roots[index])));
+        end
+      end
+    end
+    bench_image.error_kind.delete();
+
+    // check that every entry was met
+    missing = "";
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      if (!met.exists(entry)) begin
+        missing = {missing, $sformatf(" %0d", entry)};
+      end
+    end
+    if (missing != "") begin
+      fail($sformatf("no failing read with a waiting walk on tracker entries%s", missing));
+    end
+    note($sformatf("failing reads with a waiting walk met %0d tracker entries in %0d rounds", met.size(), rounds));
   endtask
 
   // fail reads that a second walk waits on
