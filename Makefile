@@ -30,6 +30,8 @@ include tools/tools.mk
 -include flow/views.mk
 -include eco/kit_update.mk
 -include flow/eco.mk
+-include eco/metal_bench.mk
+-include eco/metal.mk
 -include flow/reports.mk
 include tests/formal/formal.mk
 include model/model.mk
@@ -94,13 +96,15 @@ signoff: $(LAYOUT_DIR)/final.gds power-sources views-pre_eco
 power-sources: $(LAYOUT_DIR)/pdn.odb
 	@python3 flow/check_power_sources.py --config signoff/$(TOP).toml $(LAYOUT_DIR)/ir/VDD.sources.toml $(LAYOUT_DIR)/ir/VSS.sources.toml
 
-# Release: the signed-off block and the post-ECO block, each held to the release bars and followed by
-# its own checks, then the mutant proofs. All always run; the target fails if any fails.
+# Release: the signed-off block, the post-ECO block and the block after the metal-only change, each
+# held to the release bars and followed by its own checks, then the mutant proofs. All always run; the
+# target fails if any fails.
 .PHONY: release
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory signoff-metal SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory formal formal-cases || status=1; \
 	echo "release: $$([ $$status = 0 ] && echo pass || echo FAIL)"; \
 	exit $$status

@@ -3,24 +3,30 @@
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEW_SIDES = pre_eco post_eco
+VIEW_SIDES = pre_eco post_eco metal
 VIEW_PROGRESS = grep --line-buffered -E '^(views|pin_map|boundary|lef_check):|^Error|^ERROR'
 
 # layouts and extraction settings of each side
-# The post-ECO block is timed with the late rules that the ECO derives from the kit.
+# The post-ECO block and the block after the metal-only change are timed with the late rules
+# that the ECO derives from the kit.
 VIEW_LAYOUT_pre_eco ?= $(LAYOUT_DIR)
 VIEW_LAYOUT_post_eco ?= $(BUILD)/eco/layout
+VIEW_LAYOUT_metal ?= $(BUILD)/metal/layout
 VIEW_RULES_pre_eco ?= $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_RULES_post_eco ?= $(BUILD)/eco/kit/rcx_late.rules
+VIEW_RULES_metal ?= $(BUILD)/eco/kit/rcx_late.rules
 VIEW_RC_pre_eco ?= $(PLATFORM_DIR)/setRC.tcl
 VIEW_RC_post_eco ?= $(BUILD)/eco/kit/setRC_late.tcl
+VIEW_RC_metal ?= $(BUILD)/eco/kit/setRC_late.tcl
 # The views are extracted here as the flow extracts them, so that they are built ahead of the sign-off
 # run whose rebuilt check compares them with views/. VIEW_SIGNOFF_SIDE=RUN_FOLDER takes the parasitics
 # of a finished sign-off run of the same layout instead.
 VIEW_SIGNOFF_pre_eco ?=
 VIEW_SIGNOFF_post_eco ?=
+VIEW_SIGNOFF_metal ?=
 VIEW_TITLE_pre_eco = pre-ECO block
 VIEW_TITLE_post_eco = post-ECO block
+VIEW_TITLE_metal = block after the metal-only change
 
 # the small views, which views/ keeps
 VIEW_SMALL = npe.lef $(foreach corner,$(VIEW_CORNERS),npe_$(corner).lib) \
