@@ -23,6 +23,7 @@ GROUP = {
     "oai22": ("OAI22x1_ASAP7_75t_L", 1),
     "fa": ("FAx1_ASAP7_75t_L", 1),
     "flop": ("SDFHx1_ASAP7_75t_R", 2),
+    "clk": ("BUFx4_ASAP7_75t_L", 1),
     "tielo": ("TIELOx1_ASAP7_75t_L", 1),
     "tiehi": ("TIEHIx1_ASAP7_75t_L", 1),
 }
@@ -208,7 +209,7 @@ def main():
         ties = {component.name for kind, component in members if kind == "tielo"}
         for kind, component in members:
             for pin, direction in cells.get(component.master, Cell()).pins.items():
-                if direction != "INPUT" or (kind == "flop" and pin == "CLK"):
+                if direction != "INPUT" or (kind == "flop" and pin == "CLK") or kind == "clk":
                     continue
                 net = pin_net.get((component.name, pin))
                 driven = drivers.get(net, [])

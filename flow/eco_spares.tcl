@@ -34,6 +34,7 @@ set group_cells {
   oai22 OAI22x1_ASAP7_75t_L 1
   fa    FAx1_ASAP7_75t_L    1
   flop  SDFHx1_ASAP7_75t_R  2
+  clk   BUFx4_ASAP7_75t_L   1
   tielo TIELOx1_ASAP7_75t_L 1
   tiehi TIEHIx1_ASAP7_75t_L 1
 }
@@ -395,7 +396,8 @@ for {set index 0} {$index < $group} {incr index} {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND CLOCK} && [$mterm getName] ne "CLK"} {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND CLOCK} && [$mterm getName] ne "CLK"
+          && ![string match *_clk_* $name]} {
         connect_pin ${prefix}_low [$inst getName]/[$mterm getName]
       }
     }
@@ -439,7 +441,9 @@ if {![llength $leaves]} {
 }
 
 # assign each spare flop to the nearest of those leaf nets
+# A group's two flops share its clock buffer, so they take the leaf of its first.
 set assigned [dict create]
+set group_leaf [dict create]
 set farthest_leaf 0.0
 set flops [lmap name $spares {
   if {![string match *_flop_* $name]} continue
@@ -459,7 +463,11 @@ foreach inst $flops {
     }
   }
   lassign $nearest net distance
-  dict lappend assigned $net [$inst getName]
+  set prefix [regsub {_flop_\d+$} [$inst getName] {}]
+  if {![dict exists $group_leaf $prefix]} {
+    dict set group_leaf $prefix $net
+  }
+  dict lappend assigned [dict get $group_leaf $prefix] [$inst getName]
   set farthest_leaf [expr {max($farthest_leaf, $distance / $dbu)}]
 }
 
@@ -469,7 +477,9 @@ foreach inst $flops {
 # flops by up to 19 ps and broke hold at FF. The buffer sits beside the
 # leaf's driver, so that the leaf gains one pin and a short wire. It is the
 # tree's second size (BUFx8), because the smallest left 146 ps of slew at
-# the farthest spare flops.
+# the farthest spare flops. It drives the clock buffer of each of its
+# groups, which drives the group's flops: hung on the long wires
+# themselves, the farthest flops saw 87 ps of clock slew at TT.
 set clock_buffer [lindex $clock_buffers 1]
 set feeds {}
 set most 0
@@ -479,8 +489,14 @@ foreach net [lsort -dictionary [dict keys $assigned]] {
   make_net ${name}_clock
   connect_pin $net $name/A
   connect_pin ${name}_clock $name/Y
-  foreach flop [dict get $assigned $net] {
-    connect_pin ${name}_clock $flop/CLK
+  # each group's own buffer drives its two flops over a short wire
+  foreach prefix [lsort -unique [lmap flop [dict get $assigned $net] {regsub {_flop_\d+$} $flop {}}]] {
+    connect_pin ${name}_clock ${prefix}_clk_0/A
+    make_net ${prefix}_clock
+    connect_pin ${prefix}_clock ${prefix}_clk_0/Y
+    foreach flop [lsearch -all -inline [dict get $assigned $net] ${prefix}_flop_*] {
+      connect_pin ${prefix}_clock $flop/CLK
+    }
   }
   set driver [[driver_iterm [$block findNet $net]] getInst]
   lassign [$driver getLocation] x y
