@@ -242,10 +242,10 @@ M4, and 9,656 other numbers identical.
 ECO stages
 ----------
 
-``make eco`` runs two stages on the signed-off database
+``make eco`` runs three stages on the signed-off database
 (``build/layout/final.odb``) and writes the post-ECO layout into
-``build/eco/layout/``. Both stages read the ban list and the late RC files
-of ``make kit-update``, and bar every banned cell (with the flow's own
+``build/eco/layout/``. Every stage reads the ban list and the late RC files
+of ``make kit-update``, and bars every banned cell (with the flow's own
 don't-use list) from every repair.
 
 ``flow/eco_replace.tcl`` times the signed-off layout with the late RC in
@@ -275,17 +275,20 @@ only when an end misses the flow's 6 ps margin, because the repair
 otherwise pads every narrow end (1,670 buffers in a trial, where no end
 missed). Buffers and pin swaps come in only if sizing leaves setup
 negative. Changed cells are legalized, their nets routed again, and the
-layout is filled and written with its netlist and a SPEF extracted with
-the late rules. The GDS is merged as for the pre-ECO block.
+layout is filled and written as ``eco_repair.odb`` with a SPEF extracted
+with the late rules. The third stage adds the spare groups (see Spare
+cells below) and writes the post-ECO layout, its netlist and its SPEF. The
+GDS is merged as for the pre-ECO block.
 
 The sign-off configuration ``signoff/npe_eco.toml`` includes the same
 locked limits, extracts every corner with ``rcx_late.rules``, and freezes
 the ports, pins, pin order, outline, clock tree and placement of the
-signed-off layout (``[frozen]``). Its ``except`` list frees only the
+signed-off layout (``[frozen]``). Its ``except`` list frees the
 synthesized gates (``_N_``), which are the only cells that the replacement
-moves or removes. ``make signoff-eco`` runs that sign-off, then the own
-checks and both ECO checks on the post-ECO layout, then the bad inputs of
-the kit update and the ECO.
+moves or removes, and the spares (``spare_*``), which are new cells and
+new clock sinks. ``make signoff-eco`` runs that sign-off, then the own
+checks and the three ECO checks on the post-ECO layout, then the bad
+inputs of the kit update, the ECO and the spare check.
 
 Spare cells
 -----------
@@ -449,8 +452,8 @@ launches must be checked against that.
 ECO checks
 ----------
 
-``make eco-checks PRE_DEF=... POST_DEF=...`` runs both checks on the ECO's
-layout. ``PRE_DEF`` defaults to ``build/layout/final.def`` and ``POST_DEF``
+``make eco-checks PRE_DEF=... POST_DEF=...`` runs the banned-cell check,
+the change count and the spare check on the ECO's layout. ``PRE_DEF`` defaults to ``build/layout/final.def`` and ``POST_DEF``
 to ``build/eco/layout/final.def``. The record of replacements is taken from
 ``replaced.csv`` beside ``POST_DEF`` (``ECO_REPLACED`` names another).
 
@@ -575,3 +578,93 @@ frontier's request register to the tracker's free-entry register and keeps
 check show that the ports, pins, pin order, outline, clock tree and the
 placement of every cell but the synthesized gates are unchanged.
 
+
+Metal-only change
+-----------------
+
+Release 1.2 changes one rule after the base layers are fixed: a
+configuration whose window runs past the end of shared memory is malformed
+(Node prefetch engine interface, Packets). The change is made in metal
+alone on the post-ECO layout, from the spare groups that the kit update's
+ECO placed, and the cluster takes the block that results.
+
+RTL
+~~~
+
+The RTL change is ``eco/window_limit_rtl.patch``, and the bench change that
+goes with it is ``eco/window_limit_bench.patch``. ``make metal-src`` applies
+both to a copy of the sources in ``build/metal/src/``, and ``rtl/`` and
+``tb/`` stay as they are. Intake registers the window check of the head
+packet (``head_over``), together with the head's valid flag and read
+pointer of that cycle. A packet leaves the head only in its second cycle
+there, once the check has seen it, and a configuration whose check is set
+is answered ``MALFORMED``. A configuration waits at intake in any case, so
+only the check's timing changes it. Each descriptor is taken a cycle later,
+and the peak rate of packets halves, which stays far above the rate of
+treelets.
+
+The check was first written on the head packet without a register, and
+then on the arriving packet with a register beside each channel entry. Run
+r16 records why both missed timing in metal alone.
+
+Stages
+~~~~~~
+
+``make metal`` runs on the post-ECO database (``build/eco/layout``) and
+writes ``build/metal/``:
+
+1. ``eco/metal_points.py`` finds the nets that the change joins by
+   simulating the post-ECO netlist with random register states: the head
+   packet's fields, its valid flag, the read pointer, and the input of the
+   gate that makes ``is_config`` which, held low, holds ``is_config`` low.
+   A net counts only where it equals the wanted signal, or its complement,
+   in 1,024 random states.
+2. ``eco/metal_plan.py`` chooses the spare flops and the taps, and writes
+   the change as a small module. Each register takes the free spare flop
+   nearest the driver of the net it joins. Each existing net that the change
+   reads gains one spare buffer or inverter beside its driver (a tap), so
+   that the net's own paths see one more pin and a short wire.
+3. ``tools/spare_map.tcl`` maps the module onto the spare gate types.
+4. ``eco/metal_plan.py`` takes a spare for each gate: in order from the
+   inputs, the free spare of its type nearest the mean place of what it
+   connects to, and then, six times over, the free spare nearest that mean
+   where the gate's wires get shorter. It writes the edits and a report
+   with the count of each spare type within 40 um of intake's packet
+   registers.
+5. ``flow/metal_edit.tcl`` clears ``dont_touch`` on the spares that it uses,
+   connects them and unroutes every net whose pins changed. It then writes a
+   scratch copy in which every other net's wires are special wiring.
+6. ``flow/metal_route.tcl`` routes that copy. The router sees the held
+   wires as fixed shapes of their nets and routes the changed nets alone, on
+   M2 to M7. ``eco/metal_splice.py`` puts their wiring into the changed
+   layout's DEF and stops if the router touched any other net. Every other
+   line of the DEF, held nets, clock nets, cells and fill, is the post-ECO
+   layout's.
+7. ``flow/metal_final.tcl`` writes the database and netlist, extracts with
+   the late rules and times every path through the changed nets.
+8. The GDS is merged as before, and ``eco/compare_layers.py`` compares it
+   with the post-ECO GDS layer by layer (``layers.txt``).
+
+Timing is repaired by the taps, the choice of spares and the routing of the
+changed nets alone. No cell is added, removed, moved or resized.
+
+Sign-off
+~~~~~~~~
+
+``signoff/npe_metal.toml`` includes the locked limits and the same common
+file, extracts every corner with the late rules, and compares the changed
+layout with the post-ECO one (``[frozen]``): ports, pins, pin order,
+outline, clock tree and base layers (every cell in its place, fill too)
+are kept, and the wires and vias on V7, M8, V8 and M9 are held. Its goals
+allow no cell added, removed, moved or resized, and at most 116 rerouted
+nets, the count of changed nets that ``flow/metal_edit.tcl`` lists. Its
+design is the patched copy (``build/metal/design.json``), so ``equiv``
+compares the final netlist with the resynthesized patched RTL
+(``make metal-synth``), and the bench, coverage and mutants run on the
+patched copy.
+
+``make signoff-metal`` runs that sign-off, then the project's own checks on
+the changed layout, then ``make metal-bench`` (every run of the patched
+bench in both simulators on the patched RTL) and ``make metal-bench-cases``
+(the ``config`` run of the patched bench on the unpatched RTL, which must
+fail), and prints the changed layers.
