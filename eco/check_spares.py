@@ -28,7 +28,8 @@ GROUP = {
     "tiehi": ("TIEHIx1_ASAP7_75t_L", 1),
 }
 SPARE = re.compile(r"^spare_(g\d+)_([a-z0-9]+)_(\d+)$")
-FEED = re.compile(r"^spare_clk_\d+$")
+FEED = re.compile(r"^spare_clk_\d+(_tielo|_tiehi)?$")
+FEED_GATE = "ICGx4_ASAP7_75t_L"
 LOGIC_CLASSES = ("CORE", "CORE TIEHIGH", "CORE TIELOW")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 CLOCK_PORT = "core_clk"
@@ -185,7 +186,8 @@ def main():
             if counts.get(kind, 0) != count:
                 fault(f"group {group} holds {counts.get(kind, 0)} {kind} ({master}), not {count}")
     print(f"check_spares: {len(groups)} groups of {sum(count for _, count in GROUP.values())} cells, "
-          f"{len(feeds)} clock buffers for the spare flops")
+          f"{sum(1 for feed in feeds if FEED.match(feed.name).group(1) is None)} clock gates for the spare flops, "
+          f"each with a tie cell of each value")
     for kind, (master, count) in GROUP.items():
         print(f"check_spares:   {kind:6} {master:22} {totals.get(kind, 0):6}")
     share = 100.0 * spares / max(1, len(logic) + spares)
@@ -227,18 +229,26 @@ def main():
             while net is not None and ("PIN", CLOCK_PORT) not in nets.get(net, []) and depth < 64:
                 driven = drivers.get(net, [])
                 source = components.get(driven[0][0]) if len(driven) == 1 else None
+                if source is not None and source.master == FEED_GATE and FEED.match(source.name):
+                    # the leaf's spare clock gate, which must be held off
+                    enable = drivers.get(pin_net.get((source.name, "ENA")), [])
+                    if len(enable) != 1 or enable[0][0] != source.name + "_tielo":
+                        fault(f"{source.name}/ENA is not tied low by {source.name}_tielo")
+                    net = pin_net.get((source.name, "CLK"))
+                    depth += 1
+                    continue
                 if source is None or not source.master.startswith("BUF"):
                     net = None
                     break
                 net = pin_net.get((source.name, "A"))
                 depth += 1
             if net is None or depth >= 64:
-                fault(f"{component.name}/CLK does not reach {CLOCK_PORT} through clock buffers alone")
+                fault(f"{component.name}/CLK does not reach {CLOCK_PORT} through buffers and a spare clock gate")
             else:
                 levels.append(depth)
     if levels:
-        print(f"check_spares: every spare flop reaches {CLOCK_PORT} through {min(levels)} to {max(levels)} buffers "
-              f"and no clock gate")
+        print(f"check_spares: every spare flop reaches {CLOCK_PORT} through {min(levels)} to {max(levels)} cells, "
+              f"buffers and its leaf's spare clock gate, held off")
 
     # measure the distance from each cell to the nearest group
     def centre(component):

@@ -205,8 +205,22 @@ def main():
             used.add(spare.name)
             taps[port] = {"spare": spare.name, "master": spare.master, "source": entry["net"],
                           "inverting": spare.master.startswith("INV"), "net": net_name("tap " + port)}
+        # The spare flops' clock gates are held off: the flops that the
+        # change uses need theirs tied high.
+        gates = set()
+        for flop in flops:
+            net = design.instances[flop].pins.get("CLK")
+            while net in drivers:
+                source, _ = drivers[net]
+                if source.master.startswith("ICG"):
+                    gates.add(source.name)
+                    break
+                net = source.pins.get("A")
+            else:
+                print(f"metal_plan: FAIL, no spare clock gate drives {flop}")
+                return 1
         with open(args.taps, "w") as stream:
-            json.dump({"flops": flops, "taps": taps}, stream, indent=1)
+            json.dump({"flops": flops, "taps": taps, "gates": sorted(gates)}, stream, indent=1)
         write_change(points, taps, args.change)
 
         # offer every spare gate type, not the flops and ties
@@ -379,6 +393,10 @@ def main():
         plan.append(("connect", flop.name, "QN", port_net(points, taps, f"flop_n[{index}]")))
     skip = " ".join([chosen[n].name for n in order] + [flop.name for flop in flops] +
                     [tap["spare"] for tap in taps.values()])
+    for gate in chosen_first["gates"]:
+        plan.append(("connect", gate + "_tiehi", "H", f"metal_{gate}_enable"))
+        plan.append(("connect", gate, "ENA", f"metal_{gate}_enable"))
+        new_nets.add(f"metal_{gate}_enable")
     for index, root in enumerate(points["valid"]):
         plan.append(("loads", root["net"], port_net(points, taps, f"valid_out[{index}]"), skip))
     plan.append(("connect", points["joined"]["instance"], points["joined"]["pin"], port_net(points, taps, "joined_out")))
@@ -403,6 +421,7 @@ def main():
     report.append(f"spares used: {len(all_used)}")
     farthest = max(math.dist(center(spare), origin) for spare in all_used) / units
     report.append(f"farthest spare used: {farthest:.1f} um from the packet registers")
+    report.append(f"spare clock gates tied on: {' '.join(chosen_first['gates'])}")
     report.append(f"new nets: {len(new_nets)}")
     text = "\n".join(report)
     print(text)

@@ -475,20 +475,33 @@ foreach inst $flops {
 # Few leaf nets are free of clock gates, so a spare flop can lie 90 um from
 # the nearest. Hung on the leaf itself, such wires slowed the leaf's own
 # flops by up to 19 ps and broke hold at FF. The buffer sits beside the
-# leaf's driver, so that the leaf gains one pin and a short wire. It is the
-# tree's second size (BUFx8), because the smallest left 146 ps of slew at
-# the farthest spare flops. It drives the clock buffer of each of its
-# groups, which drives the group's flops: hung on the long wires
-# themselves, the farthest flops saw 87 ps of clock slew at TT.
-set clock_buffer [lindex $clock_buffers 1]
+# leaf's driver, so that the leaf gains one pin and a short wire. It drives
+# the clock buffer of each of its groups, which drives the group's flops:
+# hung on the long wires themselves, the farthest flops saw 87 ps of clock
+# slew at TT.
+# The buffer is a clock gate with its enable tied low, beside a tie cell of
+# each value. Clocked every cycle, the spare flops, their buffers and their
+# long wires took idle power from 12.7% to 14.8% of sustained, against a
+# limit of 15%. A change that uses a spare flop ties its leaf's enable high.
+set clock_gate ICGx4_ASAP7_75t_L
+set tie_low TIELOx1_ASAP7_75t_L
+set tie_high TIEHIx1_ASAP7_75t_L
+set gates {}
 set feeds {}
 set most 0
 foreach net [lsort -dictionary [dict keys $assigned]] {
-  set name [format "spare_clk_%02d" [llength $feeds]]
-  make_instance $name $clock_buffer
+  set name [format "spare_clk_%02d" [llength $gates]]
+  lappend gates $name
+  make_instance $name $clock_gate
+  make_instance ${name}_tielo $tie_low
+  make_instance ${name}_tiehi $tie_high
   make_net ${name}_clock
-  connect_pin $net $name/A
-  connect_pin ${name}_clock $name/Y
+  make_net ${name}_low
+  connect_pin $net $name/CLK
+  connect_pin ${name}_clock $name/GCLK
+  connect_pin ${name}_low ${name}_tielo/L
+  connect_pin ${name}_low $name/ENA
+  connect_pin ${name}_low $name/SE
   # each group's own buffer drives its two flops over a short wire
   foreach prefix [lsort -unique [lmap flop [dict get $assigned $net] {regsub {_flop_\d+$} $flop {}}]] {
     connect_pin ${name}_clock ${prefix}_clk_0/A
@@ -503,6 +516,13 @@ foreach net [lsort -dictionary [dict keys $assigned]] {
   set inst [$block findInst $name]
   $inst setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
   $inst setPlacementStatus PLACED
+  foreach tie {tielo tiehi} {
+    set cell [$block findInst ${name}_$tie]
+    $cell setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+    $cell setPlacementStatus PLACED
+    lappend feeds ${name}_$tie
+    lappend spares ${name}_$tie
+  }
   lappend feeds $name
   lappend spares $name
   set most [expr {max($most, [llength [dict get $assigned $net]])}]
@@ -510,7 +530,7 @@ foreach net [lsort -dictionary [dict keys $assigned]] {
 global_connect
 legalize_only $feeds
 set line [format "%d spare flops fed from %d of %d leaf nets of core_clk outside the clock gates, at most %d\
-  from one, farthest %.1f um from the leaf's nearest pin" [llength $flops] [llength $feeds] [llength $leaves] \
+  from one, farthest %.1f um from the leaf's nearest pin" [llength $flops] [llength $gates] [llength $leaves] \
   $most $farthest_leaf]
 puts $report $line
 puts "eco: spares: $line"
@@ -522,7 +542,7 @@ foreach {type master count} $group_cells {
   puts $report $line
   puts "eco: spares: $line"
 }
-set line [format "  %-6s %-22s %5d" clock $clock_buffer [llength $feeds]]
+set line [format "  %-6s %-22s %5d, with a tie cell of each value" clock $clock_gate [llength $gates]]
 puts $report $line
 puts "eco: spares: $line"
 set share [expr {100.0 * [llength $spares] / ($standard_cells + [llength $spares])}]
@@ -582,12 +602,19 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
     dict lappend latencies other $latency
   }
 }
-set spare_latencies [dict get $latencies spare]
+# The timer passes no clock through a gate held off, so the spare flops
+# show a clock only once a change ties their gate on.
 set other_latencies [dict get $latencies other]
-set line [format "spare flop clock at SS: latency %.1f to %.1f ps, other core_clk flops %.1f to %.1f ps,\
-  worst slew at a spare flop %.1f ps" [tcl::mathfunc::min {*}$spare_latencies] \
-  [tcl::mathfunc::max {*}$spare_latencies] [tcl::mathfunc::min {*}$other_latencies] \
-  [tcl::mathfunc::max {*}$other_latencies] $worst_slew]
+if {[llength [dict get $latencies spare]]} {
+  set spare_latencies [dict get $latencies spare]
+  set line [format "spare flop clock at SS: latency %.1f to %.1f ps, other core_clk flops %.1f to %.1f ps,\
+    worst slew at a spare flop %.1f ps" [tcl::mathfunc::min {*}$spare_latencies] \
+    [tcl::mathfunc::max {*}$spare_latencies] [tcl::mathfunc::min {*}$other_latencies] \
+    [tcl::mathfunc::max {*}$other_latencies] $worst_slew]
+} else {
+  set line [format "spare flop clock at SS: held off at their gates; other core_clk flops %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$other_latencies] [tcl::mathfunc::max {*}$other_latencies]]
+}
 puts $report $line
 puts "eco: spares: $line"
 close $report
