@@ -656,7 +656,7 @@ file, extracts every corner with the late rules, and compares the changed
 layout with the post-ECO one (``[frozen]``): ports, pins, pin order,
 outline, clock tree and base layers (every cell in its place, fill too)
 are kept, and the wires and vias on V7, M8, V8 and M9 are held. Its goals
-allow no cell added, removed, moved or resized, and at most 118 rerouted
+allow no cell added, removed, moved or resized, and at most 126 rerouted
 nets, the count of changed nets that ``flow/metal_edit.tcl`` lists. Its
 design is the patched copy (``build/metal/design.json``), so ``equiv``
 compares the final netlist with the resynthesized patched RTL

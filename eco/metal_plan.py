@@ -16,7 +16,7 @@ SPARE_PREFIX = "spare_"
 CHANNEL_REGISTERS = re.compile(r"^u_intake\.g_channel\[\d\]\.packet\[")
 FLOPS = ("over", "was_valid", "was_read")
 TAP_TYPES = ("BUF", "INV")
-PORT = re.compile(r"^(field_in|valid_in|flop_n|flop_next|valid_out)\[(\d+)\]$|^(read_in|joined_in|joined_out)$")
+PORT = re.compile(r"^(field_in|type_in|valid_in|flop_n|flop_next|valid_out)\[(\d+)\]$|^(read_in|joined_in|joined_out)$")
 
 
 def center(component):
@@ -26,6 +26,8 @@ def center(component):
 def inputs_of(points):
     """Each input port of the change with the existing net and polarity behind it."""
     ports = {f"field_in[{bit}]": points["body"][str(bit)] for bit in range(17)}
+    for entry in (0, 1):
+        ports[f"type_in[{entry}]"] = points["type"][str(entry)]
     ports["read_in"] = points["read"]
     for index, root in enumerate(points["valid"]):
         ports[f"valid_in[{index}]"] = root
@@ -54,6 +56,7 @@ def write_change(points, taps, path):
     lines = [
         "module metal_change (",
         "  input  [16:0] field_in,",
+        "  input  [1:0]  type_in,",
         f"  input  [{len(valids) - 1}:0] valid_in,",
         "  input         read_in,",
         "  input         joined_in,",
@@ -66,6 +69,8 @@ def write_change(points, taps, path):
         "  // take each net in its own polarity; the spare flops give QN",
         f"  wire [16:0] field = field_in ^ 17'b{field_mask};",
         f"  wire read = read_in ^ 1'b{1 - polarity('read_in')};",
+        f"  wire [1:0] type_bits = type_in ^ 2'b{mask(['type_in[0]', 'type_in[1]'])};",
+        "  wire type_bit = read ? type_bits[1] : type_bits[0];",
         f"  wire valid = valid_in[0] ^ 1'b{1 - polarity('valid_in[0]')};",
         "  wire over = !flop_n[0];",
         "  wire was_valid = !flop_n[1];",
@@ -91,7 +96,7 @@ def write_change(points, taps, path):
     ]
     for index in range(len(valids)):
         port = f"valid_in[{index}]"
-        held = f"(valid_in[{index}] ^ 1'b{1 - polarity(port)}) && checked"
+        held = f"(valid_in[{index}] ^ 1'b{1 - polarity(port)}) && (checked || !type_bit)"
         if valids[index]["polarity"]:
             lines.append(f"  assign valid_out[{index}] = {held};")
         else:

@@ -16,6 +16,7 @@ CHANNEL_VALID = "u_intake.channel_valid[{entry}]"
 CHANNEL_READ = "u_intake.channel_read"
 FIELD_BITS = range(17)
 KIND_BITS = range(53, 57)
+TYPE_BIT = 54
 ROUNDS = 4
 
 
@@ -156,6 +157,11 @@ def main():
         found[signal] = roots
     print(f"metal_points: channel_read: {read_net} ({'true' if read_polarity else 'inverted'})")
 
+    # bit 1 of each entry's type, at its register
+    def type_output(entry):
+        pin, net = outputs[CHANNEL.format(entry=entry, bit=TYPE_BIT)][0]
+        return {"net": net, "polarity": 0 if pin.startswith("QN") else 1}
+
     # The check joins is_config at an input of the gate that makes it: an
     # input that, held at one value, holds is_config low. That gate then
     # keeps its loads and wires, and the check adds its delay to that input
@@ -198,6 +204,7 @@ def main():
         json.dump({"netlist": args.netlist, "config": found["is_config"], "joined": joined,
                    "valid": found["head_valid"],
                    "body": {str(bit): found[f"body[{bit}]"][0] for bit in FIELD_BITS},
+                   "type": {str(entry): type_output(entry) for entry in (0, 1)},
                    "read": {"net": read_net, "polarity": read_polarity}}, stream, indent=1)
     print(f"metal_points: wrote {args.out}")
     return 0

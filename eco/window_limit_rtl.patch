@@ -8,15 +8,16 @@
    assign head_tag = head.body[49:34];
  
    assign new_cfg.window_base = head.body[8:0];
-@@ -171,8 +170,34 @@
+@@ -171,8 +170,35 @@
    assign new_cfg.arcache = head.body[25:22];
    assign new_cfg.arprot = head.body[28:26];
  
 +  // A window that runs past the end of shared memory (512 KB) is malformed.
-+  // The check of the head packet is registered, so a packet is taken from
-+  // the head only once it has been there for a cycle. This costs each
-+  // descriptor a cycle of latency, and halves the peak rate of packets,
-+  // which stays far above the rate of treelets.
++  // The check of the head packet is registered, so a packet whose type has
++  // bit 1 set, the configuration type among them, is answered only once it
++  // has been at the head for a cycle. A configuration waits at intake in
++  // any case, the other such types are malformed, and descriptors pass as
++  // before.
 +  logic [6:0] window_blocks;
 +  logic [9:0] window_end;
 +  logic       window_over;
@@ -36,7 +37,7 @@
 +  end
 +
 +  assign head_checked = head_was_valid && (head_was_read == channel_read);
-+  assign head_valid = channel_valid[channel_read] && head_checked;
++  assign head_valid = channel_valid[channel_read] && (head_checked || !head.kind[1]);
 +
    assign is_descriptor = head.kind == PKT_DESCRIPTOR;
 -  assign is_config = (head.kind == PKT_CONFIG) && (new_cfg.block_size != 2'd3);

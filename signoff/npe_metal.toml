@@ -53,7 +53,7 @@ max = 0
 # the nets that the change connects, as the change stage lists them
 [[goal]]
 figure = "nets_rerouted"
-max = 118
+max = 126
 
 # Hand-off views of the changed block that views/ keeps, held equal to the ones that make views builds from this layout
 [[rebuilt]]
