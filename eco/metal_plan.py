@@ -399,9 +399,7 @@ def main():
     skip = " ".join([chosen[n].name for n in order] + [flop.name for flop in flops] +
                     [tap["spare"] for tap in taps.values()])
     for gate in chosen_first["gates"]:
-        plan.append(("connect", gate + "_tiehi", "H", f"metal_{gate}_enable"))
-        plan.append(("connect", gate, "ENA", f"metal_{gate}_enable"))
-        new_nets.add(f"metal_{gate}_enable")
+        plan.append(("connect", gate, "ENA", f"{gate}_high"))
     for index, root in enumerate(points["valid"]):
         plan.append(("loads", root["net"], port_net(points, taps, f"valid_out[{index}]"), skip))
     plan.append(("connect", points["joined"]["instance"], points["joined"]["pin"], port_net(points, taps, "joined_out")))

@@ -388,10 +388,14 @@ puts $report $line
 puts "eco: spares: $line"
 
 # tie every input low from the group's own tie cell
+# The high tie drives a net of its own with no load, so that a change that
+# uses it adds a load and no connection to an unconnected cell.
 for {set index 0} {$index < $group} {incr index} {
   set prefix [format "spare_g%02d" $index]
   make_net ${prefix}_low
   connect_pin ${prefix}_low ${prefix}_tielo_0/L
+  make_net ${prefix}_high
+  connect_pin ${prefix}_high ${prefix}_tiehi_0/H
   foreach name [dict get $members $index] {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
@@ -502,6 +506,8 @@ foreach net [lsort -dictionary [dict keys $assigned]] {
   connect_pin ${name}_low ${name}_tielo/L
   connect_pin ${name}_low $name/ENA
   connect_pin ${name}_low $name/SE
+  make_net ${name}_high
+  connect_pin ${name}_high ${name}_tiehi/H
   # each group's own buffer drives its two flops over a short wire
   foreach prefix [lsort -unique [lmap flop [dict get $assigned $net] {regsub {_flop_\d+$} $flop {}}]] {
     connect_pin ${name}_clock ${prefix}_clk_0/A

@@ -41,3 +41,24 @@ npe_eco,setup_slack_ns,0.075796
 npe_eco,synth_cells,53742
 npe_eco,timed_endpoints,80002
 npe_eco,wire_length_um,663641
+npe_metal,bench_busy_cycles,3000
+npe_metal,bench_busy_end_ns,5768
+npe_metal,bench_busy_nodes,1500
+npe_metal,bench_busy_start_ns,2240
+npe_metal,bench_cycles,8413
+npe_metal,bench_idle_end_ns,9894
+npe_metal,bench_idle_start_ns,7793
+npe_metal,bench_nodes_per_1000_cycles,500
+npe_metal,cell_area_um2,11466.7
+npe_metal,core_area_um2,44898.2
+npe_metal,die_area_um2,46796
+npe_metal,excepted_endpoints,6858
+npe_metal,exceptions,15
+npe_metal,hold_slack_ns,0.010547
+npe_metal,max_delays_ns,1
+npe_metal,period_ns,1.176
+npe_metal,power_mw,126.597
+npe_metal,setup_slack_ns,0.058006
+npe_metal,synth_cells,53459
+npe_metal,timed_endpoints,80008
+npe_metal,wire_length_um,670707
