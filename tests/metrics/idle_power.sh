@@ -71,12 +71,17 @@ echo "idle_power: busy $busy_start to $busy_end ns, idle $idle_start to $idle_en
 [ "$busy_end" -gt "$busy_start" ] && [ "$idle_end" -gt "$idle_start" ] || fail "empty window" "a window is empty"
 
 # record each window's activity, then give it to the pins
+# The idle window ends with the run, and its figures are whole nanoseconds, so
+# the idle run goes on 1 ns longer to reach the bench's last lines wherever
+# the end was rounded down; the window's length check allows 2 ns.
 for window in busy idle; do
   eval "start=\$${window}_start"
   eval "end=\$${window}_end"
+  stop=$((end * 1000))
+  [ "$window" = idle ] && stop=$((stop + 1000))
   echo "idle_power: activity of the $window window"
   (cd "$root" && gate_activity "$build/files.f" npe_tb "$threads" "$build/cache" npe_tb.dut \
-    "$((start * 1000))" "$((end * 1000))" "$build/$window.saif" "${workload[@]}") > "$build/$window.log" 2>&1 \
+    "$((start * 1000))" "$stop" "$build/$window.saif" "${workload[@]}") > "$build/$window.log" 2>&1 \
     || fail "the $window run failed, see $build/$window.log" "the $window window could not be simulated"
   duration=$(sed -n 's/^(DURATION \([0-9]*\))$/\1/p' "$build/$window.saif")
   expected=$(((end - start) * 1000))
