@@ -302,7 +302,7 @@ It then times the result with the late rules, as the repair does.
 
 A late change in control logic decodes a field, compares it with a limit,
 adds an offset, selects between values and may hold the result for a
-cycle. Each group of 20 cells serves such a change:
+cycle. Each group of 21 cells serves such a change:
 
 ===== ===================== ===== ========================================
 Type  Cell                  Count Use
@@ -319,6 +319,7 @@ aoi22 AOI22x1_ASAP7_75t_L   1     select
 oai22 OAI22x1_ASAP7_75t_L   1     select
 fa    FAx1_ASAP7_75t_L      1     add, or the carry of a compare
 flop  SDFHx1_ASAP7_75t_R    2     register
+clk   BUFx4_ASAP7_75t_L     1     clock of the group's two flops
 tielo TIELOx1_ASAP7_75t_L   1     ties the group's inputs low
 tiehi TIEHIx1_ASAP7_75t_L   1     a 1 for the later change
 ===== ===================== ===== ========================================
@@ -362,13 +363,22 @@ clock gate controls, so that a later change can use it as an ordinary
 register. Such a net is driven by a clock tree buffer, loads flop clock
 pins and has no ICG between the root and itself. Because 99% of the flops
 are behind clock gates, only 25 such nets exist, all in the middle of the
-core, and a spare flop can lie 90 um from the nearest. Hung on the leaf
-itself, those wires slowed the leaf's own flops by up to 19 ps and left
-hold at FF 5.8 ps short. Each leaf that serves spare flops therefore gets
-a BUFx8 of its own (``spare_clk_<n>``) beside its driver, which drives the
-spare flops alone. The leaf gains one pin and a short wire, and its own
-flops are clocked at most 2.1 ps later at SS and 1.2 ps at FF. The buffers
-count as spares.
+core, and a spare flop can lie 90 um from the nearest.
+
+Three steps of the clock came from the runs (run r15). Hung on the leaf
+itself, the long wires slowed the leaf's own flops by up to 19 ps and left
+hold at FF 5.8 ps short, so each leaf that serves spare flops gets a cell
+of its own (``spare_clk_<n>``) beside its driver, and the leaf gains one
+pin and a short wire. Driving the flops over the long wires, that cell left
+87 ps of clock slew at the farthest flops at TT, over the sign-off's 60 ps,
+so it drives one ``BUFx4`` in each of its groups, which drives the group's
+two flops. Clocked every cycle, the spare flops, their buffers and the long
+wires took idle power from 12.7% to 14.8% of sustained (limit 15%), so the
+leaf's cell is a clock gate (``ICGx4``) whose enable and test enable are
+tied low by a ``TIELOx1`` beside it (``spare_clk_<n>_tielo``), with a
+``TIEHIx1`` beside it too (``spare_clk_<n>_tiehi``). The spare flops get no
+clock until a change ties their gate's enable to that ``TIEHIx1``. The
+gates, their tie cells and the group buffers count as spares.
 
 The spare flops stay out of the scan chains, with SE and SI tied low.
 Stitching them in would rewire and reroute the signed-off chains and
@@ -412,8 +422,8 @@ Figures
 ~~~~~~~
 
 These come from the stage's report and the check on the post-ECO layout of
-``make eco``. Slack is the sign-off's with the late rules, of which only
-the checks ``frozen``, ``placement``, ``routing`` and ``slack`` were run.
+``make eco`` at commit 5237c27. Slack is the flow's with the late rules;
+the sign-off's is in the results below.
 
 ==================================== =====================================
 Figure                               Value
@@ -425,29 +435,26 @@ Pitch                                20.05 um
 Groups                               67 (55 grid sites, 49 grid points
                                      skipped, 12 extra sites for 3,476
                                      cells out of reach)
-Spares                               1,340 in groups and 22 clock buffers
-Share of post-ECO standard cells     2.01% of 67,663
-Share of pre-ECO standard cells      2.15% of 63,331 (``check_changes``)
-Largest legalization move            4.82 um
-Largest distance from a cell to a    18.76 um
+Spares                               1,407 in groups, 21 clock gates and
+                                     42 tie cells beside them: 1,470
+Share of post-ECO standard cells     2.17% of 67,771
+Largest legalization move            5.14 um
+Largest distance from a cell to a    18.96 um
 group
-Spare flops                          134, fed from 22 of the 25 leaf nets,
+Spare flops                          134, fed from 21 of the 25 leaf nets,
                                      at most 16 from one, the farthest
                                      89.9 um from its leaf
-Spare flop clock at SS               latency 341.2 to 389.9 ps, against
-                                     306.3 to 352.6 ps at the other
-                                     core_clk flops, slew at most 100.0 ps
-Nets routed again                    111, no router violation
-Setup func SS / TT / FF              +75.9 / +195.5 / +251.4 ps
-Hold func SS / TT / FF               +37.4 / +22.5 / +12.5 ps
-Setup shift SS / TT / FF             +4,645.0 / +4,750.5 / +4,805.5 ps
-Run time of the stage                36 s on 4 threads
+Nets routed again                    197, no router violation
+Setup func SS / TT / FF              +60.7 / +192.3 / +249.2 ps
+Hold func SS / TT / FF               +38.6 / +23.3 / +10.8 ps
+Run time of the stage                about 30 s on 4 threads
 ==================================== =====================================
 
-A spare flop arrives up to 37 ps after the latest other flop at SS,
-through its buffer and its long wire. Note that in a change that uses one
-as a register, its hold at the D pin and the setup of paths that it
-launches must be checked against that.
+The timer passes no clock through a gate that is held off, so the spare
+flops are not timed until a change ties their gate on. Timed with a
+buffer in place of the gate, a spare flop was clocked up to 76 ps after the
+latest other flop at SS, so a change that uses one must check hold at its D
+pin and the setup of the paths that it launches against that.
 
 ECO checks
 ----------
@@ -596,16 +603,17 @@ goes with it is ``eco/window_limit_bench.patch``. ``make metal-src`` applies
 both to a copy of the sources in ``build/metal/src/``, and ``rtl/`` and
 ``tb/`` stay as they are. Intake registers the window check of the head
 packet (``head_over``), together with the head's valid flag and read
-pointer of that cycle. A packet leaves the head only in its second cycle
-there, once the check has seen it, and a configuration whose check is set
-is answered ``MALFORMED``. A configuration waits at intake in any case, so
-only the check's timing changes it. Each descriptor is taken a cycle later,
-and the peak rate of packets halves, which stays far above the rate of
-treelets.
+pointer of that cycle. A packet whose type has bit 1 set, the configuration
+type among them, is answered only in its second cycle at the head, once the
+check has seen it, and a configuration whose check is set is answered
+``MALFORMED``. A configuration waits at intake in any case, and the other
+such types are malformed, so only the answer's timing changes for them.
+Descriptors pass as before.
 
 The check was first written on the head packet without a register, and
 then on the arriving packet with a register beside each channel entry. Run
-r16 records why both missed timing in metal alone.
+r16 records why both missed timing in metal alone, and why the hold covers
+the type bit rather than every packet.
 
 Stages
 ~~~~~~

@@ -391,30 +391,31 @@ runs past the end of the 512 KB shared memory,
 ``window_base + ((window_blocks_m1 + 1) << block_size) > 512`` in 1 KB
 units, is malformed: it is answered ``MALFORMED`` with its tag, and the
 configuration in force stays. The base and the post-ECO block accept such
-a window and wrap the beat address. The changed block also takes each
-packet from the head of intake one cycle later, because it registers the
-check, so a descriptor's walk starts a cycle later and at most one packet
-leaves intake every two cycles.
+a window and wrap the beat address. The changed block registers the check,
+so it answers a packet whose type has bit 1 set, a configuration among
+them, one cycle later than the base block. Descriptors pass as before.
 
 The kit update's ECO placed 67 spare groups in free sites on a grid of
 20.05 um over the standard-cell area, so that every standard cell lies
-within 18.8 um of a group. A group holds three ``INVx2``, two ``BUFx2``, two
+within 19.0 um of a group. A group holds three ``INVx2``, two ``BUFx2``, two
 ``NAND2x1`` and two ``NOR2x1``, one each of ``AND2x2``, ``OR2x2``,
 ``XOR2x1``, ``XNOR2x1``, ``AOI22x1``, ``OAI22x1`` and ``FAx1`` (LVT), two
-scan flops ``SDFHx1`` (RVT), and a ``TIELOx1`` and a ``TIEHIx1``. Every
-input is tied low by the group's own ``TIELOx1`` and every output is open.
-The spares carry ``dont_touch``. The flops are clocked from the nearest
-core_clk leaf net that no clock gate controls, through a ``BUFx8`` of their
-own (``spare_clk_*``), and stay out of the scan chains. A spare is named
-``spare_g<group>_<type>_<k>``. The spares take 2.0% of the post-ECO cells.
+scan flops ``SDFHx1`` (RVT) with a ``BUFx4`` for their clock, and a
+``TIELOx1`` and a ``TIEHIx1``. Every input is tied low by the group's own
+``TIELOx1`` and every output is open. The spares carry ``dont_touch``. The
+flops are clocked from the nearest core_clk leaf net that no clock gate
+controls, through a clock gate of their own (``spare_clk_<n>``) whose enable
+is tied low, so they get no clock until a change ties it high to the
+``TIEHIx1`` beside it. They stay out of the scan chains. A spare is named
+``spare_g<group>_<type>_<k>``. The spares take 2.2% of the post-ECO cells.
 
 A later change in metal can follow ``make metal``: clear ``dont_touch`` on
-the spares it uses, take their inputs off the tie net, connect them, and
-route the changed nets alone with every other net held, so that no clock
-trunk or neighbour moves. The window check used 87 spares near intake,
-on the west edge (65 gates, 19 taps and 3 flops), so the groups there have
-fewer left; ``build/metal/change/change.rpt`` lists what it took. A flop
-used by a change is not scanned.
+the spares it uses, take their inputs off the tie net, connect them, tie on
+the clock gate of any spare flop it uses, and route the changed nets alone
+with every other net held, so that no clock trunk or neighbour moves. The
+window check used spares near intake on the west edge, so the groups there
+have fewer left; ``build/metal/change/change.rpt`` lists what it took. A
+flop used by a change is not scanned.
 
 Known limits
 ------------

@@ -6,8 +6,9 @@ One row for each run that decided something. Slack is at the slow corner
 clock tree it uses ideal clocks. Hold slack is at the fast corner (FF).
 Area is the standard-cell area without taps and macros. A dash means that
 the stage was not reached. Stage "late RC" times a signed-off layout with the
-late kit update's extraction rules, and "ECO" is the sign-off of the layout
-after the ECO, with those rules.
+late kit update's extraction rules, "ECO" is the sign-off of the layout
+after the ECO, with those rules, and "metal" the sign-off of the layout
+after the metal-only change, with those rules too.
 
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 Run    Commit    Stage      WNS core     WNS fabric   TNS          Hold     Overflow DRC   Cell area
@@ -28,6 +29,8 @@ r12    3d986ea   sign-off   +110.1 ps    +93.0 ps     0            +12.4 ps none
 r13    d962054   ECO        +75.8 ps     >= +75.8 ps  0            +12.5 ps none     0     11,284 um2
 r14    956e08c   release    +110.1 ps    +93.0 ps     0            +12.4 ps none     0     10,908 um2
 r14    956e08c   release    +75.8 ps     >= +75.8 ps  0            +12.5 ps none     0     11,284 um2
+r15    de55a31   ECO        +75.9 ps     >= +75.9 ps  0            +12.5 ps none     0     11,455 um2
+r16    5237c27   metal      +58.0 ps     >= +58.0 ps  0            +10.5 ps none     0     11,467 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -84,3 +87,12 @@ Records
   checkout; SIGNOFF PASS under the release bars for both blocks, the
   pre-ECO layout bit-identical to r12's, every figure equal to r12's and
   r13's, and 2,672 hold buffers in both blocks.
+* ``r15_spares/record.rst``: the spare groups in the late kit update's
+  ECO. Its sign-off failed on the clock slew at the farthest spare flops
+  (87 ps at TT), and the idle power rose to 14.8% of sustained; a clock
+  buffer in each group and a clock gate held off on each leaf's feed fixed
+  both.
+* ``r16_metal_change/record.rst``: the metal-only change of release 1.2,
+  the three ways of making its check and why two missed timing, and its
+  sign-off, which failed on one goal (a tie cell counted as added) and
+  whose own idle check met a rounding fault; both were fixed.

@@ -81,10 +81,13 @@ Open:
 | `make gds` | Every stage to `build/layout/final.gds`: clock trees, routing, the timing repair on the routed layout, fill and the GDS merge |
 | `make signoff` | The pre-ECO views, the whole sign-off of the GDS, the project's own checks and their bad inputs; `SIGNOFF_RECORD=1` writes `runs/signoff.csv` |
 | `make kit-update` | Derives the banned cells and the late extraction rules from the kit into `build/eco/kit/` and checks them |
-| `make eco` | The ECO stages on the signed-off layout into `build/eco/layout/`, to the GDS |
-| `make signoff-eco` | The post-ECO views, the sign-off of the post-ECO layout, the own checks, the two ECO checks and their bad inputs |
-| `make release` | Both sign-offs with `--release`, each with its own checks, then the mutant proofs |
-| `make views` | The hand-off views of both blocks into `build/views/`; `make views-check` runs the boundary check |
+| `make eco` | The ECO stages on the signed-off layout into `build/eco/layout/`: replacement, repair and the spare groups, to the GDS |
+| `make signoff-eco` | The post-ECO views, the sign-off of the post-ECO layout, the own checks, the three ECO checks and their bad inputs |
+| `make metal` | The metal-only change on the post-ECO layout into `build/metal/`, to the GDS and the layer compare |
+| `make signoff-metal` | The views of the changed block, its sign-off, the own checks, the patched bench and its bad input |
+| `make metal-src`, `make metal-synth` | The patched copy of the sources in `build/metal/src/`, and its synthesis |
+| `make release` | The three sign-offs with `--release`, each with its own checks, then the mutant proofs |
+| `make views` | The hand-off views of the three blocks into `build/views/`; `make views-check` runs the boundary check |
 | `make layout-reports` | Hold buffers by endpoint class, the worst paths and the scan links of the final layout |
 | `make hold-margins` | Each repair stage's hold estimate against the sign-off's extraction on a signed-off layout |
 | `make formal` | The proofs of the surviving mutants; `make formal-cases` their bad inputs |
@@ -103,14 +106,14 @@ The project needs the machine's `signoff` command, which is its sign-off: only i
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | Top-level testbench, reference model and SRAM models, locked at release 1.0 |
+| `tb/` | Top-level testbench, reference model and SRAM models |
 | `tests/` | Test runners, own checks, their bad inputs (`tests/cases/`) and the mutant proofs |
 | `model/` | Murphi models |
 | `constraints/` | SDC by mode |
 | `flow/` | Layout, ECO, view and report scripts with their make includes |
-| `eco/` | Derivation of the late kit update and the two ECO checks |
-| `views/` | Small hand-off views of the pre-ECO and post-ECO block |
+| `eco/` | Derivation of the late kit update, the ECO checks, the spare check, and the metal-only change: its patches, its scripts and make include |
+| `views/` | Small hand-off views of the pre-ECO, the post-ECO and the changed block |
 | `tools/` | Tool command lines, the synthesis script and the equivalence job |
-| `signoff/` | Sign-off configurations of both blocks, locked limits and open items |
+| `signoff/` | Sign-off configurations of the three blocks, their common part, locked limits and open items |
 | `doc/` | Specification, interface, microarchitecture, layout flow, design review, ECO and integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
