@@ -17,7 +17,10 @@ block in its own orientation (R0).
 
 Unless a figure names another run, it comes from run r12, the sign-off of
 the block of release 1.1, which gave SIGNOFF PASS. Its layout is the one
-that these notes describe. Release 1.1 keeps the RTL frozen at commit
+that these notes describe. Release 1.2 keeps that block as its base, adds
+spare cells in the late kit update's ECO and makes one change in metal
+alone; section Spare cells and the metal-only change gives the block that
+you take. Release 1.1 keeps the RTL frozen at commit
 dd3bf37 and the outline, pins, macro placement and power grid of release
 1.0 (run r07), so a figure of those that names r07 holds for both.
 
@@ -295,8 +298,8 @@ clock stays timed. A pattern that pulses both clocks together with
 Views
 -----
 
-``make views`` builds the hand-off views of the pre-ECO and the post-ECO
-block:
+``make views`` builds the hand-off views of the pre-ECO block, the
+post-ECO block and the block after the metal-only change:
 
 ================== ============================================================
 View               Contents
@@ -322,9 +325,8 @@ rules for the pre-ECO block and the late rules for the post-ECO block.
 Each SDC reads without any outside file.
 
 The small views (LEF, Liberty, SDC, clock reference and pin map) are
-committed in ``views/pre_eco/`` and ``views/post_eco/``, and the rebuilt
-check of the sign-off holds each of them equal to a fresh build (runs r12
-and r13). The GDS, netlist and SPEF are built by ``make views``.
+committed in ``views/pre_eco/``, ``views/post_eco/`` and ``views/metal/``,
+and the rebuilt check of each sign-off holds them equal to a fresh build. The GDS, netlist and SPEF are built by ``make views``.
 ``make views-check`` places each Liberty abstract alone in a top, applies
 the same budgets and compares the worst setup and hold of each port group
 with the flat block (full netlist and SPEF) at the same corner. The
@@ -333,15 +335,18 @@ fails on the fast corner's view checked at SS, which is off by 11 ps or
 more (``make views-cases``). ``views/README.rst`` gives the details.
 
 ============= ============= ============= ==================== ==================
-Block, corner Worst setup,  Worst hold,   Largest difference   Layout
+Block, corner Worst setup,  Worst hold,   Largest difference   Layout or commit
               view (ps)     view (ps)     to flat timing (ps)
 ============= ============= ============= ==================== ==================
 pre-ECO SS    +94.6         +72.7         0.6                  r12
 pre-ECO TT    +198.8        +44.6         0.5                  r12
 pre-ECO FF    +255.7        +24.6         0.3                  r12
-post-ECO SS   +92.2         +72.1         0.6                  r13
-post-ECO TT   +197.9        +44.6         0.5                  r13
-post-ECO FF   +255.1        +24.3         0.3                  r13
+post-ECO SS   +92.9         +72.9         0.6                  a2fb470
+post-ECO TT   +198.6        +45.3         0.5                  a2fb470
+post-ECO FF   +255.1        +24.4         0.3                  a2fb470
+metal SS      +92.9         +72.9         0.6                  a2fb470
+metal TT      +198.6        +45.3         0.5                  a2fb470
+metal FF      +255.1        +24.4         0.3                  a2fb470
 ============= ============= ============= ==================== ==================
 
 Late kit update
