@@ -1,12 +1,14 @@
 # Node prefetch engine (npe)
 
-The node prefetch engine sits in each ray-tracing cluster of the GPU. SMs send it treelet descriptors; it walks each treelet breadth-first, reads the 64-byte hierarchy nodes from L2 over an AXI4 read port on the fabric clock, and writes them into a window of the cluster's shared memory through a credit-based port, so that traversal finds them there. A node in flight for one walk is read once for every walk that needs it, and a treelet that is already resident answers at once. The block is one flat level, `npe`, on ASAP7 at 850 MHz (core) and 1 GHz (fabric), with 53,742 standard cells after synthesis and 16 SRAM macros. It is signed off as designed and again after the late kit update, which it takes by ECO.
+The node prefetch engine sits in each ray-tracing cluster of the GPU. SMs send it treelet descriptors; it walks each treelet breadth-first, reads the 64-byte hierarchy nodes from L2 over an AXI4 read port on the fabric clock, and writes them into a window of the cluster's shared memory through a credit-based port, so that traversal finds them there. A node in flight for one walk is read once for every walk that needs it, and a treelet that is already resident answers at once. The block is one flat level, `npe`, on ASAP7 at 850 MHz (core) and 1 GHz (fabric), with 53,742 standard cells after synthesis and 16 SRAM macros. It is signed off as designed and again after the late kit update, which it takes by ECO. Release 1.2 adds spare cells in that ECO and makes one functional change on them in metal alone.
 
-![Routed layout after the ECO, run r13](runs/r13_eco_signoff/final.png)
+![Routed layout after the metal-only change, run r16](runs/r16_metal_change/final.png)
 
-The routed block of release 1.1 after the ECO (run r13): staging macros along the south edge, residency, frontier and descriptor-queue macros along the north edge, SM and shared-memory pins on the west edge, AXI on the east edge.
+The routed block after the metal-only change of release 1.2 (run r16): staging macros along the south edge, residency, frontier and descriptor-queue macros along the north edge, SM and shared-memory pins on the west edge, AXI on the east edge. The spare groups are too small to see at this scale.
 
 ## Releases
+
+Release 1.2 is not made yet. Its work has landed: the spare groups in the late kit update's ECO (run r15), the metal-only change that makes a configuration whose window runs past 512 KB malformed (run r16), the sign-off configuration of the changed block (`signoff/npe_metal.toml`), its views in `views/metal/`, and `make release` over the three blocks. The last sign-off of each new block failed and was fixed: the post-ECO block on its spare flops' clock slew (87 ps at TT against 60) and the changed block on one goal, a tie cell that the sign-off counted as added. On the layouts of the fixes (commit a2fb470), `frozen` and the goals on cells and rerouted nets of the changed block, the spare check, the idle-power check of the changed block (13.0% of sustained) and the boundary check of both blocks' views passed. The patched bench passed all 24 runs in both simulators on the patched RTL and failed on the unpatched RTL as it must, and the sign-off's `bench` measured 500 nodes per 1,000 cycles on the patched RTL; `equiv` and `rtl` passed on r16's layout, before the last fix. Their whole sign-offs and `make release` from a clean checkout have not been run to the end. The cluster takes the block after the metal-only change once release 1.2 is made; until then it takes release 1.1's post-ECO block.
 
 Release 1.1 is commit 956e08c; later commits add only records, the README and documents. `make release` from a clean checkout of that commit (run r14) gave **SIGNOFF PASS** under the release bars for the signed-off block (`signoff run signoff/npe.toml --release`) and for the post-ECO block (`signoff run signoff/npe_eco.toml --release`), with every own check, both ECO checks, the mutant proofs and every bad input passing. It takes the hold buffers of the block from 13,989 to 2,672 and is a drop-in for release 1.0: the outline, every pin's layer and place, the pin order, the macro placement and the power grid are unchanged, and so are the LEF abstracts and pin maps in `views/`. The cluster takes the post-ECO block: its views are in `views/post_eco/` and `doc/integration.rst` says how to integrate it. Before you use scan, read the capture protocol in the integration notes (section Scan), which the shift mode's constraints rest on.
 
@@ -14,7 +16,7 @@ Release 1.0 is commit ab33d2e (run r11). Its RTL is the same, frozen at dd3bf37.
 
 ## Targets and results
 
-The pre-ECO figures of release 1.1 come from run r12, `make signoff` at commit 3d986ea, and its post-ECO figures from run r13, `make signoff-eco` at commit d962054 on that layout, timed with the late kit update's extraction rules. Release 1.0's come from runs r08 and r10. All four gave **SIGNOFF PASS** with every own check passing. The release run r14 rebuilt both layouts from a clean checkout: the pre-ECO layout is bit-identical to r12's, and every sign-off figure of the post-ECO layout equals r13's.
+The pre-ECO figures of release 1.1 come from run r12, `make signoff` at commit 3d986ea, and its post-ECO figures from run r13, `make signoff-eco` at commit d962054 on that layout, timed with the late kit update's extraction rules. Release 1.0's come from runs r08 and r10. All four gave **SIGNOFF PASS** with every own check passing. Release 1.2's post-ECO and changed blocks are not in this table yet: runs r15 and r16 hold their figures so far. The release run r14 rebuilt both layouts from a clean checkout: the pre-ECO layout is bit-identical to r12's, and every sign-off figure of the post-ECO layout equals r13's.
 
 | Target | Required | 1.1 pre-ECO (r12) | 1.1 post-ECO (r13) | 1.0 pre-ECO (r08) | 1.0 post-ECO (r10) | Source |
 |---|---|---|---|---|---|---|
@@ -62,12 +64,16 @@ The RTL is frozen at commit dd3bf37. From there on, an RTL change needs a reason
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the Murphi models, the RTL of all five units with their wrappers, the self-checking testbench and its reference model, the constraints for both modes, synthesis, the layout flow to GDS (`doc/flow.rst`), the sign-off of the block (r12), the late kit update derived from the kit, its ECO and sign-off (r13), the hand-off views of both blocks with their boundary check (`views/`), and the integration notes (`doc/integration.rst`). `signoff/pending` holds one row of the project's own, the proof of mutant 25 at full size. Each own check is seen to fail on its bad inputs (`tests/cases/`): `make signoff` runs those of the block's checks, `make signoff-eco` those of the kit update and the ECO, and `make views-cases` those of the views. Three of the four surviving mutants are proved equal to the design (`make formal`, the checks document).
+Closed in release 1.2 so far: the spare groups in the kit update's ECO with their own check (`eco/check_spares.py`) and its bad layouts, the change count with the spares (2.32% of 63,331 cells), the metal-only change (`make metal`: the change found in the netlist by simulation, mapped onto 87 spares, routed alone with every other net held; no cell added, removed, moved or resized; M1 to M7 and V1 to V6 changed, V7 to M9 not), the patched bench's window runs and their failure on the unpatched RTL, the review rows DR-12 to DR-15 (`doc/design_review.rst`), and a bench run that fails reads on every tracker entry for a node that a second walk waits on.
+
+Closed before: the specification (`doc/`), the Murphi models, the RTL of all five units with their wrappers, the self-checking testbench and its reference model, the constraints for both modes, synthesis, the layout flow to GDS (`doc/flow.rst`), the sign-off of the block (r12), the late kit update derived from the kit, its ECO and sign-off (r13), the hand-off views of both blocks with their boundary check (`views/`), and the integration notes (`doc/integration.rst`). `signoff/pending` holds one row of the project's own, the proof of mutant 25 at full size. Each own check is seen to fail on its bad inputs (`tests/cases/`): `make signoff` runs those of the block's checks, `make signoff-eco` those of the kit update and the ECO, and `make views-cases` those of the views. Three of the four surviving mutants are proved equal to the design (`make formal`, the checks document).
 
 Release 1.1 recovered the hold buffers at their causes (run r12): hold margins of the clock tree and routing stages derived from their estimates' error against the sign-off's extraction (2 and 3 ps in place of 12), scan chains stitched by clock gate (918 links between gates in place of 14,847), and, in the shift mode, no hold check on `D` pins of paths between the two clocks, under the capture protocol that the integration notes state. Port budgets, minimum delays, uncertainty, OCV and the SRAM views are those of release 1.0.
 
 Open:
-- Mutant 25 survives: the tracker's entry 31 loses its error flag when it hands a node on to a second walk. An induction proof that the walk table ends every walk with the same read error whichever copy error reports reach it passes with 4 tracker entries and 2 walks (`make formal`), which have no entry 31, under two assumptions on the frontier and staging that are not proved. At 36 entries and 16 walks its induction step did not finish, neither in 14 minutes under `make formal`'s limit nor in two later runs of 4 hours (checks document, section Mutant 25).
+- Release 1.2: the whole sign-offs of the post-ECO and the changed block at commit a2fb470 or later, and `make release` from a clean checkout. The first try of the release (commit 41af618) was stopped in its first sign-off for the session's time.
+- The changed block's worst setup at SS is +26.4 ps in the flow's timing (r16 signed off +58.0 ps on the layout before the last fix); its worst path runs through the change's gate on an input of the gate that makes `is_config`. The three spare flops that the change uses are not in the scan chains.
+- Mutant 25 survives, also the new run of the bench that fails a read on every AXI ID for a node that a second walk waits on: the tracker's entry 31 loses its error flag when it hands a node on to a second walk. An induction proof that the walk table ends every walk with the same read error whichever copy error reports reach it passes with 4 tracker entries and 2 walks (`make formal`), which have no entry 31, under two assumptions on the frontier and staging that are not proved. At 36 entries and 16 walks its induction step did not finish, neither in 14 minutes under `make formal`'s limit nor in two later runs of 4 hours (checks document, section Mutant 25).
 - The input ports hold 1,453 hold buffers, 375 more than in release 1.0, because the new clock trees bring the AXI and descriptor registers' clock 4.3 ps after the mean arrival that the port budgets count from (r12 record).
 - The capture cycle of scan is not a sign-off mode. The shift mode's exception on `D` pins between the clocks rests on the capture protocol in the integration notes and is tested by the scan check's shifts with either clock 2 ns ahead.
 - The DRC deck runs on a sample of the die's windows, and the SRAMs are black boxes with typical timing views, so paths through them, power and the static drop are estimates.
