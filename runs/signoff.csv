@@ -28,19 +28,19 @@ npe_eco,bench_cycles,8422
 npe_eco,bench_idle_end_ns,9905
 npe_eco,bench_idle_start_ns,7803
 npe_eco,bench_nodes_per_1000_cycles,500
-npe_eco,cell_area_um2,11283.6
+npe_eco,cell_area_um2,11466.7
 npe_eco,core_area_um2,44898.2
 npe_eco,die_area_um2,46796
 npe_eco,excepted_endpoints,6858
 npe_eco,exceptions,15
-npe_eco,hold_slack_ns,0.012473
+npe_eco,hold_slack_ns,0.010547
 npe_eco,max_delays_ns,1
 npe_eco,period_ns,1.176
-npe_eco,power_mw,126.532
-npe_eco,setup_slack_ns,0.075796
+npe_eco,power_mw,126.563
+npe_eco,setup_slack_ns,0.075791
 npe_eco,synth_cells,53742
 npe_eco,timed_endpoints,80002
-npe_eco,wire_length_um,663641
+npe_eco,wire_length_um,666073
 npe_metal,bench_busy_cycles,3000
 npe_metal,bench_busy_end_ns,5768
 npe_metal,bench_busy_nodes,1500
@@ -58,7 +58,7 @@ npe_metal,hold_slack_ns,0.010547
 npe_metal,max_delays_ns,1
 npe_metal,period_ns,1.176
 npe_metal,power_mw,126.597
-npe_metal,setup_slack_ns,0.058006
+npe_metal,setup_slack_ns,0.055624
 npe_metal,synth_cells,53459
 npe_metal,timed_endpoints,80008
-npe_metal,wire_length_um,670707
+npe_metal,wire_length_um,670703
