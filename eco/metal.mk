@@ -98,13 +98,15 @@ $(METAL_LAYOUT_DIR)/layers.txt: $(METAL_LAYOUT_DIR)/final.gds $(METAL_START_DIR)
 $(METAL_DIR)/design.json: $(METAL_DIR)/src.stamp eco/metal_design.py
 	@python3 eco/metal_design.py --copy $(METAL_DIR)/src --out $@
 
-# Sign-off of the changed layout, then the project's own checks on it, the
-# patched bench on the patched RTL and its bad input (the unpatched RTL).
-# All always run; the target fails if any fails. The layer compare is a
-# report: sign-off's frozen check holds the layers.
+# Sign-off of the changed layout, then the project's own checks on it, whose
+# RTL runs read the patched copy, the patched bench on the patched RTL and its
+# bad input (the unpatched RTL). All always run; the target fails if any
+# fails. The layer compare is a report: sign-off's frozen check holds the
+# layers.
 METAL_SIGNOFF = signoff run signoff/$(TOP)_metal.toml -j $(SIGNOFF_CORES) \
   -D layout=$(METAL_LAYOUT_DIR) -D start=$(METAL_START_DIR) -D kit_update=$(ECO_KIT_DIR)
-METAL_OWN_CHECKS = NETLIST=$(METAL_LAYOUT_DIR)/final.v DEF=$(METAL_LAYOUT_DIR)/final.def OWNCHECKS_BUILD=$(METAL_DIR)/ownchecks
+METAL_OWN_CHECKS = NETLIST=$(METAL_LAYOUT_DIR)/final.v DEF=$(METAL_LAYOUT_DIR)/final.def OWNCHECKS_BUILD=$(METAL_DIR)/ownchecks \
+  RTL_DIR=$(abspath $(METAL_SRC))/rtl
 
 signoff-metal: $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/layers.txt $(METAL_DIR)/design.json metal-synth views-metal
 	@python3 flow/check_power_sources.py --config signoff/$(TOP)_metal.toml \
