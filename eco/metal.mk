@@ -80,6 +80,9 @@ $(METAL_LAYOUT_DIR)/final.odb $(METAL_LAYOUT_DIR)/final.v $(METAL_LAYOUT_DIR)/fi
     $(METAL_LAYOUT_DIR)/metal_final.stamp $(METAL_LAYOUT_DIR)/final.def
 	@set -o pipefail; $(METAL_RUN) $(PNR) flow/metal_final.tcl 2>&1 | tee $(METAL_LAYOUT_DIR)/metal_final.log | $(METAL_PROGRESS)
 
+# build the whole final database ahead of the views, which read it
+$(VIEW_metal)/inputs.stamp: $(METAL_LAYOUT_DIR)/final.odb $(METAL_LAYOUT_DIR)/final.gds
+
 $(METAL_LAYOUT_DIR)/final.png: $(METAL_LAYOUT_DIR)/final.def
 	@set -o pipefail; DEF=$< IMAGE=$@ $(PICTURE) flow/picture.tcl 2>&1 \
 	  | tee $(METAL_LAYOUT_DIR)/picture_final.log | $(METAL_PROGRESS)
@@ -108,7 +111,8 @@ METAL_SIGNOFF = signoff run signoff/$(TOP)_metal.toml -j $(SIGNOFF_CORES) \
 METAL_OWN_CHECKS = NETLIST=$(METAL_LAYOUT_DIR)/final.v DEF=$(METAL_LAYOUT_DIR)/final.def OWNCHECKS_BUILD=$(METAL_DIR)/ownchecks \
   RTL_DIR=$(abspath $(METAL_SRC))/rtl
 
-signoff-metal: $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/layers.txt $(METAL_DIR)/design.json metal-synth views-metal
+signoff-metal: $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.odb $(METAL_LAYOUT_DIR)/layers.txt $(METAL_DIR)/design.json \
+    metal-synth views-metal
 	@python3 flow/check_power_sources.py --config signoff/$(TOP)_metal.toml \
 	  $(LAYOUT_DIR)/ir/VDD.sources.toml $(LAYOUT_DIR)/ir/VSS.sources.toml
 	@echo "signoff-metal: $(TOP) after the metal-only change, from $(METAL_LAYOUT_DIR)/final.def and final.gds"
