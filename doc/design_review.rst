@@ -132,14 +132,14 @@ Id    Severity   Failing case and fix                                  Covered b
 DR-12 high       Spares put into the base flow after global            ``make signoff`` layout bit-identical to release
                  placement give a new base whose placement, clock      1.1's; sign-off of ``npe_eco`` (``frozen``, spares
                  tree and routing differ everywhere from the signed-   under ``except``); own check ``check_changes`` with
-                 off database, so the kit-update ECO's 5% count and    the spares counted (run r15)
+                 off database, so the kit-update ECO's 5% count and    the spares counted (runs r15, r17 and r18)
                  ``[frozen]`` start no longer refer to it. Fix: the
                  base stays release 1.1's; the kit-update ECO adds
                  the spares in free sites with every other cell
                  locked and counts them in its 5% (at most 2.5%).
 DR-13 high       The router also moves neighbouring wires and clock    Sign-off of ``npe_metal``: ``frozen`` (clock tree,
                  trunks when it routes the changed nets; a moved       base layers, goals on cells and ``nets_rerouted``)
-                 core_clk trunk near intake shifts the clock at the    and ``slack`` at FF with the late rules (run r16)
+                 core_clk trunk near intake shifts the clock at the    and ``slack`` at FF, late rules (runs r16 to r19)
                  intake and port registers, where hold at FF keeps
                  +12.4 ps and metal-only repair has only spare
                  buffers. Fix: the changed nets are routed alone with
@@ -148,12 +148,12 @@ DR-13 high       The router also moves neighbouring wires and clock    Sign-off 
 DR-14 medium     Sixty groups at a 25 um pitch need 37,500 um2, but    Own check ``check_spares`` on the post-ECO layout
                  the core less the macros is about 29,900 um2, so the  (largest distance to a group, count of each type);
                  spare count and the gates within reach of intake      the change's count of each type within reach of
-                 were overstated. Fix: a pitch of about 20 um over     intake's packet registers (runs r15, r16)
+                 were overstated. Fix: a pitch of about 20 um over     intake's packet registers (runs r15 to r19)
                  the standard-cell area, and a count of each spare
                  type within reach of intake before the mapping.
 DR-15 medium     ``[frozen]`` ``base_layers`` compares cells and       Sign-off of ``npe_metal`` (``frozen`` with
                  fill, not wires, so a change that touches the power   ``layers`` V7, M8, V8 and M9); the layer compare of
-                 straps or their vias would pass. Fix: the metal-only  the two GDS files (run r16)
+                 straps or their vias would pass. Fix: the metal-only  the two GDS files (runs r16 to r19)
                  sign-off's ``[frozen]`` table holds V7, M8, V8 and
                  M9.
 ===== ========== ===================================================== =====================================================

@@ -387,9 +387,9 @@ Spare cells and the metal-only change
 -------------------------------------
 
 Take the block after the metal-only change of release 1.2 (``views/metal/``,
-run r16). It is the post-ECO block with one functional change made in metal
-alone, and its LEF abstract and pin map are those of release 1.0, so it
-drops in where the post-ECO block was.
+signed off in runs r17 and r19). It is the post-ECO block with one
+functional change made in metal alone, and its LEF abstract and pin map
+are those of release 1.0, so it drops in where the post-ECO block was.
 
 The change concerns configuration packets. A configuration whose window
 runs past the end of the 512 KB shared memory,

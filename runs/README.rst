@@ -31,6 +31,13 @@ r14    956e08c   release    +110.1 ps    +93.0 ps     0            +12.4 ps none
 r14    956e08c   release    +75.8 ps     >= +75.8 ps  0            +12.5 ps none     0     11,284 um2
 r15    de55a31   ECO        +75.9 ps     >= +75.9 ps  0            +12.5 ps none     0     11,455 um2
 r16    5237c27   metal      +58.0 ps     >= +58.0 ps  0            +10.5 ps none     0     11,467 um2
+r17    1fc1cb0   ECO        +75.8 ps     >= +75.8 ps  0            +10.5 ps none     0     11,467 um2
+r17    1fc1cb0   metal      +55.6 ps     >= +55.6 ps  0            +10.5 ps none     0     11,467 um2
+r18    5dbf9a3   release    +110.1 ps    +93.0 ps     0            +12.4 ps none     0     10,908 um2
+r18    5dbf9a3   release    +75.8 ps     >= +75.8 ps  0            +10.5 ps none     0     11,467 um2
+r18    5dbf9a3   stopped    --           --           --           --       --       --    --
+r19    a00b0ab   release    +75.8 ps     >= +75.8 ps  0            +10.5 ps none     0     11,467 um2
+r19    a00b0ab   release    +55.6 ps     >= +55.6 ps  0            +10.5 ps none     0     11,467 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -96,3 +103,18 @@ Records
   the three ways of making its check and why two missed timing, and its
   sign-off, which failed on one goal (a tie cell counted as added) and
   whose own idle check met a rounding fault; both were fixed.
+* ``r17_final_signoffs/record.rst``: whole sign-offs of the post-ECO and
+  changed blocks on the layouts of those fixes, SIGNOFF PASS with the late
+  rules, and the figures that the release compares with; the changed
+  block's own RTL checks were found reading the base RTL.
+* ``r18_release_attempt/record.rst``: the first ``make release`` of
+  release 1.2. The pre-ECO and post-ECO blocks gave SIGNOFF PASS under the
+  release bars on layouts bit-identical to r12's and r17's; the changed
+  block's views stopped on a missing make prerequisite (third row).
+* ``r19_release/record.rst``: release 1.2. At commit a00b0ab, the
+  post-ECO and changed blocks' release targets and the mutant proofs from
+  clean checkouts, side by side: both SIGNOFF PASS under the release bars
+  (first row post-ECO, second row changed), layouts bit-identical to
+  r17's, every figure equal. A third run beside them, of the pre-ECO
+  block, was stopped by the out-of-memory killer; r18 holds that block's
+  release sign-off.

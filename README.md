@@ -2,60 +2,62 @@
 
 The node prefetch engine sits in each ray-tracing cluster of the GPU. SMs send it treelet descriptors; it walks each treelet breadth-first, reads the 64-byte hierarchy nodes from L2 over an AXI4 read port on the fabric clock, and writes them into a window of the cluster's shared memory through a credit-based port, so that traversal finds them there. A node in flight for one walk is read once for every walk that needs it, and a treelet that is already resident answers at once. The block is one flat level, `npe`, on ASAP7 at 850 MHz (core) and 1 GHz (fabric), with 53,742 standard cells after synthesis and 16 SRAM macros. It is signed off as designed and again after the late kit update, which it takes by ECO. Release 1.2 adds spare cells in that ECO and makes one functional change on them in metal alone.
 
-![Routed layout after the metal-only change, run r16](runs/r16_metal_change/final.png)
+![Routed layout after the metal-only change, run r19](runs/r19_release/final.png)
 
-The routed block after the metal-only change of release 1.2 (run r16): staging macros along the south edge, residency, frontier and descriptor-queue macros along the north edge, SM and shared-memory pins on the west edge, AXI on the east edge. The spare groups are too small to see at this scale.
+The routed block after the metal-only change of release 1.2 (run r19): staging macros along the south edge, residency, frontier and descriptor-queue macros along the north edge, SM and shared-memory pins on the west edge, AXI on the east edge. The spare groups are too small to see at this scale.
 
 ## Releases
 
-Release 1.2 is not made yet. Its work has landed: the spare groups in the late kit update's ECO (run r15), the metal-only change that makes a configuration whose window runs past 512 KB malformed (run r16), the sign-off configuration of the changed block (`signoff/npe_metal.toml`), its views in `views/metal/`, and `make release` over the three blocks. The last sign-off of each new block failed and was fixed: the post-ECO block on its spare flops' clock slew (87 ps at TT against 60) and the changed block on one goal, a tie cell that the sign-off counted as added. On the layouts of the fixes (commit a2fb470), `frozen` and the goals on cells and rerouted nets of the changed block, the spare check, the idle-power check of the changed block (13.0% of sustained) and the boundary check of both blocks' views passed. The patched bench passed all 24 runs in both simulators on the patched RTL and failed on the unpatched RTL as it must, and the sign-off's `bench` measured 500 nodes per 1,000 cycles on the patched RTL; `equiv` and `rtl` passed on r16's layout, before the last fix. Their whole sign-offs and `make release` from a clean checkout have not been run to the end. The cluster takes the block after the metal-only change once release 1.2 is made; until then it takes release 1.1's post-ECO block.
+Release 1.2 is commit a00b0ab; later commits add only records, the README and documents. Its three blocks gave **SIGNOFF PASS** under the release bars from clean checkouts with empty build folders: the signed-off block (`signoff run signoff/npe.toml --release`) and the post-ECO block with its spare groups (`signoff/npe_eco.toml`) in `make release` of commit 5dbf9a3 (run r18), and the block after the metal-only change (`signoff/npe_metal.toml`) in `make signoff-metal SIGNOFF_FLAGS=--release` of a00b0ab (run r19), each with every own check, the ECO and spare checks, the patched bench and every bad input passing, and the mutant proofs in both runs. r18's `make release` stopped before the changed block's sign-off on a missing make prerequisite, which a00b0ab adds and which is the only difference between the two commits; `make signoff-eco SIGNOFF_FLAGS=--release` of a00b0ab, run beside it, passed again for the post-ECO block (r19). The pre-ECO layout is bit-identical to release 1.1's (r12). The post-ECO block holds 67 spare groups of 21 cells, and the changed block makes a configuration packet whose window runs past the end of the 512 KB shared-memory space malformed (`doc/interface.rst`), with 87 of those spares and 126 rerouted nets on M1 to M7, and no cell added, removed, moved or resized. The cluster takes the changed block: its views are in `views/metal/`, its LEF abstract and pin map equal release 1.0's, and `doc/integration.rst` says how to integrate it and how a later metal change uses the spares.
 
-Release 1.1 is commit 956e08c; later commits add only records, the README and documents. `make release` from a clean checkout of that commit (run r14) gave **SIGNOFF PASS** under the release bars for the signed-off block (`signoff run signoff/npe.toml --release`) and for the post-ECO block (`signoff run signoff/npe_eco.toml --release`), with every own check, both ECO checks, the mutant proofs and every bad input passing. It takes the hold buffers of the block from 13,989 to 2,672 and is a drop-in for release 1.0: the outline, every pin's layer and place, the pin order, the macro placement and the power grid are unchanged, and so are the LEF abstracts and pin maps in `views/`. The cluster takes the post-ECO block: its views are in `views/post_eco/` and `doc/integration.rst` says how to integrate it. Before you use scan, read the capture protocol in the integration notes (section Scan), which the shift mode's constraints rest on.
+Release 1.1 is commit 956e08c (run r14). It took the hold buffers of the block from 13,989 to 2,672. Before you use scan, read the capture protocol in the integration notes (section Scan), which the shift mode's constraints rest on.
 
-Release 1.0 is commit ab33d2e (run r11). Its RTL is the same, frozen at dd3bf37.
+Release 1.0 is commit ab33d2e (run r11). The RTL of all three releases is the same, frozen at dd3bf37; the changed block's RTL is that RTL with the patch `eco/window_limit_rtl.patch`.
 
 ## Targets and results
 
-The pre-ECO figures of release 1.1 come from run r12, `make signoff` at commit 3d986ea, and its post-ECO figures from run r13, `make signoff-eco` at commit d962054 on that layout, timed with the late kit update's extraction rules. Release 1.0's come from runs r08 and r10. All four gave **SIGNOFF PASS** with every own check passing. Release 1.2's post-ECO and changed blocks are not in this table yet: runs r15 and r16 hold their figures so far. The release run r14 rebuilt both layouts from a clean checkout: the pre-ECO layout is bit-identical to r12's, and every sign-off figure of the post-ECO layout equals r13's.
+The figures of release 1.2 come from the release runs r18 (commit 5dbf9a3) and r19 (a00b0ab), those of release 1.1 from runs r12 (`make signoff` at commit 3d986ea) and r13 (`make signoff-eco` at d962054). The post-ECO and changed blocks are timed with the late kit update's extraction rules. Every run in the table gave **SIGNOFF PASS** with every own check passing. Release 1.0's figures are in runs r08, r10 and r11.
 
-| Target | Required | 1.1 pre-ECO (r12) | 1.1 post-ECO (r13) | 1.0 pre-ECO (r08) | 1.0 post-ECO (r10) | Source |
-|---|---|---|---|---|---|---|
-| Sustained rate (`bench_nodes_per_1000_cycles`) | at least 500 | 500 | 500 | 500 | 500 | sign-off `bench`, `goals` |
-| Hold buffers | at most 7,000 in 1.1 | 2,672 | 2,672 | 13,989 | 13,989 | `make layout-reports` |
-| Standard cells placed | about 50,000 (ceiling 100,000) | 63,331 | 66,301 | 75,672 | 78,632 | sign-off `placement` |
-| Standard-cell area | -- | 10,908 um2 | 11,284 um2 | 12,029 um2 | 12,401 um2 | sign-off `placement` |
-| Die area, fixed at RTL freeze | at most 46,800 um2 | 46,796 um2 | 46,796 um2 | 46,796 um2 | 46,796 um2 | sign-off `goals`, `frozen` |
-| Setup, func SS / TT / FF | not negative | +93.0 / +196.0 / +251.5 ps | +75.8 / +195.0 / +251.3 ps | +85.3 / +209.8 / +256.3 ps | +22.3 / +208.1 / +255.8 ps | sign-off `slack` |
-| Hold, func SS / TT / FF | not negative | +38.6 / +23.0 / +12.4 ps | +37.4 / +22.5 / +12.5 ps | +37.2 / +21.1 / +8.4 ps | +37.1 / +20.9 / +9.0 ps | sign-off `slack` |
-| Setup, shift SS / TT / FF | not negative | +4,660 / +4,761 / +4,814 ps | +4,646 / +4,751 / +4,806 ps | +4,748 / +4,816 / +4,857 ps | +4,742 / +4,813 / +4,854 ps | sign-off `slack` |
-| Hold, shift SS / TT / FF | not negative | +38.6 / +23.0 / +12.4 ps | +37.4 / +22.5 / +12.5 ps | +25.0 / +19.8 / +8.4 ps | +25.9 / +20.4 / +9.0 ps | sign-off `slack` |
-| Clock slew at registers (TT) | at most 60 ps | 37.5 ps | 38.2 ps | 35.1 ps | 36.1 ps | sign-off `clocks` |
-| Skew at port registers (func, SS) | at most 5% of the period | core 19.6 ps, fabric 6.2 ps | core 19.3 ps, fabric 6.1 ps | core 15.0 ps, fabric 7.4 ps | core 14.6 ps, fabric 7.5 ps | sign-off `clocks` |
-| Static IR drop (estimate) | at most 2% per rail | VDD 0.80%, VSS 1.53% | VDD 0.80%, VSS 1.53% | VDD 0.80%, VSS 1.53% | VDD 0.80%, VSS 1.53% | sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's; clean | 0 markers judged (sampled windows); LVS pass | same | same | same | sign-off `drc`, `lvs` |
-| Routing layers | signals on M1 to M7 | M2 to M7, no router violation | same | same | same | sign-off `routing` |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | same | same | same | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | same | same | same | sign-off `mutants` |
-| Equivalence with the RTL | proved | proved | proved | proved | proved | sign-off `equiv`, `rtl` |
-| Banned cells of the late kit update | none after the ECO | 5,926 | 0 | 5,913 (r09) | 0 | own `check_banned` |
-| Cells changed beyond the replaced ones | at most 5% | -- | 0 of 63,331 (0.00%) | -- | 1 of 75,672 (0.00%) | own `check_changes` |
-| Outline, pins, pin order, clock tree, macros | kept by the ECO | -- | unchanged | -- | unchanged | sign-off `frozen` |
-| LEF abstract and pin map | as in release 1.0 | unchanged | unchanged | -- | -- | `git diff ab33d2e -- views/` |
-| Scan | 8 chains within one flop | 8 chains of 2,325 flops, 3 lockup latches | same | same | same | own `scan_chains` |
-| Scan links between clock gates | -- | 918 of 18,592 | same | 14,847 | same | `make scan-link-reports` |
-| Control outputs after reset | never unknown | 0 unknown of 4,834 samples | same (RTL) | same | same | own `xcheck_outputs` |
-| SLVT share | at most 32% | 2.2% | 2.5% | 1.9% | 2.1% | own `slvt_share` |
-| Flops behind clock gates | at least 90% | 99.1% | 99.1% | 99.1% | 99.1% | own `clock_gating` |
-| Standard-cell power, sustained and idle (TT) | idle at most 15% of sustained | 13.41 and 1.72 mW (12.8%) | 13.62 and 1.73 mW (12.7%) | 14.86 and 1.67 mW (11.3%) | 15.08 and 1.69 mW (11.2%) | own `idle_power` |
-| Starting utilization and outline | 52%, about 1.6:1 | 52.0%; core 266.49 x 168.48 um (1.58) | same | same | same | own `utilization` |
-| Return-to-request latency | at most 12 core cycles | 10.6 to 11.4 | same | same | same | own `return_latency` |
-| Liberty views against flat timing | within 3 ps | 0.6 ps at most | 0.6 ps at most | 1.4 ps at most | 1.4 ps at most | own `views-check` |
+| Target | Required | 1.2 pre-ECO (r18) | 1.2 post-ECO (r18) | 1.2 changed (r19) | 1.1 pre-ECO (r12) | 1.1 post-ECO (r13) | Source |
+|---|---|---|---|---|---|---|---|
+| Sustained rate (`bench_nodes_per_1000_cycles`) | at least 500 | 500 | 500 | 500 | 500 | 500 | sign-off `bench`, `goals` |
+| Hold buffers | at most 7,000 from 1.1 | 2,672 | 2,672 | 2,672 | 2,672 | 2,672 | `make layout-reports` |
+| Standard cells placed | about 50,000 (ceiling 100,000) | 63,331 | 67,771 | 67,771 | 63,331 | 66,301 | sign-off `placement` |
+| Standard-cell area | -- | 10,908 um2 | 11,467 um2 | 11,467 um2 | 10,908 um2 | 11,284 um2 | sign-off `placement` |
+| Die area, fixed at RTL freeze | at most 46,800 um2 | 46,796 um2 | 46,796 um2 | 46,796 um2 | 46,796 um2 | 46,796 um2 | sign-off `goals`, `frozen` |
+| Setup, func SS / TT / FF | not negative | +93.0 / +196.0 / +251.5 ps | +75.8 / +195.0 / +251.5 ps | +55.6 / +195.0 / +251.5 ps | +93.0 / +196.0 / +251.5 ps | +75.8 / +195.0 / +251.3 ps | sign-off `slack` |
+| Hold, func SS / TT / FF | not negative | +38.6 / +23.0 / +12.4 ps | +37.4 / +22.5 / +10.5 ps | +37.4 / +22.5 / +10.5 ps | +38.6 / +23.0 / +12.4 ps | +37.4 / +22.5 / +12.5 ps | sign-off `slack` |
+| Setup, shift SS / TT / FF | not negative | +4,660 / +4,761 / +4,814 ps | +4,646 / +4,752 / +4,806 ps | +4,646 / +4,752 / +4,806 ps | +4,660 / +4,761 / +4,814 ps | +4,646 / +4,751 / +4,806 ps | sign-off `slack` |
+| Hold, shift SS / TT / FF | not negative | +38.6 / +23.0 / +12.4 ps | +37.4 / +22.5 / +10.5 ps | +37.4 / +22.5 / +10.5 ps | +38.6 / +23.0 / +12.4 ps | +37.4 / +22.5 / +12.5 ps | sign-off `slack` |
+| Clock slew at registers (TT) | at most 60 ps | 37.5 ps | 38.2 ps | 38.2 ps | 37.5 ps | 38.2 ps | sign-off `clocks` |
+| Skew at port registers (func, SS) | at most 5% of the period | core 19.6 ps, fabric 6.2 ps | core 19.2 ps, fabric 6.1 ps | core 19.6 ps, fabric 6.1 ps | core 19.6 ps, fabric 6.2 ps | core 19.3 ps, fabric 6.1 ps | sign-off `clocks` |
+| Static IR drop (estimate) | at most 2% per rail | VDD 0.80%, VSS 1.53% | VDD 0.80%, VSS 1.53% | VDD 0.80%, VSS 1.53% | VDD 0.80%, VSS 1.53% | VDD 0.80%, VSS 1.53% | sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's; clean | 0 markers judged (sampled windows); LVS pass | same | same | same | same | sign-off `drc`, `lvs` |
+| Routing layers | signals on M1 to M7 | M2 to M7, no router violation | same | same | same | same | sign-off `routing` |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | same | same (patched RTL) | same | same | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | same | same (patched RTL) | same | same | sign-off `mutants` |
+| Equivalence with the RTL | proved | proved | proved | proved against the patched RTL | proved | proved | sign-off `equiv`, `rtl` |
+| Banned cells of the late kit update | none after the ECO | 5,926 | 0 | 0 | 5,926 | 0 | own `check_banned`, sign-off `structure` |
+| Cells changed beyond the replaced ones | at most 5% | -- | 1,470 of 63,331 (2.32%), all of them spares | -- | -- | 0 of 63,331 (0.00%) | own `check_changes` |
+| Spare cells | at most 2.5% of instances; every cell within the grid's pitch of a group | -- | 1,470 (2.17%) in 67 groups; 18.96 um at most, pitch 20.05 um | 87 used | -- | -- | own `spare_cells` |
+| Cells added, removed, moved and resized by the metal-only change | none | -- | -- | 0, 0, 0 and 0 | -- | -- | sign-off `goals` |
+| Nets rerouted by the metal-only change | at most the changed nets (126) | -- | -- | 126 | -- | -- | sign-off `goals` |
+| Outline, pins, pin order, clock tree, macros | kept by the ECO | -- | unchanged | unchanged, and the base layers and V7 to M9 | -- | unchanged | sign-off `frozen` |
+| LEF abstract and pin map | as in release 1.0 | unchanged | unchanged | unchanged | unchanged | unchanged | `git diff ab33d2e -- views/` |
+| Scan | 8 chains within one flop | 8 chains of 2,325 flops, 3 lockup latches | same; 134 spare flops out of the chains | same | same | same | own `scan_chains` |
+| Control outputs after reset | never unknown | 0 unknown of 4,834 samples | same (RTL) | 0 unknown of 4,844 (patched RTL) | same | same | own `xcheck_outputs` |
+| SLVT share | at most 32% | 2.2% | 2.4% | 2.4% | 2.2% | 2.5% | own `slvt_share` |
+| Flops behind clock gates | at least 90% | 99.1% | 99.1% | 99.0% | 99.1% | 99.1% | own `clock_gating` |
+| Standard-cell power, sustained and idle (TT) | idle at most 15% of sustained | 13.41 and 1.72 mW (12.8%) | 13.66 and 1.76 mW (12.9%) | 13.68 and 1.78 mW (13.0%) | 13.41 and 1.72 mW (12.8%) | 13.62 and 1.73 mW (12.7%) | own `idle_power` |
+| Starting utilization and outline | 52%, about 1.6:1 | 52.0%; core 266.49 x 168.48 um (1.58) | same | same | same | same | own `utilization` |
+| Return-to-request latency | at most 12 core cycles | 10.6 to 11.4 | same | same (patched RTL) | same | same | own `return_latency` |
+| Liberty views against flat timing | within 3 ps | 0.6 ps at most | 0.6 ps at most | 0.6 ps at most | 0.6 ps at most | 0.6 ps at most | own `views-check` |
 
-The static drop, power and the paths through the SRAMs rest on the SRAMs' abstract, typical-only models and are estimates. The sign-off gives the drop as a share of the typical 0.7 V.
+The static drop, power and the paths through the SRAMs rest on the SRAMs' abstract, typical-only models and are estimates. The sign-off gives the drop as a share of the typical 0.7 V. The changed block's worst setup path at SS runs through the change (from `u_intake.channel_read` to the enable of `u_intake.u_cfg_gate`). In the flow's own extraction, the changed nets' paths have +26.4 ps of setup at SS and +32.5 ps of hold at FF (run r16). The hold buffers of release 1.2 and the views' boundary figures come from `make layout-reports` on the layouts of r17 and from `make views-check` at commit a2fb470, on the same layouts as r18's and r19's.
 
 ## RTL freeze
 
-The RTL is frozen at commit dd3bf37. From there on, an RTL change needs a reason from a report, a review or a failing test, and the commit message names it. None was made. The outline that 52% starting utilization gives at the freeze, which the limits hold as a goal, is:
+The RTL is frozen at commit dd3bf37. From there on, an RTL change needs a reason from a report, a review or a failing test, and the commit message names it. None was made in `rtl/`: release 1.2's functional change is a patch in `eco/` that make applies to a copy. The outline that 52% starting utilization gives at the freeze, which the limits hold as a goal, is:
 
 | | Width | Height | Area |
 |---|---|---|---|
@@ -64,16 +66,16 @@ The RTL is frozen at commit dd3bf37. From there on, an RTL change needs a reason
 
 ## Closed and open
 
-Closed in release 1.2 so far: the spare groups in the kit update's ECO with their own check (`eco/check_spares.py`) and its bad layouts, the change count with the spares (2.32% of 63,331 cells), the metal-only change (`make metal`: the change found in the netlist by simulation, mapped onto 87 spares, routed alone with every other net held; no cell added, removed, moved or resized; M1 to M7 and V1 to V6 changed, V7 to M9 not), the patched bench's window runs and their failure on the unpatched RTL, the review rows DR-12 to DR-15 (`doc/design_review.rst`), and a bench run that fails reads on every tracker entry for a node that a second walk waits on.
+Closed in release 1.2: the spare groups in the kit update's ECO with their own check (`eco/check_spares.py`) and its three bad layouts, the change count with the spares (2.32% of 63,331 cells), the metal-only change (`make metal`: the change found in the netlist by simulation, mapped onto 87 spares, routed alone with every other net held; no cell added, removed, moved or resized; M1 to M7 and V1 to V6 changed, V7 to M9 not), its sign-off configuration (`signoff/npe_metal.toml`) and views (`views/metal/`), the patched bench's window runs and their failure on the unpatched RTL, the review rows DR-12 to DR-15 (`doc/design_review.rst`), a bench run that fails reads on every tracker entry for a node that a second walk waits on, and the release sign-offs of the three blocks (runs r18 and r19).
 
-Closed before: the specification (`doc/`), the Murphi models, the RTL of all five units with their wrappers, the self-checking testbench and its reference model, the constraints for both modes, synthesis, the layout flow to GDS (`doc/flow.rst`), the sign-off of the block (r12), the late kit update derived from the kit, its ECO and sign-off (r13), the hand-off views of both blocks with their boundary check (`views/`), and the integration notes (`doc/integration.rst`). `signoff/pending` holds one row of the project's own, the proof of mutant 25 at full size. Each own check is seen to fail on its bad inputs (`tests/cases/`): `make signoff` runs those of the block's checks, `make signoff-eco` those of the kit update and the ECO, and `make views-cases` those of the views. Three of the four surviving mutants are proved equal to the design (`make formal`, the checks document).
+Closed before: the specification (`doc/`), the Murphi models, the RTL of all five units with their wrappers, the self-checking testbench and its reference model, the constraints for both modes, synthesis, the layout flow to GDS (`doc/flow.rst`), the sign-off of the block (r12), the late kit update derived from the kit, its ECO and sign-off (r13), the hand-off views with their boundary check (`views/`), and the integration notes (`doc/integration.rst`). `signoff/pending` holds one row of the project's own, the proof of mutant 25 at full size. Each own check is seen to fail on its bad inputs (`tests/cases/`): `make signoff` runs those of the block's checks, `make signoff-eco` those of the kit update, the ECO and the spare check, `make signoff-metal` the patched bench's, and `make views-cases` those of the views. Three of the four surviving mutants are proved equal to the design (`make formal`, the checks document).
 
 Release 1.1 recovered the hold buffers at their causes (run r12): hold margins of the clock tree and routing stages derived from their estimates' error against the sign-off's extraction (2 and 3 ps in place of 12), scan chains stitched by clock gate (918 links between gates in place of 14,847), and, in the shift mode, no hold check on `D` pins of paths between the two clocks, under the capture protocol that the integration notes state. Port budgets, minimum delays, uncertainty, OCV and the SRAM views are those of release 1.0.
 
 Open:
-- Release 1.2: the whole sign-offs of the post-ECO and the changed block at commit a2fb470 or later, and `make release` from a clean checkout. The first try of the release (commit 41af618) was stopped in its first sign-off for the session's time.
-- The changed block's worst setup at SS is +26.4 ps in the flow's timing (r16 signed off +58.0 ps on the layout before the last fix); its worst path runs through the change's gate on an input of the gate that makes `is_config`. The three spare flops that the change uses are not in the scan chains.
-- Mutant 25 survives, also the new run of the bench that fails a read on every AXI ID for a node that a second walk waits on: the tracker's entry 31 loses its error flag when it hands a node on to a second walk. An induction proof that the walk table ends every walk with the same read error whichever copy error reports reach it passes with 4 tracker entries and 2 walks (`make formal`), which have no entry 31, under two assumptions on the frontier and staging that are not proved. At 36 entries and 16 walks its induction step did not finish, neither in 14 minutes under `make formal`'s limit nor in two later runs of 4 hours (checks document, section Mutant 25).
+- One uninterrupted `make release` of release 1.2's commit has not been run: r18 ran it at 5dbf9a3 up to the changed block's views, and r19 ran the changed block's part at a00b0ab, which adds only the missing prerequisite.
+- Mutant 25 survives, also the bench run that fails a read on every AXI ID for a node that a second walk waits on: the tracker's entry 31 loses its error flag when it hands a node on to a second walk. An induction proof that the walk table ends every walk with the same read error whichever copy error reports reach it passes with 4 tracker entries and 2 walks (`make formal`), which have no entry 31, under two assumptions on the frontier and staging that are not proved. At 36 entries and 16 walks its induction step did not finish, neither in 14 minutes under `make formal`'s limit nor in two later runs of 4 hours (checks document, section Mutant 25).
+- The spare flops are not timed while their clock gates are held off, and they are not in the scan chains, the three that the change uses included. The changed block's worst setup path runs through the change with +55.6 ps at SS, the least margin of the three blocks.
 - The input ports hold 1,453 hold buffers, 375 more than in release 1.0, because the new clock trees bring the AXI and descriptor registers' clock 4.3 ps after the mean arrival that the port budgets count from (r12 record).
 - The capture cycle of scan is not a sign-off mode. The shift mode's exception on `D` pins between the clocks rests on the capture protocol in the integration notes and is tested by the scan check's shifts with either clock 2 ns ahead.
 - The DRC deck runs on a sample of the die's windows, and the SRAMs are black boxes with typical timing views, so paths through them, power and the static drop are estimates.
