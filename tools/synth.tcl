@@ -1,8 +1,8 @@
 # Synthesis of npe
 
-lassign $argv out_dir file_list sdc_file threads
+lassign $argv out_dir file_list sdc_file threads ban_list rc_script
 if {$threads eq ""} {
-  error "usage: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC THREADS"
+  error "usage: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC THREADS \[BAN_LIST RC_SCRIPT\]"
 }
 set top npe
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -40,11 +40,29 @@ foreach flavour {L R SL} {
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
-flow_source $platform/setRC.tcl
+# A grade on the updated kit gives its late wire values.
+if {$rc_script eq ""} {
+  set rc_script $platform/setRC.tcl
+}
+flow_source $rc_script
 
 # Keep flops that have a scan twin only, because the scan step swaps every flop after the floorplan.
 # Scan flops themselves are left to that step.
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDFH* SDFL*}
+set dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDFH* SDFL*}
+
+# leave out the cells that the updated kit bans, for a grade built on it
+if {$ban_list ne ""} {
+  set stream [open $ban_list]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      lappend dont_use $line
+    }
+  }
+  close $stream
+  puts "synth: [expr {[llength $dont_use] - 5}] banned cells from $ban_list"
+}
+set_dont_use $dont_use
 
 # keep registers by name and polarity for the equivalence check and the scan step
 set_register_policy keep

@@ -14,7 +14,9 @@ STREAM = klayout -zz -r
 # four-state simulation: $(SIM) -f files.f --top tb --seed N
 SIM = poppy sim
 
-# synthesis: $(SYNTH) OUT_DIR FILE_LIST SDC THREADS
+# synthesis: $(SYNTH) OUT_DIR FILE_LIST SDC THREADS [BAN_LIST RC_SCRIPT]
+# SYNTH_KIT names the updated kit's banned cells and wire values, for a grade built on it.
+SYNTH_KIT ?=
 # --no-guess stops at an SDC line that fails or a value that is guessed, which would else be a warning only.
 SYNTH_ALLOW =
 SYNTH_SCRIPT = tools/synth.tcl
@@ -23,7 +25,7 @@ SYNTH = gatesyn --no-guess $(if $(SYNTH_ALLOW),--allow $(SYNTH_ALLOW)) $(SYNTH_S
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@echo "synth: $(TOP) from $(words $(RTL_FILES)) files into $(SYNTH_DIR)"
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
-	@set -o pipefail; $(SYNTH) $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SDC_FUNC) $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@set -o pipefail; $(SYNTH) $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SDC_FUNC) $(THREADS) $(SYNTH_KIT) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/summary.txt
 
 # a change mapped onto spare cell types: $(SPARE_MAP) OUT_DIR SOURCE TOP TYPES_FILE
