@@ -2,8 +2,11 @@
 
 set sdc_dir [file dirname [info script]]
 
-# core clock, 850 MHz
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+# core clock, 850 MHz unless a grade's constraints set the period first
+if {![info exists core_clk_period]} {
+  set core_clk_period 1176
+}
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 

@@ -26,3 +26,12 @@ built = "build/views/pre_eco/*.csv"
 [[rebuilt]]
 committed = "views/pre_eco/*.rst"
 built = "build/views/pre_eco/*.rst"
+
+# Modes of the 850 MHz block
+[[mode]]
+name = "func"
+sdc = ["constraints/npe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/npe_shift.sdc"]

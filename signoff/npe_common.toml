@@ -1,12 +1,4 @@
-# Node prefetch engine: modes, macros, structure, crossings and power of every layout of the block
-
-[[mode]]
-name = "func"
-sdc = ["constraints/npe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/npe_shift.sdc"]
+# Node prefetch engine: macros, structure, crossings and power of every layout of the block
 
 [[macro]]
 name = "fakeram7_64x28"

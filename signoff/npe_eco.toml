@@ -63,3 +63,12 @@ built = "build/views/post_eco/*.csv"
 [[rebuilt]]
 committed = "views/post_eco/*.rst"
 built = "build/views/post_eco/*.rst"
+
+# Modes of the 850 MHz block
+[[mode]]
+name = "func"
+sdc = ["constraints/npe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/npe_shift.sdc"]

@@ -75,3 +75,12 @@ built = "build/views/metal/*.csv"
 [[rebuilt]]
 committed = "views/metal/*.rst"
 built = "build/views/metal/*.rst"
+
+# Modes of the 850 MHz block
+[[mode]]
+name = "func"
+sdc = ["constraints/npe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/npe_shift.sdc"]

@@ -1,0 +1,36 @@
+include = ["signoff/npe_950.limits.toml", "signoff/npe_common.toml"]
+design = "build/950/design.json"
+
+# Layout and kit
+# The grade is built on the updated kit, so every corner is extracted with
+# the late rules (M1 to M4 capacitance +10%).
+[vars]
+layout = "build/950/layout"
+kit_update = "build/eco/kit"
+
+[files]
+synth = "build/950/synth/npe.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[corner]]
+name = "SS"
+rcx = "$kit_update/rcx_late.rules"
+
+[[corner]]
+name = "TT"
+rcx = "$kit_update/rcx_late.rules"
+
+[[corner]]
+name = "FF"
+rcx = "$kit_update/rcx_late.rules"
+
+# Modes at the 950 MHz core clock
+# Scan shift is the same at both grades.
+[[mode]]
+name = "func"
+sdc = ["constraints/npe_950_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/npe_shift.sdc"]
