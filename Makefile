@@ -32,6 +32,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include eco/metal_bench.mk
 -include eco/metal.mk
+-include grade/grade.mk
 -include flow/reports.mk
 include tests/formal/formal.mk
 include model/model.mk
@@ -49,7 +50,7 @@ define content_stamp
 endef
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH) $(SDC_FUNC) $(THREADS))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_KIT),$(SYNTH) $(SDC_FUNC) $(THREADS) $(SYNTH_KIT))
 
 # Continuous integration: sign-off's function checks, the flow through placement, equivalence of the
 # placed netlist, the early sign-off on the placed layout and the floorplan check.

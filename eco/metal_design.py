@@ -11,6 +11,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--copy", required=True, help="folder of the patched copy")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="give a clock another period and target")
     args = parser.parse_args()
 
     # point every source, bench file and include folder into the copy
@@ -31,8 +33,12 @@ def main():
         bench = design["bench"]
         for key in ("files", "inc", "data"):
             bench[key] = [moved(path) for path in bench.get(key) or []]
-    except (KeyError, FileNotFoundError) as error:
-        print(f"metal_design: FAIL, {error}")
+        for setting in args.clock:
+            port, period = setting.split("=")
+            clock = next(clock for clock in design["clocks"] if clock["port"] == port)
+            clock["period_ns"] = clock["target_ns"] = float(period)
+    except (KeyError, FileNotFoundError, StopIteration, ValueError) as error:
+        print(f"metal_design: FAIL, {error or args.clock}")
         return 1
     with open(args.out, "w") as stream:
         json.dump(design, stream, indent=2)

@@ -8,7 +8,7 @@ set layout_dir $::env(LAYOUT_DIR)
 read_corners
 read_db $layout_dir/place.odb
 read_modes
-source $platform_dir/setRC.tcl
+source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

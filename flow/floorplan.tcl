@@ -41,17 +41,23 @@ foreach inst [$block getInsts] {
 # macro flush with the north edge keeps its M4 pins on track.
 set height_step 2.16
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+if {[info exists fixed_core_size]} {
+  lassign $fixed_core_size core_width core_height
+  puts "floorplan: $cell_count cells of [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
+  puts "floorplan: core [format %.3f $core_width] x [format %.2f $core_height] um, kept from the block this grade replaces"
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]
+  set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+  puts "floorplan: $cell_count cells of [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
+  puts "floorplan: core area = ([format %.1f $cell_area] + [format %.1f $macro_area]) / $utilization\
+    = [format %.1f $core_area] um2"
+  puts "floorplan: height = sqrt(core area / $aspect_ratio) to a $height_step um step = [format %.2f $core_height] um"
+  puts "floorplan: width = core area / height to a site = [format %.3f $core_width] um,\
+    ratio [format %.3f [expr {$core_width / $core_height}]]"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts "floorplan: $cell_count cells of [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
-puts "floorplan: core area = ([format %.1f $cell_area] + [format %.1f $macro_area]) / $utilization\
-  = [format %.1f $core_area] um2"
-puts "floorplan: height = sqrt(core area / $aspect_ratio) to a $height_step um step = [format %.2f $core_height] um"
-puts "floorplan: width = core area / height to a site = [format %.3f $core_width] um,\
-  ratio [format %.3f [expr {$core_width / $core_height}]]"
 puts "floorplan: utilization [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] %"
 
 initialize_floorplan -site $site \

@@ -12,7 +12,7 @@ read_corners
 read_db $layout_dir/final.odb
 set ::clock_tree_built 1
 read_modes
-source $platform_dir/setRC.tcl
+source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # hold slack of every endpoint at the fast corner of each mode
@@ -42,7 +42,7 @@ estimate_parasitics -placement
 puts "reports: placement estimate"
 set estimates(cts) [endpoint_slacks]
 
-source $platform_dir/setRC.tcl
+source $rc_script
 global_route -allow_congestion
 estimate_parasitics -global_routing
 puts "reports: global route estimate"

@@ -2,7 +2,7 @@
 
 # The kit gives M8 and M9 no resistance, so they take 0.4 ohm a square
 # (0.01 kohm/um at the 0.04 um minimum width) as sign-off does.
-source $platform_dir/setRC.tcl
+source $rc_script
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 

@@ -3,11 +3,14 @@
 LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(SDC_FUNC)
-LAYOUT_RUN = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC)
+# A grade adds its own settings, which the tools find through LAYOUT_ENV.
+LAYOUT_SETTINGS ?= flow/settings.tcl
+LAYOUT_ENV ?=
+LAYOUT_RUN = $(LAYOUT_ENV) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC)
 LAYOUT_PROGRESS = grep --line-buffered -E '^(floorplan|scan_swap|pdn|scan_stitch|place|picture|cts|clock|route|gds):|^Error|^ERROR'
 
 # From the clock tree on, both modes are timed: the functional mode with scan_en free, and scan shift.
-CLOCKED_RUN = LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SDC_FLOW) SHIFT_SDC=$(SDC_SHIFT)
+CLOCKED_RUN = $(LAYOUT_ENV) LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SDC_FLOW) SHIFT_SDC=$(SDC_SHIFT)
 
 # kit views for the GDS
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -34,25 +37,25 @@ gds: $(LAYOUT_DIR)/final.gds
 # stamps of each stage's inputs, the previous stage's stamp among them
 # The netlist is built before its hash is taken, or a fresh build would take the old one and lay out twice.
 $(LAYOUT_DIR)/floorplan.stamp: $(LAYOUT_NETLIST) FORCE
-	$(call content_stamp,flow/settings.tcl flow/floorplan.tcl $(LAYOUT_NETLIST),$(PNR))
+	$(call content_stamp,$(LAYOUT_SETTINGS) flow/floorplan.tcl $(LAYOUT_NETLIST),$(PNR))
 
 $(LAYOUT_DIR)/scan.stamp: $(LAYOUT_DIR)/floorplan.stamp FORCE
-	$(call content_stamp,flow/settings.tcl flow/scan_swap.tcl $<,$(PNR))
+	$(call content_stamp,$(LAYOUT_SETTINGS) flow/scan_swap.tcl $<,$(PNR))
 
 $(LAYOUT_DIR)/pdn.stamp: $(LAYOUT_DIR)/scan.stamp FORCE
-	$(call content_stamp,flow/settings.tcl flow/pdn.tcl flow/ir.tcl $<,$(PNR))
+	$(call content_stamp,$(LAYOUT_SETTINGS) flow/pdn.tcl flow/ir.tcl $<,$(PNR))
 
 $(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/pdn.stamp FORCE
-	$(call content_stamp,flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/ir.tcl flow/picture.tcl $(SDC_FILES) $<,$(PNR) $(PICTURE) $(LAYOUT_SDC))
+	$(call content_stamp,$(LAYOUT_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/ir.tcl flow/picture.tcl $(SDC_FILES) $<,$(PNR) $(PICTURE) $(LAYOUT_SDC))
 
 $(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.stamp FORCE
-	$(call content_stamp,flow/settings.tcl flow/timing.tcl flow/cts.tcl $(SDC_FILES) $<,$(PNR) $(CLOCKED_RUN))
+	$(call content_stamp,$(LAYOUT_SETTINGS) flow/timing.tcl flow/cts.tcl $(SDC_FILES) $<,$(PNR) $(CLOCKED_RUN))
 
 $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.stamp FORCE
-	$(call content_stamp,flow/settings.tcl flow/timing.tcl flow/route.tcl $(SDC_FILES) $<,$(PNR) $(CLOCKED_RUN))
+	$(call content_stamp,$(LAYOUT_SETTINGS) flow/timing.tcl flow/route.tcl $(SDC_FILES) $<,$(PNR) $(CLOCKED_RUN))
 
 $(LAYOUT_DIR)/route_repair.stamp: $(LAYOUT_DIR)/route.stamp FORCE
-	$(call content_stamp,flow/settings.tcl flow/timing.tcl flow/route_repair.tcl flow/picture.tcl $(SDC_FILES) $<,$(PNR) $(PICTURE) $(CLOCKED_RUN))
+	$(call content_stamp,$(LAYOUT_SETTINGS) flow/timing.tcl flow/route_repair.tcl flow/picture.tcl $(SDC_FILES) $<,$(PNR) $(PICTURE) $(CLOCKED_RUN))
 
 $(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/route_repair.stamp FORCE
 	$(call content_stamp,flow/gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_TECH) $<,$(STREAM))

@@ -9,7 +9,7 @@ foreach lib $liberty_files {
   read_liberty $lib
 }
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_timing_derate -early [expr {1.0 - $ocv_derate}]

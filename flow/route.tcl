@@ -9,7 +9,7 @@ read_corners
 read_db $layout_dir/cts.odb
 set ::clock_tree_built 1
 read_modes
-source $platform_dir/setRC.tcl
+source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report [open $layout_dir/route.rpt w]
@@ -67,7 +67,7 @@ check_placement -verbose
 write_db $layout_dir/route.odb
 
 # time the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_rules
 write_spef $layout_dir/route.spef
 read_spef $layout_dir/route.spef
 report_clock_trees $report "Extracted after detailed routing"

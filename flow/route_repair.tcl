@@ -9,7 +9,7 @@ read_corners
 read_db $layout_dir/route.odb
 set ::clock_tree_built 1
 read_modes
-source $platform_dir/setRC.tcl
+source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $layout_dir/route.spef
@@ -81,7 +81,7 @@ write_def $layout_dir/final.def
 write_verilog -remove_cells [concat $tap_master $filler_cells] $layout_dir/final.v
 
 # time the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_rules
 write_spef $layout_dir/final.spef
 read_spef $layout_dir/final.spef
 report_clock_trees $report "Extracted after the repair"

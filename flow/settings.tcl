@@ -11,6 +11,10 @@ set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_64x28
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 
+# wire values of the estimates and rules of the extraction
+set rc_script $platform_dir/setRC.tcl
+set rc_rules $platform_dir/rcx_patterns.rules
+
 # libraries at the slow corner
 set liberty_files {}
 foreach vt {R L SL} {
@@ -105,4 +109,9 @@ set routed_hold_margin 6
 set filler_cells {}
 foreach vt {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# settings of a grade, read last
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
 }
