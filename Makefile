@@ -94,8 +94,9 @@ signoff: $(LAYOUT_DIR)/final.gds power-sources views-pre_eco
 	exit $$status
 
 # The feed points in the sign-off configuration must be those that the power grid stage wrote.
+POWER_CONFIG ?= signoff/$(TOP).toml
 power-sources: $(LAYOUT_DIR)/pdn.odb
-	@python3 flow/check_power_sources.py --config signoff/$(TOP).toml $(LAYOUT_DIR)/ir/VDD.sources.toml $(LAYOUT_DIR)/ir/VSS.sources.toml
+	@python3 flow/check_power_sources.py --config $(POWER_CONFIG) $(LAYOUT_DIR)/ir/VDD.sources.toml $(LAYOUT_DIR)/ir/VSS.sources.toml
 
 # Release: the signed-off block, the post-ECO block and the block after the metal-only change, each
 # held to the release bars and followed by its own checks, then the mutant proofs. All always run; the

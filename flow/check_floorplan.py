@@ -353,7 +353,10 @@ def check_chains(design, chains):
                     found.append((instance, pin, inversions))
         return found
 
-    scan_flops = {name for name, (master, _) in design.components.items() if master.startswith("SDF")}
+    # Spare flops are held off by their own clock gates and stay out of the chains.
+    spare_flop = re.compile(r"spare_g\d+_flop_\d+$")
+    scan_flops = {name for name, (master, _) in design.components.items()
+                  if master.startswith("SDF") and not spare_flop.match(name)}
     enabled = {instance for instance, pin, inversions in reach(pin_net["scan_en"])
                if pin == "SE" and inversions % 2 == 0} if "scan_en" in pin_net else set()
     unenabled = sorted(scan_flops - enabled)

@@ -9,7 +9,7 @@ ECO_KIT_INPUTS = $(ECO_KIT_DIR)/ban_list.txt $(ECO_KIT_DIR)/setRC_late.tcl $(ECO
 ECO_RUN = LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_START_DIR=$(ECO_START_DIR) SDC=$(SDC_FLOW) SHIFT_SDC=$(SDC_SHIFT) \
   ECO_BAN_LIST=$(ECO_KIT_DIR)/ban_list.txt ECO_RC=$(ECO_KIT_DIR)/setRC_late.tcl ECO_RULES=$(ECO_KIT_DIR)/rcx_late.rules
 ECO_PROGRESS = grep --line-buffered -E '^(eco|picture|gds):|^Error|^ERROR'
-ECO_SCRIPTS = flow/settings.tcl flow/timing.tcl flow/eco_common.tcl
+ECO_SCRIPTS = flow/settings.tcl flow/timing.tcl flow/eco_common.tcl flow/spare_groups.tcl
 
 .PHONY: eco eco-gds signoff-eco
 eco: eco-gds $(ECO_LAYOUT_DIR)/final.png

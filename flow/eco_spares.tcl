@@ -3,6 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/spare_groups.tcl
 set layout_dir $::env(LAYOUT_DIR)
 set banned [read_ban_list $::env(ECO_BAN_LIST)]
 
@@ -18,40 +19,8 @@ set report [open $layout_dir/eco_spares.rpt w]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Group content
-# A late change in control logic decodes, compares, adds and selects, and
-# may need a register. Each entry is a type, its cell and its count.
-set group_cells {
-  inv   INVx2_ASAP7_75t_L   3
-  buf   BUFx2_ASAP7_75t_L   2
-  nand2 NAND2x1_ASAP7_75t_L 2
-  nor2  NOR2x1_ASAP7_75t_L  2
-  and2  AND2x2_ASAP7_75t_L  1
-  or2   OR2x2_ASAP7_75t_L   1
-  xor2  XOR2x1_ASAP7_75t_L  1
-  xnor2 XNOR2x1_ASAP7_75t_L 1
-  aoi22 AOI22x1_ASAP7_75t_L 1
-  oai22 OAI22x1_ASAP7_75t_L 1
-  fa    FAx1_ASAP7_75t_L    1
-  flop  SDFHx1_ASAP7_75t_R  2
-  clk   BUFx4_ASAP7_75t_L   1
-  tielo TIELOx1_ASAP7_75t_L 1
-  tiehi TIEHIx1_ASAP7_75t_L 1
-}
-set target_pitch 20.0
-set spare_limit_pct 2.5
-
 # check that every cell is in the kit and allowed
-set group_size 0
-foreach {type master count} $group_cells {
-  if {[[ord::get_db] findMaster $master] eq "NULL" || [get_lib_cells -quiet */$master] eq ""} {
-    error "spares: $master is missing from the kit's LEF or Liberty"
-  }
-  if {$master in $banned} {
-    error "spares: $master is banned by the kit update"
-  }
-  incr group_size $count
-}
+set group_size [check_group_cells $banned]
 
 # rebuild the pin keep-outs of the macro channels
 # The floorplan keeps a strip clear beside each macro pin edge that faces a
@@ -95,24 +64,8 @@ foreach macro $macros {
 
 # measure the free standard-cell area
 # The rows already leave out the macros and their halos.
-proc overlap {box row} {
-  lassign $box x_min y_min x_max y_max
-  set width [expr {min($x_max, [$row xMax]) - max($x_min, [$row xMin])}]
-  set height [expr {min($y_max, [$row yMax]) - max($y_min, [$row yMin])}]
-  return [expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}]
-}
-
 set rows [lmap row [$block getRows] {$row getBBox}]
-set row_area 0.0
-foreach row $rows {
-  set row_area [expr {$row_area + double([$row dx]) * [$row dy]}]
-}
-set keepout_area 0.0
-foreach keepout $keepouts {
-  foreach row $rows {
-    set keepout_area [expr {$keepout_area + [overlap $keepout $row]}]
-  }
-}
+lassign [row_areas $rows $keepouts] row_area keepout_area
 set core [$block getCoreArea]
 set free_area [expr {($row_area - $keepout_area) / $dbu / $dbu}]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
@@ -125,36 +78,9 @@ set line [format "core %.1f um2, free standard-cell area %.1f um2 (rows %.1f, %d
 puts $report $line
 puts "eco: spares: $line"
 
-# tell whether a point lies in a row and outside every keep-out
-proc free_point {x y} {
-  global rows keepouts
-  foreach keepout $keepouts {
-    lassign $keepout x_min y_min x_max y_max
-    if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
-      return 0
-    }
-  }
-  foreach row $rows {
-    if {$x >= [$row xMin] && $x < [$row xMax] && $y >= [$row yMin] && $y < [$row yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # lay the square grid over the core, skipping macros and keep-outs
-set sites {}
-set skipped 0
 set step [expr {round($pitch * $dbu)}]
-for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
-  for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
-    if {[free_point $x $y]} {
-      lappend sites [list $x $y]
-    } else {
-      incr skipped
-    }
-  }
-}
+lassign [grid_sites $core $step] sites skipped
 set grid_sites [llength $sites]
 
 # list the logic cells whose reach the groups must cover
@@ -178,49 +104,6 @@ proc output_pin {inst} {
   error "[$inst getName] has no output"
 }
 
-# sort points into buckets of one pitch
-proc bucket_points {points size} {
-  set buckets [dict create]
-  foreach point $points {
-    lassign $point x y
-    dict lappend buckets [expr {$x / $size}],[expr {$y / $size}] $point
-  }
-  return $buckets
-}
-
-# list the cells further than reach from every site
-proc uncovered_cells {cells sites reach} {
-  set buckets [bucket_points $sites $reach]
-  set reach_squared [expr {double($reach) * $reach}]
-  set left {}
-  foreach cell $cells {
-    lassign $cell x y
-    set column [expr {$x / $reach}]
-    set row [expr {$y / $reach}]
-    set covered 0
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        if {![dict exists $buckets [expr {$column + $dx}],[expr {$row + $dy}]]} {
-          continue
-        }
-        foreach site [dict get $buckets [expr {$column + $dx}],[expr {$row + $dy}]] {
-          lassign $site site_x site_y
-          if {($x - $site_x) ** 2 + ($y - $site_y) ** 2 <= $reach_squared} {
-            set covered 1
-            break
-          }
-        }
-        if {$covered} break
-      }
-      if {$covered} break
-    }
-    if {!$covered} {
-      lappend left $cell
-    }
-  }
-  return $left
-}
-
 # cover the cells that the grid leaves out of reach
 # Cells in the channels between macros can be further than the pitch from
 # every site, because the sites over the macros are skipped. Each extra site
@@ -230,41 +113,7 @@ proc uncovered_cells {cells sites reach} {
 set reach [expr {round(($pitch - 1.0) * $dbu)}]
 set left [uncovered_cells $logic_cells $sites $reach]
 set uncovered_at_grid [llength $left]
-set lattice $dbu
-while {[llength $left]} {
-  set candidates [dict create]
-  foreach cell $left {
-    lassign $cell x y
-    dict set candidates [expr {$x / $lattice}],[expr {$y / $lattice}] $cell
-  }
-  set buckets [bucket_points $left $reach]
-  set best ""
-  set best_count 0
-  dict for {key candidate} $candidates {
-    lassign $candidate x y
-    set column [expr {$x / $reach}]
-    set row [expr {$y / $reach}]
-    set count 0
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        if {[dict exists $buckets [expr {$column + $dx}],[expr {$row + $dy}]]} {
-          foreach cell [dict get $buckets [expr {$column + $dx}],[expr {$row + $dy}]] {
-            lassign $cell cell_x cell_y
-            if {($x - $cell_x) ** 2 + ($y - $cell_y) ** 2 <= double($reach) * $reach} {
-              incr count
-            }
-          }
-        }
-      }
-    }
-    if {$count > $best_count} {
-      set best $candidate
-      set best_count $count
-    }
-  }
-  lappend sites $best
-  set left [uncovered_cells $left [list $best] $reach]
-}
+set sites [cover_points $sites $left $reach $dbu]
 set extra_sites [expr {[llength $sites] - $grid_sites}]
 set line [format "%d grid sites, %d skipped in macros and keep-outs, %d extra sites for %d cells out of reach" \
   $grid_sites $skipped $extra_sites $uncovered_at_grid]
@@ -289,37 +138,21 @@ set nets_before [note_nets]
 remove_fillers
 global_route -start_incremental
 
-# put each group down around its site, a few rows deep
-# The cells go in rows of about 3 um, so that the legalizer finds room for
-# them close by.
+# put each group down around its site
 set spares {}
 set members [dict create]
 set wanted [dict create]
 set group 0
 foreach site $sites {
-  lassign $site site_x site_y
-  set x0 [expr {$site_x - round(1.6 * $dbu)}]
-  set x $x0
-  set y [expr {$site_y - 2 * $row_height}]
-  foreach {type master count} $group_cells {
-    set width [[[ord::get_db] findMaster $master] getWidth]
-    for {set k 0} {$k < $count} {incr k} {
-      set name [format "spare_g%02d_%s_%d" $group $type $k]
-      make_instance $name $master
-      if {$x + $width > $x0 + round(3.2 * $dbu)} {
-        set x $x0
-        incr y $row_height
-      }
-      set snap_x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
-      set snap_y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height) * $row_height}]
-      set inst [$block findInst $name]
-      $inst setLocation $snap_x $snap_y
-      $inst setPlacementStatus PLACED
-      dict set wanted $name [list $snap_x $snap_y]
-      lappend spares $name
-      dict lappend members $group $name
-      incr x $width
-    }
+  foreach cell [plan_group $group {*}$site] {
+    lassign $cell name master x y
+    make_instance $name $master
+    set inst [$block findInst $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set wanted $name [list $x $y]
+    lappend spares $name
+    dict lappend members $group $name
   }
   incr group
 }
@@ -344,68 +177,16 @@ foreach name $spares {
 }
 
 # measure the reach of the placed groups
-set centres {}
-for {set index 0} {$index < $group} {incr index} {
-  set sum_x 0.0
-  set sum_y 0.0
-  set cells [lmap name [dict get $members $index] {$block findInst $name}]
-  foreach inst $cells {
-    set box [$inst getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  lappend centres [list [expr {round($sum_x / [llength $cells])}] [expr {round($sum_y / [llength $cells])}]]
-}
-set farthest 0.0
-set buckets [bucket_points $centres $step]
-foreach cell $logic_cells {
-  lassign $cell x y
-  set column [expr {$x / $step}]
-  set row [expr {$y / $step}]
-  set nearest ""
-  for {set ring 2} {$nearest eq "" || $nearest > ($ring - 1) * $step} {incr ring} {
-    set nearest ""
-    for {set dx -$ring} {$dx <= $ring} {incr dx} {
-      for {set dy -$ring} {$dy <= $ring} {incr dy} {
-        if {![dict exists $buckets [expr {$column + $dx}],[expr {$row + $dy}]]} {
-          continue
-        }
-        foreach centre [dict get $buckets [expr {$column + $dx}],[expr {$row + $dy}]] {
-          lassign $centre centre_x centre_y
-          set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
-          if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-          }
-        }
-      }
-    }
-  }
-  set farthest [expr {max($farthest, $nearest / $dbu)}]
-}
+set centres [group_centres $members $group]
+set farthest [farthest_point $logic_cells $centres $step]
 set line [format "largest legalization move %.2f um (%s), largest distance from a cell to a group %.2f um" \
   $largest_move $moved_most $farthest]
 puts $report $line
 puts "eco: spares: $line"
 
 # tie every input low from the group's own tie cell
-# The high tie drives a net of its own with no load, so that a change that
-# uses it adds a load and no connection to an unconnected cell.
 for {set index 0} {$index < $group} {incr index} {
-  set prefix [format "spare_g%02d" $index]
-  make_net ${prefix}_low
-  connect_pin ${prefix}_low ${prefix}_tielo_0/L
-  make_net ${prefix}_high
-  connect_pin ${prefix}_high ${prefix}_tiehi_0/H
-  foreach name [dict get $members $index] {
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND CLOCK} && [$mterm getName] ne "CLK"
-          && ![string match *_clk_* $name]} {
-        connect_pin ${prefix}_low [$inst getName]/[$mterm getName]
-      }
-    }
-  }
+  tie_group $index [dict get $members $index]
 }
 
 # list the leaf nets of core_clk that no clock gate controls
@@ -487,18 +268,15 @@ foreach inst $flops {
 # each value. Clocked every cycle, the spare flops, their buffers and their
 # long wires took idle power from 12.7% to 14.8% of sustained, against a
 # limit of 15%. A change that uses a spare flop ties its leaf's enable high.
-set clock_gate ICGx4_ASAP7_75t_L
-set tie_low TIELOx1_ASAP7_75t_L
-set tie_high TIEHIx1_ASAP7_75t_L
 set gates {}
 set feeds {}
 set most 0
 foreach net [lsort -dictionary [dict keys $assigned]] {
   set name [format "spare_clk_%02d" [llength $gates]]
   lappend gates $name
-  make_instance $name $clock_gate
-  make_instance ${name}_tielo $tie_low
-  make_instance ${name}_tiehi $tie_high
+  make_instance $name $spare_clock_gate
+  make_instance ${name}_tielo $spare_tie_low
+  make_instance ${name}_tiehi $spare_tie_high
   make_net ${name}_clock
   make_net ${name}_low
   connect_pin $net $name/CLK
@@ -548,7 +326,7 @@ foreach {type master count} $group_cells {
   puts $report $line
   puts "eco: spares: $line"
 }
-set line [format "  %-6s %-22s %5d, with a tie cell of each value" clock $clock_gate [llength $gates]]
+set line [format "  %-6s %-22s %5d, with a tie cell of each value" clock $spare_clock_gate [llength $gates]]
 puts $report $line
 puts "eco: spares: $line"
 set share [expr {100.0 * [llength $spares] / ($standard_cells + [llength $spares])}]
@@ -574,13 +352,8 @@ puts "eco: spares: $nets nets routed again"
 # route the changed nets, fill and save
 route_changed_nets $report eco_spares
 
-# keep every repair off the spares
-# The flag is set once the cells are connected and filled around, because
-# the database refuses a new connection to a cell that carries it.
-set_dont_touch [get_cells spare_*]
-foreach name $spares {
-  [$block findInst $name] setDoNotTouch 1
-}
+# keep every repair off the spares, once they are filled around
+keep_spares
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog -remove_cells [concat $tap_master $filler_cells] $layout_dir/final.v

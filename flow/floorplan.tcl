@@ -203,18 +203,51 @@ proc port_names {pattern} {
   return $names
 }
 
-set die_middle [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names [concat [port_names dsc_*] [port_names cpl_*]] \
-  -region left:[format %.3f $die_middle]-[format %.3f $die_height]
-set_io_pin_constraint -pin_names [port_names smem_*] \
-  -region left:0-[format %.3f $die_middle]
-set_io_pin_constraint -pin_names [port_names axi_*] \
-  -region right:*
-set south_pins [concat [port_names *_clk] [port_names *_rst_n] [port_names test_mode] [port_names scan_*]]
-set_io_pin_constraint -pin_names $south_pins \
-  -region bottom:[format %.3f [expr {$staging_east + 1.0}]]-[format %.3f [expr {$die_width - 1.0}]]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+if {[info exists pin_abstract]} {
+  # place every signal pin where a released abstract has it
+  # A grade that drops into the same slot takes its pins, layers and order
+  # from the abstract rather than from its own placement. The shapes are
+  # copied exactly, since a pin placer centres them and rounds odd widths.
+  set stream [open $pin_abstract]
+  set pin ""
+  set placed 0
+  foreach line [split [read $stream] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set layer "" }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$pin ne "" && $pin ni {VDD VSS}} {
+          set box [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]
+          set shape [odb::dbBPin_create [$block findBTerm $pin]]
+          odb::dbBox_create $shape [[ord::get_db_tech] findLayer $layer] {*}$box
+          $shape setPlacementStatus PLACED
+          incr placed
+          set pin ""
+        }
+      }
+    }
+  }
+  close $stream
+  set ports [llength [get_ports *]]
+  if {$placed != $ports} {
+    error "floorplan: $pin_abstract places $placed pins, the netlist has $ports ports"
+  }
+  puts "floorplan: $placed pins placed as in $pin_abstract"
+} else {
+  set die_middle [expr {$die_height / 2}]
+  set_io_pin_constraint -pin_names [concat [port_names dsc_*] [port_names cpl_*]] \
+    -region left:[format %.3f $die_middle]-[format %.3f $die_height]
+  set_io_pin_constraint -pin_names [port_names smem_*] \
+    -region left:0-[format %.3f $die_middle]
+  set_io_pin_constraint -pin_names [port_names axi_*] \
+    -region right:*
+  set south_pins [concat [port_names *_clk] [port_names *_rst_n] [port_names test_mode] [port_names scan_*]]
+  set_io_pin_constraint -pin_names $south_pins \
+    -region bottom:[format %.3f [expr {$staging_east + 1.0}]]-[format %.3f [expr {$die_width - 1.0}]]
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+}
 
 # report
 set free_area [expr {$core_width * $core_height - $macro_area}]

@@ -26,6 +26,13 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_
   error "place: the constraints leave parts of the design untimed"
 }
 
+# spare cell groups, fixed before the timing-driven placement
+# The timer of this check counts a register behind a held-off clock gate as
+# unclocked, so the groups go in after it.
+if {$spare_groups} {
+  source [file dirname [info script]]/place_spares.tcl
+}
+
 # timing-driven placement
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement

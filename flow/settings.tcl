@@ -82,6 +82,11 @@ set ocv_derate 0.05
 set scan_chains 8
 set first_stage_pattern {\.stage\\?\[0\\?\]}
 
+# spare cells
+# A block without an ECO stage places its own spare groups at placement.
+set spare_groups 0
+set spare_ban_list ""
+
 # clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L

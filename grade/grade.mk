@@ -30,9 +30,46 @@ $(GRADE_DIR)/design.json: $(GRADE_DIR)/src.stamp eco/metal_design.py
 GRADE_VARS = RTL_FILES="$(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))" SYNTH_DIR=$(GRADE_DIR)/synth \
   SDC_FUNC=constraints/npe_950_func.sdc SDC_FLOW=constraints/npe_950_flow.sdc \
   SYNTH_KIT="$(ECO_KIT_DIR)/ban_list.txt $(ECO_KIT_DIR)/setRC_late.tcl" \
-  LAYOUT_DIR=$(GRADE_DIR)/layout LAYOUT_SETTINGS="flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_KIT)" \
+  LAYOUT_DIR=$(GRADE_DIR)/layout LAYOUT_SETTINGS="flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_KIT) views/pre_eco/npe.lef" \
   LAYOUT_ENV="GRADE_SETTINGS=$(GRADE_SETTINGS) KIT_UPDATE_DIR=$(ECO_KIT_DIR)" \
-  EQUIV_DIR=$(GRADE_DIR)/equiv CI_DIR=$(GRADE_DIR)/ci
+  EQUIV_DIR=$(GRADE_DIR)/equiv CI_DIR=$(GRADE_DIR)/ci POWER_CONFIG=signoff/$(TOP)_950.toml
 
 grade-%: $(GRADE_DIR)/src.stamp $(GRADE_DIR)/design.json $(ECO_KIT_DIR)/checked FORCE
 	@$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+# Sign-off of the grade, then the project's own checks on its layout, whose
+# RTL runs read the grade's copy at the grade's period, then the grade's bench
+# in both simulators, the checks of the updated kit (no banned cell, the spare
+# groups) and each own check's bad inputs. All always run; the target fails
+# if any fails.
+GRADE_LAYOUT_DIR = $(GRADE_DIR)/layout
+GRADE_SIGNOFF = signoff run signoff/$(TOP)_950.toml -j $(SIGNOFF_CORES)
+GRADE_OWN_CHECKS = NETLIST=$(GRADE_LAYOUT_DIR)/final.v DEF=$(GRADE_LAYOUT_DIR)/final.def \
+  FLOORPLAN_DEF=$(GRADE_LAYOUT_DIR)/floorplan.def OWNCHECKS_BUILD=$(abspath $(GRADE_DIR))/ownchecks \
+  RTL_DIR=$(abspath $(GRADE_SRC))/rtl DESIGN_JSON=$(abspath $(GRADE_DIR))/design.json \
+  POWER_SDC=constraints/npe_950_func.sdc CORE_PERIOD_NS=$(GRADE_PERIOD_NS) UTILIZATION_OUTLINE=270.81x172.80
+# The bad inputs are built from the grade's layout and run with its bench and
+# period; the outline is left unset, since one case breaks the 52% rule.
+GRADE_CASE_ENV = RTL_DIR=$(abspath $(GRADE_SRC))/rtl DESIGN_JSON=$(abspath $(GRADE_DIR))/design.json \
+  POWER_SDC=constraints/npe_950_func.sdc CORE_PERIOD_NS=$(GRADE_PERIOD_NS)
+
+.PHONY: signoff-950 grade-kit-checks
+signoff-950: grade-gds grade-synth grade-power-sources views-950
+	@echo "signoff-950: $(TOP) at the 950 MHz core grade, from $(GRADE_LAYOUT_DIR)/final.def and final.gds"
+	@status=0; \
+	$(GRADE_SIGNOFF) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
+	$(GRADE_OWN_CHECKS) $(MAKE) --no-print-directory -f tests/checks.mk own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-bench grade-seeds grade-occupancy || status=1; \
+	$(MAKE) --no-print-directory grade-kit-checks || status=1; \
+	$(GRADE_CASE_ENV) CASES_LAYOUT=$(GRADE_LAYOUT_DIR) CASES_BUILD=$(abspath $(GRADE_DIR))/cases \
+	  $(MAKE) --no-print-directory -f tests/checks.mk check-cases || status=1; \
+	exit $$status
+
+# no banned instance, and the spare groups as the flow placed them
+grade-kit-checks: $(ECO_KIT_DIR)/checked
+	@status=0; \
+	$(PYTHON3) eco/check_banned.py --ban-list $(ECO_KIT_DIR)/ban_list.txt $(GRADE_LAYOUT_DIR)/final.def \
+	  $(GRADE_LAYOUT_DIR)/final.v || status=1; \
+	$(PYTHON3) eco/check_spares.py --platform $(ECO_KIT_PLATFORM) --ban-list $(ECO_KIT_DIR)/ban_list.txt \
+	  --def $(GRADE_LAYOUT_DIR)/final.def || status=1; \
+	exit $$status
