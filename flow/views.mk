@@ -3,30 +3,45 @@
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEW_SIDES = pre_eco post_eco metal
+VIEW_SIDES = pre_eco post_eco metal 950
 VIEW_PROGRESS = grep --line-buffered -E '^(views|pin_map|boundary|lef_check):|^Error|^ERROR'
 
 # layouts and extraction settings of each side
-# The post-ECO block and the block after the metal-only change are timed with the late rules
-# that the ECO derives from the kit.
+# The post-ECO block, the block after the metal-only change and the 950 MHz grade are timed with
+# the late rules that the ECO derives from the kit.
 VIEW_LAYOUT_pre_eco ?= $(LAYOUT_DIR)
 VIEW_LAYOUT_post_eco ?= $(BUILD)/eco/layout
 VIEW_LAYOUT_metal ?= $(BUILD)/metal/layout
+VIEW_LAYOUT_950 ?= $(BUILD)/950/layout
 VIEW_RULES_pre_eco ?= $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_RULES_post_eco ?= $(BUILD)/eco/kit/rcx_late.rules
 VIEW_RULES_metal ?= $(BUILD)/eco/kit/rcx_late.rules
+VIEW_RULES_950 ?= $(BUILD)/eco/kit/rcx_late.rules
 VIEW_RC_pre_eco ?= $(PLATFORM_DIR)/setRC.tcl
 VIEW_RC_post_eco ?= $(BUILD)/eco/kit/setRC_late.tcl
 VIEW_RC_metal ?= $(BUILD)/eco/kit/setRC_late.tcl
+VIEW_RC_950 ?= $(BUILD)/eco/kit/setRC_late.tcl
+
+# functional constraints of each side
+# These name the file and not $(SDC_FUNC), which a grade's make run sets to its own constraints.
+VIEW_SDC_FUNC_pre_eco ?= constraints/npe_func.sdc
+VIEW_SDC_FUNC_post_eco ?= constraints/npe_func.sdc
+VIEW_SDC_FUNC_metal ?= constraints/npe_func.sdc
+VIEW_SDC_FUNC_950 ?= constraints/npe_950_func.sdc
+VIEW_SDC_SHIFT = constraints/npe_shift.sdc
 # The views are extracted here as the flow extracts them, so that they are built ahead of the sign-off
 # run whose rebuilt check compares them with views/. VIEW_SIGNOFF_SIDE=RUN_FOLDER takes the parasitics
 # of a finished sign-off run of the same layout instead.
 VIEW_SIGNOFF_pre_eco ?=
 VIEW_SIGNOFF_post_eco ?=
 VIEW_SIGNOFF_metal ?=
+VIEW_SIGNOFF_950 ?=
+# The grade must keep release 1.0's LEF abstract and pin map, which the pre-ECO views hold.
+VIEW_RELEASE_950 ?= views/pre_eco
 VIEW_TITLE_pre_eco = pre-ECO block
 VIEW_TITLE_post_eco = post-ECO block
 VIEW_TITLE_metal = block after the metal-only change
+VIEW_TITLE_950 = 950 MHz core grade
 
 # the small views, which views/ keeps
 VIEW_SMALL = npe.lef $(foreach corner,$(VIEW_CORNERS),npe_$(corner).lib) \
@@ -43,6 +58,8 @@ views-check: $(addprefix views-check-,$(VIEW_SIDES))
 define view_side
 VIEW_$(1) = $(VIEWS_DIR)/$(1)
 VIEW_RUN_$(1) = LAYOUT_DIR=$$(VIEW_LAYOUT_$(1)) VIEW_DIR=$$(VIEW_$(1))
+VIEW_SDC_func_$(1) = $$(VIEW_SDC_FUNC_$(1))
+VIEW_SDC_shift_$(1) = $$(VIEW_SDC_SHIFT)
 
 .PHONY: views-$(1) views-check-$(1)
 views-$(1): $$(addprefix $$(VIEW_$(1))/,$(VIEW_SMALL) npe.v npe.gds $(foreach corner,$(VIEW_CORNERS),npe_$(corner).spef))
@@ -53,7 +70,8 @@ $$(VIEW_$(1))/inputs.stamp: FORCE
 	  test -f $$$$file || { echo "views: FAIL, the $$(VIEW_TITLE_$(1)) has no $$$$file"; exit 1; }; done
 	@mkdir -p $$(@D)/work
 	$$(call content_stamp,$(VIEW_SCRIPTS) $(SDC_FILES) $$(VIEW_RULES_$(1)) $$(VIEW_RC_$(1)) \
-	  $$(addprefix $$(VIEW_LAYOUT_$(1))/,final.odb final.def final.v final.gds),$(PNR) $$(VIEW_RUN_$(1)) $$(VIEW_SIGNOFF_$(1)))
+	  $$(addprefix $$(VIEW_LAYOUT_$(1))/,final.odb final.def final.v final.gds),$(PNR) $$(VIEW_RUN_$(1)) $$(VIEW_SIGNOFF_$(1)) \
+	  $$(VIEW_SDC_FUNC_$(1)))
 
 ifeq ($$(VIEW_SIGNOFF_$(1)),)
 $$(VIEW_$(1))/npe.spef: $$(VIEW_$(1))/inputs.stamp
@@ -73,7 +91,7 @@ $$(VIEW_$(1))/npe.lef: $$(VIEW_$(1))/inputs.stamp
 	@set -o pipefail; $$(VIEW_RUN_$(1)) $(PNR) flow/view_lef.tcl 2>&1 | tee $$(VIEW_$(1))/work/lef.log | $(VIEW_PROGRESS)
 
 $$(VIEW_$(1))/npe_%.lib: $$(VIEW_$(1))/npe_%.spef
-	@set -o pipefail; $$(VIEW_RUN_$(1)) VIEW_CORNER=$$* VIEW_SDC=$(SDC_FUNC) $(PNR) flow/view_liberty.tcl 2>&1 \
+	@set -o pipefail; $$(VIEW_RUN_$(1)) VIEW_CORNER=$$* VIEW_SDC=$$(VIEW_SDC_FUNC_$(1)) $(PNR) flow/view_liberty.tcl 2>&1 \
 	  | tee $$(VIEW_$(1))/work/liberty_$$*.log | $(VIEW_PROGRESS)
 
 # The SDC of each mode is the one written at the slow corner.
@@ -101,7 +119,7 @@ endef
 # $(call view_constraints,SIDE,MODE,CORNER)
 define view_constraints
 $$(VIEW_$(1))/work/clocks_$(2)_$(3).csv: $$(VIEW_$(1))/npe_$(3).spef
-	@set -o pipefail; $$(VIEW_RUN_$(1)) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=constraints/npe_$(2).sdc \
+	@set -o pipefail; $$(VIEW_RUN_$(1)) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$$(VIEW_SDC_$(2)_$(1)) \
 	  $(PNR) flow/view_constraints.tcl 2>&1 | tee $$(VIEW_$(1))/work/constraints_$(2)_$(3).log | $(VIEW_PROGRESS)
 endef
 
@@ -126,7 +144,7 @@ BOUNDARY_RUN = $(PNR) tests/views/check_boundary.tcl
 # $(call boundary_session,SIDE,KIND,MODE,CORNER)
 define boundary_session
 	@set -o pipefail; VIEW_DIR=$(VIEW_$(1)) BOUNDARY_OUT=$(VIEW_$(1))/check BOUNDARY_SIDE=$(2) BOUNDARY_MODE=$(3) \
-	  BOUNDARY_CORNER=$(4) $(BOUNDARY_RUN) 2>&1 | tee $(VIEW_$(1))/check/$(2)_$(3)_$(4).log | $(VIEW_PROGRESS)
+	  BOUNDARY_CORNER=$(4) BOUNDARY_SDC=$(VIEW_SDC_$(3)_$(1)) $(BOUNDARY_RUN) 2>&1 | tee $(VIEW_$(1))/check/$(2)_$(3)_$(4).log | $(VIEW_PROGRESS)
 endef
 
 # $(call boundary_side,SIDE)
@@ -138,13 +156,15 @@ views-check-$(1): views-$(1)
 	$(call boundary_session,$(1),view,func,$(corner))
 	)$(call boundary_session,$(1),flat,shift,SS)
 	$(foreach mode,$(VIEW_MODES),$(call boundary_session,$(1),sdc,$(mode),SS)
-	)@echo "views: the boundary and SDC checks of the $$(VIEW_TITLE_$(1)) pass"
+	)$(if $(VIEW_RELEASE_$(1)),@python3 tests/views/check_release.py --lef $$(VIEW_$(1))/npe.lef \
+	  --pins $$(VIEW_$(1))/npe_pins.csv --reference $(VIEW_RELEASE_$(1)))
+	@echo "views: the boundary and SDC checks of the $$(VIEW_TITLE_$(1)) pass"
 endef
 
 $(foreach side,$(VIEW_SIDES),$(eval $(call boundary_side,$(side))))
 
 # Each check must fail on its bad input from tests/cases/views.
-VIEW_CASES = other-corner sdc-budget lef-open-layer
+VIEW_CASES = other-corner sdc-budget lef-open-layer release-moved-pin
 .PHONY: $(addprefix views-case-,$(VIEW_CASES))
 views-cases: $(addprefix views-case-,$(VIEW_CASES))
 

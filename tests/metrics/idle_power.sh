@@ -9,6 +9,10 @@ build=${OWNCHECKS_BUILD:-$root/build/ownchecks}/power
 threads=2
 layout=$root/build/layout
 here=$root/tests/metrics
+rtl_dir=${RTL_DIR:-$root/rtl}
+design=${DESIGN_JSON:-$root/design.json}
+[[ $design == /* ]] || design=$root/$design
+sdc=${POWER_SDC:-constraints/npe_func.sdc}
 
 fail() {
   echo "idle_power: $1"
@@ -39,16 +43,22 @@ mkdir -p "$build"
 echo "idle_power: netlist $netlist"
 
 # list the bench on the netlist with the kit's models
+# The bench's files and the first clock's period come from the design description, so that a
+# grade's copy runs its own bench at its own period.
 python3 "$root/tests/scan/kit_models.py" --out "$build/cells.v" || fail "no cell models" "the kit's cell models are missing"
-period=$(python3 -c "import json; print(json.load(open('$root/design.json'))['clocks'][0]['period_ns'])") \
-  || fail "no clock period in design.json" "design.json could not be read"
+period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])") \
+  || fail "no clock period in $design" "design.json could not be read"
 {
-  echo "$root/rtl/npe_pkg.sv"
+  echo "$rtl_dir/npe_pkg.sv"
   echo "$build/cells.v"
   ls "$root"/tb/macros/*.sv
   echo "$netlist"
-  python3 -c "import json; print('\n'.join(json.load(open('$root/design.json'))['bench']['files']))" | sed "s|^|$root/|"
+  python3 -c "import json, os; print('\n'.join(os.path.join('$root', name) for name in json.load(open('$design'))['bench']['files']))"
 } > "$build/files.f" || fail "no file list" "the bench's files could not be listed"
+while read -r file; do
+  [ -f "$file" ] || fail "missing $file" "a source file is missing"
+done < "$build/files.f"
+echo "idle_power: bench from $design at $period ns, package from $rtl_dir"
 workload=(+test=workload "+period_ns=$period")
 
 # run the workload once for its windows
@@ -100,9 +110,9 @@ done
 # compute both windows' power at the typical corner, with the layout tool's command from the tool settings
 pnr=$(make -s -f "$root/tools/tools.mk" THREADS=$threads --eval 'print-pnr: ; @echo $(PNR)' print-pnr)
 [ -n "$pnr" ] || fail "no layout tool command in tools/tools.mk" "the power could not be computed"
-echo "idle_power: power of both windows, $([ -n "$spef" ] && echo "parasitics from $spef" || echo "placement parasitics")"
+echo "idle_power: power of both windows under $sdc, $([ -n "$spef" ] && echo "parasitics from $spef" || echo "placement parasitics")"
 # shellcheck disable=SC2086
-(cd "$root" && DEF=$def SDC=constraints/npe_func.sdc SPEF=$spef SCOPE=npe BUSY_SAIF=$build/busy_pins.saif \
+(cd "$root" && DEF=$def SDC=$sdc SPEF=$spef SCOPE=npe BUSY_SAIF=$build/busy_pins.saif \
   IDLE_SAIF=$build/idle_pins.saif OUT_DIR=$build $pnr "$here/power.tcl") > "$build/power.log" 2>&1 \
   || fail "the power run failed, see $build/power.log" "the power could not be computed"
 grep -E '^power:|^unannotated' "$build/power.log"

@@ -13,6 +13,7 @@ STARTING_PCT = 52.0
 STARTING_TOLERANCE_PCT = 1.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.05
+OUTLINE_TOLERANCE_UM = 0.005
 
 
 class DefError(Exception):
@@ -97,17 +98,37 @@ def read_def(path, sizes):
     return {"cells": cells, "macros": macros, "core": core, "width": width, "height": height}
 
 
+def read_outline(text):
+    """Width and height from WIDTHxHEIGHT in um."""
+    try:
+        width, height = (float(value) for value in text.lower().split("x"))
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"outline {text!r} is not WIDTHxHEIGHT in um") from None
+    return width, height
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", help="default: the final DEF, else the placed one")
     parser.add_argument("--floorplan", help="default: build/layout/floorplan.def")
+    parser.add_argument("--outline", type=read_outline, metavar="WIDTHxHEIGHT",
+                        help="die that the layout keeps from an earlier release; the starting utilization is "
+                             "then reported against the target, not held to it")
     args = parser.parse_args()
     layout_dir = os.path.join(ROOT, "build", "layout")
     layout = args.layout or os.environ.get("DEF")
     if layout is None:
         layout = next((os.path.join(layout_dir, name) for name in ("final.def", "place.def")
                        if os.path.isfile(os.path.join(layout_dir, name))), os.path.join(layout_dir, "final.def"))
-    floorplan = args.floorplan or os.path.join(layout_dir, "floorplan.def")
+    floorplan = args.floorplan or os.environ.get("FLOORPLAN_DEF") or os.path.join(layout_dir, "floorplan.def")
+    outline = args.outline
+    if outline is None and os.environ.get("UTILIZATION_OUTLINE"):
+        try:
+            outline = read_outline(os.environ["UTILIZATION_OUTLINE"])
+        except argparse.ArgumentTypeError as error:
+            print(f"utilization: {error}")
+            print("RESULT utilization FAIL the outline to keep could not be read")
+            return 1
 
     try:
         flow_home = os.environ.get("FLOW_HOME")
@@ -132,8 +153,17 @@ def main():
               f"core {figures['core']:9.1f} um2, {figures['pct']:.1f} %")
     aspect = end["width"] / end["height"]
     print(f"utilization: die {end['width']:.2f} x {end['height']:.2f} um, aspect {aspect:.2f}")
-    if abs(start["pct"] - STARTING_PCT) > STARTING_TOLERANCE_PCT:
-        problems.append(f"starting utilization {start['pct']:.1f} % is not {STARTING_PCT:.0f} %")
+    if outline is None:
+        if abs(start["pct"] - STARTING_PCT) > STARTING_TOLERANCE_PCT:
+            problems.append(f"starting utilization {start['pct']:.1f} % is not {STARTING_PCT:.0f} %")
+    else:
+        # A layout that keeps an earlier outline has its starting utilization as a result.
+        print(f"utilization: outline kept from {outline[0]:.2f} x {outline[1]:.2f} um, starting utilization "
+              f"{start['pct']:.1f} % against the {STARTING_PCT:.0f} % that set it")
+        if (abs(end["width"] - outline[0]) > OUTLINE_TOLERANCE_UM
+                or abs(end["height"] - outline[1]) > OUTLINE_TOLERANCE_UM):
+            problems.append(f"die {end['width']:.2f} x {end['height']:.2f} um is not the kept outline "
+                            f"{outline[0]:.2f} x {outline[1]:.2f} um")
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         problems.append(f"aspect {aspect:.2f} is not {ASPECT}")
     if (start["width"], start["height"]) != (end["width"], end["height"]):
@@ -144,6 +174,11 @@ def main():
     if problems:
         print(f"RESULT utilization FAIL {'; '.join(problems)}")
         return 1
+    if outline is not None:
+        print(f"RESULT utilization PASS {end['pct']:.1f} % in the layout, {start['pct']:.1f} % at the floorplan "
+              f"against {STARTING_PCT:.0f} % (outline {outline[0]:.2f} x {outline[1]:.2f} um kept), "
+              f"aspect {aspect:.2f}")
+        return 0
     print(f"RESULT utilization PASS {end['pct']:.1f} % in the layout, {start['pct']:.1f} % at the floorplan "
           f"(target {STARTING_PCT:.0f} %), aspect {aspect:.2f}")
     return 0

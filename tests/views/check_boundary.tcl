@@ -10,6 +10,10 @@ set liberty $view_dir/npe_$corner.lib
 if {[info exists ::env(BOUNDARY_LIBERTY)]} {
   set liberty $::env(BOUNDARY_LIBERTY)
 }
+set constraints constraints/npe_$mode.sdc
+if {[info exists ::env(BOUNDARY_SDC)] && $::env(BOUNDARY_SDC) ne ""} {
+  set constraints $::env(BOUNDARY_SDC)
+}
 file mkdir $out_dir
 
 # The view is held to the flat block timed without the credit of the clock
@@ -177,7 +181,8 @@ if {$side in {flat sdc}} {
   read_spef $view_dir/npe_$corner.spef
   set ::clock_tree_built 1
   if {$side eq "flat"} {
-    read_sdc constraints/npe_$mode.sdc
+    puts "boundary: constraints $constraints"
+    read_sdc $constraints
   } else {
     # The SDC view must read alone, so nothing else is sourced.
     foreach command [sdc_commands $view_dir/npe_$mode.sdc] {

@@ -29,6 +29,38 @@ case $name in
       "$view/npe.lef" > "$out/npe.lef"
     cmp -s "$view/npe.lef" "$out/npe.lef" && { echo "case $name: no M5 obstruction to remove"; exit 1; }
     ;;
+  release-moved-pin)
+    # the first signal pin of the LEF abstract and the pin map moved 2.16 um along its edge
+    python3 - "$view" "$out" <<'SCRIPT'
+import csv
+import sys
+
+view, out = sys.argv[1:]
+lines = open(f"{view}/npe.lef").read().split("\n")
+port = None
+for number, line in enumerate(lines):
+    words = line.split()
+    if words[:1] == ["PIN"] and words[1] not in ("VDD", "VSS"):
+        port = words[1]
+    elif port and words[:1] == ["RECT"]:
+        x0, y0, x1, y1 = (float(word) for word in words[1:5])
+        lines[number] = line.replace(" ".join(words[1:5]), f"{x0:g} {y0 + 2.16:g} {x1:g} {y1 + 2.16:g}")
+        break
+open(f"{out}/npe.lef", "w").write("\n".join(lines))
+with open(f"{view}/npe_pins.csv", newline="") as stream:
+    reader = csv.DictReader(stream)
+    rows = list(reader)
+for row in rows:
+    if row["port"] == port:
+        row["y_um"] = f"{float(row['y_um']) + 2.16:.3f}"
+with open(f"{out}/npe_pins.csv", "w", newline="") as stream:
+    writer = csv.DictWriter(stream, fieldnames=reader.fieldnames, lineterminator="\n")
+    writer.writeheader()
+    writer.writerows(rows)
+print(f"case release-moved-pin: moved {port}")
+SCRIPT
+    cmp -s "$view/npe.lef" "$out/npe.lef" && { echo "case $name: no pin to move"; exit 1; }
+    ;;
   *)
     echo "case $name: unknown"
     exit 1

@@ -28,6 +28,11 @@ case $name in
     expected='^lef_check: FAIL'
     python3 tests/views/check_lef.py --lef "$work/npe.lef" --def "$layout/final.def" > "$work/check.log" 2>&1
     ;;
+  release-moved-pin)
+    expected='^release_check: FAIL'
+    python3 tests/views/check_release.py --lef "$work/npe.lef" --pins "$work/npe_pins.csv" --reference "$view" \
+      > "$work/check.log" 2>&1
+    ;;
 esac
 status=$?
 
