@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/tb}
 threads=4
-period_ns=1.176
+period_ns=${CORE_PERIOD_NS:-1.176}
 passed=0
 failed=0
 

@@ -9,7 +9,7 @@ build=${CASES_BUILD:-$root/build/cases}
 layout=${CASES_LAYOUT:-$root/build/layout}
 
 cases=(scan-cut scan-lockup xcheck-reset slvt-rename gating-open utilization-placed idle-open-gates
-       idle-swapped latency-sync)
+       idle-swapped latency-sync occupancy-850)
 
 # run every case when none is named
 if [ $# -eq 0 ]; then
@@ -124,5 +124,10 @@ case $name in
     patched_rtl six_stage_synchronizers.patch
     RTL_DIR=$work/rtl OWNCHECKS_BUILD=$work expect_failure return_latency "[0-9.]+ to [0-9.]+ core cycles" \
       tests/metrics/latency.sh
+    ;;
+  occupancy-850)
+    # The base block at its own 850 MHz period leaves the R channel idle about 15% of the time.
+    CORE_PERIOD_NS=1.176 OWNCHECKS_BUILD=$work expect_failure axi_read_occupancy \
+      "[0-9.]+ % of [0-9]+ fabric cycles carry an R beat" tests/metrics/axi_occupancy.sh
     ;;
 esac

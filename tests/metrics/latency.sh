@@ -6,6 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${OWNCHECKS_BUILD:-$root/build/ownchecks}/latency
 rtl_dir=${RTL_DIR:-$root/rtl}
+period_ns=${CORE_PERIOD_NS:-1.176}
 threads=2
 
 fail() {
@@ -32,7 +33,8 @@ mkdir -p "$build"
 
 # walk chains one at a time and time each child's read
 echo "latency: RTL from $rtl_dir, one node per level"
-(cd "$root" && rtl_sim "$build/files.f" npe_latency_tb "$threads" "$build/cache" 1 "$@") > "$build/run.log" 2>&1
+(cd "$root" && rtl_sim "$build/files.f" npe_latency_tb "$threads" "$build/cache" 1 +period_ns="$period_ns" "$@") \
+  > "$build/run.log" 2>&1
 status=$?
 grep -E '^LATENCY [0-9]+ (walks|samples)' "$build/run.log"
 [ "$status" -eq 0 ] || fail "the simulator exited with $status, see $build/run.log" "the simulation failed"

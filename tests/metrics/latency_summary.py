@@ -72,6 +72,7 @@ def main():
         print(f"latency: {low:4.1f} to {low + 0.5:4.1f} core cycles: {bins[low]:4} {'#' * (60 * bins[low] // len(cycles))}")
 
     worst = max(cycles)
+    print(f"latency: mean {sum(cycles) / len(cycles):.2f} and worst {worst:.2f} core cycles at {period:.3f} ns")
     verdict = "PASS" if worst <= LIMIT_CYCLES else "FAIL"
     print(f"RESULT return_latency {verdict} {min(cycles):.1f} to {worst:.1f} core cycles over {len(cycles)} nodes "
           f"without contention, limit {LIMIT_CYCLES:.0f}")

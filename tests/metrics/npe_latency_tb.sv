@@ -3,8 +3,8 @@
 `timescale 1ns / 1ps
 
 module npe_latency_tb;
-  localparam real CORE_PERIOD = 1.176;
   localparam real FAB_PERIOD = 1.0;
+  real core_period = 1.176;
   localparam int DEPTH = 7;
 
   logic core_clk = 1'b0;
@@ -107,8 +107,9 @@ module npe_latency_tb;
   );
 
   initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
     #0.1;
-    forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
@@ -146,7 +147,7 @@ module npe_latency_tb;
   // Count from the start of the cycle that loads a node's last beat into staging, which ends at this edge.
   always @(posedge core_clk) begin
     if (dut.stg_beat1_load === 1'b1) begin
-      load_time[id_node[dut.ret_id]] = $realtime - CORE_PERIOD;
+      load_time[id_node[dut.ret_id]] = $realtime - core_period;
       outstanding--;
       if (outstanding != 0) begin
         contended++;
@@ -219,7 +220,7 @@ module npe_latency_tb;
     end
 
     $display("LATENCY %0d samples, %0d missing, %0d loads with other reads in flight", samples, missing, contended);
-    $display("LATENCY core period ns %0.3f", CORE_PERIOD);
+    $display("LATENCY core period ns %0.3f", core_period);
     $display("LATENCY done");
     $finish;
   end
