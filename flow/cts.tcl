@@ -97,6 +97,11 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
+# bring the port registers' clocks to the mean arrival
+if {$port_clock_to_mean} {
+  source [file dirname [info script]]/port_clocks.tcl
+}
+
 # check that each SRAM hangs on the register tree
 # The tree builder takes the macros' clock pins as sinks of the register
 # tree, so they need not be taken off before it and hung on again after.

@@ -27,3 +27,6 @@ set pin_abstract views/pre_eco/npe.lef
 # spare groups, placed by the flow
 set spare_groups 1
 set spare_ban_list $kit_update_dir/ban_list.txt
+
+# input port registers clocked at the mean arrival
+set port_clock_to_mean 1

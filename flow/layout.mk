@@ -49,7 +49,7 @@ $(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/pdn.stamp FORCE
 	$(call content_stamp,$(LAYOUT_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/place_spares.tcl flow/spare_groups.tcl flow/eco_common.tcl flow/ir.tcl flow/picture.tcl $(SDC_FILES) $<,$(PNR) $(PICTURE) $(LAYOUT_SDC))
 
 $(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.stamp FORCE
-	$(call content_stamp,$(LAYOUT_SETTINGS) flow/timing.tcl flow/cts.tcl $(SDC_FILES) $<,$(PNR) $(CLOCKED_RUN))
+	$(call content_stamp,$(LAYOUT_SETTINGS) flow/timing.tcl flow/cts.tcl flow/port_clocks.tcl $(SDC_FILES) $<,$(PNR) $(CLOCKED_RUN))
 
 $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.stamp FORCE
 	$(call content_stamp,$(LAYOUT_SETTINGS) flow/timing.tcl flow/route.tcl $(SDC_FILES) $<,$(PNR) $(CLOCKED_RUN))

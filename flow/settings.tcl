@@ -96,6 +96,13 @@ set clock_max_slew 55
 set clock_cluster_diameter 30
 set macro_clock_window 30
 
+# port registers
+# A grade may move the clocks of its input port registers up their branches
+# to a lead on the mean arrival at FF, where that gains more than the window.
+set port_clock_to_mean 0
+set port_clock_lead 12
+set port_clock_window 3
+
 # timing repair
 set setup_margin 10
 
