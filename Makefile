@@ -33,6 +33,7 @@ include tools/tools.mk
 -include eco/metal_bench.mk
 -include eco/metal.mk
 -include grade/grade.mk
+-include grade/bench.mk
 -include flow/reports.mk
 include tests/formal/formal.mk
 include model/model.mk
@@ -58,14 +59,19 @@ SIGNOFF = signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 SIGNOFF_CORES ?= 8
 CI_DIR = $(BUILD)/ci
 
-.PHONY: ci ci-function ci-layout ci-early sdc-matched
-ci: ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-grade ci-early sdc-matched
+ci: ci-function ci-layout ci-grade
 
 ci-function:
 	@echo "ci: sign-off lock, design, bench, coverage and mutants"
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-layout: place layout-check sdc-matched equiv ci-early
+
+# the 950 MHz grade's design description and bench, at its own period
+ci-grade: grade-src
+	@echo "ci: the 950 MHz grade's bench at $(GRADE_PERIOD_NS) ns"
+	signoff run signoff/$(TOP)_950.toml -j $(SIGNOFF_CORES) --only design,bench --out $(GRADE_DIR)/ci/function
 
 # Every constraint must match something: the timer warns and the stage log keeps it.
 sdc-matched: $(LAYOUT_DIR)/place.odb
@@ -98,15 +104,16 @@ POWER_CONFIG ?= signoff/$(TOP).toml
 power-sources: $(LAYOUT_DIR)/pdn.odb
 	@python3 flow/check_power_sources.py --config $(POWER_CONFIG) $(LAYOUT_DIR)/ir/VDD.sources.toml $(LAYOUT_DIR)/ir/VSS.sources.toml
 
-# Release: the signed-off block, the post-ECO block and the block after the metal-only change, each
-# held to the release bars and followed by its own checks, then the mutant proofs. All always run; the
-# target fails if any fails.
+# Release: the signed-off block, the post-ECO block, the block after the metal-only change and the
+# 950 MHz grade, one after another, each held to the release bars and followed by its own checks, then
+# the mutant proofs. All always run; the target fails if any fails.
 .PHONY: release
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory signoff-metal SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory signoff-950 SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory formal formal-cases || status=1; \
 	echo "release: $$([ $$status = 0 ] && echo pass || echo FAIL)"; \
 	exit $$status

@@ -40,7 +40,8 @@ grade-%: $(GRADE_DIR)/src.stamp $(GRADE_DIR)/design.json $(ECO_KIT_DIR)/checked 
 # Sign-off of the grade, then the project's own checks on its layout, whose
 # RTL runs read the grade's copy at the grade's period, then the grade's bench
 # in both simulators, the checks of the updated kit (no banned cell, the spare
-# groups) and each own check's bad inputs. All always run; the target fails
+# groups), the views' boundary check against the layout with the abstract and
+# pin map held to release 1.0's, and each own check's bad inputs. All always run; the target fails
 # if any fails.
 GRADE_LAYOUT_DIR = $(GRADE_DIR)/layout
 GRADE_SIGNOFF = signoff run signoff/$(TOP)_950.toml -j $(SIGNOFF_CORES)
@@ -61,6 +62,7 @@ signoff-950: grade-gds grade-synth grade-power-sources views-950
 	$(GRADE_OWN_CHECKS) $(MAKE) --no-print-directory -f tests/checks.mk own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-bench grade-seeds grade-occupancy || status=1; \
 	$(MAKE) --no-print-directory grade-kit-checks || status=1; \
+	$(MAKE) --no-print-directory views-check-950 || status=1; \
 	$(GRADE_CASE_ENV) CASES_LAYOUT=$(GRADE_LAYOUT_DIR) CASES_BUILD=$(abspath $(GRADE_DIR))/cases \
 	  $(MAKE) --no-print-directory -f tests/checks.mk check-cases || status=1; \
 	exit $$status
