@@ -34,3 +34,24 @@ sdc = ["constraints/npe_950_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/npe_shift.sdc"]
+
+# Hand-off views of the grade that views/ keeps, held equal to the ones that make views builds from this layout
+[[rebuilt]]
+committed = "views/950/npe.lef"
+built = "build/views/950/npe.lef"
+
+[[rebuilt]]
+committed = "views/950/*.lib"
+built = "build/views/950/*.lib"
+
+[[rebuilt]]
+committed = "views/950/*.sdc"
+built = "build/views/950/*.sdc"
+
+[[rebuilt]]
+committed = "views/950/*.csv"
+built = "build/views/950/*.csv"
+
+[[rebuilt]]
+committed = "views/950/*.rst"
+built = "build/views/950/*.rst"
