@@ -8,7 +8,7 @@ here=$root/tests/cases
 build=${CASES_BUILD:-$root/build/cases}
 layout=${CASES_LAYOUT:-$root/build/layout}
 
-cases=(scan-cut scan-lockup xcheck-reset slvt-rename gating-open utilization-placed idle-open-gates
+cases=(scan-cut scan-lockup xcheck-reset slvt-rename gating-open utilization-placed utilization-outline idle-open-gates
        idle-swapped latency-sync occupancy-850)
 
 # run every case when none is named
@@ -103,6 +103,11 @@ case $name in
     cp "$layout/place.def" "$work/floorplan.def" || fail "no placed DEF"
     expect_failure utilization "starting utilization [0-9.]+ % is not" \
       tests/metrics/utilization.py --floorplan "$work/floorplan.def" --def "$def"
+    ;;
+  utilization-outline)
+    # A layout that keeps an outline is held to it: the 850 MHz block's core is not its die.
+    UTILIZATION_OUTLINE=266.49x168.48 expect_failure utilization "die [0-9.]+ x [0-9.]+ um is not the kept outline" \
+      tests/metrics/utilization.py --def "$def"
     ;;
   idle-open-gates)
     python3 "$here/bad_netlist.py" open-gates --netlist "$netlist" --out "$work/netlist.v" || fail "no bad netlist"
