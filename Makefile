@@ -88,10 +88,15 @@ ci-early: $(LAYOUT_DIR)/place.def
 # All three always run; the target fails if any fails.
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
 # SIGNOFF_FLAGS=--release holds the run to the release bars.
-.PHONY: signoff power-sources
+.PHONY: signoff signoff-inputs signoff-run power-sources
 SIGNOFF_RECORD ?=
 SIGNOFF_FLAGS ?=
-signoff: $(LAYOUT_DIR)/final.gds power-sources views-pre_eco
+signoff-inputs: $(LAYOUT_DIR)/final.gds power-sources views-pre_eco
+
+signoff: signoff-inputs
+	@$(MAKE) --no-print-directory signoff-run
+
+signoff-run:
 	@echo "signoff: $(TOP) from $(LAYOUT_DIR)/final.def and final.gds"
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
@@ -105,15 +110,30 @@ power-sources: $(LAYOUT_DIR)/pdn.odb
 	@python3 flow/check_power_sources.py --config $(POWER_CONFIG) $(LAYOUT_DIR)/ir/VDD.sources.toml $(LAYOUT_DIR)/ir/VSS.sources.toml
 
 # Release: the signed-off block, the post-ECO block, the block after the metal-only change and the
-# 950 MHz grade, one after another, each held to the release bars and followed by its own checks, then
-# the mutant proofs. All always run; the target fails if any fails.
+# 950 MHz grade, each held to the release bars and followed by its own checks, then the mutant proofs.
+# Every layout and view is built first, one make at a time, since the stamps are not safe against two
+# makes in one build folder. The sign-offs then run two at a time, the most that fit in memory, each
+# with its output in $(RELEASE_DIR) and on the terminal behind its block's name. All always run; the
+# target fails if any fails.
+RELEASE_DIR = $(BUILD)/release
+RELEASE_CORES ?= 7
+release_pair = \
+	$(MAKE) --no-print-directory $(1)-run SIGNOFF_FLAGS=--release SIGNOFF_CORES=$(RELEASE_CORES) 2>&1 \
+	  | tee $(RELEASE_DIR)/$(1).log | sed -u 's/^/$(1): /' & first=$$!; \
+	$(MAKE) --no-print-directory $(2)-run SIGNOFF_FLAGS=--release SIGNOFF_CORES=$(RELEASE_CORES) 2>&1 \
+	  | tee $(RELEASE_DIR)/$(2).log | sed -u 's/^/$(2): /' & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1
+
 .PHONY: release
 release:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory signoff-metal SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory signoff-950 SIGNOFF_FLAGS=--release || status=1; \
+	@mkdir -p $(RELEASE_DIR)
+	@set -o pipefail; status=0; \
+	for target in signoff-inputs signoff-eco-inputs signoff-metal-inputs signoff-950-inputs; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	$(call release_pair,signoff,signoff-950); \
+	$(call release_pair,signoff-eco,signoff-metal); \
 	$(MAKE) --no-print-directory formal formal-cases || status=1; \
 	echo "release: $$([ $$status = 0 ] && echo pass || echo FAIL)"; \
 	exit $$status

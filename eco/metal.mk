@@ -14,7 +14,7 @@ METAL_RUN = LAYOUT_DIR=$(METAL_LAYOUT_DIR) METAL_START_DIR=$(METAL_START_DIR) SD
 METAL_PROGRESS = grep --line-buffered -E '^(synth|metal|metal_points|metal_plan|metal_splice|spare_map|picture|gds|layers):|^Error|^ERROR'
 METAL_SCRIPTS = flow/settings.tcl flow/timing.tcl flow/eco_common.tcl
 
-.PHONY: metal metal-synth metal-gds signoff-metal
+.PHONY: metal metal-synth metal-gds signoff-metal signoff-metal-inputs signoff-metal-run
 metal: metal-gds $(METAL_LAYOUT_DIR)/final.odb $(METAL_LAYOUT_DIR)/final.png $(METAL_LAYOUT_DIR)/layers.txt
 metal-synth: $(METAL_SYNTH_DIR)/$(TOP).v
 metal-gds: $(METAL_LAYOUT_DIR)/final.gds
@@ -111,8 +111,13 @@ METAL_SIGNOFF = signoff run signoff/$(TOP)_metal.toml -j $(SIGNOFF_CORES) \
 METAL_OWN_CHECKS = NETLIST=$(METAL_LAYOUT_DIR)/final.v DEF=$(METAL_LAYOUT_DIR)/final.def OWNCHECKS_BUILD=$(METAL_DIR)/ownchecks \
   RTL_DIR=$(abspath $(METAL_SRC))/rtl
 
-signoff-metal: $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.odb $(METAL_LAYOUT_DIR)/layers.txt $(METAL_DIR)/design.json \
+signoff-metal-inputs: $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.odb $(METAL_LAYOUT_DIR)/layers.txt $(METAL_DIR)/design.json \
     metal-synth views-metal
+
+signoff-metal: signoff-metal-inputs
+	@$(MAKE) --no-print-directory signoff-metal-run
+
+signoff-metal-run:
 	@python3 flow/check_power_sources.py --config signoff/$(TOP)_metal.toml \
 	  $(LAYOUT_DIR)/ir/VDD.sources.toml $(LAYOUT_DIR)/ir/VSS.sources.toml
 	@echo "signoff-metal: $(TOP) after the metal-only change, from $(METAL_LAYOUT_DIR)/final.def and final.gds"

@@ -11,7 +11,7 @@ ECO_RUN = LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_START_DIR=$(ECO_START_DIR) SDC=$(SDC_
 ECO_PROGRESS = grep --line-buffered -E '^(eco|picture|gds):|^Error|^ERROR'
 ECO_SCRIPTS = flow/settings.tcl flow/timing.tcl flow/eco_common.tcl flow/spare_groups.tcl
 
-.PHONY: eco eco-gds signoff-eco
+.PHONY: eco eco-gds signoff-eco signoff-eco-inputs signoff-eco-run
 eco: eco-gds $(ECO_LAYOUT_DIR)/final.png
 eco-gds: $(ECO_LAYOUT_DIR)/final.gds
 
@@ -59,7 +59,12 @@ ECO_SIGNOFF = signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) \
   -D layout=$(ECO_LAYOUT_DIR) -D signed_off=$(ECO_START_DIR) -D kit_update=$(ECO_KIT_DIR)
 ECO_OWN_CHECKS = NETLIST=$(ECO_LAYOUT_DIR)/final.v DEF=$(ECO_LAYOUT_DIR)/final.def OWNCHECKS_BUILD=$(BUILD)/eco/ownchecks
 
-signoff-eco: $(ECO_LAYOUT_DIR)/final.gds $(ECO_START_DIR)/final.def views-post_eco
+signoff-eco-inputs: $(ECO_LAYOUT_DIR)/final.gds $(ECO_START_DIR)/final.def views-post_eco
+
+signoff-eco: signoff-eco-inputs
+	@$(MAKE) --no-print-directory signoff-eco-run
+
+signoff-eco-run:
 	@python3 flow/check_power_sources.py --config signoff/$(TOP)_eco.toml \
 	  $(ECO_START_DIR)/ir/VDD.sources.toml $(ECO_START_DIR)/ir/VSS.sources.toml
 	@echo "signoff-eco: $(TOP) after the ECO, from $(ECO_LAYOUT_DIR)/final.def and final.gds"

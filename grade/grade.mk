@@ -54,8 +54,13 @@ GRADE_OWN_CHECKS = NETLIST=$(GRADE_LAYOUT_DIR)/final.v DEF=$(GRADE_LAYOUT_DIR)/f
 GRADE_CASE_ENV = RTL_DIR=$(abspath $(GRADE_SRC))/rtl DESIGN_JSON=$(abspath $(GRADE_DIR))/design.json \
   POWER_SDC=constraints/npe_950_func.sdc CORE_PERIOD_NS=$(GRADE_PERIOD_NS)
 
-.PHONY: signoff-950 grade-kit-checks
-signoff-950: grade-gds grade-synth grade-power-sources views-950
+.PHONY: signoff-950 signoff-950-inputs signoff-950-run grade-kit-checks
+signoff-950-inputs: grade-gds grade-synth grade-power-sources views-950
+
+signoff-950: signoff-950-inputs
+	@$(MAKE) --no-print-directory signoff-950-run
+
+signoff-950-run:
 	@echo "signoff-950: $(TOP) at the 950 MHz core grade, from $(GRADE_LAYOUT_DIR)/final.def and final.gds"
 	@status=0; \
 	$(GRADE_SIGNOFF) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
