@@ -40,9 +40,10 @@ grade-%: $(GRADE_DIR)/src.stamp $(GRADE_DIR)/design.json $(ECO_KIT_DIR)/checked 
 # Sign-off of the grade, then the project's own checks on its layout, whose
 # RTL runs read the grade's copy at the grade's period, then the grade's bench
 # in both simulators, the checks of the updated kit (no banned cell, the spare
-# groups), the views' boundary check against the layout with the abstract and
-# pin map held to release 1.0's, and each own check's bad inputs. All always run; the target fails
-# if any fails.
+# groups), the floorplan check and the check that every constraint names an
+# object, the views' boundary check against the layout with the abstract and
+# pin map held to release 1.0's, and each own check's bad inputs. All always
+# run; the target fails if any fails.
 GRADE_LAYOUT_DIR = $(GRADE_DIR)/layout
 GRADE_SIGNOFF = signoff run signoff/$(TOP)_950.toml -j $(SIGNOFF_CORES)
 GRADE_OWN_CHECKS = NETLIST=$(GRADE_LAYOUT_DIR)/final.v DEF=$(GRADE_LAYOUT_DIR)/final.def \
@@ -66,7 +67,7 @@ signoff-950-run:
 	$(GRADE_SIGNOFF) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	$(GRADE_OWN_CHECKS) $(MAKE) --no-print-directory -f tests/checks.mk own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-bench grade-seeds grade-occupancy || status=1; \
-	$(MAKE) --no-print-directory grade-kit-checks || status=1; \
+	$(MAKE) --no-print-directory grade-kit-checks grade-sdc-matched grade-layout-check || status=1; \
 	$(MAKE) --no-print-directory views-check-950 || status=1; \
 	$(GRADE_CASE_ENV) CASES_LAYOUT=$(GRADE_LAYOUT_DIR) CASES_BUILD=$(abspath $(GRADE_DIR))/cases \
 	  $(MAKE) --no-print-directory -f tests/checks.mk check-cases || status=1; \
