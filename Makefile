@@ -69,7 +69,8 @@ ci-function:
 ci-layout: place layout-check sdc-matched equiv ci-early
 
 # the 950 MHz grade's design description and bench, at its own period
-ci-grade: grade-src
+# Sign-off reads the grade's corners, whose late rules the kit update derives.
+ci-grade: grade-src $(ECO_KIT_DIR)/checked
 	@echo "ci: the 950 MHz grade's bench at $(GRADE_PERIOD_NS) ns"
 	signoff run signoff/$(TOP)_950.toml -j $(SIGNOFF_CORES) --only design,bench --out $(GRADE_DIR)/ci/function
 
