@@ -76,9 +76,16 @@ set other_gate 0
 set other_leaf 0
 set length 0.0
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
   set scan_in [$inst findITerm SI]
   if {$scan_in eq "NULL"} {
+    continue
+  }
+
+  # leave out spare flops, whose scan input is tied in their group
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
     continue
   }
   incr flops
@@ -106,6 +113,7 @@ foreach inst [$block getInsts] {
 # write the counts
 puts $out "Scan links of $layout_dir/$::env(STAGE).odb"
 puts $out [format "scan flops:                          %6d" $flops]
+puts $out [format "spare flops out of the chains:       %6d" $spares]
 puts $out [format "links between flops:                 %6d" $links]
 puts $out [format "links through a lockup latch:        %6d" $through_latch]
 puts $out [format "links between different clock gates: %6d" $other_gate]
