@@ -514,3 +514,36 @@ The bad patches stand in ``tests/cases/formal/``. Sign-off does not read
 these proofs, so its mutants check still lists the four survivors. Its run
 with ``--only bench,mutants`` on commit 70b4f59 gave the same four, with 27
 of 30 (90%) and 19 of 20 (95%) caught.
+
+The 950 MHz grade
+-----------------
+
+``make signoff-950`` runs every check of this document on the grade's
+layout after the sign-off command, with the grade's RTL copy, its design
+file and its period (``CORE_PERIOD_NS=1.052``, ``DESIGN_JSON``, ``RTL_DIR``,
+``POWER_SDC``). The utilization check then takes the kept outline
+(``UTILIZATION_OUTLINE``): it holds the die to release 1.0's 270.81 x 172.80
+um and reports the starting utilization against 52% instead of holding it
+there. The bad inputs run with the grade's layout and period, and the case
+``utilization-outline`` gives the kept-outline form a die that is not the
+outline. Beside these, the grade has four checks of its own:
+
+==================== =========================== =====================================================
+Target               Check                       What it holds
+==================== =========================== =====================================================
+``grade-bench``      Every run of the patched    24 runs pass at 1.052 ns
+                     bench in both simulators
+``grade-seeds``      The workload on seeds 1 to  At least 500 nodes per 1,000 core cycles on each seed
+                     8
+``grade-occupancy``  ``axi_read_occupancy``      At least 95% of the fabric cycles of the workload's
+                                                 window carry an R beat; the case ``occupancy-850``
+                                                 runs the base block at 1.176 ns, which must fail
+``grade-kit-checks`` No banned instance, the     ``eco/check_banned.py`` and ``eco/check_spares.py`` on
+                     spare groups                the grade's final layout
+==================== =========================== =====================================================
+
+``make views-check-950`` adds a check that the grade's LEF abstract is
+byte-identical to release 1.0's (``views/pre_eco``) and that its pin map
+gives every port the same place, layer, clock and budgets
+(``tests/views/check_release.py``), with the bad input ``release-moved-pin``
+among the views' cases.

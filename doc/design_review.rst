@@ -157,3 +157,47 @@ DR-15 medium     ``[frozen]`` ``base_layers`` compares cells and       Sign-off 
                  sign-off's ``[frozen]`` table holds V7, M8, V8 and
                  M9.
 ===== ========== ===================================================== =====================================================
+
+Release 1.3
+-----------
+
+A 950 MHz core grade of the changed block was added to the plan for release
+1.3 and reviewed the same way, against the requirements, the plan and the
+run records and views of release 1.2.
+
+===== ========== ===================================================== =====================================================
+Id    Severity   Failing case and fix                                  Covered by
+===== ========== ===================================================== =====================================================
+DR-16 high       The path list came from the 850 MHz runs on the kit   Post-ECO block timed at 1.052 ns and the grade's
+                 as installed. On the updated kit the dedup compare    first placement (run r20); sign-off ``slack`` of
+                 and allocate has +75.8 ps at SS (r13), about -48 ps   ``npe_950`` at SS (run r24)
+                 at 1.052 ns, and it and the decoder's arithmetic lie
+                 where no register can go. Fix: the path list comes
+                 from the post-ECO block; both close by synthesis and
+                 repair at the new period, each with an SS budget in
+                 the specification.
+DR-17 high       L2 does not speed up with the core: 56.4 ns is 53.6   Sign-off ``bench`` goal at 1.052 ns; ``make
+                 cycles at 1.052 ns, and 24 + 12 entries give about    grade-seeds`` (seeds 1 to 8) and ``make
+                 480 nodes per 1,000 cycles. Fix: ``TRACKER_DEPTH``    grade-occupancy`` (AXI read data bus busy 95.06%)
+                 27, ``TRACKER_ENGINE_ENTRIES`` derived again at
+                 1.052 ns (13), the workload run on several seeds.
+DR-18 medium     The type field of the descriptor channel reaches the  Sign-off ``slack`` on the ``dsc_`` ports of
+                 ``dsc_ready`` register through a compare about 6 ps   ``npe_950`` (run r24); the bench's ``config`` run
+                 short at 1.052 ns in the changed block's SS view.
+                 Fix: the core inputs are a path class of their own,
+                 closed by placement and threshold voltage, or by a
+                 registered decode that adds no latency.
+DR-19 medium     The outline is fixed while the kit and the period     Own check ``utilization`` with the kept outline
+                 grow the area; 52% of the core allows about 8,377     (52.5% at the floorplan); routing of the grade
+                 um2 of cells. Fix: the grade's starting utilization   without overflow (runs r20 to r24)
+                 is a reported result, timing closes with threshold
+                 voltage before upsizing, and the grade must route
+                 without overflow.
+DR-20 medium     A spare flop in a chain behind a held-off gate whose  Own check ``scan_chains`` on the grade's layout
+                 test enable is tied low gets no clock in ``shift``,   (spare flops listed outside the chains); the floorplan
+                 and its chain breaks. Fix: spare flops in the chains  check of the chains (run r24)
+                 need the gate's test enable on ``scan_en``. The grade
+                 keeps its spare flops out of the chains, because in
+                 the functional mode a held-off gate leaves their scan
+                 inputs and the next flop's unconstrained (run r22).
+===== ========== ===================================================== =====================================================

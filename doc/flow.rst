@@ -90,3 +90,47 @@ already hold buffers, which keep more than 13 ps at sign-off. Release 1.0
 used 12 ps in the clock tree and routing stages. The figures come from
 ``make hold-margins`` at commit 8178adc, with the shift mode's constraints
 of release 1.1, on the layout of run r08.
+
+The 950 MHz grade
+-----------------
+
+``make grade-TARGET`` runs any target of the flow on the 950 MHz grade
+(``grade-gds``, ``grade-place``, ``grade-equiv`` and so on). The grade's
+sources are a copy of the RTL, the testbench and the checks under
+``build/950/src``, with the window check and the grade's own patch
+(``grade/npe_950_rtl.patch``) applied. Its stages write ``build/950/``, and
+its settings, read after ``flow/settings.tcl``, are in ``flow/grade_950.tcl``:
+
+========================== ====================================================
+Setting                    What it does in the grade
+========================== ====================================================
+Late wire values and rules Every estimate and extraction, synthesis included,
+                           takes the late kit update's M1 to M4 capacitance
+Banned cells               Left out of synthesis and of every repair
+Core                       266.490 x 168.48 um, kept from the 850 MHz block
+                           rather than sized from the netlist
+Pins                       Every shape copied from release 1.0's abstract
+                           (``views/pre_eco/npe.lef``)
+Macro power                6.71 mW for each ``fakeram_256x128``, 3.36 mW for
+                           every other macro
+Spare groups               Placed by the placement stage after the chains are
+                           stitched, flops held off and out of the chains
+Port register clocks       The clock gates of the input port registers move up
+                           their branches to a 12 ps lead on the mean at FF
+========================== ====================================================
+
+The spare groups have the content, grid rule, ties and ``dont_touch`` of the
+late kit update's groups (``flow/spare_groups.tcl`` holds what both share).
+They go in just before the timing-driven placement, which then places every
+other cell around them. The clock gates of the spare flops take ``core_clk``
+and are sinks of the tree.
+
+The port budgets count from the mean clock arrival, while the hold check of
+an input sets the reference register's early arrival against the port
+register's late one. With both at the mean, the derates of two unshared
+branches and the hold uncertainty still call for two to six hold buffers on
+every input. ``flow/port_clocks.tcl`` moves the clock gate in front of each
+input port register up its branch to the net that brings the register
+nearest a 12 ps lead on the mean at FF, where that gains more than 3 ps. The
+gates of the AXI read beats have no such net, since the only one above them
+lies a 54 ps leaf buffer nearer the root.

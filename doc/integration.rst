@@ -20,9 +20,11 @@ the block of release 1.1, which gave SIGNOFF PASS. Its layout is the one
 that these notes describe. Release 1.2 keeps that block as its base, adds
 spare cells in the late kit update's ECO and makes one change in metal
 alone; section Spare cells and the metal-only change gives the block that
-you take. Release 1.1 keeps the RTL frozen at commit
-dd3bf37 and the outline, pins, macro placement and power grid of release
-1.0 (run r07), so a figure of those that names r07 holds for both.
+you take. Release 1.3 adds a 950 MHz core grade for the cluster's faster
+parts, and section 950 MHz core grade says which block each part takes.
+Release 1.1 keeps the RTL frozen at commit dd3bf37 and the outline, pins,
+macro placement and power grid of release 1.0 (run r07), so a figure of
+those that names r07 holds for both.
 
 Clocks and modes
 ----------------
@@ -299,7 +301,8 @@ Views
 -----
 
 ``make views`` builds the hand-off views of the pre-ECO block, the
-post-ECO block and the block after the metal-only change:
+post-ECO block, the block after the metal-only change and the 950 MHz core
+grade:
 
 ================== ============================================================
 View               Contents
@@ -321,11 +324,13 @@ their clock-to-output arcs do not, so apply your own 5% derate of cell
 delays. The budgets count from the clock arrival at one reference register
 inside the block, and ``npe_clocks.csv`` gives that arrival for every mode
 and corner. The views are timed with the flow's extraction, with the kit's
-rules for the pre-ECO block and the late rules for the post-ECO block.
-Each SDC reads without any outside file.
+rules for the pre-ECO block and the late rules for the later blocks and the
+grade. The grade's views are written under its own functional constraints,
+with ``core_clk`` at 1.052 ns. Each SDC reads without any outside file.
 
 The small views (LEF, Liberty, SDC, clock reference and pin map) are
-committed in ``views/pre_eco/``, ``views/post_eco/`` and ``views/metal/``,
+committed in ``views/pre_eco/``, ``views/post_eco/``, ``views/metal/`` and
+``views/950/``,
 and the rebuilt check of each sign-off holds them equal to a fresh build. The GDS, netlist and SPEF are built by ``make views``.
 ``make views-check`` places each Liberty abstract alone in a top, applies
 the same budgets and compares the worst setup and hold of each port group
@@ -347,6 +352,9 @@ post-ECO FF   +255.1        +24.4         0.3                  a2fb470
 metal SS      +92.9         +72.9         0.6                  a2fb470
 metal TT      +198.6        +45.3         0.5                  a2fb470
 metal FF      +255.1        +24.4         0.3                  a2fb470
+950 SS        +62.2         +41.2         0.6                  r23
+950 TT        +177.7        +24.6         0.4                  r23
+950 FF        +243.8        +14.2         0.3                  r23
 ============= ============= ============= ==================== ==================
 
 Late kit update
@@ -421,6 +429,82 @@ with every other net held, so that no clock trunk or neighbour moves. The
 window check used spares near intake on the west edge, so the groups there
 have fewer left; ``build/metal/change/change.rpt`` lists what it took. A
 flop used by a change is not scanned.
+
+950 MHz core grade
+------------------
+
+Each part of the cluster takes the block that matches its core clock:
+
+======= ============ ======================================== ================
+Part    ``core_clk`` Block                                    Views
+======= ============ ======================================== ================
+850 MHz 1.176 ns     block after the metal-only change of 1.2 ``views/metal/``
+950 MHz 1.052 ns     950 MHz core grade                       ``views/950/``
+======= ============ ======================================== ================
+
+Both blocks have the top module ``npe``, the function of release 1.2 with
+its window check, and release 1.0's outline, pins, pin order and LEF
+abstract, so either drops in where release 1.0's block was and your
+floorplan stays as it is. ``fab_clk``, the shift mode, the uncertainties
+and every port budget of sections Clocks and modes and Ports hold for both.
+The budgets are wire delays across the cluster, so they do not shrink with
+the period.
+
+The grade is a layout of its own and not a change of the 850 MHz block. It
+is synthesized, placed and routed from the RTL on the kit as the late
+update left it, so it holds no banned cell and had no ECO. Its netlist,
+GDS, SPEF and timing views are therefore different, and you must take all
+of them from ``views/950/`` and the grade's build. Its clock tree is its
+own as well, so the reference registers of the budgets and their clock
+arrivals in ``npe_clocks.csv`` differ from those of ``views/metal/``.
+
+The L2 round trip does not shorten with the core clock. The tracker depth
+of the grade is 27 in place of 24, so it holds the sustained rate for
+round trips of up to 56.8 ns, where the 850 MHz block holds it for up to
+56.4 ns. At one node every two core cycles and two 32-byte beats a node,
+the AXI read data bus is busy in 95% of the fabric cycles, against 85% at
+850 MHz, so your L2 must return a beat in almost every cycle.
+
+The two blocks differ in these figures:
+
+=========================== ========================== ========================
+Measured                    850 MHz (``views/metal/``) 950 MHz (``views/950/``)
+=========================== ========================== ========================
+``core_clk`` period         1.176 ns                   1.052 ns
+LEF abstract and pin map    release 1.0's (r19)        release 1.0's (r23)
+Setup func SS, sign-off     +55.6 ps (r19)             +64.8 ps (r24)
+Hold func FF, sign-off      +10.5 ps (r19)             +11.7 ps (r24)
+``core_clk`` arrival, SS    322.4 ps (views of r19's   311.3 ps (views of r23)
+                            layout)
+Standard cells              67,771 (r19)               65,630 (r24)
+SLVT share of the cells     2.4% (r19)                 1.1% (r24)
+Starting utilization        52.0% (r19)                52.5% (r24)
+Cell power, sustained (TT)  13.68 mW (r19)             15.80 mW (r24)
+Cell power, idle (TT)       1.78 mW, 13.0% (r19)       1.83 mW, 11.6% (r24)
+Macro power, 256x128, other 6 mW, 3 mW                 6.71 mW, 3.36 mW
+Static drop VDD / VSS       0.80% / 1.53% (r19)        0.89% / 1.71% (r24)
+Spare groups                67 groups, 2.17% of the    74 groups, 2.44% of the
+                            cells, flops out of the    cells, flops out of the
+                            scan chains (r19)          scan chains (r24)
+=========================== ========================== ========================
+
+The ``core_clk`` arrival is the mean clock arrival at the registers, from
+which the port budgets count (section Clocks and modes). The cell power is that
+of the standard cells, measured by the project check ``idle_power`` on the
+bench's workload at each block's own period.
+
+Dynamic power grows with the clock, so budget the cluster's power and the
+static drop with the grade's figures in its 950 MHz parts. The macro power
+of the static drop is scaled to the core clock.
+
+The grade places its spare groups during placement, with the content, grid
+rule, ties and ``dont_touch`` of release 1.2's groups. As in the 850 MHz
+block, its spare flops sit behind held-off clock gates and stay out of the
+scan chains: in the functional mode such a flop has no clock, so a chain
+through it would leave its scan input and the next flop's unconstrained.
+The eight chains hold the functional flops alone, balanced within one flop.
+A later change in metal follows the steps of section Spare cells and the
+metal-only change.
 
 Known limits
 ------------

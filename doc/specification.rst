@@ -224,3 +224,112 @@ the installed kit at build time and run on the signed-off database, keeping
 the outline, pins and macro placement and changing at most 5% of the other
 instances. *Late kit update*, the ECO document, gives the rules, the banned
 cells, the ECO's stages and its results.
+
+950 MHz core grade
+------------------
+
+The grade runs ``core_clk`` at 1.052 ns (950.6 MHz) with ``fab_clk``
+unchanged at 1.000 ns. It has the function of the block after the
+metal-only change, the same top module, outline, pins and abstract, and is
+built as a new base on the kit as updated. Its RTL is the base RTL with the
+window check and the grade's own patch, which sets the sizing below. The
+port budgets are wire delays across the cluster, so they stay the absolute
+times of the 850 MHz block.
+
+Sizing
+~~~~~~
+
+L2 does not speed up with the core. The 850 MHz block holds the rate for L2
+round trips of up to 48 core cycles, 56.4 ns, and the grade must hold it for
+the same time, which is 53.6 cycles at 1.052 ns. ``TRACKER_DEPTH`` is
+therefore 27 (a round trip of 54 cycles, 56.8 ns, in the testbench's
+workload). ``TRACKER_ENGINE_ENTRIES`` is derived again by the method above,
+with the steps measured at 1.052 ns over seeds 1 to 8 of the workload run,
+beside the 850 MHz block measured the same way:
+
+============================================ ================== ==================
+Step, in core cycles                         1.176 ns, depth 24 1.052 ns, depth 27
+============================================ ================== ==================
+Allocation to the AR handshake               5.83               6.28
+Last R beat at the ports to the pop of       5.17               4.72
+beat 1
+Pop of beat 1 to the free entry              8.15               8.32
+Total                                        19.14              19.32
+Reads that end after their round trip        4.49               6.32
+============================================ ================== ==================
+
+The request crossing and the AR register take 0.45 cycles more at the
+faster core clock. The return path takes 0.45 fewer, because at 1.176 ns
+beats wait in the return FIFO for the slower core side. The engine's share
+needs 19.32 / 2 = 9.7 entries and the late reads 3.2 more, 12.8 in all, so
+``TRACKER_ENGINE_ENTRIES`` is 13 and the tracker has 40 entries. Note that
+the tracker is full in the workload run, so every extra entry becomes a read
+that waits in L2, and the late term grows with the value under test. The
+seeds decide between neighbouring values: with 12, seed 8 gives 499 nodes
+per 1,000 cycles, and with 13, seeds 1 to 16 all give 500. The same runs
+give 499 for the 850 MHz block on seeds 6 and 7, whose value was chosen on
+seeds 1 to 5. The grade synthesizes to 53,645 cells.
+
+Two 32-byte R beats a node at 1 GHz cap the fabric side at 526 nodes per
+1,000 core cycles, so at the goal rate the AXI read data bus carries a beat
+in 95.06% of the fabric cycles of the workload's window (3,000 beats in 3,156
+cycles), against 85.03% at 1.176 ns. One beat lost in the window reads 499
+nodes and 94.99%. You measure the step means with
+``tests/metrics/bench_probe.sh`` and ``tests/metrics/tracker_life.py``, and
+the occupancy with ``make grade-occupancy``.
+
+Return to request keeps the steps of the table above. Its fabric part is
+fixed in time, so it takes 10.9 to 11.8 core cycles at 1.052 ns (mean 11.33
+over 420 nodes), within the 12 cycles, and no register may be added on it.
+
+Budgets at 1.052 ns
+~~~~~~~~~~~~~~~~~~~
+
+The dedup compare and allocate stays one cycle, and the decoder's
+child-offset arithmetic feeds the request register on the return-to-request
+path, so neither can take a register. Each has a budget at SS with 5% OCV,
+from the launch clock at the register to the data at the capturing
+register's D pin, with clock-to-output included: the period less the setup
+uncertainty (35 ps), the capturing flip-flop's setup time and 30 ps of clock
+skew.
+
+======================================== ======== ============================== ===========
+Path                                     Budget   On the signed-off layout (r24)  Slack at SS
+======================================== ======== ============================== ===========
+Dedup compare and allocate, frontier     945 ps   793 ps, from ``req_q[5]`` to   +151.8 ps
+request register to the free-entry                ``free_entry[30]``
+register
+Child-offset arithmetic, decoder to the  945 ps   806 ps, from ``place_forward`` +143.6 ps
+request register                                  to ``req_q[37]``
+======================================== ======== ============================== ===========
+
+The figures come from the sign-off's SS extraction of run r24. The loop's
+launch clock arrives 68 ps after its capture clock, because the request
+register sits two buffers behind the frontier's output gate; the budget's
+30 ps of skew is exceeded there and the path still closes. Synthesis at
+1.052 ns maps both paths with LVT and SLVT cells where they are short, and
+neither needs a register, a placement group or a change of the gates'
+clocks.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival, while the hold check
+of an input sets the reference register's early arrival against the port
+register's late one. The clock tree stage of the grade moves the clock gate
+in front of each input port register up its branch, to a 12 ps lead on the
+mean arrival at FF, which cuts the hold buffers at the inputs. The gates of
+the AXI read beats stay, since the only net above them lies a 54 ps leaf
+buffer nearer the root of ``fab_clk``. The type compare of the descriptor
+channel into ``dsc_ready`` has +76.9 ps at SS in r24, so the grade keeps the
+registers of the 850 MHz block there.
+
+Spare groups
+~~~~~~~~~~~~
+
+The grade is a new base, so its placement stage places the spare groups of
+the late kit update's ECO: the same content, grid rule, ties and
+``dont_touch``, at most 2.5% of the instances, every standard cell within the
+pitch of a group. Their flops sit behind held-off clock gates and stay out
+of the scan chains, because in the functional mode a flop with no clock
+would leave its scan input and the next flop's unconstrained.

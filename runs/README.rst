@@ -8,7 +8,10 @@ Area is the standard-cell area without taps and macros. A dash means that
 the stage was not reached. Stage "late RC" times a signed-off layout with the
 late kit update's extraction rules, "ECO" is the sign-off of the layout
 after the ECO, with those rules, and "metal" the sign-off of the layout
-after the metal-only change, with those rules too.
+after the metal-only change, with those rules too. Rows from r20 on are the
+950 MHz core grade, timed at its 1.052 ns core period with the late rules;
+stage "route" is the flow's own slack after its repair on the routed
+layout.
 
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 Run    Commit    Stage      WNS core     WNS fabric   TNS          Hold     Overflow DRC   Cell area
@@ -38,6 +41,11 @@ r18    5dbf9a3   release    +75.8 ps     >= +75.8 ps  0            +10.5 ps none
 r18    5dbf9a3   stopped    --           --           --           --       --       --    --
 r19    a00b0ab   release    +75.8 ps     >= +75.8 ps  0            +10.5 ps none     0     11,467 um2
 r19    a00b0ab   release    +55.6 ps     >= +55.6 ps  0            +10.5 ps none     0     11,467 um2
+r20    ba55197   placement  +78.3 ps     +218.1 ps    0            --       none     --    10,737 um2
+r21    5c56826   route      +45.1 ps     +126.9 ps    0            +11.8 ps none     0     --
+r22    5c56826   route      +15.7 ps     +67.8 ps     0            +12.6 ps none     0     --
+r23    0483211   route      +50.2 ps     +106.9 ps    0            +11.9 ps none     0     --
+r24    33e0412   sign-off   +64.8 ps     +113.1 ps    0            +11.7 ps none     0     11,465 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -118,3 +126,15 @@ Records
   r17's, every figure equal. A third run beside them, of the pre-ECO
   block, was stopped by the out-of-memory killer; r18 holds that block's
   release sign-off.
+* ``r20_grade_first_placement/record.rst``: the post-ECO block timed at
+  the grade's 1.052 ns (dedup loop -48.3 ps at SS), the grade's first
+  synthesis and placement on the updated kit, its path classes after
+  routing (all positive) and the pin fault that followed.
+* ``r21_grade_closure/record.rst``: r21 to r23, the grade's pins copied
+  from release 1.0's abstract, its spare groups placed by the flow, and
+  the port register clocks that brought the input-port hold buffers from
+  1,223 to 1,014.
+* ``r24_grade_signoff/record.rst``: the whole sign-off of the grade on
+  r23's layout, SIGNOFF PASS with the late rules at every corner, its own
+  checks, bench, seeds, occupancy and kit checks, and the figures that the
+  README gives for the grade.
