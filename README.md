@@ -8,7 +8,7 @@ The routed 950 MHz grade (runs r23 and r24): staging macros along the south edge
 
 ## Releases
 
-Release 1.3 is commit 0927209. Its `make release` from a clean checkout with an empty build folder (run r25) is the first uninterrupted one of this project: at the time of this README the pre-ECO block and the grade had given **SIGNOFF PASS** under `--release`, with every own check and bad input, on layouts bit-identical to r12's and r23's, and the post-ECO and changed blocks' sign-offs were running on layouts bit-identical to r17's (record r25). It adds the 950 MHz grade beside the three blocks of release 1.2, which stay as they are. The cluster's 850 MHz parts take the block after the metal-only change (`views/metal/`) and its 950 MHz parts the grade (`views/950/`); `doc/integration.rst` (section 950 MHz core grade) says what differs. The grade gave **SIGNOFF PASS** (`signoff run signoff/npe_950.toml`, run r24) with the late extraction rules at every corner, every own check, its bench at 1.052 ns in both simulators, eight seeds of the workload, the AXI read bus occupancy, the banned-cell and spare checks, and its views' checks, with its LEF abstract byte-identical to release 1.0's and its pin map equal.
+Release 1.3 is commit 0927209. Its `make release` from a clean checkout with an empty build folder (run r25) is also the first uninterrupted one that takes in release 1.2's blocks: at the time of this README the pre-ECO block and the grade had given **SIGNOFF PASS** under `--release`, with every own check and bad input, on layouts bit-identical to r12's and r23's, and the post-ECO and changed blocks' sign-offs were running on layouts bit-identical to r17's (record r25). It adds the 950 MHz grade beside the three blocks of release 1.2, which stay as they are. The cluster's 850 MHz parts take the block after the metal-only change (`views/metal/`) and its 950 MHz parts the grade (`views/950/`); `doc/integration.rst` (section 950 MHz core grade) says what differs. The grade gave **SIGNOFF PASS** (`signoff run signoff/npe_950.toml`, run r24) with the late extraction rules at every corner, every own check, its bench at 1.052 ns in both simulators, eight seeds of the workload, the AXI read bus occupancy, the banned-cell and spare checks, and its views' checks, with its LEF abstract byte-identical to release 1.0's and its pin map equal.
 
 Release 1.2 is commit a00b0ab. Its three blocks gave **SIGNOFF PASS** under the release bars from clean checkouts, in two runs rather than one: the signed-off and post-ECO blocks in `make release` of commit 5dbf9a3 (run r18), and the block after the metal-only change in `make signoff-metal SIGNOFF_FLAGS=--release` of a00b0ab (run r19). Release 1.2 never had one uninterrupted `make release`. The post-ECO block holds 67 spare groups of 21 cells, and the changed block makes a configuration packet whose window runs past the end of the 512 KB shared-memory space malformed (`doc/interface.rst`), with 87 of those spares and 126 rerouted nets on M1 to M7, and no cell added, removed, moved or resized.
 
