@@ -48,6 +48,8 @@ r23    0483211   route      +50.2 ps     +106.9 ps    0            +11.9 ps none
 r24    33e0412   sign-off   +64.8 ps     +113.1 ps    0            +11.7 ps none     0     11,465 um2
 r25    0927209   release    +110.1 ps    +93.0 ps     0            +12.4 ps none     0     10,908 um2
 r25    0927209   release    +64.8 ps     +113.1 ps    0            +11.7 ps none     0     11,465 um2
+r25    0927209   release    +75.8 ps     >= +75.8 ps  0            +10.5 ps none     0     11,467 um2
+r25    0927209   release    +55.6 ps     >= +55.6 ps  0            +10.5 ps none     0     11,467 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -140,8 +142,9 @@ Records
   r23's layout, SIGNOFF PASS with the late rules at every corner, its own
   checks, bench, seeds, occupancy and kit checks, and the figures that the
   README gives for the grade.
-* ``r25_release/record.rst``: release 1.3, ``make release`` of 0927209
-  from a clean checkout: the four blocks' layouts bit-identical to their
-  earlier sign-offs, the pre-ECO block (first row) and the grade (second
-  row) SIGNOFF PASS under the release bars with every own check and bad
-  input, the post-ECO and changed blocks after them.
+* ``r25_release/record.rst``: release 1.3, one uninterrupted ``make
+  release`` of 0927209 from a clean checkout: the four blocks' layouts
+  bit-identical to their earlier sign-offs, and SIGNOFF PASS under the
+  release bars for the pre-ECO block, the grade, the post-ECO block and the
+  changed block (rows in that order), with every own check, bad input and
+  mutant proof passing.

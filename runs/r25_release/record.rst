@@ -2,14 +2,15 @@ r25: release 1.3
 ================
 
 ``make release`` of commit 0927209 from a clean checkout with an empty build
-folder, started at 05:02. It built every layout and view one make at a time (about 29
+folder, uninterrupted, from 05:02 to 08:40. It ended with ``release: pass``. It built every layout and view one make at a time (about 29
 minutes), then ran the sign-offs two at a time with 7 cores each: the
 pre-ECO block beside the 950 MHz grade, then the post-ECO block beside the
 block after the metal-only change, each with ``--release`` and followed by
 its own checks and bad inputs, and last the mutant proofs. It is the first
 uninterrupted ``make release`` of the three blocks of release 1.2 as well.
-At 07:50 the first pair had passed, as below, and the second pair was in
-its sign-offs with every check so far passing.
+All four blocks gave SIGNOFF PASS under the release bars, each with its
+``record`` check against ``runs/signoff.csv`` passing, and every own check,
+bad input and mutant proof passed.
 
 .. image:: final.png
    :width: 600
@@ -61,3 +62,19 @@ From the run
     signoff-950: release_check: pass, the LEF abstract and the pin map are those of views/pre_eco, byte for byte in the abstract
     signoff-950: views: the boundary and SDC checks of the 950 MHz core grade pass
     signoff-950: cases: all 11 passed in 398 s
+    signoff-eco: SIGNOFF PASS npe_eco: 31 passed; not applicable: antenna, levels, faults
+    signoff-eco: own-checks: all passed
+    signoff-eco: check_changes: 1470 of 63331 pre-ECO standard cells changed beyond the replacements, spares included, 2.32 % against a limit of 5 %
+    signoff-eco: kit_update cases: 20 of 20 ok
+    signoff-eco: spares-cases: all 3 bad layouts failed the check as expected
+    signoff-metal: SIGNOFF PASS npe_metal: 31 passed; not applicable: antenna, levels, faults
+    signoff-metal: own-checks: all passed
+    signoff-metal: 24 passed, 0 failed
+    signoff-metal: case window-limit, verilator: pass, the bench failed on the unpatched RTL
+    signoff-metal: case window-limit, four-state: pass, the bench failed on the unpatched RTL
+    RESULT formal_copy_errors_reach PASS refuted in 0 s
+    release: pass
+
+Every sign-off figure equals that of the run named in the layouts table
+above (worst setup at SS: pre-ECO +93.0 ps, post-ECO +75.8 ps, changed
++55.6 ps, grade +64.8 ps; worst hold at FF +12.4, +10.5, +10.5 and +11.7 ps).

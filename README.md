@@ -8,7 +8,7 @@ The routed 950 MHz grade (runs r23 and r24): staging macros along the south edge
 
 ## Releases
 
-Release 1.3 is commit 0927209. Its `make release` from a clean checkout with an empty build folder (run r25) is also the first uninterrupted one that takes in release 1.2's blocks: at the time of this README the pre-ECO block and the grade had given **SIGNOFF PASS** under `--release`, with every own check and bad input, on layouts bit-identical to r12's and r23's, and the post-ECO and changed blocks' sign-offs were running on layouts bit-identical to r17's (record r25). It adds the 950 MHz grade beside the three blocks of release 1.2, which stay as they are. The cluster's 850 MHz parts take the block after the metal-only change (`views/metal/`) and its 950 MHz parts the grade (`views/950/`); `doc/integration.rst` (section 950 MHz core grade) says what differs. The grade gave **SIGNOFF PASS** (`signoff run signoff/npe_950.toml`, run r24) with the late extraction rules at every corner, every own check, its bench at 1.052 ns in both simulators, eight seeds of the workload, the AXI read bus occupancy, the banned-cell and spare checks, and its views' checks, with its LEF abstract byte-identical to release 1.0's and its pin map equal.
+Release 1.3 is commit 0927209; later commits add only tool notes, records, the README and documents. Its `make release` from a clean checkout with an empty build folder (run r25, 3 h 38 min, uninterrupted) gave **SIGNOFF PASS** under `--release` for all four blocks, two sign-offs at a time, with every own check, every bad input and the mutant proofs passing: the pre-ECO, post-ECO and changed blocks of release 1.2 on layouts bit-identical to r12's and r17's, and the grade on r23's. It is also the first uninterrupted release run that takes in release 1.2's blocks. It adds the 950 MHz grade beside the three blocks of release 1.2, which stay as they are. The cluster's 850 MHz parts take the block after the metal-only change (`views/metal/`) and its 950 MHz parts the grade (`views/950/`); `doc/integration.rst` (section 950 MHz core grade) says what differs. The grade gave **SIGNOFF PASS** (`signoff run signoff/npe_950.toml`, run r24) with the late extraction rules at every corner, every own check, its bench at 1.052 ns in both simulators, eight seeds of the workload, the AXI read bus occupancy, the banned-cell and spare checks, and its views' checks, with its LEF abstract byte-identical to release 1.0's and its pin map equal.
 
 Release 1.2 is commit a00b0ab. Its three blocks gave **SIGNOFF PASS** under the release bars from clean checkouts, in two runs rather than one: the signed-off and post-ECO blocks in `make release` of commit 5dbf9a3 (run r18), and the block after the metal-only change in `make signoff-metal SIGNOFF_FLAGS=--release` of a00b0ab (run r19). Release 1.2 never had one uninterrupted `make release`. The post-ECO block holds 67 spare groups of 21 cells, and the changed block makes a configuration packet whose window runs past the end of the 512 KB shared-memory space malformed (`doc/interface.rst`), with 87 of those spares and 126 rerouted nets on M1 to M7, and no cell added, removed, moved or resized.
 
@@ -77,7 +77,7 @@ Closed before: the specification (`doc/`), the Murphi models, the RTL of all fiv
 Release 1.1 recovered the hold buffers at their causes (run r12): hold margins of the clock tree and routing stages derived from their estimates' error against the sign-off's extraction, scan chains stitched by clock gate, and, in the shift mode, no hold check on `D` pins of paths between the two clocks, under the capture protocol that the integration notes state.
 
 Open:
-- Release 1.2 never had one uninterrupted `make release` (r18 and r19 ran its parts). Release 1.3's `make release` (run r25) signs off all four blocks, the three of release 1.2 among them; its post-ECO and changed blocks and the mutant proofs had not finished when this README was written, and the record r25 gives the state.
+- Release 1.2's own commit a00b0ab never had one uninterrupted `make release` (r18 and r19 ran its parts); its three blocks passed one inside release 1.3's (r25), with the same layouts.
 - Mutant 25 survives, also the bench run that fails a read on every AXI ID for a node that a second walk waits on: the tracker's entry 31 loses its error flag when it hands a node on to a second walk. An induction proof of the walk table's read errors passes with 4 tracker entries and 2 walks (`make formal`) under two assumptions that are not proved, and did not finish at full size (checks document, section Mutant 25). The grade's draw leaves the same four survivors.
 - The spare flops are not timed while their clock gates are held off, and they are not in the scan chains, in the grade too: a held-off flop in a chain would leave its scan input and the next flop's unconstrained in the functional mode (160 endpoints, record r21), so the test enable of DR-20 is not used.
 - The 850 MHz blocks' input ports hold 1,453 hold buffers, 375 more than release 1.0's. In the grade the AXI read beats' registers keep their place in the tree, because the only net above their clock gates lies a 54 ps leaf buffer nearer the root; they hold 669 of its 1,014.
