@@ -125,52 +125,68 @@ set core_east [expr {$core_margin + $core_width}]
 set core_north [expr {$core_margin + $core_height}]
 set channels {}
 
-# staging row along the south edge, group A (macros 0 to 3) to the west
-set x [snap [expr {$core_west + $staging_west_gap}] $track_step]
-set staging_west $x
-foreach {west east} $staging {
-  lassign [place_pair $west $east $x $core_south] channel pair_east
-  lappend channels $channel
-  set x [snap [expr {$pair_east + $macro_spacing}] $track_step]
-}
-set staging_east $pair_east
-set east_gap [expr {$core_east - $staging_east}]
-if {$east_gap < $macro_edge_clearance} {
-  error "floorplan: staging row ends [format %.2f $east_gap] um from the east edge,\
-    under $macro_edge_clearance um"
+# ports of an interface
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return $names
 }
 
-# residency and frontier pairs along the north edge, centred
-set north_row [concat $residency $frontier]
-set row_width 0.0
-foreach {west east} $north_row {
-  set row_width [expr {$row_width + $channel_width + $track_step \
-    + ([[$west getMaster] getWidth] + [[$east getMaster] getWidth]) / double($dbu)}]
-}
-set north_height [expr {[[[lindex $residency 0] getMaster] getHeight] / double($dbu)}]
-set north_y [expr {$core_north - $north_height}]
-set x [snap [expr {$core_west + ($core_width - $row_width) / 2}] $track_step]
-set north_west $x
-foreach {west east} $north_row {
-  lassign [place_pair $west $east $x $north_y] channel pair_east
-  lappend channels $channel
-  set x [snap [expr {$pair_east + $macro_spacing}] $track_step]
-}
-set north_east $pair_east
-if {$north_east > $core_east - $macro_edge_clearance} {
-  error "floorplan: north row does not fit between the edges"
-}
+# macros
+# A block in another outline arranges its macros and pins in a script of
+# its own, which its settings name.
+if {[info exists arrangement_script]} {
+  source $arrangement_script
+} else {
+  # staging row along the south edge, group A (macros 0 to 3) to the west
+  set x [snap [expr {$core_west + $staging_west_gap}] $track_step]
+  set staging_west $x
+  foreach {west east} $staging {
+    lassign [place_pair $west $east $x $core_south] channel pair_east
+    lappend channels $channel
+    set x [snap [expr {$pair_east + $macro_spacing}] $track_step]
+  }
+  set staging_east $pair_east
+  set east_gap [expr {$core_east - $staging_east}]
+  if {$east_gap < $macro_edge_clearance} {
+    error "floorplan: staging row ends [format %.2f $east_gap] um from the east edge,\
+      under $macro_edge_clearance um"
+  }
 
-# descriptor queue near the west edge's northern half, pins facing east
-# The macros are only 6 um tall, and the power grid reaches them through the
-# M8 straps alone. Each is placed one M8 pitch above the other, at the height
-# where it spans a strap of either net.
-set queue_x [snap [expr {$core_west + $macro_edge_clearance + 2.0}] $track_step]
-set queue_y [expr {$core_south + $m8_offset - 1.25 \
-  + $power_pitch * round(0.7 * $core_height / $power_pitch)}]
-foreach inst $queue {
-  place_at $inst $queue_x [snap $queue_y $track_step] MY
-  set queue_y [expr {$queue_y + $power_pitch}]
+  # residency and frontier pairs along the north edge, centred
+  set north_row [concat $residency $frontier]
+  set row_width 0.0
+  foreach {west east} $north_row {
+    set row_width [expr {$row_width + $channel_width + $track_step \
+      + ([[$west getMaster] getWidth] + [[$east getMaster] getWidth]) / double($dbu)}]
+  }
+  set north_height [expr {[[[lindex $residency 0] getMaster] getHeight] / double($dbu)}]
+  set north_y [expr {$core_north - $north_height}]
+  set x [snap [expr {$core_west + ($core_width - $row_width) / 2}] $track_step]
+  set north_west $x
+  foreach {west east} $north_row {
+    lassign [place_pair $west $east $x $north_y] channel pair_east
+    lappend channels $channel
+    set x [snap [expr {$pair_east + $macro_spacing}] $track_step]
+  }
+  set north_east $pair_east
+  if {$north_east > $core_east - $macro_edge_clearance} {
+    error "floorplan: north row does not fit between the edges"
+  }
+
+  # descriptor queue near the west edge's northern half, pins facing east
+  # The macros are only 6 um tall, and the power grid reaches them through the
+  # M8 straps alone. Each is placed one M8 pitch above the other, at the height
+  # where it spans a strap of either net.
+  set queue_x [snap [expr {$core_west + $macro_edge_clearance + 2.0}] $track_step]
+  set queue_y [expr {$core_south + $m8_offset - 1.25 \
+    + $power_pitch * round(0.7 * $core_height / $power_pitch)}]
+  foreach inst $queue {
+    place_at $inst $queue_x [snap $queue_y $track_step] MY
+    set queue_y [expr {$queue_y + $power_pitch}]
+  }
 }
 
 # rows, endcaps and taps
@@ -195,15 +211,9 @@ foreach channel $channels {
 }
 
 # pins by interface
-proc port_names {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_full_name $port]
-  }
-  return $names
-}
-
-if {[info exists pin_abstract]} {
+if {[info exists arrangement_script]} {
+  puts "floorplan: pins placed by $arrangement_script"
+} elseif {[info exists pin_abstract]} {
   # place every signal pin where a released abstract has it
   # A grade that drops into the same slot takes its pins, layers and order
   # from the abstract rather than from its own placement. The shapes are
@@ -254,8 +264,10 @@ set free_area [expr {$core_width * $core_height - $macro_area}]
 puts "floorplan: free area [format %.1f $free_area] um2, cells fill [format %.1f [expr {100.0 * $cell_area / $free_area}]] %"
 puts "floorplan: with 5 % more cells for the late ECO they fill\
   [format %.1f [expr {105.0 * $cell_area / $free_area}]] %, under the placement density of [expr {int(100 * $place_density)}] %"
-puts "floorplan: staging row [format %.2f $staging_west]-[format %.2f $staging_east] um,\
-  north row [format %.2f $north_west]-[format %.2f $north_east] um"
+if {![info exists arrangement_script]} {
+  puts "floorplan: staging row [format %.2f $staging_west]-[format %.2f $staging_east] um,\
+    north row [format %.2f $north_west]-[format %.2f $north_east] um"
+}
 
 write_db $layout_dir/floorplan.odb
 write_def $layout_dir/floorplan.def

@@ -186,15 +186,34 @@ set spares {}
 set members [dict create]
 set group 0
 set largest_move 0.0
-foreach site $sites {
-  foreach cell [plan_group $group {*}$site] {
-    lassign $cell name master x y
-    make_instance $name $master
-    set largest_move [expr {max($largest_move, [put_cell $name $x $y FIRM] / $dbu)}]
-    lappend spares $name
-    dict lappend members $group $name
+proc put_groups {sites} {
+  global spares members group largest_move dbu
+  foreach site $sites {
+    foreach cell [plan_group $group {*}$site] {
+      lassign $cell name master x y
+      make_instance $name $master
+      set largest_move [expr {max($largest_move, [put_cell $name $x $y FIRM] / $dbu)}]
+      lappend spares $name
+      dict lappend members $group $name
+    }
+    incr group
   }
-  incr group
+}
+put_groups $sites
+
+# add groups for the places that the groups left out of reach
+# A group beside a macro or a keep-out can land a few microns from its site,
+# and its centre then moves away from places at the edge of its reach.
+set limit [expr {round(($pitch - 0.75) * $dbu)}]
+for {set round 1} {$round <= 3} {incr round} {
+  set left [uncovered_cells $free_points [group_centres $members $group] $limit]
+  if {[llength $left] == 0} {
+    break
+  }
+  set added [cover_points {} $left $reach $dbu]
+  spare_note "[llength $added] more groups for [llength $left] places out of reach of the placed groups"
+  put_groups $added
+  set sites [concat $sites $added]
 }
 set centres [group_centres $members $group]
 set farthest [farthest_point $free_points $centres $step]

@@ -58,6 +58,15 @@ set macro_halo 2.0
 set tap_distance 25
 set place_density 0.6
 
+# outline and pin edges
+# Each interface names its edge and its span along that edge, in um from the
+# edge's south or west end. The floorplan check holds the placed pins to them.
+set die_size {270.81 172.80}
+set pins_descriptor {west 86.40 172.80}
+set pins_shared_memory {west 0.0 86.40}
+set pins_axi {east 0.0 172.80}
+set pins_control {south 0.0 270.81}
+
 # pins and routing
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}

@@ -9,6 +9,7 @@ GRADE_RTL_PATCH = grade/npe_950_rtl.patch
 GRADE_PATCHES = $(METAL_RTL_PATCH) $(METAL_BENCH_PATCH) $(GRADE_RTL_PATCH)
 GRADE_PERIOD_NS = 1.052
 GRADE_SETTINGS = flow/grade_950.tcl
+GRADE_LAYOUT_SCRIPTS = flow/kit_update.tcl
 GRADE_KIT = $(ECO_KIT_DIR)/ban_list.txt $(ECO_KIT_DIR)/setRC_late.tcl $(ECO_KIT_DIR)/rcx_late.rules
 
 .PHONY: grade-src
@@ -30,8 +31,9 @@ $(GRADE_DIR)/design.json: $(GRADE_DIR)/src.stamp eco/metal_design.py
 GRADE_VARS = RTL_FILES="$(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))" SYNTH_DIR=$(GRADE_DIR)/synth \
   SDC_FUNC=constraints/npe_950_func.sdc SDC_FLOW=constraints/npe_950_flow.sdc \
   SYNTH_KIT="$(ECO_KIT_DIR)/ban_list.txt $(ECO_KIT_DIR)/setRC_late.tcl" \
-  LAYOUT_DIR=$(GRADE_DIR)/layout LAYOUT_SETTINGS="flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_KIT) views/pre_eco/npe.lef" \
+  LAYOUT_DIR=$(GRADE_DIR)/layout LAYOUT_SETTINGS="flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_LAYOUT_SCRIPTS) $(GRADE_KIT) views/pre_eco/npe.lef" \
   LAYOUT_ENV="GRADE_SETTINGS=$(GRADE_SETTINGS) KIT_UPDATE_DIR=$(ECO_KIT_DIR)" \
+  FLOORPLAN_SETTINGS="flow/settings.tcl $(GRADE_SETTINGS)" \
   EQUIV_DIR=$(GRADE_DIR)/equiv CI_DIR=$(GRADE_DIR)/ci POWER_CONFIG=signoff/$(TOP)_950.toml
 
 grade-%: $(GRADE_DIR)/src.stamp $(GRADE_DIR)/design.json $(ECO_KIT_DIR)/checked FORCE
@@ -53,7 +55,7 @@ GRADE_OWN_CHECKS = NETLIST=$(GRADE_LAYOUT_DIR)/final.v DEF=$(GRADE_LAYOUT_DIR)/f
 # The bad inputs are built from the grade's layout and run with its bench and
 # period; the outline is left unset, since one case breaks the 52% rule.
 GRADE_CASE_ENV = RTL_DIR=$(abspath $(GRADE_SRC))/rtl DESIGN_JSON=$(abspath $(GRADE_DIR))/design.json \
-  POWER_SDC=constraints/npe_950_func.sdc CORE_PERIOD_NS=$(GRADE_PERIOD_NS)
+  POWER_SDC=constraints/npe_950_func.sdc CORE_PERIOD_NS=$(GRADE_PERIOD_NS) FLOORPLAN_SETTINGS="flow/settings.tcl $(GRADE_SETTINGS)"
 
 .PHONY: signoff-950 signoff-950-inputs signoff-950-run grade-kit-checks
 signoff-950-inputs: grade-gds grade-synth grade-power-sources views-950
