@@ -5,27 +5,33 @@ import argparse
 import os
 import re
 import sys
+import traceback
 
 MACROS = {"fakeram_256x128", "fakeram_256x64", "fakeram7_256x34", "fakeram7_64x28"}
 UNROTATED = {"N", "FN"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-PIN_SIDES = [
-    (re.compile(r"(dsc|cpl)_"), "west", "north half"),
-    (re.compile(r"smem_"), "west", "south half"),
-    (re.compile(r"axi_"), "east", None),
-    (re.compile(r"(core_clk|fab_clk|core_rst_n|fab_rst_n|test_mode|scan_)"), "south", None),
+INTERFACES = [
+    ("descriptor", re.compile(r"(dsc|cpl)_")),
+    ("shared_memory", re.compile(r"smem_")),
+    ("axi", re.compile(r"axi_")),
+    ("control", re.compile(r"(core_clk|fab_clk|\w+_rst_n|test_mode|scan_)")),
 ]
+EDGES = ("west", "east", "south", "north")
+PIN_ORIENTATIONS = {"N": ((1, 0), (0, 1)), "S": ((-1, 0), (0, -1)), "W": ((0, -1), (1, 0)), "E": ((0, 1), (-1, 0)),
+                    "FN": ((-1, 0), (0, 1)), "FS": ((1, 0), (0, -1)), "FW": ((0, 1), (1, 0)), "FE": ((0, -1), (-1, 0))}
 TOLERANCE_DBU = 1
 MACRO_SPACING = 0.072
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Read the plain set lines of each file in order, a later file overriding an earlier one."""
     settings = {}
-    with open(path) as stream:
-        for line in stream:
-            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        with open(path) as stream:
+            for line in stream:
+                match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -57,6 +63,25 @@ def statements(lines):
             words = []
 
 
+def pin_box(words, place, orient):
+    """The box around a placed pin's shapes, in die coordinates."""
+    if place is None:
+        return None
+    (xx, xy), (yx, yy) = PIN_ORIENTATIONS[orient]
+    xs = []
+    ys = []
+    for i, word in enumerate(words):
+        if word == "LAYER":
+            opening = words.index("(", i)
+            for offset in (1, 5):
+                x, y = int(words[opening + offset]), int(words[opening + offset + 1])
+                xs.append(place[0] + xx * x + xy * y)
+                ys.append(place[1] + yx * x + yy * y)
+    if not xs:
+        return None
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
 class Def:
     def __init__(self, path):
         self.path = path
@@ -64,6 +89,7 @@ class Def:
         self.die = None
         self.components = {}
         self.pins = {}
+        self.pin_boxes = {}
         self.blockages = []
         self.nets = {}
         self.special_layers = {}
@@ -99,10 +125,13 @@ class Def:
             name = words[1]
             layers = [words[i + 1] for i, word in enumerate(words) if word == "LAYER"]
             place = None
+            orient = "N"
             for i, word in enumerate(words):
                 if word in ("PLACED", "FIXED"):
                     place = (int(words[i + 2]), int(words[i + 3]))
+                    orient = words[i + 5]
             self.pins[name] = (layers, place, "SPECIAL" in words)
+            self.pin_boxes[name] = pin_box(words, place, orient)
         for words in statements(sections.get("BLOCKAGES", [])):
             if words[1] == "PLACEMENT":
                 numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
@@ -126,10 +155,13 @@ class Checker:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.first_failure = None
 
     def check(self, name, problems):
         if problems:
             self.failed += 1
+            if self.first_failure is None:
+                self.first_failure = (name, problems[0])
             print(f"check {name}: FAIL")
             for problem in problems[:10]:
                 print(f"  {problem}")
@@ -160,6 +192,32 @@ def pin_edge(box, orient):
     return "east" if orient == "FN" else "west"
 
 
+def size_of(box, units):
+    return f"{(box[2] - box[0]) / units:.3f} x {(box[3] - box[1]) / units:.3f} um"
+
+
+def size_problems(what, box, setting, units):
+    expected = [round(float(value) * units) for value in setting.split()]
+    if abs(box[2] - box[0] - expected[0]) > TOLERANCE_DBU or abs(box[3] - box[1] - expected[1]) > TOLERANCE_DBU:
+        return [f"{what} {size_of(box, units)} is not the setting's {size_of((0, 0, *expected), units)}"]
+    return []
+
+
+def check_outline(floorplan, placed, settings, core):
+    if "die_size" not in settings:
+        return ["the settings give no die_size"]
+    units = floorplan.units
+    print(f"  die {size_of(floorplan.die, units)}, setting {settings['die_size'].replace(' ', ' x ')} um")
+    problems = size_problems("floorplan die", floorplan.die, settings["die_size"], units)
+    problems += size_problems("placed die", placed.die, settings["die_size"], units)
+    if placed.die != floorplan.die:
+        problems.append(f"die {placed.die} differs from the floorplan's {floorplan.die}")
+    if "fixed_core_size" in settings:
+        print(f"  core {size_of(core, units)}, fixed at {settings['fixed_core_size'].replace(' ', ' x ')} um")
+        problems += size_problems("core", core, settings["fixed_core_size"], units)
+    return problems
+
+
 def check_utilization(design, sizes, settings, core):
     target = float(settings["utilization"])
     area = 0.0
@@ -174,6 +232,12 @@ def check_utilization(design, sizes, settings, core):
     ratio = (core[2] - core[0]) / (core[3] - core[1])
     print(f"  core {(core[2] - core[0]) / design.units:.2f} x {(core[3] - core[1]) / design.units:.2f} um,"
           f" ratio {ratio:.3f}")
+
+    # A fixed outline makes the utilization a result, and the outline check holds the core size.
+    if "fixed_core_size" in settings:
+        print("  the core size is fixed, so the utilization is reported and not held to the target")
+        return []
+
     problems = []
     if abs(utilization - target) > 0.01:
         problems.append(f"utilization {100 * utilization:.2f} % is not within 1 % of {100 * target:.0f} %")
@@ -269,9 +333,25 @@ def side_of(design, place):
     return min(distances, key=distances.get)
 
 
-def check_pins(design, top_layer):
+def pin_spans(settings, units):
+    """Each interface's edge and span in dbu, from its pins_ setting."""
+    spans = {}
     problems = []
-    middle = (design.die[1] + design.die[3]) / 2
+    for interface, _ in INTERFACES:
+        words = settings.get(f"pins_{interface}", "").split()
+        if len(words) != 3 or words[0] not in EDGES:
+            problems.append(f"the settings give no edge and span as pins_{interface}")
+            continue
+        spans[interface] = (words[0], round(float(words[1]) * units), round(float(words[2]) * units))
+    return spans, problems
+
+
+def check_pins(design, settings):
+    top_layer = settings["top_signal_layer"]
+    spans, problems = pin_spans(settings, design.units)
+    edge_layers = {edge: settings[f"pin_layers_{direction}"].split()
+                   for edge, direction in (("west", "horizontal"), ("east", "horizontal"),
+                                           ("south", "vertical"), ("north", "vertical"))}
     limit = LAYER_ORDER.index(top_layer)
     counted = 0
     for name, (layers, place, special) in design.pins.items():
@@ -284,18 +364,39 @@ def check_pins(design, top_layer):
         for layer in layers:
             if layer not in LAYER_ORDER or LAYER_ORDER.index(layer) > limit:
                 problems.append(f"pin {name} is on {layer}, above {top_layer}")
-        rule = next((rule for rule in PIN_SIDES if rule[0].match(name)), None)
-        if rule is None:
+        side = side_of(design, place)
+        wrong = sorted(set(layers) - set(edge_layers[side]))
+        if wrong:
+            problems.append(f"pin {name} on the {side} edge is on {', '.join(wrong)},"
+                            f" not {' or '.join(edge_layers[side])}")
+        interface = next((interface for interface, pattern in INTERFACES if pattern.match(name)), None)
+        if interface is None:
             problems.append(f"pin {name} belongs to no interface")
             continue
-        side = side_of(design, place)
-        if side != rule[1]:
-            problems.append(f"pin {name} is on the {side} edge, not the {rule[1]}")
-        elif rule[2] == "north half" and place[1] < middle:
-            problems.append(f"pin {name} is on the west edge's southern half")
-        elif rule[2] == "south half" and place[1] > middle:
-            problems.append(f"pin {name} is on the west edge's northern half")
+        if interface not in spans:
+            continue
+        edge, start, end = spans[interface]
+        if side != edge:
+            problems.append(f"pin {name} is on the {side} edge, not the {edge}")
+            continue
+
+        # measure along the edge from its south or west end
+        box = design.pin_boxes[name]
+        if box is None:
+            problems.append(f"pin {name} has no shape")
+            continue
+        if side in ("west", "east"):
+            position = (box[1] + box[3]) / 2 - design.die[1]
+            width = box[3] - box[1]
+        else:
+            position = (box[0] + box[2]) / 2 - design.die[0]
+            width = box[2] - box[0]
+        if not start - width / 2 <= position <= end + width / 2:
+            problems.append(f"pin {name} lies at {position / design.units:.3f} um along the {side} edge,"
+                            f" outside pins_{interface} {start / design.units:.2f} to {end / design.units:.2f} um")
     print(f"  {counted} signal pins")
+    for interface, (edge, start, end) in spans.items():
+        print(f"  pins_{interface}: {edge} edge, {start / design.units:.2f} to {end / design.units:.2f} um")
     return problems
 
 
@@ -409,10 +510,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed block")
-    parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "settings.tcl"))
+    parser.add_argument("--settings", nargs="+", default=[os.path.join(os.path.dirname(__file__), "settings.tcl")],
+                        help="settings files, a later one overriding an earlier one")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
+    print(f"settings: {' '.join(arguments.settings)}")
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, name) for name in os.listdir(platform) if name.endswith(".lef")]
     sizes = read_lef_sizes(lefs)
@@ -420,24 +523,33 @@ def main():
 
     print(f"floorplan: {arguments.floorplan}")
     floorplan = Def(arguments.floorplan)
-    margin = round(float(settings["core_margin"]) * floorplan.units)
-    core = (floorplan.die[0] + margin, floorplan.die[1] + margin, floorplan.die[2] - margin, floorplan.die[3] - margin)
-    checker.check("utilization", check_utilization(floorplan, sizes, settings, core))
-
     print(f"placed: {arguments.placed}")
     placed = Def(arguments.placed)
-    if placed.die != floorplan.die:
-        checker.check("outline", [f"die {placed.die} differs from the floorplan's {floorplan.die}"])
+    margin = round(float(settings["core_margin"]) * floorplan.units)
+    core = (floorplan.die[0] + margin, floorplan.die[1] + margin, floorplan.die[2] - margin, floorplan.die[3] - margin)
+    checker.check("outline", check_outline(floorplan, placed, settings, core))
+    checker.check("utilization", check_utilization(floorplan, sizes, settings, core))
+
     boxes = macro_boxes(placed, sizes)
     checker.check("macros", check_macros(placed, boxes, core))
     checker.check("keepouts", check_keepouts(placed, boxes))
-    checker.check("pins", check_pins(placed, settings["top_signal_layer"]))
+    checker.check("pins", check_pins(placed, settings))
     checker.check("layers", check_layers(placed, settings))
     checker.check("chains", check_chains(placed, int(settings["scan_chains"])))
 
     print(f"{checker.passed} passed, {checker.failed} failed")
-    return 1 if checker.failed else 0
+    if checker.first_failure:
+        name, problem = checker.first_failure
+        print(f"RESULT floorplan FAIL {name} check: {problem}")
+        return 1
+    print(f"RESULT floorplan PASS all {checker.passed} checks")
+    return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        traceback.print_exc()
+        print(f"RESULT floorplan FAIL the check could not run: {type(error).__name__}: {error}")
+        sys.exit(2)

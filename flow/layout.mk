@@ -94,8 +94,12 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.stamp $(LAYOUT_DIR)/final.def
 	  | tee $(LAYOUT_DIR)/gds.log | $(LAYOUT_PROGRESS)
 
 # floorplan and scan targets of the placed block
+# The check reads the outline and pin edges from the block's own settings,
+# the base's first and a later file overriding them.
+FLOORPLAN_SETTINGS ?= flow/settings.tcl
 layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/floorplan.def
-	@python3 flow/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/place.def
+	@python3 flow/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/place.def \
+	  --settings $(FLOORPLAN_SETTINGS)
 
 # small copies of the pictures for a run record
 $(LAYOUT_DIR)/%_small.png: $(LAYOUT_DIR)/%.png

@@ -9,7 +9,7 @@ build=${CASES_BUILD:-$root/build/cases}
 layout=${CASES_LAYOUT:-$root/build/layout}
 
 cases=(scan-cut scan-lockup xcheck-reset slvt-rename gating-open utilization-placed utilization-outline idle-open-gates
-       idle-swapped latency-sync occupancy-850)
+       idle-swapped latency-sync occupancy-850 floorplan-edges)
 
 # run every case when none is named
 if [ $# -eq 0 ]; then
@@ -134,5 +134,16 @@ case $name in
     # The base block at its own 850 MHz period leaves the R channel idle about 15% of the time.
     CORE_PERIOD_NS=1.176 OWNCHECKS_BUILD=$work expect_failure axi_read_occupancy \
       "[0-9.]+ % of [0-9]+ fabric cycles carry an R beat" tests/metrics/axi_occupancy.sh
+    ;;
+  floorplan-edges)
+    # Move the pins onto the edges that another block's settings give, and check against this block's.
+    read -ra settings <<< "${FLOORPLAN_SETTINGS:-flow/settings.tcl}"
+    read -ra other_settings <<< "${FLOORPLAN_OTHER_SETTINGS:-flow/settings.tcl flow/tall.tcl}"
+    echo "case $name: pins on the edges of ${other_settings[*]}, checked with ${settings[*]}"
+    (cd "$root" && python3 "$here/move_pins.py" --def "$layout/place.def" --settings "${other_settings[@]}" \
+      --out "$work/place.def") || fail "no bad DEF"
+    expect_failure floorplan "pins check: pin [^ ]+ (is on the [a-z]+ edge, not the|lies at)" \
+      python3 flow/check_floorplan.py --floorplan "$layout/floorplan.def" --placed "$work/place.def" \
+      --settings "${settings[@]}"
     ;;
 esac
