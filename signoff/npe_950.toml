@@ -1,4 +1,4 @@
-include = ["signoff/npe_950.limits.toml", "signoff/npe_common.toml"]
+include = ["signoff/npe_950.limits.toml", "signoff/npe_common.toml", "signoff/npe_feeds_wide.toml"]
 design = "build/950/design.json"
 
 # Layout and kit

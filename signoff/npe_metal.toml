@@ -1,4 +1,4 @@
-include = ["signoff/npe.limits.toml", "signoff/npe_common.toml"]
+include = ["signoff/npe.limits.toml", "signoff/npe_common.toml", "signoff/npe_feeds_wide.toml"]
 design = "build/metal/design.json"
 
 # Layouts and kit update
