@@ -32,8 +32,10 @@ include tools/tools.mk
 -include flow/eco.mk
 -include eco/metal_bench.mk
 -include eco/metal.mk
+-include tests/bench.mk
 -include grade/grade.mk
 -include grade/bench.mk
+-include tall/tall.mk
 -include flow/reports.mk
 include tests/formal/formal.mk
 include model/model.mk
@@ -59,8 +61,20 @@ SIGNOFF = signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 SIGNOFF_CORES ?= 8
 CI_DIR = $(BUILD)/ci
 
-.PHONY: ci ci-function ci-layout ci-grade ci-early sdc-matched
-ci: ci-function ci-layout ci-grade
+.PHONY: ci ci-function ci-layout ci-grade ci-tall ci-early sdc-matched
+ci: ci-function ci-grade
+	@set -o pipefail; status=0; \
+	$(call ci_pair,ci-layout,ci-tall); \
+	exit $$status
+
+# The layouts of the block and of the derivative are placed side by side, each with its own threads,
+# its output in $(CI_DIR) and on the terminal behind its target's name.
+ci_pair = \
+	mkdir -p $(CI_DIR); \
+	$(MAKE) --no-print-directory $(1) 2>&1 | tee $(CI_DIR)/$(1).log | sed -u 's/^/$(1): /' & first=$$!; \
+	$(MAKE) --no-print-directory $(2) 2>&1 | tee $(CI_DIR)/$(2).log | sed -u 's/^/$(2): /' & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1
 
 ci-function:
 	@echo "ci: sign-off lock, design, bench, coverage and mutants"
@@ -73,6 +87,14 @@ ci-layout: place layout-check sdc-matched equiv ci-early
 ci-grade: grade-src $(ECO_KIT_DIR)/checked
 	@echo "ci: the 950 MHz grade's bench at $(GRADE_PERIOD_NS) ns"
 	signoff run signoff/$(TOP)_950.toml -j $(SIGNOFF_CORES) --only design,bench --out $(GRADE_DIR)/ci/function
+
+# the derivative's design description and bench, then its flow through placement with the floorplan
+# check and the check that every constraint names an object
+ci-tall: tall-src $(ECO_KIT_DIR)/checked
+	@echo "ci: the tall derivative's bench at $(TALL_PERIOD_NS) ns"
+	signoff run signoff/$(TOP)_tall.toml -j $(SIGNOFF_CORES) --only design,bench --out $(TALL_DIR)/ci/function
+	@echo "ci: the tall derivative's flow through placement"
+	$(MAKE) --no-print-directory tall-place tall-layout-check tall-sdc-matched
 
 # Every constraint must match something: the timer warns and the stage log keeps it.
 sdc-matched: $(LAYOUT_DIR)/place.odb
@@ -110,14 +132,16 @@ POWER_CONFIG ?= signoff/$(TOP).toml
 power-sources: $(LAYOUT_DIR)/pdn.odb
 	@python3 flow/check_power_sources.py --config $(POWER_CONFIG) $(LAYOUT_DIR)/ir/VDD.sources.toml $(LAYOUT_DIR)/ir/VSS.sources.toml
 
-# Release: the signed-off block, the post-ECO block, the block after the metal-only change and the
-# 950 MHz grade, each held to the release bars and followed by its own checks, then the mutant proofs.
-# Every layout and view is built first, one make at a time, since the stamps are not safe against two
-# makes in one build folder. The sign-offs then run two at a time, the most that fit in memory, each
-# with its output in $(RELEASE_DIR) and on the terminal behind its block's name. All always run; the
-# target fails if any fails.
+# Release: the signed-off block, the post-ECO block, the block after the metal-only change, the
+# 950 MHz grade and the derivative in the tall outline, each held to the release bars and followed by
+# its own checks, then the mutant proofs. Every layout and view is built first, one make at a time,
+# since the stamps are not safe against two makes in one build folder. The sign-offs then run two at
+# a time, the most that fit in memory, each with its output in $(RELEASE_DIR) and on the terminal
+# behind its block's name, and the grade last, alone with every core. All always run; the target
+# fails if any fails.
 RELEASE_DIR = $(BUILD)/release
 RELEASE_CORES ?= 7
+RELEASE_ALONE_CORES ?= 14
 release_pair = \
 	$(MAKE) --no-print-directory $(1)-run SIGNOFF_FLAGS=--release SIGNOFF_CORES=$(RELEASE_CORES) 2>&1 \
 	  | tee $(RELEASE_DIR)/$(1).log | sed -u 's/^/$(1): /' & first=$$!; \
@@ -130,11 +154,13 @@ release_pair = \
 release:
 	@mkdir -p $(RELEASE_DIR)
 	@set -o pipefail; status=0; \
-	for target in signoff-inputs signoff-eco-inputs signoff-metal-inputs signoff-950-inputs; do \
+	for target in signoff-inputs signoff-eco-inputs signoff-metal-inputs signoff-950-inputs signoff-tall-inputs; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	$(call release_pair,signoff,signoff-950); \
+	$(call release_pair,signoff-tall,signoff); \
 	$(call release_pair,signoff-eco,signoff-metal); \
+	$(MAKE) --no-print-directory signoff-950-run SIGNOFF_FLAGS=--release SIGNOFF_CORES=$(RELEASE_ALONE_CORES) 2>&1 \
+	  | tee $(RELEASE_DIR)/signoff-950.log | sed -u 's/^/signoff-950: /' || status=1; \
 	$(MAKE) --no-print-directory formal formal-cases || status=1; \
 	echo "release: $$([ $$status = 0 ] && echo pass || echo FAIL)"; \
 	exit $$status

@@ -29,7 +29,7 @@ define reports_need
 	done
 endef
 
-.PHONY: layout-reports hold-buffer-reports path-reports scan-link-reports hold-margins
+.PHONY: layout-reports hold-buffer-reports path-reports scan-link-reports hold-margins placement-report
 layout-reports: hold-buffer-reports path-reports scan-link-reports
 
 # hold buffers by stage and endpoint class, then their power in the workload's busy and idle windows
@@ -80,3 +80,11 @@ hold-margins:
 	  $(PNR) flow/hold_margins.tcl 2>&1 | tee $(REPORTS_DIR)/hold_margins.log | $(REPORTS_PROGRESS)
 	@set -o pipefail; python3 flow/hold_margins.py $(REPORTS_DIR)/hold_estimates.tsv --window $(HOLD_MARGIN_WINDOW) \
 	  | tee $(REPORTS_DIR)/hold_margins.txt
+
+# flops and cell area by strip from south to north, and the worst setup path of each class, at placement
+STRIP_HEIGHT = 10
+placement-report:
+	$(call reports_need,$(LAYOUT_DIR)/place.odb,make place builds it)
+	@mkdir -p $(REPORTS_DIR)
+	@set -o pipefail; $(REPORTS_RUN) SDC=$(LAYOUT_SDC) STRIP_HEIGHT=$(STRIP_HEIGHT) OUT=$(REPORTS_DIR)/placement.txt \
+	  $(PNR) flow/report_placement.tcl 2>&1 | tee $(REPORTS_DIR)/placement.log | $(REPORTS_PROGRESS)
