@@ -8,6 +8,9 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 # layout pictures: $(PICTURE) script.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
+# a script that needs the viewer running, such as a heat map, and ends it itself: $(VIEWER) script.tcl
+VIEWER = QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -threads $(THREADS) -no_splash
+
 # GDS merge in batch mode: $(STREAM) script.py -rd name=value ...
 STREAM = klayout -zz -r
 
