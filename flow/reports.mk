@@ -13,7 +13,7 @@ HOLD_BUFFER_PATTERN = ^hold[0-9]+$$
 HOLD_STAGES = cts route
 HOLD_STAGE_DIR ?= $(LAYOUT_DIR)
 
-REPORTS_RUN = LAYOUT_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(REPORTS_DIR) HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)'
+REPORTS_RUN = $(LAYOUT_ENV) LAYOUT_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(REPORTS_DIR) HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)'
 REPORTS_PROGRESS = grep --line-buffered -E '^reports:|^Error|^ERROR'
 REPORTS_LAYOUT = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 REPORTS_ACTIVITY = $(ACTIVITY_DIR)/busy_pins.saif $(ACTIVITY_DIR)/idle_pins.saif
@@ -29,7 +29,7 @@ define reports_need
 	done
 endef
 
-.PHONY: layout-reports hold-buffer-reports path-reports scan-link-reports hold-margins placement-report
+.PHONY: layout-reports hold-buffer-reports path-reports scan-link-reports hold-margins placement-report congestion-map
 layout-reports: hold-buffer-reports path-reports scan-link-reports
 
 # hold buffers by stage and endpoint class, then their power in the workload's busy and idle windows
@@ -88,3 +88,12 @@ placement-report:
 	@mkdir -p $(REPORTS_DIR)
 	@set -o pipefail; $(REPORTS_RUN) SDC=$(LAYOUT_SDC) STRIP_HEIGHT=$(STRIP_HEIGHT) OUT=$(REPORTS_DIR)/placement.txt \
 	  $(PNR) flow/report_placement.tcl 2>&1 | tee $(REPORTS_DIR)/placement.log | $(REPORTS_PROGRESS)
+
+# the global router's congestion of every gcell at placement, drawn from blue (none) to red (full)
+congestion-map:
+	$(call reports_need,$(LAYOUT_DIR)/place.def,make place builds it)
+	@mkdir -p $(REPORTS_DIR)
+	@set -o pipefail; $(LAYOUT_ENV) DEF=$(LAYOUT_DIR)/place.def CSV=$(REPORTS_DIR)/congestion.csv \
+	  $(VIEWER) flow/congestion_map.tcl 2>&1 | tee $(REPORTS_DIR)/congestion.log | $(REPORTS_PROGRESS)
+	@grep -A12 '^Layer  *Resource' $(REPORTS_DIR)/congestion.log | tee $(REPORTS_DIR)/congestion_layers.txt
+	@python3 flow/congestion_map.py --csv $(REPORTS_DIR)/congestion.csv --out $(REPORTS_DIR)/congestion.png
