@@ -44,7 +44,7 @@ set site_width 0.054
 if {[info exists fixed_core_size]} {
   lassign $fixed_core_size core_width core_height
   puts "floorplan: $cell_count cells of [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
-  puts "floorplan: core [format %.3f $core_width] x [format %.2f $core_height] um, kept from the block this grade replaces"
+  puts "floorplan: core [format %.3f $core_width] x [format %.2f $core_height] um, fixed by the settings"
 } else {
   set core_area [expr {($cell_area + $macro_area) / $utilization}]
   set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]

@@ -6,13 +6,10 @@
 # top of the stack and holds the write and drain registers of both groups.
 set staging_height [expr {[[[lindex $staging 0] getMaster] getHeight] / double($dbu)}]
 set staging_west [snap [expr {$core_west + $staging_west_gap}] $track_step]
-set pair_wests {}
 set y $core_south
 foreach group [list [lrange $staging 0 3] [lrange $staging 4 7]] {
   set x $staging_west
-  set pair_wests {}
   foreach {west east} $group {
-    lappend pair_wests $x
     lassign [place_pair $west $east $x $y] channel pair_east
     lappend channels $channel
     set x [snap [expr {$pair_east + $macro_spacing}] $track_step]
@@ -22,18 +19,17 @@ foreach group [list [lrange $staging 0 3] [lrange $staging 4 7]] {
 }
 set staging_east $pair_east
 
-# middle row: residency pairs over the staging pairs, frontier pair east of them
-# A residency pair is as wide as a staging pair, so its channel continues the
-# one below.
+# middle row on the stack: frontier pair at the west end, residency pairs east of it
+# The tracker is placed north of the row, over the frontier pair, where the
+# fetch unit under the AXI pins also pulls it.
 set middle_y [snap [expr {$staging_north + $macro_spacing + $middle_row_gap}] $track_step]
 set middle_height [expr {[[[lindex $residency 0] getMaster] getHeight] / double($dbu)}]
-foreach {west east} $residency x $pair_wests {
-  lassign [place_pair $west $east $x $middle_y] channel pair_east
+set x $staging_west
+foreach {west east} [concat $frontier $residency] {
+  lassign [place_pair $west $east $x $middle_y] channel middle_east
   lappend channels $channel
+  set x [snap [expr {$middle_east + $macro_spacing}] $track_step]
 }
-set x [snap [expr {$pair_east + $macro_spacing}] $track_step]
-lassign [place_pair {*}$frontier $x $middle_y] channel middle_east
-lappend channels $channel
 if {$middle_east > $core_east - $macro_edge_clearance} {
   error "floorplan: the middle row ends [format %.2f [expr {$core_east - $middle_east}]] um from the east edge,\
     under $macro_edge_clearance um"
