@@ -59,22 +59,22 @@ $(SYNTH_DIR)/inputs.stamp: FORCE
 # placed netlist, the early sign-off on the placed layout and the floorplan check.
 SIGNOFF = signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 SIGNOFF_CORES ?= 8
+# bench runs of the derivative and the grade, which share the machine with the block's layout
+CI_SIGNOFF_CORES ?= 4
 CI_DIR = $(BUILD)/ci
 
 .PHONY: ci ci-function ci-layout ci-grade ci-tall ci-early sdc-matched
-ci: ci-function ci-grade
-	@set -o pipefail; status=0; \
-	$(call ci_pair,ci-layout,ci-tall); \
+# The block's layout, the derivative's and the grade's synthesis run side by side, each with its own
+# threads, its output in $(CI_DIR) and on the terminal behind its target's name. The updated kit, which
+# the derivative and the grade read, is derived first.
+ci: ci-function $(ECO_KIT_DIR)/checked
+	@set -o pipefail; status=0; mkdir -p $(CI_DIR); \
+	for target in ci-layout ci-tall ci-grade; do \
+	  $(MAKE) --no-print-directory $$target 2>&1 | tee $(CI_DIR)/$$target.log | sed -u "s/^/$$target: /" & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	exit $$status
-
-# The layouts of the block and of the derivative are placed side by side, each with its own threads,
-# its output in $(CI_DIR) and on the terminal behind its target's name.
-ci_pair = \
-	mkdir -p $(CI_DIR); \
-	$(MAKE) --no-print-directory $(1) 2>&1 | tee $(CI_DIR)/$(1).log | sed -u 's/^/$(1): /' & first=$$!; \
-	$(MAKE) --no-print-directory $(2) 2>&1 | tee $(CI_DIR)/$(2).log | sed -u 's/^/$(2): /' & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1
 
 ci-function:
 	@echo "ci: sign-off lock, design, bench, coverage and mutants"
@@ -82,19 +82,23 @@ ci-function:
 
 ci-layout: place layout-check sdc-matched equiv ci-early
 
-# the 950 MHz grade's design description and bench, at its own period
+# the 950 MHz grade's design description and bench, at its own period, then the early sign-off on its
+# synthesized netlist, since CI does not place it
 # Sign-off reads the grade's corners, whose late rules the kit update derives.
 ci-grade: grade-src $(ECO_KIT_DIR)/checked
 	@echo "ci: the 950 MHz grade's bench at $(GRADE_PERIOD_NS) ns"
-	signoff run signoff/$(TOP)_950.toml -j $(SIGNOFF_CORES) --only design,bench --out $(GRADE_DIR)/ci/function
+	signoff run signoff/$(TOP)_950.toml -j $(CI_SIGNOFF_CORES) --only design,bench --out $(GRADE_DIR)/ci/function
+	$(MAKE) --no-print-directory grade-synth
+	signoff run signoff/$(TOP)_950.toml -j $(CI_SIGNOFF_CORES) --early $(GRADE_DIR)/synth/$(TOP).v --out $(GRADE_DIR)/ci/early
 
 # the derivative's design description and bench, then its flow through placement with the floorplan
 # check and the check that every constraint names an object
 ci-tall: tall-src $(ECO_KIT_DIR)/checked
 	@echo "ci: the tall derivative's bench at $(TALL_PERIOD_NS) ns"
-	signoff run signoff/$(TOP)_tall.toml -j $(SIGNOFF_CORES) --only design,bench --out $(TALL_DIR)/ci/function
+	signoff run signoff/$(TOP)_tall.toml -j $(CI_SIGNOFF_CORES) --only design,bench --out $(TALL_DIR)/ci/function
 	@echo "ci: the tall derivative's flow through placement"
-	$(MAKE) --no-print-directory tall-place tall-layout-check tall-sdc-matched
+	$(MAKE) --no-print-directory tall-place tall-layout-check tall-sdc-matched tall-equiv
+	signoff run signoff/$(TOP)_tall.toml -j $(CI_SIGNOFF_CORES) --early $(TALL_DIR)/layout/place.def --out $(TALL_DIR)/ci/early
 
 # Every constraint must match something: the timer warns and the stage log keeps it.
 sdc-matched: $(LAYOUT_DIR)/place.odb
