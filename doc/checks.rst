@@ -154,6 +154,59 @@ fails when a sample exceeds 12 core cycles, when another read is in flight
 at a load, when a node has no child read, or when there are fewer than 100
 samples.
 
+Floorplan check
+---------------
+
+The floorplan check (``flow/check_floorplan.py``) holds the placed block to
+its floorplan and scan targets. It stands beside the flow rather than in
+``tests/``, because CI runs it after placement with ``make layout-check``,
+and the sign-offs of the grade and of the derivative run it on their own
+layouts. It reads the DEF of the floorplan stage and the placed DEF, and it
+takes every target from the settings files named in ``FLOORPLAN_SETTINGS``:
+``flow/settings.tcl`` first, then the file of a grade or of the derivative,
+whose values override it. Only the plain ``set`` lines of those files are
+read. The check prints each figure as it goes and ends with ``RESULT
+floorplan PASS all 7 checks`` or with ``RESULT floorplan FAIL``, the first
+check that failed and its first problem. It exits with 2 when it cannot run.
+
+=========== ====================================================================
+Check       What it holds
+=========== ====================================================================
+outline     The die of the floorplan and of the placement equal to
+            ``die_size``, and the core equal to ``fixed_core_size`` where the
+            settings fix it
+utilization 52% within one point and a ratio of 1.6 within 0.05 at the
+            floorplan, unless the core size is fixed, when the utilization
+            is only reported
+macros      16 macros, placed and only mirrored, each flush with a core edge
+            or at least 14 um from it, none with its pins against a core edge,
+            none overlapping another, and at least 0.072 um between neighbours
+keepouts    Every channel between facing pin edges at least 14 um wide and
+            holding a placement blockage
+pins        Every signal pin placed, on the edge and inside the span of its
+            interface, on the pin layers of that edge, and on no layer above
+            ``top_signal_layer``
+layers      Signal and clock routing up to M7 at most, no net on M8 or M9,
+            and nothing but the supply among the special nets on M8 and M9
+chains      ``scan_en`` at every scan flop, eight chains from ``scan_in[n]``
+            to ``scan_out[n]`` with at most one lockup latch each, within one
+            flop of each other, every scan flop but the spare flops on a
+            chain, and no flop without scan
+=========== ====================================================================
+
+Each interface has a setting that gives its edge and its span along that
+edge, in um from the edge's south or west end: ``pins_descriptor``
+(``dsc_`` and ``cpl_``), ``pins_shared_memory`` (``smem_``), ``pins_axi``
+(``axi_``) and ``pins_control`` (the clocks, the resets, ``test_mode`` and
+``scan_``). A pin lies on the die edge nearest to its place, and it is
+inside its span when its centre is, within half its width. The pins on the
+west and east edges must use ``pin_layers_horizontal`` and those on the
+south and north edges ``pin_layers_vertical``. A settings file without one
+of the four spans fails the check. The block's settings give the edges of
+the requirements (the SM channel and the shared-memory port on the west
+edge, AXI on the east), and the derivative's settings give its own, so each
+block is held to its own outline and pin edges.
+
 Failing inputs
 --------------
 
@@ -195,6 +248,20 @@ Case                   Check               Bad input                            
 The ``idle-swapped`` case runs the whole idle power check on the layout
 first, which takes about a minute of the total, and needs both of its power
 reports.
+
+The case ``floorplan-edges`` moves every signal pin of the placed DEF onto
+the edges of another block's settings (``move_pins.py``). The pins of each
+interface are spread evenly along that block's span, cut to this die's
+edge, and a pin whose edge turns takes the layer of the same rank in the
+other direction. The floorplan check then runs on the copy with this
+block's own settings, and it must fail in its pins check, with a pin on the
+wrong edge or outside its span. ``FLOORPLAN_SETTINGS`` names this block's
+settings (``flow/settings.tcl`` by default) and
+``FLOORPLAN_OTHER_SETTINGS`` the other block's (``flow/settings.tcl
+flow/tall.tcl`` by default, the derivative's). In run r27 the case failed
+the check at the first pin, ``axi_araddr[0]``, which the copy puts on the
+850 MHz block's east edge. On the block's placed layout the same pin lies on
+the derivative's north edge in the copy, and the case fails there too.
 
 Window limit of the metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -547,3 +614,48 @@ byte-identical to release 1.0's (``views/pre_eco``) and that its pin map
 gives every port the same place, layer, clock and budgets
 (``tests/views/check_release.py``), with the bad input ``release-moved-pin``
 among the views' cases.
+
+The derivative in the tall outline
+----------------------------------
+
+``make signoff-tall`` runs the sign-off command on ``signoff/npe_tall.toml``
+and then every check of this document on the derivative's layout, with its
+RTL copy, its design file and the 850 MHz block's period and functional
+constraints (``RTL_DIR``, ``DESIGN_JSON``, ``CORE_PERIOD_NS=1.176``,
+``POWER_SDC=constraints/npe_func.sdc``). Ahead of these it builds the
+layout to the GDS, the synthesized netlist and the views, and checks that
+the feed points of its sign-off configuration are those that its power grid
+stage wrote (``make tall-power-sources``). The utilization check takes the
+derivative's outline as the kept one (``UTILIZATION_OUTLINE=172.80x270.81``),
+so it holds the die to 172.80 x 270.81 um and reports the starting
+utilization against 52%. The bad inputs, all twelve cases, run on the
+derivative's layout with its copy and period. Beside these, the derivative
+has checks of its own:
+
+===================== ============================ =====================================================
+Target                Check                        What it holds
+===================== ============================ =====================================================
+``tall-bench``        Every run of the patched     24 runs pass at 1.176 ns
+                      bench in both simulators
+``tall-seeds``        The workload on seeds 1 to   At least 500 nodes per 1,000 core cycles on each seed
+                      8
+``tall-kit-checks``   No banned instance, the      ``eco/check_banned.py`` and ``eco/check_spares.py`` on
+                      spare groups                 the derivative's final layout
+``tall-layout-check`` ``floorplan``                The floorplan check with ``flow/settings.tcl`` and
+                                                   ``flow/tall.tcl``, so with the derivative's own
+                                                   outline, pin edges and spans
+``tall-sdc-matched``  Every constraint names an    No warning of the timer in the logs of the floorplan
+                      object                       and placement stages
+``views-check-tall``  The views' boundary check    The LEF abstract against the layout, and the Liberty
+                                                   and SDC views against the flat block
+===================== ============================ =====================================================
+
+Every part runs even when an earlier one fails, and the target fails if any
+fails. The case ``floorplan-edges`` runs with ``FLOORPLAN_SETTINGS`` set to
+the derivative's settings and ``FLOORPLAN_OTHER_SETTINGS`` to the block's,
+so the derivative's pins are moved onto the block's edges and must fail.
+``make views-check-tall`` does not compare the derivative's abstract or pin
+map with release 1.0's, because both are its own. CI runs sign-off's
+``design`` and ``bench`` checks of the derivative, its flow through
+placement, the floorplan check and the check on the constraints
+(``make ci-tall``).

@@ -134,3 +134,147 @@ input port register up its branch to the net that brings the register
 nearest a 12 ps lead on the mean at FF, where that gains more than 3 ps. The
 gates of the AXI read beats have no such net, since the only one above them
 lies a 54 ps leaf buffer nearer the root.
+
+The derivative in the tall outline
+----------------------------------
+
+``make tall-TARGET`` runs any target of the flow on the derivative
+(``tall-gds``, ``tall-place``, ``tall-equiv`` and so on). ``make tall-src``
+copies the RTL, the testbench, the tests, the tools and the design
+description into ``build/tall/src`` and applies three patches with ``patch
+-p1 --fuzz=0``: the window check and its bench change of release 1.2, and
+the derivative's sizing patch (``tall/npe_tall_rtl.patch``), which sets
+``TRACKER_ENGINE_ENTRIES`` to 13. The copy's design description,
+``build/tall/design.json``, gives ``core_clk`` 1.176 ns. The derivative's
+stages write ``build/tall/`` and take the 850 MHz block's constraints. Its
+settings, read after ``flow/settings.tcl``, are in ``flow/tall.tcl``:
+
+================================ ===============================================
+Setting                          What it does in the derivative
+================================ ===============================================
+Updated kit                      ``flow/kit_update.tcl``, as in the grade
+Outline (``fixed_core_size``,    Core 168.48 x 266.49 um and die 172.80 x
+``die_size``)                    270.81 um, fixed by the slot rather than sized
+                                 from the netlist
+Arrangement                      ``flow/floorplan_tall.tcl`` arranges the
+(``arrangement_script``)         macros and pins instead of the block's rows
+Pin edges (``pins_*``)           The edge and span of each interface, which the
+                                 arrangement script gives the pin placer and the
+                                 floorplan check holds the pins to
+Spare groups                     Placed by the placement stage, as in the grade
+Port register clocks             Moved to a lead on the mean, as in the grade
+Macro power                      That of the 850 MHz block, 6 mW for each
+                                 ``fakeram_256x128`` and 3 mW for every other
+                                 macro
+================================ ===============================================
+
+*Node prefetch engine integration notes*, section Derivative in the tall
+outline, lists the spans. ``flow/settings.tcl`` states the die and pin edges
+of the 850 MHz block, which the four earlier layouts keep.
+
+``flow/kit_update.tcl`` holds the settings of the updated kit, which the
+grade and the derivative both read. It takes the late wire values and
+extraction rules from the folder that ``make kit-update`` derives
+(``build/eco/kit``, passed as ``KIT_UPDATE_DIR``) and adds every cell of its
+ban list to the don't-use list. Synthesis takes the same ban list and wire
+values.
+
+The floorplan stage sets the core and finds the macros as for every block.
+Where the settings name an arrangement script, the stage runs it in place of
+its own macro rows and pin placement, and then adds the rows, taps and the
+keep-outs of every channel. ``flow/floorplan_tall.tcl`` arranges the
+derivative in three steps:
+
+* Staging becomes a stack 20 um inside the west edge of the core. Group A's
+  two pairs (macros 0 to 3) lie along the south edge and group B's two pairs
+  directly above them, so that each channel runs from the south edge to the
+  top of the stack and holds the write and drain registers of both groups.
+* The middle row lies directly on the stack: the frontier pair at its west
+  end and the two residency pairs east of it. The tracker is then placed
+  north of the row over the frontier pair, where the fetch unit under the
+  AXI pins also pulls it (run r26 compares the three orders of the row).
+  The stage stops when the row ends less than 14 um from the east edge of
+  the core.
+* The two descriptor queue macros lie 20 um inside the east edge with their
+  pins facing east, from about 30 um above the south edge, one M8 pitch
+  apart, so that each spans a strap of either net as in the 850 MHz block.
+
+The pins of each interface are then constrained to its edge and span and
+placed on M4 and M6 on the east edge and on M5 and M7 on the south and north
+edges, two tracks apart at least and 2 um from the corners. The
+shared-memory span must end at the staging stack's east edge, within
+0.5 um, or the stage stops, because the ``smem_`` pins belong under the
+stack. The log gives the extent of the stack and of the middle row and the
+pins on each edge.
+
+The spare groups go in during placement, as in the grade. A group beside a
+macro or a keep-out can land a few microns from its grid site, and its
+centre then moves away from places at the edge of its reach. After the
+groups are put down, the stage measures the distance from every free place
+in the rows, on a 1 um lattice, to the centre of the nearest group. It adds
+groups for the places farther than the pitch less 0.75 um, in up to three
+rounds, and stops with an error when a place is still out of reach.
+``spares.rpt`` notes each round. A layout whose groups already reach every
+place adds none.
+
+``make placement-report`` (``make tall-placement-report`` for the
+derivative) reads the placed database and writes ``reports/placement.txt``
+beside the layout. It gives the cell area and the flops of each unit in
+strips of 10 um from south to north, and the worst setup path of each
+class, named by the units at its start and end, among the 20,000 worst
+endpoints. Ports, clock gate enables and the tracker's entries count as
+classes of their own. It times at SS with 5% OCV, placement estimates and
+ideal clocks. In the derivative the strips show the heights of the three
+bands and the classes show the paths between them, among them the return
+data from the north band to the staging stack and the intake into the
+residency lookup of the middle band.
+
+Continuous integration and release
+----------------------------------
+
+``make ci`` first runs sign-off's ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` checks of the block and derives the updated
+kit. It then runs three parts side by side, each with its own threads, its
+output in ``build/ci/`` and on the terminal behind its target's name:
+
+============= =================================================================
+Part          What it runs
+============= =================================================================
+``ci-layout`` The block through placement, the floorplan check, the check that
+              every constraint names an object, the equivalence check of the
+              placed netlist and the early sign-off on the placed layout
+``ci-tall``   Sign-off's ``design`` and ``bench`` checks of the derivative at
+              1.176 ns, its flow through placement, its floorplan check with
+              its own settings, the constraint check, the equivalence check
+              and the early sign-off on its placed layout
+``ci-grade``  Sign-off's ``design`` and ``bench`` checks of the grade at
+              1.052 ns, its synthesis and the early sign-off on the
+              synthesized netlist, since CI does not place it
+============= =================================================================
+
+``make ci`` fails if any part fails.
+
+``make release`` builds and signs off all five blocks from a clean
+checkout. It first builds the inputs of every sign-off one make at a time,
+because the stamps are not safe against two makes in one build folder. The
+pre-ECO block, the post-ECO block, the changed block, the grade and the
+derivative are each built to the GDS with their views. The sign-offs then
+run under ``--release`` in three rounds:
+
+============ ================================================ ========
+Round        Sign-offs                                        Cores
+============ ================================================ ========
+1            derivative beside the pre-ECO block              7 each
+2            post-ECO block beside the block after the        7 each
+             metal-only change
+3            950 MHz grade alone                              14
+============ ================================================ ========
+
+Two whole sign-offs fit in the machine's memory, and three at once took more
+than its 47 GB (run r19). Each sign-off is followed by its block's own
+checks and bad inputs and writes its output to ``build/release/``, and the
+mutant proofs run last. Every part runs even when an earlier one fails. The
+release ends with ``release: pass`` or ``release: FAIL``. Release 1.3's run
+of four blocks took 3 h 38 min, about 29 minutes of it in the builds (run
+r25), so start the release of five blocks at the beginning of a session with
+nothing else on the machine.

@@ -22,6 +22,8 @@ spare cells in the late kit update's ECO and makes one change in metal
 alone; section Spare cells and the metal-only change gives the block that
 you take. Release 1.3 adds a 950 MHz core grade for the cluster's faster
 parts, and section 950 MHz core grade says which block each part takes.
+Release 1.4 adds a derivative for the clusters of the next die, whose slot
+is turned a quarter, and section Derivative in the tall outline gives it.
 Release 1.1 keeps the RTL frozen at commit dd3bf37 and the outline, pins,
 macro placement and power grid of release 1.0 (run r07), so a figure of
 those that names r07 holds for both.
@@ -301,8 +303,8 @@ Views
 -----
 
 ``make views`` builds the hand-off views of the pre-ECO block, the
-post-ECO block, the block after the metal-only change and the 950 MHz core
-grade:
+post-ECO block, the block after the metal-only change, the 950 MHz core
+grade and the derivative in the tall outline:
 
 ================== ============================================================
 View               Contents
@@ -329,8 +331,8 @@ grade. The grade's views are written under its own functional constraints,
 with ``core_clk`` at 1.052 ns. Each SDC reads without any outside file.
 
 The small views (LEF, Liberty, SDC, clock reference and pin map) are
-committed in ``views/pre_eco/``, ``views/post_eco/``, ``views/metal/`` and
-``views/950/``,
+committed in ``views/pre_eco/``, ``views/post_eco/``, ``views/metal/``,
+``views/950/`` and ``views/tall/``,
 and the rebuilt check of each sign-off holds them equal to a fresh build. The GDS, netlist and SPEF are built by ``make views``.
 ``make views-check`` places each Liberty abstract alone in a top, applies
 the same budgets and compares the worst setup and hold of each port group
@@ -505,6 +507,149 @@ through it would leave its scan input and the next flop's unconstrained.
 The eight chains hold the functional flops alone, balanced within one flop.
 A later change in metal follows the steps of section Spare cells and the
 metal-only change.
+
+Derivative in the tall outline
+------------------------------
+
+The clusters of the next die give the engine a slot turned a quarter from
+today's, 172.80 um wide and 270.81 um tall, with the SM crossbar and the
+shared memory to the south and the L2 slice to the north. Those clusters
+take the derivative of release 1.4 (level ``npe_tall``, ``views/tall/``),
+and the clusters of today's die keep the blocks of section 950 MHz core
+grade.
+
+The derivative has the top module ``npe`` and the function of the block
+after the metal-only change, window check included. Its ports, clocks,
+modes, uncertainties and port budgets are those of that block at 850 MHz,
+with ``core_clk`` at 1.176 ns, so sections Clocks and modes, Resets and
+Ports hold for it except for the places of the pins. The budgets are wire
+delays in the cluster's floorplan, which in the new slot too keeps the
+crossbar far, the shared memory adjacent and L2 across the cluster.
+
+Like the 950 MHz grade, the derivative is a layout of its own and not a
+change of the 850 MHz block. It is synthesized, placed and routed from the
+RTL on the kit as the late update left it, so it holds no banned cell and
+had no ECO. Take its netlist, GDS, SPEF and timing views from
+``views/tall/`` and the derivative's build.
+
+=========================== ================================ ================================
+Item                        850 MHz block (``views/metal/``) Derivative (``views/tall/``)
+=========================== ================================ ================================
+Die                         270.81 x 172.80 um               172.80 x 270.81 um
+Core                        266.49 x 168.48 um, sized from   168.48 x 266.49 um, fixed by the
+                            the netlist at 52% in release    slot
+                            1.0
+Crossbar and shared memory  west edge                        south edge
+AXI                         east edge                        north edge
+Clocks, resets, test, scan  south edge                       east edge
+LEF abstract and pin map    release 1.0's                    its own
+Kit                         installed, then the late update  updated, from synthesis on
+                            by ECO
+``TRACKER_ENGINE_ENTRIES``  12                               13
+Tracker entries, AXI IDs    36, IDs 0 to 35                  37, IDs 0 to 36
+Spare groups                placed by the kit update's ECO   placed during placement
+=========================== ================================ ================================
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die of 172.80 x 270.81 um lies around a core of 168.48 x 266.49 um,
+with the block's margin of 2.16 um, and both sit on the site and row grid.
+The slot fixes the outline, so the starting utilization is a result and is
+not held to 52%. The eight staging macros stand as a stack at the west end
+of the south edge. The frontier and residency macros lie in one row directly
+above the stack, the frontier pair at its west end, and the two descriptor
+queue macros lie east of the stack.
+
+Every signal pin lies on the south, north or east edge, and the west edge
+has no pins:
+
+================================== ==== ===== ==================== ==================== ======
+Interface                          Pins Edge  Span of the settings Placed               Layers
+================================== ==== ===== ==================== ==================== ======
+``smem_``                          272  south x 0.00 to 121.20     x 45.84 to 121.16    M5, M7
+``dsc_``, ``cpl_``                 171  south x 122.40 to 172.80   x 122.41 to 170.70   M5, M7
+``axi_``                           335  north x 0.00 to 172.80     x 38.93 to 118.96    M5, M7
+``core_clk``, ``fab_clk``,         22   east  y 90.27 to 180.54    y 90.38 to 180.50    M4, M6
+``core_rst_n``, ``fab_rst_n``,
+``test_mode``, ``scan_``
+================================== ==== ===== ==================== ==================== ======
+
+The span is the one that the derivative's settings give the interface, and
+the floorplan check holds every pin inside it. The placed range comes from
+the pin map in ``views/tall/``, which was built from the layout whose final
+DEF has the digest ``d4b712c11bf69cee`` (run r27). ``core_clk`` enters at
+y 160.72 on M4 and ``fab_clk`` at y 180.50 on M6. The shared-memory span ends at the east
+edge of the staging stack, so that the ``smem_`` pins lie under the drain
+registers in the stack's channels, and the crossbar's span starts just east
+of it, near the descriptor queue. The ``cpl_`` pins lie among the ``dsc_``
+pins. The south edge takes 443 pins, 3.4 a micron in the crossbar's span.
+
+Pins on the south and north edges lie on M5 and M7, because M3 is blocked
+over the staging macros, which sit 2.16 um from the south edge. Pins on the
+east edge lie on M4 and M6. Width and spacing follow section Ports. The pin
+map of ``views/tall/`` gives every port with its place, layer, clock and
+budgets, in the columns of section Ports.
+
+Sizing and the AXI port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``TRACKER_DEPTH`` stays 24, so the derivative holds the sustained rate for
+the same L2 round trips as the 850 MHz block, up to 48 core cycles
+(56.4 ns). ``TRACKER_ENGINE_ENTRIES`` is 13 in place of 12, chosen again
+over eight seeds of the workload (*Node prefetch engine specification*,
+section Derivative in the tall outline), and the tracker has 37 entries. ``axi_arid`` is the index of
+the tracker entry that holds the read, so the derivative issues AXI IDs 0
+to 36 and can have 37 reads outstanding at once, one more than the 850 MHz
+block. Your L2 port must accept all of them.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty views at SS, TT and FF are timed on the derivative's own layout
+with the late extraction rules, under the functional constraints of the 850
+MHz block (``constraints/npe_func.sdc``), and the SDC views hold that
+block's constraints of both modes. The clock tree is the derivative's own,
+so the reference registers of the budgets and their clock arrivals in
+``npe_clocks.csv`` differ from those of ``views/metal/``, and you balance
+the cluster's registers against the derivative's own arrivals. Section Views
+says how the views were made and checked. The derivative's LEF abstract is
+checked against its own layout only, because it is not release 1.0's.
+
+Power
+~~~~~
+
+The supply pins are the M9 straps, 34 of ``VDD`` and 33 of ``VSS``. The
+grid is that of section Power, with the straps at the same pitch over the
+new core, and it assumes the same bump array: a 50 um grid of 16 um pads,
+the ``VSS`` bumps at the origin of the block and every 50 um from it, and
+the ``VDD`` bumps offset by half a pitch. Place the derivative with its
+origin on a ``VSS`` bump and in its own orientation. Its feed points for
+the static analysis are those of its own outline, in its own sign-off
+configuration, and the macro power is that of the 850 MHz block (6 mW for
+each ``fakeram_256x128`` and 3 mW for every other macro).
+
+The power figures of section Power and of section 950 MHz core grade
+belong to the blocks in today's slot. The derivative's standard-cell power
+under sustained load and idle, and its static drop on each rail, are
+measured on its own layout and stand in the README's table of section
+Targets and results, with the run that gave each figure. Take them from
+there to budget the power of the next die's clusters.
+
+Scan, layers and spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has eight scan chains of its own flops, balanced within one
+flop, and follows the shift and capture protocols of section Scan. The
+layout stage writes the order of its chains beside its layout. Section
+Layers holds for it as well, with signals on M1 to M7 and only the supply
+straps on M8 and M9 over the whole core.
+
+The derivative places its spare groups during placement, as the 950 MHz
+grade does, with the content, grid rule, ties and ``dont_touch`` of release
+1.2's groups. Its spare flops sit behind held-off clock gates and stay out
+of the scan chains. A later change in metal follows the steps of section
+Spare cells and the metal-only change.
 
 Known limits
 ------------

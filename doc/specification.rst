@@ -333,3 +333,132 @@ the late kit update's ECO: the same content, grid rule, ties and
 pitch of a group. Their flops sit behind held-off clock gates and stay out
 of the scan chains, because in the functional mode a flop with no clock
 would leave its scan input and the next flop's unconstrained.
+
+Derivative in the tall outline
+------------------------------
+
+The derivative, level ``npe_tall``, places the engine in a cluster slot
+turned a quarter from the block's, on a die 172.80 um wide and 270.81 um
+tall. It has the function of the block after the metal-only change at
+850 MHz, the same top module (``npe``) and the same ports, and is built as a
+new base on the kit as updated, like the 950 MHz grade. Its outline, pins and
+abstract are its own. Clocks, modes, constraints and port budgets are those
+of the 850 MHz block. Its RTL is the base RTL with the window check and the
+derivative's own patch, which sets the sizing below.
+
+Sizing
+~~~~~~
+
+The core clock and L2 are those of the 850 MHz block, so ``TRACKER_DEPTH``
+stays 24 and the rate must hold for round trips of up to 48 core cycles.
+``TRACKER_ENGINE_ENTRIES`` is derived again by the method above over seeds 1
+to 8 of the workload run, because the 850 MHz block's 12 entries were chosen
+on seeds 1 to 5. The steps were measured on the derivative's sources with 13
+entries, beside the 850 MHz block with its 12 as the grade's table gives it,
+both at 1.176 ns and a depth of 24:
+
+============================================ ================== ==================
+Step, in core cycles                         850 MHz block, 12  Derivative, 13
+============================================ ================== ==================
+Allocation to the AR handshake               5.83               5.83
+Last R beat at the ports to the pop of       5.17               5.17
+beat 1
+Pop of beat 1 to the free entry              8.15               8.16
+Total                                        19.14              19.16
+Reads that end after their round trip        4.49               6.50
+============================================ ================== ==================
+
+The engine's steps match those of the 850 MHz block within 0.01 cycles,
+because the clocks and the pipeline are the same. The engine's share needs 19.16 / 2 = 9.58 entries
+and the late reads 6.50 / 2 = 3.25 more, 12.83 in all, so
+``TRACKER_ENGINE_ENTRIES`` is 13 and the tracker has 37 entries. As in the
+grade, the late term grows with the value under test. The derivative's
+sources with 12 give reads that end 4.63 cycles late and derive 11.82, so the
+method admits both values and the seeds decide. The rates of the workload
+run at 1.176 ns on the derivative's sources, in nodes per 1,000 core cycles:
+
+=================================== === === === === === === === ===
+Seed                                1   2   3   4   5   6   7   8
+=================================== === === === === === === === ===
+``TRACKER_ENGINE_ENTRIES`` 12       500 500 500 500 500 499 500 500
+``TRACKER_ENGINE_ENTRIES`` 13       500 500 500 500 500 500 500 500
+=================================== === === === === === === === ===
+
+With 12, seed 6 gives 499, and with 13 every seed reaches 500. The base RTL without the window check gives 499 with 12 on seeds
+6 and 7, in the probed runs that give the first column of the table above.
+Synthesis of the derivative with the updated kit gives 55,750 cells, 55,734
+of them standard cells and 16 macros, with 18,719 registers.
+
+You measure the rates with ``make tall-seeds``, and the step means with
+``tests/metrics/bench_probe.sh`` and ``tests/metrics/tracker_life.py`` run
+from the copy that ``make tall-src`` writes, over seeds 1 to 8 at 1.176 ns.
+The cell count is in the summary that ``make tall-synth`` writes.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The slot fixes the outline: a die of 172.80 x 270.81 um and a core of
+168.48 x 266.49 um inside the same 2.16 um margin, 3,120 sites wide and 987
+rows tall. The netlist after synthesis and the macros fill 52.48% of the
+core at the floorplan. This is a result of the outline, reported against the
+52% of the 850 MHz block, and the layout must route without overflow.
+
+The crossbar and the shared memory lie south of the slot and L2 north of
+it, so the data buses leave through the two short edges:
+
+================================ ====== ================ ======= ====== ==============
+Interface                        Edge   Span (um)        Pins    Layers Beside
+================================ ====== ================ ======= ====== ==============
+``smem_``                        south  0 to 121.20      272     M5, M7 staging stack
+``dsc_``, ``cpl_``               south  122.40 to 172.80 171     M5, M7 intake, queue
+``axi_``                         north  0 to 172.80      335     M5, M7 fetch
+clocks, resets, ``test_mode``,   east   90.27 to 180.54  22      M4, M6 middle third
+``scan_``
+================================ ====== ================ ======= ====== ==============
+
+The shared-memory span ends at the staging stack's east edge, so that no
+descriptor or completion pin lies under staging. M3 is blocked over the
+macros, which stand 2.16 um from the die edge, so the north and south pins
+use M5 and M7. The south edge holds 443 pins, about 3.4 a micron in both
+spans. The pin placer keeps each interface inside its span and packs it
+where its registers are, so the AXI pins take about 80 um of the north edge
+above the fetch unit. The settings give each span (``pins_*`` in
+``flow/tall.tcl``), and the floorplan check holds the placed pins to them.
+
+Floorplan
+~~~~~~~~~
+
+A staging pair with its 16 um channel is 49.4 um wide, so the four pairs do
+not fit in one row across 168.48 um. Staging is a stack at the west, 20 um
+from the west edge as in the 850 MHz block: group A's two pairs along the
+south edge and group B's two pairs directly above them, 99 x 168 um. Each
+channel then runs from the south edge to the top of the stack and holds the
+write and drain registers of both groups. The middle row lies on the stack:
+the frontier pair at its west end and the residency pairs east of it, 133 um
+in all, 15.5 um from the east edge. The descriptor queue's two macros stand
+in the 49 um east of the stack, 20 um from the east edge with their pins
+facing it, each spanning an M8 strap of either net as in the 850 MHz block.
+
+=========== ============== ==================================================
+Band        North (um)     Contents at placement
+=========== ============== ==================================================
+South       to 170.26      Staging stack with the ring and drain registers in
+                           its channels; intake, the descriptor queue and the
+                           completion output east of it, next to their pins;
+                           the decoder's walk table from about 120 um up
+Middle      170.35 to      Frontier and residency pairs; the decoder and the
+            about 220      walk start around the frontier pair
+North       to the edge    Tracker as one group of about 109 x 32 um directly
+                           north of the middle row from the frontier pair
+                           east; the dedup stage beside it; AR issue, R
+                           capture and the request FIFO under the AXI pins
+=========== ============== ==================================================
+
+The band heights follow from the units' placed areas (run r26): 5,070 um2 of
+cells in the south band, 1,758 um2 in the middle and 3,854 um2 in the north.
+The return FIFO's storage is placed along the stack's west half, between
+120 and 230 um, so the return data crosses toward staging inside the fetch
+unit. The residency and frontier row sits directly on the stack, because
+the 56.3 um above the row are needed for the tracker and fetch. The power
+grid is that of the 850 MHz block over the new outline, and the static drop
+on the floorplan with the macros alone is 0.65% on VDD and 0.58% on VSS.
