@@ -42,10 +42,7 @@ set pitch [expr {sqrt($free_area / $grid_groups)}]
 spare_note [format "free standard-cell area %.1f um2 (rows %.1f, %d pin keep-outs %.1f), pitch %.2f um" \
   $free_area [expr {$row_area / $dbu / $dbu}] [llength $keepouts] [expr {$keepout_area / $dbu / $dbu}] $pitch]
 
-# lay the square grid over the core, skipping macros and keep-outs
 set step [expr {round($pitch * $dbu)}]
-lassign [grid_sites $core $step] sites skipped
-set grid_sites [llength $sites]
 
 # list the free places in the rows on a 1 um lattice
 # The cells still move in the timing-driven placement and repair, so the
@@ -76,14 +73,33 @@ foreach row $rows {
 }
 set free_points [dict values $lattice_points]
 
-# cover the places that the grid leaves out of reach
+# lay the square grid over the core, skipping macros and keep-outs, and
+# cover the places that it leaves out of reach
 # The places beside the macros and in the channels between them can be
 # further than the pitch from every site, because the sites over the macros
-# are skipped. The reach is 1 um short of the pitch, as in the ECO.
+# are skipped. The reach is 1 um short of the pitch, as in the ECO. In an
+# outline cut up by channels the grid's origin decides how many sites that
+# takes, so the settings can ask for the origin, in quarter steps of the
+# pitch, that needs the fewest.
 set reach [expr {round(($pitch - 1.0) * $dbu)}]
-set left [uncovered_cells $free_points $sites $reach]
-set uncovered_at_grid [llength $left]
-set sites [cover_points $sites $left $reach $dbu]
+set quarters [expr {$spare_grid_search ? {2 3 0 1} : {2}}]
+set best {}
+foreach quarter_x $quarters {
+  foreach quarter_y $quarters {
+    lassign [grid_sites $core $step [expr {$step * $quarter_x / 4}] [expr {$step * $quarter_y / 4}]] grid grid_skipped
+    set left [uncovered_cells $free_points $grid $reach]
+    set covered [cover_points $grid $left $reach $dbu]
+    if {[llength $quarters] > 1} {
+      spare_note [format "grid origin at %d/4 and %d/4 of the pitch: %d grid sites and %d extra" \
+        $quarter_x $quarter_y [llength $grid] [expr {[llength $covered] - [llength $grid]}]]
+    }
+    if {$best eq {} || [llength $covered] < [llength [lindex $best 0]]} {
+      set best [list $covered $grid $grid_skipped [llength $left]]
+    }
+  }
+}
+lassign $best sites grid skipped uncovered_at_grid
+set grid_sites [llength $grid]
 set extra_sites [expr {[llength $sites] - $grid_sites}]
 spare_note [format "%d grid sites, %d skipped in macros and keep-outs, %d extra sites for %d of %d places out of reach" \
   $grid_sites $skipped $extra_sites $uncovered_at_grid [llength $free_points]]

@@ -95,6 +95,7 @@ set first_stage_pattern {\.stage\\?\[0\\?\]}
 # A block without an ECO stage places its own spare groups at placement.
 set spare_groups 0
 set spare_ban_list ""
+set spare_grid_search 0
 
 # clock tree
 set clock_wire_layer M5

@@ -85,12 +85,19 @@ proc free_point {x y} {
 }
 
 # lay the square grid over the core, skipping macros and keep-outs
-# Returns the sites and the count of grid points skipped.
-proc grid_sites {core step} {
+# The grid's origin lies half a step inside the core unless given. Returns
+# the sites and the count of grid points skipped.
+proc grid_sites {core step {offset_x ""} {offset_y ""}} {
+  if {$offset_x eq ""} {
+    set offset_x [expr {$step / 2}]
+  }
+  if {$offset_y eq ""} {
+    set offset_y [expr {$step / 2}]
+  }
   set sites {}
   set skipped 0
-  for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
-    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+  for {set y [expr {[$core yMin] + $offset_y}]} {$y < [$core yMax]} {incr y $step} {
+    for {set x [expr {[$core xMin] + $offset_x}]} {$x < [$core xMax]} {incr x $step} {
       if {[free_point $x $y]} {
         lappend sites [list $x $y]
       } else {

@@ -24,6 +24,7 @@ set pins_control {east 90.27 180.54}
 # spare groups, placed by the flow
 set spare_groups 1
 set spare_ban_list $kit_update_dir/ban_list.txt
+set spare_grid_search 1
 
 # input port registers clocked at the mean arrival
 set port_clock_to_mean 1
