@@ -578,7 +578,7 @@ Interface                          Pins Edge  Span of the settings Placed       
 The span is the one that the derivative's settings give the interface, and
 the floorplan check holds every pin inside it. The placed range comes from
 the pin map in ``views/tall/``, which was built from the layout whose final
-DEF has the digest ``d4b712c11bf69cee`` (run r27). ``core_clk`` enters at
+DEF has the digest ``3c4d441683afd688`` (run r27). ``core_clk`` enters at
 y 160.72 on M4 and ``fab_clk`` at y 180.50 on M6. The shared-memory span ends at the east
 edge of the staging stack, so that the ``smem_`` pins lie under the drain
 registers in the stack's channels, and the crossbar's span starts just east

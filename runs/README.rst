@@ -11,7 +11,8 @@ after the ECO, with those rules, and "metal" the sign-off of the layout
 after the metal-only change, with those rules too. Rows from r20 on are the
 950 MHz core grade, timed at its 1.052 ns core period with the late rules;
 stage "route" is the flow's own slack after its repair on the routed
-layout.
+layout. Rows from r26 on are the derivative in the tall outline at 850 MHz,
+with the late rules.
 
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 Run    Commit    Stage      WNS core     WNS fabric   TNS          Hold     Overflow DRC   Cell area
@@ -50,6 +51,9 @@ r25    0927209   release    +110.1 ps    +93.0 ps     0            +12.4 ps none
 r25    0927209   release    +64.8 ps     +113.1 ps    0            +11.7 ps none     0     11,465 um2
 r25    0927209   release    +75.8 ps     >= +75.8 ps  0            +10.5 ps none     0     11,467 um2
 r25    0927209   release    +55.6 ps     >= +55.6 ps  0            +10.5 ps none     0     11,467 um2
+r26    898bdc4   placement  +109.5 ps    +190.2 ps    0            --       none     --    10,951 um2
+r26    a26ba0e   placement  +101.7 ps    +188.6 ps    0            --       none     --    10,916 um2
+r26    a26ba0e   route      +107.1 ps    +41.1 ps     0            +12.0 ps none     0     --
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -148,3 +152,7 @@ Records
   release bars for the pre-ECO block, the grade, the post-ECO block and the
   changed block (rows in that order), with every own check, bad input and
   mutant proof passing.
+* ``r26_tall_first_placement/record.rst``: the derivative in the tall
+  outline at its first placement, the three orders of its middle row judged
+  at placement, its bands, path classes and congestion map, and the grid
+  origin that brought its spare groups from 81 to 74.
