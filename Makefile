@@ -83,13 +83,15 @@ ci-function:
 ci-layout: place layout-check sdc-matched equiv ci-early
 
 # the 950 MHz grade's design description and bench, at its own period, then the early sign-off on its
-# synthesized netlist, since CI does not place it
-# Sign-off reads the grade's corners, whose late rules the kit update derives.
+# placed layout
+# On the synthesized netlist the scan ports drive nothing yet, so the early run finds their
+# exceptions matching no path. Sign-off reads the grade's corners, whose late rules the kit update
+# derives.
 ci-grade: grade-src $(ECO_KIT_DIR)/checked
 	@echo "ci: the 950 MHz grade's bench at $(GRADE_PERIOD_NS) ns"
 	signoff run signoff/$(TOP)_950.toml -j $(CI_SIGNOFF_CORES) --only design,bench --out $(GRADE_DIR)/ci/function
-	$(MAKE) --no-print-directory grade-synth
-	signoff run signoff/$(TOP)_950.toml -j $(CI_SIGNOFF_CORES) --early $(GRADE_DIR)/synth/$(TOP).v --out $(GRADE_DIR)/ci/early
+	$(MAKE) --no-print-directory grade-place
+	signoff run signoff/$(TOP)_950.toml -j $(CI_SIGNOFF_CORES) --early $(GRADE_DIR)/layout/place.def --out $(GRADE_DIR)/ci/early
 
 # the derivative's design description and bench, then its flow through placement with the floorplan
 # check and the check that every constraint names an object

@@ -248,8 +248,10 @@ Part          What it runs
               its own settings, the constraint check, the equivalence check
               and the early sign-off on its placed layout
 ``ci-grade``  Sign-off's ``design`` and ``bench`` checks of the grade at
-              1.052 ns, its synthesis and the early sign-off on the
-              synthesized netlist, since CI does not place it
+              1.052 ns, its flow through placement and the early sign-off on
+              its placed layout. On the synthesized netlist the scan ports
+              drive nothing yet, and the early run finds their exceptions
+              matching no path.
 ============= =================================================================
 
 ``make ci`` fails if any part fails.
