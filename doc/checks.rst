@@ -113,7 +113,10 @@ Utilization is the area of the standard cells without taps and of the
 macros over the core, which is the bounding box of the rows. At the
 floorplan it must be within one point of 52%. The die must be 1.6 times as
 wide as it is tall, within 0.05, and the layout's die must equal the
-floorplan's. The check prints the layout's utilization beside these.
+floorplan's. The check prints the layout's utilization beside these. A
+layout in a fixed outline (``UTILIZATION_OUTLINE``, kept from an earlier
+release or given by its slot) is held to that die instead, and its starting
+utilization and aspect are reported, not held.
 
 Idle power
 ----------
@@ -592,7 +595,7 @@ file and its period (``CORE_PERIOD_NS=1.052``, ``DESIGN_JSON``, ``RTL_DIR``,
 (``UTILIZATION_OUTLINE``): it holds the die to release 1.0's 270.81 x 172.80
 um and reports the starting utilization against 52% instead of holding it
 there. The bad inputs run with the grade's layout and period, and the case
-``utilization-outline`` gives the kept-outline form a die that is not the
+``utilization-outline`` gives the fixed-outline form a die that is not the
 outline. Beside these, the grade has four checks of its own:
 
 ==================== =========================== =====================================================
@@ -626,9 +629,10 @@ constraints (``RTL_DIR``, ``DESIGN_JSON``, ``CORE_PERIOD_NS=1.176``,
 layout to the GDS, the synthesized netlist and the views, and checks that
 the feed points of its sign-off configuration are those that its power grid
 stage wrote (``make tall-power-sources``). The utilization check takes the
-derivative's outline as the kept one (``UTILIZATION_OUTLINE=172.80x270.81``),
-so it holds the die to 172.80 x 270.81 um and reports the starting
-utilization against 52%. The bad inputs, all twelve cases, run on the
+derivative's outline as fixed (``UTILIZATION_OUTLINE=172.80x270.81``), so
+it holds the die to 172.80 x 270.81 um and reports the starting utilization
+against 52% and the aspect of 0.64. Run r27 found the check holding that
+aspect to 1.6 as well, which the fixed outline now replaces. The bad inputs, all twelve cases, run on the
 derivative's layout with its copy and period. Beside these, the derivative
 has checks of its own:
 

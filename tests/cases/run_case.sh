@@ -105,8 +105,8 @@ case $name in
       tests/metrics/utilization.py --floorplan "$work/floorplan.def" --def "$def"
     ;;
   utilization-outline)
-    # A layout that keeps an outline is held to it: the 850 MHz block's core is not its die.
-    UTILIZATION_OUTLINE=266.49x168.48 expect_failure utilization "die [0-9.]+ x [0-9.]+ um is not the kept outline" \
+    # A layout in a fixed outline is held to it: the 850 MHz block's core is not its die.
+    UTILIZATION_OUTLINE=266.49x168.48 expect_failure utilization "die [0-9.]+ x [0-9.]+ um is not the fixed outline" \
       tests/metrics/utilization.py --def "$def"
     ;;
   idle-open-gates)

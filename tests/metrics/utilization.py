@@ -112,8 +112,8 @@ def main():
     parser.add_argument("--def", dest="layout", help="default: the final DEF, else the placed one")
     parser.add_argument("--floorplan", help="default: build/layout/floorplan.def")
     parser.add_argument("--outline", type=read_outline, metavar="WIDTHxHEIGHT",
-                        help="die that the layout keeps from an earlier release; the starting utilization is "
-                             "then reported against the target, not held to it")
+                        help="die fixed for the layout, kept from an earlier release or given by its slot; the "
+                             "starting utilization and aspect are then reported against the targets, not held to them")
     args = parser.parse_args()
     layout_dir = os.path.join(ROOT, "build", "layout")
     layout = args.layout or os.environ.get("DEF")
@@ -157,14 +157,15 @@ def main():
         if abs(start["pct"] - STARTING_PCT) > STARTING_TOLERANCE_PCT:
             problems.append(f"starting utilization {start['pct']:.1f} % is not {STARTING_PCT:.0f} %")
     else:
-        # A layout that keeps an earlier outline has its starting utilization as a result.
-        print(f"utilization: outline kept from {outline[0]:.2f} x {outline[1]:.2f} um, starting utilization "
-              f"{start['pct']:.1f} % against the {STARTING_PCT:.0f} % that set it")
+        # A layout in a fixed outline has its starting utilization as a result.
+        print(f"utilization: outline fixed at {outline[0]:.2f} x {outline[1]:.2f} um, starting utilization "
+              f"{start['pct']:.1f} % against the {STARTING_PCT:.0f} % target")
         if (abs(end["width"] - outline[0]) > OUTLINE_TOLERANCE_UM
                 or abs(end["height"] - outline[1]) > OUTLINE_TOLERANCE_UM):
-            problems.append(f"die {end['width']:.2f} x {end['height']:.2f} um is not the kept outline "
+            problems.append(f"die {end['width']:.2f} x {end['height']:.2f} um is not the fixed outline "
                             f"{outline[0]:.2f} x {outline[1]:.2f} um")
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+    # A fixed outline sets its own aspect, which the die must then keep.
+    if outline is None and abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         problems.append(f"aspect {aspect:.2f} is not {ASPECT}")
     if (start["width"], start["height"]) != (end["width"], end["height"]):
         problems.append("the die differs from the floorplan's")
@@ -176,7 +177,7 @@ def main():
         return 1
     if outline is not None:
         print(f"RESULT utilization PASS {end['pct']:.1f} % in the layout, {start['pct']:.1f} % at the floorplan "
-              f"against {STARTING_PCT:.0f} % (outline {outline[0]:.2f} x {outline[1]:.2f} um kept), "
+              f"against {STARTING_PCT:.0f} % (outline {outline[0]:.2f} x {outline[1]:.2f} um fixed), "
               f"aspect {aspect:.2f}")
         return 0
     print(f"RESULT utilization PASS {end['pct']:.1f} % in the layout, {start['pct']:.1f} % at the floorplan "
