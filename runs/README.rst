@@ -54,6 +54,7 @@ r25    0927209   release    +55.6 ps     >= +55.6 ps  0            +10.5 ps none
 r26    898bdc4   placement  +109.5 ps    +190.2 ps    0            --       none     --    10,951 um2
 r26    a26ba0e   placement  +101.7 ps    +188.6 ps    0            --       none     --    10,916 um2
 r26    a26ba0e   route      +107.1 ps    +41.1 ps     0            +12.0 ps none     0     --
+r27    f358158   sign-off   +132.4 ps    +38.9 ps     0            +10.9 ps none     0     11,428 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -156,3 +157,8 @@ Records
   outline at its first placement, the three orders of its middle row judged
   at placement, its bands, path classes and congestion map, and the grid
   origin that brought its spare groups from 81 to 74.
+* ``r27_tall_signoff/record.rst``: SIGNOFF PASS of the derivative in the
+  tall outline with the late rules, its own checks and bad inputs, the two
+  checks that failed (the utilization check's aspect, since fixed, and the
+  views' boundary figure of the scan inputs, open), and its hold buffers
+  beside the 850 MHz changed block's.
