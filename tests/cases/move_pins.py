@@ -2,29 +2,16 @@
 """Placed DEF with its pins on another block's edges"""
 
 import argparse
+import os
 import re
 import sys
 
-INTERFACES = [
-    ("descriptor", re.compile(r"(dsc|cpl)_")),
-    ("shared_memory", re.compile(r"smem_")),
-    ("axi", re.compile(r"axi_")),
-    ("control", re.compile(r"(core_clk|fab_clk|\w+_rst_n|test_mode|scan_)")),
-]
+# the floorplan check's interfaces and settings reader
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+from check_floorplan import INTERFACES, read_settings  # noqa: E402
+
 HORIZONTAL_EDGES = ("west", "east")
 VERTICAL_EDGES = ("south", "north")
-
-
-def read_settings(paths):
-    """Read the plain set lines of each file in order, a later file overriding an earlier one."""
-    settings = {}
-    for path in paths:
-        with open(path) as stream:
-            for line in stream:
-                match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-                if match:
-                    settings[match.group(1)] = match.group(2).strip("{}")
-    return settings
 
 
 def read_pins(lines):
