@@ -28,6 +28,45 @@ set report [open $layout_dir/cts.rpt w]
 buffer_ports
 detailed_placement
 
+# buffer at the pin every input that still drives a distant first cell
+# buffer_ports leaves a port whose net already ends on a repair buffer, and
+# such a port then drives a long wire itself. Its timing view models the pin
+# on that wire's load and slew, so a block whose settings give a reach puts
+# a buffer of its own beside each such pin.
+if {$port_buffer_reach > 0} {
+  set reach [expr {round($port_buffer_reach * $dbu)}]
+  set core_box [$block getCoreArea]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [string match *_clk [$bterm getName]]} {
+      continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq {} || $nearest <= $reach} {
+      continue
+    }
+    set x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax]) / double($dbu)}]
+    set y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax]) / double($dbu)}]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -location [list $x $y] -buffer_name port_buffer
+    puts "cts: [$bterm getName] drove its nearest cell [format %.1f [expr {$nearest / double($dbu)}]] um away, buffered at the pin"
+    incr added
+  }
+  if {$added} {
+    detailed_placement
+  }
+}
+
 # move each clock gate to the middle of its registers
 # The enables come straight from flops and have nearly a full cycle, so
 # the gate can sit with its group, where its own subtree is shortest.

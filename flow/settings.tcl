@@ -97,6 +97,12 @@ set spare_groups 0
 set spare_ban_list ""
 set spare_grid_search 0
 
+# input ports
+# A block may ask for a buffer beside every input pin whose first cell lies
+# further than this reach (um) once the ports are buffered; 0 leaves them.
+set port_buffer_reach 0
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
 # clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L

@@ -26,5 +26,8 @@ set spare_groups 1
 set spare_ban_list $kit_update_dir/ban_list.txt
 set spare_grid_search 1
 
+# a buffer beside each input pin whose first cell lies further inside
+set port_buffer_reach 10.0
+
 # input port registers clocked at the mean arrival
 set port_clock_to_mean 1
