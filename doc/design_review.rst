@@ -215,7 +215,7 @@ Id    Severity   Failing case and fix                                  Covered b
 DR-21 high       The plan's macro figures left out the 16 um channels  The derivative's first placement (run r26): band
                  (a staging pair is 49.4 um, the stack 99 um, the      areas and the tracker's place from ``make
                  middle row about 133 um), and its 45 um middle band   tall-placement-report``; sign-off ``slack`` of
-                 holds about 2,540 um2 of cells while the tracker      ``npe_tall`` at SS (run r27)
+                 holds about 2,540 um2 of cells while the tracker      ``npe_tall`` at SS (runs r27, r28)
                  alone needs about 2,800 um2. Fix: the band heights
                  come from the units' placed areas, with the tracker
                  as one group directly north of the frontier pair.
@@ -226,7 +226,7 @@ DR-22 medium     The plan let the release sign off only the            The relea
                  off all five blocks, at most two at once, started
                  at the beginning of a session.
 DR-23 medium     The requirements put the SM channel and the           Floorplan check on the derivative's placed layout
-                 shared-memory port on the west edge and AXI on the    with its own settings (runs r26, r27); bad input
+                 shared-memory port on the west edge and AXI on the    with its own settings (runs r26 to r28); bad input
                  east, and the floorplan check held those sides,       ``floorplan-edges``, whose pins lie on the 850 MHz
                  while the derivative has 443 pins on the south edge   block's west and east edges
                  and 335 on the north. Fix: none to the requirements,
@@ -234,7 +234,7 @@ DR-23 medium     The requirements put the SM channel and the           Floorplan
                  outline and pin edges are its own settings, and the
                  floorplan check reads them.
 DR-24 medium     Splitting the south edge at its middle put about 66   Pin map of ``views/tall`` and the floorplan check on
-                 of the descriptor and completion pins under group     pin spans and layers (runs r26, r27)
+                 of the descriptor and completion pins under group     pin spans and layers (runs r26 to r28)
                  A's second pair, away from intake, and M3 is blocked
                  over macros 2.16 um from the die edge. Fix:
                  ``smem_`` from the west corner to the stack's east

@@ -163,6 +163,11 @@ Pin edges (``pins_*``)           The edge and span of each interface, which the
                                  floorplan check holds the pins to
 Spare groups                     Placed by the placement stage, as in the grade
 Port register clocks             Moved to a lead on the mean, as in the grade
+Input pin buffers                A buffer beside every input pin whose first
+(``port_buffer_reach``)          cell lies more than 10 um inside after
+                                 ``buffer_ports``, so that the timing view
+                                 models each pin on one buffer's load (run
+                                 r27)
 Macro power                      That of the 850 MHz block, 6 mW for each
                                  ``fakeram_256x128`` and 3 mW for every other
                                  macro

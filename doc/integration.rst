@@ -578,7 +578,7 @@ Interface                          Pins Edge  Span of the settings Placed       
 The span is the one that the derivative's settings give the interface, and
 the floorplan check holds every pin inside it. The placed range comes from
 the pin map in ``views/tall/``, which was built from the layout whose final
-DEF has the digest ``3c4d441683afd688`` (run r27). ``core_clk`` enters at
+DEF has the digest ``206cc67f64bbde72`` (run r28). ``core_clk`` enters at
 y 160.72 on M4 and ``fab_clk`` at y 180.50 on M6. The shared-memory span ends at the east
 edge of the staging stack, so that the ``smem_`` pins lie under the drain
 registers in the stack's channels, and the crossbar's span starts just east
@@ -615,6 +615,8 @@ so the reference registers of the budgets and their clock arrivals in
 the cluster's registers against the derivative's own arrivals. Section Views
 says how the views were made and checked. The derivative's LEF abstract is
 checked against its own layout only, because it is not release 1.0's.
+Every input pin drives a buffer beside it, so each pin's load in the view is
+one buffer's input.
 
 Power
 ~~~~~

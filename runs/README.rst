@@ -55,6 +55,7 @@ r26    898bdc4   placement  +109.5 ps    +190.2 ps    0            --       none
 r26    a26ba0e   placement  +101.7 ps    +188.6 ps    0            --       none     --    10,916 um2
 r26    a26ba0e   route      +107.1 ps    +41.1 ps     0            +12.0 ps none     0     --
 r27    f358158   sign-off   +132.4 ps    +38.9 ps     0            +10.9 ps none     0     11,428 um2
+r28    a14a483   sign-off   +89.2 ps     +44.4 ps     0            +12.7 ps none     0     11,498 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -159,6 +160,10 @@ Records
   origin that brought its spare groups from 81 to 74.
 * ``r27_tall_signoff/record.rst``: SIGNOFF PASS of the derivative in the
   tall outline with the late rules, its own checks and bad inputs, the two
-  checks that failed (the utilization check's aspect, since fixed, and the
-  views' boundary figure of the scan inputs, open), and its hold buffers
+  checks that failed (the utilization check's aspect and the views'
+  boundary figure of the scan inputs, both fixed after it), and its hold buffers
   beside the 850 MHz changed block's.
+* ``r28_tall_port_buffers/record.rst``: the derivative with a buffer beside
+  every input pin whose first cell lay far inside, which brought its views'
+  boundary figures within 0.6 ps; SIGNOFF PASS with every own check and bad
+  input passing.

@@ -91,16 +91,16 @@ npe_tall,bench_cycles,8414
 npe_tall,bench_idle_end_ns,9896
 npe_tall,bench_idle_start_ns,7794
 npe_tall,bench_nodes_per_1000_cycles,500
-npe_tall,cell_area_um2,11427.6
+npe_tall,cell_area_um2,11497.6
 npe_tall,core_area_um2,44898.2
 npe_tall,die_area_um2,46796
 npe_tall,excepted_endpoints,6991
 npe_tall,exceptions,15
-npe_tall,hold_slack_ns,0.010869
+npe_tall,hold_slack_ns,0.012712
 npe_tall,max_delays_ns,1
 npe_tall,period_ns,1.176
-npe_tall,power_mw,126.743
-npe_tall,setup_slack_ns,0.038869
+npe_tall,power_mw,126.975
+npe_tall,setup_slack_ns,0.044352
 npe_tall,synth_cells,55734
 npe_tall,timed_endpoints,80484
-npe_tall,wire_length_um,645904
+npe_tall,wire_length_um,648872

@@ -84,11 +84,20 @@ failed:
   fails it on the derivative's, the block's and the grade's layouts.
 * The views' boundary check: the SS Liberty view gives the ``scan_in``
   ports' setup slack in the functional mode 433.65 ps against 436.67 ps in
-  flat timing, 3.02 ps apart against 3 ps. Every other figure agrees within
-  2.5 ps. The chains start where the stitch order cuts them, up to about
-  150 um from the ``scan_in`` pins, and each such path runs through the
-  input buffer and two repair inverters with a slew of up to 126 ps at the
-  flop. This stands open in ``signoff/pending`` (``views_boundary_tall``).
+  flat timing, 3.02 ps apart against 3 ps, and the AXI inputs' hold 2.5 ps
+  apart. Port by port (the check's sessions with one group a port), the
+  scan gap is 2.8 ps on ``scan_in[0]`` and 3.0 ps on ``scan_in[1]``, and
+  0.1 ps at most on the other six. Those two ports drive their first cell
+  72 um away, a repair buffer placed at placement, with 14.2 fF and a slew
+  of 53.8 ps at the pin, while ``scan_in[2]`` drives a buffer at its pin
+  with 0.8 fF. The clock tree stage's ``buffer_ports`` leaves a port whose
+  net already ends on a buffer, and 87 inputs were left so, most of them
+  ``axi_rdata`` bits driving 45 to 120 um of wire. The view models each
+  such pin on that wire's load and slew, which the flat block shares only
+  in part. The fix puts a buffer of its own beside every input pin whose
+  first cell lies more than 10 um inside (``port_buffer_reach`` in the
+  derivative's settings, commit a14a483), and run r28 signs off that
+  layout.
 
 Hold buffers
 ------------
