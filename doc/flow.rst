@@ -234,6 +234,13 @@ bands and the classes show the paths between them, among them the return
 data from the north band to the staging stack and the intake into the
 residency lookup of the middle band.
 
+``make congestion-map`` (``make tall-congestion-map``) routes the placed
+layout globally and draws the router's congestion of every gcell, from blue
+for none to red for full, with the usage of each layer in
+``reports/congestion_layers.txt``. It runs in the layout viewer, because
+heat maps fill only there. The macros read high, because their
+obstructions take M1 to M4.
+
 Continuous integration and release
 ----------------------------------
 
