@@ -11,6 +11,7 @@ package npe_ref;
   localparam int REGION_SHIFT = 22;
   localparam longint RANGE_LIMIT = 64'd1 << 26;
   localparam int MAX_ERRORS = 12;
+  localparam int SMEM_KILOBYTES = 512;
 
   // Bound on the time from a read's last beat at the AXI ports to staging, in core cycles. A walk
   // that asks for the node within it may still meet the read's tracker entry.
@@ -138,6 +139,11 @@ package npe_ref;
 
     function int end_beat();
       return first_beat() + blocks() * nodes() * 2;
+    endfunction
+
+    // check the window against the end of shared memory
+    function bit fits();
+      return window_base + (blocks() << block_size) <= SMEM_KILOBYTES;
     endfunction
 
     function bit same_window(engine_config other);
@@ -509,7 +515,7 @@ package npe_ref;
       if (record.kind == PKT_CONFIG) begin
         record.applied = new();
         record.applied.decode(packet);
-        if (record.applied.block_size == 3) begin
+        if (record.applied.block_size == 3 || !record.applied.fits()) begin
           record.malformed = 1;
         end
         else begin
