@@ -313,7 +313,7 @@ module npe_decoder_walkstart
         else if (head_begin) begin
           state_next = HEAD_READ;
           access_valid = reuse_enable;
-          access_set = residency_set(desc_root);
+          access_set = residency_set(desc_root, desc_depth);
         end
       end
 
@@ -334,7 +334,7 @@ module npe_decoder_walkstart
         if (end_store) begin
           state_next = END_READ;
           access_valid = 1'b1;
-          access_set = residency_set(walk_root[end_slot]);
+          access_set = residency_set(walk_root[end_slot], walk_limit[end_slot]);
         end
         else begin
           state_next = SEND_OWNER;

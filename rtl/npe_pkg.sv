@@ -107,11 +107,11 @@ package npe_pkg;
     endcase
   endfunction
 
-  // residency set of a root node address
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [SET_W-1:0] residency_set(input logic [NODE_W-1:0] root);
-    residency_set = root[7:0] ^ root[15:8];
+  // residency set of a treelet key
+  // Every root bit and the depth take part, so the keys of one root and roots 2^16 nodes apart
+  // spread over the sets. The stored tag (root bits 33:8 and the depth) still names the key.
+  function automatic logic [SET_W-1:0] residency_set(input logic [NODE_W-1:0] root, input logic [DEPTH_W-1:0] depth);
+    residency_set = root[7:0] ^ root[15:8] ^ root[23:16] ^ root[31:24] ^ {root[33:32], 3'd0, depth};
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

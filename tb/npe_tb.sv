@@ -2163,7 +2163,7 @@ module npe_tb;
     ring_walks();
   endtask
 
-  // pick roots whose residency sets differ
+  // pick roots whose residency sets differ for walks to depth 7
   function automatic void distinct_roots(int first, int count, ref node_t roots[$]);
     bit taken[int];
     int index;
@@ -2171,8 +2171,8 @@ module npe_tb;
     while (roots.size() < count) begin
       node_t root;
       root = root_of(index);
-      if (!taken.exists(int'(residency_set(root)))) begin
-        taken[int'(residency_set(root))] = 1;
+      if (!taken.exists(int'(residency_set(root, 3'd7)))) begin
+        taken[int'(residency_set(root, 3'd7))] = 1;
         bench_image.set_style(first_region + index, 1);
         roots.push_back(root);
       end
