@@ -16,6 +16,10 @@ SDC_SHIFT = constraints/npe_shift.sdc
 SDC_FLOW = constraints/npe_flow.sdc
 SDC_FILES = $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 
+# The block is built on the kit as updated: no banned cell, and the late wire values in every estimate.
+SYNTH_KIT ?= $(ECO_KIT_DIR)/ban_list.txt $(ECO_KIT_DIR)/setRC_late.tcl
+BLOCK_SETTINGS ?= flow/block_850.tcl
+
 # synthesis and equivalence results
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
@@ -29,9 +33,6 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/views.mk
 -include eco/kit_update.mk
--include flow/eco.mk
--include eco/metal_bench.mk
--include eco/metal.mk
 -include tests/bench.mk
 -include grade/grade.mk
 -include grade/bench.mk
@@ -52,7 +53,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-$(SYNTH_DIR)/inputs.stamp: FORCE
+$(SYNTH_DIR)/inputs.stamp: $(ECO_KIT_DIR)/checked FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_KIT),$(SYNTH) $(SDC_FUNC) $(THREADS) $(SYNTH_KIT))
 
 # Continuous integration: sign-off's function checks, the flow through placement, equivalence of the
@@ -67,7 +68,7 @@ CI_DIR = $(BUILD)/ci
 # The block's layout, the derivative's and the grade's synthesis run side by side, each with its own
 # threads, its output in $(CI_DIR) and on the terminal behind its target's name. The updated kit, which
 # the derivative and the grade read, is derived first.
-ci: ci-function $(ECO_KIT_DIR)/checked
+ci: $(ECO_KIT_DIR)/checked ci-function
 	@set -o pipefail; status=0; mkdir -p $(CI_DIR); \
 	for target in ci-layout ci-tall ci-grade; do \
 	  $(MAKE) --no-print-directory $$target 2>&1 | tee $(CI_DIR)/$$target.log | sed -u "s/^/$$target: /" & \
@@ -113,14 +114,18 @@ ci-early: $(LAYOUT_DIR)/place.def
 	$(SIGNOFF) --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/early
 
 # Sign-off: every stage from the RTL to the GDS, then the whole run in both modes at every corner,
-# then the project's own checks on the same layout, then each own check on its bad inputs, which must fail.
-# All three always run; the target fails if any fails.
+# then the project's own checks on the same layout, the bench in both simulators and on every seed,
+# the checks of the updated kit (no banned cell, the spare groups), the floorplan check, the check
+# that every constraint names an object, the views' boundary check with the abstract and pin map held
+# to release 1.0's, then each own check on its bad inputs, which must fail. All always run; the
+# target fails if any fails.
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
 # SIGNOFF_FLAGS=--release holds the run to the release bars.
-.PHONY: signoff signoff-inputs signoff-run power-sources
+.PHONY: signoff signoff-inputs signoff-run power-sources kit-checks
 SIGNOFF_RECORD ?=
 SIGNOFF_FLAGS ?=
-signoff-inputs: $(LAYOUT_DIR)/final.gds power-sources views-pre_eco
+BLOCK_OWN_CHECKS = UTILIZATION_OUTLINE=270.81x172.80
+signoff-inputs: $(LAYOUT_DIR)/final.gds power-sources views-850
 
 signoff: signoff-inputs
 	@$(MAKE) --no-print-directory signoff-run
@@ -129,8 +134,20 @@ signoff-run:
 	@echo "signoff: $(TOP) from $(LAYOUT_DIR)/final.def and final.gds"
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
-	$(MAKE) --no-print-directory -f tests/checks.mk own-checks || status=1; \
+	$(BLOCK_OWN_CHECKS) $(MAKE) --no-print-directory -f tests/checks.mk own-checks || status=1; \
+	$(MAKE) --no-print-directory block-bench block-seeds || status=1; \
+	$(MAKE) --no-print-directory kit-checks sdc-matched layout-check || status=1; \
+	$(MAKE) --no-print-directory views-check-850 || status=1; \
 	$(MAKE) --no-print-directory -f tests/checks.mk check-cases || status=1; \
+	exit $$status
+
+# no banned instance, and the spare groups as the flow placed them
+kit-checks: $(ECO_KIT_DIR)/checked
+	@status=0; \
+	$(PYTHON3) eco/check_banned.py --ban-list $(ECO_KIT_DIR)/ban_list.txt $(LAYOUT_DIR)/final.def \
+	  $(LAYOUT_DIR)/final.v || status=1; \
+	$(PYTHON3) eco/check_spares.py --platform $(ECO_KIT_PLATFORM) --ban-list $(ECO_KIT_DIR)/ban_list.txt \
+	  --def $(LAYOUT_DIR)/final.def || status=1; \
 	exit $$status
 
 # The feed points in the sign-off configuration must be those that the power grid stage wrote.
@@ -138,13 +155,12 @@ POWER_CONFIG ?= signoff/$(TOP).toml
 power-sources: $(LAYOUT_DIR)/pdn.odb
 	@python3 flow/check_power_sources.py --config $(POWER_CONFIG) $(LAYOUT_DIR)/ir/VDD.sources.toml $(LAYOUT_DIR)/ir/VSS.sources.toml
 
-# Release: the signed-off block, the post-ECO block, the block after the metal-only change, the
-# 950 MHz grade and the derivative in the tall outline, each held to the release bars and followed by
-# its own checks, then the mutant proofs. Every layout and view is built first, one make at a time,
-# since the stamps are not safe against two makes in one build folder. The sign-offs then run two at
-# a time, the most that fit in memory, each with its output in $(RELEASE_DIR) and on the terminal
-# behind its block's name, and the grade last, alone with every core. All always run; the target
-# fails if any fails.
+# Release: the 850 MHz block, the derivative in the tall outline and the 950 MHz grade, each held
+# to the release bars and followed by its own checks, then the mutant proofs. Every layout and view
+# is built first, one make at a time, since the stamps are not safe against two makes in one build
+# folder. The block's and the derivative's sign-offs then run side by side, the most that fit in
+# memory, each with its output in $(RELEASE_DIR) and on the terminal behind its name, and the grade
+# last, alone with every core. All always run; the target fails if any fails.
 RELEASE_DIR = $(BUILD)/release
 RELEASE_CORES ?= 7
 RELEASE_ALONE_CORES ?= 14
@@ -160,11 +176,10 @@ release_pair = \
 release:
 	@mkdir -p $(RELEASE_DIR)
 	@set -o pipefail; status=0; \
-	for target in signoff-inputs signoff-eco-inputs signoff-metal-inputs signoff-950-inputs signoff-tall-inputs; do \
+	for target in signoff-inputs signoff-tall-inputs signoff-950-inputs; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(call release_pair,signoff-tall,signoff); \
-	$(call release_pair,signoff-eco,signoff-metal); \
 	$(MAKE) --no-print-directory signoff-950-run SIGNOFF_FLAGS=--release SIGNOFF_CORES=$(RELEASE_ALONE_CORES) 2>&1 \
 	  | tee $(RELEASE_DIR)/signoff-950.log | sed -u 's/^/signoff-950: /' || status=1; \
 	$(MAKE) --no-print-directory formal formal-cases || status=1; \

@@ -3,9 +3,10 @@
 LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(SDC_FUNC)
-# A grade adds its own settings, which the tools find through LAYOUT_ENV.
-LAYOUT_SETTINGS ?= flow/settings.tcl
-LAYOUT_ENV ?=
+# The block's own settings and the updated kit's, which the tools find through LAYOUT_ENV, follow the base.
+LAYOUT_KIT = $(ECO_KIT_DIR)/ban_list.txt $(ECO_KIT_DIR)/setRC_late.tcl $(ECO_KIT_DIR)/rcx_late.rules
+LAYOUT_SETTINGS ?= flow/settings.tcl $(BLOCK_SETTINGS) flow/kit_update.tcl $(LAYOUT_KIT) views/pre_eco/npe.lef
+LAYOUT_ENV ?= BLOCK_SETTINGS=$(BLOCK_SETTINGS) KIT_UPDATE_DIR=$(ECO_KIT_DIR)
 LAYOUT_RUN = $(LAYOUT_ENV) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC)
 LAYOUT_PROGRESS = grep --line-buffered -E '^(floorplan|scan_swap|pdn|scan_stitch|place|picture|cts|clock|route|gds):|^Error|^ERROR'
 
@@ -96,7 +97,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.stamp $(LAYOUT_DIR)/final.def
 # floorplan and scan targets of the placed block
 # The check reads the outline and pin edges from the block's own settings,
 # the base's first and a later file overriding them.
-FLOORPLAN_SETTINGS ?= flow/settings.tcl
+FLOORPLAN_SETTINGS ?= flow/settings.tcl $(BLOCK_SETTINGS)
 layout-check: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/floorplan.def
 	@python3 flow/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/place.def \
 	  --settings $(FLOORPLAN_SETTINGS)

@@ -139,7 +139,7 @@ foreach vt {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# settings of a grade, read last
-if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
-  source $::env(GRADE_SETTINGS)
+# settings of the block, read last
+if {[info exists ::env(BLOCK_SETTINGS)] && $::env(BLOCK_SETTINGS) ne ""} {
+  source $::env(BLOCK_SETTINGS)
 }

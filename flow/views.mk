@@ -3,49 +3,37 @@
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEW_SIDES = pre_eco post_eco metal 950 tall
+VIEW_SIDES = 850 950 tall
 VIEW_PROGRESS = grep --line-buffered -E '^(views|pin_map|boundary|lef_check):|^Error|^ERROR'
 
 # layouts and extraction settings of each side
-# The post-ECO block, the block after the metal-only change, the 950 MHz grade and the derivative in
-# the tall outline are timed with the late rules that the ECO derives from the kit.
-VIEW_LAYOUT_pre_eco ?= $(LAYOUT_DIR)
-VIEW_LAYOUT_post_eco ?= $(BUILD)/eco/layout
-VIEW_LAYOUT_metal ?= $(BUILD)/metal/layout
+# Every block is built on the updated kit and timed with its late rules.
+VIEW_LAYOUT_850 ?= $(LAYOUT_DIR)
 VIEW_LAYOUT_950 ?= $(BUILD)/950/layout
 VIEW_LAYOUT_tall ?= $(BUILD)/tall/layout
-VIEW_RULES_pre_eco ?= $(PLATFORM_DIR)/rcx_patterns.rules
-VIEW_RULES_post_eco ?= $(BUILD)/eco/kit/rcx_late.rules
-VIEW_RULES_metal ?= $(BUILD)/eco/kit/rcx_late.rules
+VIEW_RULES_850 ?= $(BUILD)/eco/kit/rcx_late.rules
 VIEW_RULES_950 ?= $(BUILD)/eco/kit/rcx_late.rules
 VIEW_RULES_tall ?= $(BUILD)/eco/kit/rcx_late.rules
-VIEW_RC_pre_eco ?= $(PLATFORM_DIR)/setRC.tcl
-VIEW_RC_post_eco ?= $(BUILD)/eco/kit/setRC_late.tcl
-VIEW_RC_metal ?= $(BUILD)/eco/kit/setRC_late.tcl
+VIEW_RC_850 ?= $(BUILD)/eco/kit/setRC_late.tcl
 VIEW_RC_950 ?= $(BUILD)/eco/kit/setRC_late.tcl
 VIEW_RC_tall ?= $(BUILD)/eco/kit/setRC_late.tcl
 
 # functional constraints of each side
 # These name the file and not $(SDC_FUNC), which a grade's make run sets to its own constraints.
-VIEW_SDC_FUNC_pre_eco ?= constraints/npe_func.sdc
-VIEW_SDC_FUNC_post_eco ?= constraints/npe_func.sdc
-VIEW_SDC_FUNC_metal ?= constraints/npe_func.sdc
+VIEW_SDC_FUNC_850 ?= constraints/npe_func.sdc
 VIEW_SDC_FUNC_950 ?= constraints/npe_950_func.sdc
 VIEW_SDC_FUNC_tall ?= constraints/npe_func.sdc
 VIEW_SDC_SHIFT = constraints/npe_shift.sdc
 # The views are extracted here as the flow extracts them, so that they are built ahead of the sign-off
 # run whose rebuilt check compares them with views/. VIEW_SIGNOFF_SIDE=RUN_FOLDER takes the parasitics
 # of a finished sign-off run of the same layout instead.
-VIEW_SIGNOFF_pre_eco ?=
-VIEW_SIGNOFF_post_eco ?=
-VIEW_SIGNOFF_metal ?=
+VIEW_SIGNOFF_850 ?=
 VIEW_SIGNOFF_950 ?=
 VIEW_SIGNOFF_tall ?=
-# The grade must keep release 1.0's LEF abstract and pin map, which the pre-ECO views hold.
+# The block and the grade must keep release 1.0's LEF abstract and pin map.
+VIEW_RELEASE_850 ?= views/pre_eco
 VIEW_RELEASE_950 ?= views/pre_eco
-VIEW_TITLE_pre_eco = pre-ECO block
-VIEW_TITLE_post_eco = post-ECO block
-VIEW_TITLE_metal = block after the metal-only change
+VIEW_TITLE_850 = 850 MHz block
 VIEW_TITLE_950 = 950 MHz core grade
 VIEW_TITLE_tall = derivative in the tall outline
 
@@ -174,6 +162,6 @@ VIEW_CASES = other-corner sdc-budget lef-open-layer release-moved-pin
 .PHONY: $(addprefix views-case-,$(VIEW_CASES))
 views-cases: $(addprefix views-case-,$(VIEW_CASES))
 
-$(addprefix views-case-,$(VIEW_CASES)): views-case-%: views-pre_eco
-	@VIEW_DIR=$(VIEW_pre_eco) VIEW_LAYOUT=$(VIEW_LAYOUT_pre_eco) CASES_BUILD=$(VIEWS_DIR)/cases \
+$(addprefix views-case-,$(VIEW_CASES)): views-case-%: views-850
+	@VIEW_DIR=$(VIEW_850) VIEW_LAYOUT=$(VIEW_LAYOUT_850) CASES_BUILD=$(VIEWS_DIR)/cases \
 	  BOUNDARY_RUN="$(BOUNDARY_RUN)" tests/cases/views/run.sh $*

@@ -3,7 +3,7 @@
 .PHONY: grade-occupancy
 
 # every run in both simulators, and the workload on each seed
-$(eval $(call derivative_bench,grade,$(GRADE_DIR),$(GRADE_SRC),$(GRADE_PERIOD_NS)))
+$(eval $(call derivative_bench,grade,$(GRADE_DIR),$(GRADE_SRC),$(GRADE_PERIOD_NS),$(GRADE_DIR)/src.stamp))
 
 # share of fabric cycles with an R beat in the workload's measured window
 grade-occupancy: $(GRADE_DIR)/src.stamp

@@ -1,15 +1,15 @@
 # 950 MHz core grade
 
-# The grade is the changed block's function, built again as a new base on the
-# updated kit. Its sources are a copy of the base with the window check and
-# the grade's own patch, made as for the metal-only change (eco/metal_bench.mk).
+# The grade is the 850 MHz block's function at a faster core clock, built on
+# the updated kit in the same outline with the same pins. Its sources are a
+# copy of the block's with the grade's sizing patch.
 GRADE_DIR = $(BUILD)/950
 GRADE_SRC = $(GRADE_DIR)/src
 GRADE_RTL_PATCH = grade/npe_950_rtl.patch
-GRADE_PATCHES = $(METAL_RTL_PATCH) $(METAL_BENCH_PATCH) $(GRADE_RTL_PATCH)
+GRADE_PATCHES = $(GRADE_RTL_PATCH)
 GRADE_PERIOD_NS = 1.052
 GRADE_SETTINGS = flow/grade_950.tcl
-GRADE_LAYOUT_SCRIPTS = flow/kit_update.tcl
+GRADE_LAYOUT_SCRIPTS = flow/block_850.tcl flow/kit_update.tcl
 GRADE_KIT = $(ECO_KIT_DIR)/ban_list.txt $(ECO_KIT_DIR)/setRC_late.tcl $(ECO_KIT_DIR)/rcx_late.rules
 
 .PHONY: grade-src
@@ -17,10 +17,10 @@ grade-src: $(GRADE_DIR)/src.stamp $(GRADE_DIR)/design.json
 
 # patched copy: RTL and bench
 $(GRADE_DIR)/src.inputs: FORCE
-	$(call content_stamp,$(METAL_COPIED) $(GRADE_PATCHES),$(METAL_PATCH))
+	$(call content_stamp,$(SOURCE_COPIED) $(GRADE_PATCHES),$(SOURCE_PATCH))
 
 $(GRADE_DIR)/src.stamp: $(GRADE_DIR)/src.inputs
-	$(call metal_copy,$(GRADE_SRC),$(GRADE_PATCHES))
+	$(call source_copy,$(GRADE_SRC),$(GRADE_PATCHES))
 
 # the copy's design description, with the grade's core period
 $(GRADE_DIR)/design.json: $(GRADE_DIR)/src.stamp eco/metal_design.py
@@ -31,9 +31,9 @@ $(GRADE_DIR)/design.json: $(GRADE_DIR)/src.stamp eco/metal_design.py
 GRADE_VARS = RTL_FILES="$(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))" SYNTH_DIR=$(GRADE_DIR)/synth \
   SDC_FUNC=constraints/npe_950_func.sdc SDC_FLOW=constraints/npe_950_flow.sdc \
   SYNTH_KIT="$(ECO_KIT_DIR)/ban_list.txt $(ECO_KIT_DIR)/setRC_late.tcl" \
-  LAYOUT_DIR=$(GRADE_DIR)/layout LAYOUT_SETTINGS="flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_LAYOUT_SCRIPTS) $(GRADE_KIT) views/pre_eco/npe.lef" \
-  LAYOUT_ENV="GRADE_SETTINGS=$(GRADE_SETTINGS) KIT_UPDATE_DIR=$(ECO_KIT_DIR)" \
-  FLOORPLAN_SETTINGS="flow/settings.tcl $(GRADE_SETTINGS)" \
+  LAYOUT_DIR=$(GRADE_DIR)/layout LAYOUT_SETTINGS="flow/settings.tcl $(GRADE_LAYOUT_SCRIPTS) $(GRADE_SETTINGS) $(GRADE_KIT) views/pre_eco/npe.lef" \
+  LAYOUT_ENV="BLOCK_SETTINGS=$(GRADE_SETTINGS) KIT_UPDATE_DIR=$(ECO_KIT_DIR)" \
+  FLOORPLAN_SETTINGS="flow/settings.tcl flow/block_850.tcl $(GRADE_SETTINGS)" \
   EQUIV_DIR=$(GRADE_DIR)/equiv CI_DIR=$(GRADE_DIR)/ci POWER_CONFIG=signoff/$(TOP)_950.toml
 
 grade-%: $(GRADE_DIR)/src.stamp $(GRADE_DIR)/design.json $(ECO_KIT_DIR)/checked FORCE
@@ -55,7 +55,7 @@ GRADE_OWN_CHECKS = NETLIST=$(GRADE_LAYOUT_DIR)/final.v DEF=$(GRADE_LAYOUT_DIR)/f
 # The bad inputs are built from the grade's layout and run with its bench and
 # period; the outline is left unset, since one case breaks the 52% rule.
 GRADE_CASE_ENV = RTL_DIR=$(abspath $(GRADE_SRC))/rtl DESIGN_JSON=$(abspath $(GRADE_DIR))/design.json \
-  POWER_SDC=constraints/npe_950_func.sdc CORE_PERIOD_NS=$(GRADE_PERIOD_NS) FLOORPLAN_SETTINGS="flow/settings.tcl $(GRADE_SETTINGS)"
+  POWER_SDC=constraints/npe_950_func.sdc CORE_PERIOD_NS=$(GRADE_PERIOD_NS) FLOORPLAN_SETTINGS="flow/settings.tcl flow/block_850.tcl $(GRADE_SETTINGS)"
 
 .PHONY: signoff-950 signoff-950-inputs signoff-950-run grade-kit-checks
 signoff-950-inputs: grade-gds grade-synth grade-power-sources views-950

@@ -1,31 +1,29 @@
 include = ["signoff/npe.limits.toml", "signoff/npe_common.toml", "signoff/npe_feeds_wide.toml"]
 design = "design.json"
 
+# Layout and kit
+# The block is built on the updated kit, so every corner is extracted with
+# the late rules (M1 to M4 capacitance +10%).
+[vars]
+layout = "build/layout"
+kit_update = "build/eco/kit"
+
 [files]
 synth = "build/synth/npe.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
-# Hand-off views that views/ keeps, held equal to the ones that make views builds from this layout
-[[rebuilt]]
-committed = "views/pre_eco/npe.lef"
-built = "build/views/pre_eco/npe.lef"
+[[corner]]
+name = "SS"
+rcx = "$kit_update/rcx_late.rules"
 
-[[rebuilt]]
-committed = "views/pre_eco/*.lib"
-built = "build/views/pre_eco/*.lib"
+[[corner]]
+name = "TT"
+rcx = "$kit_update/rcx_late.rules"
 
-[[rebuilt]]
-committed = "views/pre_eco/*.sdc"
-built = "build/views/pre_eco/*.sdc"
-
-[[rebuilt]]
-committed = "views/pre_eco/*.csv"
-built = "build/views/pre_eco/*.csv"
-
-[[rebuilt]]
-committed = "views/pre_eco/*.rst"
-built = "build/views/pre_eco/*.rst"
+[[corner]]
+name = "FF"
+rcx = "$kit_update/rcx_late.rules"
 
 # Modes of the 850 MHz block
 [[mode]]
@@ -35,3 +33,24 @@ sdc = ["constraints/npe_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/npe_shift.sdc"]
+
+# Hand-off views that views/ keeps, held equal to the ones that make views builds from this layout
+[[rebuilt]]
+committed = "views/850/npe.lef"
+built = "build/views/850/npe.lef"
+
+[[rebuilt]]
+committed = "views/850/*.lib"
+built = "build/views/850/*.lib"
+
+[[rebuilt]]
+committed = "views/850/*.sdc"
+built = "build/views/850/*.sdc"
+
+[[rebuilt]]
+committed = "views/850/*.csv"
+built = "build/views/850/*.csv"
+
+[[rebuilt]]
+committed = "views/850/*.rst"
+built = "build/views/850/*.rst"

@@ -1,13 +1,11 @@
 # Derivative in the tall outline
 
-# The derivative is the changed block's function at 850 MHz, built again on
-# the updated kit in a slot turned a quarter. Its sources are a copy of the
-# base with the window check and its own sizing patch, made as for the
-# metal-only change (eco/metal_bench.mk).
+# The derivative is the 850 MHz block's function, built on the updated kit in
+# a slot turned a quarter. Its sources are a copy of the block's, with no
+# patch.
 TALL_DIR = $(BUILD)/tall
 TALL_SRC = $(TALL_DIR)/src
-TALL_RTL_PATCH = tall/npe_tall_rtl.patch
-TALL_PATCHES = $(METAL_RTL_PATCH) $(METAL_BENCH_PATCH) $(TALL_RTL_PATCH)
+TALL_PATCHES =
 TALL_PERIOD_NS = 1.176
 TALL_SETTINGS = flow/tall.tcl
 TALL_LAYOUT_SCRIPTS = flow/kit_update.tcl flow/floorplan_tall.tcl
@@ -18,10 +16,10 @@ tall-src: $(TALL_DIR)/src.stamp $(TALL_DIR)/design.json
 
 # patched copy: RTL and bench
 $(TALL_DIR)/src.inputs: FORCE
-	$(call content_stamp,$(METAL_COPIED) $(TALL_PATCHES),$(METAL_PATCH))
+	$(call content_stamp,$(SOURCE_COPIED) $(TALL_PATCHES),$(SOURCE_PATCH))
 
 $(TALL_DIR)/src.stamp: $(TALL_DIR)/src.inputs
-	$(call metal_copy,$(TALL_SRC),$(TALL_PATCHES))
+	$(call source_copy,$(TALL_SRC),$(TALL_PATCHES))
 
 # the copy's design description at the 850 MHz core period
 $(TALL_DIR)/design.json: $(TALL_DIR)/src.stamp eco/metal_design.py
@@ -33,7 +31,7 @@ TALL_VARS = RTL_FILES="$(patsubst rtl/%,$(TALL_SRC)/rtl/%,$(RTL_FILES))" SYNTH_D
   SYNTH_KIT="$(ECO_KIT_DIR)/ban_list.txt $(ECO_KIT_DIR)/setRC_late.tcl" \
   LAYOUT_DIR=$(TALL_DIR)/layout \
   LAYOUT_SETTINGS="flow/settings.tcl $(TALL_SETTINGS) $(TALL_LAYOUT_SCRIPTS) $(TALL_KIT)" \
-  LAYOUT_ENV="GRADE_SETTINGS=$(TALL_SETTINGS) KIT_UPDATE_DIR=$(ECO_KIT_DIR)" \
+  LAYOUT_ENV="BLOCK_SETTINGS=$(TALL_SETTINGS) KIT_UPDATE_DIR=$(ECO_KIT_DIR)" \
   FLOORPLAN_SETTINGS="flow/settings.tcl $(TALL_SETTINGS)" \
   EQUIV_DIR=$(TALL_DIR)/equiv CI_DIR=$(TALL_DIR)/ci POWER_CONFIG=signoff/$(TOP)_tall.toml
 
@@ -84,4 +82,4 @@ tall-kit-checks: $(ECO_KIT_DIR)/checked
 	exit $$status
 
 # bench of the derivative: every run in both simulators, and the workload on each seed
-$(eval $(call derivative_bench,tall,$(TALL_DIR),$(TALL_SRC),$(TALL_PERIOD_NS)))
+$(eval $(call derivative_bench,tall,$(TALL_DIR),$(TALL_SRC),$(TALL_PERIOD_NS),$(TALL_DIR)/src.stamp))

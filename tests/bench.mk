@@ -1,20 +1,37 @@
 # Bench runs on a patched copy
 
+# The copies hold what the bench script reads: the RTL, the bench, the scripts and the design description.
+SOURCE_COPIED = $(shell find rtl tb tests tools -type f ! -path '*/__pycache__/*' | sort) design.json
+SOURCE_PATCH = patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet
+
+# Copy the sources into $(1), then apply each patch of $(2) in order.
+define source_copy
+	@echo "source-copy: $(1) from the sources with $(or $(2),no patch)"
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp --parents $(SOURCE_COPIED) $(1)/
+	@for patch_file in $(2); do \
+	  echo "source-copy: apply $$patch_file"; \
+	  $(SOURCE_PATCH) -d $(1) < $$patch_file || { echo "source-copy: FAIL, $$patch_file does not apply"; exit 1; }; \
+	done
+	@cp $< $@
+endef
+
 BENCH_SEEDS = 1 2 3 4 5 6 7 8
 BENCH_RATE_MIN = 500
 
 # NAME-bench runs every run of the patched bench in both simulators, and
 # NAME-seeds the workload on each seed, which must reach the rate, because one
 # beat lost in the window reads 499.
-# $(call derivative_bench,NAME,DIR,SRC,PERIOD_NS)
+# $(call derivative_bench,NAME,DIR,SRC,PERIOD_NS,PREREQUISITES)
 define derivative_bench
 .PHONY: $(1)-bench $(1)-seeds
 
-$(1)-bench: $(2)/src.stamp
+$(1)-bench: $(5)
 	@echo "$(1)-bench: every run in both simulators on $(3) at $(4) ns"
 	CORE_PERIOD_NS=$(4) BENCH_BUILD=$(abspath $(2)/bench) bash $(3)/tests/run_bench.sh all
 
-$(1)-seeds: $(2)/src.stamp
+$(1)-seeds: $(5)
 	@echo "$(1)-seeds: the workload on seeds $(BENCH_SEEDS) at $(4) ns"
 	@CORE_PERIOD_NS=$(4) BENCH_BUILD=$(abspath $(2)/seeds) \
 	  bash $(3)/tests/run_bench.sh verilator workload | sed 's/^/$(1)-seeds: /'
@@ -36,3 +53,6 @@ $(1)-seeds: $(2)/src.stamp
 	done; \
 	exit $$$$status
 endef
+
+# the 850 MHz block's own sources
+$(eval $(call derivative_bench,block,$(BUILD)/block,$(CURDIR),1.176,))
