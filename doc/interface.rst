@@ -53,6 +53,8 @@ Fabric reset alone
   Every node whose read had not been written into staging is lost: its
   tracker entry and staging reservation are freed, and each walk that needed
   it completes with status ``READ_ERROR`` once its other nodes have drained.
+  A read lost to a fabric reset counts as a failed read, so its node keeps
+  its place and has no children.
 
 Both resets
   Together they clear everything. They may start and end in any order.
@@ -103,17 +105,15 @@ Port                  Dir   Width Description
 
 A packet is transferred in a cycle where ``dsc_valid`` and ``dsc_ready`` are
 both high. ``dsc_valid`` and ``dsc_data`` must stay stable until then. The
-engine accepts up to 67 descriptors ahead of walk start (64 in the queue and
-3 in registers), and ``dsc_ready`` falls as soon as a configuration packet
-has been accepted, until that packet has been applied.
+engine holds up to 67 descriptors that have not started, the one that waits
+at walk start included (64 in the queue and 3 in registers). ``dsc_ready``
+falls as soon as a configuration packet has been accepted, until that packet
+has been applied and any residency clear that it starts has ended.
 Releases have no ready signal: a release is taken in every cycle where
 ``dsc_release_valid`` is high, outside core reset, so that it can never wait
 behind descriptors.
 
 SM completion channel (west edge, ``core_clk``)
-
-``cpl_data`` stays stable while ``cpl_valid`` is high and ``cpl_ready`` is
-low.
 
 ============= ===== ===== =============================================
 Port          Dir   Width Description
@@ -122,6 +122,10 @@ Port          Dir   Width Description
 ``cpl_ready`` in    1     The SM takes the completion this cycle
 ``cpl_data``  out   32    Completion word
 ============= ===== ===== =============================================
+
+A completion is transferred in a cycle where ``cpl_valid`` and
+``cpl_ready`` are both high. ``cpl_valid`` and ``cpl_data`` stay stable
+until ``cpl_ready`` is high.
 
 Shared-memory write port (west edge, ``core_clk``)
 
@@ -225,7 +229,9 @@ descriptors sent after it and to no others. If it changes window_base,
 window_blocks_m1 or block_size it is also held until every block has been
 released, and it then restarts the window ring at block 0 and clears the
 residency table (256 core cycles). When it has been applied the engine
-sends a completion with status ``CONFIG`` and the packet's tag.
+sends a completion with status ``CONFIG`` and the packet's tag. After a
+window change that completion can come before the residency table has been
+cleared, and ``dsc_ready`` stays low until the clear ends.
 
 Any other type, and a configuration with block_size 3, is malformed. It is
 dropped and answered with status ``MALFORMED`` and the tag from bits 49:34.
@@ -264,8 +270,9 @@ Value  Status           Meaning
 5      ``DISABLED``     The engine is disabled and did not walk the treelet
 ====== ================ ========================================================
 
-Count and block are 0 for statuses 3, 4 and 5. For statuses 1 and 2 the
-count is the number of places that the walk used. Only an ``OK`` completion pins
+A walk with both a failed read and a child out of reach completes with
+``READ_ERROR``. Count and block are 0 for statuses 3, 4 and 5. For statuses
+1 and 2 the count is the number of places that the walk used. Only an ``OK`` completion pins
 its block. The SM must release every ``OK`` completion exactly once, by
 ``dsc_release_valid`` with that block, when it no longer reads the block.
 A release of a block that holds no pin is ignored. A block stays pinned for
@@ -305,10 +312,11 @@ Place k of block b lies at shared-memory beats
 ``window_base * 32 + (b * B + k) * 2`` and the next one.
 
 A node is read from L2 only if some walk needs it in its block. A child that
-would fall beyond place B-1 or below depth D is not read. A child whose
-address differs from the root's by 2^26 nodes or more (modulo 2^34) is not
-read and takes no place, and the walk completes with ``RANGE_ERROR`` if that
-child was within the depth limit and would have had a place. A node whose read
+would fall beyond place B-1 or below depth D is not read. A child is out of
+reach when its address minus the root's, modulo 2^34 and taken as a signed
+number, is 2^26 or more, or -2^26 or less. Such a child is not read and
+takes no place, and the walk completes with ``RANGE_ERROR`` if that child
+was within the depth limit and would have had a place. A node whose read
 failed is taken as having no children.
 
 Walk start
@@ -347,13 +355,16 @@ Two descriptors with one root and one     The second attaches to the walk of the
 effective depth                           first, or hits its resident entry
 One root with two effective depths        Two walks into two blocks; nodes that
                                           both need while in flight are read once
-A root that is in flight as another       Read once and written into both blocks
-walk's child, or two walks wanting one
-node at the same time
+Two requests for one node at once         Read once and written into both
+                                          places, whether from one walk or from
+                                          two (a root in flight as another
+                                          walk's child, for one)
 A node wanted again after its read was    Read again from L2
 written into staging
-Three or more walks wanting one node in   The third waits until the read of the
-flight                                    node completes, then reads it again
+Three or more requests for one node       Each read serves at most two requests.
+                                          A further request waits until that read
+                                          completes and then reads the node again,
+                                          and the next request can share that read
 The next ring block belongs to an active  Walk start waits; later descriptors wait
 walk or is pinned                         behind it
 Frontier room, walk slots, attach slots   Walk start waits
@@ -365,6 +376,11 @@ A configuration packet and descriptors    Descriptors after it wait at intake
 Completions of different descriptors      The order is free
 A release and a completion of one block   Both counted in the same cycle
 ========================================= ==========================================
+
+A walk wants a node when its request reaches the dedup compare, in frontier
+order, and it shares a read only if that read is still in flight then. A
+request that waits behind others for a free tracker entry can therefore read
+a node again.
 
 A residency entry names a block. When the ring gives that block to a new
 walk, the entry is removed first, so a later descriptor for the old treelet
