@@ -89,7 +89,8 @@ own domain through three flip-flops, so a reset takes effect three cycles of
 its clock after the pin falls and ends three cycles after it rises. Both
 clocks must run while either reset is asserted.
 
-Each pin must stay low for at least 8 cycles of ``core_clk`` (9.408 ns).
+Each pin must stay low for at least 8 cycles of ``core_clk`` (9.408 ns at
+1.176 ns, 8.416 ns in the 950 MHz grade).
 That length comes from the reset handshake of the two clock-crossing FIFOs.
 Each domain's reset crosses into the other domain through a two-flop
 synchronizer, which takes at most 3 cycles of that clock, and the other
@@ -97,8 +98,9 @@ side's reset request crosses back in at most 3 cycles of this clock. Both
 sides must see each other's request while the pin is still low, so that
 every pointer is cleared while the opposite side is frozen. That takes
 3 x 1.0 ns + 3 x 1.176 ns = 6.5 ns, plus one cycle of each clock for
-sampling, 8.7 ns in all, which fits in 9.408 ns. Because 9.408 ns is more
-than 8 fabric cycles, the same length serves ``fab_rst_n``.
+sampling, 8.7 ns in all, which fits in 9.408 ns. In the grade it takes
+8.2 ns, which fits in 8.416 ns. Both lengths are more than 8 fabric cycles,
+so the same length serves ``fab_rst_n``.
 
 A core reset alone clears intake, the descriptor queue, every walk, the
 tracker, the frontier, staging, the completion channel and the

@@ -32,11 +32,11 @@ cycles after the pin falls and ends three cycles after it rises. In
 
 Minimum length
   Each reset pin must stay low for at least 8 cycles of ``core_clk``
-  (9.408 ns, which is more than 8 cycles of ``fab_clk``), with both clocks
-  running. In that time the reset crosses into the other domain through a
-  two-flop synchronizer and the acknowledgement crosses back, so both sides
-  of both clock-crossing FIFOs clear their pointers while the other side is
-  frozen.
+  (9.408 ns at 1.176 ns, 8.416 ns in the 950 MHz grade), with both clocks
+  running. Either length is more than 8 cycles of ``fab_clk``. In that time
+  the reset crosses into the other domain through a two-flop synchronizer
+  and the acknowledgement crosses back, so both sides of both clock-crossing
+  FIFOs clear their pointers while the other side is frozen.
 
 Core reset alone
   Clears intake, the descriptor queue, every walk, the tracker, the frontier,
