@@ -390,8 +390,18 @@ Rates
 -----
 
 The engine writes one node into shared memory every two core cycles
-(27.2 GB/s) in steady state, while the L2 round trip measured at the AXI
-ports (AR handshake to the last R beat) is at most ``2 x TRACKER_DEPTH``
-core cycles, credits return promptly, and reads return in any order. From a
-node's last beat reaching staging to the AR of its first child takes at most
-12 core cycles when nothing else contends.
+(27.2 GB/s) in steady state, with reads returning in any order and credits
+returning promptly, while L2 has each read's last beat ready within
+``2 x TRACKER_DEPTH`` core cycles of its AR handshake, the cycles in which
+the engine holds ``axi_rready`` low not counted.
+
+From the core cycle in which a node's last beat leaves the return FIFO into
+staging to the AR of its first child takes at most 12 core cycles when
+nothing else contends. That cycle begins less than 5 core cycles after the
+``fab_clk`` edge that takes the beat at the ports, at 1.176 ns and at
+1.052 ns, so at the ports the AR follows the last R beat within 17 core
+cycles. The 5 cycles cover the crossing of the write pointer of the read's
+beat 0, which enters the return FIFO at that edge at the latest, with up to
+one core cycle and the pointer's path of at most 1.0 ns to the first
+synchronizer stage, the second stage and the registered empty flag, and then
+the cycle in which beat 0 leaves.

@@ -58,11 +58,12 @@ Sizing
 The sustained rate is one node every two core cycles into shared memory,
 so 0.5 nodes per cycle pass through the tracker. By Little's law the tracker
 holds 0.5 x T entries, where T is the life of an entry in core cycles. The
-L2 round trip, counted at the AXI ports from the AR handshake to the last R
-beat, is at most ``2 x TRACKER_DEPTH`` core cycles and fills
-``TRACKER_DEPTH`` entries. The rest of the life is the engine's own. The
-figures below are the means over the entries freed in the workload run's
-measured window, at depths of 24, 32 and 40:
+L2 round trip, from the AR handshake until L2 has the read's last beat
+ready, with the cycles of low ``axi_rready`` not counted (*Node prefetch
+engine interface*, section Rates), is at most ``2 x TRACKER_DEPTH`` core
+cycles and fills ``TRACKER_DEPTH`` entries. The rest of the life is the
+engine's own. The figures below are the means over the entries freed in the
+workload run's measured window, at depths of 24, 32 and 40:
 
 ========================================================= ==============
 Step                                                      Core cycles
