@@ -4,8 +4,8 @@ Node prefetch engine interface
 The node prefetch engine (``npe``) takes treelet descriptors from the SMs,
 walks each treelet breadth-first, reads the 64-byte nodes from L2 over AXI
 and writes them into a window of the cluster's shared memory. A node that is
-in flight for one walk is read once for every walk that needs it, and a
-treelet that is already resident in the window is not walked again. This
+in flight for one walk is not read again for a second walk that wants it,
+and a treelet whose key the residency table holds is not walked again. This
 document gives everything that can be seen at the ports, so that you can
 verify the block from it alone.
 
@@ -328,7 +328,8 @@ time. For each one the engine checks, in this order:
 1. A walk of the same treelet key is active: the descriptor attaches to it
    and completes with it.
 2. With reuse_enable, the residency table holds the key: the descriptor
-   completes at once with status ``OK``, the block and the count.
+   completes at once with status ``OK``, the block and the count. A key
+   that has left the table (section Residency table) goes on to step 3.
 3. Otherwise a new walk starts. It needs a free walk slot (16 slots), the
    next block of the window ring, and frontier room for B entries. An
    active walk's room shrinks by one with each of its nodes that leaves the
@@ -381,6 +382,21 @@ A walk wants a node when its request reaches the dedup compare, in frontier
 order, and it shares a read only if that read is still in flight then. A
 request that waits behind others for a free tracker entry can therefore read
 a node again.
+
+Residency table
+~~~~~~~~~~~~~~~
+
+The residency table has 256 sets of four ways. The key of root R and
+effective depth limit D lies in set
+
+``R[7:0] ^ R[15:8] ^ R[23:16] ^ R[31:24] ^ {R[33:32], 3'b000, D}``
+
+over the node address bits of R. A walk that ends with status ``OK`` while
+reuse_enable is set enters its key in the lowest-numbered empty way of that
+set, or else in the way that one round-robin counter for all sets names
+(way 0 after a core reset), which then steps to the next way. A fifth resident key of a set therefore
+removes one of the four, and the treelet of the removed key is walked again
+when it is asked for.
 
 A residency entry names a block. When the ring gives that block to a new
 walk, the entry is removed first, so a later descriptor for the old treelet

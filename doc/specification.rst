@@ -5,8 +5,8 @@ The node prefetch engine sits in each ray-tracing cluster, twelve per die.
 SMs send it treelet descriptors. It walks each treelet breadth-first, reads
 the 64-byte hierarchy nodes from L2 over AXI and writes them into the
 cluster's shared memory ahead of traversal. A node that is in flight for one
-walk is not read again for another, and a treelet that is already resident
-is not walked again.
+walk is not read again for a second walk, and a treelet whose key the
+residency table holds is not walked again.
 
 The block is implemented flat as one level, ``npe``, on ASAP7 at 850 MHz,
 with about 50,000 standard cells and 16 SRAM macros. The ports, formats and
