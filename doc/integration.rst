@@ -6,38 +6,74 @@ from L2 into the cluster's shared memory ahead of traversal, and every
 ray-tracing cluster holds one. It takes treelet descriptors from the SM
 crossbar, reads the nodes over an AXI4 read port on the fabric clock and
 writes them through a credit-based port into shared memory. You place it as
-one hard block on ASAP7. Its die is 270.81 x 172.80 um (46,796 um2) around a
-core of 266.49 x 168.48 um, and it holds 63,331 placed standard cells and 16
-SRAM macros (run r12). The west edge faces the SM crossbar on its northern
-half and the shared memory on its southern half. The east edge faces the
-cluster's fabric towards L2, and the south edge takes the clocks, resets
-and test pins. The north edge has no pins. Coordinates in these notes are
-in microns from the origin of the block, its lower-left corner, with the
-block in its own orientation (R0).
+one hard block on ASAP7 with 16 SRAM macros. Three blocks are released. All
+of them have the top module ``npe`` and the same function, and each is a
+layout of its own:
 
-Unless a figure names another run, it comes from run r12, the sign-off of
-the block of release 1.1, which gave SIGNOFF PASS. Its layout is the one
-that these notes describe. Release 1.2 keeps that block as its base, adds
-spare cells in the late kit update's ECO and makes one change in metal
-alone; section Spare cells and the metal-only change gives the block that
-you take. Release 1.3 adds a 950 MHz core grade for the cluster's faster
-parts, and section 950 MHz core grade says which block each part takes.
-Release 1.4 adds a derivative for the clusters of the next die, whose slot
-is turned a quarter, and section Derivative in the tall outline gives it.
-Release 1.1 keeps the RTL frozen at commit dd3bf37 and the outline, pins,
-macro placement and power grid of release 1.0 (run r07), so a figure of
-those that names r07 holds for both.
+================================ ============ ========================= =============== ==========
+Block                            ``core_clk`` Taken by                  Views           Layout run
+================================ ============ ========================= =============== ==========
+850 MHz block                    1.176 ns     the cluster's 850 MHz     ``views/850/``  r29
+                                              parts
+950 MHz core grade (``npe_950``) 1.052 ns     the cluster's 950 MHz     ``views/950/``  r31
+                                              parts
+Derivative in the tall outline   1.176 ns     the clusters of the next  ``views/tall/`` r30
+(``npe_tall``)                                die
+================================ ============ ========================= =============== ==========
+
+The 850 MHz block and the grade have release 1.0's outline, a die of
+270.81 x 172.80 um (46,796 um2) around a fixed core of 266.49 x 168.48 um,
+with release 1.0's pins, pin order and LEF abstract. Either drops in where
+release 1.0's block was, and your floorplan stays as it is. Their west edge
+faces the SM crossbar on its northern half and the shared memory on its
+southern half. The east edge faces the cluster's fabric towards L2, and the
+south edge takes the clocks, resets and test pins. The north edge has no
+pins. The derivative sits in a slot turned a quarter and has an outline,
+pins and abstract of its own (section Derivative in the tall outline).
+Coordinates in these notes are in microns from the origin of the block, its
+lower-left corner, with the block in its own orientation (R0).
+
+Every block is built on the kit as the late update left it. Synthesis uses
+no banned cell, which excludes every buffer and inverter of fractional drive
+(the xp sizes) and every AOI or OAI gate with more than four inputs. Every
+estimate of the flow and every corner of the sign-off use the late
+extraction rules, which raise wire capacitance on M1 to M4 by 10%. The
+function is given in *Node prefetch engine interface*. A configuration whose
+window runs past the end of the 512 KB shared memory is answered
+``MALFORMED``, and a treelet key's residency set is chosen from every bit of
+its root and its effective depth (section Residency table).
+
+A figure of a block comes from its layout run in the table above. A figure
+of the pins, the supply straps or the feed points of the 850 MHz block and
+the grade is release 1.0's (run r07), which both keep. The sign-off gives
+these figures:
+
+============================== ===================== ===================== =====================
+Measured                       850 MHz block (r29)   Grade (r31)           Derivative (r30)
+============================== ===================== ===================== =====================
+Setup, func SS                 {{850_SETUP_SS}}      {{950_SETUP_SS}}      {{TALL_SETUP_SS}}
+Hold, func FF                  {{850_HOLD_FF}}       {{950_HOLD_FF}}       {{TALL_HOLD_FF}}
+Standard cells placed          {{850_CELLS}}         {{950_CELLS}}         {{TALL_CELLS}}
+SLVT share of the cells        {{850_SLVT_PCT}}      {{950_SLVT_PCT}}      {{TALL_SLVT_PCT}}
+Starting utilization           {{850_UTILIZATION}}   {{950_UTILIZATION}}   {{TALL_UTILIZATION}}
+Spare groups                   {{850_SPARE_GROUPS}}  {{950_SPARE_GROUPS}}  {{TALL_SPARE_GROUPS}}
+Spare cells, share of the      {{850_SPARE_PCT}}     {{950_SPARE_PCT}}     {{TALL_SPARE_PCT}}
+cells
+Flops in each scan chain       {{850_CHAIN_FLOPS}}   {{950_CHAIN_FLOPS}}   {{TALL_CHAIN_FLOPS}}
+============================== ===================== ===================== =====================
 
 Clocks and modes
 ----------------
 
-============ ======== ========= ================== ===========================
-Clock        Period   Frequency Uncertainty,       Pin (r07)
-                                setup and hold
-============ ======== ========= ================== ===========================
-``core_clk`` 1.176 ns 850 MHz   35 ps, 8 ps        south, x 221.33, M7
-``fab_clk``  1.000 ns 1.0 GHz   30 ps, 8 ps        south, x 253.55, M5
-============ ======== ========= ================== ===========================
+============ ================ ========= ================== =====================
+Clock        Period           Frequency Uncertainty,       Pin (r07)
+                                        setup and hold
+============ ================ ========= ================== =====================
+``core_clk`` 1.176 ns,        850 MHz,  35 ps, 8 ps        south, x 221.33, M7
+             1.052 ns in the  950 MHz
+             grade
+``fab_clk``  1.000 ns         1.0 GHz   30 ps, 8 ps        south, x 253.55, M5
+============ ================ ========= ================== =====================
 
 The two clocks are asynchronous. ``core_clk`` runs intake, the decoder,
 dedup, staging and the core side of both clock-crossing FIFOs. ``fab_clk``
@@ -51,8 +87,8 @@ The block has two modes, and the sign-off times both at every corner.
 ====== ============= =========== ==============================================
 Mode   ``test_mode`` ``scan_en`` Clocks
 ====== ============= =========== ==============================================
-func   0             0           ``core_clk`` at 1.176 ns, ``fab_clk`` at
-                                 1.000 ns
+func   0             0           ``core_clk`` at 1.176 ns (1.052 ns in the
+                                 grade), ``fab_clk`` at 1.000 ns
 shift  1             1           both pins driven in phase by the tester at
                                  10 ns (100 MHz)
 ====== ============= =========== ==============================================
@@ -67,18 +103,30 @@ stopped.
 The port budgets below count from the mean arrival of the clock at the port
 registers of the block, not from the clock pin. That arrival is the
 insertion delay of the block, which your clock tree must account for when it
-balances the registers of the cluster against those of the block:
+balances the registers of the cluster against those of the block. Each
+block has a clock tree of its own, so take the figures of the block that
+you place:
 
-============ ========= ========= =========
-Clock (r12)  SS        TT        FF
-============ ========= ========= =========
-``core_clk`` 333 ps    253 ps    206 ps
-``fab_clk``  201 ps    151 ps    123 ps
-============ ========= ========= =========
+============================ ========================== ========================== ========================== ============================== =======
+Block, clock                 Mean arrival, SS           TT                         FF                         Port registers from the mean,  Limit
+                                                                                                              SS
+============================ ========================== ========================== ========================== ============================== =======
+850 MHz, ``core_clk`` (r29)  {{850_CORE_ARRIVAL_SS}}    {{850_CORE_ARRIVAL_TT}}    {{850_CORE_ARRIVAL_FF}}    {{850_CORE_PORT_SKEW_SS}}      58.8 ps
+850 MHz, ``fab_clk`` (r29)   {{850_FAB_ARRIVAL_SS}}     {{850_FAB_ARRIVAL_TT}}     {{850_FAB_ARRIVAL_FF}}     {{850_FAB_PORT_SKEW_SS}}       50.0 ps
+Grade, ``core_clk`` (r31)    {{950_CORE_ARRIVAL_SS}}    {{950_CORE_ARRIVAL_TT}}    {{950_CORE_ARRIVAL_FF}}    {{950_CORE_PORT_SKEW_SS}}      52.6 ps
+Grade, ``fab_clk`` (r31)     {{950_FAB_ARRIVAL_SS}}     {{950_FAB_ARRIVAL_TT}}     {{950_FAB_ARRIVAL_FF}}     {{950_FAB_PORT_SKEW_SS}}       50.0 ps
+Derivative, ``core_clk``     {{TALL_CORE_ARRIVAL_SS}}   {{TALL_CORE_ARRIVAL_TT}}   {{TALL_CORE_ARRIVAL_FF}}   {{TALL_CORE_PORT_SKEW_SS}}     58.8 ps
+(r30)
+Derivative, ``fab_clk``      {{TALL_FAB_ARRIVAL_SS}}    {{TALL_FAB_ARRIVAL_TT}}    {{TALL_FAB_ARRIVAL_FF}}    {{TALL_FAB_PORT_SKEW_SS}}      50.0 ps
+(r30)
+============================ ========================== ========================== ========================== ============================== =======
 
-At the slow corner the port registers of ``core_clk`` lie within 19.6 ps of
-that mean and those of ``fab_clk`` within 6.2 ps, against a limit of 5% of
-the period (r12).
+The limit on how far the port registers lie from the mean is 5% of the
+period. In every block the clock tree stage moves the clock of each input
+port register, or the clock gate in front of it, up its branch to a small
+lead on the mean arrival at FF. The hold check of an input sets the early
+arrival at the reference register against the port register's late one, so
+this lead leaves fewer hold buffers at the inputs.
 
 Resets
 ------
@@ -139,8 +187,8 @@ Ports
 -----
 
 Every input is registered next to its pin and every output comes from a
-register. Each port has a buffer at the pin, mostly ``BUFx2_ASAP7_75t_R``
-(r07).
+register. Each port has a buffer beside its pin. The table gives the pins of
+the 850 MHz block and the grade:
 
 ============== ==== ====== ========================= ====== =========== ====
 Group          Pins Clock  Place (r07)               Layers Budget in,  Load
@@ -164,14 +212,14 @@ Group          Pins Clock  Place (r07)               Layers Budget in,  Load
 Core and fabric stand for ``core_clk`` and ``fab_clk``. The ``cpl_`` pins
 lie among the ``dsc_`` pins. The budgets are the external delays of the
 constraints, so the path in the cluster to or from each pin must fit in
-them. The minimum external delay is 0 in both directions, so an input must
-not change before the mean arrival of the clock at the port registers. The
-constraints drive every input, clocks included, with a
-``BUFx4_ASAP7_75t_L`` in both modes. The resets are bounded at 1.0 ns from
-the pin to their synchronizers and have no hold check. The scan budgets hold
-in shift mode, where every port on either clock gets 2.5 ns each way at the
-10 ns period. In functional mode ``scan_in`` is only bounded and
-``scan_out`` is not timed.
+them. They are the same in all three blocks. The minimum external delay is
+0 in both directions, so an input must not change before the mean arrival
+of the clock at the port registers. The constraints drive every input,
+clocks included, with a ``BUFx4_ASAP7_75t_L`` in both modes. The resets are
+bounded at 1.0 ns from the pin to their synchronizers and have no hold
+check. The scan budgets hold in shift mode, where every port on either
+clock gets 2.5 ns each way at the 10 ns period. In functional mode
+``scan_in`` is only bounded and ``scan_out`` is not timed.
 
 Pins lie on the die edge, on M4 and M6 on the west and east edges and on M5
 and M7 on the south edge, at least two tracks apart (0.096 um on M4 and
@@ -185,9 +233,27 @@ flop of each chain in functional mode, so leave it unconnected or ignore it
 there. The protocols of every group are in *Node prefetch engine interface*,
 section Ports.
 
+``axi_arid`` is the index of the tracker entry that holds the read, and
+every entry can hold a read at once. Your L2 port must accept as many
+outstanding reads as the block has entries:
+
+============================= ================= ========================== =================== ======================
+Block                         ``TRACKER_DEPTH`` ``TRACKER_ENGINE_ENTRIES`` Entries and AXI IDs L2 round trip held
+============================= ================= ========================== =================== ======================
+850 MHz block and derivative  24                16                         40, IDs 0 to 39     48 cycles of 1.176 ns,
+                                                                                               56.4 ns
+Grade                         27                {{GRADE_ENGINE}}           {{GRADE_ENTRIES}},  54 cycles of 1.052 ns,
+                                                                           IDs 0 to            56.8 ns
+                                                                           {{GRADE_LAST_ID}}
+============================= ================= ========================== =================== ======================
+
+The engine holds the sustained rate while L2 has each read's last beat
+ready within ``2 x TRACKER_DEPTH`` core cycles of its AR handshake. The
+cycles in which the engine holds ``axi_rready`` low are not counted.
+
 The pin map gives every port on its own line. ``make views`` writes one for
 each block (``npe_pins.csv``, and ``npe_pins.rst`` grouped by port), which
-``views/pre_eco/`` and ``views/post_eco/`` keep, with these columns:
+``views/850/``, ``views/950/`` and ``views/tall/`` keep, with these columns:
 
 =============== ===============================================================
 Column          Contents
