@@ -284,76 +284,84 @@ FF     0.77 V  0 C
 ====== ======= ===========
 
 Every corner is timed in both modes, with the slew and capacitance limits.
-The typical corner also gives the power, the static drop and the clock slew
-at the registers.
+The typical corner also gives the static drop and the clock slew at the
+registers. The standard-cell power, under sustained load and idle, is
+measured at SS and at FF.
 
 The grid has rails on M1 and M2, straps on M5 and M6, and straps on M8
 (east to west) and M9 (north to south) over the whole core, 5 um apart for
-each net. The supply pins of the block are its M9 straps, 1.5 um wide and
-168.5 um long, 54 of ``VDD`` and 53 of ``VSS`` (r07).
+each net. The supply pins of the 850 MHz block and the grade are their M9
+straps, 1.5 um wide and 168.5 um long, 54 of ``VDD`` and 53 of ``VSS``
+(r07).
 
 The grid assumes that the bump array of the cluster feeds the block from
 above, on a 50 um grid with 16 um pads. The ``VSS`` bumps lie at the origin
 of the block and every 50 um from it, and the ``VDD`` bumps are offset by
 half a pitch, at (25, 25) um and every 50 um from there. Pads that the die
 edge cuts count as well. The static analysis feeds each rail at points 2 um
-apart along every M9 strap of that net under a pad. In r07 that gave 24
-bumps and 464 feed points for ``VDD`` and 24 bumps and 480 feed points for
-``VSS``. You must therefore place the block with its origin on a ``VSS``
-bump and in its own orientation. Elsewhere the drop below does not hold and
-must be computed again.
+apart along every M9 strap of that net under a pad. In release 1.0's outline
+that gives 24 bumps and 464 feed points for ``VDD`` and 24 bumps and 480
+feed points for ``VSS`` (r07). You must therefore place the block with its
+origin on a ``VSS`` bump and in its own orientation. Elsewhere the drops
+below do not hold and must be computed again.
 
 The specification gives 6 mW for each ``fakeram_256x128`` and 3 mW for each
-other macro. The static analysis adds these to each macro's own Liberty
-power on the workload run at the typical corner, where the block draws
-126.3 mW, 111.6 mW of it in the macros (r12, an estimate). The standard
-cells draw 13.41 mW under sustained load and 1.72 mW idle with the clocks
-running (r12, project check ``idle_power``).
+other macro at 850 MHz, and the grade scales them to its core clock
+(section 950 MHz core grade). The static analysis adds these to each
+macro's own Liberty power on the workload run at the typical corner. The
+standard-cell power comes from the project check ``idle_power`` on the
+bench's workload at each block's own period, idle with the clocks running
+and no descriptors. Idle must stay at most 15% of sustained at each corner.
 
+================ ======================== ======================== ========================= =====================
+Block (run)      Cells, SS: sustained,    Cells, FF: sustained,    Block at TT, of it        Static drop VDD / VSS
+                 idle (share)             idle (share)             macros
+================ ======================== ======================== ========================= =====================
+850 MHz (r29)    {{850_SUSTAINED_SS}},    {{850_SUSTAINED_FF}},    {{850_BLOCK_POWER_TT}},   {{850_DROP_VDD}} /
+                 {{850_IDLE_SS}}          {{850_IDLE_FF}}          {{850_MACRO_POWER_TT}}    {{850_DROP_VSS}}
+                 ({{850_IDLE_SS_PCT}})    ({{850_IDLE_FF_PCT}})
+Grade (r31)      {{950_SUSTAINED_SS}},    {{950_SUSTAINED_FF}},    {{950_BLOCK_POWER_TT}},   {{950_DROP_VDD}} /
+                 {{950_IDLE_SS}}          {{950_IDLE_FF}}          {{950_MACRO_POWER_TT}}    {{950_DROP_VSS}}
+                 ({{950_IDLE_SS_PCT}})    ({{950_IDLE_FF_PCT}})
+Derivative (r30) {{TALL_SUSTAINED_SS}},   {{TALL_SUSTAINED_FF}},   {{TALL_BLOCK_POWER_TT}},  {{TALL_DROP_VDD}} /
+                 {{TALL_IDLE_SS}}         {{TALL_IDLE_FF}}         {{TALL_MACRO_POWER_TT}}   {{TALL_DROP_VSS}}
+                 ({{TALL_IDLE_SS_PCT}})   ({{TALL_IDLE_FF_PCT}})
+================ ======================== ======================== ========================= =====================
+
+The block power and the drops are estimates, because the SRAM power is.
 The sign-off computes the drop at the typical supply of 0.7 V. The
 specification allows 2% on each rail (14 mV) from the bumps to the cells.
 Drops add across the hierarchy, so the drop inside the block leaves the
-rest of that 2% to the levels above it, between the bumps and the M9 straps.
-
-====== ================ ======================================== =============
-Rail   Drop (r12)       Worst place                              Left above
-====== ================ ======================================== =============
-VDD    5.57 mV, 0.80%   ``u_intake.u_queue_low``, (25.5, 136.3)  8.4 mV, 1.20%
-VSS    10.7 mV, 1.53%   ``u_intake.u_queue_high``, (25.5, 125.9) 3.3 mV, 0.47%
-====== ================ ======================================== =============
-
-Both worst places are the descriptor queue macros, which lie midway between
-``VSS`` bumps and reach the grid through the M8 straps alone. Both drops are
-estimates, because the SRAM power is. ``VSS`` leaves the smaller share.
-Against the 0.63 V of the slow corner the same drops are 0.89% and 1.70%.
+rest of that 2% to the levels above it, between the bumps and the M9
+straps.
 
 Layers
 ------
 
-Signals use M1 to M7, and the router used M2 to M7 (r12). M8 and M9 carry
-only the supply straps, which cover the whole core with 1.1 um (M8) and
-1.0 um (M9) between neighbouring straps. No layer is therefore free over
-the block. Route the signals of the cluster around the outline, and over the
-block connect only the bumps to the M9 straps.
+Signals are routed on M1 to M7. M8 and M9 carry only the supply straps,
+which cover the whole core with 1.1 um (M8) and 1.0 um (M9) between
+neighbouring straps. No layer is therefore free over the block. Route the
+signals of the cluster around the outline, and over the block connect only
+the bumps to the M9 straps.
 
 Scan
 ----
 
-The block holds eight scan chains of 2,325 flops each, which take every one
-of its 18,600 flops (r12). Chain *n* runs from ``scan_in[n]`` to
-``scan_out[n]``. Chains 0, 1 and 7 pass once from ``fab_clk`` flops to
-``core_clk`` flops, through the lockup latches ``scan_lockup_0``,
-``scan_lockup_1`` and ``scan_lockup_7``. Chains 2 to 6 hold ``core_clk``
-flops only. Every chain ends on a ``core_clk`` flop, because ``scan_out`` is
-timed on ``core_clk``.
+Each block holds eight scan chains of its functional flops, balanced within
+one flop. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. A chain
+that holds flops of both clocks passes once from ``fab_clk`` flops to
+``core_clk`` flops, through the lockup latch ``scan_lockup_<n>``. Every
+chain ends on a ``core_clk`` flop, because ``scan_out`` is timed on
+``core_clk``. The spare flops are not in any chain (section Spare cells).
+The layout stage writes the order of the flops in each chain, and the
+lockup latches, beside the layout.
 
 To shift, you hold ``test_mode`` and ``scan_en`` high and drive both clock
 pins in phase from one 10 ns tester clock. The scan flops have an inverting
-output only, and each chain has an odd length, so every chain inverts its
-data. The project check ``scan_chains`` shifted every chain with both reset
-pins held high, with the clocks in phase and with either clock 2 ns ahead,
-and every bit arrived (r12). The layout stage writes the order of the flops
-in each chain beside the layout.
+output only, so a chain with an odd number of flops inverts its data. The
+project check ``scan_chains`` shifts every chain with both reset pins held
+high, with the clocks in phase and with either clock 2 ns ahead, and every
+bit must arrive.
 
 To capture, you bring ``scan_en`` low with ``test_mode`` still high and pulse
 one clock at a time, ``core_clk`` alone or ``fab_clk`` alone, never both on
@@ -367,12 +375,44 @@ clock stays timed. A pattern that pulses both clocks together with
 ``scan_en`` low can capture a wrong value in those flops, because their
 ``D`` inputs are not padded for it.
 
+Spare cells
+-----------
+
+Every block places spare groups during placement, on a square grid over the
+standard-cell area whose pitch of about 20 um the flow derives from the
+free area. Every standard cell lies within the pitch of a group, and the
+spares take at most 2.5% of the instances. A group holds three ``INVx2``,
+two ``BUFx2``, two ``NAND2x1`` and two ``NOR2x1``, one each of ``AND2x2``,
+``OR2x2``, ``XOR2x1``, ``XNOR2x1``, ``AOI22x1``, ``OAI22x1`` and ``FAx1``
+(LVT), two scan flops ``SDFHx1`` (RVT) with a ``BUFx4`` for their clock,
+and a ``TIELOx1`` and a ``TIEHIx1``. A spare is named
+``spare_g<group>_<type>_<k>``. Every input is tied low by the group's own
+``TIELOx1``, the ``TIEHIx1`` drives a net with no load, and every output is
+open. The spares carry ``dont_touch``, so no repair stage uses them.
+
+The spare flops are clocked from ``core_clk`` through held-off clock gates.
+One ``ICGx4`` gate (``spare_clk_<n>``) serves the groups in a square of
+three pitches and drives the ``BUFx4`` of each, which clocks that group's
+two flops. The gate's enable is tied low by a tie cell of its own, with a
+``TIEHIx1`` beside it, so the spare flops take no clock in any mode. They
+stay out of the scan chains, because in the functional mode a flop with no
+clock would leave its scan input and the next flop's unconstrained.
+
+A later change in metal alone takes these steps:
+
+1. Clear ``dont_touch`` on the spares that it uses.
+2. Take their inputs off the tie net and connect them.
+3. For a spare flop, tie the enable of its clock gate high to the gate's
+   ``TIEHIx1``. Note that this clocks every spare flop behind that gate.
+4. Route the changed nets alone with every other net held, so that no clock
+   trunk or neighbour moves.
+
+A flop used by a change is not scanned.
+
 Views
 -----
 
-``make views`` builds the hand-off views of the pre-ECO block, the
-post-ECO block, the block after the metal-only change, the 950 MHz core
-grade and the derivative in the tall outline:
+``make views`` builds the hand-off views of the three blocks:
 
 ================== ============================================================
 View               Contents
@@ -393,112 +433,43 @@ functional mode. Their setup and hold arcs carry the block's derates and
 their clock-to-output arcs do not, so apply your own 5% derate of cell
 delays. The budgets count from the clock arrival at one reference register
 inside the block, and ``npe_clocks.csv`` gives that arrival for every mode
-and corner. The views are timed with the flow's extraction, with the kit's
-rules for the pre-ECO block and the late rules for the later blocks and the
-grade. The grade's views are written under its own functional constraints,
-with ``core_clk`` at 1.052 ns. Each SDC reads without any outside file.
+and corner. Each block's clock tree is its own, so its reference registers
+and their arrivals differ from those of the other blocks. The views are
+timed with the flow's extraction and the late rules. The grade's views are
+written under its own functional constraints, with ``core_clk`` at
+1.052 ns. Each SDC reads without any outside file.
 
 The small views (LEF, Liberty, SDC, clock reference and pin map) are
-committed in ``views/pre_eco/``, ``views/post_eco/``, ``views/metal/``,
-``views/950/`` and ``views/tall/``,
-and the rebuilt check of each sign-off holds them equal to a fresh build. The GDS, netlist and SPEF are built by ``make views``.
+committed in ``views/850/``, ``views/950/`` and ``views/tall/``, and the
+rebuilt check of each sign-off holds them equal to a fresh build. The GDS,
+netlist and SPEF are built by ``make views``. The LEF abstract and pin map
+of the 850 MHz block and the grade must equal release 1.0's byte for byte,
+which ``views/pre_eco/`` keeps. Its other views belong to the block of
+release 1.1 and are not for integration.
+
 ``make views-check`` places each Liberty abstract alone in a top, applies
 the same budgets and compares the worst setup and hold of each port group
 with the flat block (full netlist and SPEF) at the same corner. The
-tolerance is 3 ps, which covers the interpolation of the views' tables. It
-fails on the fast corner's view checked at SS, which is off by 11 ps or
-more (``make views-cases``). ``views/README.rst`` gives the details.
+tolerance is 3 ps, which covers the interpolation of the views' tables. The
+check fails on the fast corner's view checked at SS (``make views-cases``).
+*Hand-off views* gives the details.
 
-============= ============= ============= ==================== ==================
-Block, corner Worst setup,  Worst hold,   Largest difference   Layout or commit
-              view (ps)     view (ps)     to flat timing (ps)
-============= ============= ============= ==================== ==================
-pre-ECO SS    +94.6         +72.7         0.6                  r12
-pre-ECO TT    +198.8        +44.6         0.5                  r12
-pre-ECO FF    +255.7        +24.6         0.3                  r12
-post-ECO SS   +92.9         +72.9         0.6                  a2fb470
-post-ECO TT   +198.6        +45.3         0.5                  a2fb470
-post-ECO FF   +255.1        +24.4         0.3                  a2fb470
-metal SS      +92.9         +72.9         0.6                  a2fb470
-metal TT      +198.6        +45.3         0.5                  a2fb470
-metal FF      +255.1        +24.4         0.3                  a2fb470
-950 SS        +62.2         +41.2         0.6                  r23
-950 TT        +177.7        +24.6         0.4                  r23
-950 FF        +243.8        +14.2         0.3                  r23
-============= ============= ============= ==================== ==================
+================ ======================= ====================== =======================
+Block (run)      Worst setup, view, SS   Worst hold, view, FF   Largest difference to
+                                                                flat timing, any corner
+================ ======================= ====================== =======================
+850 MHz (r29)    {{850_VIEW_SETUP_SS}}   {{850_VIEW_HOLD_FF}}   {{850_VIEW_DIFF}}
+Grade (r31)      {{950_VIEW_SETUP_SS}}   {{950_VIEW_HOLD_FF}}   {{950_VIEW_DIFF}}
+Derivative (r30) {{TALL_VIEW_SETUP_SS}}  {{TALL_VIEW_HOLD_FF}}  {{TALL_VIEW_DIFF}}
+================ ======================= ====================== =======================
 
-Late kit update
----------------
-
-After sign-off the kit bans every buffer and inverter of fractional drive
-(the xp sizes) and every AOI or OAI gate with more than four inputs, and it
-raises wire capacitance on M1 to M4 by 10%. The block takes the update as
-an ECO on its signed-off database. The ECO keeps the outline, the pins and
-the macro placement, so your floorplan and the pin map stay as they are,
-but you must take the post-ECO netlist, GDS and timing views.
-
-The ECO replaced the 5,926 banned instances of the signed-off layout (run
-r12) at their places and changed no other cell. Its sign-off with the late
-extraction rules passed (run r13). The table gives both blocks; slack is
-the sign-off's.
-
-================================================ ============== ==============
-Measured                                         Pre-ECO (r12)  Post-ECO (r13)
-================================================ ============== ==============
-Instances of banned cells                        5,926          0
-Instances changed beyond the replaced cells      --             0 (0.00%,
-                                                                limit 5%)
-Die outline, pins, pin order, macro placement    --             unchanged
-Setup, func SS                                   +93.0 ps       +75.8 ps
-Hold, func FF                                    +12.4 ps       +12.5 ps
-Static drop VDD / VSS                            0.80% / 1.53%  0.80% / 1.53%
-Sign-off verdict                                 SIGNOFF PASS   SIGNOFF PASS
-================================================ ============== ==============
-
-The pre-ECO figures use the kit's extraction rules and the post-ECO figures
-the late rules. The views of both blocks are in ``views/``; take the
-post-ECO ones. Release 1.1's block drops in where release 1.0's was: its
-LEF abstracts and pin maps are those of release 1.0, and its Liberty views
-differ only in their timing.
-
-Spare cells and the metal-only change
--------------------------------------
-
-Take the block after the metal-only change of release 1.2 (``views/metal/``,
-signed off in runs r17 and r19). It is the post-ECO block with one
-functional change made in metal alone, and its LEF abstract and pin map
-are those of release 1.0, so it drops in where the post-ECO block was.
-
-The change concerns configuration packets. A configuration whose window
-runs past the end of the 512 KB shared memory,
-``window_base + ((window_blocks_m1 + 1) << block_size) > 512`` in 1 KB
-units, is malformed: it is answered ``MALFORMED`` with its tag, and the
-configuration in force stays. The base and the post-ECO block accept such
-a window and wrap the beat address. The changed block registers the check,
-so it answers a packet whose type has bit 1 set, a configuration among
-them, one cycle later than the base block. Descriptors pass as before.
-
-The kit update's ECO placed 67 spare groups in free sites on a grid of
-20.05 um over the standard-cell area, so that every standard cell lies
-within 19.0 um of a group. A group holds three ``INVx2``, two ``BUFx2``, two
-``NAND2x1`` and two ``NOR2x1``, one each of ``AND2x2``, ``OR2x2``,
-``XOR2x1``, ``XNOR2x1``, ``AOI22x1``, ``OAI22x1`` and ``FAx1`` (LVT), two
-scan flops ``SDFHx1`` (RVT) with a ``BUFx4`` for their clock, and a
-``TIELOx1`` and a ``TIEHIx1``. Every input is tied low by the group's own
-``TIELOx1`` and every output is open. The spares carry ``dont_touch``. The
-flops are clocked from the nearest core_clk leaf net that no clock gate
-controls, through a clock gate of their own (``spare_clk_<n>``) whose enable
-is tied low, so they get no clock until a change ties it high to the
-``TIEHIx1`` beside it. They stay out of the scan chains. A spare is named
-``spare_g<group>_<type>_<k>``. The spares take 2.2% of the post-ECO cells.
-
-A later change in metal can follow ``make metal``: clear ``dont_touch`` on
-the spares it uses, take their inputs off the tie net, connect them, tie on
-the clock gate of any spare flop it uses, and route the changed nets alone
-with every other net held, so that no clock trunk or neighbour moves. The
-window check used spares near intake on the west edge, so the groups there
-have fewer left; ``build/metal/change/change.rpt`` lists what it took. A
-flop used by a change is not scanned.
+Releases 1.0 to 1.3 handed over other blocks for the 850 MHz parts: the
+block before the late kit update, the same block after the update's ECO
+(``views/post_eco/``) and after a metal-only change on its spares
+(``views/metal/``). None of them is built now, and their views have left
+the tree. Their scripts are still in the tree, but they build these blocks only
+from a checkout of commit 426c83a.
+Release 1.3 is commit 0927209.
 
 950 MHz core grade
 ------------------
