@@ -138,11 +138,11 @@ its clock after the pin falls and ends three cycles after it rises. Both
 clocks must run while either reset is asserted.
 
 Each pin must stay low for at least 8 cycles of ``core_clk`` (9.408 ns at
-1.176 ns, 8.416 ns in the 950 MHz grade).
-That length comes from the reset handshake of the two clock-crossing FIFOs.
-Each domain's reset crosses into the other domain through a two-flop
-synchronizer, which takes at most 3 cycles of that clock, and the other
-side's reset request crosses back in at most 3 cycles of this clock. Both
+1.176 ns, 8.416 ns in the 950 MHz grade). That length comes from the reset
+handshake of the two clock-crossing FIFOs. Each domain's reset crosses into
+the other domain through a two-flop synchronizer, which takes at most 3
+cycles of that clock, and the other side's reset request crosses back in at
+most 3 cycles of this clock. Both
 sides must see each other's request while the pin is still low, so that
 every pointer is cleared while the opposite side is frozen. That takes
 3 x 1.0 ns + 3 x 1.176 ns = 6.5 ns, plus one cycle of each clock for
@@ -187,8 +187,8 @@ Ports
 -----
 
 Every input is registered next to its pin and every output comes from a
-register. Each port has a buffer beside its pin. The table gives the pins of
-the 850 MHz block and the grade:
+register. Each port has a buffer at the pin. The table gives the pins of the
+850 MHz block and the grade:
 
 ============== ==== ====== ========================= ====== =========== ====
 Group          Pins Clock  Place (r07)               Layers Budget in,  Load
@@ -233,9 +233,9 @@ flop of each chain in functional mode, so leave it unconnected or ignore it
 there. The protocols of every group are in *Node prefetch engine interface*,
 section Ports.
 
-``axi_arid`` is the index of the tracker entry that holds the read, and
-every entry can hold a read at once. Your L2 port must accept as many
-outstanding reads as the block has entries:
+``axi_arid`` is the index of the tracker entry that holds the read, and all
+entries can hold reads at the same time. Your L2 port must therefore accept
+as many outstanding reads as the block has entries:
 
 ============================= ================= ========================== =================== ======================
 Block                         ``TRACKER_DEPTH`` ``TRACKER_ENGINE_ENTRIES`` Entries and AXI IDs L2 round trip held
@@ -386,9 +386,10 @@ two ``BUFx2``, two ``NAND2x1`` and two ``NOR2x1``, one each of ``AND2x2``,
 ``OR2x2``, ``XOR2x1``, ``XNOR2x1``, ``AOI22x1``, ``OAI22x1`` and ``FAx1``
 (LVT), two scan flops ``SDFHx1`` (RVT) with a ``BUFx4`` for their clock,
 and a ``TIELOx1`` and a ``TIEHIx1``. A spare is named
-``spare_g<group>_<type>_<k>``. Every input is tied low by the group's own
-``TIELOx1``, the ``TIEHIx1`` drives a net with no load, and every output is
-open. The spares carry ``dont_touch``, so no repair stage uses them.
+``spare_g<group>_<type>_<k>``. Every input of a spare is tied low by the
+group's ``TIELOx1``, the ``TIEHIx1`` drives a net with no load, and every
+output is open. The spares carry ``dont_touch``, so no repair stage uses
+them.
 
 The spare flops are clocked from ``core_clk`` through held-off clock gates.
 One ``ICGx4`` gate (``spare_clk_<n>``) serves the groups in a square of
@@ -442,9 +443,11 @@ written under its own functional constraints, with ``core_clk`` at
 The small views (LEF, Liberty, SDC, clock reference and pin map) are
 committed in ``views/850/``, ``views/950/`` and ``views/tall/``, and the
 rebuilt check of each sign-off holds them equal to a fresh build. The GDS,
-netlist and SPEF are built by ``make views``. The LEF abstract and pin map
-of the 850 MHz block and the grade must equal release 1.0's byte for byte,
-which ``views/pre_eco/`` keeps. Its other views belong to the block of
+netlist and SPEF are built by ``make views``. The LEF abstract of the
+850 MHz block and the grade must equal release 1.0's byte for byte, and
+their pin maps must give every port release 1.0's place, layer, clock and
+budgets. Release 1.0's abstract and pin map stay in ``views/pre_eco/`` for
+that check. The timing views in that folder are those of the block of
 release 1.1 and are not for integration.
 
 ``make views-check`` places each Liberty abstract alone in a top, applies
@@ -464,88 +467,36 @@ Derivative (r30) {{TALL_VIEW_SETUP_SS}}  {{TALL_VIEW_HOLD_FF}}  {{TALL_VIEW_DIFF
 ================ ======================= ====================== =======================
 
 Releases 1.0 to 1.3 handed over other blocks for the 850 MHz parts: the
-block before the late kit update, the same block after the update's ECO
-(``views/post_eco/``) and after a metal-only change on its spares
+block before the late kit update, that block after the update's ECO
+(``views/post_eco/``) and the same after a metal-only change on its spares
 (``views/metal/``). None of them is built now, and their views have left
-the tree. Their scripts are still in the tree, but they build these blocks only
-from a checkout of commit 426c83a.
-Release 1.3 is commit 0927209.
+the tree. Their scripts are still in the tree and build those blocks at
+commit 426c83a. Release 1.3 is commit 0927209.
 
 950 MHz core grade
 ------------------
 
-Each part of the cluster takes the block that matches its core clock:
+The cluster's 950 MHz parts take the grade (level ``npe_950``,
+``views/950/``), with ``core_clk`` at 1.052 ns (950.6 MHz) and ``fab_clk``
+unchanged at 1.000 ns. Its functional constraints are
+``constraints/npe_950_func.sdc``. It has the function of the 850 MHz block
+and release 1.0's outline, pins, pin order and LEF abstract, so the two are
+interchangeable in your floorplan. ``fab_clk``, the shift mode, the
+uncertainties and every port budget of sections Clocks and modes and Ports
+hold for it. The budgets are wire delays across the cluster, so they do not
+shrink with the period.
 
-======= ============ ======================================== ================
-Part    ``core_clk`` Block                                    Views
-======= ============ ======================================== ================
-850 MHz 1.176 ns     block after the metal-only change of 1.2 ``views/metal/``
-950 MHz 1.052 ns     950 MHz core grade                       ``views/950/``
-======= ============ ======================================== ================
+The L2 round trip does not shorten with the core clock, so the grade's
+tracker is deeper (section Ports) and holds the rate for the same round
+trip in time. At one node every two core cycles and two 32-byte beats a
+node, the AXI read data bus is busy in 95% of the fabric cycles, against
+85% at 850 MHz, so your L2 must return a beat in almost every cycle.
 
-Both blocks have the top module ``npe``, the function of release 1.2 with
-its window check, and release 1.0's outline, pins, pin order and LEF
-abstract, so either drops in where release 1.0's block was and your
-floorplan stays as it is. ``fab_clk``, the shift mode, the uncertainties
-and every port budget of sections Clocks and modes and Ports hold for both.
-The budgets are wire delays across the cluster, so they do not shrink with
-the period.
-
-The grade is a layout of its own and not a change of the 850 MHz block. It
-is synthesized, placed and routed from the RTL on the kit as the late
-update left it, so it holds no banned cell and had no ECO. Its netlist,
-GDS, SPEF and timing views are therefore different, and you must take all
-of them from ``views/950/`` and the grade's build. Its clock tree is its
-own as well, so the reference registers of the budgets and their clock
-arrivals in ``npe_clocks.csv`` differ from those of ``views/metal/``.
-
-The L2 round trip does not shorten with the core clock. The tracker depth
-of the grade is 27 in place of 24, so it holds the sustained rate for
-round trips of up to 56.8 ns, where the 850 MHz block holds it for up to
-56.4 ns. At one node every two core cycles and two 32-byte beats a node,
-the AXI read data bus is busy in 95% of the fabric cycles, against 85% at
-850 MHz, so your L2 must return a beat in almost every cycle.
-
-The two blocks differ in these figures:
-
-=========================== ========================== ========================
-Measured                    850 MHz (``views/metal/``) 950 MHz (``views/950/``)
-=========================== ========================== ========================
-``core_clk`` period         1.176 ns                   1.052 ns
-LEF abstract and pin map    release 1.0's (r19)        release 1.0's (r23)
-Setup func SS, sign-off     +55.6 ps (r19)             +64.8 ps (r24)
-Hold func FF, sign-off      +10.5 ps (r19)             +11.7 ps (r24)
-``core_clk`` arrival, SS    322.4 ps (views of r19's   311.3 ps (views of r23)
-                            layout)
-Standard cells              67,771 (r19)               65,630 (r24)
-SLVT share of the cells     2.4% (r19)                 1.1% (r24)
-Starting utilization        52.0% (r19)                52.5% (r24)
-Cell power, sustained (TT)  13.68 mW (r19)             15.80 mW (r24)
-Cell power, idle (TT)       1.78 mW, 13.0% (r19)       1.83 mW, 11.6% (r24)
-Macro power, 256x128, other 6 mW, 3 mW                 6.71 mW, 3.36 mW
-Static drop VDD / VSS       0.80% / 1.53% (r19)        0.89% / 1.71% (r24)
-Spare groups                67 groups, 2.17% of the    74 groups, 2.44% of the
-                            cells, flops out of the    cells, flops out of the
-                            scan chains (r19)          scan chains (r24)
-=========================== ========================== ========================
-
-The ``core_clk`` arrival is the mean clock arrival at the registers, from
-which the port budgets count (section Clocks and modes). The cell power is that
-of the standard cells, measured by the project check ``idle_power`` on the
-bench's workload at each block's own period.
-
-Dynamic power grows with the clock, so budget the cluster's power and the
-static drop with the grade's figures in its 950 MHz parts. The macro power
-of the static drop is scaled to the core clock.
-
-The grade places its spare groups during placement, with the content, grid
-rule, ties and ``dont_touch`` of release 1.2's groups. As in the 850 MHz
-block, its spare flops sit behind held-off clock gates and stay out of the
-scan chains: in the functional mode such a flop has no clock, so a chain
-through it would leave its scan input and the next flop's unconstrained.
-The eight chains hold the functional flops alone, balanced within one flop.
-A later change in metal follows the steps of section Spare cells and the
-metal-only change.
+Dynamic power grows with the clock. The static analysis of the grade takes
+6.71 mW for each ``fakeram_256x128`` and 3.36 mW for every other macro,
+the specification's figures scaled to the core clock. Budget the power and
+the static drop of the cluster's 950 MHz parts with the grade's figures in
+section Power.
 
 Derivative in the tall outline
 ------------------------------
@@ -553,40 +504,26 @@ Derivative in the tall outline
 The clusters of the next die give the engine a slot turned a quarter from
 today's, 172.80 um wide and 270.81 um tall, with the SM crossbar and the
 shared memory to the south and the L2 slice to the north. Those clusters
-take the derivative of release 1.4 (level ``npe_tall``, ``views/tall/``),
-and the clusters of today's die keep the blocks of section 950 MHz core
-grade.
+take the derivative (level ``npe_tall``, ``views/tall/``), and the clusters
+of today's die keep the 850 MHz block and the grade.
 
-The derivative has the top module ``npe`` and the function of the block
-after the metal-only change, window check included. Its ports, clocks,
-modes, uncertainties and port budgets are those of that block at 850 MHz,
-with ``core_clk`` at 1.176 ns, so sections Clocks and modes, Resets and
-Ports hold for it except for the places of the pins. The budgets are wire
-delays in the cluster's floorplan, which in the new slot too keeps the
-crossbar far, the shared memory adjacent and L2 across the cluster.
-
-Like the 950 MHz grade, the derivative is a layout of its own and not a
-change of the 850 MHz block. It is synthesized, placed and routed from the
-RTL on the kit as the late update left it, so it holds no banned cell and
-had no ECO. Take its netlist, GDS, SPEF and timing views from
-``views/tall/`` and the derivative's build.
+The derivative has the function, ports, clocks, modes, uncertainties, port
+budgets and tracker sizing of the 850 MHz block, with ``core_clk`` at
+1.176 ns, so sections Clocks and modes, Resets and Ports hold for it except
+for the places of the pins. The budgets are wire delays in the cluster's
+floorplan, which in the new slot too keeps the crossbar far, the shared
+memory adjacent and L2 across the cluster.
 
 =========================== ================================ ================================
-Item                        850 MHz block (``views/metal/``) Derivative (``views/tall/``)
+Item                        850 MHz block (``views/850/``)   Derivative (``views/tall/``)
 =========================== ================================ ================================
 Die                         270.81 x 172.80 um               172.80 x 270.81 um
-Core                        266.49 x 168.48 um, sized from   168.48 x 266.49 um, fixed by the
-                            the netlist at 52% in release    slot
-                            1.0
+Core                        266.49 x 168.48 um, fixed at     168.48 x 266.49 um, fixed by the
+                            RTL freeze                       slot
 Crossbar and shared memory  west edge                        south edge
 AXI                         east edge                        north edge
 Clocks, resets, test, scan  south edge                       east edge
 LEF abstract and pin map    release 1.0's                    its own
-Kit                         installed, then the late update  updated, from synthesis on
-                            by ECO
-``TRACKER_ENGINE_ENTRIES``  12                               13
-Tracker entries, AXI IDs    36, IDs 0 to 35                  37, IDs 0 to 36
-Spare groups                placed by the kit update's ECO   placed during placement
 =========================== ================================ ================================
 
 Outline and pins
@@ -616,13 +553,14 @@ Interface                          Pins Edge  Span of the settings Placed       
 
 The span is the one that the derivative's settings give the interface, and
 the floorplan check holds every pin inside it. The placed range comes from
-the pin map in ``views/tall/``, which was built from the layout whose final
-DEF has the digest ``206cc67f64bbde72`` (run r28). ``core_clk`` enters at
-y 160.72 on M4 and ``fab_clk`` at y 180.50 on M6. The shared-memory span ends at the east
-edge of the staging stack, so that the ``smem_`` pins lie under the drain
-registers in the stack's channels, and the crossbar's span starts just east
-of it, near the descriptor queue. The ``cpl_`` pins lie among the ``dsc_``
-pins. The south edge takes 443 pins, 3.4 a micron in the crossbar's span.
+the pin map in ``views/tall/``, that of the layout of run r30, whose final
+DEF has the digest {{TALL_DEF_DIGEST}}. ``core_clk`` enters at y 160.72 on
+M4 and ``fab_clk`` at y 180.50 on M6. The shared-memory span ends at the
+east edge of the staging stack, so that the ``smem_`` pins lie under the
+drain registers in the stack's channels, and the crossbar's span starts
+just east of it, near the descriptor queue. The ``cpl_`` pins lie among the
+``dsc_`` pins. The south edge takes 443 pins, 3.4 a micron in the crossbar's
+span.
 
 Pins on the south and north edges lie on M5 and M7, because M3 is blocked
 over the staging macros, which sit 2.16 um from the south edge. Pins on the
@@ -630,32 +568,18 @@ east edge lie on M4 and M6. Width and spacing follow section Ports. The pin
 map of ``views/tall/`` gives every port with its place, layer, clock and
 budgets, in the columns of section Ports.
 
-Sizing and the AXI port
-~~~~~~~~~~~~~~~~~~~~~~~
-
-``TRACKER_DEPTH`` stays 24, so the derivative holds the sustained rate for
-the same L2 round trips as the 850 MHz block, up to 48 core cycles
-(56.4 ns). ``TRACKER_ENGINE_ENTRIES`` is 13 in place of 12, chosen again
-over eight seeds of the workload (*Node prefetch engine specification*,
-section Derivative in the tall outline), and the tracker has 37 entries. ``axi_arid`` is the index of
-the tracker entry that holds the read, so the derivative issues AXI IDs 0
-to 36 and can have 37 reads outstanding at once, one more than the 850 MHz
-block. Your L2 port must accept all of them.
-
 Timing views
 ~~~~~~~~~~~~
 
 The Liberty views at SS, TT and FF are timed on the derivative's own layout
-with the late extraction rules, under the functional constraints of the 850
-MHz block (``constraints/npe_func.sdc``), and the SDC views hold that
-block's constraints of both modes. The clock tree is the derivative's own,
-so the reference registers of the budgets and their clock arrivals in
-``npe_clocks.csv`` differ from those of ``views/metal/``, and you balance
-the cluster's registers against the derivative's own arrivals. Section Views
-says how the views were made and checked. The derivative's LEF abstract is
-checked against its own layout only, because it is not release 1.0's.
-Every input pin drives a buffer beside it, so each pin's load in the view is
-one buffer's input.
+with the late extraction rules, under the functional constraints of the
+850 MHz block (``constraints/npe_func.sdc``), and the SDC views hold that
+block's constraints of both modes. The derivative's reference registers and
+their clock arrivals in ``npe_clocks.csv`` are its own, and you balance the
+cluster's registers against them. The derivative's LEF abstract is checked
+against its own layout only, because it is not release 1.0's. Every input
+pin drives a buffer beside it, so each pin's load in the view is one
+buffer's input.
 
 Power
 ~~~~~
@@ -667,30 +591,16 @@ the ``VSS`` bumps at the origin of the block and every 50 um from it, and
 the ``VDD`` bumps offset by half a pitch. Place the derivative with its
 origin on a ``VSS`` bump and in its own orientation. Its feed points for
 the static analysis are those of its own outline, in its own sign-off
-configuration, and the macro power is that of the 850 MHz block (6 mW for
-each ``fakeram_256x128`` and 3 mW for every other macro).
-
-The power figures of section Power and of section 950 MHz core grade
-belong to the blocks in today's slot. The derivative's standard-cell power
-under sustained load and idle, and its static drop on each rail, are
-measured on its own layout and stand in the README's table of section
-Targets and results, with the run that gave each figure. Take them from
-there to budget the power of the next die's clusters.
+configuration, and the macro power is that of the 850 MHz block. Budget the
+power of the next die's clusters with the derivative's figures in section
+Power.
 
 Scan, layers and spares
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative has eight scan chains of its own flops, balanced within one
-flop, and follows the shift and capture protocols of section Scan. The
-layout stage writes the order of its chains beside its layout. Section
-Layers holds for it as well, with signals on M1 to M7 and only the supply
-straps on M8 and M9 over the whole core.
-
-The derivative places its spare groups during placement, as the 950 MHz
-grade does, with the content, grid rule, ties and ``dont_touch`` of release
-1.2's groups. Its spare flops sit behind held-off clock gates and stay out
-of the scan chains. A later change in metal follows the steps of section
-Spare cells and the metal-only change.
+Sections Scan, Layers and Spare cells hold for the derivative, with its own
+chains, its own spare groups and only the supply straps on M8 and M9 over
+the whole core.
 
 Known limits
 ------------
@@ -700,15 +610,16 @@ Known limits
   power and the static drop are therefore estimates.
 * The GDS holds the macros as empty cells, because the kit has no layout for
   them. DRC and LVS take them as their LEF pins.
-* The DRC deck runs on 101 of the 504 windows of the die. It does not judge
-  66,322 markers in 15 rules that stock blocks break as well (r12).
-* The kit has no LVS deck. The sign-off traced the metal and vias of the
-  GDS to the pins of the cells and extracted no device.
-* The kit has no antenna rules, so no antenna check ran.
-* One set of RC rules serves every corner, so the slow and fast corners
-  differ only in their cells.
+* The DRC deck runs on a sample of the die's windows. It does not judge the
+  markers of the rules that stock blocks break as well.
+* The kit has no LVS deck. The sign-off traces the metal and vias of the
+  GDS to the pins of the cells and extracts no device.
+* The kit has no antenna rules, so no antenna check runs.
+* One set of RC rules, the late update's, serves every corner, so the slow
+  and fast corners differ only in their cells.
 * The power comes from a simulation without cell delays, so glitch power is
   left out.
+* The spare flops are not timed, because their clock gates are held off.
 * Only the shift mode of scan is timed. A capture cycle, with ``test_mode``
   high and ``scan_en`` low, is not a mode of the sign-off, and the shift
   mode times no hold into ``D`` pins from the other clock. Follow the
