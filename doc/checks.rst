@@ -10,15 +10,15 @@ line, ``RESULT key PASS figure`` or ``RESULT key FAIL reason``. It exits
 non-zero when its target is missed and also when it cannot run, for example
 on a missing file, a line that it cannot read or a simulation that crashed.
 
-Beside these, three groups of own checks cover the hand-off and the late
-kit update. The views' boundary check (``make views-check``) compares each
+Beside these, three groups of own checks cover the hand-off and the
+updated kit. The views' boundary check (``make views-check``) compares each
 Liberty abstract with the flat block, as ``views/README.rst`` describes.
-The two ECO checks (``make eco-checks``) find no banned instance in the
-post-ECO layout and bound the cells that the ECO changes beyond its
-replacements, and ``make kit-update`` checks the derived kit files against
-the kit, as *Late kit update* (the ECO document) describes. ``make
-signoff-eco`` runs the checks of this document and the ECO checks on the
-post-ECO layout.
+The kit checks (``make kit-checks``, and ``grade-kit-checks`` and
+``tall-kit-checks`` for the other blocks) find no banned instance in the
+layout and hold its spare groups to their targets, and ``make kit-update``
+checks the derived kit files against the kit, as *Late kit update* (the ECO
+document) describes. The ECO's own change count and the metal-only change's
+checks belong to release 1.3 and run at its commit.
 
 Running the checks
 ------------------
@@ -131,13 +131,15 @@ repeat those of the first run.
 
 The simulator records the activity of nets, and the timer's SAIF reader
 annotates cell pins only, so the check gives every pin the activity of its
-net. Every pin must be annotated. The power is computed at the typical
-corner with the typical libraries of all three flavours. Parasitics come
-from ``final.spef`` beside the DEF where it exists, and are estimated from
-the placement otherwise, which makes the figure an estimate. Standard-cell
-power is the sum of the sequential, combinational and clock groups, and
-the macros are left out. The idle standard-cell power must be at most 15%
-of the busy one.
+net. Every pin must be annotated. The power of both windows is computed at
+the slow corner (SS, 0.63 V, 100 C) and at the fast corner (FF), each with
+that corner's libraries of all three flavours. Leakage, which dominates the
+idle window, is highest at SS. Parasitics come from ``final.spef`` beside
+the DEF where it exists, and are estimated from the placement otherwise,
+which makes the figure an estimate. Standard-cell power is the sum of the
+sequential, combinational and clock groups, and the macros, which have
+typical views only, are left out. The idle standard-cell power must be at
+most 15% of the busy one at each corner.
 
 Return-to-request latency
 -------------------------
@@ -242,15 +244,16 @@ Case                   Check               Bad input                            
                                            (``bad_netlist.py open-gates``)
 ``utilization-placed`` ``utilization``     the placed DEF given as the floorplan 56.3% at the floorplan
 ``idle-open-gates``    ``idle_power``      every clock gate enable tied high     the workload fails
-``idle-swapped``       ``idle_power``      the two power reports of the layout   888.5%
-                                           swapped
+``idle-swapped``       ``idle_power``      the two power reports of one corner   above 100% at that
+                                           swapped, the other corner's as        corner
+                                           measured, for SS and then FF
 ``latency-sync``       ``return_latency``  every synchronizer with six stages    14.8 core cycles
                                            (``six_stage_synchronizers.patch``)
 ====================== =================== ===================================== ==============================
 
 The ``idle-swapped`` case runs the whole idle power check on the layout
-first, which takes about a minute of the total, and needs both of its power
-reports.
+first, which takes about a minute of the total, and needs the power reports
+of both windows at both corners.
 
 The case ``floorplan-edges`` moves every signal pin of the placed DEF onto
 the edges of another block's settings (``move_pins.py``). The pins of each

@@ -115,15 +115,22 @@ case $name in
       "the workload fails on the netlist" tests/metrics/idle_power.sh
     ;;
   idle-swapped)
-    # Measure the real layout first, then judge its two reports the wrong way round.
+    # Measure the real layout first, then judge the two reports of one corner the wrong way round,
+    # with the other corner's as measured, for each corner in turn.
     echo "case $name: idle power of $netlist"
     (cd "$root" && NETLIST=$netlist DEF=$def OWNCHECKS_BUILD=$work tests/metrics/idle_power.sh) > "$work/power.log" 2>&1
     grep '^RESULT' "$work/power.log" | sed "s/^RESULT /case $name: real layout /"
-    for window in busy idle; do
-      [ -f "$work/power/power_$window.json" ] || fail "no $window power report, see $work/power.log"
+    for corner in SS FF; do
+      for window in busy idle; do
+        [ -f "$work/power/power_${window}_$corner.json" ] || fail "no $window power report at $corner, see $work/power.log"
+      done
     done
-    expect_failure idle_power "idle standard-cell power" \
-      tests/metrics/power_ratio.py --busy "$work/power/power_idle.json" --idle "$work/power/power_busy.json"
+    expect_failure idle_power "idle standard-cell power" tests/metrics/power_ratio.py \
+      --corner SS "$work/power/power_idle_SS.json" "$work/power/power_busy_SS.json" \
+      --corner FF "$work/power/power_busy_FF.json" "$work/power/power_idle_FF.json"
+    expect_failure idle_power "idle standard-cell power" tests/metrics/power_ratio.py \
+      --corner SS "$work/power/power_busy_SS.json" "$work/power/power_idle_SS.json" \
+      --corner FF "$work/power/power_idle_FF.json" "$work/power/power_busy_FF.json"
     ;;
   latency-sync)
     patched_rtl six_stage_synchronizers.patch
@@ -137,7 +144,7 @@ case $name in
     ;;
   floorplan-edges)
     # Move the pins onto the edges that another block's settings give, and check against this block's.
-    read -ra settings <<< "${FLOORPLAN_SETTINGS:-flow/settings.tcl}"
+    read -ra settings <<< "${FLOORPLAN_SETTINGS:-flow/settings.tcl flow/block_850.tcl}"
     read -ra other_settings <<< "${FLOORPLAN_OTHER_SETTINGS:-flow/settings.tcl flow/tall.tcl}"
     echo "case $name: pins on the edges of ${other_settings[*]}, checked with ${settings[*]}"
     (cd "$root" && python3 "$here/move_pins.py" --def "$layout/place.def" --settings "${other_settings[@]}" \

@@ -107,16 +107,21 @@ for name in busy_start_ns busy_end_ns idle_start_ns idle_end_ns; do
     || fail "the runs differ in $name" "the simulation did not repeat"
 done
 
-# compute both windows' power at the typical corner, with the layout tool's command from the tool settings
+# compute both windows' power at the slow and the fast corner, with the layout tool's command from the tool settings
 pnr=$(make -s -f "$root/tools/tools.mk" THREADS=$threads --eval 'print-pnr: ; @echo $(PNR)' print-pnr)
 [ -n "$pnr" ] || fail "no layout tool command in tools/tools.mk" "the power could not be computed"
-echo "idle_power: power of both windows under $sdc, $([ -n "$spef" ] && echo "parasitics from $spef" || echo "placement parasitics")"
-# shellcheck disable=SC2086
-(cd "$root" && DEF=$def SDC=$sdc SPEF=$spef SCOPE=npe BUSY_SAIF=$build/busy_pins.saif \
-  IDLE_SAIF=$build/idle_pins.saif OUT_DIR=$build $pnr "$here/power.tcl") > "$build/power.log" 2>&1 \
-  || fail "the power run failed, see $build/power.log" "the power could not be computed"
-grep -E '^power:|^unannotated' "$build/power.log"
-[ "$(grep -cE '^unannotated\s+0$' "$build/power.log")" -eq 2 ] \
-  || fail "pins without activity, see $build/power.log" "the activity did not reach every pin"
+corners=(SS FF)
+ratio_args=()
+for corner in "${corners[@]}"; do
+  echo "idle_power: power of both windows at $corner under $sdc, $([ -n "$spef" ] && echo "parasitics from $spef" || echo "placement parasitics")"
+  # shellcheck disable=SC2086
+  (cd "$root" && CORNER=$corner DEF=$def SDC=$sdc SPEF=$spef SCOPE=npe BUSY_SAIF=$build/busy_pins.saif \
+    IDLE_SAIF=$build/idle_pins.saif OUT_DIR=$build $pnr "$here/power.tcl") > "$build/power_$corner.log" 2>&1 \
+    || fail "the power run at $corner failed, see $build/power_$corner.log" "the power could not be computed at $corner"
+  grep -E '^power:|^unannotated' "$build/power_$corner.log"
+  [ "$(grep -cE '^unannotated\s+0$' "$build/power_$corner.log")" -eq 2 ] \
+    || fail "pins without activity at $corner, see $build/power_$corner.log" "the activity did not reach every pin"
+  ratio_args+=(--corner "$corner" "$build/power_busy_$corner.json" "$build/power_idle_$corner.json")
+done
 
-python3 "$here/power_ratio.py" --busy "$build/power_busy.json" --idle "$build/power_idle.json"
+python3 "$here/power_ratio.py" "${ratio_args[@]}"

@@ -20,32 +20,41 @@ def standard_cells(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--busy", required=True)
-    parser.add_argument("--idle", required=True)
+    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "BUSY", "IDLE"),
+                        help="a corner's power reports of the busy and the idle window")
     args = parser.parse_args()
 
-    try:
-        busy, busy_macros = standard_cells(args.busy)
-        idle, idle_macros = standard_cells(args.idle)
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        print(f"power_ratio: {error}")
-        print("RESULT idle_power FAIL the power reports could not be read")
-        return 1
+    # judge every corner, and give the worst share
+    verdicts = []
+    shares = []
+    for name, busy_path, idle_path in args.corner:
+        try:
+            busy, busy_macros = standard_cells(busy_path)
+            idle, idle_macros = standard_cells(idle_path)
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            print(f"power_ratio: {error}")
+            print(f"RESULT idle_power FAIL the power reports at {name} could not be read")
+            return 1
 
-    print(f"power_ratio: {'group':17} {'busy mW':>9} {'idle mW':>9}")
-    for group in GROUPS:
-        print(f"power_ratio: {group:17} {1000 * busy[group]:9.3f} {1000 * idle[group]:9.3f}")
-    print(f"power_ratio: {'macros, left out':17} {1000 * busy_macros:9.3f} {1000 * idle_macros:9.3f}")
-    busy_total = sum(busy.values())
-    idle_total = sum(idle.values())
-    if busy_total <= 0:
-        print("RESULT idle_power FAIL the busy window has no standard-cell power")
-        return 1
+        print(f"power_ratio: {name} {'group':17} {'busy mW':>9} {'idle mW':>9}")
+        for group in GROUPS:
+            print(f"power_ratio: {name} {group:17} {1000 * busy[group]:9.3f} {1000 * idle[group]:9.3f}")
+        print(f"power_ratio: {name} {'macros, left out':17} {1000 * busy_macros:9.3f} {1000 * idle_macros:9.3f}")
+        busy_total = sum(busy.values())
+        idle_total = sum(idle.values())
+        if busy_total <= 0:
+            print(f"RESULT idle_power FAIL the busy window has no standard-cell power at {name}")
+            return 1
+        share = 100.0 * idle_total / busy_total
+        shares.append(share)
+        verdicts.append(share <= LIMIT_PCT)
+        print(f"power_ratio: {name} idle {1000 * idle_total:.2f} mW is {share:.1f} % of sustained "
+              f"{1000 * busy_total:.2f} mW")
 
-    share = 100.0 * idle_total / busy_total
-    verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
-    print(f"RESULT idle_power {verdict} idle standard-cell power {1000 * idle_total:.2f} mW is {share:.1f} % of "
-          f"sustained {1000 * busy_total:.2f} mW, limit {LIMIT_PCT:.0f} %")
+    figures = ", ".join(f"{name} {share:.1f} %" for (name, _, _), share in zip(args.corner, shares))
+    verdict = "PASS" if all(verdicts) else "FAIL"
+    print(f"RESULT idle_power {verdict} idle standard-cell power against sustained: {figures}, limit "
+          f"{LIMIT_PCT:.0f} % at each")
     return 0 if verdict == "PASS" else 1
 
 
