@@ -48,6 +48,22 @@ module npe_decoder_blocks
       .gclk        (pin_clk)
     );
 
+    // open the group's pointer gate for a pointer change in any of its blocks
+    logic group_pointer_load;
+    logic group_pointer_clk;
+
+    assign group_pointer_load = rst
+                             || pointer_clear_all
+                             || (pointer_set_valid && (pointer_set_block[5:3] == 3'(g)))
+                             || (pointer_drop_valid && (pointer_drop_block[5:3] == 3'(g)));
+
+    npe_clock_gate u_group_pointer_gate (
+      .clk         (clk),
+      .enable      (group_pointer_load),
+      .test_enable (test_enable),
+      .gclk        (group_pointer_clk)
+    );
+
     for (genvar b = g * GROUP; b < (g + 1) * GROUP; b++) begin : g_block
       logic             add;
       logic             release_here;
@@ -83,7 +99,7 @@ module npe_decoder_blocks
       assign pointer_load = rst || pointer_clear_all || set_here || drop_here;
 
       npe_clock_gate u_pointer_gate (
-        .clk         (clk),
+        .clk         (group_pointer_clk),
         .enable      (pointer_load),
         .test_enable (test_enable),
         .gclk        (pointer_clk)

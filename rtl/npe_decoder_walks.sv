@@ -82,9 +82,22 @@ module npe_decoder_walks
     assign retire_here = retire_valid && (retire_walk == WALK_W'(w));
     assign err_here = err_valid && (err_walk == WALK_W'(w));
 
+    // slot gate, open while the walk is live
+    // Every event of a slot comes while it is active, or is its start, so
+    // this is a superset of the enables of the gates below. It keeps the
+    // branch to them still while the slot is free.
+    logic slot_clk;
+
+    npe_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (rst || start_here || active_q),
+      .test_enable (test_enable),
+      .gclk        (slot_clk)
+    );
+
     // descriptor fields, loaded at walk start
     npe_clock_gate u_fields_gate (
-      .clk         (clk),
+      .clk         (slot_clk),
       .enable      (start_here),
       .test_enable (test_enable),
       .gclk        (fields_clk)
@@ -105,7 +118,7 @@ module npe_decoder_walks
     logic state_load;
 
     npe_clock_gate u_header_gate (
-      .clk         (clk),
+      .clk         (slot_clk),
       .enable      (rst || start_here || header_here),
       .test_enable (test_enable),
       .gclk        (header_clk)
@@ -125,7 +138,7 @@ module npe_decoder_walks
     end
 
     npe_clock_gate u_pop_gate (
-      .clk         (clk),
+      .clk         (slot_clk),
       .enable      (rst || start_here || pop_here),
       .test_enable (test_enable),
       .gclk        (pop_clk)
@@ -141,7 +154,7 @@ module npe_decoder_walks
     end
 
     npe_clock_gate u_copy_gate (
-      .clk         (clk),
+      .clk         (slot_clk),
       .enable      (rst || start_here || drain_here || retire_here),
       .test_enable (test_enable),
       .gclk        (copy_clk)
@@ -159,7 +172,7 @@ module npe_decoder_walks
     assign state_load = rst || start_here || end_here || err_here || retire_here || (header_here && header_read_error);
 
     npe_clock_gate u_state_gate (
-      .clk         (clk),
+      .clk         (slot_clk),
       .enable      (state_load),
       .test_enable (test_enable),
       .gclk        (state_clk)
