@@ -58,7 +58,8 @@
       "+test=fab_reset",
       "+test=resets",
       "+test=release",
-      "+test=mixed +seed=5"
+      "+test=mixed +seed=5",
+      "+test=residency"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2309,6 +2309,158 @@ module npe_tb;
     wait_idle("mixed traffic", 200000);
   endtask
 
+  // Give a root a tree of one or two children a node down to a depth, its nodes numbered after the
+  // root in breadth-first order, so that the tree keeps clear of the image's own layout.
+  function automatic void grow_tree(node_t root, int deepest);
+    node_t level[$];
+    node_t next;
+    level.push_back(root);
+    next = root + 1;
+    for (int depth = 0; depth <= deepest; depth++) begin
+      node_t below[$];
+      foreach (level[index]) begin
+        logic [7:0] mask;
+        int children;
+        mask = 8'h00;
+        if (depth < deepest) begin
+          children = random.chance(70) ? 2 : 1;
+          while ($countones(mask) < children) begin
+            mask[random.below(8)] = 1'b1;
+          end
+        end
+        bench_image.set_node(level[index], (mask == 8'h00) ? node_t'(0) : next, mask);
+        for (int child = 0; child < $countones(mask); child++) begin
+          below.push_back(next);
+          next++;
+        end
+      end
+      level = below;
+    end
+  endfunction
+
+  // wait for a packet's completion
+  task automatic await_result(logic [15:0] tag, int limit);
+    longint start;
+    start = core_cycle;
+    while (!bench_board.result_status.exists(tag) && core_cycle - start < limit) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // walk a treelet into an expected block
+  task automatic expect_walk(node_t root, int depth, int block, string step);
+    logic [15:0] tag;
+    tag = send_descriptor(root, depth);
+    await_result(tag, 5000);
+    expect_status(tag, int'(STATUS_OK), step);
+    if (block_of(tag) != block) begin
+      fail($sformatf("%s: root %09h at depth %0d walked into block %0d, expected block %0d", step, root, depth,
+                     block_of(tag), block));
+    end
+  endtask
+
+  // Ask again for a resident treelet, which must complete at once in its block without a read. An
+  // answer that waits longer than a read's round trip cannot be a hit.
+  task automatic expect_hit(node_t root, int depth, int block, int count, string step, output bit hit);
+    localparam int HIT_CYCLES = 24;
+    logic [15:0] tag;
+    int issued_before;
+    int cycles;
+    hit = 0;
+    issued_before = bench_board.reads_issued;
+    tag = send_descriptor(root, depth);
+    await_result(tag, 3000);
+    if (!bench_board.result_status.exists(tag)) begin
+      fail($sformatf("%s: root %09h at depth %0d, resident in block %0d, was not answered within 3,000 core cycles (%0d reads meanwhile)",
+                     step, root, depth, block, bench_board.reads_issued - issued_before));
+      return;
+    end
+    cycles = int'(($realtime - bench_board.accepted_at[tag]) / core_period);
+    wait_cycles(100);
+    if (bench_board.result_status[tag] != int'(STATUS_OK) || block_of(tag) != block
+        || bench_board.result_count[tag] != count || bench_board.reads_issued != issued_before
+        || cycles > HIT_CYCLES) begin
+      fail($sformatf("%s: root %09h at depth %0d completed with status %0d in block %0d, count %0d, %0d reads, %0d core cycles after it was taken; expected a hit with OK in block %0d, count %0d, no read, within %0d cycles",
+                     step, root, depth, bench_board.result_status[tag], block_of(tag), bench_board.result_count[tag],
+                     bench_board.reads_issued - issued_before, cycles, block, count, HIT_CYCLES));
+      return;
+    end
+    note($sformatf("%s: root %09h at depth %0d hit block %0d, count %0d, %0d core cycles after it was taken, no read",
+                   step, root, depth, block, count, cycles));
+    hit = 1;
+  endtask
+
+  // walk every depth of one root, each after the last one's completion, and ask for each again
+  task automatic depth_keys(node_t root, string step);
+    int counts[8];
+    bit hit;
+    for (int depth = 0; depth < 8; depth++) begin
+      treelet expected;
+      expected = walk(bench_image, root, depth, 64, 0);
+      counts[depth] = expected.places.size();
+      expect_walk(root, depth, depth, step);
+    end
+    for (int depth = 0; depth < 8; depth++) begin
+      expect_hit(root, depth, depth, counts[depth], step, hit);
+      if (!hit) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_residency();
+    node_t roots[$];
+    node_t root;
+    int bits[5] = '{16, 19, 22, 25, 28};
+    int counts[5];
+    treelet expected;
+    bit hit;
+
+    power_on(20);
+    u_l2.latency_min_ns = 40.0;
+    u_l2.latency_max_ns = 50.0;
+    u_l2.random_order = 1;
+
+    // case (a): eight depth keys of one root in a window of 32 blocks
+    root = root_of(400);
+    grow_tree(root, 7);
+    void'(configure(settings(0, 32, 2, 7)));
+    wait_idle("case (a) configuration");
+    depth_keys(root, "case (a), eight depths of one root");
+    wait_idle("case (a)");
+
+    // case (b): five roots apart only in bits 16, 19, 22, 25 and 28, in a window of 16 blocks
+    foreach (bits[index]) begin
+      roots.push_back(root_of(420) ^ (node_t'(1) << bits[index]));
+      grow_tree(roots[index], 2);
+      expected = walk(bench_image, roots[index], 7, 64, 0);
+      counts[index] = expected.places.size();
+    end
+    void'(configure(settings(0, 16, 2, 7)));
+    wait_idle("case (b) configuration");
+    foreach (roots[index]) begin
+      expect_walk(roots[index], 7, index, "case (b), five roots apart above bit 15");
+    end
+    foreach (roots[index]) begin
+      expect_hit(roots[index], 7, index, counts[index], "case (b), five roots apart above bit 15", hit);
+      if (!hit) begin
+        break;
+      end
+    end
+    wait_idle("case (b)");
+
+    // case (c): eight depth keys fill a window of 8 blocks, and the SM keeps every pin
+    root = root_of(440);
+    grow_tree(root, 7);
+    void'(configure(settings(0, 8, 2, 7)));
+    wait_idle("case (c) configuration");
+    u_sm.release_enable = 0;
+    depth_keys(root, "case (c), eight depths of one root with every block pinned");
+    note($sformatf("case (c): %0d pins held before the releases", u_sm.holds.size()));
+    u_sm.release_enable = 1;
+    wait_idle("case (c)");
+  endtask
+
   // pick the test
 
   initial begin
@@ -2327,6 +2479,7 @@ module npe_tb;
       "resets": test_resets();
       "release": test_release();
       "mixed": test_mixed();
+      "residency": test_residency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

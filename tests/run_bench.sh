@@ -24,6 +24,7 @@ runs=(
   "+test=resets"
   "+test=release"
   "+test=mixed +seed=5"
+  "+test=residency"
 )
 
 # Pick simulators: all, verilator or four-state; a second word picks one run by name
