@@ -59,7 +59,9 @@
       "+test=resets",
       "+test=release",
       "+test=mixed +seed=5",
-      "+test=residency"
+      "+test=residency",
+      "+test=bound_rate +latency=fixed",
+      "+test=bound_rate +latency=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

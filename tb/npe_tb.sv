@@ -131,6 +131,7 @@ module npe_tb;
   bit starving = 0;
 
   string test_name = "workload";
+  string latency_mode = "fixed";
   longint unsigned seed = 1;
   random_source random;
   longint core_cycle = 0;
@@ -148,6 +149,8 @@ module npe_tb;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("latency=%s", latency_mode)) begin
     end
     if ($test$plusargs("trace")) begin
       trace = 1;
@@ -2461,6 +2464,148 @@ module npe_tb;
     wait_idle("case (c)");
   endtask
 
+  // Keep eight descriptors waiting at the channel, each for a full 8-ary treelet of its own, while
+  // L2 readies every read at the bound round trip, and hold the port to one node every two cycles in
+  // every 3,000-cycle window of the steady state. The steady state starts 3,000 cycles after the
+  // first completion and ends when the last descriptor is handed to the channel, because fewer than
+  // eight wait from then on.
+  task automatic test_bound_rate();
+    localparam int DESCRIPTORS = 240;
+    localparam int WAITING = 8;
+    localparam int WINDOW = 3000;
+    localparam int READY_CYCLES = 54;
+    longint beats_before[$];
+    longint loop_start;
+    int sent;
+    int cycle;
+    int first_completion;
+    int last_sent;
+    int steady_begin;
+    int windows;
+    int slowest_at;
+    longint low;
+    longint high;
+    longint l2_sum;
+    int l2_samples;
+    int l2_most;
+    real bound_ns;
+    real own_ns;
+
+    for (int index = 0; index < DESCRIPTORS; index++) begin
+      bench_image.set_style(first_region + index, 0);
+    end
+    power_on(20);
+    void'(configure(settings(0, 32, 2, 7)));
+
+    // ready every read 54 fabric cycles after its AR, or at 46 to 54
+    if (latency_mode != "fixed" && latency_mode != "random") begin
+      fail($sformatf("bound rate: unknown latency %s, expected fixed or random", latency_mode));
+      return;
+    end
+    u_l2.random_order = 0;
+    u_l2.ready_cycles_min = (latency_mode == "random") ? 46 : READY_CYCLES;
+    u_l2.ready_cycles_max = READY_CYCLES;
+    u_smem.delay_min = 0;
+    u_smem.delay_max = 0;
+    u_sm.cpl_ready_percent = 100;
+    u_sm.hold_min = 1;
+    u_sm.hold_max = 10;
+    wait_idle("configuration");
+
+    // check that the L2's own round trip is within 2 x TRACKER_DEPTH
+    bound_ns = 2.0 * real'(TRACKER_DEPTH) * core_period;
+    own_ns = real'(READY_CYCLES + 2) * fab_period;
+    note($sformatf("bound rate, %s latency: L2 round trip at most %0.1f ns, %0.1f core cycles, against 2 x TRACKER_DEPTH = %0d cycles (%0.1f ns)",
+                   latency_mode, own_ns, own_ns / core_period, 2 * TRACKER_DEPTH, bound_ns));
+    if (own_ns > bound_ns) begin
+      fail($sformatf("bound rate: the L2 round trip of %0.1f ns exceeds 2 x TRACKER_DEPTH at %0.3f ns, so the run does not apply",
+                     own_ns, core_period));
+    end
+
+    // feed the channel and count beats cycle by cycle
+    sent = 0;
+    cycle = 0;
+    first_completion = -1;
+    last_sent = -1;
+    l2_sum = 0;
+    l2_samples = 0;
+    l2_most = 0;
+    beats_before.push_back(0);
+    loop_start = core_cycle;
+    while (sent < DESCRIPTORS || bench_board.outstanding.size() > 0 || u_sm.send_queue.size() > 0) begin
+      while (sent < DESCRIPTORS && u_sm.send_queue.size() < WAITING) begin
+        void'(send_descriptor(root_of(sent), 7));
+        sent++;
+        if (sent == DESCRIPTORS) begin
+          last_sent = cycle;
+        end
+      end
+      @(negedge core_clk);
+      beats_before.push_back(beats_before[cycle] + ((smem_valid === 1'b1) ? 1 : 0));
+      if (first_completion < 0 && bench_board.completions[0] > 0) begin
+        first_completion = cycle;
+      end
+      u_l2.measure = (first_completion >= 0 && cycle >= first_completion + WINDOW && last_sent < 0);
+      if (u_l2.measure) begin
+        l2_sum += u_l2.outstanding();
+        l2_samples++;
+        if (u_l2.outstanding() > l2_most) begin
+          l2_most = u_l2.outstanding();
+        end
+      end
+      cycle++;
+      if (cycle > 200000) begin
+        fail("bound rate: the descriptors did not complete within 200,000 core cycles");
+        dump_outstanding();
+        return;
+      end
+    end
+    u_l2.measure = 0;
+    wait_idle("bound rate traffic");
+    if (bench_board.completions[0] != DESCRIPTORS) begin
+      fail($sformatf("bound rate: %0d of %0d descriptors completed OK", bench_board.completions[0], DESCRIPTORS));
+    end
+
+    // find the slowest and fastest windows
+    steady_begin = first_completion + WINDOW;
+    windows = last_sent - WINDOW - steady_begin + 1;
+    if (first_completion < 0 || windows <= 0) begin
+      fail($sformatf("bound rate: no 3,000-cycle window between cycle %0d and the last descriptor at cycle %0d",
+                     steady_begin, last_sent));
+      return;
+    end
+    low = -1;
+    high = -1;
+    slowest_at = steady_begin;
+    for (int start = steady_begin; start + WINDOW <= last_sent; start++) begin
+      longint beats;
+      beats = beats_before[start + WINDOW] - beats_before[start];
+      if (low < 0 || beats < low) begin
+        low = beats;
+        slowest_at = start;
+      end
+      if (beats > high) begin
+        high = beats;
+      end
+    end
+
+    // report in nodes per 1,000 core cycles, two beats a node
+    note($sformatf("bound rate, %s latency: first completion at cycle %0d, steady state from cycle %0d to the last descriptor at cycle %0d (cycles of the run from %0d)",
+                   latency_mode, first_completion, steady_begin, last_sent, loop_start));
+    note($sformatf("bound rate, %s latency: L2 round trip at the ports mean %0.1f ns, max %0.1f ns; reads at L2 mean %0.1f, max %0d of %0d IDs",
+                   latency_mode, u_l2.round_trip_sum / real'(u_l2.round_trip_count), u_l2.round_trip_max,
+                   real'(l2_sum) / real'(l2_samples), l2_most, TRACKER_ENTRIES));
+    note($sformatf("bound rate, %s latency: %0d windows of 3,000 cycles, nodes per 1,000 core cycles min %0.1f max %0.1f, slowest from cycle %0d",
+                   latency_mode, windows, real'(low) / 6.0, real'(high) / 6.0, slowest_at));
+    $display("FIGURE bound_rate_min %0.1f", real'(low) / 6.0);
+    $display("FIGURE bound_rate_max %0.1f", real'(high) / 6.0);
+    $display("FIGURE bound_rate_windows %0d", windows);
+    if (low < WINDOW) begin
+      fail($sformatf("bound rate, %s latency: the window from cycle %0d gives %0.1f nodes per 1,000 core cycles, below 500",
+                     latency_mode, slowest_at, real'(low) / 6.0));
+    end
+  endtask
+
   // pick the test
 
   initial begin
@@ -2480,6 +2625,7 @@ module npe_tb;
       "release": test_release();
       "mixed": test_mixed();
       "residency": test_residency();
+      "bound_rate": test_bound_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

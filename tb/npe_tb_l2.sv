@@ -44,6 +44,8 @@ module npe_tb_l2
   int rvalid_gap_max = 1;
   real latency_min_ns = 20.0;
   real latency_max_ns = 20.0;
+  int ready_cycles_min = 0;
+  int ready_cycles_max = 0;
   bit random_order = 0;
   real round_trip_ns = 0.0;
   real round_trip_jitter_ns = 0.0;
@@ -383,6 +385,10 @@ module npe_tb_l2
         read.issued = $realtime;
         read.ready_at = $realtime + latency_min_ns
                       + real'(random.below(int'((latency_max_ns - latency_min_ns) * 1000.0) + 1)) / 1000.0;
+        if (ready_cycles_max > 0) begin
+          // Aim half a cycle early, so that the read is ready exactly on the chosen edge.
+          read.ready_at = $realtime + (real'(random.range(ready_cycles_min, ready_cycles_max)) - 0.5) * fab_period;
+        end
         if (slow_node_ns.exists(read.address)) begin
           read.ready_at += slow_node_ns[read.address];
         end

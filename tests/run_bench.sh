@@ -25,6 +25,8 @@ runs=(
   "+test=release"
   "+test=mixed +seed=5"
   "+test=residency"
+  "+test=bound_rate +latency=fixed"
+  "+test=bound_rate +latency=random +seed=1"
 )
 
 # Pick simulators: all, verilator or four-state; a second word picks one run by name
