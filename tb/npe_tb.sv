@@ -131,6 +131,7 @@ module npe_tb;
   bit starving = 0;
 
   string test_name = "workload";
+  string latency_mode = "fixed";
   longint unsigned seed = 1;
   random_source random;
   longint core_cycle = 0;
@@ -148,6 +149,8 @@ module npe_tb;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("latency=%s", latency_mode)) begin
     end
     if ($test$plusargs("trace")) begin
       trace = 1;
@@ -2309,6 +2312,300 @@ module npe_tb;
     wait_idle("mixed traffic", 200000);
   endtask
 
+  // Give a root a tree of one or two children a node down to a depth, its nodes numbered after the
+  // root in breadth-first order, so that the tree keeps clear of the image's own layout.
+  function automatic void grow_tree(node_t root, int deepest);
+    node_t level[$];
+    node_t next;
+    level.push_back(root);
+    next = root + 1;
+    for (int depth = 0; depth <= deepest; depth++) begin
+      node_t below[$];
+      foreach (level[index]) begin
+        logic [7:0] mask;
+        int children;
+        mask = 8'h00;
+        if (depth < deepest) begin
+          children = random.chance(70) ? 2 : 1;
+          while ($countones(mask) < children) begin
+            mask[random.below(8)] = 1'b1;
+          end
+        end
+        bench_image.set_node(level[index], (mask == 8'h00) ? node_t'(0) : next, mask);
+        for (int child = 0; child < $countones(mask); child++) begin
+          below.push_back(next);
+          next++;
+        end
+      end
+      level = below;
+    end
+  endfunction
+
+  // wait for a packet's completion
+  task automatic await_result(logic [15:0] tag, int limit);
+    longint start;
+    start = core_cycle;
+    while (!bench_board.result_status.exists(tag) && core_cycle - start < limit) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // walk a treelet into an expected block
+  task automatic expect_walk(node_t root, int depth, int block, string step);
+    logic [15:0] tag;
+    tag = send_descriptor(root, depth);
+    await_result(tag, 5000);
+    expect_status(tag, int'(STATUS_OK), step);
+    if (block_of(tag) != block) begin
+      fail($sformatf("%s: root %09h at depth %0d walked into block %0d, expected block %0d", step, root, depth,
+                     block_of(tag), block));
+    end
+  endtask
+
+  // Ask again for a resident treelet, which must complete at once in its block without a read. An
+  // answer that waits longer than a read's round trip cannot be a hit.
+  task automatic expect_hit(node_t root, int depth, int block, int count, string step, output bit hit);
+    localparam int HIT_CYCLES = 24;
+    logic [15:0] tag;
+    int issued_before;
+    int cycles;
+    hit = 0;
+    issued_before = bench_board.reads_issued;
+    tag = send_descriptor(root, depth);
+    await_result(tag, 3000);
+    if (!bench_board.result_status.exists(tag)) begin
+      fail($sformatf("%s: root %09h at depth %0d, resident in block %0d, was not answered within 3,000 core cycles (%0d reads meanwhile)",
+                     step, root, depth, block, bench_board.reads_issued - issued_before));
+      return;
+    end
+    cycles = int'(($realtime - bench_board.accepted_at[tag]) / core_period);
+    wait_cycles(100);
+    if (bench_board.result_status[tag] != int'(STATUS_OK) || block_of(tag) != block
+        || bench_board.result_count[tag] != count || bench_board.reads_issued != issued_before
+        || cycles > HIT_CYCLES) begin
+      fail($sformatf("%s: root %09h at depth %0d completed with status %0d in block %0d, count %0d, %0d reads, %0d core cycles after it was taken; expected a hit with OK in block %0d, count %0d, no read, within %0d cycles",
+                     step, root, depth, bench_board.result_status[tag], block_of(tag), bench_board.result_count[tag],
+                     bench_board.reads_issued - issued_before, cycles, block, count, HIT_CYCLES));
+      return;
+    end
+    note($sformatf("%s: root %09h at depth %0d hit block %0d, count %0d, %0d core cycles after it was taken, no read",
+                   step, root, depth, block, count, cycles));
+    hit = 1;
+  endtask
+
+  // walk every depth of one root, each after the last one's completion, and ask for each again
+  task automatic depth_keys(node_t root, string step);
+    int counts[8];
+    bit hit;
+    for (int depth = 0; depth < 8; depth++) begin
+      treelet expected;
+      expected = walk(bench_image, root, depth, 64, 0);
+      counts[depth] = expected.places.size();
+      expect_walk(root, depth, depth, step);
+    end
+    for (int depth = 0; depth < 8; depth++) begin
+      expect_hit(root, depth, depth, counts[depth], step, hit);
+      if (!hit) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_residency();
+    node_t roots[$];
+    node_t root;
+    int bits[5] = '{16, 19, 22, 25, 28};
+    int counts[5];
+    treelet expected;
+    bit hit;
+
+    power_on(20);
+    u_l2.latency_min_ns = 40.0;
+    u_l2.latency_max_ns = 50.0;
+    u_l2.random_order = 1;
+
+    // case (a): eight depth keys of one root in a window of 32 blocks
+    root = root_of(400);
+    grow_tree(root, 7);
+    void'(configure(settings(0, 32, 2, 7)));
+    wait_idle("case (a) configuration");
+    depth_keys(root, "case (a), eight depths of one root");
+    wait_idle("case (a)");
+
+    // case (b): five roots apart only in bits 16, 19, 22, 25 and 28, in a window of 16 blocks
+    foreach (bits[index]) begin
+      roots.push_back(root_of(420) ^ (node_t'(1) << bits[index]));
+      grow_tree(roots[index], 2);
+      expected = walk(bench_image, roots[index], 7, 64, 0);
+      counts[index] = expected.places.size();
+    end
+    void'(configure(settings(0, 16, 2, 7)));
+    wait_idle("case (b) configuration");
+    foreach (roots[index]) begin
+      expect_walk(roots[index], 7, index, "case (b), five roots apart above bit 15");
+    end
+    foreach (roots[index]) begin
+      expect_hit(roots[index], 7, index, counts[index], "case (b), five roots apart above bit 15", hit);
+      if (!hit) begin
+        break;
+      end
+    end
+    wait_idle("case (b)");
+
+    // case (c): eight depth keys fill a window of 8 blocks, and the SM keeps every pin
+    root = root_of(440);
+    grow_tree(root, 7);
+    void'(configure(settings(0, 8, 2, 7)));
+    wait_idle("case (c) configuration");
+    u_sm.release_enable = 0;
+    depth_keys(root, "case (c), eight depths of one root with every block pinned");
+    note($sformatf("case (c): %0d pins held before the releases", u_sm.holds.size()));
+    u_sm.release_enable = 1;
+    wait_idle("case (c)");
+  endtask
+
+  // Keep eight descriptors waiting at the channel, each for a full 8-ary treelet of its own, while
+  // L2 readies every read at the bound round trip, and hold the port to one node every two cycles in
+  // every 3,000-cycle window of the steady state. The steady state starts 3,000 cycles after the
+  // first completion and ends when the last descriptor is handed to the channel, because fewer than
+  // eight wait from then on.
+  task automatic test_bound_rate();
+    localparam int DESCRIPTORS = 240;
+    localparam int WAITING = 8;
+    localparam int WINDOW = 3000;
+    localparam int READY_CYCLES = 54;
+    longint beats_before[$];
+    longint loop_start;
+    int sent;
+    int cycle;
+    int first_completion;
+    int last_sent;
+    int steady_begin;
+    int windows;
+    int slowest_at;
+    longint low;
+    longint high;
+    longint l2_sum;
+    int l2_samples;
+    int l2_most;
+    real bound_ns;
+    real own_ns;
+
+    for (int index = 0; index < DESCRIPTORS; index++) begin
+      bench_image.set_style(first_region + index, 0);
+    end
+    power_on(20);
+    void'(configure(settings(0, 32, 2, 7)));
+
+    // ready every read 54 fabric cycles after its AR, or at 46 to 54
+    if (latency_mode != "fixed" && latency_mode != "random") begin
+      fail($sformatf("bound rate: unknown latency %s, expected fixed or random", latency_mode));
+      return;
+    end
+    u_l2.random_order = 0;
+    u_l2.ready_cycles_min = (latency_mode == "random") ? 46 : READY_CYCLES;
+    u_l2.ready_cycles_max = READY_CYCLES;
+    u_smem.delay_min = 0;
+    u_smem.delay_max = 0;
+    u_sm.cpl_ready_percent = 100;
+    u_sm.hold_min = 1;
+    u_sm.hold_max = 10;
+    wait_idle("configuration");
+
+    // check that the L2's own round trip is within 2 x TRACKER_DEPTH
+    bound_ns = 2.0 * real'(TRACKER_DEPTH) * core_period;
+    own_ns = real'(READY_CYCLES + 2) * fab_period;
+    note($sformatf("bound rate, %s latency: L2 round trip at most %0.1f ns, %0.1f core cycles, against 2 x TRACKER_DEPTH = %0d cycles (%0.1f ns)",
+                   latency_mode, own_ns, own_ns / core_period, 2 * TRACKER_DEPTH, bound_ns));
+    if (own_ns > bound_ns) begin
+      fail($sformatf("bound rate: the L2 round trip of %0.1f ns exceeds 2 x TRACKER_DEPTH at %0.3f ns, so the run does not apply",
+                     own_ns, core_period));
+    end
+
+    // feed the channel and count beats cycle by cycle
+    sent = 0;
+    cycle = 0;
+    first_completion = -1;
+    last_sent = -1;
+    l2_sum = 0;
+    l2_samples = 0;
+    l2_most = 0;
+    beats_before.push_back(0);
+    loop_start = core_cycle;
+    while (sent < DESCRIPTORS || bench_board.outstanding.size() > 0 || u_sm.send_queue.size() > 0) begin
+      while (sent < DESCRIPTORS && u_sm.send_queue.size() < WAITING) begin
+        void'(send_descriptor(root_of(sent), 7));
+        sent++;
+        if (sent == DESCRIPTORS) begin
+          last_sent = cycle;
+        end
+      end
+      @(negedge core_clk);
+      beats_before.push_back(beats_before[cycle] + ((smem_valid === 1'b1) ? 1 : 0));
+      if (first_completion < 0 && bench_board.completions[0] > 0) begin
+        first_completion = cycle;
+      end
+      u_l2.measure = (first_completion >= 0 && cycle >= first_completion + WINDOW && last_sent < 0);
+      if (u_l2.measure) begin
+        l2_sum += u_l2.outstanding();
+        l2_samples++;
+        if (u_l2.outstanding() > l2_most) begin
+          l2_most = u_l2.outstanding();
+        end
+      end
+      cycle++;
+      if (cycle > 200000) begin
+        fail("bound rate: the descriptors did not complete within 200,000 core cycles");
+        dump_outstanding();
+        return;
+      end
+    end
+    u_l2.measure = 0;
+    wait_idle("bound rate traffic");
+    if (bench_board.completions[0] != DESCRIPTORS) begin
+      fail($sformatf("bound rate: %0d of %0d descriptors completed OK", bench_board.completions[0], DESCRIPTORS));
+    end
+
+    // find the slowest and fastest windows
+    steady_begin = first_completion + WINDOW;
+    windows = last_sent - WINDOW - steady_begin + 1;
+    if (first_completion < 0 || windows <= 0) begin
+      fail($sformatf("bound rate: no 3,000-cycle window between cycle %0d and the last descriptor at cycle %0d",
+                     steady_begin, last_sent));
+      return;
+    end
+    low = -1;
+    high = -1;
+    slowest_at = steady_begin;
+    for (int start = steady_begin; start + WINDOW <= last_sent; start++) begin
+      longint beats;
+      beats = beats_before[start + WINDOW] - beats_before[start];
+      if (low < 0 || beats < low) begin
+        low = beats;
+        slowest_at = start;
+      end
+      if (beats > high) begin
+        high = beats;
+      end
+    end
+
+    // report in nodes per 1,000 core cycles, two beats a node
+    note($sformatf("bound rate, %s latency: first completion at cycle %0d, steady state from cycle %0d to the last descriptor at cycle %0d (cycles of the run from %0d)",
+                   latency_mode, first_completion, steady_begin, last_sent, loop_start));
+    note($sformatf("bound rate, %s latency: L2 round trip at the ports mean %0.1f ns, max %0.1f ns; reads at L2 mean %0.1f, max %0d of %0d IDs",
+                   latency_mode, u_l2.round_trip_sum / real'(u_l2.round_trip_count), u_l2.round_trip_max,
+                   real'(l2_sum) / real'(l2_samples), l2_most, TRACKER_ENTRIES));
+    note($sformatf("bound rate, %s latency: %0d windows of 3,000 cycles, nodes per 1,000 core cycles min %0.1f max %0.1f, slowest from cycle %0d",
+                   latency_mode, windows, real'(low) / 6.0, real'(high) / 6.0, slowest_at));
+    $display("FIGURE bound_rate_min %0.1f", real'(low) / 6.0);
+    $display("FIGURE bound_rate_max %0.1f", real'(high) / 6.0);
+    $display("FIGURE bound_rate_windows %0d", windows);
+    if (low < WINDOW) begin
+      fail($sformatf("bound rate, %s latency: the window from cycle %0d gives %0.1f nodes per 1,000 core cycles, below 500",
+                     latency_mode, slowest_at, real'(low) / 6.0));
+    end
+  endtask
+
   // pick the test
 
   initial begin
@@ -2327,6 +2624,8 @@ module npe_tb;
       "resets": test_resets();
       "release": test_release();
       "mixed": test_mixed();
+      "residency": test_residency();
+      "bound_rate": test_bound_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
