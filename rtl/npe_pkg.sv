@@ -7,7 +7,7 @@ package npe_pkg;
 
   // sizing
   localparam int TRACKER_DEPTH = 24;
-  localparam int TRACKER_ENGINE_ENTRIES = 12;
+  localparam int TRACKER_ENGINE_ENTRIES = 16;
   localparam int TRACKER_ENTRIES = TRACKER_DEPTH + TRACKER_ENGINE_ENTRIES;
   localparam int WALKS = 16;
   localparam int FRONTIER_ENTRIES = 512;
