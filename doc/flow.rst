@@ -5,12 +5,13 @@ The layout flow takes the synthesized netlist to the GDS in eight stages.
 Each stage reads the database of the stage before it from ``build/layout/``
 and saves its own there, so that ``make`` redoes a stage only when the
 content of its inputs changes. The scripts are in ``flow/`` and the
-settings of every stage in ``flow/settings.tcl``.
+settings of every stage in ``flow/settings.tcl``, followed by the block's
+own in ``flow/block_850.tcl``.
 
 ========== ==================== ==================================================================
 Stage      Script               What it does
 ========== ==================== ==================================================================
-Floorplan  ``floorplan.tcl``    Outline from the cell area, macros, pins, rows, taps
+Floorplan  ``floorplan.tcl``    Outline, macros, pins, rows, taps
 Scan swap  ``scan_swap.tcl``    Every flop becomes a scan flop
 Power grid ``pdn.tcl``          Rails, straps, macro connections, drop on the floorplan
 Placement  ``place.tcl``        Global placement, scan stitching, timing-driven placement, repair
@@ -26,6 +27,40 @@ GDS        ``gds.py``           Merge of the cell and macro layouts
 From the clock tree on, every repair times both modes at SS and FF. The
 functional mode leaves ``scan_en`` free, so that the chains get their hold
 repair in that mode too.
+
+The block is built on the kit as the late update left it. Its settings in
+``flow/block_850.tcl`` hold what differs from the base settings:
+
+========================== ====================================================
+Setting                    What it does
+========================== ====================================================
+Late wire values and rules Every estimate and extraction, synthesis included,
+                           takes the late kit update's M1 to M4 capacitance
+Banned cells               Left out of synthesis and of every repair
+Core                       266.490 x 168.48 um, the outline fixed at RTL freeze
+Pins                       Every shape copied from release 1.0's abstract
+                           (``views/pre_eco/npe.lef``)
+Spare groups               Placed by the placement stage after the chains are
+                           stitched, flops held off and out of the chains
+Port register clocks       The clock gates of the input port registers move up
+                           their branches to a 12 ps lead on the mean at FF
+========================== ====================================================
+
+The spare groups have the content, grid rule, ties and ``dont_touch`` of the
+late kit update's groups (``flow/spare_groups.tcl`` holds what both share).
+They go in just before the timing-driven placement, which then places every
+other cell around them. The clock gates of the spare flops take ``core_clk``
+and are sinks of the tree.
+
+The port budgets count from the mean clock arrival, while the hold check of
+an input sets the reference register's early arrival against the port
+register's late one. With both at the mean, the derates of two unshared
+branches and the hold uncertainty still call for two to six hold buffers on
+every input. ``flow/port_clocks.tcl`` moves the clock gate in front of each
+input port register up its branch to the net that brings the register
+nearest a 12 ps lead on the mean at FF, where that gains more than 3 ps. The
+gates of the AXI read beats have no such net, since the only one above them
+lies a 54 ps leaf buffer nearer the root.
 
 Scan stitching
 --------------
@@ -97,43 +132,11 @@ The 950 MHz grade
 ``make grade-TARGET`` runs any target of the flow on the 950 MHz grade
 (``grade-gds``, ``grade-place``, ``grade-equiv`` and so on). The grade's
 sources are a copy of the RTL, the testbench and the checks under
-``build/950/src``, with the window check and the grade's own patch
+``build/950/src``, with the grade's sizing patch
 (``grade/npe_950_rtl.patch``) applied. Its stages write ``build/950/``, and
-its settings, read after ``flow/settings.tcl``, are in ``flow/grade_950.tcl``:
-
-========================== ====================================================
-Setting                    What it does in the grade
-========================== ====================================================
-Late wire values and rules Every estimate and extraction, synthesis included,
-                           takes the late kit update's M1 to M4 capacitance
-Banned cells               Left out of synthesis and of every repair
-Core                       266.490 x 168.48 um, kept from the 850 MHz block
-                           rather than sized from the netlist
-Pins                       Every shape copied from release 1.0's abstract
-                           (``views/pre_eco/npe.lef``)
-Macro power                6.71 mW for each ``fakeram_256x128``, 3.36 mW for
-                           every other macro
-Spare groups               Placed by the placement stage after the chains are
-                           stitched, flops held off and out of the chains
-Port register clocks       The clock gates of the input port registers move up
-                           their branches to a 12 ps lead on the mean at FF
-========================== ====================================================
-
-The spare groups have the content, grid rule, ties and ``dont_touch`` of the
-late kit update's groups (``flow/spare_groups.tcl`` holds what both share).
-They go in just before the timing-driven placement, which then places every
-other cell around them. The clock gates of the spare flops take ``core_clk``
-and are sinks of the tree.
-
-The port budgets count from the mean clock arrival, while the hold check of
-an input sets the reference register's early arrival against the port
-register's late one. With both at the mean, the derates of two unshared
-branches and the hold uncertainty still call for two to six hold buffers on
-every input. ``flow/port_clocks.tcl`` moves the clock gate in front of each
-input port register up its branch to the net that brings the register
-nearest a 12 ps lead on the mean at FF, where that gains more than 3 ps. The
-gates of the AXI read beats have no such net, since the only one above them
-lies a 54 ps leaf buffer nearer the root.
+its settings, ``flow/grade_950.tcl``, take those of the 850 MHz block and
+set the macro power at the 950 MHz core clock, 6.71 mW for each
+``fakeram_256x128`` and 3.36 mW for every other macro.
 
 The derivative in the tall outline
 ----------------------------------
@@ -141,10 +144,8 @@ The derivative in the tall outline
 ``make tall-TARGET`` runs any target of the flow on the derivative
 (``tall-gds``, ``tall-place``, ``tall-equiv`` and so on). ``make tall-src``
 copies the RTL, the testbench, the tests, the tools and the design
-description into ``build/tall/src`` and applies three patches with ``patch
--p1 --fuzz=0``: the window check and its bench change of release 1.2, and
-the derivative's sizing patch (``tall/npe_tall_rtl.patch``), which sets
-``TRACKER_ENGINE_ENTRIES`` to 13. The copy's design description,
+description into ``build/tall/src``, with no patch, since the derivative's
+function and sizing are the 850 MHz block's. The copy's design description,
 ``build/tall/design.json``, gives ``core_clk`` 1.176 ns. The derivative's
 stages write ``build/tall/`` and take the 850 MHz block's constraints. Its
 settings, read after ``flow/settings.tcl``, are in ``flow/tall.tcl``:
@@ -268,20 +269,18 @@ Part          What it runs
 
 ``make ci`` fails if any part fails.
 
-``make release`` builds and signs off all five blocks from a clean
-checkout. It first builds the inputs of every sign-off one make at a time,
-because the stamps are not safe against two makes in one build folder. The
-pre-ECO block, the post-ECO block, the changed block, the grade and the
-derivative are each built to the GDS with their views. The sign-offs then
-run under ``--release`` in three rounds:
+``make release`` builds and signs off the three released blocks from a
+clean checkout. It first builds the inputs of every sign-off one make at a
+time, because the stamps are not safe against two makes in one build
+folder. The 850 MHz block, the derivative and the grade are each built to
+the GDS with their views. The sign-offs then run under ``--release`` in two
+rounds:
 
 ============ ================================================ ========
 Round        Sign-offs                                        Cores
 ============ ================================================ ========
-1            derivative beside the pre-ECO block              7 each
-2            post-ECO block beside the block after the        7 each
-             metal-only change
-3            950 MHz grade alone                              14
+1            derivative beside the 850 MHz block              7 each
+2            950 MHz grade alone                              14
 ============ ================================================ ========
 
 Two whole sign-offs fit in the machine's memory, and three at once took more
@@ -290,5 +289,5 @@ checks and bad inputs and writes its output to ``build/release/``, and the
 mutant proofs run last. Every part runs even when an earlier one fails. The
 release ends with ``release: pass`` or ``release: FAIL``. Release 1.3's run
 of four blocks took 3 h 38 min, about 29 minutes of it in the builds (run
-r25), so start the release of five blocks at the beginning of a session with
-nothing else on the machine.
+r25), so start a release at the beginning of a session with nothing else on
+the machine.

@@ -10,1598 +10,1598 @@ create_clock -name fab_clk -period 10000.0000 [get_ports {fab_clk}]
 set_clock_uncertainty -setup 35.0000 fab_clk
 set_clock_uncertainty -hold 8.0000 fab_clk
 set_propagated_clock [get_clocks {fab_clk}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arready}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arready}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[0]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[100]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[100]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[101]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[101]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[102]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[102]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[103]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[103]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[104]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[104]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[105]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[105]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[106]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[106]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[107]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[107]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[108]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[108]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[109]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[109]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[10]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[110]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[110]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[111]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[111]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[112]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[112]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[113]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[113]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[114]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[114]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[115]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[115]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[116]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[116]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[117]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[117]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[118]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[118]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[119]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[119]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[11]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[120]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[120]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[121]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[121]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[122]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[122]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[123]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[123]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[124]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[124]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[125]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[125]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[126]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[126]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[127]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[127]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[128]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[128]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[129]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[129]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[12]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[130]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[130]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[131]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[131]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[132]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[132]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[133]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[133]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[134]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[134]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[135]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[135]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[136]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[136]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[137]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[137]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[138]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[138]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[139]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[139]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[13]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[140]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[140]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[141]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[141]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[142]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[142]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[143]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[143]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[144]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[144]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[145]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[145]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[146]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[146]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[147]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[147]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[148]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[148]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[149]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[149]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[14]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[150]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[150]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[151]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[151]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[152]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[152]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[153]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[153]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[154]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[154]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[155]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[155]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[156]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[156]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[157]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[157]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[158]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[158]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[159]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[159]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[15]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[160]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[160]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[161]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[161]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[162]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[162]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[163]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[163]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[164]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[164]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[165]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[165]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[166]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[166]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[167]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[167]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[168]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[168]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[169]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[169]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[16]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[170]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[170]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[171]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[171]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[172]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[172]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[173]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[173]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[174]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[174]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[175]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[175]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[176]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[176]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[177]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[177]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[178]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[178]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[179]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[179]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[17]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[180]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[180]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[181]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[181]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[182]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[182]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[183]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[183]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[184]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[184]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[185]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[185]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[186]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[186]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[187]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[187]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[188]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[188]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[189]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[189]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[18]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[190]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[190]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[191]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[191]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[192]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[192]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[193]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[193]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[194]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[194]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[195]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[195]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[196]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[196]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[197]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[197]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[198]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[198]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[199]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[199]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[19]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[1]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[200]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[200]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[201]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[201]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[202]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[202]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[203]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[203]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[204]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[204]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[205]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[205]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[206]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[206]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[207]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[207]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[208]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[208]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[209]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[209]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[20]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[210]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[210]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[211]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[211]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[212]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[212]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[213]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[213]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[214]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[214]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[215]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[215]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[216]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[216]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[217]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[217]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[218]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[218]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[219]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[219]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[21]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[220]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[220]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[221]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[221]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[222]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[222]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[223]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[223]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[224]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[224]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[225]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[225]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[226]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[226]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[227]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[227]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[228]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[228]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[229]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[229]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[22]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[230]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[230]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[231]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[231]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[232]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[232]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[233]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[233]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[234]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[234]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[235]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[235]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[236]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[236]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[237]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[237]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[238]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[238]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[239]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[239]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[23]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[240]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[240]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[241]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[241]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[242]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[242]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[243]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[243]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[244]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[244]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[245]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[245]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[246]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[246]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[247]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[247]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[248]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[248]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[249]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[249]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[24]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[250]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[250]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[251]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[251]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[252]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[252]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[253]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[253]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[254]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[254]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[255]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[255]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[25]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[26]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[27]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[28]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[29]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[2]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[30]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[31]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[32]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[32]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[33]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[33]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[34]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[34]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[35]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[35]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[36]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[36]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[37]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[37]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[38]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[38]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[39]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[39]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[3]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[40]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[40]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[41]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[41]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[42]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[42]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[43]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[43]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[44]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[44]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[45]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[45]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[46]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[46]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[47]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[47]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[48]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[48]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[49]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[49]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[4]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[50]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[50]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[51]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[51]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[52]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[52]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[53]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[53]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[54]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[54]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[55]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[55]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[56]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[56]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[57]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[57]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[58]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[58]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[59]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[59]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[5]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[60]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[60]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[61]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[61]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[62]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[62]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[63]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[63]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[64]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[64]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[65]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[65]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[66]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[66]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[67]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[67]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[68]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[68]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[69]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[69]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[6]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[70]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[70]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[71]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[71]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[72]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[72]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[73]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[73]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[74]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[74]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[75]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[75]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[76]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[76]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[77]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[77]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[78]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[78]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[79]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[79]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[7]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[80]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[80]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[81]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[81]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[82]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[82]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[83]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[83]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[84]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[84]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[85]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[85]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[86]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[86]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[87]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[87]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[88]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[88]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[89]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[89]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[8]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[90]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[90]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[91]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[91]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[92]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[92]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[93]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[93]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[94]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[94]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[95]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[95]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[96]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[96]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[97]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[97]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[98]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[98]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[99]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[99]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[9]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rid[0]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rid[0]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rid[1]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rid[1]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rid[2]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rid[2]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rid[3]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rid[3]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rid[4]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rid[4]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rid[5]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rid[5]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rlast}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rlast}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rresp[0]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rresp[0]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rresp[1]}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rresp[1]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rvalid}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rvalid}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {core_rst_n}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {core_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_ready}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_ready}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[0]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[100]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[100]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[101]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[101]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[102]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[102]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[103]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[103]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[104]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[104]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[105]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[105]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[106]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[106]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[107]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[107]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[108]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[108]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[109]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[109]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[10]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[110]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[110]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[111]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[111]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[112]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[112]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[113]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[113]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[114]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[114]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[115]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[115]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[116]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[116]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[117]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[117]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[118]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[118]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[119]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[119]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[11]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[120]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[120]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[121]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[121]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[122]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[122]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[123]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[123]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[124]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[124]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[125]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[125]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[126]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[126]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[127]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[127]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[12]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[13]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[14]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[15]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[16]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[17]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[18]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[19]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[1]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[20]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[21]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[22]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[23]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[24]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[25]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[26]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[27]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[28]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[29]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[2]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[30]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[31]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[32]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[33]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[34]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[35]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[36]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[37]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[38]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[39]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[3]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[40]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[41]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[42]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[43]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[44]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[45]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[46]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[47]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[48]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[49]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[4]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[50]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[51]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[52]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[53]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[54]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[55]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[56]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[57]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[58]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[59]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[5]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[60]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[61]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[62]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[63]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[64]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[64]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[65]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[65]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[66]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[66]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[67]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[67]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[68]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[68]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[69]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[69]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[6]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[70]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[70]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[71]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[71]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[72]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[72]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[73]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[73]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[74]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[74]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[75]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[75]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[76]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[76]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[77]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[77]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[78]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[78]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[79]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[79]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[7]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[80]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[80]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[81]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[81]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[82]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[82]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[83]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[83]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[84]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[84]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[85]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[85]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[86]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[86]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[87]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[87]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[88]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[88]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[89]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[89]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[8]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[90]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[90]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[91]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[91]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[92]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[92]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[93]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[93]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[94]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[94]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[95]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[95]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[96]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[96]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[97]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[97]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[98]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[98]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[99]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[99]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[9]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_block[0]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_block[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_block[1]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_block[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_block[2]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_block[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_block[3]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_block[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_block[4]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_block[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_block[5]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_block[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_valid}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_release_valid}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_valid}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_valid}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {fab_rst_n}]
-set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {fab_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_credit}]
-set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_credit}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[0]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[0]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[10]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[10]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[11]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[11]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[12]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[12]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[13]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[13]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[14]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[14]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[15]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[15]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[16]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[16]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[17]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[17]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[18]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[18]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[19]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[19]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[1]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[1]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[20]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[20]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[21]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[21]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[22]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[22]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[23]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[23]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[24]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[24]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[25]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[25]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[26]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[26]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[27]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[27]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[28]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[28]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[29]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[29]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[2]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[2]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[30]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[30]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[31]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[31]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[32]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[32]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[33]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[33]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[34]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[34]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[35]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[35]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[36]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[36]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[37]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[37]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[38]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[38]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[39]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[39]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[3]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[3]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[4]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[4]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[5]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[5]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[6]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[6]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[7]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[7]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[8]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[8]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[9]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_araddr[9]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arburst[0]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arburst[0]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arburst[1]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arburst[1]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arcache[0]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arcache[0]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arcache[1]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arcache[1]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arcache[2]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arcache[2]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arcache[3]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arcache[3]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arid[0]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arid[0]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arid[1]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arid[1]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arid[2]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arid[2]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arid[3]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arid[3]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arid[4]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arid[4]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arid[5]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arid[5]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[0]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[0]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[1]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[1]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[2]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[2]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[3]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[3]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[4]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[4]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[5]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[5]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[6]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[6]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[7]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arlen[7]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arprot[0]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arprot[0]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arprot[1]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arprot[1]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arprot[2]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arprot[2]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arsize[0]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arsize[0]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arsize[1]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arsize[1]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arsize[2]}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arsize[2]}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arvalid}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_arvalid}]
-set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rready}]
-set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[4].word[216]$_DFF_P_/CLK}] [get_ports {axi_rready}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[0]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[10]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[11]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[12]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[13]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[14]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[15]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[16]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[17]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[18]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[19]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[1]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[20]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[21]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[22]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[23]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[24]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[25]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[26]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[27]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[28]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[29]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[2]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[30]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[31]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[3]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[4]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[5]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[6]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[7]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[8]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[9]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_valid}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {cpl_valid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_ready}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {dsc_ready}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[0]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[10]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[11]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[12]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[13]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[1]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[2]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[3]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[4]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[5]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[6]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[7]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[8]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[9]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_addr[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[0]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[100]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[100]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[101]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[101]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[102]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[102]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[103]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[103]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[104]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[104]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[105]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[105]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[106]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[106]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[107]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[107]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[108]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[108]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[109]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[109]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[10]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[110]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[110]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[111]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[111]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[112]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[112]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[113]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[113]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[114]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[114]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[115]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[115]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[116]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[116]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[117]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[117]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[118]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[118]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[119]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[119]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[11]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[120]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[120]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[121]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[121]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[122]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[122]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[123]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[123]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[124]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[124]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[125]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[125]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[126]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[126]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[127]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[127]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[128]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[128]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[129]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[129]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[12]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[130]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[130]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[131]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[131]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[132]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[132]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[133]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[133]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[134]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[134]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[135]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[135]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[136]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[136]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[137]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[137]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[138]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[138]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[139]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[139]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[13]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[140]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[140]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[141]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[141]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[142]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[142]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[143]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[143]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[144]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[144]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[145]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[145]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[146]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[146]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[147]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[147]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[148]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[148]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[149]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[149]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[14]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[150]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[150]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[151]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[151]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[152]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[152]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[153]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[153]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[154]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[154]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[155]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[155]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[156]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[156]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[157]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[157]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[158]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[158]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[159]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[159]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[15]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[160]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[160]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[161]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[161]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[162]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[162]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[163]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[163]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[164]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[164]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[165]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[165]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[166]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[166]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[167]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[167]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[168]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[168]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[169]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[169]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[16]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[170]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[170]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[171]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[171]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[172]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[172]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[173]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[173]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[174]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[174]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[175]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[175]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[176]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[176]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[177]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[177]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[178]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[178]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[179]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[179]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[17]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[180]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[180]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[181]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[181]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[182]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[182]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[183]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[183]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[184]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[184]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[185]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[185]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[186]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[186]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[187]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[187]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[188]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[188]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[189]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[189]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[18]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[190]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[190]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[191]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[191]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[192]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[192]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[193]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[193]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[194]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[194]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[195]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[195]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[196]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[196]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[197]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[197]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[198]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[198]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[199]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[199]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[19]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[1]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[200]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[200]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[201]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[201]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[202]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[202]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[203]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[203]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[204]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[204]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[205]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[205]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[206]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[206]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[207]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[207]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[208]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[208]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[209]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[209]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[20]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[210]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[210]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[211]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[211]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[212]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[212]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[213]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[213]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[214]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[214]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[215]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[215]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[216]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[216]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[217]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[217]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[218]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[218]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[219]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[219]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[21]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[220]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[220]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[221]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[221]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[222]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[222]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[223]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[223]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[224]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[224]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[225]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[225]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[226]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[226]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[227]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[227]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[228]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[228]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[229]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[229]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[22]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[230]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[230]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[231]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[231]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[232]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[232]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[233]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[233]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[234]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[234]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[235]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[235]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[236]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[236]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[237]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[237]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[238]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[238]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[239]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[239]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[23]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[240]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[240]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[241]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[241]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[242]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[242]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[243]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[243]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[244]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[244]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[245]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[245]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[246]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[246]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[247]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[247]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[248]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[248]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[249]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[249]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[24]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[250]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[250]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[251]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[251]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[252]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[252]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[253]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[253]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[254]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[254]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[255]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[255]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[25]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[26]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[27]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[28]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[29]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[2]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[30]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[31]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[32]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[33]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[34]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[35]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[36]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[37]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[38]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[39]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[3]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[40]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[41]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[42]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[43]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[44]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[45]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[46]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[47]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[48]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[49]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[4]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[50]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[51]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[52]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[53]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[54]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[55]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[56]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[57]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[58]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[59]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[5]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[60]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[61]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[62]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[63]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[64]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[64]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[65]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[65]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[66]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[66]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[67]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[67]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[68]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[68]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[69]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[69]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[6]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[70]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[70]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[71]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[71]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[72]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[72]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[73]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[73]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[74]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[74]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[75]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[75]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[76]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[76]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[77]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[77]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[78]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[78]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[79]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[79]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[7]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[80]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[80]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[81]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[81]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[82]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[82]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[83]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[83]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[84]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[84]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[85]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[85]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[86]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[86]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[87]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[87]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[88]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[88]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[89]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[89]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[8]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[90]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[90]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[91]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[91]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[92]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[92]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[93]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[93]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[94]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[94]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[95]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[95]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[96]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[96]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[97]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[97]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[98]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[98]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[99]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[99]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[9]}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_valid}]
-set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_walks.g_slot[7].root_q[26]$_DFF_P_/CLK}] [get_ports {smem_valid}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arready}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arready}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[100]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[100]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[101]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[101]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[102]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[102]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[103]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[103]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[104]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[104]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[105]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[105]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[106]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[106]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[107]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[107]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[108]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[108]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[109]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[109]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[110]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[110]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[111]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[111]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[112]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[112]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[113]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[113]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[114]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[114]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[115]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[115]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[116]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[116]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[117]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[117]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[118]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[118]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[119]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[119]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[120]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[120]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[121]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[121]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[122]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[122]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[123]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[123]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[124]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[124]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[125]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[125]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[126]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[126]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[127]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[127]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[128]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[128]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[129]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[129]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[12]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[130]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[130]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[131]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[131]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[132]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[132]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[133]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[133]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[134]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[134]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[135]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[135]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[136]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[136]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[137]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[137]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[138]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[138]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[139]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[139]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[13]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[140]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[140]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[141]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[141]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[142]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[142]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[143]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[143]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[144]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[144]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[145]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[145]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[146]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[146]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[147]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[147]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[148]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[148]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[149]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[149]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[14]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[150]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[150]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[151]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[151]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[152]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[152]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[153]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[153]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[154]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[154]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[155]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[155]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[156]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[156]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[157]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[157]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[158]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[158]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[159]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[159]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[15]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[160]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[160]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[161]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[161]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[162]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[162]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[163]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[163]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[164]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[164]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[165]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[165]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[166]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[166]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[167]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[167]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[168]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[168]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[169]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[169]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[16]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[170]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[170]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[171]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[171]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[172]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[172]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[173]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[173]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[174]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[174]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[175]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[175]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[176]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[176]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[177]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[177]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[178]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[178]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[179]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[179]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[17]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[180]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[180]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[181]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[181]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[182]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[182]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[183]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[183]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[184]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[184]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[185]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[185]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[186]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[186]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[187]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[187]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[188]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[188]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[189]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[189]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[18]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[190]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[190]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[191]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[191]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[192]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[192]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[193]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[193]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[194]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[194]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[195]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[195]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[196]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[196]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[197]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[197]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[198]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[198]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[199]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[199]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[19]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[200]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[200]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[201]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[201]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[202]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[202]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[203]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[203]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[204]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[204]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[205]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[205]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[206]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[206]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[207]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[207]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[208]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[208]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[209]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[209]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[20]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[210]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[210]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[211]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[211]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[212]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[212]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[213]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[213]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[214]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[214]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[215]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[215]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[216]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[216]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[217]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[217]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[218]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[218]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[219]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[219]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[21]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[220]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[220]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[221]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[221]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[222]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[222]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[223]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[223]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[224]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[224]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[225]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[225]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[226]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[226]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[227]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[227]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[228]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[228]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[229]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[229]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[22]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[230]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[230]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[231]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[231]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[232]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[232]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[233]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[233]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[234]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[234]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[235]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[235]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[236]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[236]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[237]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[237]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[238]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[238]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[239]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[239]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[23]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[240]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[240]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[241]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[241]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[242]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[242]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[243]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[243]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[244]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[244]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[245]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[245]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[246]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[246]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[247]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[247]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[248]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[248]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[249]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[249]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[24]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[250]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[250]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[251]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[251]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[252]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[252]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[253]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[253]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[254]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[254]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[255]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[255]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[25]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[26]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[27]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[28]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[29]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[30]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[31]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[32]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[32]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[33]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[33]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[34]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[34]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[35]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[35]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[36]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[36]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[37]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[37]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[38]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[38]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[39]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[39]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[40]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[40]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[41]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[41]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[42]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[42]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[43]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[43]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[44]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[44]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[45]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[45]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[46]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[46]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[47]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[47]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[48]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[48]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[49]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[49]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[50]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[50]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[51]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[51]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[52]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[52]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[53]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[53]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[54]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[54]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[55]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[55]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[56]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[56]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[57]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[57]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[58]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[58]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[59]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[59]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[60]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[60]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[61]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[61]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[62]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[62]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[63]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[63]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[64]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[64]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[65]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[65]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[66]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[66]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[67]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[67]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[68]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[68]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[69]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[69]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[70]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[70]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[71]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[71]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[72]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[72]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[73]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[73]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[74]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[74]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[75]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[75]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[76]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[76]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[77]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[77]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[78]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[78]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[79]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[79]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[80]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[80]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[81]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[81]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[82]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[82]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[83]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[83]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[84]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[84]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[85]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[85]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[86]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[86]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[87]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[87]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[88]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[88]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[89]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[89]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[90]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[90]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[91]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[91]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[92]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[92]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[93]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[93]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[94]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[94]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[95]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[95]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[96]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[96]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[97]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[97]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[98]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[98]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[99]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[99]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rid[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rid[0]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rid[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rid[1]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rid[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rid[2]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rid[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rid[3]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rid[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rid[4]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rid[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rid[5]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rlast}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rlast}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rresp[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rresp[0]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rresp[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rresp[1]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rvalid}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rvalid}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {core_rst_n}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {core_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_ready}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_ready}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[100]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[100]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[101]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[101]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[102]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[102]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[103]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[103]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[104]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[104]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[105]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[105]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[106]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[106]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[107]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[107]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[108]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[108]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[109]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[109]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[110]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[110]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[111]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[111]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[112]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[112]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[113]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[113]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[114]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[114]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[115]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[115]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[116]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[116]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[117]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[117]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[118]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[118]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[119]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[119]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[120]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[120]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[121]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[121]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[122]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[122]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[123]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[123]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[124]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[124]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[125]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[125]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[126]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[126]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[127]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[127]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[12]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[13]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[14]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[15]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[16]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[17]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[18]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[19]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[20]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[21]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[22]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[23]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[24]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[25]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[26]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[27]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[28]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[29]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[30]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[31]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[32]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[33]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[34]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[35]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[36]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[37]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[38]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[39]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[40]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[41]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[42]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[43]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[44]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[45]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[46]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[47]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[48]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[49]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[50]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[51]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[52]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[53]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[54]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[55]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[56]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[57]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[58]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[59]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[60]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[61]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[62]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[63]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[64]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[64]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[65]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[65]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[66]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[66]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[67]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[67]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[68]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[68]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[69]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[69]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[70]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[70]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[71]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[71]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[72]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[72]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[73]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[73]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[74]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[74]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[75]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[75]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[76]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[76]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[77]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[77]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[78]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[78]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[79]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[79]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[80]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[80]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[81]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[81]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[82]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[82]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[83]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[83]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[84]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[84]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[85]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[85]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[86]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[86]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[87]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[87]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[88]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[88]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[89]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[89]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[90]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[90]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[91]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[91]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[92]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[92]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[93]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[93]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[94]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[94]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[95]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[95]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[96]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[96]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[97]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[97]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[98]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[98]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[99]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[99]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_block[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_block[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_block[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_block[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_block[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_block[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_block[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_block[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_block[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_block[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_block[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_block[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_valid}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_release_valid}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_valid}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_valid}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {fab_rst_n}]
+set_input_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {fab_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_credit}]
+set_input_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_credit}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[0]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[0]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[10]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[10]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[11]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[11]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[12]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[12]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[13]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[13]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[14]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[14]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[15]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[15]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[16]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[16]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[17]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[17]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[18]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[18]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[19]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[19]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[1]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[1]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[20]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[20]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[21]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[21]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[22]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[22]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[23]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[23]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[24]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[24]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[25]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[25]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[26]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[26]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[27]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[27]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[28]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[28]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[29]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[29]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[2]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[2]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[30]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[30]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[31]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[31]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[32]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[32]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[33]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[33]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[34]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[34]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[35]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[35]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[36]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[36]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[37]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[37]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[38]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[38]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[39]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[39]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[3]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[3]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[4]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[4]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[5]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[5]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[6]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[6]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[7]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[7]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[8]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[8]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[9]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_araddr[9]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arburst[0]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arburst[0]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arburst[1]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arburst[1]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arcache[0]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arcache[0]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arcache[1]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arcache[1]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arcache[2]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arcache[2]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arcache[3]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arcache[3]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arid[0]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arid[0]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arid[1]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arid[1]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arid[2]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arid[2]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arid[3]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arid[3]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arid[4]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arid[4]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arid[5]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arid[5]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[0]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[0]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[1]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[1]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[2]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[2]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[3]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[3]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[4]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[4]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[5]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[5]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[6]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[6]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[7]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arlen[7]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arprot[0]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arprot[0]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arprot[1]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arprot[1]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arprot[2]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arprot[2]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arsize[0]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arsize[0]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arsize[1]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arsize[1]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arsize[2]}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arsize[2]}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arvalid}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_arvalid}]
+set_output_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rready}]
+set_output_delay 2500.0000 -clock [get_clocks {fab_clk}] -max -add_delay -reference_pin [get_pins {u_fetch.u_return_fifo.g_entry[5].word[163]$_DFF_P_/CLK}] [get_ports {axi_rready}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[0]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[10]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[11]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[12]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[13]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[14]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[15]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[16]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[17]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[18]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[19]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[1]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[20]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[21]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[22]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[23]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[24]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[25]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[26]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[27]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[28]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[29]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[2]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[30]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[31]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[3]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[4]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[5]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[6]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[7]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[8]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[9]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_valid}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {cpl_valid}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_ready}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {dsc_ready}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[0]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[10]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[11]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[12]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[13]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[1]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[2]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[3]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[4]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[5]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[6]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[7]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[8]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[9]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_addr[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[0]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[100]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[100]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[101]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[101]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[102]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[102]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[103]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[103]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[104]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[104]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[105]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[105]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[106]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[106]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[107]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[107]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[108]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[108]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[109]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[109]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[10]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[110]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[110]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[111]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[111]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[112]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[112]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[113]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[113]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[114]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[114]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[115]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[115]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[116]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[116]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[117]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[117]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[118]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[118]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[119]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[119]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[11]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[120]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[120]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[121]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[121]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[122]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[122]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[123]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[123]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[124]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[124]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[125]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[125]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[126]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[126]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[127]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[127]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[128]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[128]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[129]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[129]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[12]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[130]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[130]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[131]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[131]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[132]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[132]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[133]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[133]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[134]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[134]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[135]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[135]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[136]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[136]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[137]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[137]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[138]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[138]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[139]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[139]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[13]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[140]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[140]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[141]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[141]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[142]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[142]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[143]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[143]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[144]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[144]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[145]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[145]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[146]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[146]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[147]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[147]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[148]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[148]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[149]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[149]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[14]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[150]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[150]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[151]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[151]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[152]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[152]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[153]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[153]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[154]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[154]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[155]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[155]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[156]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[156]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[157]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[157]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[158]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[158]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[159]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[159]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[15]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[160]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[160]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[161]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[161]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[162]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[162]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[163]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[163]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[164]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[164]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[165]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[165]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[166]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[166]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[167]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[167]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[168]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[168]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[169]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[169]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[16]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[170]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[170]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[171]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[171]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[172]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[172]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[173]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[173]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[174]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[174]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[175]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[175]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[176]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[176]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[177]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[177]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[178]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[178]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[179]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[179]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[17]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[180]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[180]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[181]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[181]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[182]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[182]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[183]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[183]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[184]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[184]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[185]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[185]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[186]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[186]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[187]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[187]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[188]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[188]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[189]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[189]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[18]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[190]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[190]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[191]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[191]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[192]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[192]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[193]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[193]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[194]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[194]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[195]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[195]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[196]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[196]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[197]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[197]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[198]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[198]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[199]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[199]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[19]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[1]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[200]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[200]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[201]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[201]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[202]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[202]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[203]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[203]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[204]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[204]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[205]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[205]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[206]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[206]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[207]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[207]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[208]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[208]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[209]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[209]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[20]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[210]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[210]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[211]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[211]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[212]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[212]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[213]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[213]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[214]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[214]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[215]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[215]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[216]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[216]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[217]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[217]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[218]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[218]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[219]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[219]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[21]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[220]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[220]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[221]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[221]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[222]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[222]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[223]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[223]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[224]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[224]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[225]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[225]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[226]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[226]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[227]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[227]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[228]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[228]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[229]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[229]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[22]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[230]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[230]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[231]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[231]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[232]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[232]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[233]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[233]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[234]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[234]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[235]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[235]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[236]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[236]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[237]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[237]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[238]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[238]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[239]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[239]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[23]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[240]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[240]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[241]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[241]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[242]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[242]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[243]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[243]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[244]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[244]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[245]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[245]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[246]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[246]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[247]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[247]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[248]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[248]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[249]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[249]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[24]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[250]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[250]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[251]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[251]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[252]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[252]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[253]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[253]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[254]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[254]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[255]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[255]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[25]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[26]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[27]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[28]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[29]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[2]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[30]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[31]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[32]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[33]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[34]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[35]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[36]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[37]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[38]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[39]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[3]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[40]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[41]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[42]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[43]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[44]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[45]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[46]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[47]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[48]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[49]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[4]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[50]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[51]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[52]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[53]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[54]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[55]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[56]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[57]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[58]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[59]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[5]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[60]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[61]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[62]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[63]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[64]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[64]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[65]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[65]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[66]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[66]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[67]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[67]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[68]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[68]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[69]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[69]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[6]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[70]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[70]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[71]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[71]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[72]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[72]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[73]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[73]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[74]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[74]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[75]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[75]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[76]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[76]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[77]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[77]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[78]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[78]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[79]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[79]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[7]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[80]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[80]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[81]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[81]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[82]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[82]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[83]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[83]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[84]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[84]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[85]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[85]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[86]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[86]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[87]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[87]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[88]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[88]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[89]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[89]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[8]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[90]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[90]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[91]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[91]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[92]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[92]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[93]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[93]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[94]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[94]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[95]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[95]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[96]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[96]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[97]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[97]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[98]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[98]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[99]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[99]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[9]}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_valid}]
+set_output_delay 2500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_dedup.g_entry[7].u_entry.waiter_place[5]$_DFF_P_/CLK}] [get_ports {smem_valid}]
 set_false_path -hold\
     -from [list [get_cells {spare_g00_flop_0}]\
            [get_cells {spare_g00_flop_1}]\
@@ -1737,6 +1737,20 @@ set_false_path -hold\
            [get_cells {spare_g65_flop_1}]\
            [get_cells {spare_g66_flop_0}]\
            [get_cells {spare_g66_flop_1}]\
+           [get_cells {spare_g67_flop_0}]\
+           [get_cells {spare_g67_flop_1}]\
+           [get_cells {spare_g68_flop_0}]\
+           [get_cells {spare_g68_flop_1}]\
+           [get_cells {spare_g69_flop_0}]\
+           [get_cells {spare_g69_flop_1}]\
+           [get_cells {spare_g70_flop_0}]\
+           [get_cells {spare_g70_flop_1}]\
+           [get_cells {spare_g71_flop_0}]\
+           [get_cells {spare_g71_flop_1}]\
+           [get_cells {spare_g72_flop_0}]\
+           [get_cells {spare_g72_flop_1}]\
+           [get_cells {spare_g73_flop_0}]\
+           [get_cells {spare_g73_flop_1}]\
            [get_cells {u_core_reset.stage[0]$_DFF_P_}]\
            [get_cells {u_core_reset.stage[1]$_DFF_P_}]\
            [get_cells {u_core_reset.stage[2]$_DFF_P_}]\
@@ -6370,6 +6384,10 @@ set_false_path -hold\
            [get_cells {u_dedup.copy_select[33]$_SDFF_PP0_}]\
            [get_cells {u_dedup.copy_select[34]$_SDFF_PP0_}]\
            [get_cells {u_dedup.copy_select[35]$_SDFF_PP0_}]\
+           [get_cells {u_dedup.copy_select[36]$_SDFF_PP0_}]\
+           [get_cells {u_dedup.copy_select[37]$_SDFF_PP0_}]\
+           [get_cells {u_dedup.copy_select[38]$_SDFF_PP0_}]\
+           [get_cells {u_dedup.copy_select[39]$_SDFF_PP0_}]\
            [get_cells {u_dedup.copy_select[3]$_SDFF_PP0_}]\
            [get_cells {u_dedup.copy_select[4]$_SDFF_PP0_}]\
            [get_cells {u_dedup.copy_select[5]$_SDFF_PP0_}]\
@@ -6512,6 +6530,10 @@ set_false_path -hold\
            [get_cells {u_dedup.free_entry[33]$_SDFF_PP0_}]\
            [get_cells {u_dedup.free_entry[34]$_SDFF_PP0_}]\
            [get_cells {u_dedup.free_entry[35]$_SDFF_PP0_}]\
+           [get_cells {u_dedup.free_entry[36]$_SDFF_PP0_}]\
+           [get_cells {u_dedup.free_entry[37]$_SDFF_PP0_}]\
+           [get_cells {u_dedup.free_entry[38]$_SDFF_PP0_}]\
+           [get_cells {u_dedup.free_entry[39]$_SDFF_PP0_}]\
            [get_cells {u_dedup.free_entry[3]$_SDFF_PP0_}]\
            [get_cells {u_dedup.free_entry[4]$_SDFF_PP0_}]\
            [get_cells {u_dedup.free_entry[5]$_SDFF_PP0_}]\
@@ -9825,6 +9847,462 @@ set_false_path -hold\
            [get_cells {u_dedup.g_entry[35].u_entry.waiter_walk[1]$_DFF_P_}]\
            [get_cells {u_dedup.g_entry[35].u_entry.waiter_walk[2]$_DFF_P_}]\
            [get_cells {u_dedup.g_entry[35].u_entry.waiter_walk[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[10]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[11]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[12]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[13]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[14]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[15]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[16]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[17]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[18]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[19]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[20]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[21]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[22]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[23]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[24]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[25]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[26]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[27]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[28]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[29]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[30]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[31]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[32]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[33]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[6]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[7]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[8]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.address[9]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[10]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[11]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[12]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[13]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[14]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[15]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[16]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[17]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[18]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[19]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[20]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[21]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[22]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[23]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[24]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[25]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[26]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[27]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[28]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[29]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[30]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[31]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[32]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[33]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[6]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[7]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[8]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.base[9]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.closed$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.error$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.header_valid$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.mask[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.mask[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.mask[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.mask[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.mask[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.mask[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.mask[6]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.mask[7]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_decoded$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_depth[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_depth[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_depth[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_next$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_place[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_place[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_place[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_place[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_place[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_place[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_retire$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_walk[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_walk[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_walk[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.owner_walk[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.read_done$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.valid$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_decoded$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_depth[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_depth[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_depth[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_next$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_place[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_place[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_place[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_place[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_place[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_place[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_retire$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_valid$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_walk[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_walk[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_walk[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[36].u_entry.waiter_walk[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[10]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[11]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[12]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[13]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[14]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[15]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[16]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[17]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[18]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[19]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[20]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[21]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[22]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[23]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[24]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[25]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[26]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[27]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[28]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[29]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[30]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[31]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[32]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[33]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[6]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[7]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[8]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.address[9]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[10]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[11]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[12]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[13]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[14]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[15]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[16]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[17]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[18]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[19]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[20]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[21]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[22]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[23]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[24]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[25]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[26]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[27]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[28]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[29]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[30]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[31]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[32]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[33]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[6]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[7]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[8]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.base[9]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.closed$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.error$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.header_valid$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.mask[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.mask[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.mask[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.mask[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.mask[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.mask[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.mask[6]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.mask[7]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_decoded$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_depth[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_depth[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_depth[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_next$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_place[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_place[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_place[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_place[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_place[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_place[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_retire$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_walk[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_walk[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_walk[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.owner_walk[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.read_done$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.valid$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_decoded$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_depth[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_depth[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_depth[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_next$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_place[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_place[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_place[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_place[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_place[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_place[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_retire$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_valid$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_walk[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_walk[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_walk[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[37].u_entry.waiter_walk[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[10]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[11]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[12]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[13]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[14]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[15]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[16]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[17]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[18]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[19]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[20]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[21]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[22]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[23]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[24]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[25]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[26]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[27]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[28]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[29]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[30]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[31]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[32]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[33]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[6]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[7]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[8]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.address[9]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[10]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[11]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[12]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[13]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[14]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[15]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[16]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[17]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[18]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[19]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[20]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[21]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[22]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[23]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[24]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[25]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[26]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[27]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[28]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[29]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[30]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[31]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[32]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[33]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[6]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[7]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[8]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.base[9]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.closed$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.error$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.header_valid$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.mask[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.mask[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.mask[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.mask[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.mask[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.mask[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.mask[6]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.mask[7]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_decoded$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_depth[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_depth[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_depth[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_next$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_place[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_place[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_place[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_place[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_place[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_place[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_retire$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_walk[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_walk[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_walk[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.owner_walk[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.read_done$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.valid$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_decoded$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_depth[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_depth[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_depth[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_next$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_place[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_place[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_place[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_place[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_place[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_place[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_retire$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_valid$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_walk[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_walk[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_walk[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[38].u_entry.waiter_walk[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[10]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[11]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[12]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[13]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[14]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[15]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[16]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[17]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[18]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[19]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[20]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[21]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[22]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[23]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[24]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[25]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[26]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[27]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[28]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[29]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[30]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[31]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[32]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[33]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[6]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[7]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[8]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.address[9]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[10]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[11]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[12]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[13]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[14]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[15]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[16]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[17]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[18]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[19]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[20]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[21]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[22]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[23]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[24]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[25]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[26]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[27]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[28]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[29]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[30]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[31]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[32]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[33]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[6]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[7]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[8]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.base[9]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.closed$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.error$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.header_valid$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.mask[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.mask[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.mask[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.mask[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.mask[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.mask[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.mask[6]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.mask[7]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_decoded$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_depth[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_depth[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_depth[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_next$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_place[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_place[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_place[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_place[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_place[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_place[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_retire$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_walk[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_walk[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_walk[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.owner_walk[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.read_done$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.valid$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_decoded$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_depth[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_depth[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_depth[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_next$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_place[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_place[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_place[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_place[3]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_place[4]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_place[5]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_retire$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_valid$_SDFF_PP0_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_walk[0]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_walk[1]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_walk[2]$_DFF_P_}]\
+           [get_cells {u_dedup.g_entry[39].u_entry.waiter_walk[3]$_DFF_P_}]\
            [get_cells {u_dedup.g_entry[3].u_entry.address[0]$_DFF_P_}]\
            [get_cells {u_dedup.g_entry[3].u_entry.address[10]$_DFF_P_}]\
            [get_cells {u_dedup.g_entry[3].u_entry.address[11]$_DFF_P_}]\
@@ -11358,6 +11836,9 @@ set_false_path -hold\
            [get_cells {u_intake.g_channel[1].packet[7]$_DFF_P_}]\
            [get_cells {u_intake.g_channel[1].packet[8]$_DFF_P_}]\
            [get_cells {u_intake.g_channel[1].packet[9]$_DFF_P_}]\
+           [get_cells {u_intake.head_over$_DFF_P_}]\
+           [get_cells {u_intake.head_was_read$_DFF_P_}]\
+           [get_cells {u_intake.head_was_valid$_DFF_P_}]\
            [get_cells {u_intake.queue_count[0]$_SDFF_PP0_}]\
            [get_cells {u_intake.queue_count[1]$_SDFF_PP0_}]\
            [get_cells {u_intake.queue_count[2]$_SDFF_PP0_}]\
@@ -23347,6 +23828,20 @@ set_false_path -hold\
            [get_pins {spare_g65_flop_1/D}]\
            [get_pins {spare_g66_flop_0/D}]\
            [get_pins {spare_g66_flop_1/D}]\
+           [get_pins {spare_g67_flop_0/D}]\
+           [get_pins {spare_g67_flop_1/D}]\
+           [get_pins {spare_g68_flop_0/D}]\
+           [get_pins {spare_g68_flop_1/D}]\
+           [get_pins {spare_g69_flop_0/D}]\
+           [get_pins {spare_g69_flop_1/D}]\
+           [get_pins {spare_g70_flop_0/D}]\
+           [get_pins {spare_g70_flop_1/D}]\
+           [get_pins {spare_g71_flop_0/D}]\
+           [get_pins {spare_g71_flop_1/D}]\
+           [get_pins {spare_g72_flop_0/D}]\
+           [get_pins {spare_g72_flop_1/D}]\
+           [get_pins {spare_g73_flop_0/D}]\
+           [get_pins {spare_g73_flop_1/D}]\
            [get_pins {u_core_reset.stage[0]$_DFF_P_/D}]\
            [get_pins {u_core_reset.stage[1]$_DFF_P_/D}]\
            [get_pins {u_core_reset.stage[2]$_DFF_P_/D}]\
@@ -27978,6 +28473,10 @@ set_false_path -hold\
            [get_pins {u_dedup.copy_select[33]$_SDFF_PP0_/D}]\
            [get_pins {u_dedup.copy_select[34]$_SDFF_PP0_/D}]\
            [get_pins {u_dedup.copy_select[35]$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.copy_select[36]$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.copy_select[37]$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.copy_select[38]$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.copy_select[39]$_SDFF_PP0_/D}]\
            [get_pins {u_dedup.copy_select[3]$_SDFF_PP0_/D}]\
            [get_pins {u_dedup.copy_select[4]$_SDFF_PP0_/D}]\
            [get_pins {u_dedup.copy_select[5]$_SDFF_PP0_/D}]\
@@ -28120,6 +28619,10 @@ set_false_path -hold\
            [get_pins {u_dedup.free_entry[33]$_SDFF_PP0_/D}]\
            [get_pins {u_dedup.free_entry[34]$_SDFF_PP0_/D}]\
            [get_pins {u_dedup.free_entry[35]$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.free_entry[36]$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.free_entry[37]$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.free_entry[38]$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.free_entry[39]$_SDFF_PP0_/D}]\
            [get_pins {u_dedup.free_entry[3]$_SDFF_PP0_/D}]\
            [get_pins {u_dedup.free_entry[4]$_SDFF_PP0_/D}]\
            [get_pins {u_dedup.free_entry[5]$_SDFF_PP0_/D}]\
@@ -31433,6 +31936,462 @@ set_false_path -hold\
            [get_pins {u_dedup.g_entry[35].u_entry.waiter_walk[1]$_DFF_P_/D}]\
            [get_pins {u_dedup.g_entry[35].u_entry.waiter_walk[2]$_DFF_P_/D}]\
            [get_pins {u_dedup.g_entry[35].u_entry.waiter_walk[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[10]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[11]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[12]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[13]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[14]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[15]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[16]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[17]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[18]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[19]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[20]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[21]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[22]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[23]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[24]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[25]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[26]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[27]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[28]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[29]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[30]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[31]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[32]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[33]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[6]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[7]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[8]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.address[9]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[10]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[11]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[12]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[13]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[14]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[15]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[16]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[17]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[18]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[19]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[20]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[21]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[22]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[23]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[24]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[25]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[26]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[27]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[28]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[29]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[30]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[31]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[32]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[33]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[6]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[7]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[8]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.base[9]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.closed$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.error$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.header_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.mask[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.mask[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.mask[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.mask[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.mask[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.mask[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.mask[6]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.mask[7]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_decoded$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_depth[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_depth[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_depth[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_next$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_place[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_place[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_place[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_place[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_place[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_place[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_retire$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_walk[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_walk[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_walk[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.owner_walk[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.read_done$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.valid$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_decoded$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_depth[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_depth[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_depth[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_next$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_place[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_place[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_place[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_place[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_place[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_place[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_retire$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_walk[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_walk[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_walk[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[36].u_entry.waiter_walk[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[10]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[11]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[12]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[13]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[14]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[15]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[16]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[17]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[18]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[19]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[20]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[21]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[22]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[23]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[24]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[25]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[26]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[27]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[28]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[29]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[30]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[31]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[32]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[33]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[6]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[7]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[8]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.address[9]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[10]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[11]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[12]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[13]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[14]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[15]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[16]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[17]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[18]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[19]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[20]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[21]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[22]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[23]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[24]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[25]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[26]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[27]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[28]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[29]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[30]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[31]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[32]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[33]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[6]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[7]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[8]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.base[9]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.closed$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.error$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.header_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.mask[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.mask[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.mask[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.mask[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.mask[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.mask[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.mask[6]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.mask[7]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_decoded$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_depth[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_depth[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_depth[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_next$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_place[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_place[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_place[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_place[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_place[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_place[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_retire$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_walk[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_walk[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_walk[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.owner_walk[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.read_done$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.valid$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_decoded$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_depth[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_depth[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_depth[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_next$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_place[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_place[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_place[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_place[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_place[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_place[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_retire$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_walk[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_walk[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_walk[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[37].u_entry.waiter_walk[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[10]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[11]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[12]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[13]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[14]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[15]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[16]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[17]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[18]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[19]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[20]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[21]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[22]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[23]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[24]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[25]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[26]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[27]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[28]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[29]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[30]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[31]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[32]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[33]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[6]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[7]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[8]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.address[9]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[10]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[11]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[12]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[13]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[14]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[15]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[16]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[17]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[18]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[19]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[20]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[21]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[22]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[23]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[24]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[25]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[26]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[27]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[28]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[29]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[30]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[31]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[32]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[33]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[6]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[7]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[8]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.base[9]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.closed$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.error$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.header_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.mask[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.mask[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.mask[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.mask[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.mask[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.mask[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.mask[6]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.mask[7]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_decoded$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_depth[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_depth[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_depth[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_next$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_place[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_place[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_place[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_place[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_place[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_place[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_retire$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_walk[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_walk[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_walk[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.owner_walk[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.read_done$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.valid$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_decoded$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_depth[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_depth[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_depth[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_next$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_place[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_place[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_place[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_place[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_place[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_place[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_retire$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_walk[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_walk[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_walk[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[38].u_entry.waiter_walk[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[10]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[11]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[12]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[13]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[14]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[15]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[16]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[17]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[18]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[19]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[20]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[21]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[22]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[23]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[24]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[25]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[26]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[27]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[28]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[29]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[30]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[31]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[32]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[33]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[6]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[7]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[8]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.address[9]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[10]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[11]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[12]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[13]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[14]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[15]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[16]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[17]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[18]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[19]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[20]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[21]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[22]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[23]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[24]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[25]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[26]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[27]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[28]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[29]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[30]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[31]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[32]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[33]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[6]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[7]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[8]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.base[9]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.closed$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.error$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.header_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.mask[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.mask[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.mask[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.mask[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.mask[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.mask[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.mask[6]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.mask[7]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_decoded$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_depth[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_depth[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_depth[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_next$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_place[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_place[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_place[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_place[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_place[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_place[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_retire$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_walk[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_walk[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_walk[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.owner_walk[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.read_done$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.valid$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_decoded$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_depth[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_depth[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_depth[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_next$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_place[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_place[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_place[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_place[3]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_place[4]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_place[5]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_retire$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_walk[0]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_walk[1]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_walk[2]$_DFF_P_/D}]\
+           [get_pins {u_dedup.g_entry[39].u_entry.waiter_walk[3]$_DFF_P_/D}]\
            [get_pins {u_dedup.g_entry[3].u_entry.address[0]$_DFF_P_/D}]\
            [get_pins {u_dedup.g_entry[3].u_entry.address[10]$_DFF_P_/D}]\
            [get_pins {u_dedup.g_entry[3].u_entry.address[11]$_DFF_P_/D}]\
@@ -32962,6 +33921,9 @@ set_false_path -hold\
            [get_pins {u_intake.g_channel[1].packet[7]$_DFF_P_/D}]\
            [get_pins {u_intake.g_channel[1].packet[8]$_DFF_P_/D}]\
            [get_pins {u_intake.g_channel[1].packet[9]$_DFF_P_/D}]\
+           [get_pins {u_intake.head_over$_DFF_P_/D}]\
+           [get_pins {u_intake.head_was_read$_DFF_P_/D}]\
+           [get_pins {u_intake.head_was_valid$_DFF_P_/D}]\
            [get_pins {u_intake.queue_count[0]$_SDFF_PP0_/D}]\
            [get_pins {u_intake.queue_count[1]$_SDFF_PP0_/D}]\
            [get_pins {u_intake.queue_count[2]$_SDFF_PP0_/D}]\
