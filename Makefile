@@ -80,6 +80,8 @@ ci: $(ECO_KIT_DIR)/checked ci-function
 ci-function:
 	@echo "ci: sign-off lock, design, bench, coverage and mutants"
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	@echo "ci: the bench's runs beyond sign-off's twelve"
+	BENCH_BUILD=$(abspath $(CI_DIR)/bench) bash tests/run_bench.sh verilator "$(BENCH_EXTRA_RUNS)"
 
 ci-layout: place layout-check sdc-matched equiv ci-early
 
@@ -91,6 +93,8 @@ ci-layout: place layout-check sdc-matched equiv ci-early
 ci-grade: grade-src $(ECO_KIT_DIR)/checked
 	@echo "ci: the 950 MHz grade's bench at $(GRADE_PERIOD_NS) ns"
 	signoff run signoff/$(TOP)_950.toml -j $(CI_SIGNOFF_CORES) --only design,bench --out $(GRADE_DIR)/ci/function
+	CORE_PERIOD_NS=$(GRADE_PERIOD_NS) BENCH_BUILD=$(abspath $(GRADE_DIR)/ci/bench) \
+	  bash $(GRADE_SRC)/tests/run_bench.sh verilator "$(BENCH_EXTRA_RUNS)"
 	$(MAKE) --no-print-directory grade-place
 	signoff run signoff/$(TOP)_950.toml -j $(CI_SIGNOFF_CORES) --early $(GRADE_DIR)/layout/place.def --out $(GRADE_DIR)/ci/early
 

@@ -58,10 +58,7 @@
       "+test=fab_reset",
       "+test=resets",
       "+test=release",
-      "+test=mixed +seed=5",
-      "+test=residency",
-      "+test=bound_rate +latency=fixed",
-      "+test=bound_rate +latency=random +seed=1"
+      "+test=mixed +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -19,6 +19,8 @@ endef
 
 BENCH_SEEDS = 1 2 3 4 5 6 7 8
 BENCH_RATE_MIN = 500
+# runs of the bench beyond the twelve that sign-off's bench takes from the design description
+BENCH_EXTRA_RUNS = residency bound_rate,latency=fixed bound_rate,latency=random,seed=1
 
 # NAME-bench runs every run of the patched bench in both simulators, and
 # NAME-seeds the workload on each seed, which must reach the rate, because one

@@ -28,10 +28,22 @@ runs=(
   "+test=bound_rate +latency=fixed"
   "+test=bound_rate +latency=random +seed=1"
 )
+# Sign-off's bench takes the first twelve runs from the design description, the most that its
+# design check accepts; the last three run here and in each block's sign-off target.
 
-# Pick simulators: all, verilator or four-state; a second word picks one run by name
+# Pick simulators: all, verilator or four-state; a second word picks runs by name, separated by spaces
 simulators=${1:-all}
 only=${2:-}
+
+picked() {
+  local name=$1
+  local word
+  [ -z "$only" ] && return 0
+  for word in $only; do
+    [ "$name" = "$word" ] || [ "$name" = "test=$word" ] && return 0
+  done
+  return 1
+}
 
 : "${FLOW_HOME:?must point at the flow scripts that hold the ASAP7 platform}"
 mkdir -p "$build/logs"
@@ -97,7 +109,7 @@ if [ "$simulators" = all ] || [ "$simulators" = verilator ]; then
     for run in "${runs[@]}"; do
       index=$((index + 1))
       name=$(run_name "$run")
-      [ -z "$only" ] || [ "$name" = "$only" ] || [ "$name" = "test=$only" ] || continue
+      picked "$name" || continue
       log=$build/logs/verilator_$name.log
       start=$(date +%s.%N)
       # shellcheck disable=SC2086
@@ -116,7 +128,7 @@ if [ "$simulators" = all ] || [ "$simulators" = four-state ]; then
   for run in "${runs[@]}"; do
     index=$((index + 1))
     name=$(run_name "$run")
-    [ -z "$only" ] || [ "$name" = "$only" ] || [ "$name" = "test=$only" ] || continue
+    picked "$name" || continue
     log=$build/logs/four_state_$name.log
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
