@@ -174,9 +174,9 @@ return in any order. A read ends at its second beat, or at an earlier beat
 with ``axi_rlast``; ``axi_rlast`` on the first beat or missing on the second
 fails the read. An ID is not issued again until its earlier read has
 ended. The engine has ``TRACKER_DEPTH + TRACKER_ENGINE_ENTRIES``
-IDs, numbered from 0, and all of them can be outstanding at once: 36 in
-the 850 MHz blocks, 40 in the 950 MHz grade and 37 in the derivative in the
-tall outline. The engine requires a read data interleaving depth of one: the two beats of a read return in order and no beat of another
+IDs, numbered from 0, and all of them can be outstanding at once: 40 in
+the 850 MHz block and in the derivative in the tall outline, and 43 in the
+950 MHz grade. The engine requires a read data interleaving depth of one: the two beats of a read return in order and no beat of another
 ID comes between them. ``axi_rready`` may be low for back-pressure.
 
 Packets

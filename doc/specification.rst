@@ -77,19 +77,39 @@ selection in place order, hand-over to the decoder
 Total                                                     20.4
 ========================================================= ==============
 
-The engine's share therefore needs 20.4 / 2 = 10.2 entries. The port is
-busy in every cycle only while L2 always holds a read that is ready to
-return, so the R channel must stay back-pressured. The reads then end about
-3 cycles after their round trip (1.5 to 5.2 in the same runs), which takes
-1.6 more entries. ``TRACKER_ENGINE_ENTRIES`` is 12, the least value with
-which the workload run reaches 500 nodes per 1,000 cycles for seeds 1 to 5
-at depths of 24, 32, 40 and 48. With 11, two of the five seeds give 499 at
-a depth of 32. ``TRACKER_DEPTH`` is the sizing parameter, set between 24
-and 48 after the first synthesis to come nearest 50,000 cells. Each tracker
-entry costs about 290 cells. Synthesis gives 54,748 cells at a depth of 32
-and 52,428 at 24, so even the smallest depth in the range lies above
-50,000, and ``TRACKER_DEPTH`` is 24 (36 entries). The rate then holds for
-L2 round trips of up to 48 core cycles.
+The engine's share therefore needs 20.4 / 2 = 10.2 entries in the workload
+run, where L2 readies most reads well inside the bound. At the bound every
+entry is busy, so L2 waits for requests whenever the engine's share runs
+short, and the share grows by the reads that end after their round trip
+and by the time a freed entry waits for the next request. The workload run
+therefore does not size the engine's entries. ``TRACKER_ENGINE_ENTRIES`` is
+the least value with which the testbench's ``bound_rate`` runs hold 500
+nodes per 1,000 core cycles in every 3,000-cycle window of their steady
+state, with L2 readying each read 54 fabric cycles after its AR handshake,
+and with a random 46 to 54 fabric cycles on seeds 1 to 8. Both are within
+``2 x TRACKER_DEPTH`` core cycles at each core period. The lowest window
+over those runs, in nodes per 1,000 core cycles:
+
+============================ ========= ========== =========== ===========
+``TRACKER_ENGINE_ENTRIES``   1.176 ns, depth 24    1.052 ns, depth 27
+---------------------------- -------------------- -----------------------
+\                            fixed     random     fixed       random
+============================ ========= ========== =========== ===========
+12                           495       494        --          --
+13                           500       497.2      500         497.3
+14                           500       498.7      500         499.0
+15                           500       499.7      500         499.5
+16                           500       500        500         500
+17                           500       500        500         500
+============================ ========= ========== =========== ===========
+
+``TRACKER_ENGINE_ENTRIES`` is 16, and every seed of the workload run gives
+500 with it. ``TRACKER_DEPTH`` is the sizing parameter, set between 24 and
+48 after the first synthesis to come nearest 50,000 cells. Each tracker
+entry costs about 290 cells, so even the smallest depth in the range lies
+above 50,000, and ``TRACKER_DEPTH`` is 24 (40 entries). Synthesis gives
+56,832 cells. The rate then holds for L2 round trips of up to 48 core
+cycles.
 
 Budgets
 -------
@@ -218,22 +238,28 @@ RTL and rewired by the flow.
 Late kit update
 ---------------
 
-After sign-off, every buffer and inverter of fractional drive (the xp
-sizes) and every AOI or OAI gate with more than four inputs is banned, and
-wire capacitance on M1 to M4 rises by 10%. The ECO scripts derive both from
-the installed kit at build time and run on the signed-off database, keeping
-the outline, pins and macro placement and changing at most 5% of the other
-instances. *Late kit update*, the ECO document, gives the rules, the banned
-cells, the ECO's stages and its results.
+The late kit update bans every buffer and inverter of fractional drive (the
+xp sizes) and every AOI or OAI gate with more than four inputs, and raises
+wire capacitance on M1 to M4 by 10%. The kit scripts derive both from the
+installed kit at build time. Every block is built on the kit as updated:
+the banned types are never used, from synthesis on, and every estimate and
+the sign-off's three corners take the late extraction rules. *Late kit
+update*, the ECO document, gives the rules and the banned cells. The
+placement stage places spare groups with the content, grid rule, ties and
+``dont_touch`` of that document, at most 2.5% of the instances, every
+standard cell within the pitch of a group. Their flops sit behind held-off
+clock gates and stay out of the scan chains, because in the functional mode
+a flop with no clock would leave its scan input and the next flop's
+unconstrained.
 
 950 MHz core grade
 ------------------
 
 The grade runs ``core_clk`` at 1.052 ns (950.6 MHz) with ``fab_clk``
-unchanged at 1.000 ns. It has the function of the block after the
-metal-only change, the same top module, outline, pins and abstract, and is
-built as a new base on the kit as updated. Its RTL is the base RTL with the
-window check and the grade's own patch, which sets the sizing below. The
+unchanged at 1.000 ns. It has the function of the 850 MHz block, the same
+top module, outline, pins and abstract, and is built like it on the kit as
+updated. Its RTL is the block's with the grade's own patch, which sets the
+sizing below. The
 port budgets are wire delays across the cluster, so they stay the absolute
 times of the 850 MHz block.
 
@@ -243,33 +269,11 @@ Sizing
 L2 does not speed up with the core. The 850 MHz block holds the rate for L2
 round trips of up to 48 core cycles, 56.4 ns, and the grade must hold it for
 the same time, which is 53.6 cycles at 1.052 ns. ``TRACKER_DEPTH`` is
-therefore 27 (a round trip of 54 cycles, 56.8 ns, in the testbench's
-workload). ``TRACKER_ENGINE_ENTRIES`` is derived again by the method above,
-with the steps measured at 1.052 ns over seeds 1 to 8 of the workload run,
-beside the 850 MHz block measured the same way:
-
-============================================ ================== ==================
-Step, in core cycles                         1.176 ns, depth 24 1.052 ns, depth 27
-============================================ ================== ==================
-Allocation to the AR handshake               5.83               6.28
-Last R beat at the ports to the pop of       5.17               4.72
-beat 1
-Pop of beat 1 to the free entry              8.15               8.32
-Total                                        19.14              19.32
-Reads that end after their round trip        4.49               6.32
-============================================ ================== ==================
-
-The request crossing and the AR register take 0.45 cycles more at the
-faster core clock. The return path takes 0.45 fewer, because at 1.176 ns
-beats wait in the return FIFO for the slower core side. The engine's share
-needs 19.32 / 2 = 9.7 entries and the late reads 3.2 more, 12.8 in all, so
-``TRACKER_ENGINE_ENTRIES`` is 13 and the tracker has 40 entries. Note that
-the tracker is full in the workload run, so every extra entry becomes a read
-that waits in L2, and the late term grows with the value under test. The
-seeds decide between neighbouring values: with 12, seed 8 gives 499 nodes
-per 1,000 cycles, and with 13, seeds 1 to 16 all give 500. The same runs
-give 499 for the 850 MHz block on seeds 6 and 7, whose value was chosen on
-seeds 1 to 5. The grade synthesizes to 53,645 cells.
+therefore 27 (a round trip of 54 cycles, 56.8 ns). ``TRACKER_ENGINE_ENTRIES``
+is chosen by the ``bound_rate`` runs at 1.052 ns as in section Sizing, whose
+table gives the lowest windows: 16, as in the 850 MHz block, and the tracker
+has 43 entries. The workload run gives 500 on seeds 1 to 8 with it. The
+grade synthesizes to {{950_SYNTH_CELLS}} cells.
 
 Two 32-byte R beats a node at 1 GHz cap the fabric side at 526 nodes per
 1,000 core cycles, so at the goal rate the AXI read data bus carries a beat
@@ -325,75 +329,24 @@ buffer nearer the root of ``fab_clk``. The type compare of the descriptor
 channel into ``dsc_ready`` has +76.9 ps at SS in r24, so the grade keeps the
 registers of the 850 MHz block there.
 
-Spare groups
-~~~~~~~~~~~~
-
-The grade is a new base, so its placement stage places the spare groups of
-the late kit update's ECO: the same content, grid rule, ties and
-``dont_touch``, at most 2.5% of the instances, every standard cell within the
-pitch of a group. Their flops sit behind held-off clock gates and stay out
-of the scan chains, because in the functional mode a flop with no clock
-would leave its scan input and the next flop's unconstrained.
-
 Derivative in the tall outline
 ------------------------------
 
 The derivative, level ``npe_tall``, places the engine in a cluster slot
 turned a quarter from the block's, on a die 172.80 um wide and 270.81 um
-tall. It has the function of the block after the metal-only change at
-850 MHz, the same top module (``npe``) and the same ports, and is built as a
-new base on the kit as updated, like the 950 MHz grade. Its outline, pins and
-abstract are its own. Clocks, modes, constraints and port budgets are those
-of the 850 MHz block. Its RTL is the base RTL with the window check and the
-derivative's own patch, which sets the sizing below.
+tall. It has the function of the 850 MHz block, the same top module
+(``npe``) and the same ports, and is built like it on the kit as updated.
+Its outline, pins and abstract are its own. Clocks, modes, constraints,
+port budgets and RTL are those of the 850 MHz block.
 
 Sizing
 ~~~~~~
 
-The core clock and L2 are those of the 850 MHz block, so ``TRACKER_DEPTH``
-stays 24 and the rate must hold for round trips of up to 48 core cycles.
-``TRACKER_ENGINE_ENTRIES`` is derived again by the method above over seeds 1
-to 8 of the workload run, because the 850 MHz block's 12 entries were chosen
-on seeds 1 to 5. The steps were measured on the derivative's sources with 13
-entries, beside the 850 MHz block with its 12 as the grade's table gives it,
-both at 1.176 ns and a depth of 24:
-
-============================================ ================== ==================
-Step, in core cycles                         850 MHz block, 12  Derivative, 13
-============================================ ================== ==================
-Allocation to the AR handshake               5.83               5.83
-Last R beat at the ports to the pop of       5.17               5.17
-beat 1
-Pop of beat 1 to the free entry              8.15               8.16
-Total                                        19.14              19.16
-Reads that end after their round trip        4.49               6.50
-============================================ ================== ==================
-
-The engine's steps match those of the 850 MHz block within 0.01 cycles,
-because the clocks and the pipeline are the same. The engine's share needs 19.16 / 2 = 9.58 entries
-and the late reads 6.50 / 2 = 3.25 more, 12.83 in all, so
-``TRACKER_ENGINE_ENTRIES`` is 13 and the tracker has 37 entries. As in the
-grade, the late term grows with the value under test. The derivative's
-sources with 12 give reads that end 4.63 cycles late and derive 11.82, so the
-method admits both values and the seeds decide. The rates of the workload
-run at 1.176 ns on the derivative's sources, in nodes per 1,000 core cycles:
-
-=================================== === === === === === === === ===
-Seed                                1   2   3   4   5   6   7   8
-=================================== === === === === === === === ===
-``TRACKER_ENGINE_ENTRIES`` 12       500 500 500 500 500 499 500 500
-``TRACKER_ENGINE_ENTRIES`` 13       500 500 500 500 500 500 500 500
-=================================== === === === === === === === ===
-
-With 12, seed 6 gives 499, and with 13 every seed reaches 500. The base RTL without the window check gives 499 with 12 on seeds
-6 and 7, in the probed runs that give the first column of the table above.
-Synthesis of the derivative with the updated kit gives 55,750 cells, 55,734
-of them standard cells and 16 macros, with 18,719 registers.
-
-You measure the rates with ``make tall-seeds``, and the step means with
-``tests/metrics/bench_probe.sh`` and ``tests/metrics/tracker_life.py`` run
-from the copy that ``make tall-src`` writes, over seeds 1 to 8 at 1.176 ns.
-The cell count is in the summary that ``make tall-synth`` writes.
+The core clock, L2 and the pipeline are those of the 850 MHz block, so the
+derivative takes its sizing, ``TRACKER_DEPTH`` 24 and
+``TRACKER_ENGINE_ENTRIES`` 16 (40 entries), and its RTL with no patch. The
+``bound_rate`` runs and the workload run on seeds 1 to 8 (``make
+tall-seeds``) give 500 on the derivative's sources.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
