@@ -14,11 +14,11 @@ First review
 ===== ========== ===================================================== =====================================================
 Id    Severity   Failing case and fix                                  Covered by
 ===== ========== ===================================================== =====================================================
-DR-1  high       32 entries held 64 cycles of L2 round trip plus about Bench ``workload``: round trip held at
-                 10 cycles of the engine's own give 432 nodes per      2 x ``TRACKER_DEPTH``, goal
-                 1,000 cycles. Fix: the round trip is counted at the   ``bench_nodes_per_1000_cycles`` at least 500
-                 AXI ports and ``TRACKER_ENGINE_ENTRIES`` (12, derived
-                 in the specification) come on top.
+DR-1  high       32 entries held 64 cycles of L2 round trip plus about Bench ``bound_rate`` (L2 at the bound, fixed and
+                 10 cycles of the engine's own give 432 nodes per      random latency, every 3,000-cycle window at 500);
+                 1,000 cycles. Fix: the round trip is L2's and         bench ``workload``, goal
+                 ``TRACKER_ENGINE_ENTRIES`` (16, sized in the          ``bench_nodes_per_1000_cycles`` at least 500
+                 specification) come on top.
 DR-2  high       Sixteen full-width treelets fill the frontier while   Pipeline model (deadlock); bench ``limits`` with
                  every tracker entry waits on a push, and the return   full-width treelets at block size 64
                  path deadlocks. Fix: each walk reserves B frontier
@@ -178,9 +178,9 @@ DR-16 high       The path list came from the 850 MHz runs on the kit   Post-ECO 
                  the specification.
 DR-17 high       L2 does not speed up with the core: 56.4 ns is 53.6   Sign-off ``bench`` goal at 1.052 ns; ``make
                  cycles at 1.052 ns, and 24 + 12 entries give about    grade-seeds`` (seeds 1 to 8) and ``make
-                 480 nodes per 1,000 cycles. Fix: ``TRACKER_DEPTH``    grade-occupancy`` (AXI read data bus busy 95.06%)
-                 27, ``TRACKER_ENGINE_ENTRIES`` derived again at
-                 1.052 ns (13), the workload run on several seeds.
+                 480 nodes per 1,000 cycles. Fix: ``TRACKER_DEPTH``    grade-occupancy`` (AXI read data bus busy); bench
+                 27, ``TRACKER_ENGINE_ENTRIES`` sized again at         ``bound_rate`` at 1.052 ns
+                 1.052 ns (16), the workload run on several seeds.
 DR-18 medium     The type field of the descriptor channel reaches the  Sign-off ``slack`` on the ``dsc_`` ports of
                  ``dsc_ready`` register through a compare about 6 ps   ``npe_950`` (run r24); the bench's ``config`` run
                  short at 1.052 ns in the changed block's SS view.
@@ -240,4 +240,32 @@ DR-24 medium     Splitting the south edge at its middle put about 66   Pin map o
                  ``smem_`` from the west corner to the stack's east
                  edge (121.2 um), ``dsc_`` and ``cpl_`` east of it,
                  every north and south pin on M5 or M7.
+===== ========== ===================================================== =====================================================
+
+Faults found after release 1.3
+------------------------------
+
+Three faults were found in the released blocks after release 1.3 and
+mended in the RTL and the own checks that all three blocks share, each of
+them then laid out again (runs r29 to r31).
+
+===== ========== ===================================================== =====================================================
+Id    Severity   Failing case and fix                                  Covered by
+===== ========== ===================================================== =====================================================
+FR-1  high       The residency set was ``root[7:0] ^ root[15:8]``, so  Bench ``residency``: eight depths of one root, five
+                 the eight depth keys of one root, or five roots 2^16  roots apart above bit 15, and eight pinned blocks
+                 nodes apart, met in one set of four ways, and a       of a window of 8, each answered again at once
+                 resident treelet was read again. Fix: the set takes
+                 every root bit and the depth (Node prefetch engine
+                 interface, section Residency table).
+FR-2  high       With L2 readying every read at the bound, 12 engine   Bench ``bound_rate`` in both simulators, in each
+                 entries gave 494.5 to 496.7 nodes per 1,000 cycles,   block's sign-off target and in CI
+                 because the workload run that sized them readies
+                 reads below the bound. Fix: the entries are sized by
+                 the ``bound_rate`` runs, 16 at both periods.
+FR-3  medium     Idle power was checked at the typical corner alone,   Own check ``idle_power`` at SS and FF, with its bad
+                 and at SS, where leakage in the idle window is        input ``idle-swapped`` at each corner
+                 highest, it read 15.7% of sustained. Fix: both
+                 windows at SS and FF, and the walk slots' and block
+                 pointers' gates behind slot and group gates.
 ===== ========== ===================================================== =====================================================
