@@ -269,15 +269,14 @@ the check at the first pin, ``axi_araddr[0]``, which the copy puts on the
 850 MHz block's east edge. On the block's placed layout the same pin lies on
 the derivative's north edge in the copy, and the case fails there too.
 
-Window limit of the metal-only change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Window limit
+~~~~~~~~~~~~
 
-After the metal-only change of release 1.2, a configuration whose window
-runs past 512 KB is malformed (Node prefetch engine interface, Packets).
-The testbench change that goes with it, ``eco/window_limit_bench.patch``,
-gives the reference model that rule and adds a window limit part to the end
-of the ``config`` run. The part is not a run of its own, because the bench
-already has twelve runs, the most that sign-off's design check accepts.
+A configuration whose window runs past 512 KB is malformed (Node prefetch
+engine interface, Packets). The reference model holds that rule, and a
+window limit part ends the ``config`` run. The part is not a run of its
+own, because the design description already lists twelve runs, the most
+that sign-off's design check accepts.
 
 Each step applies a window, sends walks into it, and sends packets past the
 end between the walks and behind them. Each such packet must complete
@@ -306,27 +305,11 @@ largest window at base 0     0 KB, 64 x 4 KB    257 KB, 64 x 4 KB and 511 KB,
 largest window at the top    256 KB, 64 x 4 KB  257 KB, 64 x 4 KB
 ============================ ================== =====================================
 
-You run every run of the patched bench on the patched RTL, in both
-simulators, with ``make metal-bench``, and the bad input with ``make
-metal-bench-cases``. Both work on copies of the sources in
-``build/metal/src`` (both patches) and ``build/metal/src_base_rtl`` (the
-bench patch alone), made with ``patch -p1 --fuzz=0`` by ``make metal-src``
-and redone when a patch or a source changes. The case runs the patched
-``config`` run on the unpatched RTL in both simulators. It passes only when
-the run ends with ``BENCH FAIL``, the configuration changes before the
-window limit part have passed without an error, and the first failure is a
-packet past the end that completed ``CONFIG`` where ``MALFORMED`` was
-expected.
-
-On commit 5da70ec, with both patches as they stood in the working tree,
-``make metal-src metal-bench-cases metal-bench`` took 7 min 38 s. Every run
-passed on the patched RTL in both simulators (24 of 24), the ``config`` run
-in 5.4 s in Verilator and 2.2 s in the four-state simulator. On the
-unpatched RTL the ``config`` run failed in both simulators at 9,862.624 ns,
-with the first packet past the end (511 KB, 2 x 1 KB) completed as
-``80000061``, status ``CONFIG``. Given the patched RTL in place of the
-unpatched one, the case itself failed, because the run ended with
-``BENCH PASS``.
+The rule came into the RTL as release 1.2's metal-only change, whose
+patches (``eco/window_limit_rtl.patch`` and ``eco/window_limit_bench.patch``)
+and bad input, the ``config`` run on the RTL without the check, which had to
+end with ``BENCH FAIL`` on a packet past the end completed ``CONFIG``, run
+at commit 426c83a.
 
 Mutant survivors
 ----------------
