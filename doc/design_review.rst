@@ -259,10 +259,11 @@ FR-1  high       The residency set was ``root[7:0] ^ root[15:8]``, so  Bench ``r
                  every root bit and the depth (Node prefetch engine
                  interface, section Residency table).
 FR-2  high       With L2 readying every read at the bound, 12 engine   Bench ``bound_rate`` in both simulators, in each
-                 entries gave 494.5 to 496.7 nodes per 1,000 cycles,   block's sign-off target and in CI
-                 because the workload run that sized them readies
-                 reads below the bound. Fix: the entries are sized by
-                 the ``bound_rate`` runs, 16 at both periods.
+                 entries gave 494.0 to 495.8 nodes per 1,000 cycles    block's sign-off target and in CI
+                 in the slowest window, because the workload run
+                 that sized them readies reads below the bound. Fix:
+                 the entries are sized by the ``bound_rate`` runs, 16
+                 at both periods.
 FR-3  medium     Idle power was checked at the typical corner alone,   Own check ``idle_power`` at SS and FF, with its bad
                  and at SS, where leakage in the idle window is        input ``idle-swapped`` at each corner
                  highest, it read 15.7% of sustained. Fix: both
