@@ -18,7 +18,7 @@ STREAM = klayout -zz -r
 SIM = poppy sim
 
 # synthesis: $(SYNTH) OUT_DIR FILE_LIST SDC THREADS [BAN_LIST RC_SCRIPT]
-# SYNTH_KIT names the updated kit's banned cells and wire values, for a grade built on it.
+# SYNTH_KIT names the updated kit's banned cells and wire values, which every block is built with.
 SYNTH_KIT ?=
 # --no-guess stops at an SDC line that fails or a value that is guessed, which would else be a warning only.
 SYNTH_ALLOW =
