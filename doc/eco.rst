@@ -9,9 +9,17 @@ banned instance, meet every target under the new capacitance, keep the
 outline, pins and macro placement, and change at most 5% of the other
 instances.
 
+Every released block is now built on the kit as updated, from synthesis
+on, so the ECO of this document belongs to the blocks of releases 1.0 to
+1.3. Its stages, its sign-off configuration (``signoff/npe_eco.toml``) and
+its checks run at commit 426c83a, and the sections on them below describe
+that commit. The derived kit files and the checks of banned cells and spare
+groups serve every block today.
+
 Nothing of the update is committed. ``make kit-update`` derives it from the
 installed kit into ``build/eco/kit/`` and then checks it against the kit.
-The ECO's stages and its sign-off configuration read these files there.
+Synthesis, every layout stage and every sign-off configuration read these
+files there.
 
 ==================== =======================================================
 File                 Contents
