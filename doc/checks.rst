@@ -315,7 +315,8 @@ Mutant survivors
 ----------------
 
 Sign-off's mutants check left four survivors in run r07, with its fixed
-draw. None of them changes a port in any of the twelve bench runs, and none
+draw, and a fifth, mutant 103 in the nested pointer gates, in run r29. None
+of the first four changes a port in any of the twelve bench runs, and none
 can be caught by a bench assertion either: sign-off's design check fails a
 testbench that refers into ``dut`` or binds to a module, and the mutant runs
 simulate a flattened netlist in which the RTL modules no longer exist. Each
@@ -325,15 +326,20 @@ open.
 ====== ========================================= =================================== =============================
 Mutant Place                                     Change                              Outcome
 ====== ========================================= =================================== =============================
-25     ``npe_dedup.sv`` line 435, entry 31       ``copy_select[31] &                 open, proved only for 4 tracker
+25     ``npe_dedup.sv`` line 435, entry 31       ``copy_select[31] &                 open; proved for 4 tracker
                                                  entry_error[31]`` stuck at 0 in     entries under rules 1 and 3 to 7
-                                                 ``copy_error``                      (``copy_errors``)
+                                                 ``copy_error``                      before the slot gates
+                                                                                     (``copy_errors``), undecided
+                                                                                     since
 29     ``npe_dedup_entry.sv`` line 162, entry 5  ``!header_valid`` inverted in       proved, no rule
                                                  ``header_enable``                   (``entry_header``)
 30     ``npe_dedup_entry.sv`` line 174, entry 0  the lost read's mask ``8'd0``       proved under rules 1 and 2
                                                  becomes ``8'h40``                   (``entry_mask``)
 99     ``npe_decoder_frontier.sv`` line 336      ``control_load`` stuck at 1         proved, no rule
                                                                                      (``frontier_gate``)
+103    ``npe_decoder_blocks.sv`` line 58, group  the group of a pointer drop         open, no run catches it
+       of blocks 16 to 23                        compared inverted in
+                                                 ``group_pointer_load``
 ====== ========================================= =================================== =============================
 
 Running the proofs
@@ -476,10 +482,12 @@ priority of the lowest-first choices, but no argument is made that the step
 at this size implies the step at 36 entries, and the reduced tracker has no
 entry 31. Mutant 25 therefore stays open. What is proved is that with 4
 entries no error report of any copy changes a completion or a residency
-write. ``tests/formal/prove.sh copy_errors_full`` runs the same proof at
-36 entries and 16 walks. It is not part of ``make formal``, because its
-induction step did not finish. Its model has 4,264 flip-flops and 218,113
-AND gates, against 930 and 13,568 at the reduced size. The whole step ran
+write. ``tests/formal/prove.sh copy_errors_full`` runs the same proof at the
+full size, 16 walks and the package's tracker. It is not part of ``make
+formal``, because its induction step did not finish. The figures that
+follow are those of 36 entries, the tracker of release 1.3. Its model had
+4,264 flip-flops and 218,113 AND gates, against 930 and 13,568 at the
+reduced size. The whole step ran
 14 minutes without a result. Checked one group at a time, given every group
 in the cycle before, the steps for the counts, the distinct addresses, the
 places of waiting slots and their distinct places each ran 15 minutes
@@ -498,12 +506,12 @@ possible.
 
 The testbench aims at the mutant in the last part of the ``errors`` run. It
 fails reads that a second walk waits on, on every tracker entry (AXI IDs 0
-to 35). In each round, held reads of other walks fill the entries below the
+to 39). In each round, held reads of other walks fill the entries below the
 lowest one not yet met, and each failing root is then sent at two depth
 limits, so that the root is read once and the tracker records the second
 walk on its entry. The read returns SLVERR or DECERR on beat 0 or on beat
 1, both walks must complete with ``READ_ERROR``, and the reference model
-checks every completion as in the other runs. Six rounds meet all 36
+checks every completion as in the other runs. Seven rounds meet all 40
 entries, entry 31 in the fifth. Like the window limit part of the
 ``config`` run, this is part of an existing run and not a run of its own.
 
@@ -539,37 +547,53 @@ stays open.
 Results
 ~~~~~~~
 
-The times come from one run of ``make -j4 formal formal-cases`` on commit
-aa3e4aa, which took 5 min 9 s in all, on a machine that ran other jobs
-beside it.
+The results come from one run of ``make -k formal formal-cases`` on the
+RTL of commit 89d923f, on a machine that ran two sign-offs beside it.
 
 ======================= ============================================= ============ =========
 Target                  Gate copy                                     Result       Time
 ======================= ============================================= ============ =========
-``frontier_gate``       mutant 99                                     proved       303 s
-``entry_header``        mutant 29                                     proved       2 s
-``entry_mask``          mutant 30                                     proved       2 s
-``children_error``      another base and mask with an error           proved       113 s
-``frontier_reads``      other unread push fields                      proved       307 s
-``copy_errors``         any part of the copies' error reports, 4      proved       75 s
-                        entries and 2 walks
-``frontier_gate_bad``   ``control_load`` without ``req_valid_q``      refuted      77 s
-``entry_header_bad``    ``header_enable`` without ``header_take``     refuted      2 s
-``entry_mask_bad``      mask bit 6 inverted on every header           refuted      2 s
-``entry_mask_free``     mutant 30 without rule 2                      refuted      1 s
-``entry_mask_scan``     mutant 30 without rule 1                      refuted      1 s
-``children_error_bad``  another base and mask on every header         refuted      9 s
-``frontier_reads_bad``  other push fields on every push               refuted      13 s
-``copy_errors_bad``     entry 0's error left out of the decoded       refuted in   0 s
-                        header                                        cycle 6
-``copy_errors_reach``   none, with the claim that no walk ends with   refuted in   1 s
-                        a read error                                  cycle 11
+``frontier_gate``       mutant 99                                     proved       418 s
+``entry_header``        mutant 29                                     proved       3 s
+``entry_mask``          mutant 30                                     proved       3 s
+``children_error``      another base and mask with an error           proved       162 s
+``frontier_reads``      other unread push fields                      proved       466 s
+``copy_errors``         any part of the copies' error reports, 4      undecided,   1 s
+                        entries and 2 walks                           failed
+``frontier_gate_bad``   ``control_load`` without ``req_valid_q``      refuted      169 s
+``entry_header_bad``    ``header_enable`` without ``header_take``     refuted      4 s
+``entry_mask_bad``      mask bit 6 inverted on every header           refuted      4 s
+``entry_mask_free``     mutant 30 without rule 2                      refuted      4 s
+``entry_mask_scan``     mutant 30 without rule 1                      refuted      5 s
+``children_error_bad``  another base and mask on every header         refuted      20 s
+``frontier_reads_bad``  other push fields on every push               refuted      24 s
+``copy_errors_bad``     entry 0's error left out of the decoded       refuted      1 s
+                        header
+``copy_errors_reach``   none, with the claim that no walk ends with   refuted      0 s
+                        a read error
 ======================= ============================================= ============ =========
 
+The induction step of ``copy_errors`` fails since each walk slot's gates
+hang behind a slot gate that opens on reset, at the slot's start and while
+the slot is active. That enable is a superset of the five gates' enables
+only under the walk table's rule that every other event of a slot comes
+while it is active, which the bench's assertions check and the proof's
+model does not hold. On the RTL of commit c18ac67, before the slot gates,
+the proof passed in 176 s, and with the slot gate's enable the OR of the
+five gates' enables in a copy outside the tree in 209 s. With 600 s the
+``frontier_gate`` proof timed out once beside two layouts and passed in the
+run above.
+
 The bad patches stand in ``tests/cases/formal/``. Sign-off does not read
-these proofs, so its mutants check still lists the four survivors. Its run
-with ``--only bench,mutants`` on commit 70b4f59 gave the same four, with 27
-of 30 (90%) and 19 of 20 (95%) caught.
+these proofs, so its mutants check still lists the survivors. Its run in
+the 850 MHz block's sign-off of run r29 gave 27 of 30 (90%) and 18 of 20
+(90%) caught, with the four survivors above and one more, mutant 103: in
+``npe_decoder_blocks.sv`` line 58, the group of blocks 16 to 23 compares
+``pointer_drop_block[5:3]`` inverted in its pointer gate's enable, so a
+pointer drop of those blocks is lost and the block keeps a stale reverse
+pointer. No run of the bench drops a pointer of those blocks and then
+reuses the block while the entry at the stale place holds another resident
+key, so mutant 103 is open. The derivative's draw gives the same five.
 
 The 950 MHz grade
 -----------------

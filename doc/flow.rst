@@ -245,9 +245,9 @@ obstructions take M1 to M4.
 Continuous integration and release
 ----------------------------------
 
-``make ci`` first runs sign-off's ``lock``, ``design``, ``bench``,
-``coverage`` and ``mutants`` checks of the block and derives the updated
-kit. It then runs three parts side by side, each with its own threads, its
+``make ci`` first derives the updated kit, then runs sign-off's ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` checks of the block and
+the bench's three runs beyond sign-off's twelve in Verilator. It then runs three parts side by side, each with its own threads, its
 output in ``build/ci/`` and on the terminal behind its target's name:
 
 ============= =================================================================
@@ -261,7 +261,8 @@ Part          What it runs
               its own settings, the constraint check, the equivalence check
               and the early sign-off on its placed layout
 ``ci-grade``  Sign-off's ``design`` and ``bench`` checks of the grade at
-              1.052 ns, its flow through placement and the early sign-off on
+              1.052 ns, the bench's other three runs at that period, its
+              flow through placement and the early sign-off on
               its placed layout. On the synthesized netlist the scan ports
               drive nothing yet, and the early run finds their exceptions
               matching no path.
