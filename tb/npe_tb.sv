@@ -2164,6 +2164,7 @@ module npe_tb;
     wait_idle("wider window", 200000);
     note($sformatf("%0d releases were paired with a completion of their block", u_sm.paired));
     ring_walks();
+    pointer_drops();
   endtask
 
   // pick roots whose residency sets differ for walks to depth 7
@@ -2273,6 +2274,98 @@ module npe_tb;
     send_ring(roots, 32, 32, 32, 0, "more old treelets of reused blocks");
     send_ring(roots, 64, 32, 0, 0, "treelets of blocks reused on the third pass");
     wait_idle("window ring");
+  endtask
+
+  // pick single-node treelets whose residency sets differ from each other and from one set
+  function automatic void spread_roots(int first, int count, logic [SET_W-1:0] avoid, ref node_t roots[$]);
+    bit taken[int];
+    int index;
+    taken[int'(avoid)] = 1;
+    index = first;
+    while (roots.size() < count) begin
+      node_t root;
+      root = root_of(index);
+      if (!taken.exists(int'(residency_set(root, 3'd0)))) begin
+        taken[int'(residency_set(root, 3'd0))] = 1;
+        roots.push_back(root);
+      end
+      index++;
+    end
+  endfunction
+
+  // walk treelets into consecutive ring blocks and check each one's status and block
+  task automatic walk_blocks(node_t roots[$], int first, int count, int depth, int first_block, int status,
+                             string step);
+    logic [15:0] tags[$];
+    for (int index = first; index < first + count; index++) begin
+      tags.push_back(send_descriptor(roots[index], depth));
+    end
+    wait_idle(step, 20000);
+    foreach (tags[index]) begin
+      expect_status(tags[index], status, step);
+      if (block_of(tags[index]) != first_block + index) begin
+        fail($sformatf("%s: treelet %0d completed in block %0d, expected block %0d of the ring", step,
+                       first + index, block_of(tags[index]), first_block + index));
+      end
+    end
+  endtask
+
+  // A block's residency pointer must be dropped when a walk end replaces the block's key in its set
+  // and when walk start takes the block. A pointer left behind makes a later walk start on that block
+  // remove whatever key then sits in the same set and way. The blocks in question are 16 to 19, while
+  // the key that replaces one of them ends in block 24, in another group of pointer registers.
+  task automatic pointer_drops();
+    node_t shared[$];
+    node_t others[$];
+    node_t far[$];
+    node_t base;
+    logic [SET_W-1:0] shared_set;
+    bit hit;
+
+    // pick eight keys of one set, 72 keys of other sets and four walks with a far child
+    base = root_of(600);
+    shared_set = residency_set(base, 3'd0);
+    for (int index = 1; index <= 8; index++) begin
+      shared.push_back(base ^ node_t'(index * 16'h0101));
+    end
+    spread_roots(610, 72, shared_set, others);
+    for (int index = 0; index < 4; index++) begin
+      far.push_back(root_of(800 + index));
+      bench_image.set_node(far[index], far[index] + node_t'(RANGE_LIMIT), 8'h01);
+    end
+
+    // start from an empty table in a window of 32 blocks of 16 nodes
+    void'(configure(settings(64, 32, 0, 7)));
+    u_sm.release_with_completion = 0;
+    u_sm.recheck_period = 0;
+    u_sm.cpl_ready_percent = 100;
+    u_sm.hold_min = 4;
+    u_sm.hold_max = 40;
+    u_l2.latency_min_ns = 5.0;
+    u_l2.latency_max_ns = 30.0;
+    wait_idle("pointer drop configuration");
+
+    // fill the set from blocks 16 to 19, then replace one of them from block 24
+    walk_blocks(others, 0, 16, 0, 0, int'(STATUS_OK), "pointer drops, first blocks");
+    walk_blocks(shared, 0, 4, 0, 16, int'(STATUS_OK), "pointer drops, four keys of one set");
+    walk_blocks(others, 16, 4, 0, 20, int'(STATUS_OK), "pointer drops, blocks before the fifth key");
+    walk_blocks(shared, 4, 1, 0, 24, int'(STATUS_OK), "pointer drops, fifth key of the set");
+    walk_blocks(others, 20, 7, 0, 25, int'(STATUS_OK), "pointer drops, end of the first pass");
+
+    // Walks with a far child take blocks 16 to 19 again and end without an entry, so their blocks
+    // keep no pointer. The fifth key must survive the walk start on the block whose key it replaced.
+    walk_blocks(others, 27, 16, 0, 0, int'(STATUS_OK), "pointer drops, second pass");
+    walk_blocks(far, 0, 4, 1, 16, int'(STATUS_RANGE_ERROR), "pointer drops, far children in blocks 16 to 19");
+    expect_hit(shared[4], 0, 24, 1, "pointer drops, fifth key after its victim's block was taken", hit);
+
+    // refill the emptied ways from blocks 20 to 22 and bring the ring back over blocks 16 to 19
+    walk_blocks(shared, 5, 3, 0, 20, int'(STATUS_OK), "pointer drops, three more keys of the set");
+    walk_blocks(others, 43, 9, 0, 23, int'(STATUS_OK), "pointer drops, end of the second pass");
+    walk_blocks(others, 52, 20, 0, 0, int'(STATUS_OK), "pointer drops, third pass");
+    for (int index = 5; index < 8; index++) begin
+      expect_hit(shared[index], 0, 15 + index, 1, "pointer drops, keys in ways freed by far-child walks", hit);
+    end
+    wait_idle("pointer drops");
   endtask
 
   task automatic test_mixed();
