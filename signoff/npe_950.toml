@@ -1,6 +1,10 @@
 include = ["signoff/npe_950.limits.toml", "signoff/npe_common.toml", "signoff/npe_feeds_wide.toml"]
 design = "build/950/design.json"
 
+# The slow corner's timing audit of one mode runs on one thread, and took up to 60 minutes
+# beside other sign-offs, which is the time-out at a patience of 1.
+patience = 3
+
 # Layout and kit
 # The grade is built on the updated kit, so every corner is extracted with
 # the late rules (M1 to M4 capacitance +10%).

@@ -1,6 +1,10 @@
 include = ["signoff/npe_tall.limits.toml", "signoff/npe_common.toml"]
 design = "build/tall/design.json"
 
+# The slow corner's timing audit of one mode runs on one thread, and took up to 60 minutes
+# beside other sign-offs, which is the time-out at a patience of 1.
+patience = 3
+
 # Layout and kit
 # The derivative is built on the updated kit, so every corner is extracted
 # with the late rules (M1 to M4 capacitance +10%).
