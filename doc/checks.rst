@@ -337,8 +337,8 @@ Mutant Place                                     Change                         
                                                  becomes ``8'h40``                   (``entry_mask``)
 99     ``npe_decoder_frontier.sv`` line 336      ``control_load`` stuck at 1         proved, no rule
                                                                                      (``frontier_gate``)
-103    ``npe_decoder_blocks.sv`` line 58, group  the group of a pointer drop         open, no run catches it
-       of blocks 16 to 23                        compared inverted in
+103    ``npe_decoder_blocks.sv`` line 58, group  the group of a pointer drop         caught by the ``release``
+       of blocks 16 to 23                        compared inverted in                run's pointer part
                                                  ``group_pointer_load``
 ====== ========================================= =================================== =============================
 
@@ -591,9 +591,19 @@ the 850 MHz block's sign-off of run r29 gave 27 of 30 (90%) and 18 of 20
 ``npe_decoder_blocks.sv`` line 58, the group of blocks 16 to 23 compares
 ``pointer_drop_block[5:3]`` inverted in its pointer gate's enable, so a
 pointer drop of those blocks is lost and the block keeps a stale reverse
-pointer. No run of the bench drops a pointer of those blocks and then
-reuses the block while the entry at the stale place holds another resident
-key, so mutant 103 is open. The derivative's draw gives the same five.
+pointer. The derivative's draw gave the same five, and the grade's the same
+mutants under other numbers. The ``release`` run then gained a part on
+pointer drops: eight single-node keys of one set and 72 of other sets in a
+window of 32 blocks, four keys of the set in blocks 16 to 19, the fifth in
+block 24, which replaces one of them, then walks with a child out of reach
+that take blocks 16 to 19 and store no key, after which the fifth key must
+hit at once, and three more keys of the set in the freed ways, which must
+hit after the ring has passed blocks 16 to 19 again. On copies of the RTL
+with the mutant, and with the walk start's drops alone inverted, the run
+fails in both simulators. The part cannot see a lost drop of blocks 20 to
+23 or of other groups, nor a lost walk-start drop whose block then stores
+a new key. Sign-off's mutants check in CI on commit 4b84c6b counts mutant
+103 caught by the ``release`` run, with 27 of 30 and 19 of 20 caught.
 
 The 950 MHz grade
 -----------------

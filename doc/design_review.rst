@@ -223,8 +223,8 @@ DR-22 medium     The plan let the release sign off only the            The relea
                  derivative and keep the earlier verdicts, so no run
                  of the release commit would give SIGNOFF PASS for
                  every block it ships. Fix: ``make release`` signs
-                 off all five blocks, at most two at once, started
-                 at the beginning of a session.
+                 off every block it ships, at most two at once,
+                 started at the beginning of a session.
 DR-23 medium     The requirements put the SM channel and the           Floorplan check on the derivative's placed layout
                  shared-memory port on the west edge and AXI on the    with its own settings (runs r26 to r28); bad input
                  east, and the floorplan check held those sides,       ``floorplan-edges``, whose pins lie on the 850 MHz
