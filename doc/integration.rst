@@ -51,15 +51,15 @@ these figures:
 ============================== ===================== ===================== =====================
 Measured                       850 MHz block (r29)   Grade (r31)           Derivative (r30)
 ============================== ===================== ===================== =====================
-Setup, func SS                 {{850_SETUP_SS}}      {{950_SETUP_SS}}      {{TALL_SETUP_SS}}
-Hold, func FF                  {{850_HOLD_FF}}       {{950_HOLD_FF}}       {{TALL_HOLD_FF}}
-Standard cells placed          {{850_CELLS}}         {{950_CELLS}}         {{TALL_CELLS}}
-SLVT share of the cells        {{850_SLVT_PCT}}      {{950_SLVT_PCT}}      {{TALL_SLVT_PCT}}
-Starting utilization           {{850_UTILIZATION}}   {{950_UTILIZATION}}   {{TALL_UTILIZATION}}
-Spare groups                   {{850_SPARE_GROUPS}}  {{950_SPARE_GROUPS}}  {{TALL_SPARE_GROUPS}}
-Spare cells, share of the      {{850_SPARE_PCT}}     {{950_SPARE_PCT}}     {{TALL_SPARE_PCT}}
+Setup, func SS                 +127.8 ps             +25.1 ps              +53.8 ps
+Hold, func FF                  +11.2 ps              +8.7 ps               +2.2 ps
+Standard cells placed          67,989                68,605                70,730
+SLVT share of the cells        1.4%                  1.2%                  2.4%
+Starting utilization           52.9%                 53.1%                 52.9%
+Spare groups                   74                    74                    74
+Spare cells, share of the      2.35%                 2.33%                 2.26%
 cells
-Flops in each scan chain       {{850_CHAIN_FLOPS}}   {{950_CHAIN_FLOPS}}   {{TALL_CHAIN_FLOPS}}
+Flops in each scan chain       2,383 to 2,384        2,426 to 2,427        2,383 to 2,384
 ============================== ===================== ===================== =====================
 
 Clocks and modes
@@ -111,13 +111,13 @@ you place:
 Block, clock                 Mean arrival, SS           TT                         FF                         Port registers from the mean,  Limit
                                                                                                               SS
 ============================ ========================== ========================== ========================== ============================== =======
-850 MHz, ``core_clk`` (r29)  {{850_CORE_ARRIVAL_SS}}    {{850_CORE_ARRIVAL_TT}}    {{850_CORE_ARRIVAL_FF}}    {{850_CORE_PORT_SKEW_SS}}      58.8 ps
-850 MHz, ``fab_clk`` (r29)   {{850_FAB_ARRIVAL_SS}}     {{850_FAB_ARRIVAL_TT}}     {{850_FAB_ARRIVAL_FF}}     {{850_FAB_PORT_SKEW_SS}}       50.0 ps
-Grade, ``core_clk`` (r31)    {{950_CORE_ARRIVAL_SS}}    {{950_CORE_ARRIVAL_TT}}    {{950_CORE_ARRIVAL_FF}}    {{950_CORE_PORT_SKEW_SS}}      52.6 ps
-Grade, ``fab_clk`` (r31)     {{950_FAB_ARRIVAL_SS}}     {{950_FAB_ARRIVAL_TT}}     {{950_FAB_ARRIVAL_FF}}     {{950_FAB_PORT_SKEW_SS}}       50.0 ps
-Derivative, ``core_clk``     {{TALL_CORE_ARRIVAL_SS}}   {{TALL_CORE_ARRIVAL_TT}}   {{TALL_CORE_ARRIVAL_FF}}   {{TALL_CORE_PORT_SKEW_SS}}     58.8 ps
+850 MHz, ``core_clk`` (r29)  332.3 ps                   253.4 ps                   208.2 ps                   29.6 ps                        58.8 ps
+850 MHz, ``fab_clk`` (r29)   206.4 ps                   161.3 ps                   135.1 ps                   13.0 ps                        50.0 ps
+Grade, ``core_clk`` (r31)    not measured               not measured               not measured               not measured                   52.6 ps
+Grade, ``fab_clk`` (r31)     not measured               not measured               not measured               not measured                   50.0 ps
+Derivative, ``core_clk``     310.1 ps                   242.4 ps                   203.1 ps                   49.7 ps                        58.8 ps
 (r30)
-Derivative, ``fab_clk``      {{TALL_FAB_ARRIVAL_SS}}    {{TALL_FAB_ARRIVAL_TT}}    {{TALL_FAB_ARRIVAL_FF}}    {{TALL_FAB_PORT_SKEW_SS}}      50.0 ps
+Derivative, ``fab_clk``      237.3 ps                   181.6 ps                   149.8 ps                   48.1 ps                        50.0 ps
 (r30)
 ============================ ========================== ========================== ========================== ============================== =======
 
@@ -242,9 +242,8 @@ Block                         ``TRACKER_DEPTH`` ``TRACKER_ENGINE_ENTRIES`` Entri
 ============================= ================= ========================== =================== ======================
 850 MHz block and derivative  24                16                         40, IDs 0 to 39     48 cycles of 1.176 ns,
                                                                                                56.4 ns
-Grade                         27                {{GRADE_ENGINE}}           {{GRADE_ENTRIES}},  54 cycles of 1.052 ns,
-                                                                           IDs 0 to            56.8 ns
-                                                                           {{GRADE_LAST_ID}}
+Grade                         27                16                         43, IDs 0 to 42     54 cycles of 1.052 ns,
+                                                                                               56.8 ns
 ============================= ================= ========================== =================== ======================
 
 The engine holds the sustained rate while L2 has each read's last beat
@@ -317,15 +316,12 @@ and no descriptors. Idle must stay at most 15% of sustained at each corner.
 Block (run)      Cells, SS: sustained,    Cells, FF: sustained,    Block at TT, of it        Static drop VDD / VSS
                  idle (share)             idle (share)             macros
 ================ ======================== ======================== ========================= =====================
-850 MHz (r29)    {{850_SUSTAINED_SS}},    {{850_SUSTAINED_FF}},    {{850_BLOCK_POWER_TT}},   {{850_DROP_VDD}} /
-                 {{850_IDLE_SS}}          {{850_IDLE_FF}}          {{850_MACRO_POWER_TT}}    {{850_DROP_VSS}}
-                 ({{850_IDLE_SS_PCT}})    ({{850_IDLE_FF_PCT}})
-Grade (r31)      {{950_SUSTAINED_SS}},    {{950_SUSTAINED_FF}},    {{950_BLOCK_POWER_TT}},   {{950_DROP_VDD}} /
-                 {{950_IDLE_SS}}          {{950_IDLE_FF}}          {{950_MACRO_POWER_TT}}    {{950_DROP_VSS}}
-                 ({{950_IDLE_SS_PCT}})    ({{950_IDLE_FF_PCT}})
-Derivative (r30) {{TALL_SUSTAINED_SS}},   {{TALL_SUSTAINED_FF}},   {{TALL_BLOCK_POWER_TT}},  {{TALL_DROP_VDD}} /
-                 {{TALL_IDLE_SS}}         {{TALL_IDLE_FF}}         {{TALL_MACRO_POWER_TT}}   {{TALL_DROP_VSS}}
-                 ({{TALL_IDLE_SS_PCT}})   ({{TALL_IDLE_FF_PCT}})
+850 MHz (r29)    11.77 mW, 1.60 mW        18.43 mW, 1.98 mW        127.2 mW, 111.6 mW        0.80% / 1.53%
+                 (13.6%)                  (10.8%)
+Grade (r31)      13.29 mW, 1.72 mW        20.82 mW, 2.14 mW        142.4 mW, 124.6 mW        0.89% / 1.71%
+                 (12.9%)                  (10.3%)
+Derivative (r30) 11.74 mW, 1.53 mW        18.29 mW, 1.76 mW        127.0 mW, 111.3 mW        1.39% / 1.17%
+                 (13.0%)                  (9.6%)
 ================ ======================== ======================== ========================= =====================
 
 The block power and the drops are estimates, because the SRAM power is.
@@ -461,9 +457,9 @@ check fails on the fast corner's view checked at SS (``make views-cases``).
 Block (run)      Worst setup, view, SS   Worst hold, view, FF   Largest difference to
                                                                 flat timing, any corner
 ================ ======================= ====================== =======================
-850 MHz (r29)    {{850_VIEW_SETUP_SS}}   {{850_VIEW_HOLD_FF}}   {{850_VIEW_DIFF}}
-Grade (r31)      {{950_VIEW_SETUP_SS}}   {{950_VIEW_HOLD_FF}}   {{950_VIEW_DIFF}}
-Derivative (r30) {{TALL_VIEW_SETUP_SS}}  {{TALL_VIEW_HOLD_FF}}  {{TALL_VIEW_DIFF}}
+850 MHz (r29)    +136.4 ps               +14.6 ps               0.6 ps
+Grade (r31)      +17.7 ps                +17.2 ps               0.6 ps
+Derivative (r30) +60.7 ps                +4.3 ps                0.7 ps
 ================ ======================= ====================== =======================
 
 Releases 1.0 to 1.3 handed over other blocks for the 850 MHz parts: the
@@ -543,9 +539,9 @@ has no pins:
 ================================== ==== ===== ==================== ==================== ======
 Interface                          Pins Edge  Span of the settings Placed               Layers
 ================================== ==== ===== ==================== ==================== ======
-``smem_``                          272  south x 0.00 to 121.20     x 45.84 to 121.16    M5, M7
+``smem_``                          272  south x 0.00 to 121.20     x 45.07 to 121.16    M5, M7
 ``dsc_``, ``cpl_``                 171  south x 122.40 to 172.80   x 122.41 to 170.70   M5, M7
-``axi_``                           335  north x 0.00 to 172.80     x 38.93 to 118.96    M5, M7
+``axi_``                           335  north x 0.00 to 172.80     x 37.01 to 118.09    M5, M7
 ``core_clk``, ``fab_clk``,         22   east  y 90.27 to 180.54    y 90.38 to 180.50    M4, M6
 ``core_rst_n``, ``fab_rst_n``,
 ``test_mode``, ``scan_``
@@ -554,7 +550,7 @@ Interface                          Pins Edge  Span of the settings Placed       
 The span is the one that the derivative's settings give the interface, and
 the floorplan check holds every pin inside it. The placed range comes from
 the pin map in ``views/tall/``, that of the layout of run r30, whose final
-DEF has the digest {{TALL_DEF_DIGEST}}. ``core_clk`` enters at y 160.72 on
+DEF has the digest 2ab0aa84676a. ``core_clk`` enters at y 162.64 on
 M4 and ``fab_clk`` at y 180.50 on M6. The shared-memory span ends at the
 east edge of the staging stack, so that the ``smem_`` pins lie under the
 drain registers in the stack's channels, and the crossbar's span starts

@@ -8,11 +8,14 @@ Area is the standard-cell area without taps and macros. A dash means that
 the stage was not reached. Stage "late RC" times a signed-off layout with the
 late kit update's extraction rules, "ECO" is the sign-off of the layout
 after the ECO, with those rules, and "metal" the sign-off of the layout
-after the metal-only change, with those rules too. Rows from r20 on are the
-950 MHz core grade, timed at its 1.052 ns core period with the late rules;
-stage "route" is the flow's own slack after its repair on the routed
-layout. Rows from r26 on are the derivative in the tall outline at 850 MHz,
-with the late rules.
+after the metal-only change, with those rules too. Rows r20 to r24 and r31
+are the 950 MHz core grade, timed at its 1.052 ns core period with the late
+rules; stage "route" is the flow's own slack after its repair on the routed
+layout. Rows r26 to r28 and r30 are the derivative in the tall outline at
+850 MHz, with the late rules. From r29 on every block is a new layout of the
+shared RTL on the updated kit: r29 the 850 MHz block, whose first row gives
+the flow's own figures on the first layout, r30 the derivative and r31 the
+grade.
 
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 Run    Commit    Stage      WNS core     WNS fabric   TNS          Hold     Overflow DRC   Cell area
@@ -56,6 +59,10 @@ r26    a26ba0e   placement  +101.7 ps    +188.6 ps    0            --       none
 r26    a26ba0e   route      +107.1 ps    +41.1 ps     0            +12.0 ps none     0     --
 r27    f358158   sign-off   +132.4 ps    +38.9 ps     0            +10.9 ps none     0     11,428 um2
 r28    a14a483   sign-off   +89.2 ps     +44.4 ps     0            +12.7 ps none     0     11,498 um2
+r29    2f654bd   route      +31.9 ps     +131.5 ps    0            +9.7 ps  none     0     --
+r29    6b286c7   sign-off   +127.8 ps    >= +127.8 ps 0            +11.2 ps none     0     11,554 um2
+r30    6b286c7   sign-off   >= +53.8 ps  +53.8 ps     0            +2.2 ps  none     0     11,711 um2
+r31    89d923f   sign-off   +25.1 ps     >= +25.1 ps  0            +8.7 ps  none     0     11,808 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -167,3 +174,15 @@ Records
   every input pin whose first cell lay far inside, which brought its views'
   boundary figures within 0.6 ps; SIGNOFF PASS with every own check and bad
   input passing.
+* ``r29_block_850/record.rst``: the 850 MHz block as a new layout on the
+  updated kit with the shared RTL (residency set, 16 engine entries, the
+  window check in ``rtl/``); idle power at SS read 15.7% on the first
+  layout, the cause in the ungated top of the core tree, and 13.6% after
+  the walk slots' and block pointers' gates were nested; SIGNOFF PASS with
+  every own check and bad input.
+* ``r30_tall/record.rst``: the derivative with the shared RTL and no patch;
+  SIGNOFF PASS with every own check and bad input, its pins moved inside
+  their spans.
+* ``r31_grade/record.rst``: the 950 MHz grade with the shared RTL, depth 27
+  and 16 engine entries; every check passed but clocks, sdc, constrained and
+  exceptions, whose slow-corner audit timed out on the loaded machine; the run of those four checks alone had not finished.
