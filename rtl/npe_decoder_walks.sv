@@ -82,15 +82,17 @@ module npe_decoder_walks
     assign retire_here = retire_valid && (retire_walk == WALK_W'(w));
     assign err_here = err_valid && (err_walk == WALK_W'(w));
 
-    // slot gate, open while the walk is live
-    // Every event of a slot comes while it is active, or is its start, so
-    // this is a superset of the enables of the gates below. It keeps the
-    // branch to them still while the slot is free.
+    // slot gate, open on any event of the slot
+    // Its enable is the OR of the enables of the five gates below, so that
+    // the branch to them stays still between events and while the slot is free.
     logic slot_clk;
+    logic slot_enable;
+
+    assign slot_enable = rst || start_here || header_here || pop_here || drain_here || retire_here || end_here || err_here;
 
     npe_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (rst || start_here || active_q),
+      .enable      (slot_enable),
       .test_enable (test_enable),
       .gclk        (slot_clk)
     );
