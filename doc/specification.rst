@@ -218,10 +218,15 @@ on the register tree. Register groups that load under an enable sit behind
 flip-flops are gated, and idle power with clocks running stays within 15%
 of the sustained power. Large arrays of small gates hang below a gate of
 their own, which opens only while the array can change: the 256 slot gates
-of each staging ring below a gate on the ring's write, and the tracker
+of each staging ring below a gate on the ring's write, the tracker
 entries' 144 gates below a gate that opens on reset, on a request from the
-frontier or while any entry is valid. Idle power was 19.9% of sustained
-power without them (run r05) and 11.3% with them (run r07).
+frontier or while any entry is valid, each walk slot's five gates below a
+gate that opens on any event of that slot (the OR of their enables), and
+the reverse pointers of each group of eight window blocks below a gate on a
+pointer change in that group. Idle power was 19.9% of sustained power
+without the first two (run r05) and 11.3% with them (run r07). On the
+updated kit the 850 MHz block read 15.7% at SS before the last two and
+13.6% with them (run r29).
 
 Scan
 ----
