@@ -328,9 +328,7 @@ Mutant Place                                     Change                         
 ====== ========================================= =================================== =============================
 25     ``npe_dedup.sv`` line 435, entry 31       ``copy_select[31] &                 open; proved for 4 tracker
                                                  entry_error[31]`` stuck at 0 in     entries under rules 1 and 3 to 7
-                                                 ``copy_error``                      before the slot gates
-                                                                                     (``copy_errors``), undecided
-                                                                                     since
+                                                 ``copy_error``                      (``copy_errors``)
 29     ``npe_dedup_entry.sv`` line 162, entry 5  ``!header_valid`` inverted in       proved, no rule
                                                  ``header_enable``                   (``entry_header``)
 30     ``npe_dedup_entry.sv`` line 174, entry 0  the lost read's mask ``8'd0``       proved under rules 1 and 2
@@ -548,41 +546,35 @@ Results
 ~~~~~~~
 
 The results come from one run of ``make -k formal formal-cases`` on the
-RTL of commit 89d923f, on a machine that ran two sign-offs beside it.
+RTL of commit c0efce2, on a machine that ran a sign-off beside it.
 
 ======================= ============================================= ============ =========
 Target                  Gate copy                                     Result       Time
 ======================= ============================================= ============ =========
-``frontier_gate``       mutant 99                                     proved       418 s
-``entry_header``        mutant 29                                     proved       3 s
+``frontier_gate``       mutant 99                                     proved       399 s
+``entry_header``        mutant 29                                     proved       4 s
 ``entry_mask``          mutant 30                                     proved       3 s
-``children_error``      another base and mask with an error           proved       162 s
-``frontier_reads``      other unread push fields                      proved       466 s
-``copy_errors``         any part of the copies' error reports, 4      undecided,   1 s
-                        entries and 2 walks                           failed
-``frontier_gate_bad``   ``control_load`` without ``req_valid_q``      refuted      169 s
-``entry_header_bad``    ``header_enable`` without ``header_take``     refuted      4 s
-``entry_mask_bad``      mask bit 6 inverted on every header           refuted      4 s
-``entry_mask_free``     mutant 30 without rule 2                      refuted      4 s
-``entry_mask_scan``     mutant 30 without rule 1                      refuted      5 s
-``children_error_bad``  another base and mask on every header         refuted      20 s
-``frontier_reads_bad``  other push fields on every push               refuted      24 s
+``children_error``      another base and mask with an error           proved       140 s
+``frontier_reads``      other unread push fields                      proved       352 s
+``copy_errors``         any part of the copies' error reports, 4      proved       208 s
+                        entries and 2 walks
+``frontier_gate_bad``   ``control_load`` without ``req_valid_q``      refuted      102 s
+``entry_header_bad``    ``header_enable`` without ``header_take``     refuted      2 s
+``entry_mask_bad``      mask bit 6 inverted on every header           refuted      2 s
+``entry_mask_free``     mutant 30 without rule 2                      refuted      2 s
+``entry_mask_scan``     mutant 30 without rule 1                      refuted      3 s
+``children_error_bad``  another base and mask on every header         refuted      13 s
+``frontier_reads_bad``  other push fields on every push               refuted      14 s
 ``copy_errors_bad``     entry 0's error left out of the decoded       refuted      1 s
                         header
 ``copy_errors_reach``   none, with the claim that no walk ends with   refuted      0 s
                         a read error
 ======================= ============================================= ============ =========
 
-The induction step of ``copy_errors`` fails since each walk slot's gates
-hang behind a slot gate that opens on reset, at the slot's start and while
-the slot is active. That enable is a superset of the five gates' enables
-only under the walk table's rule that every other event of a slot comes
-while it is active, which the bench's assertions check and the proof's
-model does not hold. On the RTL of commit c18ac67, before the slot gates,
-the proof passed in 176 s, and with the slot gate's enable the OR of the
-five gates' enables in a copy outside the tree in 209 s. With 600 s the
-``frontier_gate`` proof timed out once beside two layouts and passed in the
-run above.
+Each walk slot's five gates hang below a slot gate whose enable is the OR
+of their enables, so the gate enables that the model turns into clock
+enables are exact. With 600 s the ``frontier_gate`` proof timed out once
+beside two layouts, and passed in the run above.
 
 The bad patches stand in ``tests/cases/formal/``. Sign-off does not read
 these proofs, so its mutants check still lists the survivors. Its run in
