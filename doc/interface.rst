@@ -54,7 +54,9 @@ Fabric reset alone
   tracker entry and staging reservation are freed, and each walk that needed
   it completes with status ``READ_ERROR`` once its other nodes have drained.
   A read lost to a fabric reset counts as a failed read, so its node keeps
-  its place and has no children.
+  its place and has no children. A node whose read had already been written
+  into staging is kept. It is written into its place and its children are
+  read, so a walk that lost no other node completes ``OK``.
 
 Both resets
   Together they clear everything. They may start and end in any order.

@@ -1082,6 +1082,80 @@ package npe_ref;
       losses.delete();
     endfunction
 
+    // Judge a walk whose root's last R beat was taken just before a fabric reset. The reset either
+    // lost the root or spared it, and nothing in between. A spared root is written into place 0 and
+    // keeps its children, so the walk, which lost nothing else, completes OK with its whole block. A
+    // lost root is never written, and its walk completes READ_ERROR with the root as its one place
+    // and reads no child. Returns 1 for a spared root.
+    function bit race_outcome(logic [15:0] tag, node_t root, int depth, realtime read_end);
+      treelet whole;
+      treelet leaf;
+      bit lost_root[node_t];
+      int status;
+      int count;
+      int beat;
+      bit written;
+      bit child_read;
+      if (!result_status.exists(tag)) begin
+        fail($sformatf("walk of root %09h across the fabric reset has no completion", root));
+        return 0;
+      end
+      status = result_status[tag];
+      count = result_count[tag];
+      whole = walk(image, root, depth, current.nodes(), with_errors);
+      lost_root[root] = 1;
+      leaf = walk_with_losses(image, root, depth, current.nodes(), with_errors, lost_root);
+
+      // look for a write of place 0 and a read of a child since the root's read ended
+      beat = current.first_beat() + result_block[tag] * current.nodes() * 2;
+      written = 0;
+      for (int half = 0; half < 2; half++) begin
+        if (memory.exists(beat + half) && written_at[beat + half] >= read_end) begin
+          written = 1;
+        end
+      end
+      child_read = 0;
+      for (int place = 1; place < whole.places.size(); place++) begin
+        realtime times[$];
+        if (read_times.exists(whole.places[place])) begin
+          times = read_times[whole.places[place]];
+        end
+        foreach (times[index]) begin
+          if (times[index] >= read_end) begin
+            child_read = 1;
+          end
+        end
+      end
+
+      case (status)
+        int'(STATUS_OK): begin
+          if (!written) begin
+            fail($sformatf("root %09h completed OK, but place 0 of block %0d was not written after its read",
+                           root, result_block[tag]));
+          end
+          return 1;
+        end
+        int'(STATUS_READ_ERROR): begin
+          if (written) begin
+            fail($sformatf({"root %09h was written into place 0 of block %0d after its last R beat, so the fabric ",
+                            "reset did not lose it, but its walk completed READ_ERROR"}, root, result_block[tag]));
+          end
+          if (count != leaf.places.size()) begin
+            fail($sformatf("root %09h was lost to the fabric reset, but its walk completed READ_ERROR with count %0d",
+                           root, count));
+          end
+          if (child_read) begin
+            fail($sformatf("root %09h was lost to the fabric reset, but a child of it was read afterwards", root));
+          end
+          return 0;
+        end
+        default: begin
+          fail($sformatf("root %09h across the fabric reset completed with status %0d", root, status));
+          return 0;
+        end
+      endcase
+    endfunction
+
     function int pinned_blocks();
       return pins.size();
     endfunction

@@ -182,8 +182,11 @@ module npe_tb;
     end
   end
 
+  realtime core_edge_at = 0.0;
+
   always @(posedge core_clk) begin
     core_cycle++;
+    core_edge_at = $realtime;
   end
 
   // Check the outputs during each reset and in the first cycle after it. The pin passes three
@@ -1902,7 +1905,136 @@ module npe_tb;
       wait_idle($sformatf("traffic after fabric reset %0d", round));
     end
     settled_fab_resets();
+    race_fab_resets();
     note($sformatf("%0d lost reads were each traced to one treelet that had to fail", bench_board.losses_checked));
+  endtask
+
+  // Race a fabric reset against the last R beat of the top tracker entries. For each entry the reset
+  // offset is stepped until the root that holds the entry goes from lost to spared, which puts the
+  // reset in the core cycle in which that root is written into staging.
+  int race_region = 400;
+
+  task automatic race_fab_resets();
+    localparam int RACE_ENTRIES = 4;
+    localparam int RACE_ROUNDS = 6;
+    int boundary;
+    int found;
+    boundary = -1;
+    found = 0;
+    for (int entry = TRACKER_ENTRIES - 1; entry >= TRACKER_ENTRIES - RACE_ENTRIES; entry--) begin
+      int offset;
+      bit spared;
+      bit reached;
+      bit lost_seen;
+      bit done;
+      offset = (boundary > 0) ? boundary - 1 : 0;
+      lost_seen = 0;
+      done = 0;
+      for (int round = 0; round < RACE_ROUNDS && !done; round++) begin
+        race_fab_reset(entry, offset, spared, reached);
+        if (!reached) begin
+          continue;
+        end
+        if (!spared) begin
+          lost_seen = 1;
+          offset++;
+        end
+        else if (lost_seen || offset == 0) begin
+          done = 1;
+        end
+        else begin
+          offset--;
+        end
+      end
+      if (!done || !lost_seen) begin
+        fail($sformatf("entry %0d: no reset offset both lost and spared its root, last offset %0d", entry, offset));
+      end
+      else begin
+        boundary = offset;
+        found++;
+        note($sformatf("entry %0d: offset %0d is the first that spares the root", entry, offset));
+      end
+    end
+    note($sformatf("%0d of the top %0d tracker entries found the first offset that spares their root", found,
+                   RACE_ENTRIES));
+  endtask
+
+  // Hold reads in the entries below the chosen one, then let its root return on a fixed phase of the
+  // two clocks, so that an offset puts the reset in the same core cycle in every round. The pin goes
+  // low so that the first fabric edge that samples it low comes the given number of edges after the
+  // edge that takes the root's last beat.
+  task automatic race_fab_reset(int entry, int offset, output bit spared, output bit reached);
+    localparam real RACE_PHASE_NS = 0.40;
+    node_t root;
+    logic [15:0] tag;
+    realtime released;
+    realtime read_end;
+    int remaining;
+    int fillers;
+    int edges;
+
+    // Hold the fillers' children in the entries below. The children are shared out evenly, because
+    // a filler root that returns last with a single child can free its entry after the child takes
+    // the one above, which leaves a hole below the chosen entry.
+    remaining = entry;
+    fillers = (entry + 7) / 8;
+    while (remaining > 0) begin
+      node_t filler;
+      int children;
+      filler = root_of(race_region);
+      race_region++;
+      children = (remaining + fillers - 1) / fillers;
+      remaining -= children;
+      fillers--;
+      bench_image.set_node(filler, bench_image.child(filler, 0), 8'((9'd1 << children) - 1));
+      for (int index = 0; index < children; index++) begin
+        u_l2.slow_node_ns[bench_image.child(filler, index)] = 1.0e6;
+      end
+      void'(send_descriptor(filler, 1));
+    end
+    wait_held(entry);
+
+    // hold the root with two children in the chosen entry
+    root = root_of(race_region);
+    race_region++;
+    bench_image.set_node(root, bench_image.child(root, 0), 8'h03);
+    u_l2.slow_node_ns[root] = 1.0e6;
+    tag = send_descriptor(root, 1);
+    wait_held(entry + 1);
+    reached = (u_l2.id_of(root) == entry);
+    if (!reached) begin
+      note($sformatf("root %09h was read with ID %0d, below the chosen entry %0d", root, u_l2.id_of(root), entry));
+    end
+
+    // release the root on the chosen phase and drop the pin before the edge at the offset
+    edges = 0;
+    do begin
+      @(posedge fab_clk);
+      edges++;
+    end while (($realtime - core_edge_at < RACE_PHASE_NS || $realtime - core_edge_at >= RACE_PHASE_NS + 0.02)
+               && edges < 2000);
+    if (edges >= 2000) begin
+      fail($sformatf("no fabric edge within 2,000 cycles came %0.2f ns after a core edge", RACE_PHASE_NS));
+    end
+    released = $realtime;
+    #0.1;
+    u_l2.release_node(root);
+    #(real'(2 + offset) * fab_period + 0.15);
+    note($sformatf("fabric reset at offset %0d from the last R beat of entry %0d", offset, entry));
+    pulse_fab_reset();
+    u_l2.slow_node_ns.delete();
+    read_end = bench_board.read_ok_at.exists(root) ? bench_board.read_ok_at[root] : -1.0;
+    if (read_end < released + 3.0 * fab_period - 0.01 || read_end > released + 3.0 * fab_period + 0.01) begin
+      fail($sformatf("last R beat of root %09h taken at %0.3f ns, not on the third fabric edge after %0.3f ns",
+                     root, read_end, released));
+    end
+
+    // judge the root's walk and the losses
+    wait_idle($sformatf("walks across the fabric reset at entry %0d", entry), 5000);
+    bench_board.check_losses();
+    spared = bench_board.race_outcome(tag, root, 1, read_end);
+    note($sformatf("root of entry %0d %s", entry,
+                   spared ? "spared, its walk completed OK" : "lost, its walk completed READ_ERROR"));
   endtask
 
   // Lose the reads of a settled engine, with a second walk waiting on reads. In the first rounds

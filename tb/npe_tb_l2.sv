@@ -125,6 +125,15 @@ module npe_tb_l2
     end
   endfunction
 
+  // let one held read return now
+  function automatic void release_node(node_t address);
+    foreach (reads[index]) begin
+      if (reads[index].address == address) begin
+        reads[index].ready_at = $realtime;
+      end
+    end
+  endfunction
+
   // ID of the outstanding read of a node, or -1
   function automatic int id_of(node_t address);
     foreach (reads[index]) begin
