@@ -338,6 +338,9 @@ Mutant Place                                     Change                         
 103    ``npe_decoder_blocks.sv`` line 58, group  the group of a pointer drop         caught by the ``release``
        of blocks 16 to 23                        compared inverted in                run's pointer part
                                                  ``group_pointer_load``
+94 in  ``npe_dedup_entry.sv`` line 108, entry   ``copy_select[40]`` stuck at 0 in   caught by the ``fab_reset``
+the    40 (43 entries)                           ``copy_owner && copy_select`` of    run's race part
+grade                                            ``lost``
 ====== ========================================= =================================== =============================
 
 Running the proofs
@@ -597,6 +600,30 @@ fails in both simulators. The part cannot see a lost drop of blocks 20 to
 a new key. Sign-off's mutants check in CI on commit 4b84c6b counts mutant
 103 caught by the ``release`` run, with 27 of 30 and 19 of 20 caught.
 
+The grade's own draw holds mutant 94, which only its 43-entry tracker can
+have: entry 40 is declared lost by a fabric reset even in the cycle in
+which its read's node is copied into staging. The node is then both
+written and retired, the staging reservation count wraps below zero, and
+the walk never completes, where the interface keeps the node and completes
+the walk ``OK``. The ``fab_reset`` run ends with a part that races a
+fabric reset against the copy of each of the top four tracker entries (39
+to 42 in the grade, 36 to 39 in the other blocks). For each entry it holds
+reads at L2 in every entry below, sends a root with two children, checks
+at the ports that its read carries that entry's AXI ID, lets it return on
+a fixed phase of the two clocks, and steps the reset's offset after the
+last R beat until the root goes from lost to spared. The reference model
+holds a spared root to ``OK`` with its whole block and a write of place 0,
+and a lost one to ``READ_ERROR`` with a count of 1, no write of place 0
+and no child read. On a copy of the grade's RTL with the mutant applied by
+hand, the run fails in both simulators at 1.052 ns, on the design's
+staging count assertion in Verilator and on the walk that does not finish
+in the four-state simulator, and it passes on the grade's and the 850 MHz
+block's RTL in both. The part adds about 4.3 us of simulated time to the
+run (18.8 to 23.1 us in the grade). It races only the first cycle of the
+owner's copy, at one clock phase, for four entries, so a lost flag of a
+lower entry, a copy held off by staging and the waiter's copy are not
+reached.
+
 The 950 MHz grade
 -----------------
 
@@ -613,7 +640,7 @@ outline. Beside these, the grade has four checks of its own:
 ==================== =========================== =====================================================
 Target               Check                       What it holds
 ==================== =========================== =====================================================
-``grade-bench``      Every run of the patched    24 runs pass at 1.052 ns
+``grade-bench``      Every run of the patched    30 runs pass at 1.052 ns
                      bench in both simulators
 ``grade-seeds``      The workload on seeds 1 to  At least 500 nodes per 1,000 core cycles on each seed
                      8
@@ -651,7 +678,7 @@ has checks of its own:
 ===================== ============================ =====================================================
 Target                Check                        What it holds
 ===================== ============================ =====================================================
-``tall-bench``        Every run of the patched     24 runs pass at 1.176 ns
+``tall-bench``        Every run of the patched     30 runs pass at 1.176 ns
                       bench in both simulators
 ``tall-seeds``        The workload on seeds 1 to   At least 500 nodes per 1,000 core cycles on each seed
                       8
