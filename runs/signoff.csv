@@ -7,19 +7,19 @@ npe,bench_cycles,8403
 npe,bench_idle_end_ns,9883
 npe,bench_idle_start_ns,7781
 npe,bench_nodes_per_1000_cycles,500
-npe,cell_area_um2,11553.9
+npe,cell_area_um2,11520.8
 npe,core_area_um2,44898.2
 npe,die_area_um2,46796
 npe,excepted_endpoints,7406
 npe,exceptions,15
-npe,hold_slack_ns,0.01115
+npe,hold_slack_ns,0.011309
 npe,max_delays_ns,1
 npe,period_ns,1.176
-npe,power_mw,127.243
-npe,setup_slack_ns,0.127846
-npe,synth_cells,56816
+npe,power_mw,126.617
+npe,setup_slack_ns,0.116554
+npe,synth_cells,55918
 npe,timed_endpoints,81950
-npe,wire_length_um,668473
+npe,wire_length_um,682140
 npe_950,bench_busy_cycles,3000
 npe_950,bench_busy_end_ns,5151
 npe_950,bench_busy_nodes,1500
@@ -45,16 +45,16 @@ npe_tall,bench_cycles,8403
 npe_tall,bench_idle_end_ns,9883
 npe_tall,bench_idle_start_ns,7781
 npe_tall,bench_nodes_per_1000_cycles,500
-npe_tall,cell_area_um2,11711.3
+npe_tall,cell_area_um2,11699
 npe_tall,core_area_um2,44898.2
 npe_tall,die_area_um2,46796
 npe_tall,excepted_endpoints,7406
 npe_tall,exceptions,15
-npe_tall,hold_slack_ns,0.00224
+npe_tall,hold_slack_ns,0.012747
 npe_tall,max_delays_ns,1
 npe_tall,period_ns,1.176
-npe_tall,power_mw,126.967
-npe_tall,setup_slack_ns,0.053782
-npe_tall,synth_cells,56816
+npe_tall,power_mw,126.92
+npe_tall,setup_slack_ns,0.061066
+npe_tall,synth_cells,55918
 npe_tall,timed_endpoints,81950
-npe_tall,wire_length_um,666063
+npe_tall,wire_length_um,669003

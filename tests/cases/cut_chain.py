@@ -28,7 +28,7 @@ def follow(design, chain):
 
 
 def next_stage(loads, net, depth=64):
-    """Find the scan flop or lockup latch that a net reaches, through buffers and inverters."""
+    """Find the scan flop or lockup latch that a net reaches, through buffers and inverters, clock inverters included."""
     nets = [net]
     for _level in range(depth):
         following = []
@@ -36,7 +36,7 @@ def next_stage(loads, net, depth=64):
             for inst, pin in loads.get(current, []):
                 if (inst.cell.startswith("SDF") and pin == "SI") or (inst.cell.startswith("DLL") and pin == "D"):
                     return inst
-                if inst.cell.startswith(("BUF", "HB", "INV")) and pin == "A":
+                if inst.cell.startswith(("BUF", "HB", "INV", "CKINV")) and pin == "A":
                     following.append(inst.pins["Y"])
         nets = following
     return None
