@@ -164,7 +164,9 @@ power-sources: $(LAYOUT_DIR)/pdn.odb
 # is built first, one make at a time, since the stamps are not safe against two makes in one build
 # folder. The block's and the derivative's sign-offs then run side by side, the most that fit in
 # memory, each with its output in $(RELEASE_DIR) and on the terminal behind its name, and the grade
-# last, alone with every core. All always run; the target fails if any fails.
+# last, alone with every core. All always run; the target fails if any fails. Each sign-off
+# compares its figures with runs/signoff.csv, which the command writes only outside a release, so
+# record the same layouts first with SIGNOFF_RECORD=1 and commit the file.
 RELEASE_DIR = $(BUILD)/release
 RELEASE_CORES ?= 7
 RELEASE_ALONE_CORES ?= 14

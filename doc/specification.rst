@@ -224,9 +224,8 @@ frontier or while any entry is valid, each walk slot's five gates below a
 gate that opens on any event of that slot (the OR of their enables), and
 the reverse pointers of each group of eight window blocks below a gate on a
 pointer change in that group. Idle power was 19.9% of sustained power
-without the first two (run r05) and 11.3% with them (run r07). On the
-updated kit the 850 MHz block read 15.7% at SS before the last two and
-13.6% with them (run r29).
+without the first two (run r05). With all four, the 850 MHz block's idle
+power is 13.1% of sustained at SS and 10.0% at FF (run r32).
 
 Scan
 ----
