@@ -28,15 +28,19 @@ npe_950,bench_cycles,8615
 npe_950,bench_idle_end_ns,9064
 npe_950,bench_idle_start_ns,6963
 npe_950,bench_nodes_per_1000_cycles,500
-npe_950,cell_area_um2,11808.2
+npe_950,cell_area_um2,11653.3
 npe_950,core_area_um2,44898.2
 npe_950,die_area_um2,46796
-npe_950,hold_slack_ns,0.008685
+npe_950,excepted_endpoints,7817
+npe_950,exceptions,15
+npe_950,hold_slack_ns,0.008871
+npe_950,max_delays_ns,1
 npe_950,period_ns,1.052
-npe_950,power_mw,142.374
-npe_950,setup_slack_ns,0.025061
-npe_950,synth_cells,56128
-npe_950,wire_length_um,684385
+npe_950,power_mw,141.658
+npe_950,setup_slack_ns,0.0754
+npe_950,synth_cells,54265
+npe_950,timed_endpoints,83366
+npe_950,wire_length_um,674593
 npe_tall,bench_busy_cycles,3000
 npe_tall,bench_busy_end_ns,5754
 npe_tall,bench_busy_nodes,1500
