@@ -315,9 +315,10 @@ Mutant survivors
 ----------------
 
 Sign-off's mutants check left four survivors in run r07, with its fixed
-draw, and a fifth, mutant 103 in the nested pointer gates, in run r29. None
-of the first four changes a port in any of the twelve bench runs, and none
-can be caught by a bench assertion either: sign-off's design check fails a
+draw, a fifth, mutant 103 in the nested pointer gates, in run r29, and
+mutant 94 of the grade's own draw in run r31. None of the first four
+changes a port in any of the twelve bench runs, and none can be caught by a
+bench assertion either: sign-off's design check fails a
 testbench that refers into ``dut`` or binds to a module, and the mutant runs
 simulate a flattened netlist in which the RTL modules no longer exist. Each
 survivor is therefore answered by an equivalence proof of its unit, or left
@@ -338,8 +339,8 @@ Mutant Place                                     Change                         
 103    ``npe_decoder_blocks.sv`` line 58, group  the group of a pointer drop         caught by the ``release``
        of blocks 16 to 23                        compared inverted in                run's pointer part
                                                  ``group_pointer_load``
-94 in  ``npe_dedup_entry.sv`` line 108, entry   ``copy_select[40]`` stuck at 0 in   caught by the ``fab_reset``
-the    40 (43 entries)                           ``copy_owner && copy_select`` of    run's race part
+94 in  ``npe_dedup_entry.sv`` line 108,          ``copy_select[40]`` stuck at 0 in   caught by the ``fab_reset``
+the    entry 40 (43 entries)                     ``copy_owner && copy_select`` of    run's race part
 grade                                            ``lost``
 ====== ========================================= =================================== =============================
 
@@ -580,14 +581,15 @@ enables are exact. With 600 s the ``frontier_gate`` proof timed out once
 beside two layouts, and passed in the run above.
 
 The bad patches stand in ``tests/cases/formal/``. Sign-off does not read
-these proofs, so its mutants check still lists the survivors. Its run in
-the 850 MHz block's sign-off of run r29 gave 27 of 30 (90%) and 18 of 20
-(90%) caught, with the four survivors above and one more, mutant 103: in
-``npe_decoder_blocks.sv`` line 58, the group of blocks 16 to 23 compares
+these proofs, so its mutants check still lists the survivors. In the
+850 MHz block's and the derivative's sign-offs of run r32 it caught 27 of
+30 (90%) and 19 of 20 (95%), with the four survivors 25, 29, 30 and 99,
+and 28 of 30 and 19 of 20 in the grade's own draw (survivors 25, 29, 100).
+Mutant 103 is in
+``npe_decoder_blocks.sv`` line 58: the group of blocks 16 to 23 compares
 ``pointer_drop_block[5:3]`` inverted in its pointer gate's enable, so a
 pointer drop of those blocks is lost and the block keeps a stale reverse
-pointer. The derivative's draw gave the same five, and the grade's the same
-mutants under other numbers. The ``release`` run then gained a part on
+pointer. The ``release`` run has a part on
 pointer drops: eight single-node keys of one set and 72 of other sets in a
 window of 32 blocks, four keys of the set in blocks 16 to 19, the fifth in
 block 24, which replaces one of them, then walks with a child out of reach
@@ -597,8 +599,7 @@ hit after the ring has passed blocks 16 to 19 again. On copies of the RTL
 with the mutant, and with the walk start's drops alone inverted, the run
 fails in both simulators. The part cannot see a lost drop of blocks 20 to
 23 or of other groups, nor a lost walk-start drop whose block then stores
-a new key. Sign-off's mutants check in CI on commit 4b84c6b counts mutant
-103 caught by the ``release`` run, with 27 of 30 and 19 of 20 caught.
+a new key.
 
 The grade's own draw holds mutant 94, which only its 43-entry tracker can
 have: entry 40 is declared lost by a fabric reset even in the cycle in

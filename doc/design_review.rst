@@ -247,7 +247,7 @@ Faults found after release 1.3
 
 Three faults were found in the released blocks after release 1.3 and
 mended in the RTL and the own checks that all three blocks share, each of
-them then laid out again (runs r29 to r31).
+them then laid out again (runs r29 to r31, and r32 with the final slot gate).
 
 ===== ========== ===================================================== =====================================================
 Id    Severity   Failing case and fix                                  Covered by

@@ -13,11 +13,11 @@ layout of its own:
 ================================ ============ ========================= =============== ==========
 Block                            ``core_clk`` Taken by                  Views           Layout run
 ================================ ============ ========================= =============== ==========
-850 MHz block                    1.176 ns     the cluster's 850 MHz     ``views/850/``  r29
+850 MHz block                    1.176 ns     the cluster's 850 MHz     ``views/850/``  r32
                                               parts
-950 MHz core grade (``npe_950``) 1.052 ns     the cluster's 950 MHz     ``views/950/``  r31
+950 MHz core grade (``npe_950``) 1.052 ns     the cluster's 950 MHz     ``views/950/``  r32
                                               parts
-Derivative in the tall outline   1.176 ns     the clusters of the next  ``views/tall/`` r30
+Derivative in the tall outline   1.176 ns     the clusters of the next  ``views/tall/`` r32
 (``npe_tall``)                                die
 ================================ ============ ========================= =============== ==========
 
@@ -49,15 +49,15 @@ the grade is release 1.0's (run r07), which both keep. The sign-off gives
 these figures:
 
 ============================== ===================== ===================== =====================
-Measured                       850 MHz block (r29)   Grade (r31)           Derivative (r30)
+Measured                       850 MHz block (r32)   Grade (r32)           Derivative (r32)
 ============================== ===================== ===================== =====================
-Setup, func SS                 +127.8 ps             +25.1 ps              +53.8 ps
-Hold, func FF                  +11.2 ps              +8.7 ps               +2.2 ps
-Standard cells placed          67,989                68,605                70,730
-SLVT share of the cells        1.4%                  1.2%                  2.4%
-Starting utilization           52.9%                 53.1%                 52.9%
+Setup, func SS                 +116.6 ps             +75.4 ps              +61.1 ps
+Hold, func FF                  +11.3 ps              +8.9 ps               +12.7 ps
+Standard cells placed          67,667                67,296                69,193
+SLVT share of the cells        2.0%                  2.0%                  2.1%
+Starting utilization           52.8%                 52.8%                 52.8%
 Spare groups                   74                    74                    74
-Spare cells, share of the      2.35%                 2.33%                 2.26%
+Spare cells, share of the      2.36%                 2.38%                 2.31%
 cells
 Flops in each scan chain       2,383 to 2,384        2,426 to 2,427        2,383 to 2,384
 ============================== ===================== ===================== =====================
@@ -111,14 +111,14 @@ you place:
 Block, clock                 Mean arrival, SS           TT                         FF                         Port registers from the mean,  Limit
                                                                                                               SS
 ============================ ========================== ========================== ========================== ============================== =======
-850 MHz, ``core_clk`` (r29)  332.3 ps                   253.4 ps                   208.2 ps                   29.6 ps                        58.8 ps
-850 MHz, ``fab_clk`` (r29)   206.4 ps                   161.3 ps                   135.1 ps                   13.0 ps                        50.0 ps
-Grade, ``core_clk`` (r31)    not measured               not measured               not measured               not measured                   52.6 ps
-Grade, ``fab_clk`` (r31)     not measured               not measured               not measured               not measured                   50.0 ps
-Derivative, ``core_clk``     310.1 ps                   242.4 ps                   203.1 ps                   49.7 ps                        58.8 ps
-(r30)
-Derivative, ``fab_clk``      237.3 ps                   181.6 ps                   149.8 ps                   48.1 ps                        50.0 ps
-(r30)
+850 MHz, ``core_clk`` (r32)  333.5 ps                   255.9 ps                   211.1 ps                   30.4 ps                        58.8 ps
+850 MHz, ``fab_clk`` (r32)   209.9 ps                   160.8 ps                   133.2 ps                   17.9 ps                        50.0 ps
+Grade, ``core_clk`` (r32)    335.2 ps                   251.4 ps                   204.2 ps                   33.5 ps                        52.6 ps
+Grade, ``fab_clk`` (r32)     206.6 ps                   161.0 ps                   134.8 ps                   14.7 ps                        50.0 ps
+Derivative, ``core_clk``     304.8 ps                   234.4 ps                   194.2 ps                   33.1 ps                        58.8 ps
+(r32)
+Derivative, ``fab_clk``      240.2 ps                   184.6 ps                   152.6 ps                   13.1 ps                        50.0 ps
+(r32)
 ============================ ========================== ========================== ========================== ============================== =======
 
 The limit on how far the port registers lie from the mean is 5% of the
@@ -316,12 +316,12 @@ and no descriptors. Idle must stay at most 15% of sustained at each corner.
 Block (run)      Cells, SS: sustained,    Cells, FF: sustained,    Block at TT, of it        Static drop VDD / VSS
                  idle (share)             idle (share)             macros
 ================ ======================== ======================== ========================= =====================
-850 MHz (r29)    11.77 mW, 1.60 mW        18.43 mW, 1.98 mW        127.2 mW, 111.6 mW        0.80% / 1.53%
-                 (13.6%)                  (10.8%)
-Grade (r31)      13.29 mW, 1.72 mW        20.82 mW, 2.14 mW        142.4 mW, 124.6 mW        0.89% / 1.71%
-                 (12.9%)                  (10.3%)
-Derivative (r30) 11.74 mW, 1.53 mW        18.29 mW, 1.76 mW        127.0 mW, 111.3 mW        1.39% / 1.17%
-                 (13.0%)                  (9.6%)
+850 MHz (r32)    11.24 mW, 1.48 mW        17.51 mW, 1.75 mW        126.6 mW, 111.6 mW        0.80% / 1.53%
+                 (13.1%)                  (10.0%)
+Grade (r32)      12.79 mW, 1.58 mW        19.95 mW, 1.87 mW        141.7 mW, 124.6 mW        0.89% / 1.70%
+                 (12.4%)                  (9.4%)
+Derivative (r32) 11.58 mW, 1.64 mW        18.01 mW, 1.93 mW        126.9 mW, 111.4 mW        1.39% / 1.17%
+                 (14.1%)                  (10.7%)
 ================ ======================== ======================== ========================= =====================
 
 The block power and the drops are estimates, because the SRAM power is.
@@ -457,9 +457,9 @@ check fails on the fast corner's view checked at SS (``make views-cases``).
 Block (run)      Worst setup, view, SS   Worst hold, view, FF   Largest difference to
                                                                 flat timing, any corner
 ================ ======================= ====================== =======================
-850 MHz (r29)    +136.4 ps               +14.6 ps               0.6 ps
-Grade (r31)      +17.7 ps                +17.2 ps               0.6 ps
-Derivative (r30) +60.7 ps                +4.3 ps                0.7 ps
+850 MHz (r32)    +116.1 ps               +14.2 ps               1.5 ps
+Grade (r32)      +66.9 ps                +13.4 ps               0.6 ps
+Derivative (r32) +60.6 ps                +24.5 ps               0.5 ps
 ================ ======================= ====================== =======================
 
 Releases 1.0 to 1.3 handed over other blocks for the 850 MHz parts: the
@@ -539,9 +539,9 @@ has no pins:
 ================================== ==== ===== ==================== ==================== ======
 Interface                          Pins Edge  Span of the settings Placed               Layers
 ================================== ==== ===== ==================== ==================== ======
-``smem_``                          272  south x 0.00 to 121.20     x 45.07 to 121.16    M5, M7
+``smem_``                          272  south x 0.00 to 121.20     x 41.74 to 121.16    M5, M7
 ``dsc_``, ``cpl_``                 171  south x 122.40 to 172.80   x 122.41 to 170.70   M5, M7
-``axi_``                           335  north x 0.00 to 172.80     x 37.01 to 118.09    M5, M7
+``axi_``                           335  north x 0.00 to 172.80     x 27.79 to 138.64    M5, M7
 ``core_clk``, ``fab_clk``,         22   east  y 90.27 to 180.54    y 90.38 to 180.50    M4, M6
 ``core_rst_n``, ``fab_rst_n``,
 ``test_mode``, ``scan_``
@@ -549,8 +549,8 @@ Interface                          Pins Edge  Span of the settings Placed       
 
 The span is the one that the derivative's settings give the interface, and
 the floorplan check holds every pin inside it. The placed range comes from
-the pin map in ``views/tall/``, that of the layout of run r30, whose final
-DEF has the digest 2ab0aa84676a. ``core_clk`` enters at y 162.64 on
+the pin map in ``views/tall/``, that of the layout of run r32, whose final
+DEF has the digest 857e6f9ed05a. ``core_clk`` enters at y 164.27 on
 M4 and ``fab_clk`` at y 180.50 on M6. The shared-memory span ends at the
 east edge of the staging stack, so that the ``smem_`` pins lie under the
 drain registers in the stack's channels, and the crossbar's span starts

@@ -15,7 +15,8 @@ layout. Rows r26 to r28 and r30 are the derivative in the tall outline at
 850 MHz, with the late rules. From r29 on every block is a new layout of the
 shared RTL on the updated kit: r29 the 850 MHz block, whose first row gives
 the flow's own figures on the first layout, r30 the derivative and r31 the
-grade.
+grade. The rows of r32 are the 850 MHz block, the derivative and the grade,
+each laid out again with the walk slot gate on its gates' enables.
 
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 Run    Commit    Stage      WNS core     WNS fabric   TNS          Hold     Overflow DRC   Cell area
@@ -63,6 +64,9 @@ r29    2f654bd   route      +31.9 ps     +131.5 ps    0            +9.7 ps  none
 r29    6b286c7   sign-off   +127.8 ps    >= +127.8 ps 0            +11.2 ps none     0     11,554 um2
 r30    6b286c7   sign-off   >= +53.8 ps  +53.8 ps     0            +2.2 ps  none     0     11,711 um2
 r31    89d923f   sign-off   +25.1 ps     >= +25.1 ps  0            +8.7 ps  none     0     11,808 um2
+r32    b69d524   sign-off   +116.6 ps    >= +116.6 ps 0            +11.3 ps none     0     11,521 um2
+r32    b69d524   sign-off   >= +61.1 ps  +61.1 ps     0            +12.7 ps none     0     11,699 um2
+r32    f031efc   sign-off   +75.4 ps     >= +75.4 ps  0            +8.9 ps  none     0     11,653 um2
 ====== ========= ========== ============ ============ ============ ======== ======== ===== ==========
 
 Records
@@ -186,3 +190,7 @@ Records
 * ``r31_grade/record.rst``: the 950 MHz grade with the shared RTL, depth 27
   and 16 engine entries; every check passed but clocks, sdc, constrained and
   exceptions, whose slow-corner audit timed out on the loaded machine; the run of those four checks alone had not finished.
+* ``r32_three_blocks/record.rst``: the three blocks laid out again with the
+  walk slot gate on the OR of its five gates' enables, which the copy error
+  proof needs; a whole sign-off of each with its own checks and the
+  ``fab_reset`` run's race part, which catches the grade's mutant 94.
