@@ -239,14 +239,10 @@ Any other type, and a configuration with block_size 3, is malformed. It is
 dropped and answered with status ``MALFORMED`` and the tag from bits 49:34.
 
 A window spans ``(window_blocks_m1 + 1) << block_size`` KB from window_base.
-In the block after the metal-only change of release 1.2, which is the block
-that the cluster takes, a configuration whose window runs past the end of
-the 512 KB shared memory, ``window_base + ((window_blocks_m1 + 1) <<
-block_size) > 512``, is malformed as well. It is answered ``MALFORMED`` with
-its tag, and the configuration in force stays. A window that ends exactly at
-512 KB is accepted. In the base block and the post-ECO block such a window is
-accepted, and the 14-bit beat address wraps, so that the engine writes nodes
-over the start of shared memory.
+A configuration whose window runs past the end of the 512 KB shared memory,
+``window_base + ((window_blocks_m1 + 1) << block_size) > 512``, is malformed
+as well. It is answered ``MALFORMED`` with its tag, and the configuration in
+force stays. A window that ends exactly at 512 KB is accepted.
 
 Completion word
 
